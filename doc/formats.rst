@@ -110,36 +110,38 @@ Clear color
 Compressed tiles
 ----------------
 
-A compressed tile holds four block records, one for each 4x4 block in raster order: block 0 covers pixel columns 0 to 3 and rows 0 to 3, block 1 columns 4 to 7 of the same rows, blocks 2 and 3 the lower rows.
-The records form one bit stream from the tile address, with no padding between them.
+A compressed tile holds one record for each 4x4 block, in raster block order: block 0 covers pixel columns 0 to 3 and rows 0 to 3, block 1 columns 4 to 7 of the same rows, blocks 2 and 3 the lower rows.
+A record is a header, with the block's base pixel and a delta width for each channel, and the block's deltas.
+The four headers come first and the four delta fields follow, all in one bit stream from the tile address with no padding.
 Bit n of the stream is bit ``n mod 8`` of byte ``n / 8`` of the tile, so the first field starts at bit 0 of byte 0.
 Bits at and above ``256 * N`` read as zero.
-
-A record holds these fields, least significant first:
 
 .. list-table::
    :header-rows: 1
 
    * - Field
+     - Stream position
      - Bits
      - Contents
-   * - base
-     - C x B
-     - One pixel, channel c in bits ``c * B`` to ``c * B + B - 1``
-   * - widths
-     - C x W
-     - The delta width of each channel in channel order. A value above B is taken as B.
-   * - deltas
-     - 16 x (w0 + ... + w(C-1))
+   * - header b
+     - ``b * H``, with ``H = C * (B + W)``
+     - H
+     - The base pixel, channel c in bits ``c * B`` to ``c * B + B - 1``, then the C width fields in channel order, each W bits. A width above B is taken as B.
+   * - deltas of block b
+     - ``D_b``, with ``D_0 = 4 * H`` and ``D_(b+1) = D_b + 16 * S_b``
+     - ``16 * S_b``, with ``S_b`` the sum of block b's channel widths
      - For each of the block's 16 pixels in raster order (column fastest), one delta per channel in channel order, each as wide as its channel's width
 
+Row j of block b thus starts at ``D_b + 4 * j * S_b``, and is at most 128 bits long for RGBA8 and R32 and 256 bits for RGBA16F.
 A delta is a two's-complement number of its width, and a width of zero gives a delta of zero.
 Channel c of a pixel is ``(base_c + delta) mod 2^B``, in which the delta is sign-extended to B bits.
 For RGBA16F the channels are added as 16-bit integers, so the format is exact on any bit pattern.
 
-A record takes ``C * (B + W) + 16 * (w0 + ... + w(C-1))`` bits.
-A tile is stored compressed only when its four records fit in three eighths of the raw tile, and is otherwise stored expanded.
-Any other tile, a record that runs beyond its N sectors included, is still decoded by the rules above.
+The headers lead the stream so that every block row's position follows from the headers by a few additions.
+The extractor can then take any row with one shift of the tile's bits, rather than walk the records one after the other.
+
+A tile is stored compressed only when its stream fits in three eighths of the raw tile (768 bits for RGBA8 and R32, 1536 for RGBA16F), and is otherwise stored expanded.
+Any other tile, one whose stream runs beyond its N sectors included, is still decoded by the rules above.
 
 The block format is the project's own.
 Its per-channel adds are partitioned arithmetic of the kind described in "The Design of low-cost SIMD MAC/MAS for Embedded Systems", section II.1.3, with the carry cut at 8, 16 or 32 bits by format.
