@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again by a second reading of both.
+Each row below is a fault that was shown with a concrete failing case, the change that answers it, and the test or run that keeps it answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A four-entry lane queue behind a slot-only credit overflows. On an all-cleared RGBA8 surface lane 0 gets two tiles in every eight picks and writes one tile in eight cycles, so it holds six waiting tiles by about cycle 42 while slots are still free. The lost tile never gets a write response, its line is never rewritten and the walk never ends.
+     - serious
+     - No queue between pick and lanes. The pick allocates the slot, the lane keeps each tile's descriptor in its slot, and the slot is the only credit.
+     - Bench run ``test=cleared`` (all-cleared RGBA8, write latency about 100 cycles). Bench check of at most 16 tiles in flight per lane. Assertions in ``fce_order`` that no tile goes to a lane without a free slot.
+   * - 2
+     - ``cb_stall`` lasts one cycle. A hit at cycle 20 raises the stall in cycle 23, a miss in cycle 21 drops it in cycle 24, and the queue commits the held write before the tile's write-back, which then overwrites it.
+     - serious
+     - A waiting bit in each table entry, set by a hit (the entry being written included) and cleared when the entry is released. ``cb_stall`` is the registered OR of the waiting bits.
+     - Bench run ``test=hazard`` (hit then misses, stall held until the write response). Pipeline model in :doc:`ordering`, with the one-cycle stall as a variant that must fail.
+   * - 3
+     - A backend write whose address transfers before its tile is allocated is never compared. Held by a stall for another tile, or slow to commit, it can land between the engine's read and write-back of its tile and be overwritten.
+     - serious
+     - No hardware change. A write that commits before the allocation changes the compressed data that the engine then reads, whatever the engine does, and holding every uncommitted one would need a store as deep as the backend's queue, which is not bounded. The guarantee starts one cycle before allocation, the integration notes require the backend to stay off tiles that a walk has not yet allocated, and ``PROGRESS`` gives the line that the pick has passed.
+     - Message model in :doc:`ordering`, with the counterexample outside the guarantee. Bench run ``test=hazard`` sweeps backend writes over every cycle around each tile's first access.
+   * - 4
+     - Lane queues draining in parallel allocate up to four entries in one cycle, but the hazard bypass compares one. An address captured at edge 0 for a tile that a second lane allocates at edge 1 misses.
+     - serious
+     - Allocation happens at the pick, at most one tile a cycle, on one dispatch bus to the lanes and the table, so one bypass covers it.
+     - Assertions of at most one allocation a cycle in ``fce_order`` and ``fce_top``. Bench run ``test=hazard``. Pipeline model variant with two allocations in a cycle, which must fail.
+   * - 5
+     - A start toggle with one domain in reset creates a start. After one start, a reset of the ``clk`` domain alone clears its last-seen flop while the synchronizer still shows 1, and the kept configuration is walked again over half-expanded lines. A reset of the ``pclk`` domain alone after an odd number of starts starts a walk of reset values.
+     - serious
+     - A four-phase request and acknowledge that rests at both sides' reset values. The configuration is copied only when idle. A ``clk``-domain reset aborts the walk and reports it.
+     - Bench runs ``test=clk_reset`` and ``test=pclk_reset``: each reset alone in mid-walk after an odd and an even number of starts, with an access in the first cycle after each reset ends.
+   * - 6
+     - With only synchronized resets, AXI4 valids stay high for two to four edges after ``rst_n`` falls while the subordinates are already in reset.
+     - minor
+     - Each partition and the top has its own synchronizer that asserts asynchronously, and the logic uses it synchronously, so valids are low from the first edge after ``rst_n`` falls.
+     - Bench check on every AXI4 valid and ready at the first edge after ``rst_n`` falls, in ``test=clk_reset``.
+   * - 7
+     - AXI4 error responses still mark tiles as expanded. A compressed tile with a read error is rebuilt from junk, written, and rewritten as expanded, and nothing reports it.
+     - serious
+     - A failed read is not written back, a failed tile keeps its code, a failed metadata read drops the line, and every error sets a status bit, records the first address and can raise ``irq``. Reserved codes are handled the same way.
+     - Bench run ``test=errors``: lane read and write errors, metadata read and rewrite errors, a reserved code and a sector count too large for the format.
+   * - 8
+     - The 128-cycle round trip includes the engine's own cycles. A compressed tile holds its entry for about R + W + 22 cycles, so at 64 entries each L2 access must stay near 53 cycles, and the plan's wording hid that. Covering a single access of 127 cycles would need about 135 entries, beyond the 96 accepted.
+     - serious
+     - The requirements fix the covered time at two cycles an entry, so the lifetime reading stands, and the specification states the split into read latency, write-response latency and engine cycles, and the L2 latency that it allows at the chosen depth.
+     - Bench run ``test=workload`` at the largest latencies that keep the lifetime under ``2 x TABLE_DEPTH``, printing them and ``FIGURE rgba8_kilotile_cycles``.
+   * - 9
+     - A trial gate of 5% of 0.943 ns admits a netlist already 10 ps short at 1.02 GHz before the tree and routing, which leaves the ECO too much to find.
+     - serious
+     - Replaced by the gate of row 14.
+     - Trial placement run records.
+   * - 10
+     - Cores sized from synthesized area miss the utilization targets once the hold buffers on the SRAM inputs and the scan flip-flops are in (lane about 52%, order about 60%), and an outline locked from them would be wrong.
+     - serious
+     - Cores sized from placed area plus the expected growth, so that the routed database measures 48% and 56% within a point, with both the project's and the sign-off tool's figures reported.
+     - The floorplan check script on each placed and routed database.
+   * - 11
+     - The top cannot fit in 10,000 cells. Port buffers for about 3,900 switching pins and a 64-entry table alone come to about 12,000.
+     - minor
+     - The top's estimate counts them (about 14,000) and is corrected with the measured figure before ``TABLE_DEPTH`` is set.
+     - Cell counts at the first synthesis and placement, in the run records.
+   * - 12
+     - The SRAM views are typical only. The kit's cells are about 1.5 times slower at SS, so the read is nearer 320 ps than the derated 240 ps, 80 ps that the 1.06 GHz ECO cannot find in a fixed pipeline.
+     - serious
+     - Every SRAM output is registered before heavy logic and the extraction pipeline is laid out for about 320 ps of read at SS. Hold margin is kept at the SRAM inputs at FF, and figures that rest on these views are marked as estimates.
+     - Placed timing of the extraction path in the trial run record.
+   * - 13
+     - A ``clk`` reset soon after a start makes the aborted walk run again. The ``clk`` side accepts the request and raises acknowledge, ``rst_n`` falls before the ``pclk`` side has seen it, and acknowledge returns to 0. The request is still high, so after the reset the ``clk`` side sees a request with no acknowledge, which looks like a new start, and walks the surface again over half-expanded tiles.
+     - serious
+     - The request stays high until the walk's end has been reported. After a reset the ``clk`` side is not armed, and a request that is high when it leaves reset is acknowledged as aborted, without a walk.
+     - Bench run ``test=clk_reset``, with ``rst_n`` falling about 5 ns after the start is written and with a start written during the reset.
+   * - 14
+     - The trial gate of -20 ps against 0.943 ns leaves 17 ps, not 57 ps, for the clock tree and routing at the base period. If they take the 57 ps allowed, the base revision fails by 40 ps and the 1.06 GHz revision by 77 ps once the RTL, floorplan and tree are frozen.
+     - serious
+     - The trial gate is a placed setup slack of +20 ps or better against 0.943 ns, with scan, OCV, uncertainty and the SRAM derate in.
+     - Trial placement run records, and the README's targets table.
+   * - 15
+     - Retrying a walk after a failed write or rewrite corrupts expanded tiles. All 128 tiles of a line are expanded and the rewrite fails, so memory holds raw pixels while the metadata still says compressed. A second walk decodes raw pixels as block records, writes wrong colors and reports success. A failed tile write can have overwritten part of the compressed sectors in the same way.
+     - serious
+     - ``STATUS`` separates the errors after which the surface must be redrawn (tile write, metadata rewrite, abort) from those after which a walk can be repeated (tile read, metadata read, reserved code), and :doc:`interface` and :doc:`integration` say so.
+     - Bench run ``test=errors`` checks each error's status bit and that read errors leave the tile and its code unchanged.

@@ -1,0 +1,214 @@
+Taconite-FCE
+============
+
+Taconite-FCE expands compressed and fast-cleared color surfaces in place, ahead of sampling or display, in the render backend of a desktop GPU.
+The driver programs a surface over APB (base, pitch, size, format and clear color) and starts the engine.
+A sequencer walks the surface one metadata line at a time.
+The order partition fetches each line, picks the tiles that need work and hands them to four lane partitions by address.
+A lane fills a cleared tile with the clear color, or reads a compressed tile, rebuilds its 4x4 blocks from a base pixel and per-channel deltas, and writes the whole tile back.
+Once every tile of a line has its write response, the line is rewritten with those tiles marked expanded.
+While a tile is in flight, a table at the top stalls any write that the color backend sends to it.
+
+The chapters that follow give the formats (:doc:`formats`), everything seen at the ports and registers (:doc:`interface`), the partitions and their buses (:doc:`partitions`), and the logic of each level (:doc:`top`, :doc:`order`, :doc:`lane`).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Macros
+     - Utilization target
+   * - ``fce_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - slot descriptors, AXI4 manager, sector buffer, extractor, rebuild, write-back
+     - 2 x fakeram_256x128
+     - 48%
+   * - ``fce_order``
+     - ``u_order``
+     - metadata AXI4 manager, line buffer, tile pick, dispatch, line completion, rewrite
+     - 2 x fakeram7_64x256
+     - 56%
+   * - ``fce_top``
+     - top
+     - APB registers, start handshake, sequencer, in-flight table, color-backend port, reset synchronizers, port buffers, scan links
+     - none
+     -
+
+Both partitions are hardened once, and the four lanes are copies of one block.
+Signal routing uses M1 to M6 inside a partition and M1 to M7 at the top.
+Utilization is standard-cell area, taps included and filler and decap excluded, over the core area less the macro footprints, measured on the routed database.
+The sign-off tool's own ``utilisation_pct`` counts the macros as well, so both figures are reported.
+
+The sizing parameter is ``TABLE_DEPTH``, the number of in-flight table entries: 64 planned, 32 to 96 accepted, a multiple of 4.
+Each lane owns ``TABLE_DEPTH/4`` entries and as many buffer slots.
+The estimates are 20,000 cells per lane, 21,000 in the order partition and about 14,000 at the top.
+The top's figure includes its port buffers (about 3,900 for the five AXI4 ports and the rest) and a 64-entry table of about 8,500 cells.
+Measured figures are in the run records, and the README states the depth chosen and the total against the 111,000 planned.
+
+Throughput
+----------
+
+A lane writes one 256-bit beat per cycle, so it finishes an RGBA8 tile every 8 cycles and the four lanes together one every 2 cycles.
+A table entry lives from the tile's allocation to its release.
+By Little's law, ``TABLE_DEPTH`` entries sustain one tile every two cycles while that lifetime stays under ``2 x TABLE_DEPTH`` cycles, 128 at 64 entries.
+This lifetime is the tile's L2 round trip.
+It is made of the L2 slice's read latency R, its write-response latency W and the engine's own cycles between and around them, about 22 for a compressed tile and 12 for a cleared one.
+At 64 entries a compressed tile is therefore covered while ``R + W`` stays under about 106 cycles, and a cleared tile while ``W`` stays under about 116.
+The covered round trip scales with the depth: 64 cycles at 32 entries, 192 at 96.
+
+A compressed RGBA8 tile of at most three sectors passes the sector buffer's single port six times, three writes and three reads, against eight write beats, so the port is at most 75% busy at the full write rate.
+
+The sustained workload of the testbench runs an RGBA8 surface of cleared and compressed tiles at the largest L2 latencies that keep every round trip under ``2 x TABLE_DEPTH``, and prints the cycles per 1,000 tiles in steady state.
+The target is 2,000 at most.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - ``u_order/u_line_lo``, ``u_line_hi``
+     - fakeram7_64x256
+     - 64 x 256
+     - line buffer, bytes 0 to 31 and 32 to 63 of each line
+   * - ``u_laneN/u_sector_lo``, ``u_sector_hi``
+     - fakeram_256x128
+     - 256 x 128
+     - sector buffer, bits 127 to 0 and 255 to 128 of each sector
+
+Each macro sits behind a wrapper (``fce_sram_64x256``, ``fce_sram_256x128``) with a behavioural model of the project's own in ``models/``, because the kit ships no model for fakeram7_64x256 and its model of fakeram_256x128 ORs writes.
+A read returns the old contents of the word in the cycle after the access, a write replaces the word, and the output holds while the macro is not enabled.
+Power for IR drop is 3 mW per fakeram_256x128 and 2 mW per fakeram7_64x256.
+The views are typical only, so sign-off derates them by 10%.
+The kit's cells are about 1.5 times slower at SS than at TT, so the design allows about 320 ps for an SRAM read at SS rather than the derated 240 ps, registers every SRAM output before heavy logic, and keeps hold margin at the SRAM inputs at FF.
+Every figure that rests on these views is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Function mode
+     - Shift mode
+   * - ``clk``
+     - ``clk``
+     - 0.980 ns (1.02 GHz base revision), 0.943 ns (1.06 GHz revision)
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Modes are ``func`` and ``shift``.
+Uncertainty is 30 ps for setup and 8 ps for hold in both.
+Sign-off times SS (0.63 V, 100 C) with maximum RC for setup and FF with minimum RC for hold, with a 5% on-chip-variation derate early and late on cells and nets.
+
+``rst_n`` resets the ``clk`` domain and, as AXI4 requires, the subordinates that the engine drives.
+``presetn`` resets the ``pclk`` domain.
+The raw reset reaches every partition, and each partition and the top has its own two-flop synchronizer (``fce_reset_sync``) built from DFFASRHQNx1 cells that stay off the scan chains.
+It asserts asynchronously and releases on the clock.
+The logic behind it uses the synchronized reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset, so every AXI4 valid is low from the first clock edge after ``rst_n`` falls.
+
+The configuration registers live in the ``pclk`` domain.
+A start crosses to ``clk`` by a four-phase request and acknowledge that rests at both sides' reset values, so a reset on either side never creates a walk.
+The ``clk`` domain copies the configuration when it accepts a request, and only when idle, so the configuration is a qualified crossing.
+Status comes back through synchronizers: level flags one bit each, the line count in Gray code, and the first error address qualified by its flag.
+The outcome of a reset of each domain alone is given in :doc:`interface`.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Die-pin budget outside the engine (func)
+     - At 0.943 ns
+     - At 0.980 ns
+   * - ``lane0_axi_*`` to ``lane3_axi_*``
+     - 53.0% of the ``clk`` period
+     - 500 ps
+     - 520 ps
+   * - ``meta_axi_*``
+     - 44.52%
+     - 420 ps
+     - 436 ps
+   * - ``cb_*``
+     - 40.28%
+     - 380 ps
+     - 395 ps
+   * - ``apb_*``, ``irq``
+     - 5 ns of ``pclk``
+     -
+     -
+   * - ``scan_*``
+     - 50% of 10 ns in shift
+     -
+     -
+
+The base revision keeps the same fractions of its period.
+Every die port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+Every partition port is registered inside the partition next to its pin.
+A partition keeps at most 25% of the period between pin and register, so a path from one partition to another leaves half the period (471 ps at 0.943 ns) for the top's wires and buffers.
+For a die pin the top keeps at most 10% of the period (94 ps) for its port buffer and wire, so a lane's AXI4 input reaches the lane's pin at 63% of the period and the lane's own 25% leaves 12% spare.
+The ``cb_`` address is captured in a register of the top next to the north-edge pins, where 40.28% outside and the top's 10% leave half the period for the capture.
+
+The trial netlist must reach a placed setup slack of +20 ps or better against 0.943 ns at SS, with scan flip-flops, clock gates, OCV, uncertainty and the SRAM derate in.
+Its worst path then needs at most 923 ps, which leaves 57 ps of the 980 ps base period for the clock tree and routing before the netlist is frozen.
+
+Floorplan
+---------
+
+The die is a rectangle of two rows.
+The south row holds lanes 0 to 3 from west to east, with at most 8 um between them.
+Each lane's AXI4 pins are on its south edge, directly above its die pins.
+The two sector SRAMs stand at the lane's west and east edges, mirrored so that their pin edges face a central datapath column.
+The extractor and rebuild stages sit in that column with the R and W channel registers below it, and the slot descriptors and completion logic sit along the lane's north edge, where its pins to the order partition and the table are.
+
+The north row holds the top's own logic at its west end and the order partition to its east, at most 8 um above the lanes.
+The APB, clock and scan pins are on the west edge beside the top's logic, and the ``cb_`` pins on the north edge above the table.
+The order partition's metadata pins are on its north edge at the die edge, its two SRAMs face a central column, and its dispatch pins are on its south edge.
+The clock enters on the west edge and runs along the channel between the rows to the partitions' clock pins.
+A row of port buffers lies between each die edge and the blocks behind it.
+
+Sizes come from the first placement's cell area and the utilization targets, with allowance for what the flow adds before routing: about five hold buffers on each SRAM input, the clock tree and timing repair.
+At about 0.13 um2 a cell, a lane core is about 80 x 106 um, the order core about 145 x 58 um and the die about 360 x 180 um.
+The lane width is chosen so that the north row, top logic and order partition together, spans the same width as the four lanes.
+The measured sizes are in the run records.
+
+Power
+-----
+
+Each partition has M1 and M2 rails and straps on M5 and M6, and its supply pins are its M6 straps.
+The top adds M7 straps over the whole die, joined to the partitions' M6 pins and to its own cells' grid.
+The top is fed where the chip's M8 straps cross its M7 straps, one VDD and VSS pair every 20 um or wider, and its sign-off configuration names those points as sources.
+The specification's 3% static IR drop is shared out as 2% inside a partition and 1% at the top, because the drops of the levels add.
+
+Test
+----
+
+Scan is muxed-D.
+Flip-flops are swapped for SDFH cells and stitched by location in the flow, two chains per partition of at most 4,000 flip-flops each, with no chain crossing a clock domain and none through a reset synchronizer.
+The top links the partitions' chains and its own to ``scan_in`` and ``scan_out``.
+``scan_mode`` takes every reset from the reset pins.
+A simulation shifts a pattern through every chain.
+
+Revisions
+---------
+
+The netlist is frozen and signed off at 1.02 GHz.
+The 1.06 GHz revision is reached by timing ECO rounds on each level's routed database, with the RTL, floorplan, pins, SRAMs and clock tree unchanged.
+Cells may be resized and their threshold voltage swapped freely, but across all rounds at most 2% of a level's instances are added or moved, and SLVT stays at most 28% of each level's cells.
+The RTL is therefore pipelined for 0.943 ns from the start.
