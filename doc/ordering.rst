@@ -14,7 +14,7 @@ Running the models
 ------------------
 
 ``make -C murphi tools`` installs Rumur from the Debian archive when it is missing.
-``make -C murphi -j2 all`` runs every line of ``murphi/runs.tsv`` and ends with a tally line (``murphi: 33 passed, 0 failed``), and it exits non-zero when any line fails.
+``make -C murphi -j2 all`` runs every line of ``murphi/runs.tsv`` and ends with a tally line (``murphi: 36 passed, 0 failed``), and it exits non-zero when any line fails.
 A line names a run, the model, the expected outcome, options for Rumur and a sed edit of the model.
 A variant is the model with a few lines edited by that sed script, so the variants cannot drift from the model.
 
@@ -162,6 +162,10 @@ A write is held back when ``cb_stall`` rises within three edges of its transfer 
 A reset clears the engine, sets ``cb_stall`` and empties the write queue, since ``rst_n`` also resets the color backend.
 A run has at most one reset in mid-run, so that no state can satisfy a liveness property only by way of a reset.
 
+The constant ``LATE_COMPARE`` selects the arrangement of ``rtl/fce_top_table.sv`` instead.
+There the port register is followed by a second one, the table captures the bus at the allocation edge and writes the entry one edge later, and the compare runs in the cycle ending at *t* + 2 against the valid entries and the captured bus.
+The hits set the waiting bits at *t* + 2 and are also loaded straight into ``cb_stall``, next to the OR of the waiting bits, so that ``cb_stall`` still rises at *t* + 2.
+
 Two observers take their facts from the lanes and never from the table.
 The first marks every tile that is in flight after edge *t* + 1 with the address of the transfer at edge *t*, until the tile's release, and from the marks forms the ``cb_stall`` that :doc:`interface` defines.
 The second records, for each queued write, the tiles in flight at *t* + 1 whose write-back is still to come.
@@ -191,17 +195,18 @@ Rules checked
      - liveness
      -
 
-Covers show that a hit caught only by the bypass, a hit on a tile released at the compare edge, a stall held by two tiles, a miss while the stall is held and a held write all occur.
+Covers show that a hit caught only by the bypass (of the default arrangement), a hit on a tile released at the compare edge, a stall held by two tiles, a miss while the stall is held and a held write all occur.
 Deadlock detection is off, because ``clock`` can always fire with new inputs and a stuck table shows as a liveness failure instead.
 
 Variants
 ~~~~~~~~
 
+``pipeline_late`` has the late compare, and it passes.
 ``pipeline_dual`` lets the pick allocate two tiles in one cycle on two buses and bypasses both, and it passes.
 ``pipeline_pulse`` drops the waiting bits, so a hit raises ``cb_stall`` for one cycle only.
 ``pipeline_one_bypass`` allocates two tiles in one cycle and bypasses only the first bus.
-``pipeline_no_bypass`` compares against the valid entries only.
-The last three run with the timing invariant off, so that they fail on the data order itself, and each must fail.
+``pipeline_no_bypass`` compares against the valid entries only, and ``pipeline_late_no_bypass`` does the same with the late compare.
+The last four run with the timing invariant off, so that they fail on the data order itself, and each must fail.
 
 Left out
 ~~~~~~~~
@@ -230,17 +235,22 @@ State counts are exact and repeat from run to run, and the times are wall time o
      - no error
      - 79,766
      - 177,890
-     - 2.8 s
+     - 2.3 s
    * - ``pipeline``
      - no error
      - 144,834
      - 1,123,635
-     - 61 s
+     - 59 s
+   * - ``pipeline_late``
+     - no error
+     - 225,822
+     - 1,862,769
+     - 97 s
    * - ``pipeline_dual``
      - no error
      - 156,258
      - 1,220,411
-     - 146 s
+     - 154 s
    * - ``messages_lead2``
      - fails as expected
      - 1,293
@@ -250,22 +260,27 @@ State counts are exact and repeat from run to run, and the times are wall time o
      - fails as expected
      - 19,740
      - 46,921
-     - 1.1 s
+     - 1.0 s
    * - ``pipeline_one_bypass``
      - fails as expected
      - 10,782
      - 21,739
-     - 1.0 s
+     - 0.9 s
    * - ``pipeline_no_bypass``
      - fails as expected
      - 4,409
      - 6,506
      - 0.2 s
+   * - ``pipeline_late_no_bypass``
+     - fails as expected
+     - 4,919
+     - 7,046
+     - 0.2 s
 
 A state is 239 bits in the messages model and 99 bits in the pipeline model.
 No run needed cutting down to keep within five minutes.
 Neither model found an error in the design as specified.
-The whole table, with the checks of the checks below, takes about 4.6 minutes on two cores, most of it in compiling the verifiers.
+The whole table, with the checks of the checks below, takes about 5.5 minutes on two cores, most of it in compiling the verifiers.
 
 Decisions
 ---------
@@ -453,6 +468,7 @@ No bypass (``pipeline_no_bypass``)
      -
      - 0
 
+The late compare without its bypass (``pipeline_late_no_bypass``) fails the same way at the same edge.
 The hazard test covers this case with the sweep point that puts the transfer in the cycle before the tile's allocation, which the RTL catches only through the bypass.
 
 Checks of the checks
@@ -546,6 +562,9 @@ Their traces are in ``build/murphi`` and show only the break, so no testbench ca
    * - ``pipeline_no_commit``
      - the write queue never commits
      - write queue can drain
+   * - ``pipeline_late_waiting_only``
+     - late compare, with ``cb_stall`` loaded from the waiting bits only
+     - cb_stall follows its definition
 
 Covers are removed in the two "stall can fall" runs because an unreached cover ends a Rumur run before its liveness pass.
 The error "no free slot" in the pick helper of the pipeline model cannot be reached past the rule's guard and was not seen to fail.

@@ -9,6 +9,10 @@ const
   -- waiting bits hold cb_stall until release; false gives a one-cycle stall per hit
   STALL_HOLD : true;
 
+  -- compare a cycle later, behind a second port register and a capture of the bus,
+  -- with the hits also loaded straight into cb_stall
+  LATE_COMPARE : false;
+
   CHECK_TIMING : true;
 
 type
@@ -44,6 +48,13 @@ var
     addr : addr_t;
     write : write_t;
   end;
+
+  -- late compare only: second port register and the bus captured at allocation
+  probe : record
+    valid : boolean;
+    addr : addr_t;
+  end;
+  held : array [bus_t] of dispatch_t;
 
   entry : array [entry_t] of record
     valid : boolean;
@@ -147,6 +158,12 @@ begin
   end;
   undefine port;
   port.valid := false;
+  undefine probe;
+  probe.valid := false;
+  for b : bus_t do
+    undefine held[b];
+    held[b].valid := false;
+  end;
   for e : entry_t do
     undefine entry[e];
     entry[e].valid := false;
@@ -197,6 +214,11 @@ var
   hit : boolean;
   valid : boolean;
   next_bus : array [bus_t] of dispatch_t;
+  source : array [bus_t] of dispatch_t;
+  compare : record
+    valid : boolean;
+    addr : addr_t;
+  end;
   w : write_choice_t;
 begin
   -- write queue commit, seen against the stall of this cycle
@@ -223,6 +245,21 @@ begin
     next_bus[1].addr := pick1 - 1;
   end;
 
+  undefine compare;
+  if LATE_COMPARE then
+    compare.valid := probe.valid;
+    if probe.valid then
+      compare.addr := probe.addr;
+    end;
+    source := held;
+  else
+    compare.valid := port.valid;
+    if port.valid then
+      compare.addr := port.addr;
+    end;
+    source := bus;
+  end;
+
   stall := rst_q;
   expected := rst_q;
   for e : entry_t do
@@ -234,22 +271,25 @@ begin
     released := done.valid & done.slot = e;
     taken := false;
     for b : bus_t do
-      if bus[b].valid & bus[b].slot = e then
+      if source[b].valid & source[b].slot = e then
         taken := true;
       end;
     end;
 
-    -- compare of the port register against the entry and the bus writing it
+    -- compare against the entry and the bus writing it
     hit := false;
-    if port.valid then
+    if compare.valid then
       if entry[e].valid then
-        hit := entry[e].addr = port.addr;
+        hit := entry[e].addr = compare.addr;
       end;
       for b : bus_t do
-        if b < BYPASSES & bus[b].valid & bus[b].slot = e then
-          hit := hit | bus[b].addr = port.addr;
+        if b < BYPASSES & source[b].valid & source[b].slot = e then
+          hit := hit | source[b].addr = compare.addr;
         end;
       end;
+    end;
+    if LATE_COMPARE then
+      stall := stall | hit;
     end;
 
     -- table
@@ -260,8 +300,8 @@ begin
       undefine entry[e].addr;
     end;
     for b : bus_t do
-      if bus[b].valid & bus[b].slot = e then
-        entry[e].addr := bus[b].addr;
+      if source[b].valid & source[b].slot = e then
+        entry[e].addr := source[b].addr;
       end;
     end;
 
@@ -319,6 +359,15 @@ begin
     end;
   end;
 
+  if LATE_COMPARE then
+    undefine probe;
+    probe.valid := port.valid;
+    if port.valid then
+      probe.addr := port.addr;
+    end;
+    held := bus;
+  end;
+
   -- new transfer into the port register and the write queue
   undefine port;
   port.valid := false;
@@ -357,7 +406,7 @@ invariant "cb_stall follows its definition"
 
 invariant "table tracks the lane"
   forall e : entry_t do
-    entry[e].valid = (lane[e].state != IDLE) &
+    (entry[e].valid | exists b : bus_t do held[b].valid & held[b].slot = e end) = (lane[e].state != IDLE) &
     (entry[e].valid -> entry[e].addr = lane[e].addr)
   end;
 
