@@ -1,0 +1,104 @@
+module fce_top_handshake (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic req,
+  input  logic seen,
+  output logic ack,
+  output logic active,
+  output logic result,
+
+  input  logic [1:0] format,
+  input  logic [63:0] clear,
+  output logic [1:0] cfg_format,
+  output logic [63:0] cfg_clear,
+
+  output logic start,
+  output logic load,
+  input  logic walk_end,
+  output logic clear_errors
+);
+
+  typedef enum logic [2:0] {
+    CHECK,
+    IDLE,
+    LOAD,
+    WALK,
+    FINISH,
+    ACK,
+    RELEASE
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+
+  logic req_sync;
+  logic seen_sync;
+
+  fce_sync u_req_sync (
+    .clk(clk),
+    .d(req),
+    .q(req_sync)
+  );
+
+  fce_sync u_seen_sync (
+    .clk(clk),
+    .d(seen),
+    .q(seen_sync)
+  );
+
+  // the req synchronizer has no reset, so CHECK can trust it in the first cycle out of reset
+  always_comb begin
+    state_next = state;
+    case (state)
+      CHECK: state_next = req_sync ? FINISH : IDLE;
+      IDLE: if (req_sync) state_next = LOAD;
+      LOAD: state_next = WALK;
+      WALK: if (walk_end) state_next = FINISH;
+      FINISH: state_next = ACK;
+      ACK: if (seen_sync) state_next = RELEASE;
+      RELEASE: if (~seen_sync) state_next = IDLE;
+      default: state_next = CHECK;
+    endcase
+  end
+
+  assign start = (state == IDLE) & req_sync;
+  assign load = (state == LOAD);
+  assign clear_errors = (state == ACK) & seen_sync;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= CHECK;
+      ack <= 1'b0;
+      active <= 1'b0;
+    end else begin
+      state <= state_next;
+      ack <= (state_next == ACK);
+      active <= (state_next == WALK) | (state_next == FINISH) | (state_next == ACK);
+    end
+  end
+
+  // result is settled one cycle before ack rises
+  always_ff @(posedge clk) begin
+    if (state_next == FINISH) begin
+      result <= (state == CHECK);
+    end
+  end
+
+  // configuration copy, stable while req is high
+  logic copy_clk;
+
+  fce_top_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    cfg_format <= format;
+    cfg_clear <= clear;
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+module fce_top_status
+  import fce_pkg::*;
+#(
+  parameter int PROGRESS_BITS = 25
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic start,
+  input  logic clear_errors,
+
+  input  logic [LANES-1:0] done_valid,
+  input  logic [LANES-1:0][SLOT_BITS-1:0] done_slot,
+  input  logic [LANES-1:0][1:0] done_status,
+  input  logic [2:0] oerr_valid,
+  input  logic [63:0] oerr_addr,
+  input  logic line_passed,
+
+  output logic [LANES-1:0] lookup_valid,
+  output logic [LANES-1:0][SLOT_BITS-1:0] lookup_slot,
+  input  logic [63:8] lookup_addr,
+
+  output logic [4:0] error_flags,
+  output logic [63:0] error_address,
+  output logic [PROGRESS_BITS-1:0] progress_gray
+);
+
+  // completion and order error capture
+  logic [LANES-1:0][1:0] lane_error;
+  logic [2:0] order_error;
+  logic [63:0] order_address;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookup_slot[lane] <= done_slot[lane];
+    end
+    order_address <= oerr_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_error <= '0;
+      order_error <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_error[lane] <= done_valid[lane] ? done_status[lane] : 2'b00;
+      end
+      order_error <= oerr_valid;
+    end
+  end
+
+  // error events, lanes 0 to 3 ahead of the order partition
+  logic [LANES-1:0] lane_read;
+  logic [LANES-1:0] lane_write;
+  logic [4:0] events;
+  logic [63:0] first_address;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_read[lane] = (lane_error[lane] == DONE_READ_ERROR);
+      lane_write[lane] = (lane_error[lane] == DONE_WRITE_ERROR);
+    end
+  end
+
+  assign lookup_valid = lane_read | lane_write;
+  assign events = {order_error, |lane_write, |lane_read};
+  assign first_address = (lookup_valid != '0) ? {lookup_addr, 8'h00} : order_address;
+
+  // sticky for the walk, dropped with ack
+  always_ff @(posedge clk) begin
+    if (rst | clear_errors) begin
+      error_flags <= '0;
+    end else begin
+      error_flags <= error_flags | events;
+    end
+  end
+
+  logic address_clk;
+
+  fce_top_clock_gate u_address_gate (
+    .clk(clk),
+    .enable((error_flags == '0) & (events != '0)),
+    .scan_en(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    error_address <= first_address;
+  end
+
+  // lines passed, crossed in Gray code
+  logic passed_q;
+  logic [PROGRESS_BITS-1:0] progress_count;
+  logic [PROGRESS_BITS-1:0] progress_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passed_q <= 1'b0;
+    end else begin
+      passed_q <= line_passed;
+    end
+  end
+
+  assign progress_next = start ? '0 : progress_count + PROGRESS_BITS'(passed_q);
+
+  // no reset, so a reset of the clk domain keeps the last walk's count
+  always_ff @(posedge clk) begin
+    progress_count <= progress_next;
+    progress_gray <= progress_next ^ (progress_next >> 1);
+  end
+
+endmodule
