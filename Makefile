@@ -1,0 +1,66 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME
+
+WORK_HOME := $(CURDIR)/build/flow
+# two blocks side by side at 4 threads each stay within 8 cores
+NUM_CORES ?= 4
+# the platform sets its own list, so it is given whole on the command line;
+# DFFHQx4 has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+STAGE = $(PYTHON_EXE) scripts/flow_stage.py --cores $(NUM_CORES) --dont-use '$(DONT_USE)'
+RESULTS = $(WORK_HOME)/results/asap7
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: lane-synth lane-floorplan lane-gp lane-place
+lane-synth:
+	$(STAGE) fce_lane 1_synth
+lane-floorplan:
+	$(STAGE) fce_lane 2_4_floorplan_pdn
+lane-gp:
+	$(STAGE) fce_lane 3_3_place_gp
+lane-place:
+	$(STAGE) fce_lane 3_5_place_dp
+
+.PHONY: order-synth order-floorplan order-gp order-place
+order-synth:
+	$(STAGE) fce_order 1_synth
+order-floorplan:
+	$(STAGE) fce_order 2_4_floorplan_pdn
+order-gp:
+	$(STAGE) fce_order 3_3_place_gp
+order-place:
+	$(STAGE) fce_order 3_5_place_dp
+
+# both partitions, one per 4-thread job: make -j2 place
+.PHONY: place
+place: lane-place order-place
+
+# floorplan and scan targets on the placed databases
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-order
+check-floorplan: check-floorplan-lane check-floorplan-order
+check-floorplan-lane:
+	FCE_BLOCK=fce_lane FCE_DB=$(RESULTS)/fce_lane/base/3_place.odb FCE_STAGE=placed $(CHECK_FLOORPLAN)
+check-floorplan-order:
+	FCE_BLOCK=fce_order FCE_DB=$(RESULTS)/fce_order/base/3_place.odb FCE_STAGE=placed $(CHECK_FLOORPLAN)
+
+# the check must reject the kept bad floorplan for each of its planted faults
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	$(PYTHON_EXE) tests/cases/floorplan/run.py
+
+# fce_lane from RTL through global placement, then the constraint and layout gate
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory lane-gp NUM_CORES=8
+	FCE_BLOCK=fce_lane WORK_HOME=$(WORK_HOME) $(PYTHON_EXE) scripts/ci_flow_check.py
+
+# layout pictures for the run records
+.PHONY: images
+images:
+	for block in fce_lane fce_order; do \
+	  test -f $(RESULTS)/$$block/base/3_place.odb || continue; \
+	  FCE_DB=$(RESULTS)/$$block/base/3_place.odb FCE_IMAGE=$(WORK_HOME)/$$block.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl; \
+	done

@@ -1,0 +1,2 @@
+set scan_edge north
+source $::env(FCE_COMMON)/scan_stitch.tcl

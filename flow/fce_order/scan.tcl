@@ -1,0 +1,2 @@
+set scan_edge west
+source $::env(FCE_COMMON)/scan_stitch.tcl

@@ -1,0 +1,85 @@
+# constraint and layout gate on a globally placed partition
+# prints one section per check; ci_flow_check.py reads them
+set results $::env(FCE_RESULTS)
+set platform $::env(PLATFORM_DIR)
+
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner libraries} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $results/3_3_place_gp.odb
+source $platform/setRC.tcl
+
+puts "SECTION sdc"
+read_sdc $::env(FCE_SDC)
+puts "END sdc"
+
+puts "SECTION unconstrained"
+estimate_parasitics -placement
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks
+puts "unconstrained_count [llength [sta::unconstrained_endpoints]]"
+puts "END unconstrained"
+
+puts "SECTION macros"
+proc boxes_overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+puts "macro_count [llength $macros]"
+foreach inst $macros {
+  set box [$inst getBBox]
+  set problems {}
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+    lappend problems "status [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+      [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend problems "outside the core"
+  }
+  if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+    lappend problems "off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [boxes_overlap [$other getBBox] $box]} {
+      lappend problems "overlaps [$other getName]"
+    }
+  }
+  foreach cell [$block getInsts] {
+    if {![[$cell getMaster] isBlock] && [boxes_overlap [$cell getBBox] $box]} {
+      lappend problems "overlaps cell [$cell getName]"
+      break
+    }
+  }
+  puts "macro [$inst getName] [$inst getOrient] problems [llength $problems] $problems"
+}
+puts "END macros"
+
+puts "SECTION supply"
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "unconnected_supply_pins [llength $loose] [lrange $loose 0 9]"
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $results/ci_power_$net.rpt} message]} {
+    puts "grid $net failed $message"
+  } else {
+    puts "grid $net passed"
+  }
+}
+puts "END supply"
