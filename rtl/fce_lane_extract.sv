@@ -1,0 +1,692 @@
+module fce_lane_extract
+  import fce_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic [1:0] format,
+  input  logic [63:0] clear_color,
+
+  input  logic job_take,
+  input  logic job_clear,
+  input  logic [2:0] job_last,
+  output logic job_room_clear,
+  output logic job_room_fill,
+  output logic staging_free,
+  output logic fill_open,
+  input  logic write_credit,
+  output logic job_start,
+
+  input  logic capture_valid,
+  input  logic capture_staging,
+  input  logic [2:0] capture_sector,
+  input  logic [255:0] capture_data,
+
+  output logic axi_wvalid,
+  input  logic axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic axi_wlast
+);
+
+  logic wide;
+  logic single;
+
+  assign wide = format == FORMAT_RGBA16F;
+  assign single = format == FORMAT_R32;
+
+  // job slots, filled and drained alternately
+  logic fill_slot;
+  logic load_slot;
+  logic seq_slot;
+  logic [3:0] seq_beat;
+  logic [1:0] job_valid;
+  logic [1:0] job_ready;
+  logic [1:0] job_cleared;
+  logic [2:0] job_last_sector [2];
+  logic [1:0] buffer_busy;
+  logic [1:0] busy_set;
+  logic [1:0] busy_clear;
+  logic [5:0] sector_present;
+
+  logic advance;
+  logic issue;
+  logic seq_last;
+  logic buffer_release;
+  logic header_capture;
+  logic header_valid;
+  logic header_slot;
+  logic [2:0] capture_index;
+
+  // a half counts as free in the cycle its last beat leaves the buffer
+  logic [1:0] buffer_free;
+  logic move_pending;
+  logic move;
+  logic [255:0] staging;
+  logic header_take;
+
+  assign buffer_free = ~buffer_busy | busy_clear;
+  assign job_room_clear = ~job_valid[fill_slot];
+  assign job_room_fill = ~job_valid[fill_slot] & buffer_free == 2'b11;
+
+  // rgba8 and r32 keep one tile in each half of the buffer, its first sector
+  // moved in from staging once the half is free; rgba16f fills all of it
+  assign move = move_pending & buffer_free[load_slot];
+  assign fill_open = wide | ~move_pending | move;
+  assign staging_free = ~move_pending;
+
+  assign capture_index = wide | ~load_slot ? capture_sector : capture_sector + 3'd3;
+  assign header_capture = wide & capture_valid & capture_sector == (job_last_sector[load_slot] != 3'd0 ? 3'd1 : 3'd0);
+  assign header_take = job_take & ~job_clear & ~wide;
+
+  assign busy_set = job_take & ~job_clear & wide ? 2'b11 : move ? {load_slot, ~load_slot} : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_slot <= 1'b0;
+      seq_slot <= 1'b0;
+      seq_beat <= '0;
+      job_valid <= '0;
+      buffer_busy <= '0;
+      header_valid <= 1'b0;
+      move_pending <= 1'b0;
+    end else begin
+      header_valid <= header_capture | header_take;
+      buffer_busy <= (buffer_busy & ~busy_clear) | busy_set;
+      if (issue) begin
+        if (seq_last) begin
+          seq_slot <= ~seq_slot;
+          seq_beat <= '0;
+          job_valid[seq_slot] <= 1'b0;
+        end else begin
+          seq_beat <= seq_beat + 4'd1;
+        end
+      end
+      if (job_take) begin
+        fill_slot <= ~fill_slot;
+        job_valid[fill_slot] <= 1'b1;
+      end
+      if (header_take)
+        move_pending <= 1'b1;
+      else if (move)
+        move_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      job_cleared[fill_slot] <= job_clear;
+      job_last_sector[fill_slot] <= job_last;
+      job_ready[fill_slot] <= job_clear;
+      if (~job_clear)
+        load_slot <= fill_slot;
+    end
+    if (header_valid)
+      job_ready[header_slot] <= 1'b1;
+    header_slot <= header_take ? fill_slot : load_slot;
+  end
+
+  // sector buffer and its presence bits
+  logic [255:0] buffer [6];
+  logic [1535:0] tile;
+
+  always_ff @(posedge clk) begin
+    if (capture_valid & ~capture_staging)
+      sector_present[capture_index] <= 1'b1;
+    if (job_take & ~job_clear & wide)
+      sector_present <= '0;
+    if (move) begin
+      if (load_slot)
+        sector_present[5:3] <= 3'b001;
+      else
+        sector_present[2:0] <= 3'b001;
+    end
+  end
+
+  logic staging_clk;
+
+  fce_lane_clock_gate u_staging_gate (
+    .clk(clk),
+    .enable(capture_valid & capture_staging),
+    .scan_en(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging <= capture_data;
+  end
+
+  for (genvar s = 0; s < 6; s++) begin : g_sector
+    logic sector_clk;
+    logic captured;
+    logic moved;
+    logic [255:0] sector;
+
+    assign captured = capture_valid & ~capture_staging & capture_index == 3'(s);
+
+    if (s % 3 == 0) begin : g_staged
+      assign moved = move & load_slot == 1'(s / 3);
+
+      always_ff @(posedge sector_clk) begin
+        sector <= moved ? staging : capture_data;
+      end
+    end else begin : g_loaded
+      assign moved = 1'b0;
+
+      always_ff @(posedge sector_clk) begin
+        sector <= capture_data;
+      end
+    end
+
+    fce_lane_clock_gate u_gate (
+      .clk(clk),
+      .enable(moved | captured),
+      .scan_en(scan_en),
+      .gated_clk(sector_clk)
+    );
+
+    assign buffer[s] = sector;
+  end
+
+  assign tile = {buffer[5], buffer[4], buffer[3], buffer[2], buffer[1], buffer[0]};
+
+  // header decode, in two steps: widths and sums, then block starts
+  logic header_upper;
+  logic header_step;
+  logic header_step_slot;
+  logic [335:0] header_bits;
+  logic [3:0][3:0][5:0] header_width;
+  logic [3:0][6:0] header_sum;
+  logic [3:2][11:0] header_start;
+
+  assign header_upper = job_last_sector[header_slot] != 3'd0;
+  assign header_bits = wide ? {buffer[1][79:0] & {80{header_upper}}, buffer[0]} : {80'd0, staging};
+
+  for (genvar b = 0; b < 4; b++) begin : g_header
+    for (genvar c = 0; c < 4; c++) begin : g_channel
+      logic [3:0] raw8;
+      logic [4:0] raw16;
+      logic [3:0] clamp8;
+      logic [4:0] clamp16;
+
+      assign raw8 = header_bits[48*b + 32 + 4*c +: 4];
+      assign raw16 = header_bits[84*b + 64 + 5*c +: 5];
+      assign clamp8 = raw8 > 4'd8 ? 4'd8 : raw8;
+      assign clamp16 = raw16 > 5'd16 ? 5'd16 : raw16;
+
+      if (c == 0) begin : g_first
+        logic [5:0] raw32;
+        logic [5:0] clamp32;
+
+        assign raw32 = header_bits[38*b + 32 +: 6];
+        assign clamp32 = raw32 > 6'd32 ? 6'd32 : raw32;
+        assign header_width[b][c] = wide ? {1'b0, clamp16} : single ? clamp32 : {2'b00, clamp8};
+      end else begin : g_other
+        assign header_width[b][c] = wide ? {1'b0, clamp16} : single ? 6'd0 : {2'b00, clamp8};
+      end
+    end
+
+    assign header_sum[b] = 7'(header_width[b][0]) + 7'(header_width[b][1]) + 7'(header_width[b][2]) + 7'(header_width[b][3]);
+  end
+
+  logic [3:0][3:0][5:0] info_width [2];
+  logic [3:0][6:0] info_sum [2];
+  logic [3:2][11:0] info_start [2];
+
+  // block b starts 4 * H + 16 * (S_0 + ... + S_b-1) bits into the stream,
+  // 4 * H being 192, 336 or 152; blocks 2 and 3 are first used four beats
+  // into the tile, so their starts may come a cycle after the widths
+  logic [7:0] start_base;
+  logic [2:0][6:0] step_sum;
+
+  assign start_base = wide ? 8'd21 : single ? 8'd9 : 8'd12;
+  assign step_sum = info_sum[header_step_slot][2:0];
+  assign header_start[2] = {start_base + 8'(step_sum[0]) + 8'(step_sum[1]), single, 3'd0};
+  assign header_start[3] = {start_base + 8'(step_sum[0]) + 8'(step_sum[1]) + 8'(step_sum[2]), single, 3'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      header_step <= 1'b0;
+    else
+      header_step <= header_valid;
+    header_step_slot <= header_slot;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_info
+    logic width_clk;
+    logic start_clk;
+    logic [3:0][3:0][5:0] width;
+    logic [3:0][6:0] sum;
+    logic [3:2][11:0] start;
+
+    fce_lane_clock_gate u_width_gate (
+      .clk(clk),
+      .enable(header_valid & header_slot == 1'(h)),
+      .scan_en(scan_en),
+      .gated_clk(width_clk)
+    );
+
+    fce_lane_clock_gate u_start_gate (
+      .clk(clk),
+      .enable(header_step & header_step_slot == 1'(h)),
+      .scan_en(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    always_ff @(posedge width_clk) begin
+      width <= header_width;
+      sum <= header_sum;
+    end
+
+    always_ff @(posedge start_clk) begin
+      start <= header_start;
+    end
+
+    assign info_width[h] = width;
+    assign info_sum[h] = sum;
+    assign info_start[h] = start;
+  end
+
+  // every stage register below moves only when the pipeline advances
+  logic advance_clk;
+
+  fce_lane_clock_gate u_advance_gate (
+    .clk(clk),
+    .enable(advance),
+    .scan_en(scan_en),
+    .gated_clk(advance_clk)
+  );
+
+  // stage 0: beat sequence and block row offsets; the rows of a block follow
+  // one another, so each row starts 4 * S_b after the one before
+  logic [12:0] stream_start;
+  logic first_row;
+  logic [1:0][12:0] seq_row;
+  logic [1:0][1:0] s0_block;
+  logic [1:0][12:0] s0_row_start;
+  logic [1:0][12:0] s0_offset;
+  logic [1:0][3:0][5:0] s0_width;
+  logic [1:0][6:0] s0_sum;
+  logic [1:0][5:0] s0_pair;
+  logic [1:0][3:1][7:0] s0_step;
+
+  assign seq_last = wide ? seq_beat == 4'd15 : seq_beat[2:0] == 3'd7;
+  assign issue = advance & job_valid[seq_slot] & job_ready[seq_slot] & (seq_beat != 4'd0 | write_credit);
+  assign job_start = issue & seq_beat == 4'd0;
+
+  assign stream_start = wide ? 13'd336 : single ? 13'd152 : 13'd192;
+  assign first_row = wide ? seq_beat[2:1] == 2'd0 : seq_beat[1:0] == 2'd0;
+
+  for (genvar w = 0; w < 2; w++) begin : g_stage0
+    logic lane;
+    logic [12:0] block_start;
+    logic [7:0] sum;
+
+    // rgba8 and r32 rows are kept per window, rgba16f rows per block column
+    assign lane = wide ? seq_beat[0] : 1'(w);
+    assign s0_block[w] = wide ? {seq_beat[3], seq_beat[0]} : {seq_beat[2], 1'(w)};
+    assign block_start = s0_block[w] == 2'd0 ? stream_start
+                       : s0_block[w] == 2'd1 ? {1'b0, start_base + 8'(info_sum[seq_slot][0]), single, 3'd0}
+                       : {1'b0, info_start[seq_slot][s0_block[w]]};
+    assign s0_row_start[w] = first_row ? block_start : seq_row[lane];
+    assign s0_sum[w] = info_sum[seq_slot][s0_block[w]];
+    assign s0_width[w] = job_cleared[seq_slot] ? '0 : info_width[seq_slot][s0_block[w]];
+    assign s0_pair[w] = s0_width[w][0] + s0_width[w][1];
+
+    // rgba16f window 1 holds pixels 2-3 of the same row
+    if (w == 0) begin : g_first
+      assign s0_offset[w] = s0_row_start[w];
+    end else begin : g_second
+      assign s0_offset[w] = wide ? s0_row_start[0] + {5'd0, s0_sum[w], 1'b0} : s0_row_start[w];
+    end
+
+    // word starts past the row start: rgba8 and r32 pixels, or the two
+    // halves of each rgba16f pixel
+    assign sum = {1'b0, s0_sum[w]};
+    assign s0_step[w][1] = wide ? {2'd0, s0_pair[w]} : sum;
+    assign s0_step[w][2] = wide ? sum : {sum[6:0], 1'b0};
+    assign s0_step[w][3] = sum + (wide ? {2'd0, s0_pair[w]} : {sum[6:0], 1'b0});
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      if (wide)
+        seq_row[seq_beat[0]] <= s0_row_start[0] + {4'd0, s0_sum[0], 2'd0};
+      else begin
+        seq_row[0] <= s0_row_start[0] + {4'd0, s0_sum[0], 2'd0};
+        seq_row[1] <= s0_row_start[1] + {4'd0, s0_sum[1], 2'd0};
+      end
+    end
+  end
+
+  logic s1_valid;
+  logic s1_last;
+  logic s1_clear;
+  logic s1_slot;
+  logic [2:0] s1_sector_last;
+  logic [1:0][1:0] s1_block;
+  logic [1:0][12:0] s1_offset;
+  logic [1:0][3:0][5:0] s1_width;
+  logic [1:0][5:0] s1_pair;
+  logic [1:0][3:1][7:0] s1_step;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s1_valid <= 1'b0;
+    else if (advance)
+      s1_valid <= issue;
+  end
+
+  always_ff @(posedge advance_clk) begin
+    s1_last <= seq_last;
+    s1_clear <= job_cleared[seq_slot];
+    s1_slot <= seq_slot;
+    s1_sector_last <= job_last_sector[seq_slot];
+    s1_block <= s0_block;
+    s1_offset <= s0_offset;
+    s1_width <= s0_width;
+    s1_pair <= s0_pair;
+    s1_step <= s0_step;
+  end
+
+  // stage 1: chunk selects, word starts, split amounts, base select
+  logic [1:0][11:0] s1_select_low;
+  logic [1:0][11:0] s1_select_high;
+  logic [1:0][3:0][7:0] s1_word_start;
+  logic [1:0][1:0][4:0] s1_word_split;
+  logic [1:0][1:0][3:0] s1_half_split;
+  logic [1:0][12:0] s1_base_select;
+  logic [5:0] s1_need;
+
+  for (genvar w = 0; w < 2; w++) begin : g_stage1
+    logic [5:0] chunk;
+    logic [11:0] hit;
+    logic [11:0] local_low;
+    logic [11:0] local_high;
+    logic [7:0] fine;
+    logic [1:0] pick;
+
+    assign chunk = s1_offset[w][12:7];
+
+    for (genvar i = 0; i < 12; i++) begin : g_chunk
+      logic allowed;
+
+      assign hit[i] = chunk == 6'(i);
+      if (i < 2) begin : g_first_sector
+        assign allowed = ~s1_clear;
+      end else begin : g_later_sector
+        assign allowed = ~s1_clear & s1_sector_last >= 3'(i / 2);
+      end
+      assign local_low[i] = hit[i] & allowed;
+      if (i == 0) begin : g_first
+        assign local_high[i] = 1'b0;
+      end else begin : g_next
+        assign local_high[i] = hit[i-1] & allowed;
+      end
+    end
+
+    assign s1_select_low[w] = wide ? local_low : s1_slot ? {local_low[5:0], 6'd0} : {6'd0, local_low[5:0]};
+    assign s1_select_high[w] = wide ? local_high : s1_slot ? {local_high[5:0], 6'd0} : {6'd0, local_high[5:0]};
+
+    assign fine = {1'b0, s1_offset[w][6:0]};
+    assign s1_word_start[w][0] = fine;
+    assign s1_word_start[w][1] = fine + s1_step[w][1];
+    assign s1_word_start[w][2] = fine + s1_step[w][2];
+    assign s1_word_start[w][3] = fine + s1_step[w][3];
+
+    assign s1_word_split[w][0] = wide ? s1_width[w][0][4:0] : single ? 5'd16 : s1_pair[w][4:0];
+    assign s1_word_split[w][1] = wide ? s1_width[w][2][4:0] : single ? 5'd16 : s1_pair[w][4:0];
+    assign s1_half_split[w][0] = wide | single ? 4'd8 : s1_width[w][0][3:0];
+    assign s1_half_split[w][1] = wide | single ? 4'd8 : s1_width[w][2][3:0];
+
+    // base candidates: 0-3 rgba8, 4-7 r32, 8-11 rgba16f, 12 the clear color
+    assign pick = wide ? s1_block[w] : {s1_slot, s1_block[w][1]};
+
+    for (genvar j = 0; j < 4; j++) begin : g_base
+      assign s1_base_select[w][j] = ~s1_clear & ~wide & ~single & pick == 2'(j);
+      assign s1_base_select[w][4+j] = ~s1_clear & single & pick == 2'(j);
+      assign s1_base_select[w][8+j] = ~s1_clear & wide & pick == 2'(j);
+    end
+    assign s1_base_select[w][12] = s1_clear;
+  end
+
+  // the bases of an rgba8 or r32 tile lie in its first sector
+  for (genvar s = 0; s < 6; s++) begin : g_need
+    logic base_sector;
+
+    if (s % 3 == 0) begin : g_first
+      assign base_sector = ~wide & ~s1_clear & s1_slot == 1'(s / 3);
+    end else begin : g_other
+      assign base_sector = 1'b0;
+    end
+
+    assign s1_need[s] = base_sector | (|{s1_select_low[0][2*s +: 2], s1_select_high[0][2*s +: 2], s1_select_low[1][2*s +: 2], s1_select_high[1][2*s +: 2]});
+  end
+
+  logic s2_valid;
+  logic s2_last;
+  logic s2_clear;
+  logic s2_slot;
+  logic s2_upper;
+  logic [5:0] s2_need;
+  logic [1:0][11:0] s2_select_low;
+  logic [1:0][11:0] s2_select_high;
+  logic [1:0][3:0][7:0] s2_word_start;
+  logic [1:0][1:0][4:0] s2_word_split;
+  logic [1:0][1:0][3:0] s2_half_split;
+  logic [1:0][3:0][5:0] s2_width;
+  logic [1:0][12:0] s2_base_select;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s2_valid <= 1'b0;
+    else if (advance)
+      s2_valid <= s1_valid;
+  end
+
+  always_ff @(posedge advance_clk) begin
+    s2_last <= s1_last;
+    s2_clear <= s1_clear;
+    s2_slot <= s1_slot;
+    s2_upper <= s1_sector_last != 3'd0;
+    s2_need <= s1_need;
+    s2_select_low <= s1_select_low;
+    s2_select_high <= s1_select_high;
+    s2_word_start <= s1_word_start;
+    s2_word_split <= s1_word_split;
+    s2_half_split <= s1_half_split;
+    s2_width <= s1_width;
+    s2_base_select <= s1_base_select;
+  end
+
+  // stage 2: words and base from the buffer; a beat waits here for missing sectors
+  logic missing;
+  logic skid_valid;
+  logic [1:0][127:0] s2_words;
+  logic [1:0][63:0] s2_base;
+
+  assign missing = s2_valid & |(s2_need & ~sector_present);
+  assign advance = ~skid_valid & ~missing;
+  assign buffer_release = advance & s2_valid & s2_last & ~s2_clear;
+  assign busy_clear = ~buffer_release ? 2'b00 : wide ? 2'b11 : {s2_slot, ~s2_slot};
+
+  for (genvar w = 0; w < 2; w++) begin : g_stage2
+    logic [31:0] base_low;
+    logic [31:0] base_high;
+
+    fce_lane_slice u_slice (
+      .tile(tile),
+      .select_low(s2_select_low[w]),
+      .select_high(s2_select_high[w]),
+      .start(s2_word_start[w]),
+      .words(s2_words[w])
+    );
+
+    always_comb begin
+      base_low = {32{s2_base_select[w][12]}} & clear_color[31:0];
+      base_high = {32{s2_base_select[w][12]}} & (wide ? clear_color[63:32] : clear_color[31:0]);
+      for (int j = 0; j < 4; j++) begin
+        base_low = base_low | ({32{s2_base_select[w][j]}} & tile[768*(j/2) + 48*(2*(j%2) + w) +: 32]);
+        base_high = base_high | ({32{s2_base_select[w][j]}} & tile[768*(j/2) + 48*(2*(j%2) + w) +: 32]);
+        base_low = base_low | ({32{s2_base_select[w][4+j]}} & tile[768*(j/2) + 38*(2*(j%2) + w) +: 32]);
+        base_high = base_high | ({32{s2_base_select[w][4+j]}} & tile[768*(j/2) + 38*(2*(j%2) + w) +: 32]);
+      end
+      base_low = base_low | ({32{s2_base_select[w][8]}} & tile[0 +: 32]);
+      base_high = base_high | ({32{s2_base_select[w][8]}} & tile[32 +: 32]);
+      base_low = base_low | ({32{s2_base_select[w][9]}} & tile[84 +: 32]);
+      base_high = base_high | ({32{s2_base_select[w][9]}} & tile[116 +: 32]);
+      base_low = base_low | ({32{s2_base_select[w][10]}} & tile[168 +: 32]);
+      base_high = base_high | ({32{s2_base_select[w][10]}} & tile[200 +: 32]);
+      // block 3 of a one-sector rgba16f tile has its base mostly beyond the stream
+      base_low = base_low | ({32{s2_base_select[w][11]}} & {tile[283:256] & {28{s2_upper}}, tile[255:252]});
+      base_high = base_high | ({32{s2_base_select[w][11] & s2_upper}} & tile[284 +: 32]);
+    end
+
+    assign s2_base[w] = {base_high, base_low};
+  end
+
+  logic s3_valid;
+  logic s3_last;
+  logic [1:0][127:0] s3_words;
+  logic [1:0][63:0] s3_base;
+  logic [1:0][1:0][4:0] s3_word_split;
+  logic [1:0][1:0][3:0] s3_half_split;
+  logic [1:0][3:0][5:0] s3_width;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s3_valid <= 1'b0;
+    else if (advance)
+      s3_valid <= s2_valid;
+  end
+
+  always_ff @(posedge advance_clk) begin
+    s3_last <= s2_last;
+    s3_words <= s2_words;
+    s3_base <= s2_base;
+    s3_word_split <= s2_word_split;
+    s3_half_split <= s2_half_split;
+    s3_width <= s2_width;
+  end
+
+  // stage 3: fields into lanes; the base loses each field's flipped top bit
+  logic [3:1] cut;
+  logic [1:0][127:0] s3_fields;
+  logic [1:0][63:0] s3_base_less;
+
+  assign cut = wide ? 3'b010 : single ? 3'b000 : 3'b111;
+
+  for (genvar w = 0; w < 2; w++) begin : g_stage3
+    fce_lane_unpack u_unpack (
+      .wide(wide),
+      .single(single),
+      .words(s3_words[w]),
+      .word_split(s3_word_split[w]),
+      .half_split(s3_half_split[w]),
+      .width(s3_width[w]),
+      .fields(s3_fields[w])
+    );
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_base
+      logic [31:0] top_bits;
+
+      // all ones from each field's top bit upward, which is minus that bit
+      for (genvar i = 0; i < 32; i++) begin : g_bit
+        logic [5:0] width8;
+        logic [5:0] width16;
+
+        assign width8 = s3_width[w][i/8];
+        assign width16 = s3_width[w][2*parity + i/16];
+        assign top_bits[i] = wide ? width16 != 6'd0 & width16 <= 6'(i % 16 + 1)
+                           : single ? s3_width[w][0] != 6'd0 & s3_width[w][0] <= 6'(i + 1)
+                           : width8 != 6'd0 & width8 <= 6'(i % 8 + 1);
+      end
+
+      fce_lane_add u_base (
+        .augend(s3_base[w][32*parity +: 32]),
+        .addend(top_bits),
+        .cut(cut),
+        .sum(s3_base_less[w][32*parity +: 32])
+      );
+    end
+  end
+
+  logic s4_valid;
+  logic s4_last;
+  logic [1:0][127:0] s4_fields;
+  logic [1:0][63:0] s4_base;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s4_valid <= 1'b0;
+    else if (advance)
+      s4_valid <= s3_valid;
+  end
+
+  always_ff @(posedge advance_clk) begin
+    s4_last <= s3_last;
+    s4_fields <= s3_fields;
+    s4_base <= s3_base_less;
+  end
+
+  // stage 4: base plus fields, carry cut at 8, 16 or 32 bits
+  logic [255:0] beat;
+
+  for (genvar w = 0; w < 2; w++) begin : g_stage4
+    for (genvar q = 0; q < 4; q++) begin : g_word
+      fce_lane_add u_add (
+        .augend(s4_base[w][32*(q%2) +: 32]),
+        .addend(s4_fields[w][32*q +: 32]),
+        .cut(cut),
+        .sum(beat[128*w + 32*q +: 32])
+      );
+    end
+  end
+
+  // write data register with one skid entry
+  logic push;
+  logic head_load;
+  logic head_clk;
+  logic skid_clk;
+  logic [255:0] skid_data;
+  logic skid_last;
+
+  assign push = advance & s4_valid;
+  assign head_load = ~axi_wvalid | axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_wvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (head_load) begin
+      axi_wvalid <= skid_valid | push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  fce_lane_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  fce_lane_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(push),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    axi_wdata <= skid_valid ? skid_data : beat;
+    axi_wlast <= skid_valid ? skid_last : s4_last;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat;
+    skid_last <= s4_last;
+  end
+
+endmodule
