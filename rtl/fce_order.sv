@@ -71,7 +71,7 @@ module fce_order
 );
 
   localparam int TILES = 128;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
   localparam int QUEUE_WIDTH = 58 + 56 + 8;
   localparam int TILE_LOW_BITS = 24;
   localparam int LINE_WIDTH = LINE_SLOT_BITS + TILE_LOW_BITS + 8;
@@ -153,6 +153,7 @@ module fce_order
   // request queue
   logic [QUEUE_WIDTH-1:0] queue_head;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_count;
+  logic [AHEAD_BITS-1:0] line_count;
   logic queue_pop;
   logic [63:6] head_meta;
   logic [63:8] head_tile;
@@ -183,6 +184,7 @@ module fce_order
   logic [1:0][63:32] bank_tile;
   logic [1:0] bank_live;
   logic [1:0] bank_match;
+  logic bank_known;
   logic bank_ok;
   logic bank_choice;
   logic [LINE_SLOTS-1:0] line_grant;
@@ -202,13 +204,27 @@ module fce_order
   assign bank_live[1] = |(~line_free & line_bank);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    assign bank_match[bank] = bank_live[bank] && bank_meta[bank] == head_meta[63:16] && bank_tile[bank] == head_tile[63:32];
+    assign bank_match[bank] = bank_live[bank] && bank_meta[bank] == head_meta[63:16]
+                              && bank_tile[bank] == head_tile[63:32];
+  end
+
+  // The bank decision is registered. The head and the banks change only when the queue pops, and a
+  // release in between can only turn a wait into a pop one cycle late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_known <= 1'b0;
+    end else begin
+      bank_known <= queue_count != '0 && !queue_pop;
+    end
   end
 
   // a third distinct high part waits until one bank drains
-  assign bank_ok = (|bank_match) || !bank_live[0] || !bank_live[1];
-  assign bank_choice = bank_match[1] || (!bank_match[0] && bank_live[0]);
-  assign queue_pop = queue_count != '0 && !axi_arvalid && bank_ok && line_count != AHEAD_BITS'(AHEAD_LINES);
+  always_ff @(posedge clk) begin
+    bank_ok <= (|bank_match) || !bank_live[0] || !bank_live[1];
+    bank_choice <= bank_match[1] || (!bank_match[0] && bank_live[0]);
+  end
+
+  assign queue_pop = bank_known && bank_ok && !axi_arvalid && line_count != AHEAD_BITS'(AHEAD_LINES);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,7 +266,6 @@ module fce_order
   logic [AHEAD_LINES-1:0][LINE_WIDTH-1:0] line_entries;
   logic [LINE_WIDTH-1:0] line_head;
   logic [$clog2(AHEAD_LINES)-1:0] line_head_index;
-  logic [AHEAD_BITS-1:0] line_count;
   logic stage_start;
 
   fce_order_fifo #(
@@ -298,8 +313,9 @@ module fce_order
     end
   end
 
-  // line stage: read the next line, decode it and write it back with its work codes cleared
-  logic [511:0] stage_data;
+  // line stage: read the next line with its work codes cleared behind it, then report its code errors
+  logic [1:0][255:0] sram_rdata;
+  logic [1:0][5:0] sram_grant;
   logic stage_busy;
   logic [LINE_SLOT_BITS-1:0] stage_line;
   logic [55:0] stage_tile;
@@ -309,42 +325,74 @@ module fce_order
   logic [1:0] stage_wait;
   logic [1:0] stage_loaded;
   logic stage_decoded;
-  logic stage_work;
-  logic stage_bad;
-  logic [1:0] stage_zero;
+  logic stage_work_any;
+  logic [TILES-1:0][2:0] stage_class;
+  logic [TILES-1:0] stage_pending;
+  logic [TILES-1:0] stage_work;
+  logic [TILES-1:0] stage_bad;
   logic stage_ready;
-  logic stage_drop;
-  logic [LINE_SLOT_BITS-1:0] head_line;
-  logic [TILE_LOW_BITS+7:8] head_line_tile;
-  logic [63:8] head_line_addr;
-  logic [7:0] head_line_count;
-  logic [1:0][255:0] sram_rdata;
-  logic [1:0][5:0] sram_grant;
+  logic stage_droppable;
+  logic drop;
   logic pick_busy;
   logic promote;
-
-  // tile classes of the staged line
-  logic [TILES-1:0] work;
-  logic [TILES-1:0] bad;
-  logic [511:0] zero_data;
-
-  for (genvar k = 0; k < TILES; k++) begin : g_decode
-    logic [3:0] code;
-    logic valid;
-    logic is_work;
-
-    assign code = stage_data[4*k+:4];
-    assign valid = stage_count > 8'(k);
-    assign is_work = code == CODE_CLEARED
-                     || (code[3] && (wide ? !(code[2] && code[1]) : !code[2] && !(code[1] && code[0])));
-    assign work[k] = valid && is_work;
-    assign bad[k] = valid && !is_work && code != CODE_EXPANDED;
-    assign zero_data[4*k+:4] = work[k] ? CODE_EXPANDED : code;
-  end
+  logic [LINE_SLOT_BITS-1:0] head_line;
+  logic [TILE_LOW_BITS+7:8] head_line_tile;
+  logic [7:0] head_line_count;
+  logic [63:8] head_line_addr;
 
   assign {head_line, head_line_tile, head_line_count} = line_head;
   assign head_line_addr = {bank_tile[line_bank[head_line]], head_line_tile};
   assign stage_start = !stage_busy && returned != '0;
+
+  // tile classes straight from the line buffer output: 0 no work, 1 cleared, 2 to 7 compressed
+  logic [1:0][TILES/2-1:0][2:0] read_class;
+  logic [1:0][TILES/2-1:0] read_pending;
+  logic [1:0][TILES/2-1:0] read_work;
+
+  for (genvar half = 0; half < 2; half++) begin : g_decode
+    for (genvar k = 0; k < TILES / 2; k++) begin : g_tile
+      logic [3:0] code;
+      logic valid;
+      logic compressed;
+
+      assign code = sram_rdata[half][4*k+:4];
+      assign valid = stage_count > 8'(TILES / 2 * half + k);
+      assign compressed = code[3] && (wide ? !(code[2] && code[1]) : !code[2] && !(code[1] && code[0]));
+      assign read_class[half][k] = code == CODE_CLEARED ? 3'd1 : compressed ? code[2:0] + 3'd2 : 3'd0;
+      assign read_pending[half][k] = valid && code != CODE_EXPANDED;
+      assign read_work[half][k] = valid && (code == CODE_CLEARED || compressed);
+    end
+  end
+
+  for (genvar k = 0; k < TILES; k++) begin : g_kind
+    assign stage_work[k] = stage_pending[k] && stage_class[k] != 3'd0;
+    assign stage_bad[k] = stage_pending[k] && stage_class[k] == 3'd0;
+  end
+
+  // code errors, one a cycle, with the tile address a cycle later
+  logic [TILES-1:0] scan_grant;
+  logic [6:0] scan_next;
+  logic scan_any;
+  logic scan_valid;
+  logic [6:0] scan_index;
+  logic [55:0] scan_sum;
+  logic [63:8] scan_addr;
+
+  fce_order_first #(
+    .WIDTH(TILES)
+  ) u_scan (
+    .request(stage_bad & {TILES{stage_decoded}}),
+    .grant(scan_grant),
+    .index(scan_next),
+    .any(scan_any)
+  );
+
+  assign scan_sum = stage_tile + {49'd0, scan_index};
+  assign scan_addr = wide ? {scan_sum[54:0], 1'b0} : scan_sum;
+
+  assign stage_ready = stage_busy && stage_decoded && !scan_any && !scan_valid && stage_work_any;
+  assign stage_droppable = stage_busy
+                           && (stage_error || (stage_decoded && !scan_any && !scan_valid && !stage_work_any));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -353,34 +401,37 @@ module fce_order
       stage_wait <= '0;
       stage_loaded <= '0;
       stage_decoded <= 1'b0;
-      stage_zero <= '0;
+      scan_valid <= 1'b0;
+      drop <= 1'b0;
     end else if (stage_start) begin
       stage_busy <= 1'b1;
       stage_read <= line_error[head_line] ? 2'b00 : 2'b11;
       stage_wait <= '0;
       stage_loaded <= '0;
       stage_decoded <= 1'b0;
-      stage_zero <= '0;
     end else begin
-      if (promote || stage_drop) begin
+      if (promote || drop) begin
         stage_busy <= 1'b0;
       end
+
+      // the zero write follows its read at once, otherwise the half is read again
       for (int half = 0; half < 2; half++) begin
         if (sram_grant[half][5]) begin
           stage_read[half] <= 1'b0;
+        end else if (stage_wait[half] && !sram_grant[half][2]) begin
+          stage_read[half] <= 1'b1;
         end
-        if (sram_grant[half][3]) begin
-          stage_zero[half] <= 1'b0;
-        end
-        if (stage_wait[half]) begin
+        if (sram_grant[half][2]) begin
           stage_loaded[half] <= 1'b1;
         end
       end
       stage_wait <= {sram_grant[1][5], sram_grant[0][5]};
-      if (stage_loaded == 2'b11 && !stage_decoded) begin
+      if (stage_loaded == 2'b11) begin
         stage_decoded <= 1'b1;
-        stage_zero <= {|work[TILES-1:TILES/2], |work[TILES/2-1:0]};
       end
+
+      scan_valid <= scan_any;
+      drop <= stage_droppable && !pick_busy && !drop;
     end
   end
 
@@ -392,18 +443,19 @@ module fce_order
       stage_error <= line_error[head_line];
     end
     if (stage_loaded == 2'b11 && !stage_decoded) begin
-      stage_work <= |work;
-      stage_bad <= |bad;
+      stage_work_any <= |stage_work;
     end
     for (int half = 0; half < 2; half++) begin
       if (stage_wait[half]) begin
-        stage_data[256*half+:256] <= sram_rdata[half];
+        stage_class[TILES/2*half+:TILES/2] <= read_class[half];
+        stage_pending[TILES/2*half+:TILES/2] <= read_pending[half];
       end
     end
+    if (scan_any) begin
+      stage_pending <= stage_pending & ~scan_grant;
+    end
+    scan_index <= scan_next;
   end
-
-  assign stage_ready = stage_busy && stage_decoded && stage_zero == '0 && (stage_work || stage_bad);
-  assign stage_drop = stage_busy && (stage_error || (stage_decoded && !stage_work && !stage_bad)) && !pick_busy;
 
   // tile pick
   logic [LANES-1:0] lane_free;
@@ -411,9 +463,8 @@ module fce_order
   logic [LANES-1:0] allocate;
   logic [LINE_SLOT_BITS-1:0] pick_line;
   logic pick_last;
-  logic pick_last_work;
-  logic code_error;
-  logic [63:8] tile_addr;
+  logic line_done;
+  logic [LINE_SLOT_BITS-1:0] done_line;
   logic [6:0] disp_index;
 
   fce_order_pick u_pick (
@@ -421,8 +472,7 @@ module fce_order
     .rst(rst),
     .wide(wide),
     .next_ready(stage_ready),
-    .next_codes(stage_data),
-    .next_pending(work | bad),
+    .next_class(stage_class),
     .next_work(stage_work),
     .next_tile(stage_tile),
     .next_line(stage_line),
@@ -433,9 +483,8 @@ module fce_order
     .allocate(allocate),
     .line(pick_line),
     .last(pick_last),
-    .last_work(pick_last_work),
-    .code_error(code_error),
-    .tile_addr(tile_addr),
+    .line_done(line_done),
+    .done_line(done_line),
     .disp_valid(disp_valid),
     .disp_slot(disp_slot),
     .disp_tile_addr(disp_tile_addr),
@@ -459,7 +508,8 @@ module fce_order
     .rst(rst),
     .allocate(allocate),
     .line(pick_line),
-    .last_work(pick_last_work),
+    .line_done(line_done),
+    .done_line(done_line),
     .lane_free(lane_free),
     .lane_slot(lane_slot),
     .disp_valid(disp_valid),
@@ -475,7 +525,7 @@ module fce_order
     .restore_line(restore_line),
     .restore_index(restore_index),
     .restore_code(restore_code),
-    .restore_read_grant(sram_grant[restore_half][2]),
+    .restore_read_grant(sram_grant[restore_half][3]),
     .restore_write_grant(sram_grant[restore_half][1]),
     .clear_valid(clear_valid),
     .clear_line(clear_line),
@@ -491,6 +541,8 @@ module fce_order
 
   write_state_t write_state;
   logic [LINE_SLOTS-1:0] write_ready;
+  logic clear_taken;
+  logic [LINE_SLOT_BITS-1:0] clear_taken_line;
   logic [LINE_SLOT_BITS-1:0] write_next;
   logic write_any;
   logic [LINE_SLOT_BITS-1:0] write_line;
@@ -549,6 +601,7 @@ module fce_order
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ready <= '0;
+      clear_taken <= 1'b0;
       write_state <= WRITE_IDLE;
       write_fetch <= '0;
       write_held <= '0;
@@ -559,7 +612,8 @@ module fce_order
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
     end else begin
-      write_ready <= (write_ready | (clear_valid ? LINE_SLOTS'(1) << clear_line : '0))
+      clear_taken <= clear_valid;
+      write_ready <= (write_ready | (clear_taken ? LINE_SLOTS'(1) << clear_taken_line : '0))
                      & ~(write_select ? LINE_SLOTS'(1) << write_next : '0);
 
       for (int half = 0; half < 2; half++) begin
@@ -598,6 +652,7 @@ module fce_order
   end
 
   always_ff @(posedge clk) begin
+    clear_taken_line <= clear_line;
     if (write_select) begin
       write_line <= write_next;
     end
@@ -631,19 +686,14 @@ module fce_order
   logic response_fail;
   logic [LINE_SLOT_BITS-1:0] port_line;
 
-  assign drop_error = stage_drop && stage_error;
+  assign drop_error = drop && stage_error;
   assign response_fail = response_valid && response_error;
   assign port_busy = drop_error || response_fail;
   assign port_line = drop_error ? stage_line : response_fail ? write_head : write_line;
   assign port_addr = {bank_meta[line_bank[port_line]], line_meta[port_line]};
 
-  // line slot release: drop or error-only line, and write response
-  logic release_first;
-  logic [LINE_SLOT_BITS-1:0] release_first_line;
-
-  assign release_first = stage_drop || (pick_last && !pick_last_work);
-  assign release_first_line = stage_drop ? stage_line : pick_line;
-  assign line_release = (release_first ? LINE_SLOTS'(1) << release_first_line : '0)
+  // line slots come back with a drop or a write response
+  assign line_release = (drop ? LINE_SLOTS'(1) << stage_line : '0)
                         | (response_valid ? LINE_SLOTS'(1) << write_head : '0);
 
   // credits: two more requests must fit than have been taken
@@ -651,7 +701,7 @@ module fce_order
   logic [HOLD_BITS-1:0] held_next;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_next;
 
-  assign held_next = held_lines + HOLD_BITS'(request_taken) - HOLD_BITS'(release_first) - HOLD_BITS'(response_valid);
+  assign held_next = held_lines + HOLD_BITS'(request_taken) - HOLD_BITS'(drop) - HOLD_BITS'(response_valid);
   assign queue_next = queue_count + $bits(queue_count)'(request_taken) - $bits(queue_count)'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -665,30 +715,30 @@ module fce_order
       held_lines <= held_next;
       lreq_ready <= held_next <= HOLD_BITS'(LINE_SLOTS - 2) && queue_next <= $bits(queue_count)'(QUEUE_DEPTH - 2);
       order_idle <= !request_taken && held_lines == '0 && slots_free;
-      line_passed <= pick_last || stage_drop;
-      oerr_valid <= {code_error, response_fail, drop_error};
+      line_passed <= pick_last || drop;
+      oerr_valid <= {scan_valid, response_fail, drop_error};
     end
   end
 
   always_ff @(posedge clk) begin
-    oerr_addr <= port_busy ? {port_addr, 6'd0} : {tile_addr, 8'd0};
+    oerr_addr <= port_busy ? {port_addr, 6'd0} : {scan_addr, 8'd0};
   end
 
   // line buffer arbitration, per macro in priority order:
-  // read beat, restore write, restore read, zero write, rewrite read, stage read
+  // read beat, restore write, zero write, restore read, rewrite read, stage read
   logic [1:0][5:0] sram_request;
   logic [1:0] sram_ce;
   logic [1:0] sram_we;
   logic [1:0][5:0] sram_addr;
   logic [1:0][255:0] sram_wdata;
-  logic [1:0][255:0] restore_data;
+  logic [1:0][255:0] modify_data;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     assign sram_request[half] = {
       stage_read[half],
       write_fetch[half],
-      stage_zero[half],
       restore_read && restore_half == half[0],
+      stage_wait[half],
       restore_write && restore_half == half[0],
       read_valid && read_beat == half[0]
     };
@@ -702,22 +752,25 @@ module fce_order
       .any(sram_ce[half])
     );
 
-    for (genvar nibble = 0; nibble < 64; nibble++) begin : g_restore
-      assign restore_data[half][4*nibble+:4] = restore_index == 6'(nibble) ? restore_code
-                                               : sram_rdata[half][4*nibble+:4];
+    // read-modify-write of the half just read: clear the work codes, or put one code back
+    for (genvar nibble = 0; nibble < TILES / 2; nibble++) begin : g_modify
+      logic restore_here;
+
+      assign restore_here = restore_index == 6'(nibble);
+      assign modify_data[half][4*nibble+:4] = sram_grant[half][1]
+                                              ? (restore_here ? restore_code : sram_rdata[half][4*nibble+:4])
+                                              : read_work[half][nibble] ? CODE_EXPANDED : sram_rdata[half][4*nibble+:4];
     end
 
-    assign sram_we[half] = sram_grant[half][0] || sram_grant[half][1] || sram_grant[half][3];
+    assign sram_we[half] = sram_grant[half][0] || sram_grant[half][1] || sram_grant[half][2];
+    assign sram_wdata[half] = sram_grant[half][0] ? read_data : modify_data[half];
 
     always_comb begin
       sram_addr[half] = stage_line;
-      sram_wdata[half] = zero_data[256*half+:256];
       if (sram_grant[half][0]) begin
         sram_addr[half] = read_line;
-        sram_wdata[half] = read_data;
-      end else if (sram_grant[half][1] || sram_grant[half][2]) begin
+      end else if (sram_grant[half][1] || sram_grant[half][3]) begin
         sram_addr[half] = restore_line;
-        sram_wdata[half] = restore_data[half];
       end else if (sram_grant[half][4]) begin
         sram_addr[half] = write_line;
       end
@@ -749,6 +802,6 @@ module fce_order
   assert property (@(posedge clk) disable iff (rst) held_lines <= HOLD_BITS'(LINE_SLOTS));
   assert property (@(posedge clk) disable iff (rst) queue_pop |-> line_free != '0);
   assert property (@(posedge clk) disable iff (rst) read_valid |-> returned < line_count);
-  assert property (@(posedge clk) disable iff (rst) queue_pop |-> line_count < AHEAD_BITS'(AHEAD_LINES));
+  assert property (@(posedge clk) disable iff (rst) !(promote && drop));
 
 endmodule

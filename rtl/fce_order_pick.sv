@@ -7,9 +7,8 @@ module fce_order_pick
 
   // next line from the line stage
   input  logic next_ready,
-  input  logic [511:0] next_codes,
-  input  logic [127:0] next_pending,
-  input  logic next_work,
+  input  logic [127:0][2:0] next_class,
+  input  logic [127:0] next_work,
   input  logic [55:0] next_tile,
   input  logic [LINE_SLOT_BITS-1:0] next_line,
   output logic promote,
@@ -21,11 +20,8 @@ module fce_order_pick
   output logic [LANES-1:0] allocate,
   output logic [LINE_SLOT_BITS-1:0] line,
   output logic last,
-  output logic last_work,
-
-  // code error of the picked tile
-  output logic code_error,
-  output logic [63:8] tile_addr,
+  output logic line_done,
+  output logic [LINE_SLOT_BITS-1:0] done_line,
 
   // dispatch bus
   output logic [LANES-1:0] disp_valid,
@@ -39,103 +35,75 @@ module fce_order_pick
   localparam int GROUPS = 16;
   localparam int GROUP_TILES = 8;
 
-  // current line
-  logic [TILES-1:0] pending;
-  logic [4*TILES-1:0] codes;
+  // current line: the work mask stays whole, the live bits of one group sit in the window
+  logic [TILES-1:0] work;
+  logic [TILES-1:0][2:0] tile_class;
   logic [55:0] tile;
-  logic has_work;
-  logic [TILES-1:0] first;
-  logic go;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= '0;
-    end else if (promote) begin
-      pending <= next_pending;
-    end else if (go) begin
-      pending <= pending & ~first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (promote) begin
-      codes <= next_codes;
-      tile <= next_tile;
-      line <= next_line;
-      has_work <= next_work;
-    end
-  end
-
-  // pending tiles that are not work carry a code error
-  logic [TILES-1:0] error_tile;
-
-  for (genvar k = 0; k < TILES; k++) begin : g_class
-    logic [3:0] code;
-    logic below_three;
-    logic below_six;
-
-    assign code = codes[4*k+:4];
-    assign below_three = !code[2] && !(code[1] && code[0]);
-    assign below_six = !(code[2] && code[1]);
-    assign error_tile[k] = !(code == CODE_CLEARED || (code[3] && (wide ? below_six : below_three)));
-  end
-
-  // find first, groups of eight
-  logic [GROUPS-1:0] group_any;
-  logic [GROUPS-1:0] group_first;
+  logic [GROUP_TILES-1:0] window;
+  logic [GROUPS-1:0] group;
   logic [3:0] group_index;
-  logic [GROUPS-1:0][GROUP_TILES-1:0] inner_first;
-  logic [GROUP_TILES-1:0] residue_first;
-  logic [GROUP_TILES-1:0] residue_any;
-  logic [2:0] residue_index;
-  logic [6:0] index;
+  logic [7:0] group_low;
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic [GROUP_TILES-1:0] member;
+  // groups of the line after the current one
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_after;
+  logic [GROUPS-1:0] next_group;
+  logic [3:0] next_group_index;
+  logic more;
+  logic [GROUP_TILES-1:0] next_window;
 
-    assign member = pending[GROUP_TILES*group+:GROUP_TILES];
-    assign group_any[group] = |member;
-    assign inner_first[group][0] = member[0];
-
-    for (genvar j = 1; j < GROUP_TILES; j++) begin : g_inner
-      assign inner_first[group][j] = member[j] && !(|member[j-1:0]);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_any[g] = |work[GROUP_TILES*g+:GROUP_TILES];
+    if (g == 0) begin : g_first
+      assign group_after[g] = 1'b0;
+    end else begin : g_later
+      assign group_after[g] = |group[g-1:0];
     end
-
-    assign first[GROUP_TILES*group+:GROUP_TILES] = inner_first[group] & {GROUP_TILES{group_first[group]}};
   end
 
   fce_order_first #(
     .WIDTH(GROUPS)
-  ) u_group_first (
-    .request(group_any),
-    .grant(group_first),
-    .index(group_index),
+  ) u_next_group (
+    .request(group_any & group_after),
+    .grant(next_group),
+    .index(next_group_index),
+    .any(more)
+  );
+
+  always_comb begin
+    next_window = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      next_window |= next_group[g] ? work[GROUP_TILES*g+:GROUP_TILES] : '0;
+    end
+  end
+
+  // first group of the staged line
+  logic [GROUPS-1:0] stage_any;
+  logic [GROUPS-1:0] stage_group;
+  logic [3:0] stage_group_index;
+  logic [GROUP_TILES-1:0] stage_window;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_stage
+    assign stage_any[g] = |next_work[GROUP_TILES*g+:GROUP_TILES];
+  end
+
+  fce_order_first #(
+    .WIDTH(GROUPS)
+  ) u_stage_group (
+    .request(stage_any),
+    .grant(stage_group),
+    .index(stage_group_index),
     .any()
   );
 
-  for (genvar j = 0; j < GROUP_TILES; j++) begin : g_residue
-    logic [GROUPS-1:0] column;
-    logic [GROUPS-1:0] column_pending;
-
-    for (genvar group = 0; group < GROUPS; group++) begin : g_column
-      assign column[group] = inner_first[group][j];
-      assign column_pending[group] = pending[GROUP_TILES*group+j];
-    end
-
-    assign residue_first[j] = |(column & group_first);
-    assign residue_any[j] = |column_pending;
-  end
-
   always_comb begin
-    residue_index = '0;
-    for (int j = 0; j < GROUP_TILES; j++) begin
-      residue_index |= residue_first[j] ? 3'(j) : 3'd0;
+    stage_window = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      stage_window |= stage_group[g] ? next_work[GROUP_TILES*g+:GROUP_TILES] : '0;
     end
   end
 
-  assign index = {group_index, residue_index};
-
-  // lane of each residue: address bits 10:9 repeat every eight tiles
+  // lane of each window position: address bits 10:9 repeat every eight tiles
   logic [GROUP_TILES-1:0][LANES-1:0] lane_pattern;
 
   for (genvar j = 0; j < GROUP_TILES; j++) begin : g_pattern
@@ -147,90 +115,115 @@ module fce_order_pick
     assign lane_pattern[j] = LANES'(1) << (wide ? wide_lane : narrow_lane);
   end
 
-  // lane check of the first pending tile
+  // pick loop: first live tile of the window, its lane, a free slot
+  logic [GROUP_TILES-1:0] first;
   logic [LANES-1:0] lane_select;
   logic [LANES-1:0] lane_single;
-  logic first_error;
-  logic single_error;
-  logic single_go;
+  logic go;
+  logic single;
+  logic advance;
+  logic accept;
+
+  assign first[0] = window[0];
+
+  for (genvar j = 1; j < GROUP_TILES; j++) begin : g_first
+    assign first[j] = window[j] && !(|window[j-1:0]);
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [GROUP_TILES-1:0] lane_column;
+    logic [GROUP_TILES-1:0] column;
 
     for (genvar j = 0; j < GROUP_TILES; j++) begin : g_column
-      assign lane_column[j] = lane_pattern[j][lane];
+      assign column[j] = lane_pattern[j][lane];
     end
 
-    assign lane_select[lane] = |(residue_first & lane_column);
-    assign lane_single[lane] = |(residue_any & lane_column);
+    assign lane_select[lane] = |(first & column);
+    assign lane_single[lane] = |(window & column);
   end
 
-  assign first_error = |(first & error_tile);
-  assign allocate = lane_select & lane_free & {LANES{!first_error}};
-  assign go = first_error || (|allocate);
+  assign allocate = lane_select & lane_free;
+  assign go = |allocate;
+  assign single = busy && (window & (window - 8'd1)) == '0;
+  assign advance = single && go && more;
+  assign last = single && go && !more;
+  assign busy = |window;
 
-  // more than one pending tile, by pairs
-  for (genvar level = 0; level < 8; level++) begin : g_tree
-    localparam int NODES = TILES >> level;
+  // a lone tile needs no find-first, so the promote decision stays short
+  assign accept = !busy || (single && !more && (|(lane_single & lane_free)));
+  assign promote = next_ready && accept;
 
-    logic [NODES-1:0] node_any;
-    logic [NODES-1:0] node_many;
-
-    if (level == 0) begin : g_leaf
-      assign node_any = pending;
-      assign node_many = '0;
-    end else begin : g_node
-      for (genvar node = 0; node < NODES; node++) begin : g_pair
-        logic [1:0] child_any;
-        logic [1:0] child_many;
-
-        assign child_any = g_tree[level-1].node_any[2*node+:2];
-        assign child_many = g_tree[level-1].node_many[2*node+:2];
-        assign node_any[node] = |child_any;
-        assign node_many[node] = (|child_many) || (&child_any);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window <= '0;
+      line_done <= 1'b0;
+    end else begin
+      if (promote) begin
+        window <= stage_window;
+      end else if (advance) begin
+        window <= next_window;
+      end else if (go) begin
+        window <= window & ~first;
       end
+      line_done <= last;
     end
   end
 
-  logic pending_many;
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      work <= next_work;
+      tile_class <= next_class;
+      tile <= next_tile;
+      line <= next_line;
+      group <= stage_group;
+      group_index <= stage_group_index;
+      group_low <= {1'b0, next_tile[6:0]} + {1'b0, stage_group_index, 3'd0};
+    end else if (advance) begin
+      group <= next_group;
+      group_index <= next_group_index;
+      group_low <= {1'b0, tile[6:0]} + {1'b0, next_group_index, 3'd0};
+    end
+    done_line <= line;
+  end
 
-  assign pending_many = g_tree[7].node_many[0];
-  assign busy = g_tree[7].node_any[0];
-
-  // a lone pending tile needs no find-first, so the promote decision stays short
-  assign single_error = |(pending & error_tile);
-  assign single_go = single_error || (|(lane_single & lane_free));
-  assign promote = next_ready && (!busy || (!pending_many && single_go));
-
-  assign last = go && !pending_many;
-  assign last_work = last && has_work;
-  assign code_error = go && first_error;
-
-  // tile address
+  // tile address: the group offset is added ahead, the window position here
+  logic [2:0] position;
   logic [7:0] low_sum;
   logic [48:0] high_next;
   logic [55:0] tile_sum;
 
-  assign low_sum = {1'b0, tile[6:0]} + {1'b0, index};
+  always_comb begin
+    position = '0;
+    for (int j = 0; j < GROUP_TILES; j++) begin
+      position |= first[j] ? 3'(j) : 3'd0;
+    end
+  end
+
+  assign low_sum = {1'b0, group_low[6:0]} + {5'd0, position};
   assign high_next = tile[55:7] + 49'd1;
-  assign tile_sum = {low_sum[7] ? high_next : tile[55:7], low_sum[6:0]};
-  assign tile_addr = wide ? {tile_sum[54:0], 1'b0} : tile_sum;
+  assign tile_sum = {group_low[7] || low_sum[7] ? high_next : tile[55:7], low_sum[6:0]};
 
   // dispatch bus
+  logic [GROUP_TILES-1:0][2:0] window_class;
+  logic [2:0] class_select;
   logic [SLOT_BITS-1:0] slot_select;
-  logic [3:0] code_select;
 
   always_comb begin
-    slot_select = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      slot_select |= lane_select[lane] ? lane_slot[lane] : '0;
+    window_class = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int j = 0; j < GROUP_TILES; j++) begin
+        window_class[j] |= group[g] ? tile_class[GROUP_TILES*g+j] : 3'd0;
+      end
     end
   end
 
   always_comb begin
-    code_select = '0;
-    for (int k = 0; k < TILES; k++) begin
-      code_select |= first[k] ? codes[4*k+:4] : 4'd0;
+    class_select = '0;
+    slot_select = '0;
+    for (int j = 0; j < GROUP_TILES; j++) begin
+      class_select |= first[j] ? window_class[j] : 3'd0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      slot_select |= lane_select[lane] ? lane_slot[lane] : '0;
     end
   end
 
@@ -244,9 +237,11 @@ module fce_order_pick
 
   always_ff @(posedge clk) begin
     disp_slot <= slot_select;
-    disp_tile_addr <= tile_addr;
-    disp_code <= code_select;
-    disp_index <= index;
+    disp_tile_addr <= wide ? {tile_sum[54:0], 1'b0} : tile_sum;
+    disp_code <= class_select == 3'd1 ? CODE_CLEARED : {1'b1, class_select - 3'd2};
+    disp_index <= {group_index, position};
   end
+
+  assert property (@(posedge clk) disable iff (rst) promote |-> next_work != '0);
 
 endmodule

@@ -7,7 +7,8 @@ module fce_order_slots
   // pick
   input  logic [LANES-1:0] allocate,
   input  logic [LINE_SLOT_BITS-1:0] line,
-  input  logic last_work,
+  input  logic line_done,
+  input  logic [LINE_SLOT_BITS-1:0] done_line,
   output logic [LANES-1:0] lane_free,
   output logic [LANES-1:0][SLOT_BITS-1:0] lane_slot,
 
@@ -47,7 +48,7 @@ module fce_order_slots
   logic [ENTRIES-1:0] restore_pending;
   logic [LINE_SLOT_BITS-1:0] line_of [ENTRIES];
   logic [6:0] index_of [ENTRIES];
-  logic [3:0] code_of [ENTRIES];
+  logic [2:0] class_of [ENTRIES];
 
   // lowest free slot of each lane
   logic [ENTRIES-1:0] lowest;
@@ -149,7 +150,7 @@ module fce_order_slots
   assign restore_line = line_of[restore_entry];
   assign restore_half = index_of[restore_entry][6];
   assign restore_index = index_of[restore_entry][5:0];
-  assign restore_code = code_of[restore_entry];
+  assign restore_code = class_of[restore_entry] == 3'd1 ? CODE_CLEARED : {1'b1, class_of[restore_entry] - 3'd2};
   assign restore_clear = restore_done ? ENTRIES'(1) << restore_entry : '0;
 
   // slot state
@@ -171,7 +172,7 @@ module fce_order_slots
       end
       if (disp_entry[entry]) begin
         index_of[entry] <= disp_index;
-        code_of[entry] <= disp_code;
+        class_of[entry] <= disp_code == CODE_CLEARED ? 3'd1 : disp_code[2:0] + 3'd2;
       end
     end
   end
@@ -216,7 +217,7 @@ module fce_order_slots
       dirty <= '0;
       check_valid <= 1'b0;
     end else begin
-      waiting <= (waiting | (last_work ? LINE_SLOTS'(1) << line : '0))
+      waiting <= (waiting | (line_done ? LINE_SLOTS'(1) << done_line : '0))
                  & ~(check_pass ? LINE_SLOTS'(1) << check_line : '0);
       dirty <= (dirty & ~(check_any ? LINE_SLOTS'(1) << check_next : '0)) | dirty_set;
       check_valid <= check_any;

@@ -586,22 +586,31 @@ module fce_order_tb;
           end
         end
       end
+      // a line reports its code errors while it waits for the pick, so it is the current line or the next
       if (oerr_valid[2]) begin
         code_errors++;
-        if (passed >= line_total) begin
-          fail("code error beyond the last line");
-        end else begin
-          bad_seen[passed]++;
-          if (oerr_valid[1:0] != '0) begin
-            code_errors_unaddressed++;
-          end else begin
-            longint offset = longint'(oerr_addr) - line_tile[passed];
-            int k = int'(offset / tile_bytes());
-            if (offset < 0 || offset % tile_bytes() != 0 || k >= TILES || !bad_tile(passed, k) || bad_reported[passed][k]) begin
-              fail($sformatf("code error report %h for line %0d", oerr_addr, passed));
-            end else begin
-              bad_reported[passed][k] = 1'b1;
+        if (oerr_valid[1:0] != '0) begin
+          code_errors_unaddressed++;
+          if (passed < line_total) begin
+            int line = passed;
+            if (passed + 1 < line_total && bad_seen[passed] == bad_total(passed)) begin
+              line = passed + 1;
             end
+            bad_seen[line]++;
+          end
+        end else begin
+          bit found = 1'b0;
+          for (int line = passed; line < passed + 2 && line < line_total && !found; line++) begin
+            longint offset = longint'(oerr_addr) - line_tile[line];
+            int k = int'(offset / tile_bytes());
+            if (offset >= 0 && offset % tile_bytes() == 0 && k < TILES && bad_tile(line, k) && !bad_reported[line][k]) begin
+              bad_reported[line][k] = 1'b1;
+              bad_seen[line]++;
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            fail($sformatf("code error report %h for line %0d", oerr_addr, passed));
           end
         end
       end
@@ -774,8 +783,8 @@ module fce_order_tb;
       fail($sformatf("%0d gaps between dispatches within a line, %0d at line switches", gaps, switch_gaps));
     end
 
-    $display("seed %0d format %0d: %0d lines, %0d tiles in %0d cycles from the first dispatch, %0d rewrites, errors reported: %0d read, %0d write, %0d code (%0d unaddressed), %0d gaps, %0d line switch gaps (worst %0d cycles)",
-             seed, format, line_total, disp_total, cycle - first_disp_cycle, expected_rewrites,
+    $display("seed %0d format %0d: %0d lines taken in %0d cycles, %0d tiles in %0d cycles from the first dispatch, %0d rewrites, errors reported: %0d read, %0d write, %0d code (%0d unaddressed), %0d gaps, %0d line switch gaps (worst %0d cycles)",
+             seed, format, line_total, taken_cycle[$] - taken_cycle[0] + 1, disp_total, cycle - first_disp_cycle, expected_rewrites,
              read_errors, write_errors, code_errors, code_errors_unaddressed, gaps, switch_gaps, switch_worst);
     if (errors == 0) begin
       $display("PASS");

@@ -31,11 +31,17 @@ foreach cell $dont_use {
 
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib {*}$dont_use_args
 
+# the same mapping script, driver and load as the ORFS synthesis step
+set constr [open $out/abc.constr w]
+puts $constr "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constr "set_load 3.898"
+close $constr
+
 set abc_libs {}
 foreach lib $liberty {
   lappend abc_libs -liberty $lib
 }
-abc -D 943 {*}$abc_libs {*}$dont_use_args
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D 943 -constr $out/abc.constr {*}$abc_libs {*}$dont_use_args
 
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
