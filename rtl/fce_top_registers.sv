@@ -175,28 +175,43 @@ module fce_top_registers #(
     endcase
   end
 
-  // refusal
+  // decode in the setup phase, registered for the access phase
+  // the port budget leaves no time for a path from paddr to prdata, so both outputs are registers
+  logic setup;
   logic access;
   logic start_write;
   logic refused;
   logic write;
   logic start;
 
+  assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable & apb_pready;
   assign start_write = (apb_word == WORD_CTRL) & apb_pstrb[0] & apb_pwdata[0];
   assign refused = ~known | apb_pwrite & (read_only | configuration & busy | start_write & (busy | (format == 2'd3)));
-  assign write = access & apb_pwrite & ~refused;
+  assign write = access & apb_pwrite & ~apb_pslverr;
   assign start = write & start_write;
-
-  assign apb_prdata = read_data;
-  assign apb_pslverr = access & refused;
 
   always_ff @(posedge pclk) begin
     if (rst) begin
       apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
     end else begin
       apb_pready <= 1'b1;
+      apb_pslverr <= setup & refused;
     end
+  end
+
+  logic read_clk;
+
+  fce_top_clock_gate u_read_gate (
+    .clk(pclk),
+    .enable(setup),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    apb_prdata <= read_data;
   end
 
   // byte merge of the written word into the current contents

@@ -1,0 +1,320 @@
+Top level
+=========
+
+The top level ``fce_top`` holds the register block in the ``pclk`` domain and, in the ``clk`` domain, the start handshake, the sequencer, the in-flight table with the color-backend port and the status collection.
+It instantiates the order partition and the four lanes, feeds them the raw ``rst_n``, and has one reset synchronizer of its own for each clock (``u_reset_sync`` and ``u_preset_sync``).
+Chains 10 and 11 of the scan port are the top's own and are tied low in the RTL, because the flow stitches them after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``fce_top_registers``
+     - ``pclk``
+     - APB completer, configuration, ``STATUS``, ``IRQ_ENABLE``, ``ERROR_ADDR``, ``PROGRESS``, the ``pclk`` side of the handshake and the synchronizers into ``pclk``
+   * - ``fce_top_handshake``
+     - ``clk``
+     - The ``clk`` side of the handshake, the copy of ``FORMAT`` and the clear color
+   * - ``fce_top_sequencer``
+     - ``clk``
+     - Line requests and the decision that the walk has ended
+   * - ``fce_top_table``
+     - ``clk``
+     - In-flight table, ``cb_`` port registers, ``cb_stall`` and the address read for tile errors
+   * - ``fce_top_status``
+     - ``clk``
+     - Error flags, first error address and the line count
+   * - ``fce_top_clock_gate``
+     - either
+     - ICGx1 wrapper, with ``scan_en`` on the cell's SE pin
+
+Every register group that loads on an enable sits behind a clock gate instead of a hold multiplexer.
+There is one gate per table entry, one per writable register word and one for each other group, 83 in all, and the gates on the table entries alone remove about 13,000 cells.
+
+Register block
+--------------
+
+``apb_pready`` is a register that is cleared by the ``pclk`` reset and is high in every cycle after it, so every access completes in its access phase.
+The port budget gives 5 ns of ``pclk`` outside the engine to both inputs and outputs, which leaves no time for a path from ``apb_paddr`` to ``apb_prdata``.
+The address is therefore decoded in the setup phase, and ``apb_prdata`` and ``apb_pslverr`` are registers loaded at the edge that ends it.
+A read returns the register's value at that edge.
+A write takes effect at the edge that ends its access phase, and only when the registered ``apb_pslverr`` is low.
+The refusal cannot become wrong between the two edges, because ``BUSY`` is set and ``FORMAT`` written only through the port itself, and a ``BUSY`` that clears in between leaves a refused write refused.
+The strobed bytes are merged with the register's current contents, so a byte with its strobe low keeps its value.
+Bits that a register does not hold read 0 and are ignored on writes.
+``PROGRESS`` reads the 25-bit line count in bits 24 to 0, enough for 65,535 rows of 512 lines.
+
+A write of ``STATUS`` clears the bits 7 to 1 that are set in the written data when ``apb_pstrb[0]`` is high.
+A bit that is set by the ``clk`` side in the same cycle stays set.
+``irq`` is the registered OR of ``STATUS`` bits 7 to 1 and ``IRQ_ENABLE``, one ``pclk`` cycle after the bit.
+
+Start handshake
+---------------
+
+The start crosses with a four-phase handshake on four single-bit synchronizers and one qualified bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``req``
+     - ``pclk`` to ``clk``
+     - A taken start waits for its walk. High until the walk's end is reported.
+   * - ``seen``
+     - ``pclk`` to ``clk``
+     - The ``pclk`` side has recorded the end reported by ``ack``.
+   * - ``ack``
+     - ``clk`` to ``pclk``
+     - A walk has ended, or a request was refused by a reset, with ``result`` valid.
+   * - ``result``
+     - ``clk`` to ``pclk``
+     - 0 for ``DONE``, 1 for ``ABORTED``. Settled one ``clk`` cycle before ``ack`` rises and read by the ``pclk`` side only while the synchronized ``ack`` is high.
+   * - ``active``
+     - ``clk`` to ``pclk``
+     - The ``clk`` side owns a walk or a report, from one edge after its configuration copy until ``ack`` falls.
+
+In normal operation ``START`` sets ``BUSY``, and ``req`` rises at the next ``pclk`` edge.
+The ``clk`` side, idle and armed, sees ``req`` through its synchronizer, copies the configuration, clears its line count and starts the sequencer.
+At the walk's end it settles ``result`` to 0 and raises ``ack`` one edge later.
+The ``pclk`` side sees ``ack``, sets ``DONE``, clears ``BUSY``, drops ``req`` and raises ``seen``, all at one edge.
+The ``clk`` side sees ``seen``, drops ``ack`` and ``active`` and clears its error flags.
+The ``pclk`` side sees ``ack`` low and drops ``seen``, and the ``clk`` side returns to idle once it sees ``seen`` low.
+Waiting for ``seen`` to fall keeps a stale high ``req`` in its synchronizer from starting a second walk.
+
+The configuration copy is a qualified crossing.
+The ``pclk`` side cannot change a configuration register while ``BUSY`` is set, and the copy is taken within four ``clk`` cycles of ``req`` rising, well inside one ``pclk`` period, so no register of the copy can change during it, even under a ``pclk`` reset.
+
+.. list-table:: ``clk`` side states
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Next
+   * - ``CHECK``
+     - Held in reset. In the first cycle out of reset, looks at the synchronized ``req``, which is valid because its synchronizer has no reset.
+     - ``FINISH`` with ``result`` 1 if ``req`` is high, else ``IDLE``
+   * - ``IDLE``
+     - Armed. On ``req``, copies ``FORMAT``, the clear color and the walk geometry and clears the line count.
+     - ``LOAD`` on ``req``
+   * - ``LOAD``
+     - Forms the first line request.
+     - ``WALK``, with ``active`` rising
+   * - ``WALK``
+     - Sends line requests until the walk's end.
+     - ``FINISH`` with ``result`` 0
+   * - ``FINISH``
+     - ``result`` settles.
+     - ``ACK``
+   * - ``ACK``
+     - ``ack`` high.
+     - ``RELEASE`` on ``seen``, dropping ``ack`` and ``active`` and clearing the error flags
+   * - ``RELEASE``
+     - Waits for ``seen`` to fall.
+     - ``IDLE``
+
+The ``pclk`` side takes an ``ack`` that arrives while ``req`` is high as the answer to its own request.
+An ``ack`` that arrives while ``req`` and ``seen`` are both low belongs to a walk that a ``pclk`` reset has orphaned.
+Its ``DONE`` or ``ABORTED`` is recorded and ``seen`` raised as usual, but ``BUSY`` is left alone, because it may already belong to a newer start.
+``req`` rises only while ``seen``, the synchronized ``ack`` and the synchronized ``active`` are all low, so a start taken during an orphaned walk waits for that walk's report to complete.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+
+   * - Case
+     - Mechanism
+   * - ``rst_n`` low during a walk
+     - The ``clk`` side returns to ``CHECK`` and the partitions to reset. ``req`` is still high, so the ``clk`` side reports ``ABORTED`` in its first cycle out of reset, without a walk. The ``pclk`` registers are untouched, and ``PROGRESS`` keeps the count reached.
+   * - ``rst_n`` low after ``START`` and before the ``clk`` side accepted it, or just after it accepted it
+     - The same. A request that is high when the ``clk`` side leaves reset is never walked.
+   * - ``rst_n`` low while ``ack`` is high
+     - ``ack`` falls with the reset, and ``req`` is still high unless the ``pclk`` side has already seen ``ack``, so the walk is reported as ``ABORTED``. If the ``pclk`` side saw ``ack`` within a cycle of the reset, it records ``DONE`` and then also ``ABORTED`` for the second report.
+   * - ``rst_n`` low while idle
+     - ``req`` is low when the ``clk`` side leaves reset, so it arms without a report.
+   * - ``presetn`` low during a walk
+     - ``req``, ``seen``, ``BUSY`` and every register return to 0, and the walk runs on. Its ``ack`` is taken as orphaned and sets ``DONE`` (or ``ABORTED``) and its error bits, the error flags being seen as new after the reset. A start taken in the meantime sets ``BUSY`` at once and raises ``req`` only after ``seen``, ``ack`` and ``active`` are all low.
+   * - ``presetn`` low while ``ack`` is high
+     - The report is taken again as orphaned once the ``pclk`` side leaves reset, so ``DONE`` or ``ABORTED`` reappears after the reset.
+   * - ``presetn`` low while idle
+     - The registers return to 0 and nothing crosses.
+
+A reset of either domain therefore never creates a walk.
+At power-on, ``req`` holds an unknown value until the first ``pclk`` edge of the ``pclk`` reset.
+If ``rst_n`` is released before that edge has passed through the ``req`` synchronizer, the ``clk`` side can report an ``ABORTED`` that belongs to no start, so ``rst_n`` should rise no earlier than one ``pclk`` period plus three ``clk`` periods after ``presetn`` falls.
+
+Sequencer
+---------
+
+The sequencer walks rows y and, within a row, lines l, with ``L = ceil(width / 128)`` lines per row.
+It keeps running addresses, so no multiplier is needed.
+The metadata address advances by one line per request, because the lines of one row follow those of the row before.
+The tile address of line 0 of a row is kept as the row address, which advances by ``SURFACE_PITCH`` at each row.
+Within a row the line's tile address advances by 128 tiles, 32 KiB for RGBA8 and R32 and 64 KiB for RGBA16F.
+The remaining width of the row gives ``lreq_count``, 128 while more than 128 tiles remain and the rest for the last line.
+Bit 8 of the running tile address keeps the carry of an unaligned RGBA16F base or pitch, and is forced to 0 only in the ``lreq_tile_addr`` register.
+
+A request is offered with ``lreq_valid`` from a register and taken in a cycle in which ``lreq_ready`` is high.
+The transfer drops ``lreq_valid``, the next cycle forms the next request, and ``lreq_valid`` rises again at the end of that cycle, so the sequencer offers at most one line every two cycles, the rate of two-beat metadata reads.
+Only ``lreq_valid`` and the transfer register depend on ``lreq_ready`` in the cycle in which it arrives.
+
+The walk ends in the first cycle in which every request has been taken, the registered ``order_idle`` is high, and the last transfer is at least three edges old.
+``order_idle`` falls only from the second cycle after a transfer, and the top registers it once more, so the registered value is first trustworthy in the third cycle after the last transfer.
+A surface of width or height zero sends no request and ends in its first ``WALK`` cycle.
+Every ``done`` and ``oerr_valid`` event of the walk comes before ``order_idle`` rises, so the error flags are set at least one ``clk`` cycle before ``ack``.
+
+In-flight table
+---------------
+
+The table has ``TABLE_DEPTH`` entries indexed ``{lane, slot}``.
+An entry holds the tile address bits 63 to 8, a valid bit and a waiting bit.
+Bit 8 of an RGBA16F tile address is always 0, so bit 8 of the ``cb_`` address is forced to 0 for RGBA16F instead of being masked in every comparator.
+
+The dispatch bus is captured directly in a register at the allocation edge, at which the lane takes it too.
+The entry is written from that register one edge later, through its own clock gate.
+A completion clears the entry's valid and waiting bits at the release edge, directly from the lane's ``done_valid`` and ``done_slot``, at the edge at which the order partition takes it.
+The only logic between a partition and the table is therefore the 4-to-16 release decode, and the 56-bit compare runs between registers of the top.
+
+The compare runs one cycle later than the interface's edge numbering would suggest, so that it never starts from a partition pin.
+A transfer at edge *t* is captured in the port registers at *t* and moved to a second register at *t* + 1.
+In the cycle that ends at *t* + 2, that register is compared with every valid entry and with the captured dispatch bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Where the compare finds it
+     - Result
+   * - Allocated at *t* or earlier, released at *t* + 2 or later
+     - Valid entry
+     - Hit
+   * - Allocated at *t* + 1
+     - Captured dispatch bus, being written to its entry at *t* + 2
+     - Hit
+   * - Allocated at *t* + 2 or later
+     - Not present
+     - No hit
+   * - Released at *t* + 1 or earlier
+     - Entry already cleared
+     - No hit
+
+``cb_stall`` is a register loaded at every edge with the OR of the waiting bits and of the hits of the cycle.
+A hit therefore raises ``cb_stall`` at *t* + 2 and sets the entry's waiting bit at *t* + 2, unless the entry is released at that same edge.
+``cb_stall`` falls at the edge after the release of the last waiting entry.
+The behaviour at the port is the interface's in every case.
+The cost over a compare against the dispatch bus itself is 121 register bits, 57 in the second port stage and 64 in the bus capture, and it removes a 56-bit compare from the half period that a partition's output leaves to the top.
+
+``cb_stall`` is set by the reset and held one edge beyond it by a second register, so that it falls at the fourth ``clk`` edge after ``rst_n`` rises.
+That is two edges after the synchronized reset releases at the second edge.
+An assertion checks that at most one ``disp_valid`` bit is high in any cycle.
+
+Errors and status
+-----------------
+
+Each lane's completion status is registered at the release edge, and the order partition's error events at the edge at which they arrive.
+In the next cycle, status 1 and 2 set the ``TILE_READ_ERROR`` and ``TILE_WRITE_ERROR`` flags, and ``oerr_valid`` bits 0 to 2 set ``META_READ_ERROR``, ``META_WRITE_ERROR`` and ``CODE_ERROR``.
+The flags are sticky for the walk and clear when ``ack`` falls.
+When an event arrives while no flag is set, the address register takes the tile address of the first failing lane, read from its entry through a one-hot select, or else ``oerr_addr``.
+The entry still holds the address in that cycle, because a freed slot is allocated again at the second edge after its release at the earliest and its entry is written one edge after that.
+
+The ``pclk`` side synchronizes the five flags and sets a ``STATUS`` bit on each rising edge.
+Its edge detector is cleared by the ``pclk`` reset, so flags that are already high when the ``pclk`` side leaves reset are reported again.
+``ERROR_ADDR`` loads the ``clk`` side's address register when a bit rises while bits 7 to 3, after any clear written in the same cycle, are all 0.
+The address register changes only when the first flag of a walk rises, at least two ``pclk`` edges before the ``pclk`` side acts on that flag, so it is a qualified crossing.
+
+The ``clk`` side counts ``line_passed`` in a 25-bit counter that is cleared at the configuration copy and has no reset, so a ``clk`` reset keeps the count of the aborted walk.
+The counter crosses in Gray code through a 25-bit synchronizer and is decoded in the ``pclk`` domain.
+``PROGRESS`` loads the decoded value only while the synchronized ``active`` is high.
+``active`` rises one edge after the count is cleared, so the clear, which changes many bits at once, is never sampled.
+It falls after the last line has been counted, so ``PROGRESS`` keeps the final count until the next walk starts.
+A start that is answered with ``ABORTED`` and no walk leaves ``PROGRESS`` at the count of the walk before.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Kind
+     - Requirement
+   * - ``req``, ``seen``, ``ack``, ``active``, the five error flags
+     - Two-flop synchronizer (``fce_sync``) from a register
+     - None beyond the usual synchronizer placement
+   * - Line count
+     - Gray code through ``fce_sync``, changing by at most one per ``clk`` cycle
+     - Skew across the 25 bits below one ``clk`` period, for example a datapath-only maximum delay of 0.943 ns
+   * - ``result``
+     - Qualified by ``ack``
+     - Datapath-only maximum delay of one ``pclk`` period
+   * - Configuration
+     - Qualified by ``req``, stable while ``BUSY`` is set
+     - Datapath-only maximum delay of one ``pclk`` period
+   * - First error address
+     - Qualified by the error flags
+     - Datapath-only maximum delay of one ``pclk`` period
+
+The top's constraints bound every path between the two clocks to one ``clk`` period, which meets each of these requirements.
+
+Unit tests and estimates
+------------------------
+
+``tests/unit/top/run.sh`` lints the whole RTL from ``fce_top`` with ``-Wall`` and the partitions' own waivers, then runs four Verilator benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+   * - ``table``
+     - ``cb_stall`` at every edge of the interface's cases: hit on an older tile, on tiles allocated at *t* - 1, *t* and *t* + 1, none at *t* + 2, release at *t* + 1 and *t* + 2, two held tiles, valid without ready, bit 8 for RGBA8 and RGBA16F, the release at the fourth edge after ``rst_n``, and the error-address read with lane priority
+   * - ``table_bad_dispatch``
+     - Two dispatch valid bits in one cycle, which must fire the assertion
+   * - ``top``
+     - Register access and refusals, walks of three formats against the request formulas of :doc:`formats`, empty surfaces, errors from every lane and the order partition in one cycle, each reset case of the handshake, and a walk end that waits for ``order_idle``, with behavioural order and lane models
+   * - ``integration``
+     - Walks with the committed order partition, a metadata memory and lane models, the rewritten codes, ``cb_stall`` on aimed transfers, and a metadata read error with lane write errors
+
+The ``table`` and ``top`` benches were each seen to fail on edited copies of the RTL with one of these faults: the stall released one edge early after reset, no compare against the captured dispatch bus, a waiting bit that survives its release, bit 8 compared for RGBA16F, ``req`` raised without regard to ``active``, no abort out of ``CHECK``, no settle guard on the walk end, lane priority reversed, refused writes taking effect, and the first error address overwritten by later errors.
+The benches use behavioural models of DFFASRHQNx1 and ICGx1, because under Verilator the kit's model of DFFASRHQNx1 lets ``fce_reset_sync`` release one edge early.
+
+``tests/unit/top/synth.tcl`` maps the top's own logic with the platform's ABC script and no adder map, the partitions being black boxes cut from their port lists, and ``tests/unit/top/sta.tcl`` times it under ``constraints/fce_top.sdc``, with each partition pin at half the ``clk`` period.
+``FCE_VT`` selects LVT, the flow's first threshold voltage, or RVT.
+The figures below have no placement, wires or clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LVT
+     - RVT
+   * - Cells, partitions excluded
+     - 16,453
+     - 16,455
+   * - Buffers and ties among them
+     - 1,284
+     - 1,286
+   * - Flip-flops and clock gates
+     - 4,945 and 83
+     - 4,945 and 83
+   * - Worst ``clk`` setup slack among the top's flip-flops
+     - +254.8 ps, ``done`` to a valid bit
+     - +12.2 ps, metadata address increment
+   * - Port registers to ``cb_stall`` through the compare
+     - +308.5 ps
+     - +69.7 ps
+   * - Partition outputs to the top's flip-flops
+     - +254.8 ps
+     - +200.2 ps
+
+The only hold failures are the ``cb_`` inputs with their zero minimum input delay, left to the flow's hold repair.
+
+Limitations
+-----------
+
+A flag of the ``clk`` side rises once per walk, so an error of a kind whose ``STATUS`` bit software has already cleared during the same walk does not set that bit again.
+The ``clk`` side keeps only the first error address of the walk.
+If software clears the error bits during a walk and a later error of another kind then sets its bit, ``ERROR_ADDR`` is loaded with the walk's first error address, not with that of the later error.
+Both cases need a write of ``STATUS`` while ``BUSY`` is set, and a repeat of the walk reports every error again.
