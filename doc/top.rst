@@ -131,7 +131,7 @@ Its ``DONE`` or ``ABORTED`` is recorded and ``seen`` raised as usual, but ``BUSY
    * - ``rst_n`` low after ``START`` and before the ``clk`` side accepted it, or just after it accepted it
      - The same. A request that is high when the ``clk`` side leaves reset is never walked.
    * - ``rst_n`` low while ``ack`` is high
-     - ``ack`` falls with the reset, and ``req`` is still high unless the ``pclk`` side has already seen ``ack``, so the walk is reported as ``ABORTED``. If the ``pclk`` side saw ``ack`` within a cycle of the reset, it records ``DONE`` and then also ``ABORTED`` for the second report.
+     - ``ack`` falls with the reset, and ``req`` is still high unless the ``pclk`` side has already seen ``ack``, so the walk is reported as ``ABORTED``. If the ``pclk`` side saw ``ack`` just before the reset, it records ``DONE``, and may record ``ABORTED`` as well when the second report follows.
    * - ``rst_n`` low while idle
      - ``req`` is low when the ``clk`` side leaves reset, so it arms without a report.
    * - ``presetn`` low during a walk
@@ -163,7 +163,7 @@ Only ``lreq_valid`` and the transfer register depend on ``lreq_ready`` in the cy
 The walk ends in the first cycle in which every request has been taken, the registered ``order_idle`` is high, and the last transfer is at least three edges old.
 ``order_idle`` falls only from the second cycle after a transfer, and the top registers it once more, so the registered value is first trustworthy in the third cycle after the last transfer.
 A surface of width or height zero sends no request and ends in its first ``WALK`` cycle.
-Every ``done`` and ``oerr_valid`` event of the walk comes before ``order_idle`` rises, so the error flags are set at least one ``clk`` cycle before ``ack``.
+In the order partition every ``done`` and ``oerr_valid`` event of a walk comes before ``order_idle`` rises, so the error flags are set at least one ``clk`` cycle before ``ack``.
 
 In-flight table
 ---------------
@@ -318,3 +318,6 @@ A flag of the ``clk`` side rises once per walk, so an error of a kind whose ``ST
 The ``clk`` side keeps only the first error address of the walk.
 If software clears the error bits during a walk and a later error of another kind then sets its bit, ``ERROR_ADDR`` is loaded with the walk's first error address, not with that of the later error.
 Both cases need a write of ``STATUS`` while ``BUSY`` is set, and a repeat of the walk reports every error again.
+
+The interface puts the fall of ``cb_stall`` after a reset two edges after the synchronized reset releases.
+The top reads this as the fourth edge after ``rst_n`` rises, one edge later than its other registers leave reset.
