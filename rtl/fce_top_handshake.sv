@@ -97,8 +97,16 @@ module fce_top_handshake (
   );
 
   always_ff @(posedge copy_clk) begin
-    cfg_format <= format;
     cfg_clear <= clear;
+  end
+
+  // the format reaches the partitions out of reset, so it has a known value before the first walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_format <= '0;
+    end else if (start) begin
+      cfg_format <= format;
+    end
   end
 
 endmodule
