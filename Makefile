@@ -2,14 +2,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME
 
-WORK_HOME := $(CURDIR)/build/flow
+WORK_HOME ?= $(CURDIR)/build/flow
 # two blocks side by side at 4 threads each stay within 8 cores
 NUM_CORES ?= 4
 # the platform sets its own list, so it is given whole on the command line;
 # DFFHQx4 has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-STAGE = $(PYTHON_EXE) scripts/flow_stage.py --cores $(NUM_CORES) --dont-use '$(DONT_USE)'
+STAGE = $(PYTHON_EXE) scripts/flow_stage.py --cores $(NUM_CORES) --work-home $(WORK_HOME) --dont-use '$(DONT_USE)'
 RESULTS = $(WORK_HOME)/results/asap7
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -64,3 +64,8 @@ images:
 	  FCE_DB=$(RESULTS)/$$block/base/3_place.odb FCE_IMAGE=$(WORK_HOME)/$$block.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl; \
 	done
+
+# the CI gate must reject a lane with planted faults (needs lane-gp)
+.PHONY: test-ci-flow-check
+test-ci-flow-check:
+	WORK_HOME=$(WORK_HOME) $(PYTHON_EXE) tests/cases/ci_flow/run.py

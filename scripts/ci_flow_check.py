@@ -17,7 +17,8 @@ def flow_settings(objects):
         for line in handle:
             if line.startswith("export ") and "=" in line:
                 name, value = line[len("export "):].strip().split("=", 1)
-                settings[name] = " ".join(shlex.split(value))
+                flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+                settings[name] = " ".join(shlex.split(value.replace("${FLOW_HOME}", flow_home)))
     return settings
 
 
@@ -40,6 +41,7 @@ def main():
 
     env = dict(os.environ)
     env.update({
+        "FCE_GATE_DB": os.environ.get("FCE_GATE_DB", os.path.join(results, "3_3_place_gp.odb")),
         "FCE_RESULTS": results,
         "FCE_SDC": os.environ.get("FCE_SDC", settings["FCE_SDC"]),
         "PLATFORM_DIR": settings["PLATFORM_DIR"],

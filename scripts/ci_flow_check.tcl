@@ -10,7 +10,7 @@ foreach {corner libraries} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LI
     read_liberty -corner $corner $library
   }
 }
-read_db $results/3_3_place_gp.odb
+read_db $::env(FCE_GATE_DB)
 source $platform/setRC.tcl
 
 puts "SECTION sdc"
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 puts "unconnected_supply_pins [llength $loose] [lrange $loose 0 9]"
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file $results/ci_power_$net.rpt} message]} {
+  if {[catch {check_power_grid -net $net} message]} {
     puts "grid $net failed $message"
   } else {
     puts "grid $net passed"

@@ -63,7 +63,7 @@ def read_settings(block, work_home, cores, dont_use):
             if not line.startswith("export ") or "=" not in line:
                 continue
             name, value = line[len("export "):].split("=", 1)
-            words = shlex.split(value)
+            words = shlex.split(value.replace("${FLOW_HOME}", FLOW_HOME))
             settings[name] = " ".join(words)
     return settings
 

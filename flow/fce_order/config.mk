@@ -14,12 +14,12 @@ export FCE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-export DIE_AREA = 0 0 147.204 60.21
-export CORE_AREA = 1.08 1.08 146.124 59.13
+export DIE_AREA = 0 0 172.26 86.4
+export CORE_AREA = 1.08 1.08 171.18 85.32
 export MACRO_PLACEMENT_TCL = $(FCE_BLOCK)/macros.tcl
 export IO_CONSTRAINTS = $(FCE_BLOCK)/pins.tcl
 export PDN_TCL = $(FCE_BLOCK)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FCE_BLOCK)/floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_BLOCK)/scan.tcl
 
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.60
