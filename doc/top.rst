@@ -156,6 +156,13 @@ Within a row the line's tile address advances by 128 tiles, 32 KiB for RGBA8 and
 The remaining width of the row gives ``lreq_count``, 128 while more than 128 tiles remain and the rest for the last line.
 Bit 8 of the running tile address keeps the carry of an unaligned RGBA16F base or pitch, and is forced to 0 only in the ``lreq_tile_addr`` register.
 
+No add spans more than 24 bits.
+The metadata and line increments are cut into 16-bit segments, each of which takes its carry from registered flags that mark the lower segments as all ones.
+The upper half of the row address takes a precomputed increment, selected by the carry out of the pitch add into bit 32.
+The flags trail their registers by one cycle.
+This is safe because the position registers change only at the configuration copy and in the cycle after a transfer, and neither is ever directly followed by a cycle that steps.
+The line count of the status block is cut the same way into two halves, with the flag computed from the next value, because lines can pass in consecutive cycles.
+
 A request is offered with ``lreq_valid`` from a register and taken in a cycle in which ``lreq_ready`` is high.
 The transfer drops ``lreq_valid``, the next cycle forms the next request, and ``lreq_valid`` rises again at the end of that cycle, so the sequencer offers at most one line every two cycles, the rate of two-beat metadata reads.
 Only ``lreq_valid`` and the transfer register depend on ``lreq_ready`` in the cycle in which it arrives.
@@ -291,23 +298,23 @@ The figures below have no placement, wires or clock tree.
      - LVT
      - RVT
    * - Cells, partitions excluded
-     - 16,453
-     - 16,455
+     - 16,207
+     - 16,210
    * - Buffers and ties among them
-     - 1,284
-     - 1,286
+     - 1,236
+     - 1,239
    * - Flip-flops and clock gates
-     - 4,945 and 83
-     - 4,945 and 83
+     - 4,953 and 83
+     - 4,953 and 83
    * - Worst ``clk`` setup slack among the top's flip-flops
-     - +254.8 ps, ``done`` to a valid bit
-     - +12.2 ps, metadata address increment
+     - +254.5 ps, ``done`` to a valid bit
+     - +37.3 ps, row address through the pitch add to the line address
    * - Port registers to ``cb_stall`` through the compare
-     - +308.5 ps
-     - +69.7 ps
+     - +276.3 ps
+     - +48.3 ps
    * - Partition outputs to the top's flip-flops
-     - +254.8 ps
-     - +200.2 ps
+     - +254.5 ps
+     - +199.8 ps
 
 The only hold failures are the ``cb_`` inputs with their zero minimum input delay, left to the flow's hold repair.
 

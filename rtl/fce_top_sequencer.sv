@@ -49,6 +49,8 @@ module fce_top_sequencer
   logic more_in_row;
   logic last_row;
   logic [63:8] row_next;
+  logic [63:8] line_step;
+  logic [63:6] meta_next;
   logic [63:8] line_next;
   logic [15:0] remaining_next;
   logic [7:0] count_next;
@@ -56,14 +58,51 @@ module fce_top_sequencer
   assign wide16 = (cfg_format == FORMAT_RGBA16F);
   assign more_in_row = (remaining[15:8] != '0) | remaining[7] & (remaining[6:0] != '0);
   assign last_row = (rows_left == 16'd1);
-  assign row_next = row_address + {32'b0, row_pitch};
+
+  // the long increments are cut into 16-bit segments whose carries come from registered flags
+  // the flags trail their registers by one cycle, which is safe because the registers change only
+  // at the start and in stepping cycles, and a stepping cycle never follows either directly
+  logic [2:0] meta_full;
+  logic [2:0] line_full;
+  logic row_full;
+
+  always_ff @(posedge clk) begin
+    meta_full[0] <= &lreq_meta_addr[21:6];
+    meta_full[1] <= &lreq_meta_addr[37:22];
+    meta_full[2] <= &lreq_meta_addr[53:38];
+    line_full[0] <= wide16 ? &line_address[30:16] : &line_address[30:15];
+    line_full[1] <= &line_address[46:31];
+    line_full[2] <= &line_address[62:47];
+    row_full <= &row_address[47:32];
+  end
+
+  assign meta_next[21:6] = lreq_meta_addr[21:6] + 16'd1;
+  assign meta_next[37:22] = lreq_meta_addr[37:22] + 16'(meta_full[0]);
+  assign meta_next[53:38] = lreq_meta_addr[53:38] + 16'(&meta_full[1:0]);
+  assign meta_next[63:54] = lreq_meta_addr[63:54] + 10'(&meta_full);
+
+  // 128 tiles are 32 KiB, or 64 KiB for RGBA16F
+  assign line_step[14:8] = line_address[14:8];
+  assign line_step[30:15] = line_address[30:15] + (wide16 ? 16'd2 : 16'd1);
+  assign line_step[46:31] = line_address[46:31] + 16'(line_full[0]);
+  assign line_step[62:47] = line_address[62:47] + 16'(&line_full[1:0]);
+  assign line_step[63] = line_address[63] ^ (&line_full);
+
+  // the pitch reaches bit 31 only, so the upper half takes a precomputed increment by carry select
+  logic row_carry;
+  logic [63:32] row_high_plus;
+
+  assign {row_carry, row_next[31:8]} = {1'b0, row_address[31:8]} + {1'b0, row_pitch};
+  assign row_high_plus[47:32] = row_address[47:32] + 16'd1;
+  assign row_high_plus[63:48] = row_address[63:48] + 16'(row_full);
+  assign row_next[63:32] = row_carry ? row_high_plus : row_address[63:32];
 
   always_comb begin
     if (load) begin
       line_next = line_address;
       remaining_next = remaining;
     end else if (more_in_row) begin
-      line_next = line_address + (wide16 ? 56'd256 : 56'd128);
+      line_next = line_step;
       remaining_next = remaining - 16'd128;
     end else begin
       line_next = row_next;
@@ -129,7 +168,7 @@ module fce_top_sequencer
     if (start) begin
       lreq_meta_addr <= meta_base;
     end else begin
-      lreq_meta_addr <= lreq_meta_addr + 58'd1;
+      lreq_meta_addr <= meta_next;
     end
   end
 

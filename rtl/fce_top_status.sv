@@ -102,12 +102,26 @@ module fce_top_status
     end
   end
 
-  assign progress_next = start ? '0 : progress_count + PROGRESS_BITS'(passed_q);
+  // two halves with a registered carry condition, so that no add spans the whole count
+  localparam int LOW_BITS = PROGRESS_BITS / 2;
+  localparam int HIGH_BITS = PROGRESS_BITS - LOW_BITS;
+
+  logic low_full;
+
+  always_comb begin
+    if (start) begin
+      progress_next = '0;
+    end else begin
+      progress_next[LOW_BITS-1:0] = progress_count[LOW_BITS-1:0] + LOW_BITS'(passed_q);
+      progress_next[PROGRESS_BITS-1:LOW_BITS] = progress_count[PROGRESS_BITS-1:LOW_BITS] + HIGH_BITS'(passed_q & low_full);
+    end
+  end
 
   // no reset, so a reset of the clk domain keeps the last walk's count
   always_ff @(posedge clk) begin
     progress_count <= progress_next;
     progress_gray <= progress_next ^ (progress_next >> 1);
+    low_full <= &progress_next[LOW_BITS-1:0];
   end
 
 endmodule

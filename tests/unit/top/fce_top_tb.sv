@@ -284,6 +284,40 @@ module fce_top_tb;
     check_requests(64'h0000_0000_0010_0000, 64'h0000_0000_0020_0000, 32'h0001_0000, 129, 3, 2, "walk 3");
     write(STATUS, 32'hfe);
 
+    // carries through every segment of the metadata, line and row increments
+    clear_log();
+    configure(64'h7fff_ffff_ffff_8000, 64'h003f_ffff_ffff_ffc0, 32'h0000_0100, 300, 2, 0);
+    write(CTRL, 32'h1);
+    wait_status_clear_busy(200, status);
+    check_requests(64'h7fff_ffff_ffff_8000, 64'h003f_ffff_ffff_ffc0, 32'h0000_0100, 300, 2, 0, "segment carries");
+    write(STATUS, 32'hfe);
+
+    clear_log();
+    configure(64'h7fff_ffff_ffff_0000, 64'h0000_0000_0000_0000, 32'h0000_0100, 200, 2, 1);
+    write(CTRL, 32'h1);
+    wait_status_clear_busy(200, status);
+    check_requests(64'h7fff_ffff_ffff_0000, 64'h0000_0000_0000_0000, 32'h0000_0100, 200, 2, 1, "segment carries RGBA16F");
+    write(STATUS, 32'hfe);
+
+    clear_log();
+    configure(64'h0000_ffff_ffff_ff00, 64'h0000_003f_ffc0_0000, 32'h0000_0100, 100, 3, 2);
+    write(CTRL, 32'h1);
+    wait_status_clear_busy(200, status);
+    check_requests(64'h0000_ffff_ffff_ff00, 64'h0000_003f_ffc0_0000, 32'h0000_0100, 100, 3, 2, "row carry select");
+    write(STATUS, 32'hfe);
+
+    // a count past the carry between the halves of the line counter
+    clear_log();
+    line_delay = 0;
+    configure(64'h0000_0000_1000_0000, 64'h0000_0000_2000_0000, 32'h0000_1000, 1, 4100, 0);
+    write(CTRL, 32'h1);
+    wait_status_clear_busy(2000, status);
+    check(status == 32'h2, $sformatf("DONE after 4100 lines, STATUS %h", status));
+    check_requests(64'h0000_0000_1000_0000, 64'h0000_0000_2000_0000, 32'h0000_1000, 1, 4100, 0, "4100 lines");
+    expect_read(PROGRESS, 4100, "PROGRESS past 4095");
+    write(STATUS, 32'hfe);
+    line_delay = 2;
+
     // empty surfaces
     clear_log();
     write(SURFACE_SIZE, 32'h0005_0000);
