@@ -182,11 +182,13 @@ Bit 8 of an RGBA16F tile address is always 0, so bit 8 of the ``cb_`` address is
 The dispatch bus is captured directly in a register at the allocation edge, at which the lane takes it too.
 The entry is written from that register one edge later, through its own clock gate.
 A completion clears the entry's valid and waiting bits at the release edge, directly from the lane's ``done_valid`` and ``done_slot``, at the edge at which the order partition takes it.
-The only logic between a partition and the table is therefore the 4-to-16 release decode, and the 56-bit compare runs between registers of the top.
+The only logic between a partition and the table is therefore the 4-to-16 release decode, and every compare runs between registers of the top.
 
-The compare runs one cycle later than the interface's edge numbering would suggest, so that it never starts from a partition pin.
-A transfer at edge *t* is captured in the port registers at *t* and moved to a second register at *t* + 1.
-In the cycle that ends at *t* + 2, that register is compared with every valid entry and with the captured dispatch bus.
+A transfer at edge *t* is captured in the port registers at *t*.
+In the cycle that ends at *t* + 1 they are compared with every valid entry and with the captured dispatch bus, which holds the tile allocated at *t*.
+A hit sets the entry's waiting bit at *t* + 1, unless the entry is released at that edge, and ``cb_stall`` is loaded at *t* + 2 with the OR of the waiting bits.
+The tile allocated at *t* + 1 reaches the capture register only at *t* + 1, so the transfer is also moved to a second register at *t* + 1 and compared with the captured bus in the cycle that ends at *t* + 2.
+Such a late hit sets the entry's waiting bit at *t* + 2 and feeds ``cb_stall`` at *t* + 2 directly.
 
 .. list-table::
    :header-rows: 1
@@ -194,24 +196,27 @@ In the cycle that ends at *t* + 2, that register is compared with every valid en
    * - Tile
      - Where the compare finds it
      - Result
-   * - Allocated at *t* or earlier, released at *t* + 2 or later
-     - Valid entry
+   * - Allocated at *t* - 1 or earlier, released at *t* + 2 or later
+     - Valid entry, cycle ending at *t* + 1
+     - Hit
+   * - Allocated at *t*
+     - Captured dispatch bus, cycle ending at *t* + 1
      - Hit
    * - Allocated at *t* + 1
-     - Captured dispatch bus, being written to its entry at *t* + 2
+     - Captured dispatch bus, cycle ending at *t* + 2
      - Hit
    * - Allocated at *t* + 2 or later
      - Not present
      - No hit
    * - Released at *t* + 1 or earlier
-     - Entry already cleared
+     - Entry cleared at or before the edge that would set its waiting bit
      - No hit
 
-``cb_stall`` is a register loaded at every edge with the OR of the waiting bits and of the hits of the cycle.
-A hit therefore raises ``cb_stall`` at *t* + 2 and sets the entry's waiting bit at *t* + 2, unless the entry is released at that same edge.
-``cb_stall`` falls at the edge after the release of the last waiting entry.
+``cb_stall`` therefore rises at *t* + 2 after any hit, and falls at the edge after the release of the last waiting entry.
+A tile released at *t* + 2 raises it at *t* + 2 for one cycle.
 The behaviour at the port is the interface's in every case.
-The cost over a compare against the dispatch bus itself is 121 register bits, 57 in the second port stage and 64 in the bus capture, and it removes a 56-bit compare from the half period that a partition's output leaves to the top.
+The 64 entry compares start from the port registers and end at the waiting bits, and the OR that loads ``cb_stall`` starts from the waiting bits, so neither shares a cycle with the other.
+The cost over a compare against the dispatch bus itself is 121 register bits, 57 in the second port stage and 64 in the bus capture, and one more 56-bit comparator, and it removes a 56-bit compare from the half period that a partition's output leaves to the top.
 
 ``cb_stall`` is set by the reset and held one edge beyond it by a second register, so that it falls at the fourth ``clk`` edge after ``rst_n`` rises.
 That is two edges after the synchronized reset releases at the second edge.
@@ -276,7 +281,7 @@ Unit tests and estimates
    * - Bench
      - Checks
    * - ``table``
-     - ``cb_stall`` at every edge of the interface's cases: hit on an older tile, on tiles allocated at *t* - 1, *t* and *t* + 1, none at *t* + 2, release at *t* + 1 and *t* + 2, two held tiles, valid without ready, bit 8 for RGBA8 and RGBA16F, the release at the fourth edge after ``rst_n``, and the error-address read with lane priority
+     - ``cb_stall`` at every edge of the interface's cases: hit on an older tile, on tiles allocated at *t* - 1, *t* and *t* + 1 and held until their release, none at *t* + 2, release at *t* + 1 and *t* + 2, two held tiles, valid without ready, bit 8 for RGBA8 and RGBA16F, the release at the fourth edge after ``rst_n``, and the error-address read with lane priority
    * - ``table_bad_dispatch``
      - Two dispatch valid bits in one cycle, which must fire the assertion
    * - ``top``
@@ -284,7 +289,7 @@ Unit tests and estimates
    * - ``integration``
      - Walks with the committed order partition, a metadata memory and lane models, the rewritten codes, ``cb_stall`` on aimed transfers, and a metadata read error with lane write errors
 
-The ``table`` and ``top`` benches were each seen to fail on edited copies of the RTL with one of these faults: the stall released one edge early after reset, no compare against the captured dispatch bus, a waiting bit that survives its release, bit 8 compared for RGBA16F, ``req`` raised without regard to ``active``, no abort out of ``CHECK``, no settle guard on the walk end, lane priority reversed, refused writes taking effect, and the first error address overwritten by later errors.
+The ``table`` and ``top`` benches were each seen to fail on edited copies of the RTL with one of these faults: the stall released one edge early after reset, no early or no late compare against the captured dispatch bus, a late hit that sets no waiting bit, a waiting bit that survives its release, bit 8 compared for RGBA16F, ``req`` raised without regard to ``active``, no abort out of ``CHECK``, no settle guard on the walk end, lane priority reversed, refused writes taking effect, and the first error address overwritten by later errors.
 The benches use behavioural models of DFFASRHQNx1 and ICGx1, because under Verilator the kit's model of DFFASRHQNx1 lets ``fce_reset_sync`` release one edge early.
 
 ``tests/unit/top/synth.tcl`` maps the top's own logic with the platform's ABC script and no adder map, the partitions being black boxes cut from their port lists, and ``tests/unit/top/sta.tcl`` times it under ``constraints/fce_top.sdc``, with each partition pin at half the ``clk`` period.
@@ -298,23 +303,23 @@ The figures below have no placement, wires or clock tree.
      - LVT
      - RVT
    * - Cells, partitions excluded
-     - 16,207
-     - 16,210
+     - 16,273
+     - 16,278
    * - Buffers and ties among them
-     - 1,236
-     - 1,239
+     - 1,252
+     - 1,257
    * - Flip-flops and clock gates
      - 4,953 and 83
      - 4,953 and 83
    * - Worst ``clk`` setup slack among the top's flip-flops
-     - +254.5 ps, ``done`` to a valid bit
-     - +37.3 ps, row address through the pitch add to the line address
-   * - Port registers to ``cb_stall`` through the compare
-     - +276.3 ps
-     - +48.3 ps
+     - +253.6 ps, ``done`` to a valid bit
+     - +103.6 ps, line address increment
+   * - Port registers through the compare to the waiting bits and ``cb_stall``
+     - +411.9 ps
+     - +231.6 ps
    * - Partition outputs to the top's flip-flops
-     - +254.5 ps
-     - +199.8 ps
+     - +253.6 ps
+     - +199.5 ps
 
 The only hold failures are the ``cb_`` inputs with their zero minimum input delay, left to the flow's hold repair.
 

@@ -99,19 +99,22 @@ module fce_top_table
     assign entry_address[entry] = address;
   end
 
-  // compare a transfer of edge t, one cycle late, against every tile allocated at t+1 or earlier
-  logic held_hit;
+  // a transfer of edge t against every valid entry and the captured bus in the cycle after t,
+  // and against the bus captured at t+1 in the cycle after that
+  logic early_hit;
+  logic late_hit;
   logic [TABLE_DEPTH-1:0] hit;
 
-  assign held_hit = probe_valid & (held_address == probe_address);
+  assign early_hit = cb_valid_q & (held_address == cb_address_q);
+  assign late_hit = probe_valid & (held_valid != '0) & (held_address == probe_address);
 
   always_comb begin
     for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
-      hit[entry] = probe_valid & entry_valid[entry] & (entry_address[entry] == probe_address) | write[entry] & held_hit;
+      hit[entry] = cb_valid_q & entry_valid[entry] & (entry_address[entry] == cb_address_q) | write[entry] & (early_hit | late_hit);
     end
   end
 
-  // a hit on a tile released at t+2 still raises cb_stall at t+2, but keeps no waiting bit
+  // a late hit raises cb_stall directly, since its waiting bit is set only at t+2
   logic stall_hold;
 
   always_ff @(posedge clk) begin
@@ -124,7 +127,7 @@ module fce_top_table
       entry_valid <= (entry_valid | write) & ~retire;
       waiting <= (waiting | hit) & ~retire;
       stall_hold <= 1'b0;
-      cb_stall <= stall_hold | (|waiting) | (|hit);
+      cb_stall <= stall_hold | (|waiting) | late_hit;
     end
   end
 

@@ -126,6 +126,8 @@ module fce_top_table_tb;
     expect_stall(0, "B t+1");
     step();
     expect_stall(1, "B t+2");
+    steps(2);
+    expect_stall(1, "B held until the release");
     drive_done(2, 5);
     step();
     idle_inputs();

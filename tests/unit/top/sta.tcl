@@ -28,7 +28,7 @@ puts "== worst path among the top's flops"
 report_checks -to $flops -path_delay max -digits 1
 
 puts "== cb compare into the waiting bits and cb_stall"
-report_checks -from [get_cells *probe_address*] -to [get_cells {*waiting* *cb_stall*}] -path_delay max -digits 1 -format end
+report_checks -from [get_cells {*cb_address_q* *probe_address*}] -to [get_cells {*waiting* *cb_stall*}] -path_delay max -digits 1 -format end
 
 puts "== dispatch capture into the entries"
 report_checks -from [get_cells *held_*] -to $flops -path_delay max -digits 1 -format end
