@@ -27,7 +27,7 @@ module fce_top_table
   logic [TABLE_DEPTH-1:0] entry_valid;
   logic [TABLE_DEPTH-1:0] waiting;
 
-  // cb port registers and the compare stage behind them
+  // cb port registers, and a second stage for the late compare
   logic cb_valid_q;
   logic [63:8] cb_address_q;
   logic probe_valid;
