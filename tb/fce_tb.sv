@@ -1,0 +1,1421 @@
+`timescale 1ns/1ps
+
+`define FCE_TB_AXI(name, p) \
+    .name``_arvalid(arvalid[p]), \
+    .name``_arready(arready[p]), \
+    .name``_araddr(araddr[p]), \
+    .name``_arid(arid[p]), \
+    .name``_arlen(arlen[p]), \
+    .name``_rvalid(rvalid[p]), \
+    .name``_rready(rready[p]), \
+    .name``_rdata(rdata[p]), \
+    .name``_rid(rid[p]), \
+    .name``_rresp(rresp[p]), \
+    .name``_rlast(rlast[p]), \
+    .name``_awvalid(awvalid[p]), \
+    .name``_awready(awready[p]), \
+    .name``_awaddr(awaddr[p]), \
+    .name``_awid(awid[p]), \
+    .name``_awlen(awlen[p]), \
+    .name``_wvalid(wvalid[p]), \
+    .name``_wready(wready[p]), \
+    .name``_wdata(wdata[p]), \
+    .name``_wlast(wlast[p]), \
+    .name``_bvalid(bvalid[p]), \
+    .name``_bready(bready[p]), \
+    .name``_bid(bid[p]), \
+    .name``_bresp(bresp[p])
+
+module fce_tb;
+
+  localparam int PORTS = 5;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00c;
+  localparam logic [11:0] REG_SURFACE_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_SURFACE_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_META_BASE_LO = 12'h018;
+  localparam logic [11:0] REG_META_BASE_HI = 12'h01c;
+  localparam logic [11:0] REG_SURFACE_PITCH = 12'h020;
+  localparam logic [11:0] REG_SURFACE_SIZE = 12'h024;
+  localparam logic [11:0] REG_FORMAT = 12'h028;
+  localparam logic [11:0] REG_CLEAR_LO = 12'h030;
+  localparam logic [11:0] REG_CLEAR_HI = 12'h034;
+  localparam logic [11:0] REG_ERROR_ADDR_LO = 12'h040;
+  localparam logic [11:0] REG_ERROR_ADDR_HI = 12'h044;
+  localparam logic [11:0] REG_PROGRESS = 12'h048;
+  localparam logic [31:0] ID_VALUE = 32'h4643_4501;
+
+  localparam logic [31:0] BUSY = 32'h01;
+  localparam logic [31:0] DONE = 32'h02;
+  localparam logic [31:0] ABORTED = 32'h04;
+  localparam logic [31:0] TILE_READ_ERROR = 32'h08;
+  localparam logic [31:0] TILE_WRITE_ERROR = 32'h10;
+  localparam logic [31:0] META_READ_ERROR = 32'h20;
+  localparam logic [31:0] CODE_ERROR = 32'h80;
+  localparam logic [31:0] STICKY = 32'hfe;
+
+  // clocks, resets and run control
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  real period_ns = 0.9804;
+  real pclk_offset_ns = 3.3;
+  longint cycle = 0;
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h1;
+  string test = "basic";
+  string case_override = "";
+  int errors = 0;
+  real watchdog_us = 400.0;
+
+  // register port
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+
+  // AXI4 ports: 0 is the metadata port, 1 to 4 the lanes
+  logic [4:0] arvalid;
+  logic [4:0] arready;
+  logic [4:0][63:0] araddr;
+  logic [4:0][3:0] arid;
+  logic [4:0][7:0] arlen;
+  logic [4:0] rvalid;
+  logic [4:0] rready;
+  logic [4:0][255:0] rdata;
+  logic [4:0][3:0] rid;
+  logic [4:0][1:0] rresp;
+  logic [4:0] rlast;
+  logic [4:0] awvalid;
+  logic [4:0] awready;
+  logic [4:0][63:0] awaddr;
+  logic [4:0][3:0] awid;
+  logic [4:0][7:0] awlen;
+  logic [4:0] wvalid;
+  logic [4:0] wready;
+  logic [4:0][255:0] wdata;
+  logic [4:0] wlast;
+  logic [4:0] bvalid;
+  logic [4:0] bready;
+  logic [4:0][3:0] bid;
+  logic [4:0][1:0] bresp;
+
+  logic cb_aw_valid;
+  logic cb_aw_ready;
+  logic [63:0] cb_aw_addr;
+  logic cb_stall;
+  logic [11:0] scan_out;
+
+  // memory timing
+  int read_latency [PORTS];
+  int write_latency [PORTS];
+  int latency_spread = 0;
+  int ready_percent = 100;
+  bit reorder = 1'b0;
+  bit ready_in_reset = 1'b0;
+  int backend_ready = 100;
+
+  // case
+  string case_name = "";
+  logic [31:0] case_registers [0:255];
+  logic [31:0] case_expect [0:4];
+  logic [31:0] case_error_list [0:1023];
+  logic [31:0] shadow [0:31];
+
+  // walk configuration as programmed
+  logic [1:0] walk_format = '0;
+  longint unsigned walk_surface = 0;
+  longint unsigned walk_meta = 0;
+  longint unsigned walk_pitch = 0;
+  int walk_width = 0;
+  int walk_height = 0;
+  logic [31:0] last_progress = '0;
+  bit progress_monotonic = 1'b1;
+
+  fce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    `FCE_TB_AXI(meta_axi, 0),
+    `FCE_TB_AXI(lane0_axi, 1),
+    `FCE_TB_AXI(lane1_axi, 2),
+    `FCE_TB_AXI(lane2_axi, 3),
+    `FCE_TB_AXI(lane3_axi, 4),
+    .cb_aw_valid(cb_aw_valid),
+    .cb_aw_ready(cb_aw_ready),
+    .cb_aw_addr(cb_aw_addr),
+    .cb_stall(cb_stall),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(12'd0),
+    .scan_out(scan_out)
+  );
+
+  fce_tb_memory window ();
+
+  for (genvar p = 0; p < PORTS; p++) begin : ports
+    fce_tb_axi_subordinate #(
+      .PORT(p)
+    ) subordinate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .cycle(cycle),
+      .seed(seed),
+      .read_latency(read_latency[p]),
+      .write_latency(write_latency[p]),
+      .latency_spread(latency_spread),
+      .ready_percent(ready_percent),
+      .reorder(reorder),
+      .ready_in_reset(ready_in_reset),
+      .format(walk_format),
+      .arvalid(arvalid[p]),
+      .arready(arready[p]),
+      .araddr(araddr[p]),
+      .arid(arid[p]),
+      .arlen(arlen[p]),
+      .rvalid(rvalid[p]),
+      .rready(rready[p]),
+      .rdata(rdata[p]),
+      .rid(rid[p]),
+      .rresp(rresp[p]),
+      .rlast(rlast[p]),
+      .awvalid(awvalid[p]),
+      .awready(awready[p]),
+      .awaddr(awaddr[p]),
+      .awid(awid[p]),
+      .awlen(awlen[p]),
+      .wvalid(wvalid[p]),
+      .wready(wready[p]),
+      .wdata(wdata[p]),
+      .wlast(wlast[p]),
+      .bvalid(bvalid[p]),
+      .bready(bready[p]),
+      .bid(bid[p]),
+      .bresp(bresp[p])
+    );
+  end
+
+  fce_tb_apb apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(apb_paddr),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .pwdata(apb_pwdata),
+    .pstrb(apb_pstrb),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  fce_tb_backend backend (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cycle(cycle),
+    .seed(seed),
+    .ready_percent(backend_ready),
+    .cb_aw_valid(cb_aw_valid),
+    .cb_aw_ready(cb_aw_ready),
+    .cb_aw_addr(cb_aw_addr),
+    .cb_stall(cb_stall)
+  );
+
+  fce_tb_monitor monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cycle(cycle),
+    .arvalid(arvalid),
+    .arready(arready),
+    .araddr(araddr),
+    .arid(arid),
+    .arlen(arlen),
+    .rvalid(rvalid),
+    .rready(rready),
+    .rid(rid),
+    .rresp(rresp),
+    .rlast(rlast),
+    .awvalid(awvalid),
+    .awready(awready),
+    .awaddr(awaddr),
+    .awid(awid),
+    .awlen(awlen),
+    .wvalid(wvalid),
+    .wready(wready),
+    .bvalid(bvalid),
+    .bready(bready),
+    .bid(bid),
+    .bresp(bresp),
+    .cb_aw_valid(cb_aw_valid),
+    .cb_aw_ready(cb_aw_ready),
+    .cb_aw_addr(cb_aw_addr),
+    .cb_stall(cb_stall)
+  );
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("FAIL at %0.3f ns, clk edge %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s", message);
+  endfunction
+
+  task automatic finish();
+    if (errors > 40)
+      $display("%0d further failures not shown", errors - 40);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in test %s", errors, test);
+    $finish;
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // memory timing
+
+  function automatic void set_timing(int read, int write, int spread, int ready, bit shuffle);
+    for (int p = 0; p < PORTS; p++) begin
+      read_latency[p] = read;
+      write_latency[p] = write;
+    end
+    latency_spread = spread;
+    ready_percent = ready;
+    reorder = shuffle;
+    note($sformatf("memory timing: read latency %0d, write latency %0d, spread %0d, ready %0d%%, reordering %0s",
+                   read, write, spread, ready, shuffle ? "on" : "off"));
+  endfunction
+
+  function automatic bit memory_idle();
+    return ports[0].subordinate.idle() && ports[1].subordinate.idle() && ports[2].subordinate.idle() &&
+           ports[3].subordinate.idle() && ports[4].subordinate.idle();
+  endfunction
+
+  // register access
+
+  // one APB access; at_once starts the setup phase now rather than at the next pclk edge
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output bit error,
+                            input bit at_once = 1'b0);
+    apb.request_write = write;
+    apb.request_address = address;
+    apb.request_data = data;
+    apb.request_strobe = strobe;
+    apb.request_at_once = at_once;
+    ->apb.request;
+    @(apb.complete);
+    read_data = apb.result_data;
+    error = apb.result_error;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input bit refused = 1'b0, input logic [3:0] strobe = 4'hf);
+    bit error;
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, strobe, unused, error);
+    if (error != refused)
+      fail($sformatf("write of %h to %h (strobe %b): pslverr %0d, expected %0d", data, address, strobe, error, refused));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, input bit refused = 1'b0);
+    bit error;
+    apb_access(1'b0, address, 32'd0, 4'd0, data, error);
+    if (error != refused)
+      fail($sformatf("read of %h: pslverr %0d, expected %0d", address, error, refused));
+    if (refused && data != 32'd0)
+      fail($sformatf("refused read of %h returned %h", address, data));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string label);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data != value)
+      fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, value));
+  endtask
+
+  function automatic logic [31:0] writable(logic [11:0] address);
+    case (address)
+      REG_IRQ_ENABLE: return 32'h0000_00fe;
+      REG_SURFACE_BASE_LO: return 32'hffff_ff00;
+      REG_SURFACE_PITCH: return 32'hffff_ff00;
+      REG_META_BASE_LO: return 32'hffff_ffc0;
+      REG_FORMAT: return 32'h0000_0003;
+      REG_SURFACE_BASE_HI: return 32'hffff_ffff;
+      REG_META_BASE_HI: return 32'hffff_ffff;
+      REG_SURFACE_SIZE: return 32'hffff_ffff;
+      REG_CLEAR_LO: return 32'hffff_ffff;
+      REG_CLEAR_HI: return 32'hffff_ffff;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config(logic [11:0] address);
+    return address >= REG_SURFACE_BASE_LO && address <= REG_CLEAR_HI && address != 12'h02c;
+  endfunction
+
+  function automatic void reset_shadow();
+    for (int i = 0; i < 32; i++)
+      shadow[i] = '0;
+  endfunction
+
+  // configuration and IRQ_ENABLE must read back as last written
+  task automatic do_expect_kept(input string label);
+    for (logic [11:0] address = REG_IRQ_ENABLE; address <= REG_CLEAR_HI; address += 4)
+      if (writable(address) != 0)
+        expect_register(address, shadow[address[6:2]] & writable(address), label);
+  endtask
+
+  task automatic do_expect_reset_values(input string label, input bit walk_may_run = 1'b0);
+    logic [31:0] data;
+    expect_register(REG_ID, ID_VALUE, label);
+    expect_register(REG_CTRL, 32'd0, label);
+    expect_register(REG_STATUS, 32'd0, label);
+    for (logic [11:0] address = REG_IRQ_ENABLE; address <= REG_CLEAR_HI; address += 4)
+      if (writable(address) != 0)
+        expect_register(address, 32'd0, label);
+    expect_register(REG_ERROR_ADDR_LO, 32'd0, label);
+    expect_register(REG_ERROR_ADDR_HI, 32'd0, label);
+    read_register(REG_PROGRESS, data);
+    if (!walk_may_run && data != 32'd0)
+      fail($sformatf("%s: PROGRESS reads %0d, expected 0", label, data));
+  endtask
+
+  // case files
+
+  function automatic bit file_exists(string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic do_load_case(input string name);
+    string directory = {"tests/cases/", name, "/"};
+    string files [5] = '{"regs.hex", "memory_in.hex", "memory_out.hex", "errors.hex", "expect.hex"};
+    int position;
+    case_name = name;
+    foreach (files[i]) begin
+      if (!file_exists({directory, files[i]})) begin
+        fail($sformatf("case file %s%s is missing", directory, files[i]));
+        finish();
+      end
+    end
+    for (int i = 0; i < 256; i++)
+      case_registers[i] = 32'hffff_ffff;
+    for (int i = 0; i < 1024; i++)
+      case_error_list[i] = 32'hffff_ffff;
+    for (int i = 0; i < 5; i++)
+      case_expect[i] = 32'hdead_beef;
+    $readmemh({directory, "regs.hex"}, case_registers);
+    $readmemh({directory, "errors.hex"}, case_error_list);
+    $readmemh({directory, "expect.hex"}, case_expect);
+    if (case_expect[4] == 32'hdead_beef)
+      fail($sformatf("%sexpect.hex has fewer than five words", directory));
+    window.load({directory, "memory_in.hex"});
+    window.load_expected({directory, "memory_out.hex"});
+    window.clear_errors();
+    position = 0;
+    while (position < 1022 && case_error_list[position] != 32'hffff_ffff) begin
+      if (case_error_list[position] == 32'd1)
+        window.read_error[int'(case_error_list[position + 1])] = 1'b1;
+      else if (case_error_list[position] == 32'd2)
+        window.write_error[int'(case_error_list[position + 1])] = 1'b1;
+      else
+        fail($sformatf("%serrors.hex has unknown kind %h", directory, case_error_list[position]));
+      position += 2;
+    end
+  endtask
+
+  function automatic void derive_walk();
+    walk_format = shadow[REG_FORMAT[6:2]][1:0];
+    walk_surface = {shadow[REG_SURFACE_BASE_HI[6:2]], shadow[REG_SURFACE_BASE_LO[6:2]] & 32'hffff_ff00};
+    walk_meta = {shadow[REG_META_BASE_HI[6:2]], shadow[REG_META_BASE_LO[6:2]] & 32'hffff_ffc0};
+    walk_pitch = {32'd0, shadow[REG_SURFACE_PITCH[6:2]] & 32'hffff_ff00};
+    walk_width = int'(shadow[REG_SURFACE_SIZE[6:2]][15:0]);
+    walk_height = int'(shadow[REG_SURFACE_SIZE[6:2]][31:16]);
+  endfunction
+
+  // clear the sticky bits, then write the case's registers in order
+  task automatic do_program_case();
+    int position = 0;
+    write_register(REG_STATUS, STICKY);
+    while (position < 254 && case_registers[position] != 32'hffff_ffff) begin
+      logic [11:0] address = case_registers[position][11:0];
+      write_register(address, case_registers[position + 1]);
+      shadow[address[6:2]] = case_registers[position + 1];
+      position += 2;
+    end
+    derive_walk();
+  endtask
+
+  task automatic do_start_walk();
+    monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
+    last_progress = '0;
+    write_register(REG_CTRL, 32'd1);
+  endtask
+
+  // poll STATUS until BUSY clears; PROGRESS must never pass the surface's line count
+  task automatic do_wait_walk(input longint limit, output logic [31:0] status);
+    longint deadline = cycle + limit;
+    logic [31:0] progress;
+    forever begin
+      repeat (60) @(posedge clk);
+      read_register(REG_PROGRESS, progress);
+      if ((progress_monotonic && progress < last_progress) || progress > 32'(monitor.lines.size()))
+        fail($sformatf("PROGRESS reads %0d after %0d, surface has %0d lines", progress, last_progress,
+                       monitor.lines.size()));
+      last_progress = progress;
+      read_register(REG_STATUS, status);
+      if (!status[0])
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("walk of %s still busy after %0d cycles", case_name, limit));
+        finish();
+      end
+    end
+    if (status[1] && !monitor.finished())
+      fail($sformatf("BUSY cleared and DONE set before the walk of %s ended at the ports", case_name));
+  endtask
+
+  task automatic do_drain();
+    int waited = 0;
+    while ((!backend.idle() || !memory_idle()) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("backend queue or memory ports did not drain");
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic report_walk(input string label);
+    string lanes = "";
+    for (int lane = 0; lane < 4; lane++)
+      lanes = {lanes, $sformatf(" %0d", monitor.largest_in_flight[lane])};
+    note($sformatf("walk %s: %0d lines, %0d tiles written, %0d tile errors, %0d cycles, most in flight per lane%s, longest round trip %0d",
+                   label, monitor.lines.size(), monitor.tiles_written, monitor.tile_errors,
+                   monitor.lane_responses.size() > 0 ? monitor.lane_responses[$] - monitor.anchor : 0,
+                   lanes, monitor.largest_round_trip));
+  endtask
+
+  // STATUS, ERROR_ADDR, PROGRESS and the window against the case
+  task automatic do_check_outcome(input logic [31:0] status);
+    logic [31:0] data;
+    logic [31:0] address_low;
+    int mismatches;
+    if (status != case_expect[0])
+      fail($sformatf("%s: STATUS %h, expected %h", case_name, status, case_expect[0]));
+    read_register(REG_ERROR_ADDR_LO, address_low);
+    read_register(REG_ERROR_ADDR_HI, data);
+    if (case_expect[4] == 32'd1 && (address_low != case_expect[1] || data != case_expect[2]))
+      fail($sformatf("%s: ERROR_ADDR %h%h, expected %h%h", case_name, data, address_low, case_expect[2], case_expect[1]));
+    read_register(REG_PROGRESS, data);
+    if (data != case_expect[3])
+      fail($sformatf("%s: PROGRESS %0d, expected %0d", case_name, data, case_expect[3]));
+    do_drain();
+    monitor.end_walk(status[1], 1'b1);
+    report_walk(case_name);
+    mismatches = window.compare(case_name);
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d sectors of the window differ from memory_out.hex", case_name, mismatches));
+    if (monitor.ignored_tiles != 0)
+      note($sformatf("%s: %0d tiles left out of the comparison after unordered backend writes", case_name,
+                     monitor.ignored_tiles));
+  endtask
+
+  task automatic do_run_case(input string name, input longint limit = 200000);
+    logic [31:0] status;
+    do_load_case(name);
+    do_program_case();
+    do_start_walk();
+    do_wait_walk(limit, status);
+    do_check_outcome(status);
+  endtask
+
+  // the heavier steps run in one place, to keep the compiled sequence small
+  typedef enum int {
+    STEP_LOAD,
+    STEP_PROGRAM,
+    STEP_START,
+    STEP_WAIT,
+    STEP_CHECK,
+    STEP_RUN,
+    STEP_RESET_VALUES,
+    STEP_KEPT,
+    STEP_ABORTED,
+    STEP_DRAIN
+  } step_t;
+
+  event step_request;
+  event step_complete;
+  step_t step_kind = STEP_LOAD;
+  string step_text = "";
+  longint step_limit = 0;
+  logic [31:0] step_status = '0;
+  bit step_flag = 1'b0;
+
+  initial begin
+    forever begin
+      @(step_request);
+      case (step_kind)
+        STEP_LOAD: do_load_case(step_text);
+        STEP_PROGRAM: do_program_case();
+        STEP_START: do_start_walk();
+        STEP_WAIT: do_wait_walk(step_limit, step_status);
+        STEP_CHECK: do_check_outcome(step_status);
+        STEP_RUN: do_run_case(step_text, step_limit);
+        STEP_RESET_VALUES: do_expect_reset_values(step_text, step_flag);
+        STEP_KEPT: do_expect_kept(step_text);
+        STEP_ABORTED: do_expect_aborted(step_text);
+        STEP_DRAIN: do_drain();
+        default: fail("unknown step");
+      endcase
+      ->step_complete;
+    end
+  end
+
+  task automatic run_step(input step_t kind);
+    step_kind = kind;
+    ->step_request;
+    @(step_complete);
+  endtask
+
+  task automatic load_case(input string name);
+    step_text = name;
+    run_step(STEP_LOAD);
+  endtask
+
+  task automatic program_case();
+    run_step(STEP_PROGRAM);
+  endtask
+
+  task automatic start_walk();
+    run_step(STEP_START);
+  endtask
+
+  task automatic wait_walk(input longint limit, output logic [31:0] status);
+    step_limit = limit;
+    run_step(STEP_WAIT);
+    status = step_status;
+  endtask
+
+  task automatic check_outcome(input logic [31:0] status);
+    step_status = status;
+    run_step(STEP_CHECK);
+  endtask
+
+  task automatic run_case(input string name, input longint limit = 200000);
+    step_text = name;
+    step_limit = limit;
+    run_step(STEP_RUN);
+  endtask
+
+  task automatic expect_reset_values(input string label, input bit walk_may_run = 1'b0);
+    step_text = label;
+    step_flag = walk_may_run;
+    run_step(STEP_RESET_VALUES);
+  endtask
+
+  task automatic expect_kept(input string label);
+    step_text = label;
+    run_step(STEP_KEPT);
+  endtask
+
+  task automatic expect_aborted(input string label);
+    step_text = label;
+    run_step(STEP_ABORTED);
+  endtask
+
+  task automatic drain();
+    run_step(STEP_DRAIN);
+  endtask
+
+  // backend writes to tiles that no walk touches; they must never raise cb_stall
+  function automatic longint unsigned idle_tile_address();
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      int index;
+      if (monitor.tiles.size() == 0)
+        break;
+      index = random_below(monitor.tiles.size());
+      if (monitor.tiles[index].code == 4'h0)
+        return monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32;
+    end
+    return 64'h0000_00a5_001f_ffe0;
+  endfunction
+
+  task automatic random_backend(input int count, input int spacing);
+    for (int i = 0; i < count; i++)
+      backend.send(idle_tile_address(), cycle + 2 + i * spacing + random_below(spacing));
+  endtask
+
+  // resets
+
+  task automatic pulse_rst_n(input int edges);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic do_expect_aborted(input string label);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      repeat (40) @(posedge clk);
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status != ABORTED)
+      fail($sformatf("%s: STATUS %h after the reset, expected %h", label, status, ABORTED));
+    do_expect_kept(label);
+    repeat (200) @(posedge clk);
+    if (monitor.walk_active)
+      fail($sformatf("%s: walk still active in the bench after the reset", label));
+    write_register(REG_STATUS, STICKY);
+    expect_register(REG_STATUS, 32'd0, label);
+  endtask
+
+  task automatic wait_responses(input int count, input longint limit);
+    longint deadline = cycle + limit;
+    while (monitor.lane_responses.size() < count && cycle < deadline)
+      @(posedge clk);
+    if (monitor.lane_responses.size() < count || monitor.finished())
+      fail($sformatf("walk of %s did not reach %0d tile responses in time for a mid-walk reset", case_name, count));
+  endtask
+
+  // tests
+
+  task automatic test_basic();
+    string name = case_override != "" ? case_override : "basic_rgba8";
+    int read = 2 + random_below(40);
+    int write = 2 + random_below(40);
+    set_timing(read, write, random_below(24), 50 + random_below(50), 1'b1);
+    read_latency[0] = 2 + random_below(20);
+    backend_ready = 40 + random_below(60);
+    load_case(name);
+    program_case();
+    start_walk();
+    random_backend(40, 50);
+    begin
+      logic [31:0] status;
+      wait_walk(400000, status);
+      check_outcome(status);
+    end
+  endtask
+
+  task automatic test_formats();
+    set_timing(12, 16, 8, 80, 1'b1);
+    run_case("rgba16f");
+    set_timing(6, 30, 20, 70, 1'b1);
+    run_case("r32");
+    set_timing(20, 10, 10, 90, 1'b1);
+    run_case("junk_rgba8");
+  endtask
+
+  task automatic test_cleared();
+    set_timing(10, 100, 0, 100, 1'b0);
+    run_case("cleared_rgba8");
+    if (monitor.tiles_written != monitor.cleared_count + monitor.compressed_count)
+      fail($sformatf("cleared_rgba8: %0d tiles written, %0d have work", monitor.tiles_written,
+                     monitor.cleared_count + monitor.compressed_count));
+  endtask
+
+  // a surface or metadata outside the window gets DECERR on every access
+  task automatic decode_error_walk(input bit move_metadata);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint unsigned address;
+    string label = move_metadata ? "metadata outside the window" : "surface outside the window";
+    load_case("basic_rgba8");
+    window.clear_errors();
+    window.expect_current();
+    program_case();
+    if (move_metadata) begin
+      write_register(REG_META_BASE_HI, 32'h0000_00a6);
+      shadow[REG_META_BASE_HI[6:2]] = 32'h0000_00a6;
+    end else begin
+      write_register(REG_SURFACE_BASE_HI, shadow[REG_SURFACE_BASE_HI[6:2]] - 1);
+      shadow[REG_SURFACE_BASE_HI[6:2]] = shadow[REG_SURFACE_BASE_HI[6:2]] - 1;
+    end
+    derive_walk();
+    start_walk();
+    wait_walk(200000, status);
+    expected = DONE;
+    if (move_metadata) begin
+      expected |= META_READ_ERROR;
+    end else begin
+      if (monitor.compressed_count > 0)
+        expected |= TILE_READ_ERROR;
+      if (monitor.cleared_count > 0)
+        expected |= TILE_WRITE_ERROR;
+      if (monitor.reserved_count > 0)
+        expected |= CODE_ERROR;
+    end
+    if (status != expected)
+      fail($sformatf("%s: STATUS %h, expected %h", label, status, expected));
+    read_register(REG_ERROR_ADDR_LO, low);
+    read_register(REG_ERROR_ADDR_HI, high);
+    address = {high, low};
+    if (move_metadata) begin
+      if (address != walk_meta)
+        fail($sformatf("%s: ERROR_ADDR %h, expected the first line %h", label, address, walk_meta));
+    end else begin
+      int index = monitor.tile_at(address);
+      if (index < 0 || monitor.tiles[index].address != address || monitor.tiles[index].code == 4'h0)
+        fail($sformatf("%s: ERROR_ADDR %h is no failing tile", label, address));
+    end
+    expect_register(REG_PROGRESS, 32'(monitor.lines.size()), label);
+    drain();
+    monitor.end_walk(status[1], 1'b1);
+    report_walk(label);
+    if (window.compare(label) != 0)
+      fail($sformatf("%s: the window changed", label));
+  endtask
+
+  task automatic test_errors();
+    set_timing(10, 14, 12, 80, 1'b1);
+    run_case("errors");
+    run_case("error_single_read");
+    run_case("error_single_write");
+    decode_error_walk(1'b1);
+    decode_error_walk(1'b0);
+  endtask
+
+  task automatic test_workload();
+    longint per_thousand;
+    int read = 50;
+    int write = 50;
+    set_timing(read, write, 0, 100, 1'b0);
+    run_case("workload_rgba8");
+    note($sformatf("workload: read latency %0d, write latency %0d, longest first-access-to-response time %0d cycles",
+                   read, write, monitor.largest_round_trip));
+    if (monitor.lane_responses.size() < 3000) begin
+      fail($sformatf("workload wrote %0d tiles, fewer than 3000", monitor.lane_responses.size()));
+    end else begin
+      per_thousand = (monitor.lane_responses[2999] - monitor.lane_responses[999]) / 2;
+      $display("FIGURE rgba8_kilotile_cycles %0d", per_thousand);
+      if (per_thousand > 2000)
+        fail($sformatf("workload takes %0d cycles per 1000 tiles, more than 2000", per_thousand));
+    end
+  endtask
+
+  // hazard run
+
+  int sweep_hits [int];
+  int sweep_misses [int];
+  int sweep_hits_after [int];
+  int sweep_misses_after [int];
+
+  function automatic void gather_offsets();
+    foreach (monitor.hits_at[offset])
+      sweep_hits[offset] = (sweep_hits.exists(offset) ? sweep_hits[offset] : 0) + monitor.hits_at[offset];
+    foreach (monitor.misses_at[offset])
+      sweep_misses[offset] = (sweep_misses.exists(offset) ? sweep_misses[offset] : 0) + monitor.misses_at[offset];
+    foreach (monitor.hits_after[offset])
+      sweep_hits_after[offset] = (sweep_hits_after.exists(offset) ? sweep_hits_after[offset] : 0) +
+                                 monitor.hits_after[offset];
+    foreach (monitor.misses_after[offset])
+      sweep_misses_after[offset] = (sweep_misses_after.exists(offset) ? sweep_misses_after[offset] : 0) +
+                                   monitor.misses_after[offset];
+  endfunction
+
+  task automatic wait_anchor();
+    longint deadline = cycle + 20000;
+    while (monitor.anchor < 0 && cycle < deadline)
+      @(posedge clk);
+    if (monitor.anchor < 0) begin
+      fail($sformatf("walk of %s issued no metadata read", case_name));
+      finish();
+    end
+  endtask
+
+  task automatic test_hazard();
+    localparam int EARLIEST = -10;
+    localparam int LATEST = 3;
+    localparam int AFTER_FIRST = -3;
+    localparam int AFTER_LAST = 4;
+    localparam int KINDS = (LATEST - EARLIEST + 1) + (AFTER_LAST - AFTER_FIRST + 1);
+    longint learned_first [$];
+    longint learned_release [$];
+    int order [$];
+    logic [31:0] status;
+    int walk_count = 0;
+    int drift;
+    int kind = 0;
+
+    set_timing(8, 8, 0, 100, 1'b0);
+    backend_ready = 100;
+    monitor.early_limit = 16;
+
+    // learning walk: tile timing relative to the first metadata read
+    run_case("hazard_rgba8");
+    foreach (monitor.tiles[i]) begin
+      learned_first.push_back(monitor.tiles[i].first < 0 ? -1 : monitor.tiles[i].first - monitor.anchor);
+      learned_release.push_back(monitor.tiles[i].released < 0 ? -1 : monitor.tiles[i].released - monitor.anchor);
+      if (monitor.tiles[i].first >= 0)
+        order.push_back(i);
+    end
+    order.sort() with (learned_first[item]);
+    if (order.size() == 0) begin
+      fail("hazard_rgba8 has no tile with work");
+      return;
+    end
+
+    // isolated transfers swept around each tile's first access and write response
+    for (int sweep = 0; sweep < 10; sweep++) begin
+      longint next_free;
+      bit covered = 1'b1;
+      for (int offset = EARLIEST; offset <= LATEST; offset++)
+        if ((sweep_hits.exists(-offset) ? sweep_hits[-offset] : 0) +
+            (sweep_misses.exists(-offset) ? sweep_misses[-offset] : 0) < 2)
+          covered = 1'b0;
+      if (covered && sweep >= 3)
+        break;
+      load_case("hazard_rgba8");
+      program_case();
+      start_walk();
+      wait_anchor();
+      next_free = cycle + 2;
+      foreach (order[j]) begin
+        int index = order[j];
+        int choice = kind % KINDS;
+        longint at;
+        longint unsigned address;
+        if (choice <= LATEST - EARLIEST)
+          at = monitor.anchor + learned_first[index] + EARLIEST + choice;
+        else
+          at = monitor.anchor + learned_release[index] + AFTER_FIRST + (choice - (LATEST - EARLIEST + 1));
+        if (at < next_free)
+          continue;
+        address = monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32;
+        backend.send(address, at);
+        kind++;
+        next_free = monitor.anchor + learned_release[index] + 20;
+        if (next_free < at + 20)
+          next_free = at + 20;
+      end
+      wait_walk(200000, status);
+      check_outcome(status);
+      gather_offsets();
+      walk_count++;
+      drift = 0;
+      foreach (monitor.tiles[i])
+        if (monitor.tiles[i].first >= 0 && monitor.tiles[i].first - monitor.anchor != learned_first[i])
+          drift++;
+      if (drift != 0)
+        note($sformatf("sweep walk %0d: %0d tiles met their first access at another time than in the learning walk",
+                       sweep, drift));
+    end
+
+    // every tile hit near its first access at once, so that stalls overlap and held writes queue up
+    load_case("hazard_rgba8");
+    program_case();
+    start_walk();
+    wait_anchor();
+    foreach (order[j]) begin
+      int index = order[j];
+      longint at = monitor.anchor + learned_first[index] - 6 + (j % 9);
+      if (at > cycle + 1)
+        backend.send(monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32, at);
+    end
+    wait_walk(200000, status);
+    check_outcome(status);
+
+    // a hit followed by misses, and misses alone to idle and released tiles
+    load_case("hazard_rgba8");
+    program_case();
+    start_walk();
+    wait_anchor();
+    begin
+      longint next_free = cycle + 2;
+      int step = 0;
+      foreach (order[j]) begin
+        int index = order[j];
+        longint at = monitor.anchor + learned_first[index] + 2;
+        if (at < next_free)
+          continue;
+        if (step % 2 == 0) begin
+          backend.send(monitor.tiles[index].address, at);
+          for (int k = 1; k <= 3; k++)
+            backend.send(idle_tile_address(), at + k);
+        end else begin
+          backend.send(idle_tile_address(), at);
+          if (j >= 8)
+            backend.send(monitor.tiles[order[j - 8]].address + 32, at + 2);
+        end
+        step++;
+        next_free = monitor.anchor + learned_release[index] + 24;
+      end
+    end
+    wait_walk(200000, status);
+    check_outcome(status);
+
+    note($sformatf("hazard: %0d sweep walks; isolated transfers by first access minus transfer edge (hits/misses):",
+                   walk_count));
+    for (int offset = -LATEST; offset <= -EARLIEST; offset++)
+      note($sformatf("  %3d: %0d/%0d", offset, sweep_hits.exists(offset) ? sweep_hits[offset] : 0,
+                     sweep_misses.exists(offset) ? sweep_misses[offset] : 0));
+    note("hazard: isolated transfers by transfer edge minus write response edge (hits/misses):");
+    for (int offset = AFTER_FIRST; offset <= AFTER_LAST; offset++)
+      note($sformatf("  %3d: %0d/%0d", offset, sweep_hits_after.exists(offset) ? sweep_hits_after[offset] : 0,
+                     sweep_misses_after.exists(offset) ? sweep_misses_after[offset] : 0));
+    note($sformatf("hazard: cb_stall fell at most %0d edges after the last held tile's write response",
+                   monitor.largest_fall));
+    for (int offset = -LATEST; offset <= 2; offset++)
+      if ((sweep_hits.exists(offset) ? sweep_hits[offset] : 0) +
+          (sweep_misses.exists(offset) ? sweep_misses[offset] : 0) == 0)
+        fail($sformatf("hazard sweep has no isolated transfer %0d edges before a first access", offset));
+  endtask
+
+  // clk domain resets
+
+  task automatic test_clk_reset();
+    int hold [2] = '{3, 20};
+    logic [31:0] status;
+    logic [255:0] data;
+    longint unsigned idle_address = 64'h0000_00a5_001f_ffe0;
+
+    set_timing(20, 20, 8, 80, 1'b1);
+
+    // rst_n alone in mid-walk, after the first start and after the second
+    for (int start = 1; start <= 2; start++) begin
+      load_case("reset_rgba8");
+      program_case();
+      start_walk();
+      wait_responses(8 * start, 100000);
+      pulse_rst_n(4);
+      expect_aborted($sformatf("reset in mid-walk after start %0d", start));
+    end
+
+    // rst_n about 5 ns after the START write completes, held for the shortest legal time and for longer
+    foreach (hold[i]) begin
+      load_case("reset_rgba8");
+      program_case();
+      start_walk();
+      #5.0;
+      rst_n = 1'b0;
+      repeat (hold[i]) @(posedge clk);
+      #(period_ns * 0.5);
+      rst_n = 1'b1;
+      expect_aborted($sformatf("reset 5 ns after START, held %0d cycles", hold[i]));
+    end
+
+    // START while rst_n is low, then a backend transfer and ready AXI inputs in the first cycle after release
+    load_case("reset_rgba8");
+    program_case();
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    ready_in_reset = 1'b1;
+    write_register(REG_CTRL, 32'd1);
+    repeat (40) @(posedge clk);
+    #(period_ns * 0.6);
+    backend.send(idle_address, cycle);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    ready_in_reset = 1'b0;
+    expect_aborted("START while rst_n is low");
+    drain();
+    data = window.read_sector(idle_address);
+    if (backend.commits == 0 || data[31:0] != idle_address[31:0])
+      fail("backend write taken in the first cycle after rst_n rose was not committed");
+
+    // a normal walk afterwards, on a redrawn surface
+    set_timing(10, 10, 4, 90, 1'b1);
+    run_case("reset_rgba8");
+  endtask
+
+  // pclk domain resets
+
+  task automatic test_pclk_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    int polls;
+    int walks_before;
+
+    set_timing(30, 30, 8, 80, 1'b1);
+
+    // presetn alone in mid-walk: registers reset, the walk runs on and reports DONE
+    load_case("reset_rgba8");
+    program_case();
+    start_walk();
+    wait_responses(8, 100000);
+    @(posedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #3.0;
+    presetn = 1'b1;
+    reset_shadow();
+    apb.wait_limit = 4;
+    apb_access(1'b0, REG_STATUS, 32'd0, 4'd0, data, error, 1'b1);
+    apb.wait_limit = 0;
+    if (error || data != 32'd0)
+      fail($sformatf("read of STATUS in the first pclk cycle after presetn rose: %h, pslverr %0d", data, error));
+    expect_reset_values("after presetn in mid-walk", 1'b1);
+    if (monitor.finished())
+      fail("walk ended before the registers could be read after presetn");
+    polls = 0;
+    do begin
+      repeat (60) @(posedge clk);
+      read_register(REG_STATUS, data);
+      if (data[0])
+        fail($sformatf("BUSY set after presetn with no new start: STATUS %h", data));
+      polls++;
+    end while (!data[1] && polls < 2000);
+    if (!monitor.finished())
+      fail("DONE set before the walk ended at the ports");
+    if ((data & ~(case_expect[0] | DONE)) != 0 || !data[1])
+      fail($sformatf("STATUS %h after the walk cut by presetn, expected DONE and no more than %h", data, case_expect[0]));
+    drain();
+    monitor.end_walk(1'b1, 1'b1);
+    report_walk("cut by presetn");
+    if (window.compare("walk cut by presetn") != 0)
+      fail("walk cut by presetn left the wrong memory");
+
+    // a START in the window after presetn waits for the old walk, then walks the same surface again
+    load_case("reset_rgba8");
+    program_case();
+    start_walk();
+    wait_responses(8, 100000);
+    @(posedge pclk);
+    #4.0;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    reset_shadow();
+    apb.wait_limit = 4;
+    apb_access(1'b1, REG_IRQ_ENABLE, 32'h0000_0002, 4'hf, data, error, 1'b1);
+    apb.wait_limit = 0;
+    shadow[REG_IRQ_ENABLE[6:2]] = 32'h0000_0002;
+    if (error)
+      fail("write of IRQ_ENABLE in the first pclk cycle after presetn rose was refused");
+    expect_register(REG_IRQ_ENABLE, 32'h0000_0002, "write in the first pclk cycle after presetn");
+    program_case();
+    walks_before = monitor.walks;
+    monitor.follow_up = 1'b1;
+    progress_monotonic = 1'b0;
+    write_register(REG_CTRL, 32'd1);
+    expect_register(REG_STATUS, BUSY, "start taken after presetn");
+    wait_walk(300000, data);
+    progress_monotonic = 1'b1;
+    if (monitor.walks != walks_before + 1)
+      fail("start taken after presetn did not walk after the old walk's end");
+    if (!data[1])
+      fail($sformatf("STATUS %h after the walks, DONE missing", data));
+    if (!irq)
+      fail("irq low with DONE set and enabled");
+    drain();
+    monitor.end_walk(1'b1, 1'b0);
+    report_walk("second walk after presetn");
+    if (window.compare("second walk after presetn") != 0)
+      fail("second walk after presetn left the wrong memory");
+  endtask
+
+  // registers
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] unmapped [8] = '{12'h02c, 12'h038, 12'h03c, 12'h04c, 12'h050, 12'h080, 12'h400, 12'hffc};
+
+    set_timing(60, 60, 0, 100, 1'b0);
+
+    // reset values and decoding
+    expect_reset_values("after reset");
+    expect_register(12'h001, ID_VALUE, "address bits 1 and 0 ignored");
+    expect_register(12'h003, ID_VALUE, "address bits 1 and 0 ignored");
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], data, 1'b1);
+      write_register(unmapped[i], 32'hffff_ffff, 1'b1);
+    end
+
+    // read-only registers refuse writes
+    write_register(REG_ID, 32'h0, 1'b1);
+    write_register(REG_ERROR_ADDR_LO, 32'hffff_ffff, 1'b1);
+    write_register(REG_ERROR_ADDR_HI, 32'hffff_ffff, 1'b1);
+    write_register(REG_PROGRESS, 32'hffff_ffff, 1'b1);
+    expect_reset_values("after refused writes");
+
+    // read-write registers, with their unused bits
+    for (logic [11:0] address = REG_IRQ_ENABLE; address <= REG_CLEAR_HI; address += 4) begin
+      if (writable(address) == 0)
+        continue;
+      write_register(address, 32'hffff_ffff);
+      expect_register(address, writable(address), "all ones");
+      write_register(address, 32'ha5a5_5a5a);
+      expect_register(address, 32'ha5a5_5a5a & writable(address), "pattern");
+      write_register(address, 32'h0);
+      expect_register(address, 32'h0, "zero");
+    end
+    write_register(REG_CLEAR_LO + 12'h3, 32'h1234_5678);
+    expect_register(REG_CLEAR_LO, 32'h1234_5678, "address bits 1 and 0 ignored on write");
+
+    // byte strobes
+    for (int lane = 0; lane < 4; lane++) begin
+      write_register(REG_CLEAR_HI, 32'h0);
+      write_register(REG_CLEAR_HI, 32'hffff_ffff, 1'b0, 4'(1 << lane));
+      expect_register(REG_CLEAR_HI, 32'hff << (8 * lane), "single byte strobe");
+    end
+    write_register(REG_CLEAR_HI, 32'h0);
+    write_register(REG_CLEAR_HI, 32'h0102_0304, 1'b0, 4'b0101);
+    expect_register(REG_CLEAR_HI, 32'h0002_0004, "strobe 0101");
+    write_register(REG_CLEAR_HI, 32'hffff_ffff, 1'b0, 4'b0000);
+    expect_register(REG_CLEAR_HI, 32'h0002_0004, "strobe 0000");
+    write_register(REG_CLEAR_HI, 32'h0);
+    write_register(REG_CLEAR_LO, 32'h0);
+
+    // CTRL: reads 0, START needs its byte and a valid FORMAT
+    write_register(REG_CTRL, 32'd0);
+    write_register(REG_CTRL, 32'd1, 1'b0, 4'b1110);
+    expect_register(REG_CTRL, 32'd0, "CTRL");
+    write_register(REG_FORMAT, 32'd3);
+    write_register(REG_CTRL, 32'd1, 1'b1);
+    repeat (40) @(posedge clk);
+    expect_register(REG_STATUS, 32'd0, "START refused");
+    write_register(REG_FORMAT, 32'd0);
+
+    // a walk with errors sets the sticky bits; W1C clears them one at a time
+    set_timing(6, 6, 0, 100, 1'b0);
+    run_case("errors");
+    read_register(REG_STATUS, status);
+    if (status[7:1] == 0)
+      fail("errors case set no STATUS bit");
+    write_register(REG_STATUS, 32'hff, 1'b0, 4'b0000);
+    expect_register(REG_STATUS, status, "W1C with no strobe");
+    write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, status, "write of 1 to BUSY");
+    for (int bit_number = 1; bit_number < 8; bit_number++) begin
+      write_register(REG_IRQ_ENABLE, 32'h0);
+      repeat (3) @(posedge pclk);
+      if (irq)
+        fail("irq high with IRQ_ENABLE clear");
+      write_register(REG_IRQ_ENABLE, 32'(1) << bit_number);
+      repeat (3) @(posedge pclk);
+      if (irq != status[bit_number])
+        fail($sformatf("irq %0d with STATUS %h and IRQ_ENABLE bit %0d", irq, status, bit_number));
+      write_register(REG_STATUS, 32'(1) << bit_number);
+      status[bit_number] = 1'b0;
+      expect_register(REG_STATUS, status, $sformatf("W1C of bit %0d", bit_number));
+      repeat (3) @(posedge pclk);
+      if (irq)
+        fail($sformatf("irq high after STATUS bit %0d was cleared", bit_number));
+    end
+    write_register(REG_IRQ_ENABLE, 32'hff);
+    expect_register(REG_IRQ_ENABLE, 32'hfe, "IRQ_ENABLE bit 0");
+
+    // ABORTED from a START taken while rst_n is low
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    write_register(REG_CTRL, 32'd1);
+    repeat (40) @(posedge clk);
+    rst_n = 1'b1;
+    polls_for_status(ABORTED, "START while rst_n is low");
+    repeat (3) @(posedge pclk);
+    if (!irq)
+      fail("irq low with ABORTED set and enabled");
+    write_register(REG_STATUS, ABORTED);
+    expect_register(REG_STATUS, 32'd0, "W1C of ABORTED");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+
+    // rst_n with no walk has no effect at the register port
+    write_register(REG_CLEAR_LO, 32'hcafe_f00d);
+    shadow[REG_CLEAR_LO[6:2]] = 32'hcafe_f00d;
+    pulse_rst_n(3);
+    repeat (100) @(posedge clk);
+    expect_register(REG_STATUS, 32'd0, "rst_n with no walk");
+    expect_register(REG_CLEAR_LO, 32'hcafe_f00d, "rst_n with no walk");
+
+    // while BUSY: configuration and START refused, IRQ_ENABLE and W1C taken, reads served
+    set_timing(60, 60, 0, 100, 1'b0);
+    load_case("basic_rgba8");
+    program_case();
+    write_register(REG_IRQ_ENABLE, DONE);
+    shadow[REG_IRQ_ENABLE[6:2]] = DONE;
+    start_walk();
+    for (logic [11:0] address = REG_SURFACE_BASE_LO; address <= REG_CLEAR_HI; address += 4) begin
+      if (!is_config(address))
+        continue;
+      write_register(address, ~shadow[address[6:2]], 1'b1);
+      expect_register(address, shadow[address[6:2]] & writable(address), "config write while BUSY");
+    end
+    write_register(REG_CTRL, 32'd1, 1'b1);
+    write_register(REG_STATUS, STICKY);
+    write_register(REG_IRQ_ENABLE, DONE | 32'h1);
+    expect_register(REG_IRQ_ENABLE, DONE, "IRQ_ENABLE while BUSY");
+    read_register(REG_STATUS, data);
+    if (!data[0] && !monitor.finished())
+      fail($sformatf("STATUS %h during the walk, BUSY missing", data));
+    if (irq && !data[1])
+      fail("irq high while BUSY with only BUSY and DONE enabled");
+    expect_register(REG_ID, ID_VALUE, "ID while BUSY");
+    wait_walk(300000, status);
+    check_outcome(status);
+    repeat (3) @(posedge pclk);
+    if (!irq)
+      fail("irq low after DONE with DONE enabled");
+    write_register(REG_STATUS, DONE);
+    repeat (3) @(posedge pclk);
+    if (irq)
+      fail("irq high after DONE was cleared");
+
+    // presetn with no walk
+    write_register(REG_SURFACE_SIZE, 32'h0003_0004);
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    reset_shadow();
+    repeat (3) @(posedge pclk);
+    expect_reset_values("presetn with no walk");
+
+    // a walk with a width of zero ends with DONE and no traffic
+    write_register(REG_SURFACE_SIZE, 32'h0005_0000);
+    derive_walk();
+    shadow[REG_SURFACE_SIZE[6:2]] = 32'h0005_0000;
+    derive_walk();
+    start_walk();
+    wait_walk(20000, status);
+    if (status != DONE)
+      fail($sformatf("walk of zero width: STATUS %h", status));
+    monitor.end_walk(1'b1, 1'b0);
+  endtask
+
+  task automatic polls_for_status(input logic [31:0] value, input string label);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      repeat (40) @(posedge clk);
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status != value)
+      fail($sformatf("%s: STATUS %h, expected %h", label, status, value));
+  endtask
+
+
+  // run control
+
+  initial begin
+    real value;
+    for (int p = 0; p < PORTS; p++) begin
+      read_latency[p] = 4;
+      write_latency[p] = 4;
+    end
+    reset_shadow();
+    if ($value$plusargs("period_ns=%f", value))
+      period_ns = value;
+    if ($value$plusargs("watchdog_us=%f", value))
+      watchdog_us = value;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("case=%s", case_override));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 32'h2c1b3c6d + 32'h297a2d39;
+    if (random_state == 0)
+      random_state = 32'h1;
+    pclk_offset_ns = 1.0 + (seed % 7) * 1.13;
+    note($sformatf("test %s, seed %0d, clk period %0.4f ns", test, seed, period_ns));
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(pclk_offset_ns);
+        forever begin
+          #5.0;
+          pclk = ~pclk;
+        end
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.1f us", test, watchdog_us));
+        finish();
+      end
+    join_none
+
+    // both resets fall before the first clock edge and are released apart
+    #0.2;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1.7;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    case (test)
+      "basic", "formats", "cleared", "errors", "hazard", "clk_reset", "pclk_reset", "regs", "workload":
+        tests_go = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish();
+      end
+    endcase
+  end
+
+  // each test runs from its own process
+  bit tests_go = 1'b0;
+
+  task automatic conclude();
+    repeat (20) @(posedge clk);
+    finish();
+  endtask
+
+  initial begin wait (tests_go); if (test == "basic") begin test_basic(); conclude(); end end
+  initial begin wait (tests_go); if (test == "formats") begin test_formats(); conclude(); end end
+  initial begin wait (tests_go); if (test == "cleared") begin test_cleared(); conclude(); end end
+  initial begin wait (tests_go); if (test == "errors") begin test_errors(); conclude(); end end
+  initial begin wait (tests_go); if (test == "hazard") begin test_hazard(); conclude(); end end
+  initial begin wait (tests_go); if (test == "clk_reset") begin test_clk_reset(); conclude(); end end
+  initial begin wait (tests_go); if (test == "pclk_reset") begin test_pclk_reset(); conclude(); end end
+  initial begin wait (tests_go); if (test == "regs") begin test_regs(); conclude(); end end
+  initial begin wait (tests_go); if (test == "workload") begin test_workload(); conclude(); end end
+
+endmodule

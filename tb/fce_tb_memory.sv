@@ -1,0 +1,115 @@
+`timescale 1ns/1ps
+
+module fce_tb_memory;
+
+  localparam longint unsigned BASE = 64'h0000_00a5_0000_0000;
+  localparam int SECTORS = 65536;
+  localparam longint unsigned LIMIT = BASE + 64'(SECTORS) * 32;
+
+  logic [255:0] words [0:SECTORS-1];
+  logic [255:0] expected [0:SECTORS-1];
+  bit ignored [0:SECTORS-1];
+
+  // error injection, keyed by the first sector of a burst
+  bit read_error [int];
+  bit write_error [int];
+
+  initial begin
+    for (int i = 0; i < SECTORS; i++) begin
+      words[i] = '0;
+      expected[i] = '0;
+      ignored[i] = 1'b0;
+    end
+  end
+
+  function automatic bit contains(longint unsigned address);
+    return address >= BASE && address < LIMIT;
+  endfunction
+
+  function automatic int sector_of(longint unsigned address);
+    return int'((address - BASE) >> 5);
+  endfunction
+
+  function automatic bit fails_read(longint unsigned address);
+    return contains(address) && read_error.exists(sector_of(address));
+  endfunction
+
+  function automatic bit fails_write(longint unsigned address);
+    return contains(address) && write_error.exists(sector_of(address));
+  endfunction
+
+  function automatic void write_sector(longint unsigned address, logic [255:0] data);
+    if (contains(address))
+      words[sector_of(address)] = data;
+  endfunction
+
+  function automatic logic [255:0] read_sector(longint unsigned address);
+    if (!contains(address))
+      return '0;
+    return words[sector_of(address)];
+  endfunction
+
+  function automatic void clear();
+    for (int i = 0; i < SECTORS; i++)
+      words[i] = '0;
+  endfunction
+
+  // the hex images list only non-zero sectors
+  task automatic load(string path);
+    clear();
+    $readmemh(path, words);
+  endtask
+
+  task automatic load_expected(string path);
+    for (int i = 0; i < SECTORS; i++) begin
+      expected[i] = '0;
+      ignored[i] = 1'b0;
+    end
+    $readmemh(path, expected);
+  endtask
+
+  function automatic void expect_current();
+    for (int i = 0; i < SECTORS; i++) begin
+      expected[i] = words[i];
+      ignored[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void expect_sector(longint unsigned address, logic [255:0] data);
+    if (contains(address))
+      expected[sector_of(address)] = data;
+  endfunction
+
+  function automatic void ignore_range(longint unsigned address, int count);
+    for (int i = 0; i < count; i++)
+      if (contains(address + 64'(i) * 32))
+        ignored[sector_of(address + 64'(i) * 32)] = 1'b1;
+  endfunction
+
+  function automatic void clear_errors();
+    read_error.delete();
+    write_error.delete();
+  endfunction
+
+  function automatic int ignored_count();
+    int count = 0;
+    for (int i = 0; i < SECTORS; i++)
+      count += int'(ignored[i]);
+    return count;
+  endfunction
+
+  // returns the number of differing sectors and reports the first few
+  function automatic int compare(string label);
+    int mismatches = 0;
+    for (int i = 0; i < SECTORS; i++) begin
+      if (!ignored[i] && words[i] !== expected[i]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          $display("  %s: sector %0d (address %h) is %h, expected %h", label, i,
+                   BASE + 64'(i) * 32, words[i], expected[i]);
+      end
+    end
+    return mismatches;
+  endfunction
+
+endmodule
