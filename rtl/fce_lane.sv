@@ -93,6 +93,7 @@ module fce_lane
   // read data and write response registers
   logic beat_valid;
   logic [SLOT_BITS-1:0] beat_id;
+  logic [SLOTS-1:0] beat_hot;
   logic [255:0] beat_data;
   logic beat_error;
   logic beat_last;
@@ -116,6 +117,7 @@ module fce_lane
 
   always_ff @(posedge clk) begin
     beat_id <= axi_rid;
+    beat_hot <= SLOTS'(1) << axi_rid;
     beat_data <= axi_rdata;
     beat_error <= axi_rresp != RESP_OKAY;
     beat_last <= axi_rlast;
@@ -132,6 +134,12 @@ module fce_lane
   logic [PTR_BITS-1:0] aw_ptr;
   logic [PTR_BITS-1:0] load_ptr;
 
+  // one-hot copies of the pointers select queue entries without a decode
+  logic [SLOTS-1:0] alloc_hot;
+  logic [SLOTS-1:0] ar_hot;
+  logic [SLOTS-1:0] aw_hot;
+  logic [SLOTS-1:0] load_hot;
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_queue
     logic entry_clk;
     logic [SLOT_BITS-1:0] entry_slot;
@@ -140,7 +148,7 @@ module fce_lane
 
     fce_lane_clock_gate u_gate (
       .clk(clk),
-      .enable(alloc_valid & alloc_ptr[SLOT_BITS-1:0] == SLOT_BITS'(i)),
+      .enable(alloc_valid & alloc_hot[i]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -167,7 +175,7 @@ module fce_lane
     assign entry_beat = beat_valid & queue_slot[i] == beat_id;
 
     always_ff @(posedge clk) begin
-      if (alloc_valid & alloc_ptr[SLOT_BITS-1:0] == SLOT_BITS'(i)) begin
+      if (alloc_valid & alloc_hot[i]) begin
         entry_arrived[i] <= 1'b0;
         entry_failed[i] <= 1'b0;
       end else if (entry_beat) begin
@@ -179,55 +187,95 @@ module fce_lane
     end
   end
 
+  logic [SECTOR_BITS-1:0] beat_sector;
+
+  always_comb begin
+    beat_sector = '0;
+    for (int i = 0; i < SLOTS; i++)
+      beat_sector = beat_sector | ({SECTOR_BITS{beat_hot[i]}} & beat_count[i]);
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < SLOTS; i++)
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rst)
         beat_count[i] <= '0;
-    end else if (beat_valid) begin
-      beat_count[beat_id] <= beat_last ? '0 : beat_count[beat_id] + 1'b1;
+      else if (beat_valid & beat_hot[i])
+        beat_count[i] <= beat_last ? '0 : beat_count[i] + 1'b1;
+    end
+  end
+
+  // queue entries at the read, write and loader pointers
+  logic [3:0] ar_code;
+  logic [SLOT_BITS-1:0] ar_slot;
+  logic [3:0] aw_code;
+  logic [SLOT_BITS-1:0] aw_slot;
+  logic aw_arrived;
+  logic aw_failed;
+  logic [3:0] load_code;
+  logic [SLOT_BITS-1:0] load_entry_slot;
+  logic load_arrived;
+  logic load_failed;
+
+  always_comb begin
+    ar_code = '0;
+    ar_slot = '0;
+    aw_code = '0;
+    aw_slot = '0;
+    aw_arrived = 1'b0;
+    aw_failed = 1'b0;
+    load_code = '0;
+    load_entry_slot = '0;
+    load_arrived = 1'b0;
+    load_failed = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      ar_code = ar_code | ({4{ar_hot[i]}} & queue_code[i]);
+      ar_slot = ar_slot | ({SLOT_BITS{ar_hot[i]}} & queue_slot[i]);
+      aw_code = aw_code | ({4{aw_hot[i]}} & queue_code[i]);
+      aw_slot = aw_slot | ({SLOT_BITS{aw_hot[i]}} & queue_slot[i]);
+      aw_arrived = aw_arrived | (aw_hot[i] & entry_arrived[i]);
+      aw_failed = aw_failed | (aw_hot[i] & entry_failed[i]);
+      load_code = load_code | ({4{load_hot[i]}} & queue_code[i]);
+      load_entry_slot = load_entry_slot | ({SLOT_BITS{load_hot[i]}} & queue_slot[i]);
+      load_arrived = load_arrived | (load_hot[i] & entry_arrived[i]);
+      load_failed = load_failed | (load_hot[i] & entry_failed[i]);
     end
   end
 
   // read addresses, straight from the dispatch register when nothing waits ahead
-  logic [SLOT_BITS-1:0] ar_index;
   logic ar_queued;
   logic ar_compressed;
   logic ar_take;
   logic ar_pass;
   logic [2:0] ar_last;
 
-  assign ar_index = ar_ptr[SLOT_BITS-1:0];
-  assign ar_queued = ar_ptr != alloc_ptr;
-  assign ar_compressed = ar_queued ? queue_code[ar_index][3] : alloc_code[3];
+  assign ar_compressed = ar_queued ? ar_code[3] : alloc_code[3];
   assign ar_take = (ar_queued | alloc_valid) & ar_compressed & ~axi_arvalid;
   assign ar_pass = ar_take | ((ar_queued | alloc_valid) & ~ar_compressed);
-  assign ar_last = ar_queued ? queue_code[ar_index][2:0] : alloc_code[2:0];
+  assign ar_last = ar_queued ? ar_code[2:0] : alloc_code[2:0];
 
   // write addresses; a tile whose read failed is passed over
-  logic [SLOT_BITS-1:0] aw_index;
   logic aw_queued;
   logic aw_compressed;
-  logic aw_arrived;
-  logic aw_failed;
   logic aw_take;
   logic aw_pass;
-  logic port_to_ar;
 
-  // the queue has one address read port, given to the read channel whenever
-  // its register is free and it has a tile to look at
-  assign port_to_ar = ~axi_arvalid & ar_queued;
-
-  assign aw_index = aw_ptr[SLOT_BITS-1:0];
   assign aw_queued = aw_ptr != ar_ptr;
-  assign aw_compressed = queue_code[aw_index][3];
-  assign aw_arrived = entry_arrived[aw_index];
-  assign aw_failed = entry_failed[aw_index];
-  assign aw_take = aw_queued & (~aw_compressed | (aw_arrived & ~aw_failed)) & ~axi_awvalid & ~port_to_ar;
+  assign aw_compressed = aw_code[3];
+  assign aw_take = aw_queued & (~aw_compressed | (aw_arrived & ~aw_failed)) & ~axi_awvalid;
   assign aw_pass = aw_take | (aw_queued & aw_compressed & aw_arrived & aw_failed);
 
-  logic [63:8] port_addr;
+  // each channel reads the queue's addresses through its own one-hot pointer
+  logic [63:8] ar_queue_addr;
+  logic [63:8] aw_queue_addr;
 
-  assign port_addr = queue_addr[port_to_ar ? ar_index : aw_index];
+  always_comb begin
+    ar_queue_addr = '0;
+    aw_queue_addr = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      ar_queue_addr = ar_queue_addr | ({56{ar_hot[i]}} & queue_addr[i]);
+      aw_queue_addr = aw_queue_addr | ({56{aw_hot[i]}} & queue_addr[i]);
+    end
+  end
 
   logic [63:8] ar_addr;
   logic [2:0] ar_len;
@@ -241,6 +289,10 @@ module fce_lane
       ar_ptr <= '0;
       aw_ptr <= '0;
       alloc_ptr <= '0;
+      ar_queued <= 1'b0;
+      ar_hot <= SLOTS'(1);
+      aw_hot <= SLOTS'(1);
+      alloc_hot <= SLOTS'(1);
     end else begin
       if (ar_take)
         axi_arvalid <= 1'b1;
@@ -250,12 +302,19 @@ module fce_lane
         axi_awvalid <= 1'b1;
       else if (axi_awready)
         axi_awvalid <= 1'b0;
-      if (ar_pass)
+      ar_queued <= (alloc_ptr + PTR_BITS'(alloc_valid)) != (ar_ptr + PTR_BITS'(ar_pass));
+      if (ar_pass) begin
         ar_ptr <= ar_ptr + 1'b1;
-      if (aw_pass)
+        ar_hot <= {ar_hot[SLOTS-2:0], ar_hot[SLOTS-1]};
+      end
+      if (aw_pass) begin
         aw_ptr <= aw_ptr + 1'b1;
-      if (alloc_valid)
+        aw_hot <= {aw_hot[SLOTS-2:0], aw_hot[SLOTS-1]};
+      end
+      if (alloc_valid) begin
         alloc_ptr <= alloc_ptr + 1'b1;
+        alloc_hot <= {alloc_hot[SLOTS-2:0], alloc_hot[SLOTS-1]};
+      end
     end
   end
 
@@ -277,14 +336,14 @@ module fce_lane
   );
 
   always_ff @(posedge ar_clk) begin
-    ar_addr <= ar_queued ? port_addr : alloc_addr;
-    axi_arid <= ar_queued ? queue_slot[ar_index] : alloc_slot;
+    ar_addr <= ar_queued ? ar_queue_addr : alloc_addr;
+    axi_arid <= ar_queued ? ar_slot : alloc_slot;
     ar_len <= ar_last;
   end
 
   always_ff @(posedge aw_clk) begin
-    aw_addr <= port_addr;
-    axi_awid <= queue_slot[aw_index];
+    aw_addr <= aw_queue_addr;
+    axi_awid <= aw_slot;
     aw_long <= wide;
   end
 
@@ -294,26 +353,25 @@ module fce_lane
   assign axi_awlen = {4'd0, aw_long, 3'b111};
 
   // write data may start once its address has been sent
+  logic aw_sent;
   logic [PTR_BITS-1:0] write_credit_count;
   logic job_start;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      aw_sent <= 1'b0;
       write_credit_count <= '0;
-    else
-      write_credit_count <= write_credit_count + PTR_BITS'(axi_awvalid & axi_awready) - PTR_BITS'(job_start);
+    end else begin
+      aw_sent <= axi_awvalid & axi_awready;
+      write_credit_count <= write_credit_count + PTR_BITS'(aw_sent) - PTR_BITS'(job_start);
+    end
   end
 
   // loader: walks the queue in allocation order and fills the extractor's jobs.
   // rgba8 and r32 read each tile's first sector early into staging, so that
   // its header is decoded while its buffer half is still in use
-  logic [SLOT_BITS-1:0] load_index;
-  logic [SLOT_BITS-1:0] load_entry_slot;
-  logic [3:0] load_code;
   logic [PTR_BITS-1:0] aw_lead;
   logic load_queued;
-  logic load_arrived;
-  logic load_failed;
   logic load_ready;
   logic aw_behind;
   logic release_take;
@@ -336,12 +394,7 @@ module fce_lane
   logic release_valid;
   logic [SLOT_BITS-1:0] release_slot;
 
-  assign load_index = load_ptr[SLOT_BITS-1:0];
-  assign load_entry_slot = queue_slot[load_index];
-  assign load_code = queue_code[load_index];
   assign load_queued = load_ptr != alloc_ptr;
-  assign load_arrived = entry_arrived[load_index];
-  assign load_failed = entry_failed[load_index];
   assign load_ready = load_queued & load_code[3] & load_arrived & ~load_failed;
 
   // a failed tile is released only once the write channel has passed it, so
@@ -361,13 +414,16 @@ module fce_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       load_ptr <= '0;
+      load_hot <= SLOTS'(1);
       fill_active <= 1'b0;
       staged <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= fill_read | stage_read;
-      if (release_take | clear_take | fill_take)
+      if (release_take | clear_take | fill_take) begin
         load_ptr <= load_ptr + 1'b1;
+        load_hot <= {load_hot[SLOTS-2:0], load_hot[SLOTS-1]};
+      end
       if (fill_take)
         staged <= 1'b0;
       else if (capture_valid & capture_staging)
@@ -397,7 +453,7 @@ module fce_lane
   logic [255:0] sector_data;
 
   assign sram_ce = beat_valid | fill_read | stage_read;
-  assign sram_addr = beat_valid ? {beat_id, beat_count[beat_id]}
+  assign sram_addr = beat_valid ? {beat_id, beat_sector}
                    : stage_read ? {load_entry_slot, SECTOR_BITS'(0)}
                    : {fill_slot, SECTOR_BITS'(fill_sector)};
 

@@ -303,11 +303,10 @@ module fce_lane_extract
   logic [1:0][12:0] seq_row;
   logic [1:0][1:0] s0_block;
   logic [1:0][12:0] s0_row_start;
+  logic [1:0][12:0] s0_next_row;
   logic [1:0][12:0] s0_offset;
   logic [1:0][3:0][5:0] s0_width;
   logic [1:0][6:0] s0_sum;
-  logic [1:0][5:0] s0_pair;
-  logic [1:0][3:1][7:0] s0_step;
 
   assign seq_last = wide ? seq_beat == 4'd15 : seq_beat[2:0] == 3'd7;
   assign issue = advance & job_valid[seq_slot] & job_ready[seq_slot] & (seq_beat != 4'd0 | write_credit);
@@ -319,7 +318,6 @@ module fce_lane_extract
   for (genvar w = 0; w < 2; w++) begin : g_stage0
     logic lane;
     logic [12:0] block_start;
-    logic [7:0] sum;
 
     // rgba8 and r32 rows are kept per window, rgba16f rows per block column
     assign lane = wide ? seq_beat[0] : 1'(w);
@@ -330,31 +328,39 @@ module fce_lane_extract
     assign s0_row_start[w] = first_row ? block_start : seq_row[lane];
     assign s0_sum[w] = info_sum[seq_slot][s0_block[w]];
     assign s0_width[w] = job_cleared[seq_slot] ? '0 : info_width[seq_slot][s0_block[w]];
-    assign s0_pair[w] = s0_width[w][0] + s0_width[w][1];
+
+    fce_lane_sum #(
+      .WIDTH(13)
+    ) u_next_row (
+      .augend(s0_row_start[w]),
+      .addend({4'd0, s0_sum[w], 2'd0}),
+      .sum(s0_next_row[w])
+    );
 
     // rgba16f window 1 holds pixels 2-3 of the same row
     if (w == 0) begin : g_first
       assign s0_offset[w] = s0_row_start[w];
     end else begin : g_second
-      assign s0_offset[w] = wide ? s0_row_start[0] + {5'd0, s0_sum[w], 1'b0} : s0_row_start[w];
-    end
+      logic [12:0] half_row;
 
-    // word starts past the row start: rgba8 and r32 pixels, or the two
-    // halves of each rgba16f pixel
-    assign sum = {1'b0, s0_sum[w]};
-    assign s0_step[w][1] = wide ? {2'd0, s0_pair[w]} : sum;
-    assign s0_step[w][2] = wide ? sum : {sum[6:0], 1'b0};
-    assign s0_step[w][3] = sum + (wide ? {2'd0, s0_pair[w]} : {sum[6:0], 1'b0});
+      fce_lane_sum #(
+        .WIDTH(13)
+      ) u_half_row (
+        .augend(s0_row_start[0]),
+        .addend({5'd0, s0_sum[w], 1'b0}),
+        .sum(half_row)
+      );
+
+      assign s0_offset[w] = wide ? half_row : s0_row_start[w];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
       if (wide)
-        seq_row[seq_beat[0]] <= s0_row_start[0] + {4'd0, s0_sum[0], 2'd0};
-      else begin
-        seq_row[0] <= s0_row_start[0] + {4'd0, s0_sum[0], 2'd0};
-        seq_row[1] <= s0_row_start[1] + {4'd0, s0_sum[1], 2'd0};
-      end
+        seq_row[seq_beat[0]] <= s0_next_row[0];
+      else
+        seq_row <= s0_next_row;
     end
   end
 
@@ -366,8 +372,7 @@ module fce_lane_extract
   logic [1:0][1:0] s1_block;
   logic [1:0][12:0] s1_offset;
   logic [1:0][3:0][5:0] s1_width;
-  logic [1:0][5:0] s1_pair;
-  logic [1:0][3:1][7:0] s1_step;
+  logic [1:0][6:0] s1_sum;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -384,8 +389,7 @@ module fce_lane_extract
     s1_block <= s0_block;
     s1_offset <= s0_offset;
     s1_width <= s0_width;
-    s1_pair <= s0_pair;
-    s1_step <= s0_step;
+    s1_sum <= s0_sum;
   end
 
   // stage 1: chunk selects, word starts, split amounts, base select
@@ -403,6 +407,10 @@ module fce_lane_extract
     logic [11:0] local_low;
     logic [11:0] local_high;
     logic [7:0] fine;
+    logic [7:0] sum;
+    logic [7:0] first;
+    logic [7:0] second;
+    logic [4:0] pair;
     logic [1:0] pick;
 
     assign chunk = s1_offset[w][12:7];
@@ -427,14 +435,22 @@ module fce_lane_extract
     assign s1_select_low[w] = wide ? local_low : s1_slot ? {local_low[5:0], 6'd0} : {6'd0, local_low[5:0]};
     assign s1_select_high[w] = wide ? local_high : s1_slot ? {local_high[5:0], 6'd0} : {6'd0, local_high[5:0]};
 
+    // word starts past the row start: rgba8 and r32 pixels at multiples of S,
+    // the two halves of each rgba16f pixel at 0 and w0 + w1 past the pixel
     assign fine = {1'b0, s1_offset[w][6:0]};
-    assign s1_word_start[w][0] = fine;
-    assign s1_word_start[w][1] = fine + s1_step[w][1];
-    assign s1_word_start[w][2] = fine + s1_step[w][2];
-    assign s1_word_start[w][3] = fine + s1_step[w][3];
+    assign sum = {1'b0, s1_sum[w]};
+    assign first = wide ? 8'(s1_width[w][0]) : sum;
+    assign second = wide ? 8'(s1_width[w][1]) : 8'd0;
+    // rgba8 channels 0 and 1 take at most 16 bits together
+    assign pair = s1_width[w][0][4:0] + s1_width[w][1][4:0];
 
-    assign s1_word_split[w][0] = wide ? s1_width[w][0][4:0] : single ? 5'd16 : s1_pair[w][4:0];
-    assign s1_word_split[w][1] = wide ? s1_width[w][2][4:0] : single ? 5'd16 : s1_pair[w][4:0];
+    assign s1_word_start[w][0] = fine;
+    assign s1_word_start[w][1] = fine + first + second;
+    assign s1_word_start[w][2] = fine + (wide ? sum : {sum[6:0], 1'b0});
+    assign s1_word_start[w][3] = fine + sum + (wide ? 8'(s1_width[w][0]) : {sum[6:0], 1'b0}) + second;
+
+    assign s1_word_split[w][0] = wide ? s1_width[w][0][4:0] : single ? 5'd16 : pair;
+    assign s1_word_split[w][1] = wide ? s1_width[w][2][4:0] : single ? 5'd16 : pair;
     assign s1_half_split[w][0] = wide | single ? 4'd8 : s1_width[w][0][3:0];
     assign s1_half_split[w][1] = wide | single ? 4'd8 : s1_width[w][2][3:0];
 
@@ -498,10 +514,11 @@ module fce_lane_extract
     s2_base_select <= s1_base_select;
   end
 
-  // stage 2: words and base from the buffer; a beat waits here for missing sectors
+  // stage 2: two chunks and the base from the buffer; a beat waits here for
+  // missing sectors
   logic missing;
   logic skid_valid;
-  logic [1:0][127:0] s2_words;
+  logic [1:0][255:0] s2_window;
   logic [1:0][63:0] s2_base;
 
   assign missing = s2_valid & |(s2_need & ~sector_present);
@@ -510,16 +527,21 @@ module fce_lane_extract
   assign busy_clear = ~buffer_release ? 2'b00 : wide ? 2'b11 : {s2_slot, ~s2_slot};
 
   for (genvar w = 0; w < 2; w++) begin : g_stage2
+    logic [127:0] low;
+    logic [127:0] high;
     logic [31:0] base_low;
     logic [31:0] base_high;
 
-    fce_lane_slice u_slice (
-      .tile(tile),
-      .select_low(s2_select_low[w]),
-      .select_high(s2_select_high[w]),
-      .start(s2_word_start[w]),
-      .words(s2_words[w])
-    );
+    always_comb begin
+      low = '0;
+      high = '0;
+      for (int i = 0; i < 12; i++) begin
+        low = low | ({128{s2_select_low[w][i]}} & tile[128*i +: 128]);
+        high = high | ({128{s2_select_high[w][i]}} & tile[128*i +: 128]);
+      end
+    end
+
+    assign s2_window[w] = {high, low};
 
     always_comb begin
       base_low = {32{s2_base_select[w][12]}} & clear_color[31:0];
@@ -546,8 +568,10 @@ module fce_lane_extract
 
   logic s3_valid;
   logic s3_last;
-  logic [1:0][127:0] s3_words;
+  logic [1:0][255:0] s3_window;
   logic [1:0][63:0] s3_base;
+  logic [1:0][3:0][6:0] s3_word_span;
+  logic [1:0][3:0][4:0] s3_word_fine;
   logic [1:0][1:0][4:0] s3_word_split;
   logic [1:0][1:0][3:0] s3_half_split;
   logic [1:0][3:0][5:0] s3_width;
@@ -561,59 +585,38 @@ module fce_lane_extract
 
   always_ff @(posedge advance_clk) begin
     s3_last <= s2_last;
-    s3_words <= s2_words;
+    s3_window <= s2_window;
     s3_base <= s2_base;
+    for (int w = 0; w < 2; w++) begin
+      for (int q = 0; q < 4; q++) begin
+        s3_word_span[w][q] <= 7'(1) << s2_word_start[w][q][7:5];
+        s3_word_fine[w][q] <= s2_word_start[w][q][4:0];
+      end
+    end
     s3_word_split <= s2_word_split;
     s3_half_split <= s2_half_split;
     s3_width <= s2_width;
   end
 
-  // stage 3: fields into lanes; the base loses each field's flipped top bit
-  logic [3:1] cut;
-  logic [1:0][127:0] s3_fields;
-  logic [1:0][63:0] s3_base_less;
-
-  assign cut = wide ? 3'b010 : single ? 3'b000 : 3'b111;
+  // stage 3: one 32-bit word at each word start
+  logic [1:0][127:0] s3_words;
 
   for (genvar w = 0; w < 2; w++) begin : g_stage3
-    fce_lane_unpack u_unpack (
-      .wide(wide),
-      .single(single),
-      .words(s3_words[w]),
-      .word_split(s3_word_split[w]),
-      .half_split(s3_half_split[w]),
-      .width(s3_width[w]),
-      .fields(s3_fields[w])
+    fce_lane_slice u_slice (
+      .window(s3_window[w]),
+      .span(s3_word_span[w]),
+      .fine(s3_word_fine[w]),
+      .words(s3_words[w])
     );
-
-    for (genvar parity = 0; parity < 2; parity++) begin : g_base
-      logic [31:0] top_bits;
-
-      // all ones from each field's top bit upward, which is minus that bit
-      for (genvar i = 0; i < 32; i++) begin : g_bit
-        logic [5:0] width8;
-        logic [5:0] width16;
-
-        assign width8 = s3_width[w][i/8];
-        assign width16 = s3_width[w][2*parity + i/16];
-        assign top_bits[i] = wide ? width16 != 6'd0 & width16 <= 6'(i % 16 + 1)
-                           : single ? s3_width[w][0] != 6'd0 & s3_width[w][0] <= 6'(i + 1)
-                           : width8 != 6'd0 & width8 <= 6'(i % 8 + 1);
-      end
-
-      fce_lane_add u_base (
-        .augend(s3_base[w][32*parity +: 32]),
-        .addend(top_bits),
-        .cut(cut),
-        .sum(s3_base_less[w][32*parity +: 32])
-      );
-    end
   end
 
   logic s4_valid;
   logic s4_last;
-  logic [1:0][127:0] s4_fields;
+  logic [1:0][127:0] s4_words;
   logic [1:0][63:0] s4_base;
+  logic [1:0][1:0][4:0] s4_word_split;
+  logic [1:0][1:0][3:0] s4_half_split;
+  logic [1:0][3:0][5:0] s4_width;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -624,18 +627,81 @@ module fce_lane_extract
 
   always_ff @(posedge advance_clk) begin
     s4_last <= s3_last;
-    s4_fields <= s3_fields;
-    s4_base <= s3_base_less;
+    s4_words <= s3_words;
+    s4_base <= s3_base;
+    s4_word_split <= s3_word_split;
+    s4_half_split <= s3_half_split;
+    s4_width <= s3_width;
   end
 
-  // stage 4: base plus fields, carry cut at 8, 16 or 32 bits
-  logic [255:0] beat;
+  // stage 4: fields into lanes; the base loses each field's flipped top bit
+  logic [3:1] cut;
+  logic [1:0][127:0] s4_fields;
+  logic [1:0][63:0] s4_base_less;
+
+  assign cut = wide ? 3'b010 : single ? 3'b000 : 3'b111;
 
   for (genvar w = 0; w < 2; w++) begin : g_stage4
+    fce_lane_unpack u_unpack (
+      .wide(wide),
+      .single(single),
+      .words(s4_words[w]),
+      .word_split(s4_word_split[w]),
+      .half_split(s4_half_split[w]),
+      .width(s4_width[w]),
+      .fields(s4_fields[w])
+    );
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_base
+      logic [31:0] top_bits;
+
+      // all ones from each field's top bit upward, which is minus that bit
+      for (genvar i = 0; i < 32; i++) begin : g_bit
+        logic [5:0] width8;
+        logic [5:0] width16;
+
+        assign width8 = s4_width[w][i/8];
+        assign width16 = s4_width[w][2*parity + i/16];
+        assign top_bits[i] = wide ? width16 != 6'd0 & width16 <= 6'(i % 16 + 1)
+                           : single ? s4_width[w][0] != 6'd0 & s4_width[w][0] <= 6'(i + 1)
+                           : width8 != 6'd0 & width8 <= 6'(i % 8 + 1);
+      end
+
+      fce_lane_add u_base (
+        .augend(s4_base[w][32*parity +: 32]),
+        .addend(top_bits),
+        .cut(cut),
+        .sum(s4_base_less[w][32*parity +: 32])
+      );
+    end
+  end
+
+  logic s5_valid;
+  logic s5_last;
+  logic [1:0][127:0] s5_fields;
+  logic [1:0][63:0] s5_base;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s5_valid <= 1'b0;
+    else if (advance)
+      s5_valid <= s4_valid;
+  end
+
+  always_ff @(posedge advance_clk) begin
+    s5_last <= s4_last;
+    s5_fields <= s4_fields;
+    s5_base <= s4_base_less;
+  end
+
+  // stage 5: base plus fields, carry cut at 8, 16 or 32 bits
+  logic [255:0] beat;
+
+  for (genvar w = 0; w < 2; w++) begin : g_stage5
     for (genvar q = 0; q < 4; q++) begin : g_word
       fce_lane_add u_add (
-        .augend(s4_base[w][32*(q%2) +: 32]),
-        .addend(s4_fields[w][32*q +: 32]),
+        .augend(s5_base[w][32*(q%2) +: 32]),
+        .addend(s5_fields[w][32*q +: 32]),
         .cut(cut),
         .sum(beat[128*w + 32*q +: 32])
       );
@@ -650,7 +716,7 @@ module fce_lane_extract
   logic [255:0] skid_data;
   logic skid_last;
 
-  assign push = advance & s4_valid;
+  assign push = advance & s5_valid;
   assign head_load = ~axi_wvalid | axi_wready;
 
   always_ff @(posedge clk) begin
@@ -681,12 +747,12 @@ module fce_lane_extract
 
   always_ff @(posedge head_clk) begin
     axi_wdata <= skid_valid ? skid_data : beat;
-    axi_wlast <= skid_valid ? skid_last : s4_last;
+    axi_wlast <= skid_valid ? skid_last : s5_last;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= beat;
-    skid_last <= s4_last;
+    skid_last <= s5_last;
   end
 
 endmodule

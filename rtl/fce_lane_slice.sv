@@ -1,32 +1,27 @@
 module fce_lane_slice (
-  input  logic [1535:0] tile,
-  input  logic [11:0] select_low,
-  input  logic [11:0] select_high,
-  input  logic [3:0][7:0] start,
+  input  logic [255:0] window,
+  input  logic [3:0][6:0] span,
+  input  logic [3:0][4:0] fine,
   output logic [127:0] words
 );
 
-  // two 128-bit chunks from one-hot selects, then a 32-bit slice per word start
-  logic [127:0] low;
-  logic [127:0] high;
-
-  always_comb begin
-    low = '0;
-    high = '0;
-    for (int i = 0; i < 12; i++) begin
-      low = low | ({128{select_low[i]}} & tile[128*i +: 128]);
-      high = high | ({128{select_high[i]}} & tile[128*i +: 128]);
-    end
-  end
-
+  // word q starts at 32 * j + fine[q] for the one span j set in span[q]
   for (genvar q = 0; q < 4; q++) begin : g_word
+    logic [63:0] picked;
+
+    always_comb begin
+      picked = '0;
+      for (int j = 0; j < 7; j++)
+        picked = picked | ({64{span[q][j]}} & window[32*j +: 64]);
+    end
+
     fce_lane_shift #(
-      .IN_WIDTH(256),
+      .IN_WIDTH(64),
       .OUT_WIDTH(32),
-      .AMOUNT_BITS(8)
+      .AMOUNT_BITS(5)
     ) u_shift (
-      .data({high, low}),
-      .amount(start[q]),
+      .data(picked),
+      .amount(fine[q]),
       .result(words[32*q +: 32])
     );
   end

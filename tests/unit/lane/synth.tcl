@@ -20,10 +20,8 @@ foreach lib $liberty {
 }
 read_liberty -lib $sram_lib
 
-read_slang --top fce_lane \
-  rtl/fce_pkg.sv rtl/fce_reset_sync.sv rtl/fce_lane_clock_gate.sv rtl/fce_lane_shift.sv \
-  rtl/fce_lane_add.sv rtl/fce_lane_slice.sv rtl/fce_lane_unpack.sv rtl/fce_lane_extract.sv rtl/fce_sram_256x128.sv \
-  rtl/fce_lane.sv
+read_slang --top fce_lane rtl/fce_pkg.sv rtl/fce_reset_sync.sv {*}[lsort [glob rtl/fce_lane_*.sv]] \
+  rtl/fce_sram_256x128.sv rtl/fce_lane.sv
 
 hierarchy -check -top fce_lane
 synth -flatten -top fce_lane
