@@ -74,8 +74,8 @@ module fce_order
   localparam int QUEUE_DEPTH = 2;
   localparam int QUEUE_WIDTH = 58 + 56 + 8;
   localparam int TILE_LOW_BITS = 24;
-  localparam int LINE_WIDTH = LINE_SLOT_BITS + TILE_LOW_BITS + 8;
-  localparam int AHEAD_LINES = 32;
+  localparam int LINE_WIDTH = LINE_SLOT_BITS + 1 + TILE_LOW_BITS + 8;
+  localparam int AHEAD_LINES = 16;
   localparam int AHEAD_BITS = $clog2(AHEAD_LINES + 1);
   localparam int WRITE_DEPTH = 16;
   localparam int HOLD_BITS = $clog2(LINE_SLOTS + 1);
@@ -189,16 +189,24 @@ module fce_order
   logic bank_choice;
   logic [LINE_SLOTS-1:0] line_grant;
   logic [LINE_SLOT_BITS-1:0] line_new;
+  logic [LINE_SLOTS-1:0] line_lowest;
+  logic [LINE_SLOT_BITS-1:0] line_lowest_index;
   logic [LINE_SLOTS-1:0] line_release;
 
   fce_order_first #(
     .WIDTH(LINE_SLOTS)
   ) u_line_first (
     .request(line_free),
-    .grant(line_grant),
-    .index(line_new),
+    .grant(line_lowest),
+    .index(line_lowest_index),
     .any()
   );
+
+  // the free slot is chosen a cycle ahead; pops are two cycles apart and releases only add slots
+  always_ff @(posedge clk) begin
+    line_grant <= line_lowest;
+    line_new <= line_lowest_index;
+  end
 
   assign bank_live[0] = |(~line_free & ~line_bank);
   assign bank_live[1] = |(~line_free & line_bank);
@@ -250,7 +258,7 @@ module fce_order
     if (rst) begin
       axi_arvalid <= 1'b0;
     end else begin
-      axi_arvalid <= queue_pop || (axi_arvalid && !axi_arready);
+      axi_arvalid <= axi_arvalid ? !axi_arready : queue_pop;
     end
   end
 
@@ -275,7 +283,7 @@ module fce_order
     .clk(clk),
     .rst(rst),
     .push(queue_pop),
-    .push_data({line_new, head_tile[TILE_LOW_BITS+7:8], head_count}),
+    .push_data({line_new, bank_choice, head_tile[TILE_LOW_BITS+7:8], head_count}),
     .pop(stage_start),
     .head(line_head),
     .head_index(line_head_index),
@@ -288,10 +296,12 @@ module fce_order
   logic read_error_first;
   logic [AHEAD_BITS-1:0] returned;
   logic [LINE_SLOT_BITS-1:0] read_line;
-  logic [LINE_SLOTS-1:0] line_error;
+  logic [AHEAD_LINES-1:0] line_error;
+  logic [$clog2(AHEAD_LINES)-1:0] read_index;
   logic read_done;
 
-  assign read_line = line_entries[line_head_index + returned[AHEAD_BITS-2:0]][LINE_WIDTH-1-:LINE_SLOT_BITS];
+  assign read_index = line_head_index + returned[AHEAD_BITS-2:0];
+  assign read_line = line_entries[read_index][LINE_WIDTH-1-:LINE_SLOT_BITS];
   assign read_done = read_valid && read_beat;
 
   always_ff @(posedge clk) begin
@@ -309,7 +319,7 @@ module fce_order
       read_error_first <= read_error;
     end
     if (read_done) begin
-      line_error[read_line] <= read_error_first || read_error;
+      line_error[read_index] <= read_error_first || read_error;
     end
   end
 
@@ -327,7 +337,6 @@ module fce_order
   logic stage_decoded;
   logic stage_work_any;
   logic [TILES-1:0][2:0] stage_class;
-  logic [TILES-1:0] stage_pending;
   logic [TILES-1:0] stage_work;
   logic [TILES-1:0] stage_bad;
   logic stage_ready;
@@ -336,17 +345,20 @@ module fce_order
   logic pick_busy;
   logic promote;
   logic [LINE_SLOT_BITS-1:0] head_line;
+  logic head_line_bank;
+  logic head_line_error;
   logic [TILE_LOW_BITS+7:8] head_line_tile;
   logic [7:0] head_line_count;
   logic [63:8] head_line_addr;
 
-  assign {head_line, head_line_tile, head_line_count} = line_head;
-  assign head_line_addr = {bank_tile[line_bank[head_line]], head_line_tile};
+  assign {head_line, head_line_bank, head_line_tile, head_line_count} = line_head;
+  assign head_line_addr = {bank_tile[head_line_bank], head_line_tile};
+  assign head_line_error = line_error[line_head_index];
   assign stage_start = !stage_busy && returned != '0;
 
   // tile classes straight from the line buffer output: 0 no work, 1 cleared, 2 to 7 compressed
   logic [1:0][TILES/2-1:0][2:0] read_class;
-  logic [1:0][TILES/2-1:0] read_pending;
+  logic [1:0][TILES/2-1:0] read_bad;
   logic [1:0][TILES/2-1:0] read_work;
 
   for (genvar half = 0; half < 2; half++) begin : g_decode
@@ -359,40 +371,42 @@ module fce_order
       assign valid = stage_count > 8'(TILES / 2 * half + k);
       assign compressed = code[3] && (wide ? !(code[2] && code[1]) : !code[2] && !(code[1] && code[0]));
       assign read_class[half][k] = code == CODE_CLEARED ? 3'd1 : compressed ? code[2:0] + 3'd2 : 3'd0;
-      assign read_pending[half][k] = valid && code != CODE_EXPANDED;
       assign read_work[half][k] = valid && (code == CODE_CLEARED || compressed);
+      assign read_bad[half][k] = valid && code != CODE_EXPANDED && code != CODE_CLEARED && !compressed;
     end
   end
 
-  for (genvar k = 0; k < TILES; k++) begin : g_kind
-    assign stage_work[k] = stage_pending[k] && stage_class[k] != 3'd0;
-    assign stage_bad[k] = stage_pending[k] && stage_class[k] == 3'd0;
-  end
-
-  // code errors, one a cycle, with the tile address a cycle later
-  logic [TILES-1:0] scan_grant;
-  logic [6:0] scan_next;
-  logic scan_any;
+  // code errors, one a cycle, found group by group, with the tile address a cycle later
+  logic scan_active;
+  logic [3:0] scan_group;
+  logic [7:0] scan_bits;
+  logic [7:0] scan_first;
+  logic [2:0] scan_position;
   logic scan_valid;
   logic [6:0] scan_index;
   logic [55:0] scan_sum;
   logic [63:8] scan_addr;
 
-  fce_order_first #(
-    .WIDTH(TILES)
-  ) u_scan (
-    .request(stage_bad & {TILES{stage_decoded}}),
-    .grant(scan_grant),
-    .index(scan_next),
-    .any(scan_any)
-  );
+  assign scan_bits = stage_bad[8*scan_group+:8];
+  assign scan_first[0] = scan_bits[0];
+
+  for (genvar j = 1; j < 8; j++) begin : g_scan_first
+    assign scan_first[j] = scan_bits[j] && !(|scan_bits[j-1:0]);
+  end
+
+  always_comb begin
+    scan_position = '0;
+    for (int j = 0; j < 8; j++) begin
+      scan_position |= scan_first[j] ? 3'(j) : 3'd0;
+    end
+  end
 
   assign scan_sum = stage_tile + {49'd0, scan_index};
   assign scan_addr = wide ? {scan_sum[54:0], 1'b0} : scan_sum;
 
-  assign stage_ready = stage_busy && stage_decoded && !scan_any && !scan_valid && stage_work_any;
+  assign stage_ready = stage_busy && stage_decoded && !scan_active && !scan_valid && stage_work_any;
   assign stage_droppable = stage_busy
-                           && (stage_error || (stage_decoded && !scan_any && !scan_valid && !stage_work_any));
+                           && (stage_error || (stage_decoded && !scan_active && !scan_valid && !stage_work_any));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -402,13 +416,15 @@ module fce_order
       stage_loaded <= '0;
       stage_decoded <= 1'b0;
       scan_valid <= 1'b0;
+      scan_active <= 1'b0;
       drop <= 1'b0;
     end else if (stage_start) begin
       stage_busy <= 1'b1;
-      stage_read <= line_error[head_line] ? 2'b00 : 2'b11;
+      stage_read <= head_line_error ? 2'b00 : 2'b11;
       stage_wait <= '0;
       stage_loaded <= '0;
       stage_decoded <= 1'b0;
+      scan_valid <= 1'b0;
     end else begin
       if (promote || drop) begin
         stage_busy <= 1'b0;
@@ -430,7 +446,12 @@ module fce_order
         stage_decoded <= 1'b1;
       end
 
-      scan_valid <= scan_any;
+      scan_valid <= scan_active && scan_bits != '0;
+      if (stage_loaded == 2'b11 && !stage_decoded) begin
+        scan_active <= |stage_bad;
+      end else if (scan_active && scan_bits == '0 && scan_group == 4'd15) begin
+        scan_active <= 1'b0;
+      end
       drop <= stage_droppable && !pick_busy && !drop;
     end
   end
@@ -440,7 +461,7 @@ module fce_order
       stage_line <= head_line;
       stage_tile <= wide ? {1'b0, head_line_addr[63:9]} : head_line_addr;
       stage_count <= head_line_count;
-      stage_error <= line_error[head_line];
+      stage_error <= head_line_error;
     end
     if (stage_loaded == 2'b11 && !stage_decoded) begin
       stage_work_any <= |stage_work;
@@ -448,13 +469,19 @@ module fce_order
     for (int half = 0; half < 2; half++) begin
       if (stage_wait[half]) begin
         stage_class[TILES/2*half+:TILES/2] <= read_class[half];
-        stage_pending[TILES/2*half+:TILES/2] <= read_pending[half];
+        stage_work[TILES/2*half+:TILES/2] <= read_work[half];
+        stage_bad[TILES/2*half+:TILES/2] <= read_bad[half];
       end
     end
-    if (scan_any) begin
-      stage_pending <= stage_pending & ~scan_grant;
+    if (stage_loaded == 2'b11 && !stage_decoded) begin
+      scan_group <= '0;
+    end else if (scan_active && scan_bits == '0) begin
+      scan_group <= scan_group + 4'd1;
     end
-    scan_index <= scan_next;
+    if (scan_active) begin
+      stage_bad[8*scan_group+:8] <= scan_bits & ~scan_first;
+    end
+    scan_index <= {scan_group, scan_position};
   end
 
   // tile pick
@@ -573,30 +600,18 @@ module fce_order
   assign write_issue = write_state == WRITE_ADDR && !port_busy;
   assign beat_accept = axi_wvalid && axi_wready;
 
-  // rd_out keeps the beat until another access to its macro
-  logic full_next;
-  logic beat_next;
-  logic address_next;
+  // rd_out keeps the beat until another access to its macro. The ready inputs only hold their valid
+  // and feed a registered handshake, which moves the beat a cycle later.
   logic line_written;
+  logic beat_taken;
+  logic beat_offered;
+  logic address_taken;
+  logic beat_launch;
+
+  assign beat_launch = !axi_wvalid && write_full && !beat_offered && address_done;
 
   assign write_take[0] = write_held[0] && !write_beat && !write_full;
-  assign write_take[1] = write_held[1] && (write_beat ? !write_full : beat_accept);
-  assign address_next = address_done || (axi_awvalid && axi_awready);
-  assign line_written = beat_accept && axi_wlast;
-
-  always_comb begin
-    full_next = write_full;
-    beat_next = write_beat;
-    if (line_written) begin
-      full_next = 1'b0;
-      beat_next = 1'b0;
-    end else if (beat_accept) begin
-      full_next = write_take[1];
-      beat_next = 1'b1;
-    end else if (write_take != '0) begin
-      full_next = 1'b1;
-    end
-  end
+  assign write_take[1] = write_held[1] && write_beat && !write_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -607,14 +622,19 @@ module fce_order
       write_held <= '0;
       write_beat <= 1'b0;
       write_full <= 1'b0;
+      line_written <= 1'b0;
+      beat_taken <= 1'b0;
+      beat_offered <= 1'b0;
+      address_taken <= 1'b0;
       address_done <= 1'b0;
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
     end else begin
       clear_taken <= clear_valid;
+      // the selected line is cleared while its address is read, well before the next selection
       write_ready <= (write_ready | (clear_taken ? LINE_SLOTS'(1) << clear_taken_line : '0))
-                     & ~(write_select ? LINE_SLOTS'(1) << write_next : '0);
+                     & ~(write_state == WRITE_ADDR ? LINE_SLOTS'(1) << write_line : '0);
 
       for (int half = 0; half < 2; half++) begin
         write_held[half] <= sram_grant[half][4]
@@ -624,12 +644,16 @@ module fce_order
                              || write_select;
       end
 
-      write_full <= full_next;
-      write_beat <= beat_next;
-      address_done <= address_next && !line_written;
-      axi_awvalid <= write_issue || (axi_awvalid && !axi_awready);
-      axi_wvalid <= full_next && address_next && !line_written;
-      axi_wlast <= beat_next;
+      beat_taken <= beat_accept;
+      address_taken <= axi_awvalid && axi_awready;
+      write_full <= (write_take != '0) || (write_full && !beat_taken);
+      write_beat <= write_beat ^ beat_taken;
+      beat_offered <= write_take != '0 ? 1'b0 : beat_offered || beat_launch;
+      axi_wlast <= write_beat;
+      axi_wvalid <= axi_wvalid ? !axi_wready : beat_launch;
+      line_written <= beat_taken && write_beat;
+      address_done <= (address_done || address_taken) && !line_written;
+      axi_awvalid <= axi_awvalid ? !axi_awready : write_issue;
 
       case (write_state)
         WRITE_IDLE: begin
@@ -684,12 +708,24 @@ module fce_order
   // metadata address of a line slot, one read port shared by errors and the rewrite
   logic drop_error;
   logic response_fail;
+  logic [LINE_SLOT_BITS-1:0] fail_line;
   logic [LINE_SLOT_BITS-1:0] port_line;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_fail <= 1'b0;
+    end else begin
+      response_fail <= response_valid && response_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_line <= write_head;
+  end
+
   assign drop_error = drop && stage_error;
-  assign response_fail = response_valid && response_error;
   assign port_busy = drop_error || response_fail;
-  assign port_line = drop_error ? stage_line : response_fail ? write_head : write_line;
+  assign port_line = drop_error ? stage_line : response_fail ? fail_line : write_line;
   assign port_addr = {bank_meta[line_bank[port_line]], line_meta[port_line]};
 
   // line slots come back with a drop or a write response

@@ -43,13 +43,14 @@ module fce_order_pick
   logic [GROUPS-1:0] group;
   logic [3:0] group_index;
   logic [7:0] group_low;
+  logic more;
 
   // groups of the line after the current one
   logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0] group_after;
   logic [GROUPS-1:0] next_group;
   logic [3:0] next_group_index;
-  logic more;
+  logic next_more;
   logic [GROUP_TILES-1:0] next_window;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -67,8 +68,21 @@ module fce_order_pick
     .request(group_any & group_after),
     .grant(next_group),
     .index(next_group_index),
-    .any(more)
+    .any()
   );
+
+  // whether a group with work follows the one that is loaded next
+  logic [GROUPS-1:0] next_after;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_next_after
+    if (g == 0) begin : g_first
+      assign next_after[g] = 1'b0;
+    end else begin : g_later
+      assign next_after[g] = |next_group[g-1:0];
+    end
+  end
+
+  assign next_more = |(group_any & next_after);
 
   always_comb begin
     next_window = '0;
@@ -102,6 +116,19 @@ module fce_order_pick
       stage_window |= stage_group[g] ? next_work[GROUP_TILES*g+:GROUP_TILES] : '0;
     end
   end
+
+  logic [GROUPS-1:0] stage_after;
+  logic stage_more;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_stage_after
+    if (g == 0) begin : g_first
+      assign stage_after[g] = 1'b0;
+    end else begin : g_later
+      assign stage_after[g] = |stage_group[g-1:0];
+    end
+  end
+
+  assign stage_more = |(stage_any & stage_after);
 
   // lane of each window position: address bits 10:9 repeat every eight tiles
   logic [GROUP_TILES-1:0][LANES-1:0] lane_pattern;
@@ -141,9 +168,25 @@ module fce_order_pick
     assign lane_single[lane] = |(window & column);
   end
 
+  // at most one live tile in the window, by pairs
+  logic [3:0] pair_any;
+  logic [3:0] pair_many;
+  logic [1:0] quad_any;
+  logic [1:0] quad_many;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    assign pair_any[pair] = window[2*pair] || window[2*pair+1];
+    assign pair_many[pair] = window[2*pair] && window[2*pair+1];
+  end
+
+  for (genvar quad = 0; quad < 2; quad++) begin : g_quad
+    assign quad_any[quad] = pair_any[2*quad] || pair_any[2*quad+1];
+    assign quad_many[quad] = pair_many[2*quad] || pair_many[2*quad+1] || (pair_any[2*quad] && pair_any[2*quad+1]);
+  end
+
   assign allocate = lane_select & lane_free;
   assign go = |allocate;
-  assign single = busy && (window & (window - 8'd1)) == '0;
+  assign single = busy && !(|quad_many) && !(&quad_any);
   assign advance = single && go && more;
   assign last = single && go && !more;
   assign busy = |window;
@@ -155,8 +198,14 @@ module fce_order_pick
   always_ff @(posedge clk) begin
     if (rst) begin
       window <= '0;
+      more <= 1'b0;
       line_done <= 1'b0;
     end else begin
+      if (promote) begin
+        more <= stage_more;
+      end else if (advance) begin
+        more <= next_more;
+      end
       if (promote) begin
         window <= stage_window;
       end else if (advance) begin

@@ -96,6 +96,7 @@ module fce_order_slots
   // restore engine: read the half line, put the old code back, write it
   typedef enum logic [1:0] {
     RESTORE_IDLE,
+    RESTORE_FETCH,
     RESTORE_READ,
     RESTORE_WRITE
   } restore_state_t;
@@ -123,8 +124,11 @@ module fce_order_slots
       case (restore_state)
         RESTORE_IDLE: begin
           if (restore_any) begin
-            restore_state <= RESTORE_READ;
+            restore_state <= RESTORE_FETCH;
           end
+        end
+        RESTORE_FETCH: begin
+          restore_state <= RESTORE_READ;
         end
         RESTORE_READ: begin
           if (restore_read_grant) begin
@@ -138,19 +142,23 @@ module fce_order_slots
     end
   end
 
+  logic [2:0] restore_class;
+
   always_ff @(posedge clk) begin
     if (restore_state == RESTORE_IDLE) begin
       restore_entry <= restore_next;
+    end
+    if (restore_state == RESTORE_FETCH) begin
+      restore_line <= line_of[restore_entry];
+      {restore_half, restore_index} <= index_of[restore_entry];
+      restore_class <= class_of[restore_entry];
     end
   end
 
   assign restore_read = restore_state == RESTORE_READ;
   assign restore_write = restore_state == RESTORE_WRITE;
   assign restore_done = restore_write && restore_write_grant;
-  assign restore_line = line_of[restore_entry];
-  assign restore_half = index_of[restore_entry][6];
-  assign restore_index = index_of[restore_entry][5:0];
-  assign restore_code = class_of[restore_entry] == 3'd1 ? CODE_CLEARED : {1'b1, class_of[restore_entry] - 3'd2};
+  assign restore_code = restore_class == 3'd1 ? CODE_CLEARED : {1'b1, restore_class - 3'd2};
   assign restore_clear = restore_done ? ENTRIES'(1) << restore_entry : '0;
 
   // slot state
@@ -188,6 +196,9 @@ module fce_order_slots
   logic check_valid;
   logic [LINE_SLOT_BITS-1:0] check_line;
   logic [ENTRIES-1:0] check_match;
+  logic check_compared;
+  logic check_busy;
+  logic [LINE_SLOT_BITS-1:0] compared_line;
   logic check_pass;
   logic [LINE_SLOTS-1:0] dirty_set;
 
@@ -206,9 +217,10 @@ module fce_order_slots
     assign check_match[entry] = !free[entry] && line_of[entry] == check_line;
   end
 
-  assign check_pass = check_valid && waiting[check_line] && !(|check_match);
+  // a slot freed between compare and pass only delays the line, since its release marks the line again
+  assign check_pass = check_compared && waiting[compared_line] && !check_busy;
   assign clear_valid = check_pass;
-  assign clear_line = check_line;
+  assign clear_line = compared_line;
   assign dirty_set = released_lines | (restore_done ? LINE_SLOTS'(1) << restore_line : '0);
 
   always_ff @(posedge clk) begin
@@ -216,16 +228,21 @@ module fce_order_slots
       waiting <= '0;
       dirty <= '0;
       check_valid <= 1'b0;
+      check_compared <= 1'b0;
     end else begin
       waiting <= (waiting | (line_done ? LINE_SLOTS'(1) << done_line : '0))
-                 & ~(check_pass ? LINE_SLOTS'(1) << check_line : '0);
-      dirty <= (dirty & ~(check_any ? LINE_SLOTS'(1) << check_next : '0)) | dirty_set;
+                 & ~(check_pass ? LINE_SLOTS'(1) << compared_line : '0);
+      // the chosen line is cleared a cycle later; a release in between sets it again
+      dirty <= (dirty & ~(check_valid ? LINE_SLOTS'(1) << check_line : '0)) | dirty_set;
       check_valid <= check_any;
+      check_compared <= check_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     check_line <= check_next;
+    compared_line <= check_line;
+    check_busy <= |check_match;
   end
 
   // allocation rules of the dispatch bus
