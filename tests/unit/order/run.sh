@@ -9,6 +9,21 @@ jobs=${JOBS:-4}
 
 cd "$root"
 mkdir -p "$out"
+passed=0
+failed=0
+
+if verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module fce_order \
+  tests/unit/order/lint.vlt \
+  rtl/fce_pkg.sv rtl/fce_reset_sync.sv rtl/fce_sync.sv rtl/fce_order_first.sv rtl/fce_order_fifo.sv \
+  rtl/fce_order_pick.sv rtl/fce_order_slots.sv rtl/fce_order.sv rtl/fce_sram_64x256.sv \
+  models/fakeram7_64x256.v "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/lint.log" 2>&1; then
+  passed=$((passed + 1))
+  echo "pass lint"
+else
+  failed=$((failed + 1))
+  echo "FAIL lint"
+  grep -m 10 "%Warning\|%Error" "$out/lint.log"
+fi
 
 verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module fce_order_tb -Mdir "$out" -o order_tb \
@@ -19,7 +34,7 @@ verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style 
   tests/unit/order/fce_order_tb.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$out/build.log"
-  echo "0 passed, 1 failed"
+  echo "$passed passed, $((failed + 1)) failed"
   exit 1
 fi
 
@@ -37,8 +52,6 @@ cases=(
 )
 
 seeds=${SEEDS:-"1 2 3"}
-passed=0
-failed=0
 
 for case in "${cases[@]}"; do
   name=${case%% *}

@@ -1,6 +1,9 @@
+# Times the synthesized order partition against its SDC and fails below the
+# register-path margin. SIGNOFF_MODE=func switches scan off in the SDC.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set out build/order_rtl
+set margin 100.0
 
 foreach lib [list \
   $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
@@ -19,7 +22,23 @@ read_sdc constraints/fce_order.sdc
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/sta_paths.txt
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -group_path_count 3000 -endpoint_path_count 1 -format end -digits 1 > $out/sta_reg2reg.txt
-report_worst_slack -max -digits 1
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $out/sta_inputs.txt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $out/sta_outputs.txt
+
+set register_paths [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+if {[llength $register_paths] == 0} {
+  puts "FAIL: no register paths found"
+  exit 1
+}
+set register_slack [get_property [lindex $register_paths 0] slack]
+set worst [worst_slack -max]
+
+puts [format "register paths: worst slack %.1f ps" $register_slack]
+puts [format "all paths: worst slack %.1f ps" $worst]
 report_tns -digits 1
-report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-  -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out/sta_reg2reg_paths.txt
+
+if {$register_slack < $margin || $worst < 0} {
+  puts [format "FAIL: register slack below %.0f ps or a violated path" $margin]
+  exit 1
+}
+puts "PASS"
