@@ -39,10 +39,12 @@ foreach {pattern side} $macro_sides {
     set x [expr {[$core xMin] + (([$core xMax] - $inset - $width - [$core xMin]) / $site) * $site}]
     set orientation R0
   }
+  # place_macro puts the origin on the M4 pitch, so round it inward first
+  set pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
   if {$macro_row eq "south"} {
-    set y [$core yMin]
+    set y [expr {(([$core yMin] + $pitch - 1) / $pitch) * $pitch}]
   } else {
-    set y [expr {[$core yMax] - $height}]
+    set y [expr {(([$core yMax] - $height) / $pitch) * $pitch}]
   }
   place_macro -macro_name [$inst getName] -orientation $orientation \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

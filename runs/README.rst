@@ -1,0 +1,47 @@
+Run records
+===========
+
+Each record is one run of the partition flow, with its cause, its results and what it left open.
+Slack is at 0.943 ns with OCV derates, the SRAM derate, uncertainty and scan flops in, setup at SS and hold at FF.
+Utilization is standard-cell area with taps, without fill and decap, over the core less the macro footprints.
+No run has been routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core (um)
+     - Cells
+     - Utilization
+     - Commit date
+   * - 001
+     - fce_lane
+     - detailed placement
+     - +1.2
+     - 0.0
+     - +9.4
+     - 0.099
+     - not routed
+     - 110.16 x 130.95
+     - 33,577
+     - 44.56%
+     - 2026-12-20
+   * - 001
+     - fce_order
+     - detailed placement
+     - -0.3
+     - -0.3
+     - +9.9
+     - 0.100
+     - not routed
+     - 170.10 x 84.24
+     - 34,238
+     - 42.77%
+     - 2026-12-20
