@@ -202,7 +202,7 @@ module fce_order
     .any()
   );
 
-  // the free slot is chosen a cycle ahead; pops are two cycles apart and releases only add slots
+  // the free slot is chosen a cycle ahead, which holds because pops are two cycles apart and releases only add slots
   always_ff @(posedge clk) begin
     line_grant <= line_lowest;
     line_new <= line_lowest_index;
@@ -216,8 +216,8 @@ module fce_order
                               && bank_tile[bank] == head_tile[63:32];
   end
 
-  // The bank decision is registered. The head and the banks change only when the queue pops, and a
-  // release in between can only turn a wait into a pop one cycle late.
+  // the bank decision is registered, since the head and the banks change only when the queue pops
+  // and a release in between only turns a wait into a pop a cycle later
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_known <= 1'b0;
@@ -323,7 +323,7 @@ module fce_order
     end
   end
 
-  // line stage: read the next line with its work codes cleared behind it, then report its code errors
+  // line stage, which reads the next line, clears its work codes behind it and reports its code errors
   logic [1:0][255:0] sram_rdata;
   logic [1:0][5:0] sram_grant;
   logic stage_busy;
@@ -600,8 +600,8 @@ module fce_order
   assign write_issue = write_state == WRITE_ADDR && !port_busy;
   assign beat_accept = axi_wvalid && axi_wready;
 
-  // rd_out keeps the beat until another access to its macro. The ready inputs only hold their valid
-  // and feed a registered handshake, which moves the beat a cycle later.
+  // rd_out keeps a beat until the next access to its macro
+  // the ready inputs only hold their valid and feed a registered handshake, which moves the beat on a cycle later
   logic line_written;
   logic beat_taken;
   logic beat_offered;
@@ -732,7 +732,7 @@ module fce_order
   assign line_release = (drop ? LINE_SLOTS'(1) << stage_line : '0)
                         | (response_valid ? LINE_SLOTS'(1) << write_head : '0);
 
-  // credits: two more requests must fit than have been taken
+  // room for two more requests than have been taken
   logic [HOLD_BITS-1:0] held_lines;
   logic [HOLD_BITS-1:0] held_next;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] queue_next;
@@ -788,7 +788,7 @@ module fce_order
       .any(sram_ce[half])
     );
 
-    // read-modify-write of the half just read: clear the work codes, or put one code back
+    // read-modify-write of the half just read, clearing the work codes or putting one code back
     for (genvar nibble = 0; nibble < TILES / 2; nibble++) begin : g_modify
       logic restore_here;
 

@@ -35,7 +35,7 @@ module fce_order_pick
   localparam int GROUPS = 16;
   localparam int GROUP_TILES = 8;
 
-  // current line: the work mask stays whole, the live bits of one group sit in the window
+  // current line, with its whole work mask and the live tiles of one group in the window
   logic [TILES-1:0] work;
   logic [TILES-1:0][2:0] tile_class;
   logic [55:0] tile;
@@ -130,7 +130,7 @@ module fce_order_pick
 
   assign stage_more = |(stage_any & stage_after);
 
-  // lane of each window position: address bits 10:9 repeat every eight tiles
+  // address bits 10:9 repeat every eight tiles, so the lane of a window position is fixed per line
   logic [GROUP_TILES-1:0][LANES-1:0] lane_pattern;
 
   for (genvar j = 0; j < GROUP_TILES; j++) begin : g_pattern
@@ -234,7 +234,7 @@ module fce_order_pick
     done_line <= line;
   end
 
-  // tile address: the group offset is added ahead, the window position here
+  // tile address, with the group offset added ahead and the window position here
   logic [2:0] position;
   logic [7:0] low_sum;
   logic [48:0] high_next;

@@ -187,7 +187,7 @@ module fce_order_slots
 
   assign all_free = &free;
 
-  // release check: a waiting line is checked after one of its tiles is released
+  // a waiting line is checked after one of its tiles is released
   logic [LINE_SLOTS-1:0] waiting;
   logic [LINE_SLOTS-1:0] dirty;
   logic [LINE_SLOTS-1:0] candidates;
@@ -232,7 +232,7 @@ module fce_order_slots
     end else begin
       waiting <= (waiting | (line_done ? LINE_SLOTS'(1) << done_line : '0))
                  & ~(check_pass ? LINE_SLOTS'(1) << compared_line : '0);
-      // the chosen line is cleared a cycle later; a release in between sets it again
+      // the chosen line is cleared a cycle later, and a release in between sets it again
       dirty <= (dirty & ~(check_valid ? LINE_SLOTS'(1) << check_line : '0)) | dirty_set;
       check_valid <= check_any;
       check_compared <= check_valid;

@@ -212,7 +212,7 @@ module fce_order_tb;
       high_parts[part] = {16'h0, 32'($urandom()), 16'h0};
     end
 
-    // surface rows of width tiles; the surface straddles a 4 GiB boundary
+    // rows of width tiles, on a surface that straddles a 4 GiB boundary
     width = throughput != 0 ? 128 * int'($urandom_range(3, 1)) : int'($urandom_range(700, 1));
     row_lines = (width + 127) / 128;
     pitch = (longint'(width) * tile_bytes() + longint'($urandom_range(3, 0)) * 4096 + 4095) & ~longint'(4095);

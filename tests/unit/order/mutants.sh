@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Runs the unit testbench on deliberately broken copies of the RTL. Each copy must fail.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/order_rtl/mutants
 
+# each copy of the rtl has one fault and must fail the testbench
 # name, file, text to replace, replacement
 mutants=(
   "no_restore@fce_order.sv@sram_grant[half][1]

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the order partition unit testbench over a set of seeds and modes.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

@@ -1,8 +1,7 @@
-# Times the synthesized order partition against its SDC and fails below the
-# register-path margin. SIGNOFF_MODE=func switches scan off in the SDC.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set out build/order_rtl
+# register paths keep this margin for wires and the clock tree
 set margin 100.0
 
 foreach lib [list \
