@@ -728,7 +728,11 @@ module fce_tb;
     string name = case_override != "" ? case_override : "basic_rgba8";
     int read = 2 + random_below(40);
     int write = 2 + random_below(40);
-    set_timing(read, write, random_below(24), 50 + random_below(50), 1'b1);
+    int ready = 50 + random_below(50);
+    void'($value$plusargs("read_latency=%d", read));
+    void'($value$plusargs("write_latency=%d", write));
+    void'($value$plusargs("ready_percent=%d", ready));
+    set_timing(read, write, random_below(24), ready, 1'b1);
     read_latency[0] = 2 + random_below(20);
     backend_ready = 40 + random_below(60);
     load_case(name);
@@ -824,12 +828,16 @@ module fce_tb;
 
   task automatic test_workload();
     longint per_thousand;
-    int read = 50;
-    int write = 50;
+    int read = 22;
+    int write = 21;
+    void'($value$plusargs("read_latency=%d", read));
+    void'($value$plusargs("write_latency=%d", write));
     set_timing(read, write, 0, 100, 1'b0);
     run_case("workload_rgba8");
     note($sformatf("workload: read latency %0d, write latency %0d, longest first-access-to-response time %0d cycles",
                    read, write, monitor.largest_round_trip));
+    if (monitor.largest_round_trip >= 128)
+      note("workload: the longest round trip reaches 2 x TABLE_DEPTH, so the latencies above are too long for this design");
     if (monitor.lane_responses.size() < 3000) begin
       fail($sformatf("workload wrote %0d tiles, fewer than 3000", monitor.lane_responses.size()));
     end else begin
@@ -884,7 +892,7 @@ module fce_tb;
     int drift;
     int kind = 0;
 
-    set_timing(8, 8, 0, 100, 1'b0);
+    set_timing(4, 4, 0, 100, 1'b0);
     backend_ready = 100;
     monitor.early_limit = 16;
 
@@ -903,14 +911,18 @@ module fce_tb;
     end
 
     // isolated transfers swept around each tile's first access and write response
-    for (int sweep = 0; sweep < 10; sweep++) begin
+    for (int sweep = 0; sweep < 30; sweep++) begin
       longint next_free;
       bit covered = 1'b1;
       for (int offset = EARLIEST; offset <= LATEST; offset++)
         if ((sweep_hits.exists(-offset) ? sweep_hits[-offset] : 0) +
             (sweep_misses.exists(-offset) ? sweep_misses[-offset] : 0) < 2)
           covered = 1'b0;
-      if (covered && sweep >= 3)
+      for (int offset = AFTER_FIRST; offset <= AFTER_LAST; offset++)
+        if ((sweep_hits_after.exists(offset) ? sweep_hits_after[offset] : 0) +
+            (sweep_misses_after.exists(offset) ? sweep_misses_after[offset] : 0) < 2)
+          covered = 1'b0;
+      if (covered)
         break;
       load_case("hazard_rgba8");
       program_case();
@@ -931,9 +943,9 @@ module fce_tb;
         address = monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32;
         backend.send(address, at);
         kind++;
-        next_free = monitor.anchor + learned_release[index] + 20;
-        if (next_free < at + 20)
-          next_free = at + 20;
+        next_free = monitor.anchor + learned_release[index] + 16;
+        if (next_free < at + 16)
+          next_free = at + 16;
       end
       wait_walk(200000, status);
       check_outcome(status);
@@ -981,8 +993,11 @@ module fce_tb;
             backend.send(idle_tile_address(), at + k);
         end else begin
           backend.send(idle_tile_address(), at);
-          if (j >= 8)
-            backend.send(monitor.tiles[order[j - 8]].address + 32, at + 2);
+          foreach (order[k])
+            if (k < j && monitor.anchor + learned_release[order[k]] + 20 < at) begin
+              backend.send(monitor.tiles[order[k]].address + 32, at + 2);
+              break;
+            end
         end
         step++;
         next_free = monitor.anchor + learned_release[index] + 24;
@@ -1315,7 +1330,6 @@ module fce_tb;
 
     // a walk with a width of zero ends with DONE and no traffic
     write_register(REG_SURFACE_SIZE, 32'h0005_0000);
-    derive_walk();
     shadow[REG_SURFACE_SIZE[6:2]] = 32'h0005_0000;
     derive_walk();
     start_walk();
