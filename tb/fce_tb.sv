@@ -70,7 +70,7 @@ module fce_tb;
   string test = "basic";
   string case_override = "";
   int errors = 0;
-  real watchdog_us = 400.0;
+  real watchdog_us = 60.0;
 
   // register port
   logic [11:0] apb_paddr;
@@ -561,7 +561,7 @@ module fce_tb;
                      monitor.ignored_tiles));
   endtask
 
-  task automatic do_run_case(input string name, input longint limit = 200000);
+  task automatic do_run_case(input string name, input longint limit = 40000);
     logic [31:0] status;
     do_load_case(name);
     do_program_case();
@@ -642,7 +642,7 @@ module fce_tb;
     run_step(STEP_CHECK);
   endtask
 
-  task automatic run_case(input string name, input longint limit = 200000);
+  task automatic run_case(input string name, input longint limit = 40000);
     step_text = name;
     step_limit = limit;
     run_step(STEP_RUN);
@@ -741,7 +741,7 @@ module fce_tb;
     random_backend(40, 50);
     begin
       logic [31:0] status;
-      wait_walk(400000, status);
+      wait_walk(40000, status);
       check_outcome(status);
     end
   endtask
@@ -784,7 +784,7 @@ module fce_tb;
     end
     derive_walk();
     start_walk();
-    wait_walk(200000, status);
+    wait_walk(40000, status);
     expected = DONE;
     if (move_metadata) begin
       expected |= META_READ_ERROR;
@@ -889,6 +889,9 @@ module fce_tb;
     int order [$];
     logic [31:0] status;
     int walk_count = 0;
+    int boundary;
+    int held_writes = 0;
+    int transfers = 0;
     int drift;
     int kind = 0;
 
@@ -947,9 +950,11 @@ module fce_tb;
         if (next_free < at + 16)
           next_free = at + 16;
       end
-      wait_walk(200000, status);
+      wait_walk(40000, status);
       check_outcome(status);
       gather_offsets();
+      held_writes += monitor.sure_hits;
+      transfers += monitor.transfers.size();
       walk_count++;
       drift = 0;
       foreach (monitor.tiles[i])
@@ -971,8 +976,10 @@ module fce_tb;
       if (at > cycle + 1)
         backend.send(monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32, at);
     end
-    wait_walk(200000, status);
+    wait_walk(40000, status);
     check_outcome(status);
+    held_writes += monitor.sure_hits;
+    transfers += monitor.transfers.size();
 
     // a hit followed by misses, and misses alone to idle and released tiles
     load_case("hazard_rgba8");
@@ -1003,9 +1010,13 @@ module fce_tb;
         next_free = monitor.anchor + learned_release[index] + 24;
       end
     end
-    wait_walk(200000, status);
+    wait_walk(40000, status);
     check_outcome(status);
 
+    held_writes += monitor.sure_hits;
+    transfers += monitor.transfers.size();
+    note($sformatf("hazard: %0d backend transfers, %0d of them to tiles certainly in flight, whose stall was checked",
+                   transfers, held_writes));
     note($sformatf("hazard: %0d sweep walks; isolated transfers by first access minus transfer edge (hits/misses):",
                    walk_count));
     for (int offset = -LATEST; offset <= -EARLIEST; offset++)
@@ -1017,10 +1028,19 @@ module fce_tb;
                      sweep_misses_after.exists(offset) ? sweep_misses_after[offset] : 0));
     note($sformatf("hazard: cb_stall fell at most %0d edges after the last held tile's write response",
                    monitor.largest_fall));
-    for (int offset = -LATEST; offset <= 2; offset++)
+    for (int offset = -LATEST; offset <= -EARLIEST; offset++)
       if ((sweep_hits.exists(offset) ? sweep_hits[offset] : 0) +
           (sweep_misses.exists(offset) ? sweep_misses[offset] : 0) == 0)
         fail($sformatf("hazard sweep has no isolated transfer %0d edges before a first access", offset));
+    for (int offset = AFTER_FIRST; offset <= AFTER_LAST; offset++)
+      if ((sweep_hits_after.exists(offset) ? sweep_hits_after[offset] : 0) +
+          (sweep_misses_after.exists(offset) ? sweep_misses_after[offset] : 0) == 0)
+        fail($sformatf("hazard sweep has no isolated transfer %0d edges after a write response", offset));
+    boundary = -LATEST - 1;
+    while (boundary < -EARLIEST && sweep_hits.exists(boundary + 1) && !sweep_misses.exists(boundary + 1))
+      boundary++;
+    note($sformatf("hazard: every isolated transfer up to %0d edges before a first access hit, so tiles are allocated at least %0d edges before their first access",
+                   boundary, boundary - 1));
   endtask
 
   // clk domain resets
@@ -1154,7 +1174,7 @@ module fce_tb;
     progress_monotonic = 1'b0;
     write_register(REG_CTRL, 32'd1);
     expect_register(REG_STATUS, BUSY, "start taken after presetn");
-    wait_walk(300000, data);
+    wait_walk(40000, data);
     progress_monotonic = 1'b1;
     if (monitor.walks != walks_before + 1)
       fail("start taken after presetn did not walk after the old walk's end");
@@ -1306,7 +1326,7 @@ module fce_tb;
     if (irq && !data[1])
       fail("irq high while BUSY with only BUSY and DONE enabled");
     expect_register(REG_ID, ID_VALUE, "ID while BUSY");
-    wait_walk(300000, status);
+    wait_walk(40000, status);
     check_outcome(status);
     repeat (3) @(posedge pclk);
     if (!irq)

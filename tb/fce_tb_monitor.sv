@@ -681,6 +681,8 @@ module fce_tb_monitor (
     foreach (transfers[i]) begin
       transfer_t transfer = transfers[i];
       int index = transfer.tile;
+      if (sure_hit(i))
+        sure_hits++;
       if (!transfer.isolated || transfer.observed < 0 || index < 0 || tiles[index].first < 0)
         continue;
       if (transfer.observed == 1) begin
@@ -697,8 +699,6 @@ module fce_tb_monitor (
         else
           misses_after[offset] = misses_after.exists(offset) ? misses_after[offset] + 1 : 1;
       end
-      if (sure_hit(i))
-        sure_hits++;
       if (early_limit > 0 && transfer.observed == 1 && transfer.at + early_limit < tiles[index].first)
         fail($sformatf("cb_stall rose for tile %h, transferred at edge %0d, long before its first access at %0d",
                        tiles[index].address, transfer.at, tiles[index].first));
