@@ -260,9 +260,7 @@ module fce_tb;
     .awready(awready),
     .awaddr(awaddr),
     .awid(awid),
-    .awlen(awlen),
     .wvalid(wvalid),
-    .wready(wready),
     .bvalid(bvalid),
     .bready(bready),
     .bid(bid),
@@ -1047,7 +1045,6 @@ module fce_tb;
 
   task automatic test_clk_reset();
     int hold [2] = '{3, 20};
-    logic [31:0] status;
     logic [255:0] data;
     longint unsigned idle_address = 64'h0000_00a5_001f_ffe0;
 
@@ -1103,7 +1100,6 @@ module fce_tb;
   // pclk domain resets
 
   task automatic test_pclk_reset();
-    logic [31:0] status;
     logic [31:0] data;
     bit error;
     int polls;

@@ -14,10 +14,8 @@ module fce_tb_apb (
   input  logic pslverr
 );
 
-  // cycles of pready low tolerated in an access phase; only set around a reset of the pclk domain
+  // cycles of pready low tolerated in an access phase, raised only around a reset of the pclk domain
   int wait_limit = 0;
-  int accesses = 0;
-  int waits = 0;
 
   initial begin
     paddr = '0;
@@ -49,8 +47,6 @@ module fce_tb_apb (
       if (waited > wait_limit + 200)
         break;
     end
-    waits += waited;
-    accesses++;
     read_data = prdata;
     error = pslverr;
     psel <= 1'b0;

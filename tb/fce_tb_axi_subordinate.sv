@@ -97,11 +97,6 @@ module fce_tb_axi_subordinate #(
 
   int unsigned random_state = 32'h1;
 
-  // statistics
-  int read_bursts = 0;
-  int write_bursts = 0;
-  int largest_read_queue = 0;
-
   initial begin
     arready = 1'b0;
     rvalid = 1'b0;
@@ -286,12 +281,9 @@ module fce_tb_axi_subordinate #(
       burst.id = arid;
       burst.address = araddr;
       burst.beats = int'(arlen) + 1;
-      burst.due = now + read_latency + spread();
+      burst.due = now + longint'(read_latency + spread());
       burst.resp = OKAY;
       reads.push_back(burst);
-      read_bursts++;
-      if (reads.size() > largest_read_queue)
-        largest_read_queue = reads.size();
     end
 
     // write response handshake
@@ -326,12 +318,11 @@ module fce_tb_axi_subordinate #(
         w_started = 1'b1;
         if (w_beat == writes[0].beats) begin
           burst_t burst = writes.pop_front();
-          burst.due = now + write_latency + spread();
+          burst.due = now + longint'(write_latency + spread());
           responses.push_back(burst);
           w_beat = 0;
           w_started = 1'b0;
           w_bursts++;
-          write_bursts++;
         end
       end
     end

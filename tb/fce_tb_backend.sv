@@ -32,7 +32,6 @@ module fce_tb_backend (
   logic [63:0] address_q = '0;
   int transfers = 0;
   int commits = 0;
-  int dropped = 0;
   int unsigned random_state = 32'h1;
 
   initial begin
@@ -73,7 +72,6 @@ module fce_tb_backend (
   function automatic void step();
     if (!rst_n) begin
       // the write queue is reset with the engine, so held writes are lost
-      dropped += queue.size();
       queue.delete();
       if (valid_q && ready_q)
         valid_q = 1'b0;
@@ -96,7 +94,7 @@ module fce_tb_backend (
           entry_t entry;
           entry = queue.pop_front();
           fce_tb.window.write_sector(entry.address, entry.data);
-          fce_tb.monitor.note_commit(cycle, entry.transfer, entry.address, entry.data);
+          fce_tb.monitor.note_commit(cycle, entry.transfer, entry.data);
           commits++;
         end
       end

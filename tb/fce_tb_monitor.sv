@@ -18,9 +18,7 @@ module fce_tb_monitor (
   input  logic [4:0] awready,
   input  logic [4:0][63:0] awaddr,
   input  logic [4:0][3:0] awid,
-  input  logic [4:0][7:0] awlen,
   input  logic [4:0] wvalid,
-  input  logic [4:0] wready,
   input  logic [4:0] bvalid,
   input  logic [4:0] bready,
   input  logic [4:0][3:0] bid,
@@ -92,7 +90,6 @@ module fce_tb_monitor (
   int height = 0;
   longint unsigned tile_bytes = 256;
   longint anchor = -1;
-  longint walk_end = -1;
 
   tile_t tiles [$];
   line_t lines [$];
@@ -101,7 +98,6 @@ module fce_tb_monitor (
   int lines_read = 0;
   int meta_reads [$];
   int meta_writes [$];
-  int meta_read_beats = 0;
   int owner [LANES][SLOTS];
   int in_flight [LANES];
   // tiles with work of each lane in walk order, and the next one due for a write
@@ -124,7 +120,6 @@ module fce_tb_monitor (
   transfer_t transfers [$];
   int active [$];
   int transfer_at [longint];
-  longint pending_commit [$];
   int hits_at [int];
   int misses_at [int];
   int hits_after [int];
@@ -133,7 +128,7 @@ module fce_tb_monitor (
   int largest_fall = 0;
   longint last_response = -1;
   bit stall_was_high = 1'b0;
-  // a claimed hit this many edges ahead of the tile's first access fails; 0 turns the check off
+  // a claimed hit more than this many edges ahead of the tile's first access fails, and 0 turns the check off
   int early_limit = 0;
 
   // ports
@@ -242,18 +237,15 @@ module fce_tb_monitor (
     lines_read = 0;
     meta_reads.delete();
     meta_writes.delete();
-    meta_read_beats = 0;
     clear_lanes();
     lane_responses.delete();
     largest_round_trip = 0;
     tiles_written = 0;
     tile_errors = 0;
     anchor = -1;
-    walk_end = -1;
     transfers.delete();
     active.delete();
     transfer_at.delete();
-    pending_commit.delete();
     hits_at.delete();
     misses_at.delete();
     hits_after.delete();
@@ -480,7 +472,6 @@ module fce_tb_monitor (
       number = meta_reads[0];
       if (resp != 2'b00)
         lines[number].read_error = 1'b1;
-      meta_read_beats++;
       if (last) begin
         lines[number].read_done = 1'b1;
         void'(meta_reads.pop_front());
@@ -630,7 +621,7 @@ module fce_tb_monitor (
   endfunction
 
   // commits from the backend's write queue, checked once the walk's timing is known
-  function automatic void note_commit(longint now, longint at, longint unsigned address, logic [255:0] data);
+  function automatic void note_commit(longint now, longint at, logic [255:0] data);
     if (!transfer_at.exists(at))
       return;
     transfers[transfer_at[at]].commit = now;
@@ -737,7 +728,6 @@ module fce_tb_monitor (
       check_complete();
     resolve_commits(set_expected);
     record_offsets();
-    walk_end = cycle;
     walk_active = 1'b0;
     follow_up = 1'b0;
     idle_traffic_reported = 1'b0;
