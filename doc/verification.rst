@@ -114,7 +114,7 @@ Ports
    * - Handshakes
      - On each of the five ports, ``arvalid``, ``awvalid`` and ``wvalid`` stay high until accepted, with ``araddr``, ``arid``, ``arlen``, ``awaddr``, ``awid``, ``awlen``, ``wdata`` and ``wlast`` unchanged.
    * - Responses
-     - ``rready`` is high whenever read data is offered, and ``bready`` whenever a write response is offered.
+     - ``rready`` and ``bready`` are high on all five ports from the fourth edge after ``rst_n`` rises, and in particular whenever read data or a write response is offered.
    * - Metadata bursts
      - ``arlen`` and ``awlen`` 1, IDs 0, 64-byte aligned addresses.
    * - Lane bursts
@@ -218,7 +218,7 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
    * - ``+test=errors``
      - ``errors``, ``error_single_read``, ``error_single_write``, ``basic_rgba8`` moved
      - 10, 14, 12, 80%
-     - Error status and ``ERROR_ADDR``. Then ``basic_rgba8`` with its metadata moved out of the window (``META_READ_ERROR``, ``ERROR_ADDR`` at the first line, all lines passed, window unchanged), and with its surface moved out of the window (the error bits of the codes present, ``ERROR_ADDR`` at a failing tile, window unchanged).
+     - Error status and ``ERROR_ADDR``. A second walk of ``error_single_read`` without clearing ``STATUS`` must keep the ``ERROR_ADDR`` of ``error_single_write`` and add its own bits. Then ``basic_rgba8`` with its metadata moved out of the window (``META_READ_ERROR``, ``ERROR_ADDR`` at the first line, all lines passed, window unchanged), and with its surface moved out of the window (the error bits of the codes present, ``ERROR_ADDR`` at a failing tile, window unchanged).
    * - ``+test=hazard``
      - ``hazard_rgba8``
      - 4, 4, 0, 100%, in order
@@ -291,7 +291,7 @@ Byte strobes are checked one lane at a time, two at a time, and with none.
 After the ``errors`` walk, a ``STATUS`` write with no strobe and a write of 1 to ``BUSY`` change nothing, and each sticky bit is cleared alone while ``irq`` follows ``STATUS`` and ``IRQ_ENABLE`` within three ``pclk`` cycles.
 ``ABORTED`` is set by a ``START`` written while ``rst_n`` is low, and ``rst_n`` with no walk must change no register.
 During a long walk every configuration register and ``START`` are refused and keep their values, while ``IRQ_ENABLE``, ``STATUS`` and ``ID`` are served, and ``irq`` rises with ``DONE``.
-``presetn`` with no walk returns the reset values, and a walk of width zero ends with ``DONE`` and no traffic.
+``presetn`` with no walk returns the reset values, and walks of width zero and of height zero end with ``DONE`` and no traffic.
 
 Workload run
 ~~~~~~~~~~~~

@@ -141,6 +141,7 @@ module fce_tb;
   int walk_height = 0;
   logic [31:0] last_progress = '0;
   bit progress_monotonic = 1'b1;
+  bit keep_status = 1'b0;
 
   fce_top dut (
     .clk(clk),
@@ -472,13 +473,17 @@ module fce_tb;
   endfunction
 
   // clear the sticky bits, then write the case's registers in order
+  // keep_status leaves STATUS and ERROR_ADDR as the last walk left them
   task automatic do_program_case();
     int position = 0;
-    write_register(REG_STATUS, STICKY);
+    if (!keep_status)
+      write_register(REG_STATUS, STICKY);
     while (position < 254 && case_registers[position] != 32'hffff_ffff) begin
       logic [11:0] address = case_registers[position][11:0];
-      write_register(address, case_registers[position + 1]);
-      shadow[address[6:2]] = case_registers[position + 1];
+      if (!(keep_status && address == REG_STATUS)) begin
+        write_register(address, case_registers[position + 1]);
+        shadow[address[6:2]] = case_registers[position + 1];
+      end
       position += 2;
     end
     derive_walk();
@@ -820,6 +825,29 @@ module fce_tb;
     run_case("errors");
     run_case("error_single_read");
     run_case("error_single_write");
+
+    // a second error walk without clearing STATUS keeps the first ERROR_ADDR
+    begin
+      logic [31:0] first_error [2];
+      logic [31:0] first_status;
+      logic [31:0] status;
+      first_error = '{case_expect[1], case_expect[2]};
+      first_status = case_expect[0];
+      load_case("error_single_read");
+      keep_status = 1'b1;
+      program_case();
+      keep_status = 1'b0;
+      start_walk();
+      wait_walk(40000, status);
+      if (status != (first_status | case_expect[0]))
+        fail($sformatf("STATUS %h after two error walks, expected %h", status, first_status | case_expect[0]));
+      expect_register(REG_ERROR_ADDR_LO, first_error[0], "second error walk without clearing STATUS");
+      expect_register(REG_ERROR_ADDR_HI, first_error[1], "second error walk without clearing STATUS");
+      case_expect[0] = status;
+      case_expect[4] = 32'd0;
+      check_outcome(status);
+    end
+
     decode_error_walk(1'b1);
     decode_error_walk(1'b0);
   endtask
@@ -1191,6 +1219,7 @@ module fce_tb;
     logic [31:0] data;
     logic [31:0] status;
     logic [11:0] unmapped [8] = '{12'h02c, 12'h038, 12'h03c, 12'h04c, 12'h050, 12'h080, 12'h400, 12'hffc};
+    logic [31:0] empty_sizes [2] = '{32'h0005_0000, 32'h0000_0005};
 
     set_timing(60, 60, 0, 100, 1'b0);
 
@@ -1344,15 +1373,18 @@ module fce_tb;
     repeat (3) @(posedge pclk);
     expect_reset_values("presetn with no walk");
 
-    // a walk with a width of zero ends with DONE and no traffic
-    write_register(REG_SURFACE_SIZE, 32'h0005_0000);
-    shadow[REG_SURFACE_SIZE[6:2]] = 32'h0005_0000;
-    derive_walk();
-    start_walk();
-    wait_walk(20000, status);
-    if (status != DONE)
-      fail($sformatf("walk of zero width: STATUS %h", status));
-    monitor.end_walk(1'b1, 1'b0);
+    // a walk with a width or a height of zero ends with DONE and no traffic
+    foreach (empty_sizes[i]) begin
+      write_register(REG_STATUS, STICKY);
+      write_register(REG_SURFACE_SIZE, empty_sizes[i]);
+      shadow[REG_SURFACE_SIZE[6:2]] = empty_sizes[i];
+      derive_walk();
+      start_walk();
+      wait_walk(20000, status);
+      if (status != DONE)
+        fail($sformatf("walk of size %h: STATUS %h", empty_sizes[i], status));
+      monitor.end_walk(1'b1, 1'b0);
+    end
   endtask
 
   task automatic polls_for_status(input logic [31:0] value, input string label);

@@ -135,6 +135,7 @@ module fce_tb_monitor (
   bit ar_waiting [5];
   bit aw_waiting [5];
   bit idle_traffic_reported = 1'b0;
+  bit ready_reported = 1'b0;
 
   // resets
   bit reset_seen = 1'b0;
@@ -777,8 +778,12 @@ module fce_tb_monitor (
       reset_edges = 0;
       if (since_release < 1000000)
         since_release++;
-      if (since_release <= 2)
+      if (since_release <= 3)
         check_reset_outputs(now, $sformatf("%0d edges after rst_n rose", since_release));
+      if (since_release >= 4 && (rready != '1 || bready != '1) && !ready_reported) begin
+        fail($sformatf("rready %b and bready %b not all high out of reset", rready, bready));
+        ready_reported = 1'b1;
+      end
 
       for (int p = 0; p < 5; p++) begin
         if (arvalid[p] && !ar_waiting[p])
