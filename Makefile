@@ -50,10 +50,17 @@ check-floorplan-order:
 test-check-floorplan:
 	$(PYTHON_EXE) tests/cases/floorplan/run.py
 
+# continuous integration: the lane through global placement and its gate,
+# then the tests that each gate rejects its bad input
+.PHONY: ci
+ci: ci-flow
+	$(MAKE) --no-print-directory test-ci-flow-check test-check-floorplan
+
 # fce_lane from RTL through global placement, then the constraint and layout gate
+CI_CORES ?= 8
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) --no-print-directory lane-gp NUM_CORES=8
+	$(MAKE) --no-print-directory lane-gp NUM_CORES=$(CI_CORES)
 	FCE_BLOCK=fce_lane WORK_HOME=$(WORK_HOME) $(PYTHON_EXE) scripts/ci_flow_check.py
 
 # layout pictures for the run records

@@ -15,27 +15,28 @@ import yaml
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# step, ORFS targets, output, stage of variables.yaml, hook variables, own helpers
+# step, ORFS targets, output, stage of variables.yaml, hook variables, own helpers,
+# own settings (FCE_*, which count only where listed)
 STEPS = [
     ("1_synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb",
-     "synth", ["VERILOG_FILES", "SDC_FILE"], []),
+     "synth", ["VERILOG_FILES", "SDC_FILE"], [], []),
     ("2_1_floorplan", ["do-2_1_floorplan"], "2_1_floorplan.odb",
-     "floorplan", ["POST_FLOORPLAN_TCL", "IO_CONSTRAINTS"], ["scan_swap.tcl"]),
+     "floorplan", ["POST_FLOORPLAN_TCL", "IO_CONSTRAINTS"], ["scan_swap.tcl"], []),
     ("2_2_floorplan_macro", ["do-2_2_floorplan_macro"], "2_2_floorplan_macro.odb",
-     "floorplan", ["MACRO_PLACEMENT_TCL"], ["macro_place.tcl"]),
+     "floorplan", ["MACRO_PLACEMENT_TCL"], ["macro_place.tcl"], []),
     ("2_3_floorplan_tapcell", ["do-2_3_floorplan_tapcell"], "2_3_floorplan_tapcell.odb",
-     "floorplan", ["TAPCELL_TCL"], []),
+     "floorplan", ["TAPCELL_TCL"], [], []),
     ("2_4_floorplan_pdn", ["do-2_4_floorplan_pdn", "do-2_floorplan", "do-2_floorplan.sdc"],
-     "2_floorplan.odb", "floorplan", ["PDN_TCL"], ["pdn.tcl"]),
+     "2_floorplan.odb", "floorplan", ["PDN_TCL"], ["pdn.tcl"], []),
     ("3_1_place_gp_skip_io", ["do-3_1_place_gp_skip_io"], "3_1_place_gp_skip_io.odb",
-     "place", ["POST_GLOBAL_PLACE_SKIP_IO_TCL"], ["scan_stitch.tcl"]),
-    ("3_2_place_iop", ["do-3_2_place_iop"], "3_2_place_iop.odb", "place", [], []),
+     "place", ["POST_GLOBAL_PLACE_SKIP_IO_TCL"], ["scan_stitch.tcl"], []),
+    ("3_2_place_iop", ["do-3_2_place_iop"], "3_2_place_iop.odb", "place", [], [], []),
     ("3_3_place_gp", ["do-3_3_place_gp"], "3_3_place_gp.odb",
-     "place", ["POST_GLOBAL_PLACE_TCL"], []),
+     "place", ["POST_GLOBAL_PLACE_TCL"], [], []),
     ("3_4_place_resized", ["do-3_4_place_resized"], "3_4_place_resized.odb",
-     "place", ["POST_RESIZE_TCL"], []),
+     "place", ["POST_RESIZE_TCL"], [], ["FCE_SETUP_MARGIN"]),
     ("3_5_place_dp", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb",
-     "place", ["POST_DETAIL_PLACE_TCL"], []),
+     "place", ["POST_DETAIL_PLACE_TCL"], [], []),
 ]
 
 # settings that do not change a step's result
@@ -76,11 +77,11 @@ def digest_file(path, digest):
 
 
 def step_hash(step, settings, stages, upstream, tools):
-    name, targets, output, stage, hooks, helpers = step
+    name, targets, output, stage, hooks, helpers, own = step
     digest = hashlib.sha256()
     digest.update(f"{name} {targets} {tools}".encode())
     for key in sorted(settings):
-        if key in IGNORED:
+        if key in IGNORED or (key.startswith("FCE_") and key not in own):
             continue
         wanted = stages.get(key)
         if wanted is None or "All stages" in wanted or stage in wanted:

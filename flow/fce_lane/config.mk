@@ -23,3 +23,4 @@ export POST_FLOORPLAN_TCL = $(FCE_BLOCK)/floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_BLOCK)/scan.tcl
 
 export PLACE_DENSITY = 0.60
+export FCE_SETUP_MARGIN = 25

@@ -23,3 +23,5 @@ export POST_FLOORPLAN_TCL = $(FCE_BLOCK)/floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_BLOCK)/scan.tcl
 
 export PLACE_DENSITY = 0.60
+# legalization took 9 ps from the worst port path at a 25 ps margin
+export FCE_SETUP_MARGIN = 35
