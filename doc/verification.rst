@@ -268,8 +268,8 @@ Each walk ends with the outcome check.
 Reset runs
 ~~~~~~~~~~
 
-``+test=clk_reset`` drops ``rst_n`` alone for 4 cycles in mid-walk after the first start and after the second, since the start handshake alternates.
-It then drops it 5 ns after a ``START`` write completes, once for 3 cycles (the shortest reset allowed) and once for 20, and writes ``START`` while ``rst_n`` is low, holding it low for 40 cycles afterwards.
+``+test=clk_reset`` drops ``rst_n`` alone in mid-walk after the first start (for 2 cycles, the shortest reset allowed) and after the second (for 6), since the start handshake alternates.
+It then drops it 5 ns after a ``START`` write completes, once for 2 cycles and once for 20, and writes ``START`` while ``rst_n`` is low, holding it low for 40 cycles afterwards.
 After each, ``STATUS`` must read ``ABORTED`` alone once ``BUSY`` clears, the configuration registers must read as written, and no traffic may follow.
 With the last reset, a backend address transfers in the first ``clk`` cycle after ``rst_n`` rises and the subordinates hold ``arready`` and ``awready`` high from reset into that cycle.
 The engine must ignore both, and the backend write must commit once ``cb_stall`` falls.

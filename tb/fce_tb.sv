@@ -1072,7 +1072,7 @@ module fce_tb;
   // clk domain resets
 
   task automatic test_clk_reset();
-    int hold [2] = '{3, 20};
+    int hold [2] = '{2, 20};
     logic [255:0] data;
     longint unsigned idle_address = 64'h0000_00a5_001f_ffe0;
 
@@ -1084,7 +1084,7 @@ module fce_tb;
       program_case();
       start_walk();
       wait_responses(8 * start, 100000);
-      pulse_rst_n(4);
+      pulse_rst_n(start == 1 ? 2 : 6);
       expect_aborted($sformatf("reset in mid-walk after start %0d", start));
     end
 
