@@ -1,6 +1,5 @@
 #!/bin/bash
-# Build the top-level testbench with Verilator and run every sign-off run, or with
-# "faults", run the fault set of the checks. Output goes to build/bench.
+# usage: tb/bench.sh [faults]
 set -u
 cd "$(dirname "$0")/.."
 out=build/bench
@@ -81,8 +80,8 @@ if [ "${1:-}" != faults ]; then
   exit
 fi
 
-# Fault set: a wrapper named fce_top puts one fault, chosen by +fault=N, on the outputs
-# of the real top, renamed fce_top_core. Every fault must make its run fail.
+# fault set: a wrapper named fce_top puts the fault chosen by +fault=N on the outputs of
+# the real top, renamed fce_top_core
 fault_dir=$out/faults
 mkdir -p "$fault_dir"
 sed 's/^module fce_top\b/module fce_top_core/' rtl/fce_top.sv > "$fault_dir/fce_top_core.sv"

@@ -472,8 +472,7 @@ module fce_tb;
     walk_height = int'(shadow[REG_SURFACE_SIZE[6:2]][31:16]);
   endfunction
 
-  // clear the sticky bits, then write the case's registers in order
-  // keep_status leaves STATUS and ERROR_ADDR as the last walk left them
+  // clear the sticky bits unless keep_status is set, then write the case's registers in order
   task automatic do_program_case();
     int position = 0;
     if (!keep_status)
@@ -495,7 +494,7 @@ module fce_tb;
     write_register(REG_CTRL, 32'd1);
   endtask
 
-  // poll STATUS until BUSY clears; PROGRESS must never pass the surface's line count
+  // poll STATUS until BUSY clears, with PROGRESS never above the surface's line count
   task automatic do_wait_walk(input longint limit, output logic [31:0] status);
     longint deadline = cycle + limit;
     logic [31:0] progress;
@@ -671,7 +670,7 @@ module fce_tb;
     run_step(STEP_DRAIN);
   endtask
 
-  // backend writes to tiles that no walk touches; they must never raise cb_stall
+  // backend writes to tiles that no walk touches, which must never raise cb_stall
   function automatic longint unsigned idle_tile_address();
     for (int attempt = 0; attempt < 64; attempt++) begin
       int index;
@@ -1277,7 +1276,7 @@ module fce_tb;
     expect_register(REG_STATUS, 32'd0, "START refused");
     write_register(REG_FORMAT, 32'd0);
 
-    // a walk with errors sets the sticky bits; W1C clears them one at a time
+    // a walk with errors sets the sticky bits, and W1C clears them one at a time
     set_timing(6, 6, 0, 100, 1'b0);
     run_case("errors");
     read_register(REG_STATUS, status);
