@@ -21,8 +21,8 @@ runs=(
 )
 period=0.9804
 
-# Verilator reads the kit's cell models (UDP tables) as plain wires, which removes the
-# reset synchronizer's two stages, so local builds use these behavioral models instead.
+# With the kit's cell models (UDP tables) Verilator releases the reset synchronizer at the
+# first edge after rst_n rises, so local builds use these behavioral models instead.
 cat > "$out/cells.v" <<'CELLS'
 module DFFASRHQNx1_ASAP7_75t_R (output reg QN, input D, input RESETN, input SETN, input CLK);
   always @(posedge CLK or negedge RESETN or negedge SETN)
