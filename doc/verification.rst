@@ -150,6 +150,8 @@ A tile is in flight from its first access to its write response, or to the last 
      - A lane writes its tiles in walk order (row, line, then tile index), skipping tiles whose read failed.
    * - Rewrite
      - A line's rewrite address is offered after the write response (or read error) of every tile of the line that has work. A line with no dispatched tile, or whose read failed, is not rewritten.
+   * - ``irq``
+     - When ``STATUS`` read at the end of a walk has a bit set that ``IRQ_ENABLE`` enables, ``irq`` is high three ``pclk`` cycles later.
    * - End
      - When ``BUSY`` clears with ``DONE``, every line has been read, every tile with work has completed, every line with dispatched tiles has been rewritten, and nothing is outstanding. ``PROGRESS`` never decreases during a walk and never exceeds the line count.
    * - Outcome
@@ -206,7 +208,7 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
    * - ``+test=basic``
      - ``basic_rgba8``, or ``+case=``
      - random from ``+seed``: 2 to 41, 2 to 41, 0 to 23, 50 to 99%, reordering on; ``+read_latency``, ``+write_latency`` and ``+ready_percent`` override
-     - 40 backend writes to tiles with code 0, which must never raise ``cb_stall``.
+     - 40 backend writes to tiles with code 0, which must never raise ``cb_stall``. Every ``STATUS`` bit is enabled onto ``irq``, which must be high at the end.
    * - ``+test=formats``
      - ``rgba16f``, ``r32``, ``junk_rgba8``
      - 12, 16, 8, 80%; 6, 30, 20, 70%; 20, 10, 10, 90%

@@ -515,6 +515,13 @@ module fce_tb;
     end
     if (status[1] && !monitor.finished())
       fail($sformatf("BUSY cleared and DONE set before the walk of %s ended at the ports", case_name));
+
+    // sticky bits stay set, so an enabled one must show on irq
+    if ((status & shadow[REG_IRQ_ENABLE[6:2]] & STICKY) != 0) begin
+      repeat (3) @(posedge pclk);
+      if (!irq)
+        fail($sformatf("irq low with STATUS %h and IRQ_ENABLE %h", status, shadow[REG_IRQ_ENABLE[6:2]]));
+    end
   endtask
 
   task automatic do_drain();
@@ -739,6 +746,8 @@ module fce_tb;
     backend_ready = 40 + random_below(60);
     load_case(name);
     program_case();
+    write_register(REG_IRQ_ENABLE, STICKY);
+    shadow[REG_IRQ_ENABLE[6:2]] = STICKY;
     start_walk();
     random_backend(40, 50);
     begin
