@@ -56,11 +56,11 @@ build() {
 run() {
   local binary=$1 log=$2
   shift 2
-  local start=$(date +%s.%N)
+  local start=$(date +%s%N)
   timeout 120 "$binary" "$@" +period_ns=$period > "$log" 2>&1
-  local seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  local milliseconds=$((($(date +%s%N) - start) / 1000000))
   local verdict=$(grep -v '^- ' "$log" | tail -1)
-  printf '%-72s %6.2f s  %s\n' "$*" "$seconds" "$verdict"
+  printf '%-72s %4d ms  %s\n' "$*" "$milliseconds" "$verdict"
   [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"
 }
 

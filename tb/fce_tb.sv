@@ -279,7 +279,7 @@ module fce_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= 200)
       $display("FAIL at %0.3f ns, clk edge %0d: %s", $realtime, cycle, message);
   endfunction
 
@@ -288,8 +288,8 @@ module fce_tb;
   endfunction
 
   task automatic finish();
-    if (errors > 40)
-      $display("%0d further failures not shown", errors - 40);
+    if (errors > 200)
+      $display("%0d further failures not shown", errors - 200);
     if (errors == 0)
       $display("BENCH PASS");
     else
