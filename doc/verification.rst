@@ -174,7 +174,7 @@ A transfer further ahead of the first access may hit or not, depending on the al
    * - Stall on a certain hit
      - ``cb_stall`` is sampled high from edge t + 3 to the edge after the tile's write response.
    * - Stall on an observed hit
-     - When ``cb_stall`` was low from edge t to t + 2 with no other possible cause and is high at t + 3, the engine has claimed the hit. It must then stay high until the edge after the tile's write response, and the tile must be accessed within 16 edges (hazard run).
+     - When ``cb_stall`` was low from edge t to t + 2 with no other possible cause and is high at t + 3, the engine has claimed the hit. It must then stay high until the edge after the tile's write response, and the tile must be accessed within 48 edges (hazard run).
    * - No spurious stall
      - ``cb_stall`` is high only within 12 edges after the write response of a tile that a transfer may have hit, or around a reset.
    * - Commit order

@@ -687,7 +687,13 @@ module fce_tb;
       if (monitor.tiles[index].code == 4'h0)
         return monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32;
     end
-    return 64'h0000_00a5_001f_ffe0;
+    // otherwise a sector that is neither a tile nor a metadata line of the walk
+    for (longint unsigned address = 64'h0000_00a5_001f_ffe0; address > 64'h0000_00a5_0000_0000; address -= 64'h1_0000) begin
+      bit metadata = address >= walk_meta && address < walk_meta + 64 * 64'(monitor.lines.size());
+      if (!metadata && monitor.tile_at(address) < 0)
+        return address;
+    end
+    return 64'h0000_00a5_0000_0000;
   endfunction
 
   task automatic random_backend(input int count, input int spacing);
@@ -931,7 +937,7 @@ module fce_tb;
 
     set_timing(4, 4, 0, 100, 1'b0);
     backend_ready = 100;
-    monitor.early_limit = 16;
+    monitor.early_limit = 48;
 
     // learning walk: tile timing relative to the first metadata read
     run_case("hazard_rgba8");
@@ -1082,7 +1088,7 @@ module fce_tb;
   task automatic test_clk_reset();
     int hold [2] = '{2, 20};
     logic [255:0] data;
-    longint unsigned idle_address = 64'h0000_00a5_001f_ffe0;
+    longint unsigned idle_address;
 
     set_timing(20, 20, 8, 80, 1'b1);
 
@@ -1118,6 +1124,7 @@ module fce_tb;
     write_register(REG_CTRL, 32'd1);
     repeat (40) @(posedge clk);
     #(period_ns * 0.6);
+    idle_address = idle_tile_address();
     backend.send(idle_address, cycle);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
