@@ -1089,6 +1089,7 @@ module fce_tb;
     int hold [2] = '{2, 20};
     logic [255:0] data;
     longint unsigned idle_address;
+    longint release_edge;
 
     set_timing(20, 20, 8, 80, 1'b1);
 
@@ -1123,12 +1124,17 @@ module fce_tb;
     ready_in_reset = 1'b1;
     write_register(REG_CTRL, 32'd1);
     repeat (40) @(posedge clk);
-    #(period_ns * 0.6);
+    #(period_ns * 0.2);
     idle_address = idle_tile_address();
-    backend.send(idle_address, cycle);
+    backend.send(idle_address, cycle + 1);
+    @(posedge clk);
+    #(period_ns * 0.6);
     rst_n = 1'b1;
+    release_edge = cycle;
     repeat (4) @(posedge clk);
     ready_in_reset = 1'b0;
+    if (monitor.transfers.size() == 0 || monitor.transfers[$].at != release_edge)
+      fail($sformatf("backend address did not transfer at edge %0d, the first after rst_n rose", release_edge));
     expect_aborted("START while rst_n is low");
     drain();
     data = window.read_sector(idle_address);
