@@ -1214,6 +1214,8 @@ module fce_tb;
       fail("write of IRQ_ENABLE in the first pclk cycle after presetn rose was refused");
     expect_register(REG_IRQ_ENABLE, 32'h0000_0002, "write in the first pclk cycle after presetn");
     program_case();
+    if (monitor.finished())
+      fail("old walk ended before the start after presetn could be written");
     walks_before = monitor.walks;
     monitor.follow_up = 1'b1;
     progress_monotonic = 1'b0;
