@@ -48,11 +48,23 @@ module fce_top_handshake (
     .q(seen_sync)
   );
 
-  // the req synchronizer has no reset, so CHECK can trust it in the first cycle out of reset
+  // the req synchronizer has no reset, so it is valid out of reset; CHECK watches it for
+  // three cycles so that a request raised late in a short reset pulse is also aborted
+  logic [1:0] check_count;
+  logic check_over;
+
+  assign check_over = (check_count == 2'd2);
+
   always_comb begin
     state_next = state;
     case (state)
-      CHECK: state_next = req_sync ? FINISH : IDLE;
+      CHECK: begin
+        if (req_sync) begin
+          state_next = FINISH;
+        end else if (check_over) begin
+          state_next = IDLE;
+        end
+      end
       IDLE: if (req_sync) state_next = LOAD;
       LOAD: state_next = WALK;
       WALK: if (walk_end) state_next = FINISH;
@@ -70,10 +82,12 @@ module fce_top_handshake (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= CHECK;
+      check_count <= '0;
       ack <= 1'b0;
       active <= 1'b0;
     end else begin
       state <= state_next;
+      check_count <= check_count + {1'b0, ~check_over};
       ack <= (state_next == ACK);
       active <= (state_next == WALK) | (state_next == FINISH) | (state_next == ACK);
     end

@@ -352,7 +352,7 @@ module fce_top_registers #(
       // a start taken after a reset of this domain waits for the old walk's report
       if (own) begin
         req <= 1'b0;
-      end else if (busy & ~seen & ~ack_sync & ~active_sync) begin
+      end else if ((start | busy) & ~seen & ~ack_sync & ~active_sync) begin
         req <= 1'b1;
       end
 
