@@ -45,3 +45,39 @@ No run has been routed yet, so no DRC count exists.
      - 34,238
      - 42.77%
      - 2026-12-20
+   * - 002
+     - fce_lane
+     - detailed placement
+     - +22.0
+     - 0.0
+     - +8.7
+     - 0.100
+     - not routed
+     - 110.16 x 128.52
+     - 32,721
+     - 45.96%
+     - 2026-12-20
+   * - 002
+     - fce_order
+     - detailed placement
+     - +15.8
+     - 0.0
+     - +10.1
+     - 0.099
+     - not routed
+     - 170.10 x 71.01
+     - 34,151
+     - 53.49%
+     - 2026-12-20
+   * - 003
+     - fce_order
+     - detailed placement
+     - +27.1
+     - 0.0
+     - +10.2
+     - 0.099
+     - not routed
+     - 170.10 x 71.01
+     - 34,153
+     - 53.49%
+     - 2026-12-20

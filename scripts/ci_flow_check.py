@@ -81,10 +81,11 @@ def main():
 
     if "unconstrained" in found:
         lines = found["unconstrained"]
-        counts = [int(m.group(1)) for line in lines for m in [re.match(r"unconstrained_count (\d+)$", line)] if m]
-        warnings = [line for line in lines if re.search(r"warning|error|there (is|are)", line, re.I)]
-        verdict(len(counts) == 1 and counts[0] == 0 and not warnings, "unconstrained",
-                f"unconstrained endpoints {counts}, check_setup messages {warnings[:5]}")
+        finished = "check_setup finished" in lines
+        messages = [line for line in lines if line.strip() and line != "check_setup finished"]
+        verdict(finished and not messages, "unconstrained",
+                f"check_setup {'finished' if finished else 'did not finish'}, "
+                f"{len(messages)} lines of findings {messages[:5]}")
 
     if "macros" in found:
         lines = found["macros"]

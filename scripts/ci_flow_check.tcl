@@ -20,7 +20,7 @@ puts "END sdc"
 puts "SECTION unconstrained"
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks
-puts "unconstrained_count [llength [sta::unconstrained_endpoints]]"
+puts "check_setup finished"
 puts "END unconstrained"
 
 puts "SECTION macros"

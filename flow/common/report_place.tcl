@@ -91,6 +91,23 @@ foreach {title path_delay} {"worst setup paths" max "worst hold paths" min} {
     puts $report [format "%8.1f %3d  %s  ->  %s" $slack $levels $start $finish]
   }
 }
+
+# SRAM paths: the read through the outputs, hold into the inputs
+puts $report "\nSRAM paths (slack ps, kind, startpoint, endpoint)"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {kind path_delay pins} [list read max [get_pins $name/rd_out*] \
+      hold min [get_pins -filter {direction == input} $name/*_in*]] {
+    set ends [find_timing_paths -path_delay $path_delay -through $pins -group_path_count 1]
+    foreach end $ends {
+      puts $report [format "%8.1f  %-5s %s  ->  %s" [get_property $end slack] $kind \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+}
 close $report
 utl::info FLW 931 "placement: $cells cells, [format %.2f $utilization]% utilization,\
   setup WNS [format %.1f $setup_wns] ps, hold WNS [format %.1f $hold_wns] ps"
