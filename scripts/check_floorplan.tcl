@@ -342,6 +342,40 @@ set synchronizer_names [lmap name [dict keys $on_chain] {expr {[string match *re
 verdict [expr {[llength $synchronizer_names] == 0}] chain_synchronizers \
   "$synchronizers DFFASRHQN synchronizer flops, [llength $synchronizer_names] reset-synchronizer flops on a chain"
 
+# scan enable: every scan flop's SE on scan_en, through buffers only
+set enabled 0
+set port [$block findBTerm scan_en]
+if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+  set nets [list [$port getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr enabled
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+verdict [expr {$scan_flops > 0 && $enabled == $scan_flops}] scan_enable \
+  "$enabled of $scan_flops scan flops have SE on scan_en"
+
 # routing layers
 set top_level [[[ord::get_db] getTech] findLayer $top_signal_layer]
 set top_number [$top_level getRoutingLevel]

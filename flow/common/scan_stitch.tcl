@@ -11,8 +11,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # each entry: the flop, its position along the port edge, its distance from it
     if {$scan_edge eq "west"} {
-      # along: distance from the port edge, across: position along it
       lappend flops [list $inst $y $x]
     } else {
       lappend flops [list $inst $x [expr {-$y}]]

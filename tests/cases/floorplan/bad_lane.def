@@ -21,7 +21,7 @@ COMPONENTS 10 ;
 - spare BUFx2_ASAP7_75t_R + PLACED ( 30024 70200 ) N ;
 END COMPONENTS
 
-PINS 7 ;
+PINS 8 ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M5 ( -12 0 ) ( 12 200 ) + PLACED ( 20016 107800 ) N ;
 - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
@@ -34,11 +34,13 @@ PINS 7 ;
   + PORT + LAYER M5 ( -12 0 ) ( 12 200 ) + PLACED ( 40032 107800 ) N ;
 - disp_valid + NET disp_valid + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M7 ( -16 0 ) ( 16 200 ) + PLACED ( 41024 107800 ) N ;
+- scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+  + PORT + LAYER M5 ( -12 0 ) ( 12 200 ) + PLACED ( 30024 107800 ) N ;
 - clk + NET clk + DIRECTION INPUT + USE CLOCK
   + PORT + LAYER M5 ( -12 0 ) ( 12 200 ) + PLACED ( 41040 107800 ) N ;
 END PINS
 
-NETS 11 ;
+NETS 12 ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain_a SI ) ;
 - link_a ( chain_a QN ) ( chain_b SI ) ;
 - link_b ( chain_b QN ) ( u_reset_sync.u_stage1 SI ) ;
@@ -49,6 +51,7 @@ NETS 11 ;
 - axi_arvalid ( PIN axi_arvalid ) ( intruder Y ) ;
 - disp_valid ( PIN disp_valid ) ( intruder A ) ;
 - clk ( PIN clk ) ( chain_a CLK ) ( chain_b CLK ) ( u_reset_sync.u_stage1 CLK ) ( chain_c CLK ) ( loose_d CLK ) ( u_reset_sync.u_stage2 CLK ) ;
+- scan_en ( PIN scan_en ) ( chain_a SE ) ( chain_b SE ) ( u_reset_sync.u_stage1 SE ) ( chain_c SE ) ;
 - dangling ( loose_d QN )
   + ROUTED M7 ( 52000 61000 ) ( 52000 70000 ) ;
 END NETS

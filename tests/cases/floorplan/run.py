@@ -20,6 +20,7 @@ PLANTED = {
     "chain_count": "one chain incomplete",
     "chain_coverage": "a scan flop left off the chains",
     "chain_synchronizers": "a reset-synchronizer flop on chain 0",
+    "scan_enable": "loose_d's SE not on scan_en",
 }
 
 env = dict(os.environ, FCE_BLOCK="fce_lane", FCE_STAGE="placed",
