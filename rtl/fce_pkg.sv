@@ -1,7 +1,7 @@
 package fce_pkg;
 
   // sizing
-  localparam int TABLE_DEPTH = 64;
+  localparam int TABLE_DEPTH = 32;
   localparam int LANES = 4;
   localparam int SLOTS = TABLE_DEPTH / LANES;
   localparam int SLOT_BITS = $clog2(SLOTS);

@@ -88,18 +88,18 @@ module fce_tb;
   logic [4:0] arvalid;
   logic [4:0] arready;
   logic [4:0][63:0] araddr;
-  logic [4:0][3:0] arid;
+  logic [4:0][fce_pkg::SLOT_BITS-1:0] arid;
   logic [4:0][7:0] arlen;
   logic [4:0] rvalid;
   logic [4:0] rready;
   logic [4:0][255:0] rdata;
-  logic [4:0][3:0] rid;
+  logic [4:0][fce_pkg::SLOT_BITS-1:0] rid;
   logic [4:0][1:0] rresp;
   logic [4:0] rlast;
   logic [4:0] awvalid;
   logic [4:0] awready;
   logic [4:0][63:0] awaddr;
-  logic [4:0][3:0] awid;
+  logic [4:0][fce_pkg::SLOT_BITS-1:0] awid;
   logic [4:0][7:0] awlen;
   logic [4:0] wvalid;
   logic [4:0] wready;
@@ -107,7 +107,7 @@ module fce_tb;
   logic [4:0] wlast;
   logic [4:0] bvalid;
   logic [4:0] bready;
-  logic [4:0][3:0] bid;
+  logic [4:0][fce_pkg::SLOT_BITS-1:0] bid;
   logic [4:0][1:0] bresp;
 
   logic cb_aw_valid;
@@ -868,16 +868,35 @@ module fce_tb;
 
   task automatic test_workload();
     longint per_thousand;
-    int read = 22;
-    int write = 21;
+    int read;
+    int write;
+
+    // largest latencies whose round trips stay under 2 x TABLE_DEPTH at each depth
+    case (fce_pkg::TABLE_DEPTH)
+      32: begin
+        read = 4;
+        write = 4;
+      end
+      64: begin
+        read = 22;
+        write = 21;
+      end
+      default: begin
+        read = 0;
+        write = 0;
+        fail($sformatf("workload: no latencies chosen for TABLE_DEPTH %0d", fce_pkg::TABLE_DEPTH));
+      end
+    endcase
     void'($value$plusargs("read_latency=%d", read));
     void'($value$plusargs("write_latency=%d", write));
     set_timing(read, write, 0, 100, 1'b0);
     run_case("workload_rgba8");
     note($sformatf("workload: read latency %0d, write latency %0d, longest first-access-to-response time %0d cycles",
                    read, write, monitor.largest_round_trip));
-    if (monitor.largest_round_trip >= 128)
-      note("workload: the longest round trip reaches 2 x TABLE_DEPTH, so the latencies above are too long for this design");
+    // a tile is allocated two edges before its first access and released one edge after its response
+    if (monitor.largest_round_trip + 3 >= 2 * fce_pkg::TABLE_DEPTH)
+      fail($sformatf("workload: the longest round trip reaches 2 x TABLE_DEPTH = %0d cycles, so the latencies above are too long",
+                     2 * fce_pkg::TABLE_DEPTH));
     if (monitor.lane_responses.size() < 3000) begin
       fail($sformatf("workload wrote %0d tiles, fewer than 3000", monitor.lane_responses.size()));
     end else begin

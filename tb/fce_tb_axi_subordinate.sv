@@ -18,20 +18,20 @@ module fce_tb_axi_subordinate #(
   input  logic arvalid,
   output logic arready,
   input  logic [63:0] araddr,
-  input  logic [3:0] arid,
+  input  logic [fce_pkg::SLOT_BITS-1:0] arid,
   input  logic [7:0] arlen,
 
   output logic rvalid,
   input  logic rready,
   output logic [255:0] rdata,
-  output logic [3:0] rid,
+  output logic [fce_pkg::SLOT_BITS-1:0] rid,
   output logic [1:0] rresp,
   output logic rlast,
 
   input  logic awvalid,
   output logic awready,
   input  logic [63:0] awaddr,
-  input  logic [3:0] awid,
+  input  logic [fce_pkg::SLOT_BITS-1:0] awid,
   input  logic [7:0] awlen,
 
   input  logic wvalid,
@@ -41,17 +41,17 @@ module fce_tb_axi_subordinate #(
 
   output logic bvalid,
   input  logic bready,
-  output logic [3:0] bid,
+  output logic [fce_pkg::SLOT_BITS-1:0] bid,
   output logic [1:0] bresp
 );
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
-  localparam int SLOTS = 16;
+  localparam int SLOTS = fce_pkg::SLOTS;
 
   typedef struct {
-    logic [3:0] id;
+    logic [fce_pkg::SLOT_BITS-1:0] id;
     longint unsigned address;
     int beats;
     longint due;
@@ -84,10 +84,10 @@ module fce_tb_axi_subordinate #(
   bit aw_waiting = 1'b0;
   bit w_waiting = 1'b0;
   logic [63:0] ar_address_q = '0;
-  logic [3:0] ar_id_q = '0;
+  logic [fce_pkg::SLOT_BITS-1:0] ar_id_q = '0;
   logic [7:0] ar_length_q = '0;
   logic [63:0] aw_address_q = '0;
-  logic [3:0] aw_id_q = '0;
+  logic [fce_pkg::SLOT_BITS-1:0] aw_id_q = '0;
   logic [7:0] aw_length_q = '0;
   logic [255:0] w_data_q = '0;
   logic w_last_q = 1'b0;

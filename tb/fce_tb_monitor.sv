@@ -7,21 +7,21 @@ module fce_tb_monitor (
   input  logic [4:0] arvalid,
   input  logic [4:0] arready,
   input  logic [4:0][63:0] araddr,
-  input  logic [4:0][3:0] arid,
+  input  logic [4:0][fce_pkg::SLOT_BITS-1:0] arid,
   input  logic [4:0][7:0] arlen,
   input  logic [4:0] rvalid,
   input  logic [4:0] rready,
-  input  logic [4:0][3:0] rid,
+  input  logic [4:0][fce_pkg::SLOT_BITS-1:0] rid,
   input  logic [4:0][1:0] rresp,
   input  logic [4:0] rlast,
   input  logic [4:0] awvalid,
   input  logic [4:0] awready,
   input  logic [4:0][63:0] awaddr,
-  input  logic [4:0][3:0] awid,
+  input  logic [4:0][fce_pkg::SLOT_BITS-1:0] awid,
   input  logic [4:0] wvalid,
   input  logic [4:0] bvalid,
   input  logic [4:0] bready,
-  input  logic [4:0][3:0] bid,
+  input  logic [4:0][fce_pkg::SLOT_BITS-1:0] bid,
   input  logic [4:0][1:0] bresp,
   input  logic cb_aw_valid,
   input  logic cb_aw_ready,
@@ -29,7 +29,7 @@ module fce_tb_monitor (
   input  logic cb_stall
 );
 
-  localparam int SLOTS = 16;
+  localparam int SLOTS = fce_pkg::SLOTS;
   localparam int LANES = 4;
   // edges after a tile's write response by which cb_stall must have fallen
   localparam int FALL_LIMIT = 12;
