@@ -273,15 +273,15 @@ Signals that are absent take the AXI4 defaults: full-width beats, incrementing b
    * - Channel
      - Ports
    * - AR
-     - ``meta_axi_arvalid``, ``meta_axi_arready``, ``meta_axi_araddr[63:0]``, ``meta_axi_arid[3:0]``, ``meta_axi_arlen[7:0]``
+     - ``meta_axi_arvalid``, ``meta_axi_arready``, ``meta_axi_araddr[63:0]``, ``meta_axi_arid[SLOT_BITS-1:0]``, ``meta_axi_arlen[7:0]``
    * - R
-     - ``meta_axi_rvalid``, ``meta_axi_rready``, ``meta_axi_rdata[255:0]``, ``meta_axi_rid[3:0]``, ``meta_axi_rresp[1:0]``, ``meta_axi_rlast``
+     - ``meta_axi_rvalid``, ``meta_axi_rready``, ``meta_axi_rdata[255:0]``, ``meta_axi_rid[SLOT_BITS-1:0]``, ``meta_axi_rresp[1:0]``, ``meta_axi_rlast``
    * - AW
-     - ``meta_axi_awvalid``, ``meta_axi_awready``, ``meta_axi_awaddr[63:0]``, ``meta_axi_awid[3:0]``, ``meta_axi_awlen[7:0]``
+     - ``meta_axi_awvalid``, ``meta_axi_awready``, ``meta_axi_awaddr[63:0]``, ``meta_axi_awid[SLOT_BITS-1:0]``, ``meta_axi_awlen[7:0]``
    * - W
      - ``meta_axi_wvalid``, ``meta_axi_wready``, ``meta_axi_wdata[255:0]``, ``meta_axi_wlast``
    * - B
-     - ``meta_axi_bvalid``, ``meta_axi_bready``, ``meta_axi_bid[3:0]``, ``meta_axi_bresp[1:0]``
+     - ``meta_axi_bvalid``, ``meta_axi_bready``, ``meta_axi_bid[SLOT_BITS-1:0]``, ``meta_axi_bresp[1:0]``
 
 Every read and every write is one 2-beat burst (``arlen`` and ``awlen`` 1) of one 64-byte metadata line, with ID 0, so responses return in request order.
 Beat 0 carries bytes 0 to 31 of the line.
@@ -293,7 +293,7 @@ Lane ports
 ----------
 
 ``lane0_axi_*`` to ``lane3_axi_*`` are AXI4 managers of the same form, each toward its own L2 slice.
-IDs are 4 bits wide (``TABLE_DEPTH``/4 slots), and a transfer's ID is the lane slot of its tile.
+IDs are ``SLOT_BITS`` wide, 3 bits for the ``TABLE_DEPTH`` of 32 that the design uses (8 slots a lane), and a transfer's ID is the lane slot of its tile.
 
 .. list-table::
    :header-rows: 1

@@ -11,22 +11,22 @@ The sizing parameter ``TABLE_DEPTH`` lives in the package ``fce_pkg`` and is nev
    :header-rows: 1
 
    * - Name
-     - Value at ``TABLE_DEPTH`` = 64
+     - Value at ``TABLE_DEPTH`` = 32
      - Definition
    * - ``LANES``
      - 4
      -
    * - ``SLOTS``
-     - 16
+     - 8
      - ``TABLE_DEPTH / LANES``, buffer slots and in-flight entries of one lane
    * - ``SLOT_BITS``
-     - 4
+     - 3
      - ``log2(SLOTS)``, also the AXI4 ID width
    * - ``LINE_SLOTS``
      - 64
      - line-buffer slots of the order partition
    * - ``SECTORS_PER_SLOT``
-     - 16
+     - 32
      - ``256 / SLOTS`` rounded down to a power of two
 
 Common ports

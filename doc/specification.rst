@@ -43,22 +43,23 @@ Signal routing uses M1 to M6 inside a partition and M1 to M7 at the top.
 Utilization is standard-cell area, taps included and filler and decap excluded, over the core area less the macro footprints, measured on the routed database.
 The sign-off tool's own ``utilisation_pct`` counts the macros as well, so both figures are reported.
 
-The sizing parameter is ``TABLE_DEPTH``, the number of in-flight table entries: 64 planned, 32 to 96 accepted, a multiple of 4.
+The sizing parameter is ``TABLE_DEPTH``, the number of in-flight table entries, accepted from 32 to 96 in multiples of 4.
 Each lane owns ``TABLE_DEPTH/4`` entries and as many buffer slots.
-The estimates are 20,000 cells per lane, 21,000 in the order partition and about 14,000 at the top.
-The top's figure includes its port buffers (about 3,900 for the five AXI4 ports and the rest) and a 64-entry table of about 8,500 cells.
-Measured figures are in the run records, and the README states the depth chosen and the total against the 111,000 planned.
+The plan's estimates were 20,000 cells per lane, 21,000 in the order partition and about 14,000 at the top with its port buffers, 111,000 in all at 64 entries.
+The first synthesis gave about 33,000 cells for each partition, so every accepted depth lands well above 111,000 and the smallest comes nearest.
+``TABLE_DEPTH`` is therefore 32.
+The measured figures of each level are in the run records and the README.
 
 Throughput
 ----------
 
 A lane writes one 256-bit beat per cycle, so it finishes an RGBA8 tile every 8 cycles and the four lanes together one every 2 cycles.
 A table entry lives from the tile's allocation to its release.
-By Little's law, ``TABLE_DEPTH`` entries sustain one tile every two cycles while that lifetime stays under ``2 x TABLE_DEPTH`` cycles, 128 at 64 entries.
+By Little's law, ``TABLE_DEPTH`` entries sustain one tile every two cycles while that lifetime stays under ``2 x TABLE_DEPTH`` cycles, 64 at the 32 entries of this design.
 This lifetime is the tile's L2 round trip.
-It is made of the L2 slice's read latency R, its write-response latency W and the engine's own cycles between and around them, about 22 for a compressed tile and 12 for a cleared one.
-At 64 entries a compressed tile is therefore covered while ``R + W`` stays under about 106 cycles, and a cleared tile while ``W`` stays under about 116.
-The covered round trip scales with the depth: 64 cycles at 32 entries, 192 at 96.
+It is made of the L2 slice's read latency R, its write-response latency W and the engine's own cycles between and around them.
+When every slot is busy, a tile also waits in its lane for the write channel, and the lifetime then equals the slot count times the 8 cycles of a tile, whatever the latencies.
+The covered round trip scales with the depth: 64 cycles at 32 entries, 128 at 64 and 192 at 96.
 
 A compressed RGBA8 tile of at most three sectors passes the sector buffer's single port six times, three writes and three reads, against eight write beats, so the port is at most 75% busy at the full write rate.
 
