@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SECTIONS = ["sdc", "unconstrained", "macros", "supply"]
+SECTIONS = ["sdc", "unconstrained", "macros", "supply", "grid"]
 
 
 def flow_settings(objects):
@@ -48,21 +48,25 @@ def main():
         "SLOW_LIB_FILES": settings["SLOW_LIB_FILES"],
         "FAST_LIB_FILES": settings["FAST_LIB_FILES"],
     })
-    log_path = os.path.join(logs, "ci_flow_check.log")
-    run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit",
-                          os.path.join(ROOT, "scripts", "ci_flow_check.tcl")],
-                         capture_output=True, text=True, env=env, timeout=1800)
-    with open(log_path, "w") as handle:
-        handle.write(run.stdout + run.stderr)
-
     verdicts = []
 
     def verdict(ok, name, detail):
         verdicts.append(ok)
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
-    verdict(run.returncode == 0, "openroad", f"exit {run.returncode}, log {log_path}")
-    found = sections(run.stdout)
+    output = ""
+    for part, database in (("placed", env["FCE_GATE_DB"]),
+                           ("grid", os.environ.get("FCE_GRID_DB", os.path.join(results, "2_floorplan.odb")))):
+        log_path = os.path.join(logs, f"ci_flow_check_{part}.log")
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit",
+                              os.path.join(ROOT, "scripts", "ci_flow_check.tcl")],
+                             capture_output=True, text=True, timeout=1800,
+                             env=dict(env, FCE_GATE_PART=part, FCE_GATE_DB=database))
+        with open(log_path, "w") as handle:
+            handle.write(run.stdout + run.stderr)
+        verdict(run.returncode == 0, f"openroad_{part}", f"exit {run.returncode}, log {log_path}")
+        output += run.stdout
+    found = sections(output)
     for name in SECTIONS:
         if name not in found:
             verdict(False, name, "section missing from the report")
@@ -98,9 +102,15 @@ def main():
     if "supply" in found:
         lines = found["supply"]
         loose = [int(m.group(1)) for line in lines for m in [re.match(r"unconnected_supply_pins (\d+)", line)] if m]
+        verdict(loose == [0], "supply", f"supply pins without a net {loose}")
+
+    if "grid" in found:
+        lines = found["grid"]
         grids = {m.group(1): m.group(2) for line in lines for m in [re.match(r"grid (\S+) (passed|failed)", line)] if m}
-        verdict(loose == [0] and grids == {"VDD": "passed", "VSS": "passed"}, "supply",
-                f"unconnected supply pins {loose}, grids {grids}")
+        pins = [m.groups() for line in lines for m in [re.match(r"macro_supply (\S+) (\S+)$", line)] if m]
+        wrong = [pin for pin, net in pins if net != pin.rsplit("/", 1)[1]]
+        verdict(grids == {"VDD": "passed", "VSS": "passed"} and len(pins) == 4 and not wrong, "grid",
+                f"grids {grids}, {len(pins)} macro supply pins, {len(wrong)} off their net {wrong}")
 
     failed = verdicts.count(False)
     print(f"ci-flow: {verdicts.count(True)} passed, {failed} failed")

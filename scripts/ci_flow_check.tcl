@@ -1,7 +1,39 @@
 # constraint and layout gate on a globally placed partition
 # prints one section per check; ci_flow_check.py reads them
-set results $::env(FCE_RESULTS)
 set platform $::env(PLATFORM_DIR)
+
+# the grid is judged on the floorplan, before placement moves cells off the rails
+if {$::env(FCE_GATE_PART) eq "grid"} {
+  read_db $::env(FCE_GATE_DB)
+  # logic cells are not placed yet, so the grid is judged with the macros and
+  # taps alone; this session writes nothing back
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {LOCKED FIXED FIRM COVER}} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "SECTION grid"
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      puts "grid $net failed $message"
+    } else {
+      puts "grid $net passed"
+    }
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          set net [$iterm getNet]
+          puts "macro_supply [$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "none" : [$net getName]}]"
+        }
+      }
+    }
+  }
+  puts "END grid"
+  exit
+}
 
 source $platform/liberty_suppressions.tcl
 define_corners slow fast
@@ -55,9 +87,11 @@ foreach inst $macros {
       lappend problems "overlaps [$other getName]"
     }
   }
+  # cells are not legalized yet, so only the fixed ones (taps) must stay clear
   foreach cell [$block getInsts] {
-    if {![[$cell getMaster] isBlock] && [boxes_overlap [$cell getBBox] $box]} {
-      lappend problems "overlaps cell [$cell getName]"
+    if {![[$cell getMaster] isBlock] && [$cell getPlacementStatus] in {FIRM LOCKED FIXED COVER} &&
+        [boxes_overlap [$cell getBBox] $box]} {
+      lappend problems "overlaps fixed cell [$cell getName]"
       break
     }
   }
@@ -75,11 +109,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "unconnected_supply_pins [llength $loose] [lrange $loose 0 9]"
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    puts "grid $net failed $message"
-  } else {
-    puts "grid $net passed"
-  }
-}
 puts "END supply"

@@ -30,7 +30,7 @@ export MACRO_PLACE_HALO = 0 0
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FCE_COMMON)/release_reserve.tcl
+export POST_GLOBAL_PLACE_TCL = $(FCE_COMMON)/after_global_place.tcl
 export POST_RESIZE_TCL = $(FCE_COMMON)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FCE_COMMON)/report_place.tcl
 # the same hold margin as the placement repair

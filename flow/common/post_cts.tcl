@@ -6,3 +6,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# tree and repair buffers join the supply nets
+global_connect

@@ -5,3 +5,6 @@
 # it is timed inside the top
 repair_timing -setup -setup_margin $::env(FCE_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -repair_tns 100 -verbose
+
+# repair buffers join the supply nets
+global_connect

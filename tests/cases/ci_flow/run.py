@@ -15,7 +15,8 @@ PLANTED = {
     "sdc": "done_state[*] matches no port",
     "unconstrained": "axi_wdata left without an output delay",
     "macros": "u_sector_hi moved onto u_sector_lo",
-    "supply": "VSS of u_sector_lo cut",
+    "supply": "VSS of u_sector_lo cut after placement",
+    "grid": "VSS of u_sector_lo cut in the floorplan",
 }
 
 good = os.path.join(RESULTS, "3_3_place_gp.odb")
@@ -23,14 +24,16 @@ if not os.path.isfile(good):
     print(f"FAIL no globally placed lane at {good}: run make lane-gp first")
     print("0 passed, 1 failed")
     sys.exit(1)
-bad = os.path.join(WORK_HOME, "tests", "ci_flow_bad.odb")
-os.makedirs(os.path.dirname(bad), exist_ok=True)
-subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "break_layout.tcl")],
-               env=dict(os.environ, FCE_GOOD_DB=good, FCE_BAD_DB=bad), check=True,
-               capture_output=True)
+bad = {}
+for name in ("3_3_place_gp", "2_floorplan"):
+    bad[name] = os.path.join(WORK_HOME, "tests", f"ci_flow_bad_{name}.odb")
+    os.makedirs(os.path.dirname(bad[name]), exist_ok=True)
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "break_layout.tcl")],
+                   env=dict(os.environ, FCE_GOOD_DB=os.path.join(RESULTS, f"{name}.odb"),
+                            FCE_BAD_DB=bad[name]), check=True, capture_output=True)
 
-env = dict(os.environ, FCE_BLOCK="fce_lane", WORK_HOME=WORK_HOME, FCE_GATE_DB=bad,
-           FCE_SDC=os.path.join(HERE, "bad_lane.sdc"))
+env = dict(os.environ, FCE_BLOCK="fce_lane", WORK_HOME=WORK_HOME, FCE_GATE_DB=bad["3_3_place_gp"],
+           FCE_GRID_DB=bad["2_floorplan"], FCE_SDC=os.path.join(HERE, "bad_lane.sdc"))
 run = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "ci_flow_check.py")],
                      capture_output=True, text=True, env=env, timeout=1800)
 print(run.stdout)

@@ -5,3 +5,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# buffers from timing-driven placement join the supply nets
+global_connect
