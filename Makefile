@@ -76,3 +76,6 @@ images:
 .PHONY: test-ci-flow-check
 test-ci-flow-check:
 	WORK_HOME=$(WORK_HOME) $(PYTHON_EXE) tests/cases/ci_flow/run.py
+
+# top level
+-include flow/fce_top/top.mk
