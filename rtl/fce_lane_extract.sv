@@ -315,19 +315,56 @@ module fce_lane_extract
   assign stream_start = wide ? 13'd336 : single ? 13'd152 : 13'd192;
   assign first_row = wide ? seq_beat[2:1] == 2'd0 : seq_beat[1:0] == 2'd0;
 
+  // a one-hot pick of job slot and block per window, set up a beat ahead,
+  // reads the block's widths and starts without a decode; it follows the
+  // sequencer every cycle, so it needs no reset
+  logic [3:0] next_beat;
+  logic next_slot;
+  logic [1:0][7:0] info_pick;
+
+  assign next_beat = ~issue ? seq_beat : seq_last ? 4'd0 : seq_beat + 4'd1;
+  assign next_slot = issue & seq_last ? ~seq_slot : seq_slot;
+
+  for (genvar w = 0; w < 2; w++) begin : g_pick
+    logic [1:0] next_block;
+
+    assign next_block = wide ? {next_beat[3], next_beat[0]} : {next_beat[2], 1'(w)};
+
+    always_ff @(posedge clk) begin
+      info_pick[w] <= 8'(1) << {next_slot, next_block};
+    end
+  end
+
   for (genvar w = 0; w < 2; w++) begin : g_stage0
     logic lane;
+    logic second_slot;
     logic [12:0] block_start;
+    logic [6:0] first_sum;
+    logic [11:0] later_start;
+    logic [3:0][5:0] width;
+
+    always_comb begin
+      s0_sum[w] = '0;
+      width = '0;
+      later_start = '0;
+      for (int i = 0; i < 8; i++) begin
+        s0_sum[w] = s0_sum[w] | ({7{info_pick[w][i]}} & info_sum[i/4][i%4]);
+        width = width | ({24{info_pick[w][i]}} & info_width[i/4][i%4]);
+        if (i % 4 >= 2)
+          later_start = later_start | ({12{info_pick[w][i]}} & info_start[i/4][i%4]);
+      end
+    end
 
     // rgba8 and r32 rows are kept per window, rgba16f rows per block column
     assign lane = wide ? seq_beat[0] : 1'(w);
+    assign second_slot = |info_pick[w][7:4];
     assign s0_block[w] = wide ? {seq_beat[3], seq_beat[0]} : {seq_beat[2], 1'(w)};
+    assign first_sum = second_slot ? info_sum[1][0] : info_sum[0][0];
     assign block_start = s0_block[w] == 2'd0 ? stream_start
-                       : s0_block[w] == 2'd1 ? {1'b0, start_base + 8'(info_sum[seq_slot][0]), single, 3'd0}
-                       : {1'b0, info_start[seq_slot][s0_block[w]]};
+                       : s0_block[w] == 2'd1 ? {1'b0, start_base + 8'(first_sum), single, 3'd0}
+                       : {1'b0, later_start};
     assign s0_row_start[w] = first_row ? block_start : seq_row[lane];
-    assign s0_sum[w] = info_sum[seq_slot][s0_block[w]];
-    assign s0_width[w] = job_cleared[seq_slot] ? '0 : info_width[seq_slot][s0_block[w]];
+    assign s0_width[w] = job_cleared[seq_slot] ? '0 : width;
 
     fce_lane_sum #(
       .WIDTH(13)
@@ -396,6 +433,8 @@ module fce_lane_extract
   logic [1:0][11:0] s1_select_low;
   logic [1:0][11:0] s1_select_high;
   logic [1:0][3:0][7:0] s1_word_start;
+  logic [1:0][3:0][6:0] s1_word_span;
+  logic [1:0][3:0][4:0] s1_word_fine;
   logic [1:0][1:0][4:0] s1_word_split;
   logic [1:0][1:0][3:0] s1_half_split;
   logic [1:0][12:0] s1_base_select;
@@ -449,6 +488,12 @@ module fce_lane_extract
     assign s1_word_start[w][2] = fine + (wide ? sum : {sum[6:0], 1'b0});
     assign s1_word_start[w][3] = fine + sum + (wide ? 8'(s1_width[w][0]) : {sum[6:0], 1'b0}) + second;
 
+    // word q lies in the 64 bits from 32 * j, with j its start's upper bits
+    for (genvar q = 0; q < 4; q++) begin : g_word
+      assign s1_word_span[w][q] = 7'(1) << s1_word_start[w][q][7:5];
+      assign s1_word_fine[w][q] = s1_word_start[w][q][4:0];
+    end
+
     assign s1_word_split[w][0] = wide ? s1_width[w][0][4:0] : single ? 5'd16 : pair;
     assign s1_word_split[w][1] = wide ? s1_width[w][2][4:0] : single ? 5'd16 : pair;
     assign s1_half_split[w][0] = wide | single ? 4'd8 : s1_width[w][0][3:0];
@@ -486,7 +531,8 @@ module fce_lane_extract
   logic [5:0] s2_need;
   logic [1:0][11:0] s2_select_low;
   logic [1:0][11:0] s2_select_high;
-  logic [1:0][3:0][7:0] s2_word_start;
+  logic [1:0][3:0][6:0] s2_word_span;
+  logic [1:0][3:0][4:0] s2_word_fine;
   logic [1:0][1:0][4:0] s2_word_split;
   logic [1:0][1:0][3:0] s2_half_split;
   logic [1:0][3:0][5:0] s2_width;
@@ -507,18 +553,19 @@ module fce_lane_extract
     s2_need <= s1_need;
     s2_select_low <= s1_select_low;
     s2_select_high <= s1_select_high;
-    s2_word_start <= s1_word_start;
+    s2_word_span <= s1_word_span;
+    s2_word_fine <= s1_word_fine;
     s2_word_split <= s1_word_split;
     s2_half_split <= s1_half_split;
     s2_width <= s1_width;
     s2_base_select <= s1_base_select;
   end
 
-  // stage 2: two chunks and the base from the buffer; a beat waits here for
-  // missing sectors
+  // stage 2: two chunks and the base from the buffer, then the 64 bits that
+  // hold each word; a beat waits here for missing sectors
   logic missing;
   logic skid_valid;
-  logic [1:0][255:0] s2_window;
+  logic [1:0][3:0][63:0] s2_picked;
   logic [1:0][63:0] s2_base;
 
   assign missing = s2_valid & |(s2_need & ~sector_present);
@@ -541,7 +588,11 @@ module fce_lane_extract
       end
     end
 
-    assign s2_window[w] = {high, low};
+    fce_lane_slice u_slice (
+      .window({high, low}),
+      .span(s2_word_span[w]),
+      .picked(s2_picked[w])
+    );
 
     always_comb begin
       base_low = {32{s2_base_select[w][12]}} & clear_color[31:0];
@@ -568,9 +619,8 @@ module fce_lane_extract
 
   logic s3_valid;
   logic s3_last;
-  logic [1:0][255:0] s3_window;
+  logic [1:0][3:0][63:0] s3_picked;
   logic [1:0][63:0] s3_base;
-  logic [1:0][3:0][6:0] s3_word_span;
   logic [1:0][3:0][4:0] s3_word_fine;
   logic [1:0][1:0][4:0] s3_word_split;
   logic [1:0][1:0][3:0] s3_half_split;
@@ -585,14 +635,9 @@ module fce_lane_extract
 
   always_ff @(posedge advance_clk) begin
     s3_last <= s2_last;
-    s3_window <= s2_window;
+    s3_picked <= s2_picked;
     s3_base <= s2_base;
-    for (int w = 0; w < 2; w++) begin
-      for (int q = 0; q < 4; q++) begin
-        s3_word_span[w][q] <= 7'(1) << s2_word_start[w][q][7:5];
-        s3_word_fine[w][q] <= s2_word_start[w][q][4:0];
-      end
-    end
+    s3_word_fine <= s2_word_fine;
     s3_word_split <= s2_word_split;
     s3_half_split <= s2_half_split;
     s3_width <= s2_width;
@@ -602,12 +647,17 @@ module fce_lane_extract
   logic [1:0][127:0] s3_words;
 
   for (genvar w = 0; w < 2; w++) begin : g_stage3
-    fce_lane_slice u_slice (
-      .window(s3_window[w]),
-      .span(s3_word_span[w]),
-      .fine(s3_word_fine[w]),
-      .words(s3_words[w])
-    );
+    for (genvar q = 0; q < 4; q++) begin : g_word
+      fce_lane_shift #(
+        .IN_WIDTH(64),
+        .OUT_WIDTH(32),
+        .AMOUNT_BITS(5)
+      ) u_shift (
+        .data(s3_picked[w][q]),
+        .amount(s3_word_fine[w][q]),
+        .result(s3_words[w][32*q +: 32])
+      );
+    end
   end
 
   logic s4_valid;

@@ -30,7 +30,8 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECI
   exit 1
 fi
 
-# name, then the testbench options
+# name, then the testbench options; the rate cases keep each tile's lifetime
+# under 8 x SLOTS cycles, the round trip that the slots cover at full rate
 cases=(
   "rgba8_mixed +format=0 +tiles=400 +seed=1 +read_errors=5 +write_errors=5"
   "rgba8_mixed_b +format=0 +tiles=400 +seed=2 +read_errors=5 +write_errors=5"
@@ -45,9 +46,11 @@ cases=(
   "rgba8_backpressure +format=0 +tiles=300 +seed=11 +arready=30 +awready=30 +wready=30"
   "rgba16f_backpressure +format=1 +tiles=200 +seed=12 +arready=30 +awready=30 +wready=30"
   "rgba8_reset +format=0 +tiles=200 +seed=13 +reset_at=400"
-  "rgba8_cleared_rate +format=0 +tiles=600 +seed=14 +cleared=100 +dispatch=100 +arready=100 +awready=100 +wready=100 +write_min=40 +write_max=80 +expect_cycles=8"
-  "rgba8_compressed_rate +format=0 +tiles=600 +seed=15 +full=1 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=60 +read_max=60 +write_min=30 +write_max=30 +expect_cycles=8"
-  "rgba8_mixed_rate +format=0 +tiles=600 +seed=16 +cleared=50 +junk=0 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=20 +read_max=50 +write_min=10 +write_max=30 +expect_cycles=8"
+  "rgba8_cleared_rate +format=0 +tiles=600 +seed=14 +cleared=100 +dispatch=100 +arready=100 +awready=100 +wready=100 +write_min=10 +write_max=30 +expect_cycles=8"
+  "rgba8_compressed_rate +format=0 +tiles=600 +seed=15 +full=1 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=15 +read_max=15 +write_min=10 +write_max=10 +expect_cycles=8"
+  "rgba8_mixed_rate +format=0 +tiles=600 +seed=16 +cleared=50 +junk=0 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=5 +read_max=15 +write_min=5 +write_max=10 +expect_cycles=8"
+  "r32_compressed_rate +format=2 +tiles=400 +seed=22 +full=1 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=15 +read_max=15 +write_min=10 +write_max=10 +expect_cycles=8"
+  "rgba16f_cleared_rate +format=1 +tiles=300 +seed=24 +cleared=100 +dispatch=100 +arready=100 +awready=100 +wready=100 +write_min=10 +write_max=10 +expect_cycles=16"
 )
 
 for entry in "${cases[@]}"; do
@@ -70,6 +73,17 @@ if grep -q "^FAIL" "$out/self_check.log" && grep -q "expected" "$out/self_check.
   passed=$((passed + 1))
 else
   echo "self_check: FAIL (an injected mismatch went unreported)"
+  failed=$((failed + 1))
+fi
+
+# the rate check must fire when the write channel takes only half the beats
+"$out/tb_lane" +format=0 +tiles=200 +seed=18 +cleared=100 +dispatch=100 +arready=100 +awready=100 +wready=50 \
+  +expect_cycles=8 > "$out/rate_check.log" 2>&1
+if grep -q "^FAIL" "$out/rate_check.log" && grep -q "throughput" "$out/rate_check.log"; then
+  echo "rate_check: pass (a throttled write channel is reported)"
+  passed=$((passed + 1))
+else
+  echo "rate_check: FAIL (a throttled write channel went unreported)"
   failed=$((failed + 1))
 fi
 

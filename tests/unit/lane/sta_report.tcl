@@ -12,7 +12,7 @@ proc report_group {name pins} {
   }
 }
 
-foreach pattern {u_extract.s1_* u_extract.s2_* u_extract.s3_* u_extract.s4_* u_extract.axi_w* u_extract.skid_*
+foreach pattern {u_extract.s1_* u_extract.s2_* u_extract.s3_* u_extract.s4_* u_extract.s5_* u_extract.axi_w* u_extract.skid_*
     u_extract.g_info* u_extract.g_sector* u_extract.staging* u_extract.sector_present* u_extract.job_*
     u_extract.seq_* u_extract.*valid* u_extract.move* u_extract.buffer_busy* u_extract.header*
     axi_ar* ar_* axi_aw* aw_* g_queue* g_entry* load_* fill_* staged* capture_* release_* done_* beat_*

@@ -320,10 +320,18 @@ module tb_lane;
         tile_code[t] = CODE_COMPRESSED + 4'(tile_sectors[t] - 1);
         decode(t);
       end else begin
-        int spread_limit = full_sectors ? 4 : random_range(0, channel_bits / 2);
+        // full tiles need about two bits of spread per rgba8 channel, five per
+        // rgba16f channel and eight for r32
+        int spread_limit = full_sectors ? (channels == 1 ? 10 : channel_bits == 16 ? 6 : 4) : random_range(0, channel_bits / 2);
+        int tries = 0;
         while (!encode(t, spread_limit) || (full_sectors && tile_sectors[t] != max_sectors)) begin
           if (spread_limit > 0 && !full_sectors)
             spread_limit--;
+          tries++;
+          if (tries > 10000) begin
+            fail($sformatf("no encodable tile %0d", t));
+            break;
+          end
         end
         tile_code[t] = CODE_COMPRESSED + 4'(tile_sectors[t] - 1);
       end
