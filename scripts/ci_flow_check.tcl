@@ -46,7 +46,9 @@ read_db $::env(FCE_GATE_DB)
 source $platform/setRC.tcl
 
 puts "SECTION sdc"
-read_sdc $::env(FCE_SDC)
+if {[catch {read_sdc $::env(FCE_SDC)} message]} {
+  puts "ERROR reading the SDC: $message"
+}
 puts "END sdc"
 
 puts "SECTION unconstrained"

@@ -64,7 +64,7 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # completion
-set outputs [get_ports {done_valid done_slot[*] done_state[*]}]
+set outputs [get_ports {done_valid done_slot[*] done_status[*] done_ready}]
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -12,7 +12,7 @@ RESULTS = os.path.join(WORK_HOME, "results", "asap7", "fce_lane", "base")
 
 # planted faults and the gate item that must name each
 PLANTED = {
-    "sdc": "done_state[*] matches no port",
+    "sdc": "done_ready matches no port",
     "unconstrained": "axi_wdata left without an output delay",
     "macros": "u_sector_hi moved onto u_sector_lo",
     "supply": "VSS of u_sector_lo cut after placement",
