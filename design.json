@@ -10,6 +10,7 @@
     "rtl/fce_lane_extract.sv",
     "rtl/fce_lane_shift.sv",
     "rtl/fce_lane_slice.sv",
+    "rtl/fce_lane_sum.sv",
     "rtl/fce_lane_unpack.sv",
     "rtl/fce_sram_256x128.sv",
     "rtl/fce_order.sv",
