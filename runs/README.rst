@@ -81,3 +81,39 @@ No run has been routed yet, so no DRC count exists.
      - 34,153
      - 53.49%
      - 2026-12-20
+   * - 004
+     - fce_lane
+     - detailed placement
+     - +33.6
+     - 0.0
+     - +9.8
+     - 0.099
+     - not routed
+     - 110.16 x 122.85
+     - 31,298
+     - 45.10%
+     - 2026-12-20
+   * - 004
+     - fce_order
+     - detailed placement
+     - +28.0
+     - 0.0
+     - +10.0
+     - 0.099
+     - not routed
+     - 153.63 x 71.01
+     - 30,236
+     - 54.66%
+     - 2026-12-20
+   * - 005
+     - fce_lane
+     - clock tree (trial)
+     - -152.7
+     - -867
+     - -81.7
+     - 0.100
+     - not routed
+     - 110.16 x 128.52
+     - 32,721 before the tree
+     - 45.96% before the tree
+     - 2026-12-20

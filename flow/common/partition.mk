@@ -33,9 +33,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FCE_COMMON)/after_global_place.tcl
 export POST_RESIZE_TCL = $(FCE_COMMON)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FCE_COMMON)/report_place.tcl
-# the same hold margin as the placement repair
-export HOLD_SLACK_MARGIN = 10
 
 # clock tree
+# the same hold margin as the placement repair
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FCE_COMMON)/post_cts.tcl

@@ -14,8 +14,8 @@ export FCE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-export DIE_AREA = 0 0 112.32 130.68
-export CORE_AREA = 1.08 1.08 111.24 129.6
+export DIE_AREA = 0 0 112.32 125.01
+export CORE_AREA = 1.08 1.08 111.24 123.93
 export MACRO_PLACEMENT_TCL = $(FCE_BLOCK)/macros.tcl
 export IO_CONSTRAINTS = $(FCE_BLOCK)/pins.tcl
 export PDN_TCL = $(FCE_BLOCK)/pdn.tcl

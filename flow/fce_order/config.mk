@@ -14,8 +14,8 @@ export FCE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-export DIE_AREA = 0 0 172.26 73.17
-export CORE_AREA = 1.08 1.08 171.18 72.09
+export DIE_AREA = 0 0 155.79 73.17
+export CORE_AREA = 1.08 1.08 154.71 72.09
 export MACRO_PLACEMENT_TCL = $(FCE_BLOCK)/macros.tcl
 export IO_CONSTRAINTS = $(FCE_BLOCK)/pins.tcl
 export PDN_TCL = $(FCE_BLOCK)/pdn.tcl
