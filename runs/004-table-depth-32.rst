@@ -7,7 +7,7 @@ Since run 003 the flow also joins every added cell to the supply nets after glob
 
 Both partitions ran side by side at four threads each with the flow of commit 0e10e76 and the core sizes above.
 The lane RTL was read from the working tree a minute before commit db5dc0b, the order RTL at commit 8777622.
-A top-level run of another engineer shared the machine, which slowed the lane's floorplan steps.
+A top-level run shared the machine and slowed the lane's floorplan steps.
 
 Results
 -------

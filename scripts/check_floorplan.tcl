@@ -1,7 +1,7 @@
-# floorplan and scan targets of a placed or routed partition
-# FCE_BLOCK (fce_lane or fce_order), FCE_DB (the database), FCE_STAGE (placed or routed)
+# floorplan and scan targets of a partition
 set root [file dirname [file dirname [file normalize [info script]]]]
 set block_name $::env(FCE_BLOCK)
+# placed or routed
 set stage $::env(FCE_STAGE)
 
 # targets of the specification
