@@ -50,11 +50,10 @@ check-floorplan-order:
 test-check-floorplan:
 	$(PYTHON_EXE) tests/cases/floorplan/run.py
 
-# continuous integration: the lane through global placement and its gate,
-# then the tests that each gate rejects its bad input
+# continuous integration: every check of a landing, in scripts/ci.sh
 .PHONY: ci
-ci: ci-flow
-	$(MAKE) --no-print-directory test-ci-flow-check test-check-floorplan
+ci:
+	scripts/ci.sh
 
 # fce_lane from RTL through global placement, then the constraint and layout gate
 CI_CORES ?= 8
