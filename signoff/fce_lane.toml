@@ -39,6 +39,12 @@ output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "*"
+modes = ["shift"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
