@@ -56,10 +56,10 @@ step early-lane signoff_step "$out/early-lane.txt" signoff/fce_lane.toml \
   --early build/flow/results/asap7/fce_lane/base/3_place.odb --out "$out/early-lane"
 step synth-order make --no-print-directory order-synth
 step early-order signoff_step "$out/early-order.txt" signoff/fce_order.toml \
-  --early build/flow/results/asap7/fce_order/base/1_synth.v --out "$out/early-order"
+  --early build/flow/results/asap7/fce_order/base/1_2_yosys.v --out "$out/early-order"
 step synth-top make --no-print-directory top-synth
 step early-top signoff_step "$out/early-top.txt" signoff/fce_top.toml \
-  --early build/flow/results/asap7/fce_top/base/1_synth.v --out "$out/early-top"
+  --early build/flow/results/asap7/fce_top/base/1_2_yosys.v --out "$out/early-top"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

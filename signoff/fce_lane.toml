@@ -3,7 +3,7 @@ design = "designs/fce_lane.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/fce_lane/base/1_synth.v"
+synth = "build/flow/results/asap7/fce_lane/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/fce_lane/base/6_final.odb"
 gds = "build/flow/results/asap7/fce_lane/base/6_final.gds"
 
