@@ -24,3 +24,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched by the flow after placement"
+
+[[macro]]
+name = "fce_lane"
+
+[[macro]]
+name = "fce_order"
