@@ -77,7 +77,7 @@ The start crosses with a four-phase handshake on four single-bit synchronizers a
      - ``clk`` to ``pclk``
      - The ``clk`` side owns a walk or a report, from one edge after its configuration copy until ``ack`` falls.
 
-In normal operation ``START`` sets ``BUSY``, and ``req`` rises at the next ``pclk`` edge.
+In normal operation ``START`` sets ``BUSY`` and raises ``req`` at the same ``pclk`` edge, so that a reset of the ``clk`` domain that follows the start finds ``req`` already high.
 The ``clk`` side, idle and armed, sees ``req`` through its synchronizer, copies the configuration, clears its line count and starts the sequencer.
 At the walk's end it settles ``result`` to 0 and raises ``ack`` one edge later.
 The ``pclk`` side sees ``ack``, sets ``DONE``, clears ``BUSY``, drops ``req`` and raises ``seen``, all at one edge.
@@ -95,7 +95,7 @@ The ``pclk`` side cannot change a configuration register while ``BUSY`` is set, 
      - Action
      - Next
    * - ``CHECK``
-     - Held in reset. In the first cycle out of reset, looks at the synchronized ``req``, which is valid because its synchronizer has no reset.
+     - Held in reset. For the first three cycles out of reset, watches the synchronized ``req``, which is valid because its synchronizer has no reset. A ``req`` seen high here belongs to a walk that the reset cut, or to a start written during the reset, and is reported as aborted. Three cycles cover a ``req`` that rose late in a short reset pulse and was still in the synchronizer at the release.
      - ``FINISH`` with ``result`` 1 if ``req`` is high, else ``IDLE``
    * - ``IDLE``
      - Armed. On ``req``, copies ``FORMAT``, the clear color and the walk geometry and clears the line count.
@@ -127,7 +127,7 @@ Its ``DONE`` or ``ABORTED`` is recorded and ``seen`` raised as usual, but ``BUSY
    * - Case
      - Mechanism
    * - ``rst_n`` low during a walk
-     - The ``clk`` side returns to ``CHECK`` and the partitions to reset. ``req`` is still high, so the ``clk`` side reports ``ABORTED`` in its first cycle out of reset, without a walk. The ``pclk`` registers are untouched, and ``PROGRESS`` keeps the count reached.
+     - The ``clk`` side returns to ``CHECK`` and the partitions to reset. ``req`` is still high, so the ``clk`` side reports ``ABORTED`` from ``CHECK``, without a walk. The ``pclk`` registers are untouched, and ``PROGRESS`` keeps the count reached.
    * - ``rst_n`` low after ``START`` and before the ``clk`` side accepted it, or just after it accepted it
      - The same. A request that is high when the ``clk`` side leaves reset is never walked.
    * - ``rst_n`` low while ``ack`` is high
