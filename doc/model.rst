@@ -126,8 +126,30 @@ Sectors of a compressed tile past its N sectors, and the old contents of cleared
      - RGBA8
      - 256 x 2
      - Mixed codes for the reset tests.
+   * - ``lines_rgba8``
+     - RGBA8
+     - 128 x 48
+     - None to six cleared or compressed tiles a line at random indices, many lines without work. The rewrite of row 29 fails, the only error. Stale data is zero.
+   * - ``meta_errors_rgba8``
+     - RGBA8
+     - 128 x 53
+     - Two to eight work tiles a line. 27 lines fail their metadata read, alone, in pairs and in runs. Stale data is zero.
+   * - ``codes_rgba8``
+     - RGBA8
+     - 128 x 128
+     - Line l holds reserved codes at tiles l to l + 10 and 0x0 elsewhere, so tile l is its first code error. Tile k of line k - d has reserved code number (k + 3d) mod 11, so every index from 10 on carries all eleven codes over the lines.
+   * - ``codes_rgba16f``
+     - RGBA16F
+     - 128 x 128
+     - The same with the eight RGBA16F reserved codes at tiles l to l + 7, all eight on every index from 7 on.
+   * - ``deep_rgba16f``
+     - RGBA16F
+     - 128 x 4
+     - Rows 0 and 1 give every tile index one tile of 5 and one of 6 sectors, half smooth and half random bytes. Rows 2 and 3 mix cleared tiles and 2 to 6 sectors. Stale data is zero.
 
 Every surface and metadata base lies in the window (high word 0x000000a5), and the tile addresses of every case cover all four lanes.
+The rows of ``codes_rgba8`` and ``codes_rgba16f`` past the window hold only tiles with code 0x0 or reserved codes, which are never accessed, so the model and the engine never read them.
+The testbench moves ``lines_rgba8`` to other windows, where every address shifts by the same offset and the expected results stay valid.
 
 Case format
 -----------

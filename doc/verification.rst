@@ -2,7 +2,7 @@ Verification
 ============
 
 The top-level testbench ``fce_tb`` drives ``fce_top`` (instance ``dut``) through its pins only, as a system would: an APB4 driver on ``pclk``, one memory window behind five AXI4 subordinates, and a model of the color backend's write queue on the ``cb_`` port.
-Every expectation comes from :doc:`interface` and :doc:`formats`, or from the generated cases in ``tests/cases``, whose final memory and status come from the reference model.
+Every expectation comes from :doc:`interface` and :doc:`formats` (and from :doc:`order` for the read-ahead check), or from the generated cases in ``tests/cases``, whose final memory and status come from the reference model.
 The bench never looks inside ``dut``, overrides no parameter, uses no DPI and writes no file.
 
 Structure
@@ -40,7 +40,7 @@ A signal "sampled at edge t" is its value just before edge t, so a transfer in t
 Memory window and subordinates
 ------------------------------
 
-The window holds 65536 sectors of 32 bytes from address 0x000000A5_00000000.
+The window holds 65536 sectors of 32 bytes, from address 0x000000A5_00000000 unless a test moves it.
 All five subordinates share it.
 An access outside the window gets DECERR (every read beat outside it, and the write response of a burst that leaves it, whose data is dropped).
 
@@ -79,7 +79,7 @@ A missing file fails the run.
    * - ``regs.hex``
      - Pairs of words (register offset, value) ending with offset 0xFFFFFFFF. They are written over APB in order, then ``CTRL.START`` is written.
    * - ``memory_in.hex``
-     - The window before the walk. Word i is the sector at 0x000000A5_00000000 + 32 i. Only non-zero words are listed.
+     - The window before the walk. Word i is the sector at the window base + 32 i. Only non-zero words are listed.
    * - ``memory_out.hex``
      - The window after the walk, in the same form.
    * - ``errors.hex``
@@ -96,12 +96,20 @@ It can commit from edge t + 3, and commits at the first edge at or after that at
 While ``cb_stall`` is high nothing commits, which also holds back every write that transferred in the three cycles before it rose.
 ``rst_n`` empties the queue.
 
+Moved windows
+~~~~~~~~~~~~~
+
+A test can move a loaded case to another window base, a multiple of 512 bytes away from 0x000000A5_00000000.
+The bench then adds the same offset to ``SURFACE_BASE`` and ``META_BASE`` and to an ``ERROR_ADDR`` that the case compares, and keeps the sector images and the error table as they are.
+Every address of the walk moves by the offset, so the case's final memory and ``STATUS`` still hold, although the tiles may fall to other lanes.
+A moved window may straddle a 4 GiB boundary.
+
 Checks on every run
 -------------------
 
 A failed check prints a line starting with ``FAIL``, and the run ends with ``BENCH FAIL``.
 A run passes only when every test step finishes and no check failed, and then its last line is ``BENCH PASS``.
-A watchdog (60 us of simulated time, ``+watchdog_us`` to change it) and a limit on every wait end a hung run with ``BENCH FAIL``.
+A watchdog (400 us of simulated time, ``+watchdog_us`` to change it) and a limit on every wait end a hung run with ``BENCH FAIL``.
 
 Ports
 ~~~~~
@@ -122,7 +130,7 @@ Ports
    * - Write data
      - ``wlast`` on the last beat only, and no write data offered ahead of its address.
    * - Register port
-     - ``apb_pready`` high in the first access-phase cycle of every access, and low while ``presetn`` is low. A refused read returns 0.
+     - ``apb_pready`` high in the first access-phase cycle of every access, and low while ``presetn`` is low. A refused read returns 0. ``apb_pslverr`` is high only in an access phase, judged in the middle of each ``pclk`` cycle.
 
 Walk
 ~~~~
@@ -143,7 +151,7 @@ A tile is in flight from its first access to its write response, or to the last 
    * - Bursts against codes
      - A compressed tile is read with as many beats as its code says, and written only after all of its read data arrived without error, with the ID of its read. A cleared tile is written without a read.
    * - Slots
-     - At most ``SLOTS`` (16) tiles in flight on a lane, and no ID used by two tiles in flight.
+     - At most ``SLOTS`` (8) tiles in flight on a lane, and no ID used by two tiles in flight.
    * - No second write
      - No tile is written twice in a walk.
    * - Write order
@@ -158,6 +166,8 @@ A tile is in flight from its first access to its write response, or to the last 
      - ``STATUS``, ``PROGRESS`` and, when the case asks, ``ERROR_ADDR`` equal ``expect.hex``, and the whole window equals ``memory_out.hex`` with the ordered backend writes applied.
    * - Idle
      - No read, write or write data is offered while no walk is expected.
+   * - Read-ahead
+     - Moved-window walks only: the read of each metadata line is offered before the rewrite of the line before it.
 
 Color backend and cb_stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,6 +199,8 @@ Resets
 ~~~~~~
 
 The bench drops ``rst_n`` and ``presetn`` before the first clock edge, so no output is judged before a reset has acted.
+It releases ``rst_n`` only after ``pclk`` has risen twice with ``presetn`` low, as a power-on reset of the system does.
+The start request of the ``pclk`` domain is reset on ``pclk``, and a flip-flop without reset may power up at 1, so a ``clk`` domain that leaves reset before any ``pclk`` edge can take the power-up value of the request for a start and report ``ABORTED``.
 At every ``clk`` edge from the second after ``rst_n`` falls to the third after it rises, every AXI4 ``valid`` and ``ready`` output must be low.
 A reset cuts the walk in the monitor, after which any traffic before the next start fails.
 
@@ -196,7 +208,7 @@ Runs
 ----
 
 Each entry runs once from the project root, with ``+period_ns`` added last.
-``tb/bench.sh`` builds the bench in ``build/bench`` and runs all twelve.
+``tb/bench.sh`` builds the bench in ``build/bench`` (or in the folder that ``BENCH_DIR`` names) and runs all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -208,19 +220,19 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
    * - ``+test=basic``
      - ``basic_rgba8``, or ``+case=``
      - random from ``+seed``: 2 to 41, 2 to 41, 0 to 23, 50 to 99%, reordering on; ``+read_latency``, ``+write_latency`` and ``+ready_percent`` override
-     - 40 backend writes to tiles with code 0, which must never raise ``cb_stall``. Every ``STATUS`` bit is enabled onto ``irq``, which must be high at the end.
+     - 40 backend writes to tiles with code 0, which must never raise ``cb_stall``. Every ``STATUS`` bit is enabled onto ``irq``, which must be high at the end. Then the released-tile sweep.
    * - ``+test=formats``
-     - ``rgba16f``, ``r32``, ``junk_rgba8``
-     - 12, 16, 8, 80%; 6, 30, 20, 70%; 20, 10, 10, 90%
-     - Three walks, the window redrawn for each.
+     - ``rgba16f``, ``r32``, ``junk_rgba8``, ``deep_rgba16f``
+     - 12, 16, 8, 80%; 6, 30, 20, 70%; 20, 10, 10, 90%; 14, 10, 10, 40%
+     - Four walks, the window redrawn for each, each followed by the released-tile sweep. The last has 5 and 6 sectors at every tile index, and its low ready rate keeps tiles queued behind each lane's read address.
    * - ``+test=cleared``
      - ``cleared_rgba8``
      - 10, 100, 0, 100%
      - Every tile written, with slots held long by the write latency.
    * - ``+test=errors``
-     - ``errors``, ``error_single_read``, ``error_single_write``, ``basic_rgba8`` moved
-     - 10, 14, 12, 80%
-     - Error status and ``ERROR_ADDR``. A second walk of ``error_single_read`` without clearing ``STATUS`` must keep the ``ERROR_ADDR`` of ``error_single_write`` and add its own bits. Then ``basic_rgba8`` with its metadata moved out of the window (``META_READ_ERROR``, ``ERROR_ADDR`` at the first line, all lines passed, window unchanged), and with its surface moved out of the window (the error bits of the codes present, ``ERROR_ADDR`` at a failing tile, window unchanged).
+     - ``errors``, ``error_single_read``, ``error_single_write``, ``basic_rgba8`` moved, ``meta_errors_rgba8``, ``codes_rgba8``, ``codes_rgba16f``
+     - 10, 14, 12, 80%; then 8, 12, 6, 80% and 2, 40, 0, 100% in order; then 4, 4, 0, 100% in order
+     - Error status and ``ERROR_ADDR``, then the metadata and code errors below. A second walk of ``error_single_read`` without clearing ``STATUS`` must keep the ``ERROR_ADDR`` of ``error_single_write`` and add its own bits. Then ``basic_rgba8`` with its metadata moved out of the window (``META_READ_ERROR``, ``ERROR_ADDR`` at the first line, all lines passed, window unchanged), and with its surface moved out of the window (the error bits of the codes present, ``ERROR_ADDR`` at a failing tile, window unchanged).
    * - ``+test=hazard``
      - ``hazard_rgba8``
      - 4, 4, 0, 100%, in order
@@ -238,9 +250,9 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
      - 60, 60 for the long walk
      - Below.
    * - ``+test=workload``
-     - ``workload_rgba8``
-     - 22, 21, 0, 100%, in order
-     - Prints ``FIGURE rgba8_kilotile_cycles N``, below.
+     - ``workload_rgba8``, ``lines_rgba8``
+     - 4, 4, 0, 100%, in order; then 6, 6 (metadata writes 150), 0, 100%, in order
+     - Prints ``FIGURE rgba8_kilotile_cycles N``, then the moved windows, below.
    * - ``+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60``
      - ``basic_rgba8``
      - 80, 60, random spread, 30%
@@ -253,6 +265,13 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
      - ``errors``
      - random
      - Error paths under back-pressure and reordering.
+
+Released-tile sweep
+~~~~~~~~~~~~~~~~~~~
+
+Once a walk has ended and the ports are idle, the backend sends one write to a random sector of every tile that the walk accessed, one every two cycles.
+Every tile is released by then, so none of these transfers may raise ``cb_stall``, and the no-spurious-stall check judges each of them.
+A table entry that stays valid after its tile's release, in any lane slot, holds a write to that tile and is caught here.
 
 Hazard run
 ~~~~~~~~~~
@@ -295,14 +314,52 @@ After the ``errors`` walk, a ``STATUS`` write with no strobe and a write of 1 to
 During a long walk every configuration register and ``START`` are refused and keep their values, while ``IRQ_ENABLE``, ``STATUS`` and ``ID`` are served, and ``irq`` rises with ``DONE``.
 ``presetn`` with no walk returns the reset values, and walks of width zero and of height zero end with ``DONE`` and no traffic.
 
+Error run
+~~~~~~~~~
+
+``+test=errors`` first walks the error cases and the moved ``basic_rgba8`` as the table above gives.
+``meta_errors_rgba8`` then runs twice, once with the line stage keeping up and once with lines waiting for it behind slow lane writes.
+The case has 53 lines, 27 of which fail their metadata read, and 53 is prime to the 16 entries of the engine's read-ahead queue, so the second walk puts other lines on each entry.
+A failing line whose tiles are accessed, or a good line that is dropped, fails the walk checks.
+
+``codes_rgba8`` and ``codes_rgba16f`` are walked whole: every tile index from 10 on carries all eleven reserved codes of RGBA8 and from 7 on all eight of RGBA16F, and no tile may be accessed.
+Each of the 128 lines of ``codes_rgba8`` is then walked alone (``SURFACE_SIZE`` 128 x 1, ``META_BASE`` at the line), with ``STATUS`` cleared, ``META_BASE_LO`` written and ``START`` written back to back.
+Line l has 0x0 at tiles 0 to l - 1 and a reserved code at tile l, so ``STATUS`` must read ``DONE`` and ``CODE_ERROR`` and ``ERROR_ADDR`` must be tile l's address.
+These expectations come from :doc:`formats` and :doc:`interface` directly, since the model walks the case only whole.
+
+Register run, back to back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the byte strobes, ``+test=regs`` makes 14 accesses back to back, each setup phase following the previous access phase with ``apb_psel`` held high: writes and reads of ``CLEAR_LO``, ``CLEAR_HI`` and ``IRQ_ENABLE``, reads of ``ID``, a write to ``ID`` and accesses to three unmapped offsets.
+Each must return its ``apb_pslverr`` and read data as if it stood alone.
+
 Workload run
 ~~~~~~~~~~~~
 
 ``workload_rgba8`` (4096 tiles) runs with no back-pressure.
-The latencies (read 22, write 21) are the largest found to keep every tile's first-access-to-response time below 2 x ``TABLE_DEPTH`` = 128 cycles under this load, where the wait for a lane's write channel adds to the latencies.
-The run prints the latencies and the longest time seen, and notes when it reaches 128.
+The latencies (read 4, write 4 at ``TABLE_DEPTH`` 32) are the largest found to keep every tile's first-access-to-response time below 2 x ``TABLE_DEPTH`` = 64 cycles under this load, where the wait for a lane's write channel adds to the latencies.
+The run prints the latencies and the longest time seen, and fails when that time plus the three edges from allocation to first access and from response to release reaches 2 x ``TABLE_DEPTH``.
 The figure is the number of cycles between the 1000th and the 3000th tile write response, divided by 2, and the run fails above 2000.
 Each lane writes one beat per cycle and an RGBA8 tile has 8 beats, so four lanes write at most one tile every two cycles and 2000 is also the bound that the write channels set.
+
+The run then walks ``lines_rgba8`` (48 lines, one rewrite error) with metadata writes answered after 150 cycles, so that up to 16 rewrites wait for their responses while lines are read and their tiles written.
+The same case is then moved to three windows and walked in each, one after the other, with the read-ahead check on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window base
+     - What it places
+   * - 0xFFFFFFA5_00000000
+     - Every address with bits 63 to 40 set.
+   * - 0x5A5A1234_8000EA00
+     - The metadata across a 64 KiB boundary, between the lines of rows 23 and 24.
+   * - 0xC3D2E1F0_FFF4C000
+     - The tiles across a 4 GiB boundary, between tiles 63 and 64 of row 20.
+
+Each walk has at most two distinct values of metadata address bits 63 to 16 and tile address bits 63 to 32, and the engine keeps two such values, so a line never waits for the lines of another to drain (:doc:`order`).
+With fewer than 62 lines the line slots never run out, and the metadata port takes every read at once, so the read of line n + 1 can always be offered before line n has been staged, well before its rewrite.
+The read-ahead check holds the engine to that.
 
 Fault set
 ---------
@@ -364,6 +421,32 @@ The script fails unless every fault makes its run fail and the run without a fau
    * - lane 1 write address held back 40 cycles behind its data
      - basic
      - write data
+   * - metadata read address bit 54 forced low
+     - workload
+     - line order, in the moved windows
+   * - ``apb_pslverr`` held high one ``pclk`` cycle past the access phase
+     - regs
+     - register port
+
+Mutants left alive
+------------------
+
+Sign-off draws mutants from the RTL and runs the twelve runs against each.
+Three mutants of the top-level draw change nothing that the ports can show in a zero-delay simulation, so no test catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - Clock inverted at the clock gate of ``u_table.storage[21]``
+     - The entry then loads ``held_address`` at the falling edge before the rising edge at which it should. ``held_address`` and the gate enable change only at rising edges, and the entry is read only at rising edges after it has become valid, so every read sees the same value.
+   * - ``staging[161]`` stuck at 1 in ``header_bits`` of ``fce_lane_extract``
+     - Bit 161 of the header image is read only as part of an RGBA16F width field, which is selected only for RGBA16F, where ``header_bits`` comes from the sector buffer instead of ``staging``. The RGBA8 width fields (bits 48b + 32 to 48b + 47) and the R32 ones (38b + 32 to 38b + 37) do not include it.
+   * - ``~wide & ~s1_clear`` stuck at 0 in ``g_need[0].base_sector`` of ``fce_lane_extract``
+     - The term makes a beat of an RGBA8 or R32 tile wait for the sector that holds its bases. The first beat of every such tile reads its deltas from bit 192 (152 for R32), in that same sector, and waits for it through its chunk select, and the sector stays present until the next tile of the half is moved in, after the last beat has left. The term therefore never decides a wait.
+
+The second and third are redundant logic in the RTL. Sign-off keeps all three as survivors, since its proof does not settle them.
 
 What is not checked
 -------------------
@@ -378,4 +461,7 @@ What is not checked
 - ``scan_en``, ``scan_mode`` and ``scan_in`` are held low, and ``scan_out`` is not read.
 - ``pclk`` runs at 10 ns only, against ``clk`` at the period of the run.
 - Verilator does not model the kit's cell models (UDP tables) faithfully: with them, ``fce_reset_sync`` released its reset at the first edge after ``rst_n`` rose. ``tb/bench.sh`` therefore builds with behavioral models of ``DFFASRHQNx1_ASAP7_75t_R`` and ``ICGx1_ASAP7_75t_R`` that it writes into ``build/bench``. Sign-off builds with its own models of kit cells.
-- The workload latencies were chosen on the RTL at the time they were set. A design with a longer round trip is reported by the run's note, not failed.
+- The workload latencies were chosen on the RTL at the time they were set. A design with a longer round trip fails the run, and the latencies must then be chosen again.
+- The read-ahead check runs only in the moved-window walks, whose timing it was set for. Line rate is otherwise judged only by the workload figure.
+- The first code error of a line is compared tile by tile only for RGBA8 (``codes_rgba8``). RGBA16F reserved codes are judged by whole walks, where a code taken for a compressed one is seen as an access, but a code error that is simply lost is not seen.
+- An APB access whose setup phase falls while the ``pclk`` domain is in reset is not judged for ``apb_pslverr`` or read data, since :doc:`interface` does not say how such an access ends.

@@ -553,6 +553,147 @@ Two rows of 256 RGBA8 tiles (four lines) of mixed codes for the reset tests.
 """
 
 
+def sparse_lines(rng, config, counts, stale=False):
+    """A surface whose rows each hold a few work tiles at random indices, all other tiles expanded."""
+    surface = Surface(config)
+    for y in range(config.height):
+        for x in rng.sample(range(config.width), counts[y]):
+            if rng.random() < 0.4:
+                surface.place(rng, x, y, "cleared", stale=stale)
+            else:
+                surface.place(rng, x, y, "compressed", rng.randint(1, 3), stale=stale)
+    return surface
+
+
+def case_lines_rgba8(rng):
+    config = fce.Config(
+        surface_base=window_address(0x010000),
+        meta_base=window_address(0x001000),
+        pitch=128 * 256,
+        width=128,
+        height=48,
+        fmt=RGBA8,
+        clear_lo=rng.getrandbits(32),
+    )
+    counts = [rng.choice([0, 1, 1, 2, 2, 3, 4, 6]) for _ in range(config.height)]
+    counts[29] = 3
+    surface = sparse_lines(rng, config, counts)
+    surface.add_error(fce.WRITE_ERROR, config.line_address(29, 0))
+    return config, surface, """
+48 RGBA8 lines of one line a row, each with none to six cleared or compressed
+tiles at random indices, for many lines in flight and many rewrites waiting
+for their responses. The rewrite of row 29 fails, the only error, so
+ERROR_ADDR is compared. The testbench also moves this case to other windows.
+"""
+
+
+def case_meta_errors_rgba8(rng):
+    config = fce.Config(
+        surface_base=window_address(0x010000),
+        meta_base=window_address(0x001000),
+        pitch=128 * 256,
+        width=128,
+        height=53,
+        fmt=RGBA8,
+        clear_lo=rng.getrandbits(32),
+    )
+    counts = [rng.randint(2, 8) for _ in range(config.height)]
+    surface = sparse_lines(rng, config, counts)
+
+    # failing lines alone, in pairs and in a run of three, between good lines
+    failing = {row for row in range(config.height) if rng.random() < 0.4} | {20, 21, 33, 34, 35}
+    for row in sorted(failing):
+        surface.add_error(fce.READ_ERROR, config.line_address(row, 0))
+    return config, surface, """
+53 RGBA8 lines with two to eight work tiles each, of which nearly half fail
+their metadata read, alone, in pairs and in runs, between good lines. The
+line count is prime to the 16 entries of the engine's read-ahead queue, so
+walks of this case one after the other put other lines on each entry.
+"""
+
+
+def code_lines(rng, fmt, reserved):
+    """128 lines of one line a row: line l has reserved codes at tiles l to l + n - 1, zero before."""
+    spec = FORMATS[fmt]
+    config = fce.Config(
+        surface_base=window_address(0x100000),
+        meta_base=window_address(0x004000),
+        pitch=128 * spec.tile_bytes,
+        width=128,
+        height=128,
+        fmt=fmt,
+    )
+    surface = Surface(config)
+    span = len(reserved)
+    for line in range(config.height):
+        for tile in range(line, min(line + span, config.width)):
+            # tile k sees reserved[k], then each other code once as it moves down the lines
+            surface.set_code(tile, line, reserved[(tile + 3 * (tile - line)) % span])
+    return config, surface
+
+
+def case_codes_rgba8(rng):
+    config, surface = code_lines(rng, RGBA8, [0xB, 0xC, 0xD, 0xE, 0xF, 0x2, 0x3, 0x4, 0x5, 0x6, 0x7])
+    return config, surface, """
+Reserved RGBA8 codes at every tile index: line l (row l) holds the eleven
+reserved codes at tiles l to l + 10 and 0x0 elsewhere, so tile l is its first
+code error and every tile index from 10 on carries all eleven codes over the
+lines.
+No tile is accessed, and the rows past the window are never read. The
+testbench also walks each line alone and compares ERROR_ADDR with tile l.
+"""
+
+
+def case_codes_rgba16f(rng):
+    config, surface = code_lines(rng, RGBA16F, [0xE, 0xF, 0x2, 0x3, 0x4, 0x5, 0x6, 0x7])
+    return config, surface, """
+Reserved RGBA16F codes at every tile index: line l (row l) holds the eight
+reserved codes at tiles l to l + 7 and 0x0 elsewhere, so tile l is its first
+code error and every tile index from 7 on carries all eight codes over the
+lines.
+No tile is accessed, and the rows past the window are never read. The
+testbench also walks each line alone and compares ERROR_ADDR with tile l.
+"""
+
+
+def case_deep_rgba16f(rng):
+    config = fce.Config(
+        surface_base=window_address(0x010000),
+        meta_base=window_address(0x001000),
+        pitch=128 * 512,
+        width=128,
+        height=4,
+        fmt=RGBA16F,
+        clear_lo=rng.getrandbits(32),
+        clear_hi=rng.getrandbits(32),
+    )
+    surface = Surface(config)
+    mix = weighted([
+        ("cleared", 0, 2),
+        ("compressed", 2, 1),
+        ("compressed", 3, 1),
+        ("compressed", 4, 2),
+        ("compressed", 5, 4),
+        ("compressed", 6, 4),
+        ("junk", 5, 3),
+        ("junk", 6, 3),
+    ])
+
+    # rows 0 and 1 give every tile index both a 5-sector and a 6-sector tile
+    def choose(rng, x, y):
+        if y < 2:
+            sectors = 5 + (x + y) % 2
+            return ("junk" if rng.random() < 0.5 else "compressed", sectors)
+        return mix(rng, x, y)
+    surface.fill(rng, choose, stale=False)
+    return config, surface, """
+RGBA16F surface of 128 x 4 tiles, nearly all compressed in 5 or 6 sectors
+(codes 0xC and 0xD). In rows 0 and 1 every tile index holds one of each,
+half of them smooth tiles and half random bytes; rows 2 and 3 mix cleared
+tiles and 2 to 6 sectors. Stale data is zero.
+"""
+
+
 CASES = {
     "basic_rgba8": (case_basic_rgba8, 101),
     "rgba16f": (case_rgba16f, 102),
@@ -565,6 +706,11 @@ CASES = {
     "junk_rgba8": (case_junk_rgba8, 109),
     "hazard_rgba8": (case_hazard_rgba8, 110),
     "reset_rgba8": (case_reset_rgba8, 111),
+    "lines_rgba8": (case_lines_rgba8, 112),
+    "meta_errors_rgba8": (case_meta_errors_rgba8, 113),
+    "codes_rgba8": (case_codes_rgba8, 114),
+    "codes_rgba16f": (case_codes_rgba16f, 115),
+    "deep_rgba16f": (case_deep_rgba16f, 116),
 }
 
 

@@ -2,7 +2,7 @@
 # usage: tb/bench.sh [faults]
 set -u
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_DIR:-build/bench}
 mkdir -p "$out"
 
 runs=(
@@ -140,10 +140,14 @@ HEAD
   logic [63:0] core_lane3_awaddr;
 
   logic stall_delayed = 1'b0;
+  logic pslverr_last = 1'b0;
   int stall_run = 0;
   int beat = 0;
   int since_reset = 0;
   longint edges = 0;
+
+  always @(posedge pclk)
+    pslverr_last <= core_pslverr;
 
   always @(posedge clk) begin
     edges <= edges + 1;
@@ -228,6 +232,8 @@ HEAD
         lane1_axi_awvalid = held_valid;
         {lane1_axi_awaddr, lane1_axi_awid, lane1_axi_awlen} = held_head;
       end
+      17: meta_axi_araddr = core_meta_araddr & ~(64'd1 << 54);
+      18: apb_pslverr = core_pslverr | pslverr_last;
       default: ;
     endcase
   end
@@ -261,6 +267,8 @@ faults=(
   "14 +test=basic lane0 reads all with ID 0"
   "15 +test=basic metadata lines read out of order"
   "16 +test=basic lane1 write address after its data"
+  "17 +test=workload metadata read address bit 54 low"
+  "18 +test=regs pslverr held a cycle past the access"
   "0 +test=basic no fault"
 )
 caught=0

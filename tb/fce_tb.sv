@@ -70,7 +70,7 @@ module fce_tb;
   string test = "basic";
   string case_override = "";
   int errors = 0;
-  real watchdog_us = 60.0;
+  real watchdog_us = 400.0;
 
   // register port
   logic [11:0] apb_paddr;
@@ -431,6 +431,7 @@ module fce_tb;
     string files [5] = '{"regs.hex", "memory_in.hex", "memory_out.hex", "errors.hex", "expect.hex"};
     int position;
     case_name = name;
+    window.base = window.DEFAULT_BASE;
     foreach (files[i]) begin
       if (!file_exists({directory, files[i]})) begin
         fail($sformatf("case file %s%s is missing", directory, files[i]));
@@ -462,6 +463,35 @@ module fce_tb;
       position += 2;
     end
   endtask
+
+  // move the loaded case by a multiple of 512 bytes: window, base registers and the expected ERROR_ADDR
+  function automatic void relocate(longint unsigned new_base);
+    longint unsigned delta = new_base - window.base;
+    if (delta[8:0] != 0)
+      fail($sformatf("window base %h is not a multiple of 512 bytes from the case's", new_base));
+    window.base = new_base;
+    shift_register_pair(REG_SURFACE_BASE_LO, REG_SURFACE_BASE_HI, delta);
+    shift_register_pair(REG_META_BASE_LO, REG_META_BASE_HI, delta);
+    if (case_expect[4] == 32'd1)
+      {case_expect[2], case_expect[1]} = {case_expect[2], case_expect[1]} + delta;
+  endfunction
+
+  function automatic void shift_register_pair(logic [11:0] low_address, logic [11:0] high_address,
+                                              longint unsigned delta);
+    int low = -1;
+    int high = -1;
+    for (int position = 0; position < 254 && case_registers[position] != 32'hffff_ffff; position += 2) begin
+      if (case_registers[position][11:0] == low_address)
+        low = position + 1;
+      if (case_registers[position][11:0] == high_address)
+        high = position + 1;
+    end
+    if (low < 0 || high < 0) begin
+      fail($sformatf("case %s does not write registers %h and %h", case_name, low_address, high_address));
+      return;
+    end
+    {case_registers[high], case_registers[low]} = {case_registers[high], case_registers[low]} + delta;
+  endfunction
 
   function automatic void derive_walk();
     walk_format = shadow[REG_FORMAT[6:2]][1:0];
@@ -688,12 +718,13 @@ module fce_tb;
         return monitor.tiles[index].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32;
     end
     // otherwise a sector that is neither a tile nor a metadata line of the walk
-    for (longint unsigned address = 64'h0000_00a5_001f_ffe0; address > 64'h0000_00a5_0000_0000; address -= 64'h1_0000) begin
+    for (longint unsigned offset = 64'h1f_ffe0; offset > 0; offset -= 64'h1_0000) begin
+      longint unsigned address = window.base + offset;
       bit metadata = address >= walk_meta && address < walk_meta + 64 * 64'(monitor.lines.size());
       if (!metadata && monitor.tile_at(address) < 0)
         return address;
     end
-    return 64'h0000_00a5_0000_0000;
+    return window.base;
   endfunction
 
   task automatic random_backend(input int count, input int spacing);
@@ -761,15 +792,42 @@ module fce_tb;
       wait_walk(40000, status);
       check_outcome(status);
     end
+    sweep_released();
+  endtask
+
+  // once a walk has ended, a backend write to each tile that it walked must leave cb_stall low
+  task automatic sweep_released();
+    longint at = cycle + 4;
+    int count = 0;
+    backend_ready = 100;
+    foreach (monitor.tiles[i]) begin
+      if (monitor.tiles[i].first < 0)
+        continue;
+      backend.send(monitor.tiles[i].address + 64'(random_below(int'(monitor.tile_bytes / 32))) * 32, at);
+      at += 2;
+      count++;
+    end
+    while (cycle < at + 16)
+      @(posedge clk);
+    drain();
+    note($sformatf("%s: backend writes to the %0d released tiles of the walk", case_name, count));
   endtask
 
   task automatic test_formats();
     set_timing(12, 16, 8, 80, 1'b1);
     run_case("rgba16f");
+    sweep_released();
     set_timing(6, 30, 20, 70, 1'b1);
     run_case("r32");
+    sweep_released();
     set_timing(20, 10, 10, 90, 1'b1);
     run_case("junk_rgba8");
+    sweep_released();
+
+    // 5 and 6 sectors at every tile index, with tiles queued behind each lane's read address
+    set_timing(14, 10, 10, 40, 1'b1);
+    run_case("deep_rgba16f");
+    sweep_released();
   endtask
 
   task automatic test_cleared();
@@ -864,6 +922,55 @@ module fce_tb;
 
     decode_error_walk(1'b1);
     decode_error_walk(1'b0);
+
+    // failing metadata reads, alone and in runs, between good lines, with the line stage keeping up and
+    // then with lines waiting for it behind slow lane writes
+    set_timing(8, 12, 6, 80, 1'b1);
+    run_case("meta_errors_rgba8");
+    set_timing(2, 40, 0, 100, 1'b0);
+    run_case("meta_errors_rgba8");
+
+    // reserved codes at every tile index, then each RGBA8 line alone for its first code error
+    set_timing(4, 4, 0, 100, 1'b0);
+    run_case("codes_rgba8");
+    run_case("codes_rgba16f");
+    first_code_errors("codes_rgba8");
+  endtask
+
+  // line l of a codes case walked alone: its tile l is the first code error and sets ERROR_ADDR
+  task automatic first_code_errors(input string name);
+    logic [31:0] read_data [$];
+    bit refusals [$];
+    longint unsigned first_line;
+    longint unsigned expected;
+    int polls;
+    load_case(name);
+    program_case();
+    first_line = walk_meta;
+    write_register(REG_SURFACE_SIZE, 32'h0001_0080);
+    shadow[REG_SURFACE_SIZE[6:2]] = 32'h0001_0080;
+    for (int line = 0; line < 128; line++) begin
+      longint unsigned meta = first_line + 64'(line) * 64;
+      shadow[REG_META_BASE_LO[6:2]] = meta[31:0];
+      derive_walk();
+      expected = walk_surface + 64'(line) * monitor.tile_bytes;
+      monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
+      apb.chain('{1'b1, 1'b1, 1'b1}, '{REG_STATUS, REG_META_BASE_LO, REG_CTRL}, '{STICKY, meta[31:0], 32'd1},
+                read_data, refusals);
+      if (refusals.or() != 0)
+        fail($sformatf("%s line %0d: a write to start the walk was refused", name, line));
+      polls = 0;
+      do begin
+        repeat (40) @(posedge clk);
+        apb.chain('{1'b0, 1'b0}, '{REG_STATUS, REG_ERROR_ADDR_LO}, '{32'd0, 32'd0}, read_data, refusals);
+        polls++;
+      end while (read_data[0][0] && polls < 50);
+      if (read_data[0] != (DONE | CODE_ERROR) || read_data[1] != expected[31:0])
+        fail($sformatf("%s line %0d alone: STATUS %h and ERROR_ADDR_LO %h, expected %h and %h", name, line,
+                       read_data[0], read_data[1], DONE | CODE_ERROR, expected[31:0]));
+      monitor.end_walk(1'b1, 1'b0);
+    end
+    expect_register(REG_ERROR_ADDR_HI, expected[63:32], "ERROR_ADDR_HI after the single lines");
   endtask
 
   task automatic test_workload();
@@ -905,6 +1012,29 @@ module fce_tb;
       if (per_thousand > 2000)
         fail($sformatf("workload takes %0d cycles per 1000 tiles, more than 2000", per_thousand));
     end
+    high_windows();
+  endtask
+
+  // many lines in flight whose rewrites wait long for their responses, in the default window and then
+  // in three windows high in the address space, walked one after the other: one with many upper bits
+  // set, one with the metadata across a 64 KiB boundary at row 24, and one with the tiles across a
+  // 4 GiB boundary in the middle of row 20
+  task automatic high_windows();
+    longint unsigned bases [3] = '{64'hffff_ffa5_0000_0000, 64'h5a5a_1234_8000_ea00, 64'hc3d2_e1f0_fff4_c000};
+    set_timing(6, 6, 0, 100, 1'b0);
+    write_latency[0] = 150;
+    run_case("lines_rgba8");
+    monitor.read_ahead = 1'b1;
+    foreach (bases[i]) begin
+      logic [31:0] status;
+      load_case("lines_rgba8");
+      relocate(bases[i]);
+      program_case();
+      start_walk();
+      wait_walk(40000, status);
+      check_outcome(status);
+    end
+    monitor.read_ahead = 1'b0;
   endtask
 
   // hazard run
@@ -1309,6 +1439,33 @@ module fce_tb;
     write_register(REG_CLEAR_HI, 32'h0);
     write_register(REG_CLEAR_LO, 32'h0);
 
+    // back-to-back accesses with psel held high between them, refused ones among them
+    begin
+      bit writes [$] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+      logic [11:0] addresses [$] = '{REG_CLEAR_LO, REG_CLEAR_LO, 12'h02c, REG_CLEAR_LO, 12'h050, REG_CLEAR_HI, REG_ID,
+                                     REG_ID, REG_CLEAR_HI, REG_IRQ_ENABLE, REG_IRQ_ENABLE, 12'h080, REG_CLEAR_LO,
+                                     REG_CLEAR_LO};
+      logic [31:0] values [$] = '{32'h1357_9bdf, 0, 32'hffff_ffff, 0, 0, 32'h2468_ace0, 0, 32'h0, 0, 32'h0000_00ff,
+                                  0, 0, 32'h0, 0};
+      bit refused [$] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+      logic [31:0] expected [$] = '{0, 32'h1357_9bdf, 0, 32'h1357_9bdf, 0, 0, ID_VALUE, 0, 32'h2468_ace0, 0,
+                                    32'h0000_00fe, 0, 0, 0};
+      logic [31:0] read_data [$];
+      bit refusals [$];
+      apb.chain(writes, addresses, values, read_data, refusals);
+      foreach (addresses[i]) begin
+        if (refusals[i] != refused[i])
+          fail($sformatf("back-to-back access %0d to %h: pslverr %0d, expected %0d", i, addresses[i], refusals[i],
+                         refused[i]));
+        if (!writes[i] && read_data[i] != expected[i])
+          fail($sformatf("back-to-back read %0d of %h returned %h, expected %h", i, addresses[i], read_data[i],
+                         expected[i]));
+      end
+      write_register(REG_CLEAR_HI, 32'h0);
+      write_register(REG_IRQ_ENABLE, 32'h0);
+      expect_reset_values("after back-to-back accesses");
+    end
+
     // CTRL: reads 0, START needs its byte and a valid FORMAT
     write_register(REG_CTRL, 32'd0);
     write_register(REG_CTRL, 32'd1, 1'b0, 4'b1110);
@@ -1482,11 +1639,15 @@ module fce_tb;
       end
     join_none
 
-    // both resets fall before the first clock edge and are released apart
+    // both resets fall before the first clock edge and are released apart, rst_n only once pclk has
+    // risen twice, since flip-flops without reset power up at any value and the start request is
+    // reset on pclk
     #0.2;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (6) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     repeat (3) @(posedge pclk);

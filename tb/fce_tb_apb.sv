@@ -55,6 +55,37 @@ module fce_tb_apb (
     pstrb <= 4'd0;
   endtask
 
+  // back-to-back accesses: each setup phase follows the previous access phase with psel held high
+  task automatic chain(input bit writes [$], input logic [11:0] addresses [$], input logic [31:0] values [$],
+                       output logic [31:0] read_data [$], output bit errors [$]);
+    read_data.delete();
+    errors.delete();
+    @(posedge pclk);
+    foreach (addresses[i]) begin
+      int waited = 0;
+      paddr <= addresses[i];
+      pwrite <= writes[i];
+      pwdata <= writes[i] ? values[i] : 32'd0;
+      pstrb <= writes[i] ? 4'hf : 4'd0;
+      psel <= 1'b1;
+      penable <= 1'b0;
+      @(posedge pclk);
+      penable <= 1'b1;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (!pready && waited < 200);
+      if (!pready)
+        fce_tb.fail($sformatf("pready low in a back-to-back access to %h", addresses[i]));
+      read_data.push_back(prdata);
+      errors.push_back(pslverr);
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    pstrb <= 4'd0;
+  endtask
+
   // no access completes while the pclk domain is in reset
   int reset_edges = 0;
 
@@ -66,6 +97,13 @@ module fce_tb_apb (
     end else begin
       reset_edges = 0;
     end
+  end
+
+  // judged in the middle of the cycle, where the bus and the completer's registers are settled
+  always @(negedge pclk) begin
+    if (pslverr && !(psel && penable))
+      fce_tb.fail($sformatf("apb_pslverr high outside an access phase (psel %0d, penable %0d, paddr %h)", psel, penable,
+                            paddr));
   end
 
   // requests from the test sequence are served one at a time

@@ -2,9 +2,11 @@
 
 module fce_tb_memory;
 
-  localparam longint unsigned BASE = 64'h0000_00a5_0000_0000;
+  localparam longint unsigned DEFAULT_BASE = 64'h0000_00a5_0000_0000;
   localparam int SECTORS = 65536;
-  localparam longint unsigned LIMIT = BASE + 64'(SECTORS) * 32;
+
+  // the window can be moved, also across a 4 GiB boundary
+  longint unsigned base = DEFAULT_BASE;
 
   logic [255:0] words [0:SECTORS-1];
   logic [255:0] expected [0:SECTORS-1];
@@ -23,11 +25,11 @@ module fce_tb_memory;
   end
 
   function automatic bit contains(longint unsigned address);
-    return address >= BASE && address < LIMIT;
+    return address >= base && address - base < 64'(SECTORS) * 32;
   endfunction
 
   function automatic int sector_of(longint unsigned address);
-    return int'((address - BASE) >> 5);
+    return int'((address - base) >> 5);
   endfunction
 
   function automatic bit fails_read(longint unsigned address);
@@ -106,7 +108,7 @@ module fce_tb_memory;
         mismatches++;
         if (mismatches <= 6)
           $display("  %s: sector %0d (address %h) is %h, expected %h", label, i,
-                   BASE + 64'(i) * 32, words[i], expected[i]);
+                   base + 64'(i) * 32, words[i], expected[i]);
       end
     end
     return mismatches;

@@ -81,6 +81,8 @@ module fce_tb_monitor (
   bit walk_active = 1'b0;
   bit walk_mapped = 1'b0;
   bit follow_up = 1'b0;
+  // each metadata read must come before the rewrite of the line ahead of it
+  bit read_ahead = 1'b0;
   int walks = 0;
   logic [1:0] format = '0;
   longint unsigned surface_base = 0;
@@ -357,6 +359,9 @@ module fce_tb_monitor (
       if (address != lines[lines_read].address)
         fail($sformatf("metadata read of %h out of order, line %0d is at %h", address, lines_read,
                        lines[lines_read].address));
+      if (read_ahead && lines_read > 0 && lines[lines_read - 1].rewrite_offered)
+        fail($sformatf("metadata read of line %0d (%h) offered only after the rewrite of line %0d", lines_read,
+                       address, lines_read - 1));
       lines[lines_read].read_offered = 1'b1;
       meta_reads.push_back(lines_read);
       lines_read++;
