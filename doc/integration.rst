@@ -53,5 +53,6 @@ Resets
 
 ``rst_n`` must also reset the L2 slices' interfaces, the metadata path and the color backend, as AXI4 requires of the subordinates that the engine drives.
 It must stay low for at least two ``clk`` cycles, and ``presetn`` for at least two ``pclk`` cycles.
+At power-on, ``rst_n`` must stay low until ``presetn`` has been low for two ``pclk`` edges, or the first status read may show ``ABORTED``.
 A reset of the ``clk`` domain alone aborts a running walk, which is reported once the ``clk`` domain is out of reset.
 A reset of the ``pclk`` domain alone lets a running walk finish.

@@ -31,6 +31,7 @@ Each partition has its own two-flop synchronizer for ``rst_n``.
 The logic behind it uses the synchronized reset synchronously, so every output of the ``clk`` domain takes its reset value at the first rising edge of ``clk`` after ``rst_n`` falls.
 The reset values are: every AXI4 ``valid`` and ``ready`` output low, ``cb_stall`` high.
 ``rst_n`` must stay low for at least two ``clk`` cycles, and ``presetn`` for at least two ``pclk`` cycles.
+At power-on, ``rst_n`` must not rise before ``presetn`` has been low for two ``pclk`` edges, because the ``pclk`` side's start request takes its reset value only at a ``pclk`` edge, and a request that the ``clk`` side finds high when it leaves reset is reported as ``ABORTED``.
 Logic leaves reset on the third rising edge of its clock after the reset input rises.
 
 ``rst_n`` also resets the L2 slices, the metadata port's subordinate and the color backend, as AXI4 requires of the interfaces that the engine drives.
