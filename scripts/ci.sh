@@ -6,20 +6,16 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
 step() {
   local name=$1
   shift
   local started=$(date +%s)
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$out/$name.status"
     echo "pass $name ($(( $(date +%s) - started )) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$out/$name.status"
     echo "FAIL $name ($(( $(date +%s) - started )) s), last lines of $out/$name.log:"
     tail -15 "$out/$name.log" | sed 's/^/    /'
   fi
@@ -27,12 +23,10 @@ step() {
 
 # sign-off runs exit 0 on PARTIAL, so the verdict line is read too
 signoff_step() {
-  local log=$1
+  local name=$1
   shift
-  signoff run "$@" > "$log" 2>&1
-  local status=$?
-  cat "$log"
-  [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
+  step "$name" bash -c 'signoff run "$@" | tee "$0"; test "${PIPESTATUS[0]}" -eq 0 && tail -1 "$0" | grep -q "^SIGNOFF PARTIAL"' \
+    "$out/$name.verdict" "$@"
 }
 
 # reference model
@@ -40,27 +34,33 @@ step model python3 -m pytest -q tests/model
 
 # function at every level, the partitions' mutants drawn from their own RTL
 for level in fce_top fce_lane fce_order; do
-  step "function-$level" signoff_step "$out/so-$level.txt" signoff/$level.toml \
-    --only lock,design,bench,mutants --out "$out/so-$level"
+  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants --out "$out/so-$level" &
 done
 
-# fce_lane through global placement, with its constraint and layout gate
-step flow-lane make --no-print-directory ci-flow
-step flow-check-fails make --no-print-directory test-ci-flow-check
-step place-lane make --no-print-directory lane-place NUM_CORES=8
-step floorplan-lane make --no-print-directory check-floorplan-lane
-step floorplan-check-fails make --no-print-directory test-check-floorplan
+# the lane through global placement with its gate, then both partitions placed
+(
+  step flow-lane make --no-print-directory ci-flow CI_CORES=4
+  step flow-check-fails make --no-print-directory test-ci-flow-check
+  step place-lane make --no-print-directory lane-place NUM_CORES=4
+  step floorplan-lane make --no-print-directory check-floorplan-lane
+  step floorplan-check-fails make --no-print-directory test-check-floorplan
+  signoff_step early-lane signoff/fce_lane.toml --early build/flow/results/asap7/fce_lane/base/3_place.odb \
+    --out "$out/early-lane"
+) &
+(
+  step place-order make --no-print-directory order-place NUM_CORES=4
+  signoff_step early-order signoff/fce_order.toml --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
+    --out "$out/early-order"
+) &
+wait
 
-# constraints of every level before routing
-step early-lane signoff_step "$out/early-lane.txt" signoff/fce_lane.toml \
-  --early build/flow/results/asap7/fce_lane/base/3_place.odb --out "$out/early-lane"
-step synth-order make --no-print-directory order-synth
-step early-order signoff_step "$out/early-order.txt" signoff/fce_order.toml \
-  --early build/flow/results/asap7/fce_order/base/1_2_yosys.v --out "$out/early-order"
-step synth-top make --no-print-directory top-synth
-step early-top signoff_step "$out/early-top.txt" signoff/fce_top.toml \
-  --early build/flow/results/asap7/fce_top/base/1_2_yosys.v --out "$out/early-top"
+# the top over the partitions' views
+step synth-top make --no-print-directory top-synth TOP_CORES=8
+signoff_step early-top signoff/fce_top.toml --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
+  --out "$out/early-top"
 
-echo "failed steps: ${failures[*]:-none}"
+passed=$(grep -l pass "$out"/*.status | wc -l)
+failed=$(grep -l fail "$out"/*.status | wc -l)
+echo "failed steps: $(grep -l fail "$out"/*.status | xargs -r -n1 basename | sed 's/.status//' | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
