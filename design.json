@@ -86,7 +86,9 @@
   "model": "model/fce_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fce_lane",
+    "fce_order"
   ],
   "platform": "asap7",
   "flow": {
