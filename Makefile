@@ -78,3 +78,8 @@ test-ci-flow-check:
 
 # top level
 -include flow/fce_top/top.mk
+
+# Murphi models of the ordering rules, outside CI
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C murphi all
