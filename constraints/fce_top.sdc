@@ -113,11 +113,17 @@ set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_side -max 5000 [get_ports presetn]
 set_input_delay {*}$apb_side -min 0 [get_ports presetn]
-# both resets are asynchronous: each synchronizer retimes the release and the
-# test-mode bypass only switches between shift and capture, so their paths are
-# bounded to one period of their clock instead of being checked for hold
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
+# both resets are asynchronous and each synchronizer retimes the release,
+# which must reach every synchronizer within one period of its clock, so that
+# every level leaves reset on the same edge. The partitions' views model rst_n
+# by the path to their own synchronizer.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
+  -to [get_pins {u_reset_sync.u_stage1/SETN u_reset_sync.u_stage2/RESETN u_lane*/rst_n u_order/rst_n}]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] \
+  -to [get_pins {u_preset_sync.u_stage1/SETN u_preset_sync.u_stage2/RESETN}]
+# through the test-mode bypass the resets reach every flop directly, and they
+# change only between patterns at the 10 ns shift clock
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan, chains 0 to 10 on clk and chain 11 on pclk

@@ -1,0 +1,70 @@
+export DESIGN_NAME = fce_top
+export DESIGN_NICKNAME = fce_top
+export PLATFORM = asap7
+export FCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FCE_COMMON = $(FCE_ROOT)/flow/common
+export FCE_TOP = $(FCE_ROOT)/flow/fce_top
+export FCE_VIEWS ?= $(FCE_ROOT)/build/top_views
+
+export RTL_DIR ?= $(FCE_ROOT)/rtl
+# the partitions are black boxes whose ports come from their views' Liberty
+export VERILOG_FILES = $(RTL_DIR)/fce_pkg.sv \
+                       $(RTL_DIR)/fce_reset_sync.sv \
+                       $(RTL_DIR)/fce_sync.sv \
+                       $(sort $(wildcard $(RTL_DIR)/fce_top*.sv))
+export SDC_FILE = $(FCE_ROOT)/constraints/fce_top.sdc
+export FCE_SDC = $(SDC_FILE)
+
+# partitions
+export SYNTH_BLACKBOXES = fce_lane fce_order
+export ADDITIONAL_LEFS = $(FCE_VIEWS)/fce_lane.lef $(FCE_VIEWS)/fce_order.lef
+export ADDITIONAL_LIBS = $(FCE_VIEWS)/fce_lane_slow.lib $(FCE_VIEWS)/fce_order_slow.lib
+export FCE_VIEW_FILES = $(ADDITIONAL_LEFS) $(foreach corner,slow fast,$(FCE_VIEWS)/fce_lane_$(corner).lib $(FCE_VIEWS)/fce_order_$(corner).lib)
+
+# corners
+# each corner reads the partitions' view of that corner alone
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FCE_VIEWS)/fce_lane_slow.lib $(FCE_VIEWS)/fce_order_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FCE_VIEWS)/fce_lane_fast.lib $(FCE_VIEWS)/fce_order_fast.lib
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# floorplan
+# port buffer strips of 6.48 um under the lanes and over the north row, lanes
+# at least 2 um apart, at least 6 um of channel for the clock trunk and the
+# buses between the rows
+FCE_PLAN = python3 $(FCE_ROOT)/scripts/top_floorplan.py --views $(FCE_VIEWS) \
+  --west 10.8 --east 4.32 --south 6.48 --north 6.48 --min-gap 2.0 --min-channel 6.0
+export DIE_AREA := $(shell $(FCE_PLAN) die)
+export CORE_AREA := $(shell $(FCE_PLAN) core)
+export FCE_PLACEMENT := $(shell $(FCE_PLAN) placement)
+
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5 M3
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+# the partitions are placed by script, and the macro placer only confirms them
+export MACRO_PLACE_HALO = 0 0
+export POST_FLOORPLAN_TCL = $(FCE_TOP)/floorplan.tcl
+export IO_CONSTRAINTS = $(FCE_TOP)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FCE_TOP)/macros.tcl
+export PDN_TCL = $(FCE_TOP)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_TOP)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FCE_TOP)/after_global_place.tcl
+export POST_RESIZE_TCL = $(FCE_COMMON)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FCE_TOP)/report.tcl
+export FCE_SETUP_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,1 @@
+source $::env(FCE_COMMON)/scan_swap.tcl

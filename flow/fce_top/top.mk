@@ -1,0 +1,44 @@
+# top level: abstract views of the placed partitions, then fce_top in the same
+# WORK_HOME, each stage rerun only when its inputs changed
+TOP_CORES ?= 6
+TOP_VIEWS ?= $(CURDIR)/build/top_views
+# the partitions' placed databases, from another work home while the
+# partition flow reruns in the shared one
+TOP_PARTITION_WORK_HOME ?= $(WORK_HOME)
+TOP_STAGE = FCE_VIEWS=$(TOP_VIEWS) $(PYTHON_EXE) scripts/top_stage.py --cores $(TOP_CORES) \
+  --work-home $(WORK_HOME) --partition-work-home $(TOP_PARTITION_WORK_HOME) \
+  --views $(TOP_VIEWS) --dont-use '$(DONT_USE)'
+TOP_RESULTS = $(RESULTS)/fce_top/base
+TOP_REPORTS = $(WORK_HOME)/reports/asap7/fce_top/base
+
+.PHONY: top-views top-synth top-floorplan top-place top-check test-top-check top-early
+.PHONY: top-feed-points top-image
+top-views:
+	$(TOP_STAGE) views
+top-synth: top-views
+	$(TOP_STAGE) flow 1_synth
+top-floorplan: top-views
+	$(TOP_STAGE) flow 2_4_floorplan_pdn
+top-place: top-views
+	$(TOP_STAGE) flow 3_5_place_dp
+
+# floorplan, pin, port buffer, scan and supply targets of the placed top
+top-check:
+	FCE_DB=$(TOP_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/top_check.tcl
+
+# the check must reject each of its planted faults (needs top-place)
+test-top-check:
+	$(PYTHON_EXE) scripts/top_check_test.py $(TOP_RESULTS)/3_place.odb
+
+# constraints and taps on the placed top, as sign-off reads them
+top-early:
+	signoff run signoff/fce_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb --out build/so_early_top
+
+# where the chip's M8 straps, a VDD and VSS pair every 20 um, cross the M7 straps
+top-feed-points:
+	FCE_DB=$(TOP_RESULTS)/3_place.odb FCE_POINTS=$(TOP_REPORTS)/feed_points.toml \
+	  openroad -no_init -no_splash -exit scripts/top_feed_points.tcl
+
+top-image:
+	FCE_DB=$(TOP_RESULTS)/3_place.odb FCE_IMAGE=$(WORK_HOME)/fce_top.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/top_image.tcl

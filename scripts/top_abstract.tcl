@@ -1,0 +1,89 @@
+# abstract views of one placed partition for the top, one corner a session
+# FCE_PARTITION, FCE_DB (placed database), FCE_SDC, FCE_CORNER (slow, typical
+# or fast), FCE_VIEWS (output folder), FCE_LEF (1 to write the LEF as well)
+set partition $::env(FCE_PARTITION)
+set corner $::env(FCE_CORNER)
+set views $::env(FCE_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+read_db $::env(FCE_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne $partition} {
+  utl::error FLW 951 "abstract: $::env(FCE_DB) holds [$block getName], not $partition"
+}
+
+# liberty of this corner alone, the platform's files for it
+# with several corners loaded, the fast view would get the slow clock-to-output
+source $platform/liberty_suppressions.tcl
+set cell_libs {}
+foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+  foreach vt {LVT RVT SLVT} {
+    lappend cell_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_${date}.lib*]
+  }
+}
+foreach lib $cell_libs {
+  read_liberty $lib
+}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch $srams [$master getName]] < 0} {
+    lappend srams [$master getName]
+    read_liberty $platform/lib/NLDM/[$master getName].lib
+  }
+}
+
+# the partition's constraints without a driver on the clock port
+# write_timing_model would count that driver into every arc
+rename set_driving_cell stock_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_property $clock sources]
+  }
+  set ports [lmap port [lindex $args end] {
+    if {$port in $clock_ports} continue
+    set port
+  }]
+  stock_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+read_sdc $::env(FCE_SDC)
+rename set_driving_cell {}
+rename stock_set_driving_cell set_driving_cell
+
+# scan_mode is held low, so that rst_n is modelled by its path to the
+# partition's synchronizer. The test-mode bypass to every flop is bounded at
+# 10 ns inside the partition and would otherwise stand for rst_n at the top.
+set_case_analysis 0 [get_ports scan_mode]
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# the top's tree reaches the clock pin, so no source latency goes into the arcs
+set_clock_latency -source 0 [all_clocks]
+set lib $views/${partition}_${corner}.lib
+write_timing_model -library_name ${partition}_${corner} -cell_name $partition $lib
+
+# without a clock tree the arcs count from an ideal clock, so the view's tree
+# delay must be zero as well. The model gives the delay of the bare clock net,
+# several ns, which the top would subtract from every capture at the partition.
+set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
+if {$tree_buffers == 0} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set zeroed [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
+    $text {\10.0\20.0\3} text]
+  if {$zeroed != 2} {
+    utl::error FLW 954 "abstract: $zeroed clock tree delays zeroed in $lib, expected 2"
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle $text
+  close $handle
+}
+utl::info FLW 953 "abstract: $partition $corner view with [llength $srams] SRAM masters ($srams)"
+
+if {[info exists ::env(FCE_LEF)] && $::env(FCE_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
+}
