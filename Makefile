@@ -23,6 +23,16 @@ lane-gp:
 lane-place:
 	$(STAGE) fce_lane 3_5_place_dp
 
+.PHONY: lane-cts lane-grt lane-route lane-final
+lane-cts:
+	$(STAGE) fce_lane 4_cts
+lane-grt:
+	$(STAGE) fce_lane 5_1_grt
+lane-route:
+	$(STAGE) fce_lane 5_3_fillcell
+lane-final:
+	$(STAGE) fce_lane 6_final
+
 .PHONY: order-synth order-floorplan order-gp order-place
 order-synth:
 	$(STAGE) fce_order 1_synth
@@ -32,6 +42,16 @@ order-gp:
 	$(STAGE) fce_order 3_3_place_gp
 order-place:
 	$(STAGE) fce_order 3_5_place_dp
+
+.PHONY: order-cts order-grt order-route order-final
+order-cts:
+	$(STAGE) fce_order 4_cts
+order-grt:
+	$(STAGE) fce_order 5_1_grt
+order-route:
+	$(STAGE) fce_order 5_3_fillcell
+order-final:
+	$(STAGE) fce_order 6_final
 
 # both partitions, one per 4-thread job: make -j2 place
 .PHONY: place

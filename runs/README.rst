@@ -117,3 +117,15 @@ No run has been routed yet, so no DRC count exists.
      - 32,721 before the tree
      - 45.96% before the tree
      - 2026-12-20
+   * - 006
+     - fce_lane
+     - global route
+     - -113.1
+     - -609
+     - -3.8
+     - 0
+     - not routed
+     - 110.16 x 122.85
+     - 34,785
+     - 48.06%
+     - 2026-12-20

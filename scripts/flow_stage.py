@@ -37,6 +37,16 @@ STEPS = [
      "place", ["POST_RESIZE_TCL"], [], ["FCE_SETUP_MARGIN"]),
     ("3_5_place_dp", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb",
      "place", ["POST_DETAIL_PLACE_TCL"], [], []),
+    ("4_cts", ["do-4_1_cts", "do-4_cts"], "4_cts.odb",
+     "cts", ["PRE_CTS_TCL", "POST_CTS_TCL"], ["stage_report.tcl"], []),
+    ("5_1_grt", ["do-5_1_grt"], "5_1_grt.odb",
+     "grt", ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"], ["stage_report.tcl"], []),
+    ("5_2_route", ["do-5_2_route"], "5_2_route.odb",
+     "route", ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"], [], []),
+    ("5_3_fillcell", ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb",
+     "route", ["PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"], [], []),
+    ("6_final", ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"],
+     "6_final.odb", "final", ["POST_FINAL_REPORT_TCL"], ["stage_report.tcl"], []),
 ]
 
 # settings that do not change a step's result

@@ -38,4 +38,15 @@ export POST_DETAIL_PLACE_TCL = $(FCE_COMMON)/report_place.tcl
 # the same hold margin as the placement repair
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FCE_COMMON)/post_cts.tcl
+# a BUFx12 tree; two levels of sink clusters of up to 30 sinks within 60 um
+# gave the lane's free registers and its 24 gated branches one depth, with a
+# spread of 31 ps at SS against 47 ps for the builder's own clustering
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -sink_clustering_levels 2
+export PRE_CTS_TCL = $(FCE_COMMON)/cts_before.tcl
+export POST_CTS_TCL = $(FCE_COMMON)/cts_after.tcl
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FCE_COMMON)/route_global_after.tcl
+export POST_FINAL_REPORT_TCL = $(FCE_COMMON)/route_final_report.tcl
