@@ -90,7 +90,7 @@ Results
      - from 148 ps
      - 141 to 253 ps
      -
-   * - Clock-pin slew, worst corner
+   * - Register and gate clock-pin slew at SS
      -
      - 51.5 ps
      - 71.7 ps
@@ -158,14 +158,29 @@ Hold repair inserted 2,894 buffers after the tree.
 Before the repair, 1,726 of the 2,026 failing endpoints were scan-shift paths (``SI``) between neighbouring registers on branches up to 30 ps apart, and about 400 were the port inputs, which sign-off times from the mean with a minimum delay of 0.
 A chain order that follows the tree's leaves after the tree would remove most of the shift buffers.
 
+.. image:: 006-lane.png
+   :alt: fce_lane after global routing
+
 Detailed routing
 ----------------
 
 Detailed routing started from the global-route database at six threads.
-Its first pass ended with about 9,000 violations after 15 minutes, and it had not finished when this record was written.
+Its first pass took 23 minutes and left 15,783 violations, most of them end-of-line keep-out and spacing on M2 (4,824 and 374) and on M3 beside the cells' pins.
+
+Clock-pin slew at typical
+-------------------------
+
+The flow loads SS and FF only, so slew at typical was read in a separate session with the TT libraries on the global-route database, with the tree's wires estimated on M5.
+Every register and gate clock pin stays below 43 ps, under sign-off's 60 ps.
+The SRAM clock pins do not: ``u_sector_hi`` reads 107 ps and ``u_sector_lo`` 76 ps.
+Each SRAM buffer stands beside its driver and drives the 41 to 59 um wire to the pin, whose 25 fF load makes the wire's RC the larger part of the slew.
+The buffer belongs beside the SRAM's clock pin instead, where it drives only the pin and leaves the wire to the tree's driver.
+The flow now places it there.
+On a copy of the tree taken before timing repair, that gave 19.5 ps at both SRAM clock pins at typical, clocked the SRAMs 33 and 39 ps ahead of the mean, and moved the port registers to -12.8 to +22.8 ps at SS and -7.6 to +22.7 ps at FF, since the tree's branch now carries the wire.
+The run itself was made before this change, with the flow of commit 5600c66.
 
 Not checked
 -----------
 
-Clock-pin slew at typical, the sign-off limit of 60 ps, was not measured in the flow, which loads SS and FF only.
+The typical slew figures rest on estimated wires, not on extraction.
 The order partition had no clock tree run.

@@ -7,11 +7,11 @@ read_sdc $::env(FCE_SDC)
 estimate_parasitics -placement
 
 # sram clocks
-# each SRAM gets a clock buffer of its own, placed at a driver of the free
-# register tree that arrives 55 to 110 ps ahead of the mean, nearest its clock
-# pin: the SRAM is then clocked about 40 ps early, so its write and address
-# pins need fewer hold buffers, and the tree sees one buffer input where an
-# SRAM pin and its wire would slow a whole branch
+# each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# driver of the free register tree nearest the pin among those that arrive 55
+# to 110 ps ahead of the mean: the SRAM is then clocked about 40 ps early, so
+# its write and address pins need fewer hold buffers, and the tree's branch
+# sees a buffer input and a wire instead of the pin's 25 fF
 proc fce_free_clock_net {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   lassign $best net location arrival
   set name fce_sram_clkbuf_$count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  $buffer setLocation {*}$location
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   set buffer_net [odb::dbNet_create $block ${name}_net]
   $buffer_net setSigType CLOCK
