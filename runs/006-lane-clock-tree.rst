@@ -165,7 +165,21 @@ Detailed routing
 ----------------
 
 Detailed routing started from the global-route database at six threads.
-Its first pass took 23 minutes and left 15,783 violations, most of them end-of-line keep-out and spacing on M2 (4,824 and 374) and on M3 beside the cells' pins.
+Its first pass took 23 minutes and left 15,783 violations, most of them on M2 and M3 beside the cells' pins:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    893      0    273      0     77      0      8
+   Metal Spacing      244    374      0    934      0    104      0     86
+   Recheck              7   2322      0   1519      0    360      0     48
+   Short                0   1421     69    515      9     92     17     78
+   eolKeepOut           0   4824      0    869      0    356      0     33
+
+The second pass had brought the count to 11,831 at 30% after another 9 minutes, at about 40 minutes a pass.
+The run was stopped there, unfinished, to leave the cores to the order partition's clock tree.
+The lane has therefore no routed database, no DRC count, no antenna check and no fill yet.
+The 3,437 hold buffers crowd the rows next to the AXI4 pins, which may explain much of the M2 count, but where the violations lie was not examined.
 
 Clock-pin slew at typical
 -------------------------
@@ -178,6 +192,14 @@ The buffer belongs beside the SRAM's clock pin instead, where it drives only the
 The flow now places it there.
 On a copy of the tree taken before timing repair, that gave 19.5 ps at both SRAM clock pins at typical, clocked the SRAMs 33 and 39 ps ahead of the mean, and moved the port registers to -12.8 to +22.8 ps at SS and -7.6 to +22.7 ps at FF, since the tree's branch now carries the wire.
 The run itself was made before this change, with the flow of commit 5600c66.
+
+Open points
+-----------
+
+- ``constraints/fce_lane.sdc``: the bound on the reset release has to allow for the tree's latency.
+- RTL: ``axi_wready`` into ``u_head_gate``'s enable and the ``axi_rid`` decode ahead of ``beat_hot`` need registers next to the pins.
+- Scan chains reordered after the tree by clock leaf, so that shift paths stay on one branch and need no hold buffers.
+- Detailed routing of the lane to zero violations, then antenna check and fill; ASAP7's technology LEF has no antenna rules, so that check can only pass.
 
 Not checked
 -----------

@@ -119,7 +119,7 @@ No run has been routed yet, so no DRC count exists.
      - 2026-12-20
    * - 006
      - fce_lane
-     - global route
+     - global route, detailed route stopped
      - -113.1
      - -609
      - -3.8
