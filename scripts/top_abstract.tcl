@@ -65,24 +65,57 @@ set_clock_latency -source 0 [all_clocks]
 set lib $views/${partition}_${corner}.lib
 write_timing_model -library_name ${partition}_${corner} -cell_name $partition $lib
 
+set handle [open $lib]
+set text [read $handle]
+close $handle
+
 # without a clock tree the arcs count from an ideal clock, so the view's tree
 # delay must be zero as well. The model gives the delay of the bare clock net,
 # several ns, which the top would subtract from every capture at the partition.
 set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
 if {$tree_buffers == 0} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
   set zeroed [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
     $text {\10.0\20.0\3} text]
   if {$zeroed != 2} {
     utl::error FLW 954 "abstract: $zeroed clock tree delays zeroed in $lib, expected 2"
   }
-  set handle [open $lib w]
-  puts -nonewline $handle $text
-  close $handle
 }
-utl::info FLW 953 "abstract: $partition $corner view with [llength $srams] SRAM masters ($srams)"
+
+# outputs tied inside the partition, such as the low address bits, have no arc
+# in the model and would leave their loads at the top unconstrained, so they
+# get the tie's function and the top sees them as constants
+set tied 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set value ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [string match TIELO* $master]} {
+      set value 0
+    } elseif {[$iterm isOutputSignal] && [string match TIEHI* $master]} {
+      set value 1
+    }
+  }
+  if {$value eq ""} {
+    continue
+  }
+  set start [string first "pin(\"[$bterm getName]\") \{" $text]
+  set direction [string first "direction : output;" $text $start]
+  if {$start < 0 || $direction < 0} {
+    utl::error FLW 955 "abstract: no output pin [$bterm getName] in $lib"
+  }
+  set end [expr {$direction + [string length "direction : output;"]}]
+  set text [string replace $text $end $end "\n      function : \"$value\";\n"]
+  incr tied
+}
+
+set handle [open $lib w]
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 953 "abstract: $partition $corner view with [llength $srams] SRAM masters ($srams),\
+  $tied tied outputs"
 
 if {[info exists ::env(FCE_LEF)] && $::env(FCE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef

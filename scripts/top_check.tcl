@@ -72,10 +72,23 @@ set channel [expr {[$order yMin] - $lane_top}]
 verdict [expr {$channel > 0 && $channel <= $max_gap && [$order xMin] > [$die xMin] + $max_gap}] north_row \
   "u_order [um $channel] um above the lanes, west edge at [um [$order xMin]] um"
 
+# partition outputs that the views give as constants drive their die pins
+# straight, since a port buffer has nothing to carry there
+set views [expr {[info exists ::env(FCE_VIEWS)] ? $::env(FCE_VIEWS) : "build/top_views"}]
+set tied {}
+foreach partition {fce_lane fce_order} {
+  set handle [open $views/${partition}_slow.lib]
+  foreach {- pin} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*function : "[01]";} [read $handle]] {
+    dict set tied "$partition/$pin" 1
+  }
+  close $handle
+}
+
 # axi die pins straight below or above their partition pins, through one port buffer
 set misaligned {}
 set far_buffers {}
 set count 0
+set direct 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(lane([0-3])|meta)_axi_(.*)$} $name -> prefix lane pin_name]} {
@@ -85,12 +98,19 @@ foreach bterm [$block getBTerms] {
   set partition [expr {$prefix eq "meta" ? "u_order" : "u_lane$lane"}]
   set net [$bterm getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  set master [[[$block findInst $partition] getMaster] getName]
+  set buffer NULL
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] getInst] eq [$block findInst $partition]
+      && [dict exists $tied $master/axi_$pin_name]} {
+    set inner $net
+    incr direct
+  } elseif {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $iterms 0] getInst]
+    set inner [buffer_other_net $buffer $net]
+  } else {
     lappend misaligned "$name (no single port buffer)"
     continue
   }
-  set buffer [[lindex $iterms 0] getInst]
-  set inner [buffer_other_net $buffer $net]
   set target NULL
   if {$inner ne "NULL"} {
     foreach iterm [$inner getITerms] {
@@ -113,6 +133,9 @@ foreach bterm [$block getBTerms] {
     lappend misaligned $name
   }
   # the buffer stands in the strip between the die edge and the partition
+  if {$buffer eq "NULL"} {
+    continue
+  }
   set location [$buffer getBBox]
   if {($prefix eq "meta" && [$location yMin] < [$order yMax])
       || ($prefix ne "meta" && [$location yMax] > $lane_bottom)} {
@@ -120,7 +143,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {$count == 3420 && [llength $misaligned] == 0}] axi_pins \
-  "$count axi pins, [llength $misaligned] off their partition pin [lrange $misaligned 0 4]"
+  "$count axi pins, $direct of them tied in the partition, [llength $misaligned] off their partition pin\
+  [lrange $misaligned 0 4]"
 verdict [expr {[llength $far_buffers] == 0}] axi_buffers \
   "[llength $far_buffers] axi port buffers outside their strip [lrange $far_buffers 0 4]"
 

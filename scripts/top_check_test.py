@@ -24,6 +24,16 @@ set moved [list [expr {[$box xMin] + 144}] [$box yMin] [expr {[$box xMax] + 144}
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer {*}$moved
 """),
+    ("buffer_bypassed", "axi_pins", """
+set port [$block findBTerm {lane1_axi_awaddr[20]}]
+set outer [$port getNet]
+set buffer [[lindex [$outer getITerms] 0] getInst]
+set inner [[$buffer findITerm A] getNet]
+odb::dbInst_destroy $buffer
+$port disconnect
+odb::dbNet_destroy $outer
+$port connect $inner
+"""),
     ("buffer_in_channel", "axi_buffers", """
 set net [[$block findBTerm {lane1_axi_rdata[0]}] getNet]
 set buffer [[lindex [$net getITerms] 0] getInst]
