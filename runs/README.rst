@@ -129,3 +129,15 @@ No run has been routed yet, so no DRC count exists.
      - 34,785
      - 48.06%
      - 2026-12-20
+   * - 007
+     - fce_top
+     - detailed placement
+     - -20.0
+     - -20.0
+     - +9.7
+     - 0.099
+     - not routed
+     - 481.68 x 215.73
+     - 14,462 own
+     - 6.93% outside the partitions
+     - 2026-12-20
