@@ -48,7 +48,38 @@ Each lane owns ``TABLE_DEPTH/4`` entries and as many buffer slots.
 The plan's estimates were 20,000 cells per lane, 21,000 in the order partition and about 14,000 at the top with its port buffers, 111,000 in all at 64 entries.
 The first synthesis gave about 33,000 cells for each partition, so every accepted depth lands well above 111,000 and the smallest comes nearest.
 ``TABLE_DEPTH`` is therefore 32.
-The measured figures of each level are in the run records and the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized at 32 entries
+     - Placed at 32 entries
+     - Run
+   * - ``fce_lane``, each of four
+     - 20,000
+     - 31,331
+     - 31,298
+     - 004
+   * - ``fce_order``
+     - 21,000
+     - 30,429
+     - 30,236
+     - 004
+   * - ``fce_top``, own logic and port buffers
+     - 14,000
+     - 10,797
+     - 14,462
+     - 007
+   * - all levels
+     - 111,000
+     -
+     - 169,890
+     -
+
+Storage dominates both partitions.
+A held bit costs a flip-flop and, where no clock gate serves its group, a hold multiplexer, and the lane keeps two 1,536-bit tile registers and the order partition the codes and addresses of its read-ahead lines.
 
 Throughput
 ----------
