@@ -157,6 +157,7 @@ Not checked
 
 Nothing was routed, and there is no clock tree at the top or in the views.
 The views carry ideal clocks inside the partitions, so the top's clock tree must wait for views from partitions with their trees.
-Global placement estimated 10% of its routing tiles over capacity, and where they lie was not examined.
+Global placement estimated 10% of its routing tiles over capacity.
+A global route of the placed database in a separate session, with the platform's layer adjustment of 0.25 and no timing, ended with no overflow after three extra iterations, at 6.1% of the routing resources and 227,761 um of wire.
 The partitions' arcs take the top's 5% derate on top of their own.
 The placed partitions came from the shared work home, and the lane's RTL there was read from a working tree, as run 004 states.
