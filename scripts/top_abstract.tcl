@@ -40,10 +40,12 @@ rename set_driving_cell stock_set_driving_cell
 proc set_driving_cell {args} {
   set clock_ports {}
   foreach clock [all_clocks] {
-    lappend clock_ports {*}[get_property $clock sources]
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
   set ports [lmap port [lindex $args end] {
-    if {$port in $clock_ports} continue
+    if {[get_full_name $port] in $clock_ports} continue
     set port
   }]
   stock_set_driving_cell {*}[lrange $args 0 end-1] $ports

@@ -21,6 +21,8 @@ LANES = 4
 
 
 def lef_size(path, macro):
+    if not os.path.isfile(path):
+        sys.exit(f"top_floorplan: no view {path}, run make top-views first")
     with open(path) as handle:
         text = handle.read()
     match = re.search(rf"^MACRO {macro}\b.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M)
