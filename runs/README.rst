@@ -141,3 +141,15 @@ No run has been routed yet, so no DRC count exists.
      - 14,462 own
      - 6.93% outside the partitions
      - 2026-12-20
+   * - 007
+     - fce_order
+     - clock tree
+     - -14.3
+     - -30.8
+     - +10.0
+     - not routed
+     - not routed
+     - 153.63 x 71.01
+     - 31,539
+     - not measured
+     - 2026-12-20
