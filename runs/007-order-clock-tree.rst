@@ -29,6 +29,8 @@ Both SRAMs were hung on buffers fed from drivers 71 and 73 ps ahead of the mean.
      - 1,091 (1,463)
    * - Cells
      - 31,539
+   * - Utilization
+     - 56.32%
    * - Step time
      - 5.2 min
 
@@ -39,7 +41,8 @@ Both SRAMs were hung on buffers fed from drivers 71 and 73 ps ahead of the mean.
    hold   u_slots.index_of[31][6]$_DFFE_PP_/SI  +10.0
 
 The reset release fails for the reason given in run 006: the bound counts the input delay from the register at the mean, so the tree's 232 ps fall on the launch side only.
-The ``request_meta`` endpoints are the worst register paths, 4.8 ps short after the repair's 10 ps margin was spent.
+The ``request_meta`` endpoints are the worst register paths, 4.8 ps short after the repair.
+Utilization after the tree is 56.32%, just above the routed target of 56% given in run 004.
 
 Not checked
 -----------

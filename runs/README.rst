@@ -151,5 +151,5 @@ No run has been routed yet, so no DRC count exists.
      - not routed
      - 153.63 x 71.01
      - 31,539
-     - not measured
+     - 56.32%
      - 2026-12-20
