@@ -141,7 +141,7 @@ No run has been routed yet, so no DRC count exists.
      - 14,462 own
      - 6.93% outside the partitions
      - 2026-12-20
-   * - 007
+   * - 008
      - fce_order
      - clock tree
      - -14.3

@@ -1,4 +1,4 @@
-007: order partition clock tree
+008: order partition clock tree
 ===============================
 
 This run took the order partition through the clock tree with the flow of commit 1212b64, which places each SRAM clock buffer beside the SRAM's clock pin.
