@@ -16,6 +16,7 @@ The design is not signed off.
 The RTL, the testbench, the Murphi models, the constraints and the flow through detailed placement exist for every level, and the partitions meet the trial timing gate.
 No level has been routed to completion, so there is no GDS, full `signoff` run or 1.06 GHz ECO, and the RTL is not frozen.
 A first clock tree of the lane (run 006) reached global routing with no overflow, a register latency spread of 32 ps and 2,894 hold buffers after the tree, and its detailed routing was stopped unfinished at 11,831 violations.
+The order partition's first tree (run 008) left -14.3 ps at SS, almost all of it on the bound of the `rst_n` path, whose set_max_delay counts the tree latency on the launch side only.
 The top's worst placed path is a scan output that crosses the die from lane 3 (run 007), which the partition's scan pin placement should shorten.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 31,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest (see `signoff/pending`).
 
