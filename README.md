@@ -62,4 +62,5 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make check-floorplan` | The floorplan and scan targets on the placed partitions |
 
 Build output goes to `build/`, which may be a link to a cache folder.
+`make ci` took 37 minutes in a clean clone with an empty HOME (14 steps passed, commit ce0759b), of which about 13 went to a second synthesis of the lane, because the placement step after the CI gate does not reuse the gate's stages.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
