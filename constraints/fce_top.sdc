@@ -116,10 +116,12 @@ set_input_delay {*}$apb_side -min 0 [get_ports presetn]
 # both resets are asynchronous and each synchronizer retimes the release,
 # which must reach every synchronizer within one period of its clock, so that
 # every level leaves reset on the same edge. The partitions' views model rst_n
-# by the path to their own synchronizer.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
+# by the path to their own synchronizer. The bounds keep the clock latency on
+# both sides, because the input delays already count from a register at the
+# mean arrival.
+set_max_delay $clk_period -from [get_ports rst_n] \
   -to [get_pins {u_reset_sync.u_stage1/SETN u_reset_sync.u_stage2/RESETN u_lane*/rst_n u_order/rst_n}]
-set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] \
+set_max_delay $pclk_period -from [get_ports presetn] \
   -to [get_pins {u_preset_sync.u_stage1/SETN u_preset_sync.u_stage2/RESETN}]
 # through the test-mode bypass the resets reach every flop directly, and they
 # change only between patterns at the 10 ns shift clock

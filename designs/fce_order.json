@@ -29,7 +29,7 @@
     "files": [
       "rtl/fce_lane.sv",
       "rtl/fce_lane_add.sv",
-      "rtl/fce_lane_clock_gate.sv",
+      "rtl/fce_clock_gate.sv",
       "rtl/fce_lane_extract.sv",
       "rtl/fce_lane_shift.sv",
       "rtl/fce_lane_slice.sv",
@@ -37,7 +37,6 @@
       "rtl/fce_lane_unpack.sv",
       "rtl/fce_sram_256x128.sv",
       "rtl/fce_top.sv",
-      "rtl/fce_top_clock_gate.sv",
       "rtl/fce_top_handshake.sv",
       "rtl/fce_top_registers.sv",
       "rtl/fce_top_sequencer.sv",

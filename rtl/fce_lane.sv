@@ -117,7 +117,6 @@ module fce_lane
 
   always_ff @(posedge clk) begin
     beat_id <= axi_rid;
-    beat_hot <= SLOTS'(1) << axi_rid;
     beat_data <= axi_rdata;
     beat_error <= axi_rresp != RESP_OKAY;
     beat_last <= axi_rlast;
@@ -146,7 +145,7 @@ module fce_lane
     logic [63:8] entry_addr;
     logic [3:0] entry_code;
 
-    fce_lane_clock_gate u_gate (
+    fce_clock_gate u_gate (
       .clk(clk),
       .enable(alloc_valid & alloc_hot[i]),
       .scan_en(scan_en),
@@ -187,13 +186,11 @@ module fce_lane
     end
   end
 
+  assign beat_hot = SLOTS'(1) << beat_id;
+
   logic [SECTOR_BITS-1:0] beat_sector;
 
-  always_comb begin
-    beat_sector = '0;
-    for (int i = 0; i < SLOTS; i++)
-      beat_sector = beat_sector | ({SECTOR_BITS{beat_hot[i]}} & beat_count[i]);
-  end
+  assign beat_sector = beat_count[beat_id];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -321,14 +318,14 @@ module fce_lane
   logic ar_clk;
   logic aw_clk;
 
-  fce_lane_clock_gate u_ar_gate (
+  fce_clock_gate u_ar_gate (
     .clk(clk),
     .enable(ar_take),
     .scan_en(scan_en),
     .gated_clk(ar_clk)
   );
 
-  fce_lane_clock_gate u_aw_gate (
+  fce_clock_gate u_aw_gate (
     .clk(clk),
     .enable(aw_take),
     .scan_en(scan_en),

@@ -144,7 +144,7 @@ module fce_lane_extract
 
   logic staging_clk;
 
-  fce_lane_clock_gate u_staging_gate (
+  fce_clock_gate u_staging_gate (
     .clk(clk),
     .enable(capture_valid & capture_staging),
     .scan_en(scan_en),
@@ -177,7 +177,7 @@ module fce_lane_extract
       end
     end
 
-    fce_lane_clock_gate u_gate (
+    fce_clock_gate u_gate (
       .clk(clk),
       .enable(moved | captured),
       .scan_en(scan_en),
@@ -258,14 +258,14 @@ module fce_lane_extract
     logic [3:0][6:0] sum;
     logic [3:2][11:0] start;
 
-    fce_lane_clock_gate u_width_gate (
+    fce_clock_gate u_width_gate (
       .clk(clk),
       .enable(header_valid & header_slot == 1'(h)),
       .scan_en(scan_en),
       .gated_clk(width_clk)
     );
 
-    fce_lane_clock_gate u_start_gate (
+    fce_clock_gate u_start_gate (
       .clk(clk),
       .enable(header_step & header_step_slot == 1'(h)),
       .scan_en(scan_en),
@@ -289,7 +289,7 @@ module fce_lane_extract
   // every stage register below moves only when the pipeline advances
   logic advance_clk;
 
-  fce_lane_clock_gate u_advance_gate (
+  fce_clock_gate u_advance_gate (
     .clk(clk),
     .enable(advance),
     .scan_en(scan_en),
@@ -761,7 +761,6 @@ module fce_lane_extract
   // write data register with one skid entry
   logic push;
   logic head_load;
-  logic head_clk;
   logic skid_clk;
   logic [255:0] skid_data;
   logic skid_last;
@@ -781,23 +780,20 @@ module fce_lane_extract
     end
   end
 
-  fce_lane_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  fce_lane_clock_gate u_skid_gate (
+  fce_clock_gate u_skid_gate (
     .clk(clk),
     .enable(push),
     .scan_en(scan_en),
     .gated_clk(skid_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    axi_wdata <= skid_valid ? skid_data : beat;
-    axi_wlast <= skid_valid ? skid_last : s5_last;
+  // axi_wready arrives late in the cycle, so it selects the load on the free
+  // clock and never reaches a clock-gate enable
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      axi_wdata <= skid_valid ? skid_data : beat;
+      axi_wlast <= skid_valid ? skid_last : s5_last;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

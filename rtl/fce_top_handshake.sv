@@ -103,7 +103,7 @@ module fce_top_handshake (
   // configuration copy, stable while req is high
   logic copy_clk;
 
-  fce_top_clock_gate u_copy_gate (
+  fce_clock_gate u_copy_gate (
     .clk(clk),
     .enable(start),
     .scan_en(scan_en),

@@ -203,7 +203,7 @@ module fce_top_registers #(
 
   logic read_clk;
 
-  fce_top_clock_gate u_read_gate (
+  fce_clock_gate u_read_gate (
     .clk(pclk),
     .enable(setup),
     .scan_en(scan_en),
@@ -241,7 +241,7 @@ module fce_top_registers #(
   logic [WRITABLE-1:0] word_clk;
 
   for (genvar index = 0; index < WRITABLE; index++) begin : word_gate
-    fce_top_clock_gate u_gate (
+    fce_clock_gate u_gate (
       .clk(pclk),
       .enable(rst | write & (apb_word == WRITABLE_WORD[index])),
       .scan_en(scan_en),
@@ -392,7 +392,7 @@ module fce_top_registers #(
   // first error address, qualified by the rising flag
   logic address_clk;
 
-  fce_top_clock_gate u_address_gate (
+  fce_clock_gate u_address_gate (
     .clk(pclk),
     .enable(rst | (error_rise != '0) & (errors_kept == '0)),
     .scan_en(scan_en),
@@ -419,7 +419,7 @@ module fce_top_registers #(
 
   logic progress_clk;
 
-  fce_top_clock_gate u_progress_gate (
+  fce_clock_gate u_progress_gate (
     .clk(pclk),
     .enable(rst | active_sync),
     .scan_en(scan_en),

@@ -117,28 +117,28 @@ module fce_top_sequencer
   logic meta_clk;
   logic row_clk;
 
-  fce_top_clock_gate u_geometry_gate (
+  fce_clock_gate u_geometry_gate (
     .clk(clk),
     .enable(start),
     .scan_en(scan_en),
     .gated_clk(geometry_clk)
   );
 
-  fce_top_clock_gate u_line_gate (
+  fce_clock_gate u_line_gate (
     .clk(clk),
     .enable(start | load | stepping),
     .scan_en(scan_en),
     .gated_clk(line_clk)
   );
 
-  fce_top_clock_gate u_meta_gate (
+  fce_clock_gate u_meta_gate (
     .clk(clk),
     .enable(start | stepping),
     .scan_en(scan_en),
     .gated_clk(meta_clk)
   );
 
-  fce_top_clock_gate u_row_gate (
+  fce_clock_gate u_row_gate (
     .clk(clk),
     .enable(start | stepping & ~more_in_row),
     .scan_en(scan_en),

@@ -78,7 +78,7 @@ module fce_top_status
 
   logic address_clk;
 
-  fce_top_clock_gate u_address_gate (
+  fce_clock_gate u_address_gate (
     .clk(clk),
     .enable((error_flags == '0) & (events != '0)),
     .scan_en(scan_en),

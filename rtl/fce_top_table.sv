@@ -85,7 +85,7 @@ module fce_top_table
     logic entry_clk;
     logic [63:8] address;
 
-    fce_top_clock_gate u_gate (
+    fce_clock_gate u_gate (
       .clk(clk),
       .enable(write[entry]),
       .scan_en(scan_en),

@@ -6,6 +6,7 @@ export FCE_BLOCK = $(FCE_ROOT)/flow/fce_lane
 export RTL_DIR ?= $(FCE_ROOT)/rtl
 export VERILOG_FILES = $(RTL_DIR)/fce_pkg.sv \
                        $(RTL_DIR)/fce_reset_sync.sv \
+                       $(RTL_DIR)/fce_clock_gate.sv \
                        $(sort $(wildcard $(RTL_DIR)/fce_lane*.sv)) \
                        $(RTL_DIR)/fce_sram_256x128.sv
 export SDC_FILE = $(FCE_ROOT)/constraints/fce_lane.sdc

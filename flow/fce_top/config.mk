@@ -11,6 +11,7 @@ export RTL_DIR ?= $(FCE_ROOT)/rtl
 export VERILOG_FILES = $(RTL_DIR)/fce_pkg.sv \
                        $(RTL_DIR)/fce_reset_sync.sv \
                        $(RTL_DIR)/fce_sync.sv \
+                       $(RTL_DIR)/fce_clock_gate.sv \
                        $(sort $(wildcard $(RTL_DIR)/fce_top*.sv))
 export SDC_FILE = $(FCE_ROOT)/constraints/fce_top.sdc
 export FCE_SDC = $(SDC_FILE)

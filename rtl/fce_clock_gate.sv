@@ -1,4 +1,4 @@
-module fce_lane_clock_gate (
+module fce_clock_gate (
   input  logic clk,
   input  logic enable,
   input  logic scan_en,
