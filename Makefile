@@ -98,6 +98,9 @@ test-ci-flow-check:
 
 # top level
 -include flow/fce_top/top.mk
+# checks of the project beside sign-off: scan shift, four-state simulation,
+# measurements
+include $(sort $(wildcard mk/*.mk))
 
 # Murphi models of the ordering rules, outside CI
 .PHONY: model
