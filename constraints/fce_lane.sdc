@@ -79,14 +79,14 @@ set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # reset
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# the delay counts from the clock's edge, not from a register at the mean, so
+# that the release bound below, which ignores clock latency, sees no tree
+set_input_delay -clock clk -max $budget [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n is asynchronous and fce_reset_sync retimes its release; the release
 # must reach the synchronizer within one period of the die pin, so that every
-# level leaves reset on the same edge. The bound keeps the clock latency on
-# both sides, because the input delay already counts from a register at the
-# mean arrival.
-set_max_delay $clk_period -from [get_ports rst_n] \
+# level leaves reset on the same edge
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
   -to [get_pins {u_reset_sync.u_stage1/SETN u_reset_sync.u_stage2/RESETN}]
 # through the test-mode bypass rst_n resets every flop directly, and it changes
 # only between patterns at the 10 ns shift clock

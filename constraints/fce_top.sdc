@@ -109,19 +109,19 @@ set_output_delay {*}$apb_side -min 0 $outputs
 
 # resets
 set budget [fce_budget 0.5]
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$apb_side -max 5000 [get_ports presetn]
-set_input_delay {*}$apb_side -min 0 [get_ports presetn]
+# the delays count from the clocks' edges, not from registers at the mean, so
+# that the release bounds below, which ignore clock latency, see no tree
+set_input_delay -clock clk -max $budget [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 5000 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 # both resets are asynchronous and each synchronizer retimes the release,
 # which must reach every synchronizer within one period of its clock, so that
 # every level leaves reset on the same edge. The partitions' views model rst_n
-# by the path to their own synchronizer. The bounds keep the clock latency on
-# both sides, because the input delays already count from a register at the
-# mean arrival.
-set_max_delay $clk_period -from [get_ports rst_n] \
+# by the path to their own synchronizer.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
   -to [get_pins {u_reset_sync.u_stage1/SETN u_reset_sync.u_stage2/RESETN u_lane*/rst_n u_order/rst_n}]
-set_max_delay $pclk_period -from [get_ports presetn] \
+set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn] \
   -to [get_pins {u_preset_sync.u_stage1/SETN u_preset_sync.u_stage2/RESETN}]
 # through the test-mode bypass the resets reach every flop directly, and they
 # change only between patterns at the 10 ns shift clock
