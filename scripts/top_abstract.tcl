@@ -1,6 +1,7 @@
-# abstract views of one placed partition for the top, one corner a session
-# FCE_PARTITION, FCE_DB (placed database), FCE_SDC, FCE_CORNER (slow, typical
-# or fast), FCE_VIEWS (output folder), FCE_LEF (1 to write the LEF as well)
+# abstract views of one partition for the top, one corner a session
+# FCE_PARTITION, FCE_DB (placed or routed database), FCE_SDC, FCE_CORNER (slow,
+# typical or fast), FCE_VIEWS (output folder), FCE_LEF (1 to write the LEF as
+# well), FCE_SPEF (the routed database's parasitics, with its clock tree)
 set partition $::env(FCE_PARTITION)
 set corner $::env(FCE_CORNER)
 set views $::env(FCE_VIEWS)
@@ -50,6 +51,10 @@ proc set_driving_cell {args} {
   }]
   stock_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+set routed [expr {[info exists ::env(FCE_SPEF)] && $::env(FCE_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FCE_SDC)
 rename set_driving_cell {}
 rename stock_set_driving_cell set_driving_cell
@@ -59,8 +64,12 @@ rename stock_set_driving_cell set_driving_cell
 # 10 ns inside the partition and would otherwise stand for rst_n at the top.
 set_case_analysis 0 [get_ports scan_mode]
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(FCE_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # the top's tree reaches the clock pin, so no source latency goes into the arcs
 set_clock_latency -source 0 [all_clocks]

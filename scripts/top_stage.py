@@ -42,14 +42,16 @@ def views(args):
     script = os.path.join(ROOT, "scripts", "top_abstract.tcl")
     tool = subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip()
     for partition in ("fce_lane", "fce_order"):
-        database = os.path.join(args.partition_work_home, "results", "asap7", partition, "base",
-                                "3_place.odb")
+        results = os.path.join(args.partition_work_home, "results", "asap7", partition, "base")
+        database = os.path.join(results, "3_place.odb" if args.source == "place" else "6_final.odb")
+        parasitics = os.path.join(results, "6_final.spef") if args.source == "final" else ""
         sdc = os.path.join(ROOT, "constraints", f"{partition}.sdc")
-        if not os.path.isfile(database):
-            sys.exit(f"top_stage: no placed database {database}")
+        for path in (database, parasitics):
+            if path and not os.path.isfile(path):
+                sys.exit(f"top_stage: no {args.source} view source {path}")
         outputs = [os.path.join(args.views, f"{partition}.lef")] + \
             [os.path.join(args.views, f"{partition}_{corner}.lib") for corner in CORNERS]
-        current = digest_files([database, sdc, script], tool)
+        current = digest_files([path for path in (database, parasitics, sdc, script) if path], tool)
         stamp = os.path.join(stamps, partition)
         if os.path.isfile(stamp) and open(stamp).read().strip() == current \
                 and all(os.path.isfile(path) for path in outputs):
@@ -63,7 +65,7 @@ def views(args):
         sessions = []
         for corner in CORNERS:
             environment = dict(os.environ, FCE_PARTITION=partition, FCE_DB=database, FCE_SDC=sdc,
-                               FCE_CORNER=corner, FCE_VIEWS=args.views,
+                               FCE_CORNER=corner, FCE_VIEWS=args.views, FCE_SPEF=parasitics,
                                FCE_LEF="1" if corner == "slow" else "0")
             log = os.path.join(args.views, f"{partition}_{corner}.log")
             handle = open(log, "w")
@@ -106,6 +108,8 @@ def main():
     parser.add_argument("--partition-work-home", help="where the placed partitions are")
     parser.add_argument("--views", default=os.path.join(ROOT, "build", "top_views"))
     parser.add_argument("--dont-use", default="")
+    parser.add_argument("--source", choices=["place", "final"], default="place",
+                        help="the partitions' placed or routed databases")
     args = parser.parse_args()
     if args.partition_work_home is None:
         args.partition_work_home = args.work_home

@@ -69,3 +69,17 @@ export POST_RESIZE_TCL = $(FCE_COMMON)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FCE_TOP)/report.tcl
 export FCE_SETUP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# the partitions' clock pins are macro sinks whose views carry their own tree's
+# insertion delay, which the builder balances against the top's registers
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -sink_clustering_levels 2
+export PRE_CTS_TCL = $(FCE_TOP)/cts_before.tcl
+export POST_CTS_TCL = $(FCE_TOP)/cts_after.tcl
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FCE_COMMON)/route_global_after.tcl
+export POST_FINAL_REPORT_TCL = $(FCE_COMMON)/route_final_report.tcl

@@ -49,6 +49,51 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
+# each partition chain ends on one of the top's clk flops next to the west
+# scan pins. A partition's scan_out otherwise drives a die pin up to 400 um
+# away within the output budget, which the east lanes miss in function mode.
+set core [$block getCoreArea]
+set pin_x [$core xMin]
+set order_south [[[$block findInst u_order] getBBox] yMin]
+set lanes_north [[[$block findInst u_lane0] getBBox] yMax]
+set pin_y [expr {($order_south + $lanes_north) / 2}]
+set candidates {}
+foreach member [dict get $members clk] {
+  lassign $member inst y x
+  if {[string match *stage1* [$inst getName]]} {
+    continue
+  }
+  lappend candidates [list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+}
+set candidates [lsort -integer -index 1 $candidates]
+set terminals {}
+for {set chain 0} {$chain < 10} {incr chain} {
+  set scan_output [$block findBTerm "scan_out\[$chain\]"]
+  set partition_net [$scan_output getNet]
+  if {$partition_net eq "NULL" || [llength $candidates] == 0} {
+    utl::error FLW 988 "scan: scan_out\[$chain\] has no partition driver or no top flop is left"
+  }
+  set terminal [lindex $candidates 0 0]
+  set candidates [lrange $candidates 1 end]
+  dict set terminals $terminal $chain
+  set scan_data [$terminal findITerm SI]
+  if {[$scan_data getNet] ne "NULL"} {
+    $scan_data disconnect
+  }
+  $scan_data connect $partition_net
+  set output [$terminal findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "scan_link_[$terminal getName]"]
+  }
+  $scan_output disconnect
+  $scan_output connect [$output getNet]
+  utl::info FLW 989 "scan: chain $chain ends on [$terminal getName]"
+}
+dict set members clk [lmap member [dict get $members clk] {
+  if {[dict exists $terminals [lindex $member 0]]} continue
+  set member
+}]
+
 # snake through an even number of stripes running away from the west edge,
 # so each chain starts and ends next to its ports
 set wire_length 0

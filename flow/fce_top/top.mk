@@ -5,7 +5,10 @@ TOP_VIEWS ?= $(CURDIR)/build/top_views
 # the partitions' placed databases, from another work home while the
 # partition flow reruns in the shared one
 TOP_PARTITION_WORK_HOME ?= $(WORK_HOME)
+# placed partitions for the early top, routed ones for the full pass
+TOP_VIEW_SOURCE ?= place
 TOP_STAGE = FCE_VIEWS=$(TOP_VIEWS) $(PYTHON_EXE) scripts/top_stage.py --cores $(TOP_CORES) \
+  --source $(TOP_VIEW_SOURCE) \
   --work-home $(WORK_HOME) --partition-work-home $(TOP_PARTITION_WORK_HOME) \
   --views $(TOP_VIEWS) --dont-use '$(DONT_USE)'
 TOP_RESULTS = $(RESULTS)/fce_top/base
@@ -21,6 +24,16 @@ top-floorplan: top-views
 	$(TOP_STAGE) flow 2_4_floorplan_pdn
 top-place: top-views
 	$(TOP_STAGE) flow 3_5_place_dp
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: top-views
+	$(TOP_STAGE) flow 4_cts
+top-grt: top-views
+	$(TOP_STAGE) flow 5_1_grt
+top-route: top-views
+	$(TOP_STAGE) flow 5_3_fillcell
+top-final: top-views
+	$(TOP_STAGE) flow 6_final
 
 # floorplan, pin, port buffer, scan and supply targets of the placed top
 top-check:

@@ -1,0 +1,19 @@
+# port budgets count from the built tree's mean arrival, so the top's SDC is
+# read again before timing repair
+set ::clock_tree_built 1
+read_sdc $::env(FCE_SDC)
+estimate_parasitics -placement
+
+# timing repair
+# setup gets 10 ps of margin for what routing costs; hold keeps the margin of
+# the placement repair
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+
+# tree and repair buffers join the supply nets
+global_connect
+
+set ::fce_stage cts
+source $::env(FCE_COMMON)/stage_report.tcl
