@@ -53,3 +53,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched by the flow after placement"
+
+# the metadata port reads and writes whole 64-byte lines as two-beat bursts of
+# one ID, so the line offset, the ID and the length are constants
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "oerr_addr[0]", "oerr_addr[1]", "oerr_addr[2]", "oerr_addr[3]", "oerr_addr[4]", "oerr_addr[5]",
+  "axi_arid[0]", "axi_arid[1]", "axi_arid[2]", "axi_awid[0]", "axi_awid[1]", "axi_awid[2]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[0]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "metadata lines are 64-byte aligned and move as two-beat bursts of ID 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[0]", "axi_rid[1]", "axi_rid[2]", "axi_bid[0]", "axi_bid[1]", "axi_bid[2]", "axi_rlast"]
+reason = "every transfer carries ID 0 and returns in order, and the read beats are counted, so the IDs and the last flag add nothing"
+
+# rst_n is asynchronous and enters only the reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "fce_reset_sync asserts asynchronously and releases through two stages"
