@@ -146,6 +146,10 @@ Sectors of a compressed tile past its N sectors, and the old contents of cleared
      - RGBA16F
      - 128 x 4
      - Rows 0 and 1 give every tile index one tile of 5 and one of 6 sectors, half smooth and half random bytes. Rows 2 and 3 mix cleared tiles and 2 to 6 sectors. Stale data is zero.
+   * - ``restores_rgba8``
+     - RGBA8
+     - 128 x 48
+     - Four to ten cleared or compressed tiles a line at random indices in both halves. About half of them fail: a cleared tile its lane write, a compressed tile its lane read or write (159 errors in all).
 
 Every surface and metadata base lies in the window (high word 0x000000a5), and the tile addresses of every case cover all four lanes.
 The rows of ``codes_rgba8`` and ``codes_rgba16f`` past the window hold only tiles with code 0x0 or reserved codes, which are never accessed, so the model and the engine never read them.

@@ -190,7 +190,7 @@ A transfer further ahead of the first access may hit or not, depending on the al
    * - Commit order
      - No backend write commits between the first access and the write response of its tile, if it transferred at most three edges before the first access or claimed a hit. Other writes that commit inside that window are unordered; their tile is left out of the memory comparison.
    * - Reset
-     - ``cb_stall`` is high at every edge from the second after ``rst_n`` falls to the third after it rises, and may stay high for 8 edges after the rise.
+     - ``cb_stall`` is high at every edge from the second after ``rst_n`` falls to the third after it rises (the first, for a reset taken with ``scan_mode`` high), and may stay high for 8 edges after the rise.
 
 The expected window is ``memory_out.hex`` with each committed backend write applied when it is ordered after the engine (it committed after the tile's write response, or its tile was never written by the engine).
 A write that committed before the tile's first access to a compressed tile's first N sectors changed what the engine decoded, so that tile is left out of the comparison, and the run prints how many tiles were.
@@ -202,6 +202,7 @@ The bench drops ``rst_n`` and ``presetn`` before the first clock edge, so no out
 It releases ``rst_n`` only after ``pclk`` has risen twice with ``presetn`` low, as a power-on reset of the system does.
 The start request of the ``pclk`` domain is reset on ``pclk``, and a flip-flop without reset may power up at 1, so a ``clk`` domain that leaves reset before any ``pclk`` edge can take the power-up value of the request for a start and report ``ABORTED``.
 At every ``clk`` edge from the second after ``rst_n`` falls to the third after it rises, every AXI4 ``valid`` and ``ready`` output must be low.
+With ``scan_mode`` high the reset comes from the pin and not through the two synchronizer flops, so that window ends at the first edge after the rise, and ``rready`` and ``bready`` must be high from the second.
 A reset cuts the walk in the monitor, after which any traffic before the next start fails.
 
 Runs
@@ -230,8 +231,8 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
      - 10, 100, 0, 100%
      - Every tile written, with slots held long by the write latency.
    * - ``+test=errors``
-     - ``errors``, ``error_single_read``, ``error_single_write``, ``basic_rgba8`` moved, ``meta_errors_rgba8``, ``codes_rgba8``, ``codes_rgba16f``
-     - 10, 14, 12, 80%; then 8, 12, 6, 80% and 2, 40, 0, 100% in order; then 4, 4, 0, 100% in order
+     - ``errors``, ``error_single_read``, ``error_single_write``, ``basic_rgba8`` moved, ``meta_errors_rgba8``, ``restores_rgba8``, ``codes_rgba8``, ``codes_rgba16f``
+     - 10, 14, 12, 80%; then 8, 12, 6, 80% and 2, 40, 0, 100% in order; then 2 (metadata 12), 3, 6, 100% and 3, 2, 4, 60%; then 4, 4, 0, 100% in order
      - Error status and ``ERROR_ADDR``, then the metadata and code errors below. A second walk of ``error_single_read`` without clearing ``STATUS`` must keep the ``ERROR_ADDR`` of ``error_single_write`` and add its own bits. Then ``basic_rgba8`` with its metadata moved out of the window (``META_READ_ERROR``, ``ERROR_ADDR`` at the first line, all lines passed, window unchanged), and with its surface moved out of the window (the error bits of the codes present, ``ERROR_ADDR`` at a failing tile, window unchanged).
    * - ``+test=hazard``
      - ``hazard_rgba8``
@@ -294,6 +295,11 @@ It then drops it 5 ns after a ``START`` write completes, once for 2 cycles and o
 After each, ``STATUS`` must read ``ABORTED`` alone once ``BUSY`` clears, the configuration registers must read as written, and no traffic may follow.
 With the last reset, a backend address transfers in the first ``clk`` cycle after ``rst_n`` rises and the subordinates hold ``arready`` and ``awready`` high from reset into that cycle.
 The engine must ignore both, and the backend write must commit once ``cb_stall`` falls.
+
+Two more walks are cut by a reset of two cycles, the first with ``scan_mode`` low and the second with ``scan_mode`` raised before the reset and lowered four edges after its release (``scan_en`` stays low).
+Both must end ``ABORTED`` as above.
+``scan_mode`` takes every reset from the reset pins (:doc:`specification`), so the engine leaves reset two edges sooner, and ``cb_stall`` must be sampled low exactly two edges earlier after the rise than in the first walk.
+It must also be high after the first edge with ``rst_n`` low in both.
 A normal walk on a redrawn window follows.
 
 ``+test=pclk_reset`` drops ``presetn`` alone in mid-walk.
@@ -321,6 +327,11 @@ Error run
 ``meta_errors_rgba8`` then runs twice, once with the line stage keeping up and once with lines waiting for it behind slow lane writes.
 The case has 53 lines, 27 of which fail their metadata read, and 53 is prime to the 16 entries of the engine's read-ahead queue, so the second walk puts other lines on each entry.
 A failing line whose tiles are accessed, or a good line that is dropped, fails the walk checks.
+
+``restores_rgba8`` is walked twice, once with metadata reads slower than the lanes (read latency 12 against 2) and once with 60% ready on every port.
+About half of its work tiles, in both halves of every line, fail their lane read or write, and the engine must put each failed tile's code back in the line buffer before it rewrites the line.
+The restores then meet the line-buffer writes of later lines' metadata beats, which have priority (:doc:`order`), so a restore write that loses to a beat must be preceded by a second read of its half.
+A lost restore leaves the tile's code 0x0 in the rewritten line, and the outcome check fails.
 
 ``codes_rgba8`` and ``codes_rgba16f`` are walked whole: every tile index from 10 on carries all eleven reserved codes of RGBA8 and from 7 on all eight of RGBA16F, and no tile may be accessed.
 Each of the 128 lines of ``codes_rgba8`` is then walked alone (``SURFACE_SIZE`` 128 x 1, ``META_BASE`` at the line), with ``STATUS`` cleared, ``META_BASE_LO`` written and ``START`` written back to back.
@@ -427,6 +438,9 @@ The script fails unless every fault makes its run fail and the run without a fau
    * - ``apb_pslverr`` held high one ``pclk`` cycle past the access phase
      - regs
      - register port
+   * - ``cb_stall`` held high until the fourth edge after ``rst_n`` rises, with ``scan_mode`` high
+     - clk_reset
+     - release two edges sooner in scan mode
 
 Mutants left alive
 ------------------
@@ -458,7 +472,7 @@ What is not checked
 - ``ERROR_ADDR`` is compared only where a case asks. Which of several errors in one cycle it keeps, and an error arriving in the same ``pclk`` cycle as its bit is cleared, are not checked.
 - ``STATUS`` error bits are judged at the end of a walk, not when each error arises. ``irq`` is judged only where the bench waits for it to settle.
 - ``PROGRESS`` is judged at the end and for monotonic growth while polled, not for its lag.
-- ``scan_en``, ``scan_mode`` and ``scan_in`` are held low, and ``scan_out`` is not read.
+- ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not read. ``scan_mode`` is high only around one reset of ``+test=clk_reset``, from just before a reset that cuts a walk to four edges after its release, so no walk is judged in scan mode.
 - ``pclk`` runs at 10 ns only, against ``clk`` at the period of the run.
 - Verilator does not model the kit's cell models (UDP tables) faithfully: with them, ``fce_reset_sync`` released its reset at the first edge after ``rst_n`` rose. ``tb/bench.sh`` therefore builds with behavioral models of ``DFFASRHQNx1_ASAP7_75t_R`` and ``ICGx1_ASAP7_75t_R`` that it writes into ``build/bench``. Sign-off builds with its own models of kit cells.
 - The workload latencies were chosen on the RTL at the time they were set. A design with a longer round trip fails the run, and the latencies must then be chosen again.

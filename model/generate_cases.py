@@ -612,6 +612,36 @@ walks of this case one after the other put other lines on each entry.
 """
 
 
+def case_restores_rgba8(rng):
+    config = fce.Config(
+        surface_base=window_address(0x010000),
+        meta_base=window_address(0x001000),
+        pitch=128 * 256,
+        width=128,
+        height=48,
+        fmt=RGBA8,
+        clear_lo=rng.getrandbits(32),
+    )
+    surface = Surface(config)
+    for y in range(config.height):
+        for x in rng.sample(range(config.width), rng.randint(4, 10)):
+            if rng.random() < 0.4:
+                address = surface.place(rng, x, y, "cleared")
+                kind = fce.WRITE_ERROR
+            else:
+                address = surface.place(rng, x, y, "compressed", rng.randint(1, 3))
+                kind = rng.choice([fce.READ_ERROR, fce.WRITE_ERROR])
+            if rng.random() < 0.5:
+                surface.add_error(kind, address)
+    return config, surface, """
+48 RGBA8 lines of one line a row, each with four to ten cleared or compressed
+tiles at random indices in both halves of the line, of which about half fail
+their lane read or write. Every failed tile has its code put back in the line
+buffer before the line is rewritten, many of them while the metadata reads of
+later lines still arrive.
+"""
+
+
 def code_lines(rng, fmt, reserved):
     """128 lines of one line a row: line l has reserved codes at tiles l to l + n - 1, zero before."""
     spec = FORMATS[fmt]
@@ -711,6 +741,7 @@ CASES = {
     "codes_rgba8": (case_codes_rgba8, 114),
     "codes_rgba16f": (case_codes_rgba16f, 115),
     "deep_rgba16f": (case_deep_rgba16f, 116),
+    "restores_rgba8": (case_restores_rgba8, 117),
 }
 
 

@@ -30,3 +30,8 @@ name = "fce_lane"
 
 [[macro]]
 name = "fce_order"
+
+[[coverage.exclude]]
+module = "fce_top_handshake"
+text = ["default: state_next = CHECK"]
+reason = "state_t names seven of the eight codes of state; rst loads CHECK and every case item moves to a named state, so no input sequence reaches code 7"

@@ -234,6 +234,7 @@ HEAD
       end
       17: meta_axi_araddr = core_meta_araddr & ~(64'd1 << 54);
       18: apb_pslverr = core_pslverr | pslverr_last;
+      19: cb_stall = core_stall | (scan_mode && rst_n && since_reset < 4);
       default: ;
     endcase
   end
@@ -269,6 +270,7 @@ faults=(
   "16 +test=basic lane1 write address after its data"
   "17 +test=workload metadata read address bit 54 low"
   "18 +test=regs pslverr held a cycle past the access"
+  "19 +test=clk_reset cb_stall released late in scan mode"
   "0 +test=basic no fault"
 )
 caught=0

@@ -114,6 +114,7 @@ module fce_tb;
   logic cb_aw_ready;
   logic [63:0] cb_aw_addr;
   logic cb_stall;
+  logic scan_mode = 1'b0;
   logic [11:0] scan_out;
 
   // memory timing
@@ -168,7 +169,7 @@ module fce_tb;
     .cb_aw_addr(cb_aw_addr),
     .cb_stall(cb_stall),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(12'd0),
     .scan_out(scan_out)
   );
@@ -269,7 +270,8 @@ module fce_tb;
     .cb_aw_valid(cb_aw_valid),
     .cb_aw_ready(cb_aw_ready),
     .cb_aw_addr(cb_aw_addr),
-    .cb_stall(cb_stall)
+    .cb_stall(cb_stall),
+    .scan_mode(scan_mode)
   );
 
   always @(posedge clk)
@@ -930,6 +932,14 @@ module fce_tb;
     set_timing(2, 40, 0, 100, 1'b0);
     run_case("meta_errors_rgba8");
 
+    // failed tiles in both halves of every line, whose codes are put back while the metadata beats of
+    // later lines arrive
+    set_timing(2, 3, 6, 100, 1'b1);
+    read_latency[0] = 12;
+    run_case("restores_rgba8");
+    set_timing(3, 2, 4, 60, 1'b1);
+    run_case("restores_rgba8");
+
     // reserved codes at every tile index, then each RGBA8 line alone for its first code error
     set_timing(4, 4, 0, 100, 1'b0);
     run_case("codes_rgba8");
@@ -1236,6 +1246,7 @@ module fce_tb;
 
   task automatic test_clk_reset();
     int hold [2] = '{2, 20};
+    int release_edges [2];
     logic [255:0] data;
     longint unsigned idle_address;
     longint release_edge;
@@ -1290,9 +1301,49 @@ module fce_tb;
     if (backend.commits == 0 || data[31:0] != idle_address[31:0])
       fail("backend write taken in the first cycle after rst_n rose was not committed");
 
+    // scan_mode takes the reset from the pin, so cb_stall falls two edges sooner than through the synchronizers
+    foreach (release_edges[mode]) begin
+      load_case("reset_rgba8");
+      program_case();
+      start_walk();
+      wait_responses(8, 100000);
+      scan_mode = mode[0];
+      timed_reset(release_edges[mode]);
+      repeat (4) @(posedge clk);
+      scan_mode = 1'b0;
+      expect_aborted($sformatf("reset in mid-walk with scan_mode %0d", mode));
+    end
+    note($sformatf("cb_stall sampled low %0d edges after rst_n rose, %0d with scan_mode high",
+                   release_edges[0], release_edges[1]));
+    if (release_edges[1] != release_edges[0] - 2)
+      fail($sformatf("cb_stall fell %0d edges after rst_n rose with scan_mode high and %0d without",
+                     release_edges[1], release_edges[0]));
+
     // a normal walk afterwards, on a redrawn surface
     set_timing(10, 10, 4, 90, 1'b1);
     run_case("reset_rgba8");
+  endtask
+
+  // two-edge rst_n pulse; counts the edges from its rise to the first at which cb_stall is sampled low
+  task automatic timed_reset(output int edges);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    if (!cb_stall)
+      fail("cb_stall low after the first edge with rst_n low");
+    @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      edges++;
+    end while (cb_stall && edges < 20);
+    if (cb_stall)
+      fail("cb_stall still high 20 edges after rst_n rose");
   endtask
 
   // pclk domain resets

@@ -26,7 +26,8 @@ module fce_tb_monitor (
   input  logic cb_aw_valid,
   input  logic cb_aw_ready,
   input  logic [63:0] cb_aw_addr,
-  input  logic cb_stall
+  input  logic cb_stall,
+  input  logic scan_mode
 );
 
   localparam int SLOTS = fce_pkg::SLOTS;
@@ -143,6 +144,9 @@ module fce_tb_monitor (
   bit reset_seen = 1'b0;
   int reset_edges = 0;
   int since_release = 1000000;
+  // edges after rst_n rises at which outputs still hold their reset values; scan_mode bypasses the
+  // two synchronizer flops
+  int held_edges = 3;
 
   initial begin
     for (int p = 0; p < 5; p++) begin
@@ -583,7 +587,7 @@ module fce_tb_monitor (
 
   function automatic void check_stall(longint now);
     bit allowed = since_release <= RESET_STALL_LIMIT;
-    bit required = reset_seen && since_release <= 3;
+    bit required = reset_seen && since_release <= held_edges;
     int reason = -1;
     int keep [$];
     foreach (active[i]) begin
@@ -775,6 +779,7 @@ module fce_tb_monitor (
         check_reset_outputs(now, "in reset");
       reset_seen = 1'b1;
       since_release = 0;
+      held_edges = scan_mode ? 1 : 3;
       for (int p = 0; p < 5; p++) begin
         ar_waiting[p] = 1'b0;
         aw_waiting[p] = 1'b0;
@@ -783,9 +788,9 @@ module fce_tb_monitor (
       reset_edges = 0;
       if (since_release < 1000000)
         since_release++;
-      if (since_release <= 3)
+      if (since_release <= held_edges)
         check_reset_outputs(now, $sformatf("%0d edges after rst_n rose", since_release));
-      if (since_release >= 4 && (rready != '1 || bready != '1) && !ready_reported) begin
+      if (since_release > held_edges && (rready != '1 || bready != '1) && !ready_reported) begin
         fail($sformatf("rready %b and bready %b not all high out of reset", rready, bready));
         ready_reported = 1'b1;
       end
