@@ -758,16 +758,23 @@ module fce_lane_extract
     end
   end
 
-  // write data register with one skid entry
+  // write data in two entries, read out through a mux
+  // axi_wready moves only the read pointer and the two count flops, so the
+  // late port input never fans out to the 257 data registers
   logic push;
+  logic pop;
   logic head_load;
-  logic skid_clk;
-  logic [255:0] skid_data;
-  logic skid_last;
+  logic write_entry;
+  logic read_entry;
+  logic [1:0] entry_clk;
+  logic [255:0] entry_data [2];
+  logic [1:0] entry_last;
 
   assign push = advance & s5_valid;
+  assign pop = axi_wvalid & axi_wready;
   assign head_load = ~axi_wvalid | axi_wready;
 
+  // axi_wvalid: one entry held, skid_valid: both held
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_wvalid <= 1'b0;
@@ -780,25 +787,33 @@ module fce_lane_extract
     end
   end
 
-  fce_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(push),
-    .scan_en(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  // axi_wready arrives late in the cycle, so it selects the load on the free
-  // clock and never reaches a clock-gate enable
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      axi_wdata <= skid_valid ? skid_data : beat;
-      axi_wlast <= skid_valid ? skid_last : s5_last;
+    if (rst) begin
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+    end else begin
+      if (push)
+        write_entry <= ~write_entry;
+      if (pop)
+        read_entry <= ~read_entry;
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat;
-    skid_last <= s5_last;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    fce_clock_gate u_gate (
+      .clk(clk),
+      .enable(push & write_entry == 1'(e)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_data[e] <= beat;
+      entry_last[e] <= s5_last;
+    end
   end
+
+  assign axi_wdata = entry_data[read_entry];
+  assign axi_wlast = entry_last[read_entry];
 
 endmodule
