@@ -1,0 +1,140 @@
+# clock latency at a level's port registers against the mean of all its registers,
+# one corner a session, after the clock tree
+source [file join [file dirname [info script]] libraries.tcl]
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+
+set corner [measure_setting MEASURE_CORNER]
+set mode [expr {[info exists ::env(MEASURE_MODE)] ? $::env(MEASURE_MODE) : "func"}]
+# the lesser of 5% of the period and 30 ps, sign-off's bar for ASAP7
+set bar_share 0.05
+set bar_ps 30.0
+
+set_thread_count 1
+measure_read_libraries $corner
+measure_read_db [measure_setting MEASURE_DB]
+set block [ord::get_db_block]
+set level [$block getName]
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+if {$clock_buffers == 0} {
+  measure_verdict 0 setup "$level has no clock buffer, so no clock tree is built"
+  measure_finish
+}
+measure_line "$level, $mode mode, $corner, $clock_buffers clock buffers"
+
+# parasitics
+proc measure_parasitics {} {
+  if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+    read_spef $::env(MEASURE_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
+  if {![file isfile $::env(MEASURE_SPEF)]} {
+    measure_verdict 0 setup "no parasitics $::env(MEASURE_SPEF)"
+    measure_finish
+  }
+  measure_line "parasitics $::env(MEASURE_SPEF)"
+} else {
+  # clock wires on M5, as the flow estimates them from the clock tree on
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  measure_line "parasitics estimated from placement, clock wires on M5"
+}
+measure_parasitics
+
+# constraints with propagated clocks, at sign-off's period of 980.4 ps
+set ::env(SIGNOFF_MODE) $mode
+if {![info exists ::env(CLK_PERIOD)]} {
+  set ::env(CLK_PERIOD) 980.4
+}
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level.sdc
+# the constraints set port loads, which this timer applies only once the
+# parasitics are read again
+measure_parasitics
+
+# port registers: D reached from a functional input, or an output reached from Q
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && $name ni {rst_n presetn} && ![string match scan_* $name]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D"} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+
+# latency of each register, midway between its early and late arrival
+proc stats {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]
+}
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set clocks 0
+dict for {clock pins} $latencies {
+  set all {}
+  set ports {}
+  dict for {pin corners} $pins {
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    lappend all $time
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      lappend ports [list $time [get_full_name [$pin instance]]]
+    }
+  }
+  if {![llength $ports]} {
+    measure_line "$clock: [llength $all] registers, none on a port path"
+    continue
+  }
+  incr clocks
+  lassign [stats $all] low mean high
+  set period [get_property [get_clocks $clock] period]
+  set bar [expr {min($bar_share * $period, $bar_ps)}]
+  measure_line [format "%s: %d registers, latency %.1f / %.1f / %.1f ps (min / mean / max)" \
+    $clock [llength $all] $low $mean $high]
+  lassign [stats [lmap entry $ports {lindex $entry 0}]] port_low port_mean port_high
+  measure_line [format "%s: %d port registers, latency %.1f / %.1f / %.1f ps, %+.1f to %+.1f ps from the mean" \
+    $clock [llength $ports] $port_low $port_mean $port_high [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
+  set ranked [lsort -real -decreasing -index 0 [lmap entry $ports {
+    list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry
+  }]]
+  foreach entry [lrange $ranked 0 4] {
+    lassign $entry off time name
+    measure_line [format "  %+7.1f ps  %s" [expr {$time - $mean}] $name]
+  }
+  set worst [lindex $ranked 0 0]
+  measure_verdict [expr {$worst <= $bar}] port_skew/$clock \
+    [format "%s %s: port registers within %.1f ps of the mean, against %.1f ps" $level $corner $worst $bar]
+}
+if {$clocks == 0} {
+  measure_verdict 0 port_skew "no port register on a propagated clock"
+}
+measure_finish
