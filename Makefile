@@ -98,6 +98,17 @@ test-ci-flow-check:
 
 # top level
 -include flow/fce_top/top.mk
+
+# hand-off views of every level from the routed databases
+.PHONY: handoff
+handoff:
+	$(PYTHON_EXE) scripts/handoff.py --work-home $(WORK_HOME) --views $(CURDIR)/build/top_views_final \
+	  --out $(CURDIR)/build/handoff
+
+# every level to GDS, then sign-off and the project's checks on each (hours)
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 # checks of the project beside sign-off: scan shift, four-state simulation,
 # measurements
 include $(sort $(wildcard mk/*.mk))

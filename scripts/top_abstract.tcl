@@ -26,12 +26,18 @@ foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 21112
 foreach lib $cell_libs {
   read_liberty $lib
 }
+# macros: the platform's SRAMs, and at the top the partitions' views of this
+# corner from FCE_MACRO_VIEWS
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [lsearch $srams [$master getName]] < 0} {
     lappend srams [$master getName]
-    read_liberty $platform/lib/NLDM/[$master getName].lib
+    set view $platform/lib/NLDM/[$master getName].lib
+    if {![file exists $view] && [info exists ::env(FCE_MACRO_VIEWS)]} {
+      set view $::env(FCE_MACRO_VIEWS)/[$master getName]_$corner.lib
+    }
+    read_liberty $view
   }
 }
 
