@@ -767,7 +767,7 @@ module fce_lane_extract
   logic write_entry;
   logic read_entry;
   logic [1:0] entry_clk;
-  logic [255:0] entry_data [2];
+  logic [1:0][255:0] entry_data;
   logic [1:0] entry_last;
 
   assign push = advance & s5_valid;
