@@ -56,7 +56,8 @@ wait
 
 # the top over the partitions' views
 step synth-top make --no-print-directory top-synth TOP_CORES=8
-signoff_step early-top signoff/fce_top.toml --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
+signoff_step early-top signoff/fce_top.toml -D views=build/top_views \
+  --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
   --out "$out/early-top"
 
 passed=$(grep -l pass "$out"/*.status | wc -l)

@@ -45,11 +45,11 @@ test-top-check:
 
 # constraints and taps on the placed top, as sign-off reads them
 top-early:
-	signoff run signoff/fce_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb --out build/so_early_top
+	signoff run signoff/fce_top.toml -j $(TOP_CORES) -D views=$(TOP_VIEWS) --early $(TOP_RESULTS)/3_place.odb --out build/so_early_top
 
 # where the chip's M8 straps, a VDD and VSS pair every 20 um, cross the M7 straps
 top-feed-points:
-	FCE_DB=$(TOP_RESULTS)/3_place.odb FCE_POINTS=$(TOP_REPORTS)/feed_points.toml \
+	FCE_DB=$(TOP_RESULTS)/2_floorplan.odb FCE_POINTS=signoff/fce_top.sources.toml \
 	  openroad -no_init -no_splash -exit scripts/top_feed_points.tcl
 
 top-image:
