@@ -37,6 +37,16 @@ SOURCES = {
 }
 BENCH_SIGNALS = ("clk", "pclk", "rst_n", "presetn", "scan_en", "scan_mode")
 
+# AXI4 reads WLAST only with WVALID, so it is judged only while that is high
+QUALIFIERS = {"axi_wlast": "axi_wvalid"}
+
+
+def qualifier(name):
+    for output, valid in QUALIFIERS.items():
+        if name.endswith(output):
+            return name[: -len(output)] + valid
+    return None
+
 
 def fail(message):
     print(f"XCHECK FAIL: {message}")
@@ -74,8 +84,11 @@ def write_include(path, level, rtl):
     lines.append(f"bit reported [{len(controls)}];")
     lines.append("task automatic check_controls();")
     for number, name in enumerate(controls):
+        condition = f"$isunknown({name})"
+        if qualifier(name):
+            condition = f"{qualifier(name)} === 1'b1 && {condition}"
         lines += [
-            f"  if ($isunknown({name})) begin",
+            f"  if ({condition}) begin",
             f"    if (!reported[{number}])",
             f"      $display(\"FAIL %0.3f ns: {name} is %b\", $realtime, {name});",
             f"    reported[{number}] = 1'b1;",
@@ -84,7 +97,8 @@ def write_include(path, level, rtl):
         ]
     lines.append("endtask")
     lines.append("task automatic trace_controls();")
-    values = ", ".join(controls)
+    values = ", ".join(f"({qualifier(name)} ? {name} : 1'b0)" if qualifier(name) else name
+                       for name in controls)
     lines.append(f"  $display(\"TRACE %0d{' %b' * len(controls)}\", $realtime * 1000, {values});")
     lines.append("endtask")
     Path(path).write_text("\n".join(lines) + "\n")
