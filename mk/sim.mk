@@ -1,13 +1,12 @@
-# scan shift simulation of a level's netlist, on the routed databases unless
-# given others (SCAN_LANE_DB=... and so on); Icarus and OpenROAD run on one
-# thread each, one after the other
+# scan shift simulation of a level's netlist, from the routed database unless
+# SCAN_LANE_DB, SCAN_ORDER_DB or SCAN_TOP_DB names another, with
+# every step on one thread
 SCAN_LANE_DB ?= $(RESULTS)/fce_lane/base/6_final.odb
 SCAN_ORDER_DB ?= $(RESULTS)/fce_order/base/6_final.odb
 SCAN_TOP_DB ?= $(RESULTS)/fce_top/base/6_final.odb
 SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py
 
-.PHONY: scan-shift scan-shift-lane scan-shift-order scan-shift-top
-scan-shift: scan-shift-lane scan-shift-order scan-shift-top
+.PHONY: scan-shift-lane scan-shift-order scan-shift-top
 scan-shift-lane:
 	$(SCAN_SHIFT) --top fce_lane --db fce_lane=$(SCAN_LANE_DB) --out build/scan/fce_lane
 scan-shift-order:
