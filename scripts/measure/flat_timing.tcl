@@ -13,6 +13,10 @@ set instances {
   u_lane3 fce_lane
   u_order fce_order
 }
+if {$corner ni {SS FF} || $mode ni {func shift}} {
+  measure_verdict 0 setup "mode $mode and corner $corner, not func or shift and SS or FF"
+  measure_finish
+}
 set path_delay [dict get {SS max FF min} $corner]
 set check [dict get {max setup min hold} $path_delay]
 
@@ -50,6 +54,23 @@ dict for {level file} $netlists {
   measure_line "netlist $level $file"
 }
 link_design fce_top
+
+# a cell that links to no liberty would drop its paths unseen
+set masters {}
+foreach cell [get_cells -hierarchical *] {
+  dict set masters [get_property $cell ref_name] 1
+}
+set unknown {}
+foreach master [dict keys $masters] {
+  if {$master ni {fce_lane fce_order} && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]
+      && ![llength [get_lib_cells -quiet */$master]]} {
+    lappend unknown $master
+  }
+}
+if {[llength $unknown]} {
+  measure_verdict 0 setup "cells with no liberty: [lrange $unknown 0 9]"
+  measure_finish
+}
 foreach {name level} $instances {
   set cell [get_cells -quiet $name]
   if {![llength $cell] || [get_property $cell ref_name] ne $level} {
@@ -177,33 +198,50 @@ measure_line [report_text report_tns -$path_delay -digits 1]
 measure_line [report_text report_checks -path_delay $path_delay -group_path_count 10 \
   -endpoint_path_count 1 -format end -digits 1]
 
-# paths across each partition's boundary, into it and out of it
-measure_line "\nworst $check paths across the partitions' pins"
-set crossing_worst ""
+# paths across each partition's boundary, into it and out of it, and from
+# one partition to another
+set boundary {}
 foreach {name level} $instances {
-  foreach direction {input output} {
-    set pins {}
-    foreach pin [get_pins $name/*] {
-      if {[get_property $pin direction] eq $direction && [get_full_name $pin] ne "$name/clk"} {
-        lappend pins $pin
-      }
-    }
-    set path [lindex [find_timing_paths -through $pins -path_delay $path_delay -sort_by_slack \
-      -group_path_count 1] 0]
-    if {$path eq ""} {
-      measure_line [format "  %-8s %-6s no constrained path" $name $direction]
-      continue
-    }
-    set summary [path_summary $path]
-    measure_line [format "  %-8s %-6s %s" $name $direction [path_line $summary]]
-    if {$crossing_worst eq "" || [lindex $summary 0] < [lindex $crossing_worst 0]} {
-      set crossing_worst [list {*}$summary $pins]
+  foreach pin [get_pins $name/*] {
+    if {[get_full_name $pin] ne "$name/clk"} {
+      dict lappend boundary $name,[get_property $pin direction] $pin
     }
   }
 }
+set crossings {}
+foreach {name level} $instances {
+  lappend crossings [list $name input] [list -through [dict get $boundary $name,input]]
+  lappend crossings [list $name output] [list -through [dict get $boundary $name,output]]
+}
+foreach {source level} $instances {
+  foreach {sink level} $instances {
+    if {$source ne $sink} {
+      lappend crossings [list $source $sink] [list -through [dict get $boundary $source,output] \
+        -through [dict get $boundary $sink,input]]
+    }
+  }
+}
+measure_line "\nworst $check paths across the partitions' pins"
+set crossing_worst ""
+foreach {label through} $crossings {
+  set path [lindex [find_timing_paths {*}$through -path_delay $path_delay -sort_by_slack \
+    -group_path_count 1] 0]
+  if {$path eq ""} {
+    if {[lindex $label 1] ni {input output}} {
+      continue
+    }
+    measure_line [format "  %-8s %-8s no constrained path" {*}$label]
+    continue
+  }
+  set summary [path_summary $path]
+  measure_line [format "  %-8s %-8s %s" {*}$label [path_line $summary]]
+  if {$crossing_worst eq "" || [lindex $summary 0] < [lindex $crossing_worst 0]} {
+    set crossing_worst [list {*}$summary $through]
+  }
+}
 if {$crossing_worst ne ""} {
-  lassign $crossing_worst slack start end pins
-  measure_line [report_text report_checks -from [get_pins_or_ports $start] -through $pins \
+  lassign $crossing_worst slack start end through
+  measure_line [report_text report_checks -from [get_pins_or_ports $start] {*}$through \
     -to [get_pins_or_ports $end] -path_delay $path_delay -fields {slew cap fanout} -digits 1]
 }
 measure_verdict [expr {[lindex $worst 0] >= 0}] $check/$mode/$corner "worst [path_line $worst]"

@@ -11,7 +11,8 @@ set bar_ps 30.0
 
 set_thread_count 1
 measure_read_libraries $corner
-measure_read_db [measure_setting MEASURE_DB]
+set db [measure_setting MEASURE_DB]
+measure_read_db $db
 set block [ord::get_db_block]
 set level [$block getName]
 set clock_buffers 0
@@ -26,27 +27,34 @@ if {$clock_buffers == 0} {
 }
 measure_line "$level, $mode mode, $corner, $clock_buffers clock buffers"
 
-# parasitics
-proc measure_parasitics {} {
-  if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
-    read_spef $::env(MEASURE_SPEF)
-  } else {
-    estimate_parasitics -placement
-  }
+# parasitics: the SPEF named or lying beside a final database, else global
+# routing where the database has it, else the placement
+set spef [expr {[info exists ::env(MEASURE_SPEF)] ? $::env(MEASURE_SPEF) : ""}]
+if {$spef eq "" && [file tail $db] eq "6_final.odb" && [file isfile [file rootname $db].spef]} {
+  set spef [file rootname $db].spef
 }
-if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
-  if {![file isfile $::env(MEASURE_SPEF)]} {
-    measure_verdict 0 setup "no parasitics $::env(MEASURE_SPEF)"
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    measure_verdict 0 setup "no parasitics $spef"
     measure_finish
   }
-  measure_line "parasitics $::env(MEASURE_SPEF)"
+  set parasitics [list read_spef $spef]
+  measure_line "parasitics $spef"
+} elseif {[grt::have_routes]} {
+  set parasitics {estimate_parasitics -global_routing}
+  measure_line "parasitics estimated from global routing"
 } else {
   # clock wires on M5, as the flow estimates them from the clock tree on
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
+  set parasitics {estimate_parasitics -placement}
   measure_line "parasitics estimated from placement, clock wires on M5"
 }
-measure_parasitics
+# a SPEF is read once, after the constraints, since a second read before the
+# first timing update can double wire loads
+if {$spef eq ""} {
+  {*}$parasitics
+}
 
 # constraints with propagated clocks, at sign-off's period of 980.4 ps
 set ::env(SIGNOFF_MODE) $mode
@@ -56,8 +64,8 @@ if {![info exists ::env(CLK_PERIOD)]} {
 set ::clock_tree_built 1
 read_sdc $root/constraints/$level.sdc
 # the constraints set port loads, which this timer applies only once the
-# parasitics are read again
-measure_parasitics
+# parasitics are estimated again
+{*}$parasitics
 
 # port registers: D reached from a functional input, or an output reached from Q
 set clock_ports {}

@@ -56,10 +56,16 @@ def edited(source, name, edit):
 
 # utilization
 
-def test_utilization_fails_on_floorplan():
-    floorplan = os.path.join(results("fce_lane"), "2_floorplan.odb")
-    assert os.path.isfile(floorplan)
-    result = run(OPENROAD, "utilization.tcl", MEASURE_LEVEL="fce_lane", MEASURE_DB=floorplan)
+def test_utilization_fails_without_hold_buffers():
+    # the lane after the tree lies in its band, and about two points lower without them
+    bad = edited(latest("fce_lane", tree=True), "no_hold_buffers", """
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+""")
+    result = run(OPENROAD, "utilization.tcl", MEASURE_LEVEL="fce_lane", MEASURE_DB=bad)
     assert failed(result, "utilization"), result.stdout[-2000:]
 
 
