@@ -96,6 +96,15 @@ if {$tree_buffers == 0} {
   if {$zeroed != 2} {
     utl::error FLW 954 "abstract: $zeroed clock tree delays zeroed in $lib, expected 2"
   }
+  # the clock pin carries every flop's clock pin, about 500 fF, where the tree
+  # will present one buffer input; the top's tree builder would otherwise
+  # drive it as one sink and balance the registers against its slew
+  set buffer_input 1.5
+  set changed [regsub {(pin\("clk"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+;} \
+    $text "\\1$buffer_input;" text]
+  if {$changed != 1} {
+    utl::error FLW 956 "abstract: no clock pin capacitance in $lib"
+  }
 }
 
 # outputs tied inside the partition, such as the low address bits, have no arc

@@ -25,3 +25,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_BLOCK)/scan.tcl
 
 export PLACE_DENSITY = 0.60
 export FCE_SETUP_MARGIN = 25
+
+export PRE_GLOBAL_ROUTE_TCL = $(FCE_COMMON)/route_global_before.tcl

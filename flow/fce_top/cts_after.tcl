@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FCE_SDC)
 estimate_parasitics -placement
 
+# the worst paths on the tree, before repair
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} \
+  -corner slow
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -corner fast
+
 # timing repair
 # setup gets 10 ps of margin for what routing costs; hold keeps the margin of
 # the placement repair
