@@ -480,6 +480,165 @@ What is not checked
 - The first code error of a line is compared tile by tile only for RGBA8 (``codes_rgba8``). RGBA16F reserved codes are judged by whole walks, where a code taken for a compressed one is seen as an access, but a code error that is simply lost is not seen.
 - An APB access whose setup phase falls while the ``pclk`` domain is in reset is not judged for ``apb_pslverr`` or read data, since :doc:`interface` does not say how such an access ends.
 
+Scan shift simulation
+---------------------
+
+The flow swaps every flip-flop of a level for an SDFH scan flip-flop and stitches the chains after placement, and ``scripts/scan_shift.py`` checks the result on the level's netlist, which OpenROAD writes from the database.
+The check has two parts, a trace of the netlist and a simulation of it.
+
+The trace follows every chain from ``scan_in[i]`` through buffers and inverters, from each flip-flop's SI to its QN, and at the top through the partitions' chains, to ``scan_out[i]``.
+It fails when a chain breaks, forks, loops or ends on another port, when a chain has no flip-flop or more than 4,000, when a chain ends on the first stage of a synchronizer (``u_*sync*.u_stage1`` or ``u_*sync*.stage1``), and when a chain takes flip-flops of more than one clock port.
+It also fails when an SDFH flip-flop of the netlist is on no chain.
+For each chain it reports the flip-flops, the inversions (each SDFH cell has only QN, so every flip-flop counts, as do the inverters on the way) and the clock port that the flip-flops' clocks come from through buffers and clock gates.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` then simulates the netlist in Icarus with the kit's cell models and the SRAM models of ``models/``.
+Every clock port runs on one 10 ns shift clock, and ``rst_n`` and ``presetn`` stay high, since ``scan_mode`` takes the resets from the pins.
+``scan_mode`` rises, then ``scan_en``, and all chains shift together for the length of the longest chain plus 64 bits, each taking its own pseudo-random bit at every edge.
+Before every edge each ``scan_out[i]`` is compared with the bit that entered its chain as many edges earlier as the chain has flip-flops, inverted when the chain's inversions are odd.
+From that edge on, a mismatch or an unknown value fails the run.
+
+The function-mode SDC gives ``scan_en`` and ``scan_mode`` a multicycle of 10 ``clk`` periods, which rests on the test protocol.
+The testbench therefore changes either only while the clock stands still for a whole shift period, and an assertion fails the run when a rising clock edge comes within 9.43 ns (10 periods at 0.943 ns) of a change.
+This shows that the testbench keeps the protocol. It is not a timing check of the netlist.
+
+The kit ships RVT models only, so the LVT and SLVT cells are simulated as renamed copies of them.
+The models have no delay, so a flip-flop behind a clock gate or clock buffer would sample its neighbour's new value in the same time step.
+The flip-flops are therefore given 10 ps from clock to output in the runtime copy of the models under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make scan-shift-lane``, ``make scan-shift-order``
+     - The partition's netlist from ``SCAN_LANE_DB`` or ``SCAN_ORDER_DB``, by default the routed ``6_final.odb``, into ``build/scan``
+   * - ``make scan-shift-top``
+     - The top's netlist from ``SCAN_TOP_DB`` with both partitions' netlists, the four lanes sharing one
+   * - ``make test-scan-shift``
+     - The planted faults below on a lane database with chains (``SCAN_FAULT_DB``, by default the placed lane)
+
+A missing database fails the target.
+No routed database existed when these runs were made, so the partitions ran on their placed databases, written at 22:38 (lane) and 22:33 (order) on 2026-12-20, and the top ran on its placed database of 20:47 with the netlists of those two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Chains
+     - Flip-flops per chain
+     - Clock
+     - Shifts
+     - Simulation
+     - Result
+   * - ``fce_lane``
+     - ``fce_lane/base/3_place.odb``
+     - 2
+     - 2,867 and 2,867 (5,734 in all)
+     - ``clk``
+     - 2,931
+     - 276 s
+     - pass
+   * - ``fce_order``
+     - ``fce_order/base/3_place.odb``
+     - 2
+     - 2,567 and 2,567 (5,134 in all)
+     - ``clk``
+     - 2,631
+     - 194 s
+     - pass
+   * - ``fce_top``
+     - ``fce_top/base/3_place.odb``
+     - 12
+     - 2,867 (0 to 7, the lanes), 2,567 (8 and 9, the order partition), 2,645 (10) and 446 (11), 31,161 in all
+     - ``clk`` (0 to 10), ``pclk`` (11)
+     - 2,931
+     - 1,659 s
+     - pass
+
+Each chain's inversions equal its flip-flops in these netlists, so no inverter sits on a chain.
+The lane's clock-tree database of 22:49 (``4_cts.odb``) passes as well with the same two chains, in 369 s, so the 10 ps clock-to-output delay is enough for the buffers of the tree.
+
+``make test-scan-shift`` passes only when the check rejects each of three planted faults on a copy of the lane's netlist, each for its own reason.
+On the placed lane of 22:38 the three cases took 368 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Rejected by
+     - Message
+   * - The SI of the middle flip-flop of chain 0 moved to the output of the flip-flop two places up
+     - trace
+     - ``chain 0: forks after ...`` and 1,435 of 5,734 scan flip-flops on no chain
+   * - The SE of that flip-flop tied low, so that it captures its D while shifting
+     - simulation
+     - 38 mismatches on chain 0 from shift 2,868
+   * - ``scan_en`` raised half a shift period before the first edge (``+early_scan_en``)
+     - protocol assertion
+     - clock edge 5.000 ns after ``scan_en`` changed
+
+The simulation has no delays, so it shows the connectivity and the shift function of the chains and not their hold or setup timing in shift mode, which sign-off's ``shift`` mode covers.
+It does not capture, so the D side of the scan flip-flops, the clock gates' function in capture and the reset bypass are not exercised, and the partitions' chains are checked only as copies of one netlist at the top.
+
+Four-state reset check
+----------------------
+
+``scripts/xcheck.py`` resets each level in Icarus, where X and Z are kept, and fails when a control output is X or Z after the reset has acted.
+The testbench ``tests/xcheck/xcheck_tb.sv`` runs ``clk`` at 0.943 ns and ``pclk`` at 10 ns and holds every other input at 0, ``scan_en`` and ``scan_mode`` included.
+``rst_n`` and ``presetn`` are low from 2 ns to 100 ns, and the outputs are judged at every falling ``clk`` edge from 50 ns, after five ``pclk`` edges in reset, until 500 ``clk`` cycles after the release.
+No transfer is made, so only the reset and idle states are covered.
+
+Icarus 13 accepts the lane's RTL but not the order partition's concurrent assertions or the top's unpacked array parameter, so those two levels run on their synthesized netlists (``1_2_yosys.v``) with the kit's cell models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Simulated
+     - Control outputs
+   * - ``fce_lane``
+     - RTL
+     - ``done_valid``, ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_bready``
+   * - ``fce_order``
+     - its netlist
+     - ``lreq_ready``, ``disp_valid``, ``order_idle``, ``line_passed``, ``oerr_valid`` and the six AXI4 outputs of the lane's list
+   * - ``fce_top``
+     - its netlist, the order partition's netlist and the lane's RTL
+     - ``apb_pready``, ``apb_pslverr``, ``irq``, ``cb_stall`` and the six AXI4 outputs of each of ``meta_axi_*`` and ``lane0_axi_*`` to ``lane3_axi_*``
+
+``axi_wlast`` is judged only while ``axi_wvalid`` is high, because AXI4 reads WLAST only with WVALID.
+Since commit d8f524e the lane's ``axi_wlast`` comes from write-data entries without reset and is X from reset to the first write beat, which failed the first run of the check on that RTL.
+
+A gate netlist keeps an X on paths that reconverge even where the logic masks it.
+An output that is X on a netlist is therefore simulated again from three starts in which every flip-flop without set or reset begins at 0, at 1 and at random values.
+It counts as such pessimism only when it takes the same known values at every judged edge of all three starts, and otherwise fails the check.
+This is evidence from three starts, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result (``make xcheck``)
+   * - ``fce_lane``
+     - pass, no output unknown
+   * - ``fce_order``
+     - pass with pessimism: ``disp_valid[2]`` is X from 102.9 ns and ``order_idle`` from 103.8 ns, and all three starts give the same values (``disp_valid`` 0, ``order_idle`` 1 after the release)
+   * - ``fce_top``
+     - pass, no output unknown
+
+In the order partition's netlist, ``disp_valid`` takes ``allocate``, which the RTL forms as ``lane_select & lane_free``, where ``lane_select`` is 0 while the window of ``u_pick`` is empty.
+The netlist mixes the lane pattern from the ``tile`` registers of ``u_pick`` and ``stage_tile``, which have no reset, into that term in a form whose X the simulation cannot resolve although the window is reset.
+``order_idle`` follows a cycle later through the free flags of ``u_slots``, which take the same term.
+The top's run, which contains the same netlist, shows no unknown control output.
+
+``make test-xcheck`` passes only when the check rejects two planted faults: the lane's RTL with the reset of ``axi_arvalid`` removed (X from 50.0 ns) and the order partition's netlist with ``axi_arvalid`` driven X, which the three starts do not excuse.
+``make xcheck`` took 96 s and ``make test-xcheck`` 59 s.
+
+The check covers only the listed outputs and the idle state after one reset with the inputs at 0.
+The lane's RTL runs with the simulator's RTL semantics, in which an ``if`` on X takes its ``else`` branch, so an unknown there can be hidden.
+The runs above used the lane's RTL at commit 529f1aa and the synthesized netlists of 22:18 (order) and 22:41 (top) on 2026-12-20, which may lag the RTL.
+
 Measurements beside sign-off
 ----------------------------
 
