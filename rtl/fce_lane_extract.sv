@@ -765,7 +765,9 @@ module fce_lane_extract
   logic pop;
   logic head_load;
   logic write_entry;
-  logic read_entry;
+  // sixteen copies of the read pointer, each selecting 16 data bits, so that
+  // the read-out mux needs no buffer tree between its register and the pins
+  (* keep *) logic [15:0] read_entry;
   logic [1:0] entry_clk;
   logic [1:0][255:0] entry_data;
   logic [1:0] entry_last;
@@ -790,7 +792,7 @@ module fce_lane_extract
   always_ff @(posedge clk) begin
     if (rst) begin
       write_entry <= 1'b0;
-      read_entry <= 1'b0;
+      read_entry <= '0;
     end else begin
       if (push)
         write_entry <= ~write_entry;
@@ -813,7 +815,10 @@ module fce_lane_extract
     end
   end
 
-  assign axi_wdata = entry_data[read_entry];
-  assign axi_wlast = entry_last[read_entry];
+  for (genvar b = 0; b < 256; b++) begin : g_read
+    assign axi_wdata[b] = entry_data[read_entry[b / 16]][b];
+  end
+
+  assign axi_wlast = entry_last[read_entry[0]];
 
 endmodule
