@@ -147,4 +147,8 @@ if {$mode eq "flow"} {
   # gives their paths ten clk cycles for setup and keeps hold at the launch edge
   set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
   set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]
+  # the clk to pclk bound would take precedence over the multicycle on the
+  # enables' paths into the register port, so they get a bound of their own
+  set_max_delay -ignore_clock_latency [expr {10 * $clk_period}] \
+    -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 }
