@@ -34,6 +34,60 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched by the flow after placement"
 
+# the in-flight match compares tile addresses, and registers are whole words
+[[allow]]
+what = "unread_input"
+names = ["cb_aw_addr[0]", "cb_aw_addr[1]", "cb_aw_addr[2]", "cb_aw_addr[3]", "cb_aw_addr[4]", "cb_aw_addr[5]", "cb_aw_addr[6]", "cb_aw_addr[7]", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "a tile covers 256 bytes, so the match compares address bits 63 to 8, and every register is a 32-bit word, so the APB byte offset is not decoded"
+
+# clock-domain crossings between clk and pclk, and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "fce_reset_sync asserts asynchronously and releases through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_preset_sync.u_stage1", "u_preset_sync.u_stage2"]
+modes = ["func"]
+reason = "the APB side's own fce_reset_sync asserts asynchronously and releases through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n", "u_order.rst_n"]
+modes = ["func"]
+reason = "each partition retimes rst_n in its own fce_reset_sync, whose crossing is judged at the partition's level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.ack", "u_handshake.active", "u_registers.req", "u_registers.seen", "u_status.error_flags",
+  "u_status.progress_gray", "u_status.progress_count[24]"]
+reason = "request and acknowledge of the start handshake, the sticky error flags and the Gray-coded progress count, each bit through fce_sync; synthesis merges the Gray count's top bit with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.height", "u_registers.pitch", "u_registers.width", "u_registers.meta_high", "u_registers.meta_low",
+  "u_registers.surface_high", "u_registers.surface_low", "u_registers.format", "u_registers.clear_high",
+  "u_registers.clear_low"]
+reason = "the surface registers are held while a walk runs, and the clk side copies them once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.error_address", "u_handshake.result"]
+reason = "the error address and the walk's result are held until the synchronized error flag or acknowledge has been seen on the pclk side"
+
+# outputs tied inside a partition have no clock in its view
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.axi_araddr", "u_lane*.axi_awaddr", "u_lane*.axi_arlen", "u_lane*.axi_awlen", "u_order.axi_araddr",
+  "u_order.axi_awaddr", "u_order.axi_arlen", "u_order.axi_awlen", "u_order.axi_arid", "u_order.axi_awid",
+  "u_order.oerr_addr"]
+reason = "only the bits that the partitions tie (line and tile offsets, burst lengths, IDs) reach here unclocked"
+
 # partitions, with views written one corner a session
 [[macro]]
 name = "fce_lane"

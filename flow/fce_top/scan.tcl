@@ -87,6 +87,9 @@ for {set chain 0} {$chain < 10} {incr chain} {
   }
   $scan_output disconnect
   $scan_output connect [$output getNet]
+  # the partition's net keeps the port's name, which the netlist writer would
+  # join to the port again
+  $partition_net rename "scan_partition_$chain"
   utl::info FLW 989 "scan: chain $chain ends on [$terminal getName]"
 }
 dict set members clk [lmap member [dict get $members clk] {
