@@ -462,6 +462,91 @@ Three mutants of the top-level draw change nothing that the ports can show in a 
 
 The second and third are redundant logic in the RTL. Sign-off keeps all three as survivors, since its proof does not settle them.
 
+Coverage
+--------
+
+Sign-off's coverage check simulates the twelve runs of a level's bench on its RTL and counts the level's lines and branches (both arms of every ``if`` and ``?:``, every ``case`` item), each module once however many instances it has.
+The bar is 90% of each.
+The partitions are measured through the top-level bench, as ``dut.u_lane0`` and ``dut.u_order``.
+CI runs the check at every level in the same sign-off step as lock, design, bench and mutants.
+
+Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 2 --out build/cov/LEVEL``, with the RTL, the bench and the cases of the commit given.
+Every check of these runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Run folder
+     - Commit
+   * - ``fce_top``
+     - 1123 of 1123 (100%)
+     - 530 of 530 (100%)
+     - 28 of 30, 1 proved equivalent
+     - 20 of 20
+     - ``build/cov/fce_top``
+     - 9f53b54
+   * - ``fce_lane``
+     - 412 of 412 (100%)
+     - 243 of 243 (100%)
+     - 30 of 30, 1 set aside
+     - 19 of 20
+     - ``build/cov/fce_lane``
+     - 0b23e2b
+   * - ``fce_order``
+     - 373 of 373 (100%)
+     - 162 of 162 (100%)
+     - 30 of 30, 1 proved equivalent
+     - 20 of 20
+     - ``build/cov/fce_order``
+     - 85b7d43
+
+Before the restore walks and the scan-mode reset were added, the same check at commit 40e7d03 left four points uncovered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Branches before
+     - Missed
+   * - ``fce_top``
+     - 1117 of 1118
+     - 528 of 531
+     - The points of the two rows below, and the ``default`` item of the next-state ``case`` in ``fce_top_handshake`` (a line and a branch), now excluded
+   * - ``fce_lane``
+     - 406 of 406
+     - 242 of 243
+     - The ``scan_mode`` arm of ``fce_reset_sync``, since no run raised ``scan_mode``
+   * - ``fce_order``
+     - 373 of 373
+     - 160 of 162
+     - The ``scan_mode`` arm, and the second read of a half in ``fce_order_slots`` after a restore write has lost the line buffer to a metadata beat
+
+Changes to ``fce_lane_extract`` between the two runs added six lines, which the top counts as well, and the top's 1123 leaves out the excluded line.
+
+One point is excluded, in ``signoff/fce_top.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Point
+     - Reason
+   * - ``fce_top_handshake``
+     - ``default: state_next = CHECK``
+     - ``state_t`` names seven of the eight codes of the 3-bit ``state``. The reset loads ``CHECK`` and every ``case`` item moves to a named state, so no input sequence reaches code 7. Scan shift could load it, but the chains are stitched after placement and are not in the RTL.
+
+The survivors of these runs differ from the list in the previous section in two ways.
+The top's draw no longer holds the clock-gate mutant of ``u_table.storage[21]``, and the other two survive as described there.
+The lane's control draw has one survivor, ``entry_last[0]`` stuck at 0 in ``fce_lane_extract``.
+The write-data entries alternate from entry 0 at every beat, and every tile has an even number of beats (8, or 16 for RGBA16F), so the last beat of a tile always lands in entry 1 and ``entry_last[0]`` only ever loads 0, and no test can show the mutant.
+Sign-off's proof, which cuts out the lane's instances, does not show it equivalent, so it stays a survivor.
+
 What is not checked
 -------------------
 

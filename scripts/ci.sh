@@ -34,7 +34,7 @@ step model python3 -m pytest -q tests/model
 
 # function at every level, the partitions' mutants drawn from their own RTL
 for level in fce_top fce_lane fce_order; do
-  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants --out "$out/so-$level" &
+  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage --out "$out/so-$level" &
 done
 
 # the lane through global placement with its gate, then both partitions placed
