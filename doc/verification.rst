@@ -645,7 +645,7 @@ Each chain's inversions equal its flip-flops in these netlists, so no inverter s
 The lane's clock-tree database of 22:49 (``4_cts.odb``) passes as well with the same two chains, in 369 s, so the 10 ps clock-to-output delay is enough for the buffers of the tree.
 
 ``make test-scan-shift`` passes only when the check rejects each of three planted faults on a copy of the lane's netlist, each for its own reason.
-On the placed lane of 22:38 the three cases took 368 s together.
+On the placed lane of 22:38 the three cases took 247 s together.
 
 .. list-table::
    :header-rows: 1
@@ -671,29 +671,30 @@ Four-state reset check
 
 ``scripts/xcheck.py`` resets each level in Icarus, where X and Z are kept, and fails when a control output is X or Z after the reset has acted.
 The testbench ``tests/xcheck/xcheck_tb.sv`` runs ``clk`` at 0.943 ns and ``pclk`` at 10 ns and holds every other input at 0, ``scan_en`` and ``scan_mode`` included.
-``rst_n`` and ``presetn`` are low from 2 ns to 100 ns, and the outputs are judged at every falling ``clk`` edge from 50 ns, after five ``pclk`` edges in reset, until 500 ``clk`` cycles after the release.
-No transfer is made, so only the reset and idle states are covered.
+``rst_n`` and ``presetn`` are low from 2 ns to 100 ns, and the outputs are judged at every falling ``clk`` edge from 50 ns, after five ``pclk`` edges in reset, until the end of the run.
+The level then idles for 500 ``clk`` cycles.
+At the top, every register word from 0x000 to 0x048 is then read once over APB, and ``apb_prdata`` must be known in the access phase of each read.
+No other transfer is made, so apart from those reads only the reset and idle states are covered.
 
-Icarus 13 accepts the lane's RTL but not the order partition's concurrent assertions or the top's unpacked array parameter, so those two levels run on their synthesized netlists (``1_2_yosys.v``) with the kit's cell models.
+A level runs on its RTL when Icarus accepts it, and otherwise on its synthesized netlist (``1_2_yosys.v``) with the kit's cell models, and the script prints which and why.
+At the top the partitions are taken the same way.
+Icarus 13 rejects the order partition's concurrent assertions, the top's unpacked array parameter and, since commit 0b23e2b, the lane's write-data select (``entry_data[read_entry[b / 16]][b]``), so every level now runs on netlists.
+The first runs took the lane's RTL, which passed at commit b71a688.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Simulated
      - Control outputs
    * - ``fce_lane``
-     - RTL
      - ``done_valid``, ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_bready``
    * - ``fce_order``
-     - its netlist
      - ``lreq_ready``, ``disp_valid``, ``order_idle``, ``line_passed``, ``oerr_valid`` and the six AXI4 outputs of the lane's list
    * - ``fce_top``
-     - its netlist, the order partition's netlist and the lane's RTL
-     - ``apb_pready``, ``apb_pslverr``, ``irq``, ``cb_stall`` and the six AXI4 outputs of each of ``meta_axi_*`` and ``lane0_axi_*`` to ``lane3_axi_*``
+     - ``apb_pready``, ``apb_pslverr``, ``irq``, ``cb_stall`` and the six AXI4 outputs of each of ``meta_axi_*`` and ``lane0_axi_*`` to ``lane3_axi_*``, and ``apb_prdata`` in the reads
 
 ``axi_wlast`` is judged only while ``axi_wvalid`` is high, because AXI4 reads WLAST only with WVALID.
-Since commit d8f524e the lane's ``axi_wlast`` comes from write-data entries without reset and is X from reset to the first write beat, which failed the first run of the check on that RTL.
+Since commit d8f524e the lane's ``axi_wlast`` comes from write-data entries without reset and is X from reset to the first write beat, which failed the lane's RTL in a run at commit 529f1aa.
 
 A gate netlist keeps an X on paths that reconverge even where the logic masks it.
 An output that is X on a netlist is therefore simulated again from three starts in which every flip-flop without set or reset begins at 0, at 1 and at random values.
@@ -704,320 +705,31 @@ This is evidence from three starts, not a proof.
    :header-rows: 1
 
    * - Level
-     - Result (``make xcheck``)
+     - Netlists
+     - Result of ``make xcheck``
    * - ``fce_lane``
+     - lane of 22:18
      - pass, no output unknown
    * - ``fce_order``
+     - order of 22:18
      - pass with pessimism: ``disp_valid[2]`` is X from 102.9 ns and ``order_idle`` from 103.8 ns, and all three starts give the same values (``disp_valid`` 0, ``order_idle`` 1 after the release)
    * - ``fce_top``
-     - pass, no output unknown
+     - top of 23:47, lane and order of 22:18
+     - pass with pessimism: ``lane2_axi_arvalid`` and ``lane2_axi_awvalid`` are X from 104.8 ns and 105.7 ns, and ``apb_prdata`` is X in the reads of ``STATUS`` (bit 0), ``ERROR_ADDR_LO`` and ``ERROR_ADDR_HI``, all with the same known values in all three starts
+
+The netlists are those of 2026-12-20 at the times given, which may lag the RTL.
+``make xcheck`` took 401 s.
 
 In the order partition's netlist, ``disp_valid`` takes ``allocate``, which the RTL forms as ``lane_select & lane_free``, where ``lane_select`` is 0 while the window of ``u_pick`` is empty.
 The netlist mixes the lane pattern from the ``tile`` registers of ``u_pick`` and ``stage_tile``, which have no reset, into that term in a form whose X the simulation cannot resolve although the window is reset.
 ``order_idle`` follows a cycle later through the free flags of ``u_slots``, which take the same term.
-The top's run, which contains the same netlist, shows no unknown control output.
+At the top, lane 2's outputs turn X with the order partition's ``disp_valid[2]``, and the order partition's ``order_idle`` and ``oerr_addr`` are X there too.
+The X in the register reads was not traced further.
+In the earlier runs with the lane's RTL at the top, whose ``if`` takes the ``else`` branch on X, lane 2 showed no unknown output.
 
-``make test-xcheck`` passes only when the check rejects two planted faults: the lane's RTL with the reset of ``axi_arvalid`` removed (X from 50.0 ns) and the order partition's netlist with ``axi_arvalid`` driven X, which the three starts do not excuse.
-``make xcheck`` took 96 s and ``make test-xcheck`` 59 s.
+``make test-xcheck`` passes only when the check rejects two planted faults, each on a netlist copy: the lane's ``axi_arvalid`` flip-flop loading its own value, so that it keeps its power-up value as a register without reset does, and the order partition's ``axi_arvalid`` driven X.
+In both, the output is X from 50.0 ns and the three starts disagree or stay unknown, so neither is taken for pessimism.
+``make test-xcheck`` took 84 s.
 
-The check covers only the listed outputs and the idle state after one reset with the inputs at 0.
-The lane's RTL runs with the simulator's RTL semantics, in which an ``if`` on X takes its ``else`` branch, so an unknown there can be hidden.
-The runs above used the lane's RTL at commit 529f1aa and the synthesized netlists of 22:18 (order) and 22:41 (top) on 2026-12-20, which may lag the RTL.
-
-Measurements beside sign-off
-----------------------------
-
-Sign-off judges each level's final database against that level's own limits.
-Some targets of the specification lie outside it: the routed utilization of each partition, the SLVT share, the channels between the partitions, the clock arrival at the port registers before a final database exists, and timing across the hierarchy, which the sign-off tool's rules for hardened blocks leave unjudged.
-Each is measured by a script in ``scripts/measure``, run by a make target that writes a short report and log under ``build/measure`` and exits non-zero on a miss.
-A script that cannot read its database, netlist or parasitics reports ``FAIL setup`` or ``FAIL parasitics`` and exits non-zero as well.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Make target (script)
-     - Limit
-     - Source
-   * - Utilization, routed
-     - ``measure-utilization`` (``utilization.tcl``)
-     - ``fce_lane`` 47% to 49%, ``fce_order`` 55% to 57%
-     - Specification, Levels: 48% and 56%, held within one point
-   * - SLVT share
-     - ``measure-slvt`` (``slvt.tcl``)
-     - at most 28% of each level's logic cells
-     - Specification, Revisions
-   * - Channels between partitions
-     - ``measure-channels`` (``channels.tcl``)
-     - at most 8 um
-     - Specification, Floorplan
-   * - Clock arrival at port registers
-     - ``measure-port-clock`` (``port_clock.tcl``)
-     - within 30 ps of the mean register latency, at SS and at FF
-     - Sign-off tool's timing rules, clocks
-   * - Flat timing
-     - ``flat-timing MODE=func|shift CORNER=SS|FF`` (``flat_timing.tcl``)
-     - setup slack at SS and hold slack at FF not negative
-     - Specification, Clocks, resets and modes
-
-The databases are the latest current stage of each level in the work home (``MEASURE_WORK_HOME``, by default ``build/flow``), and ``MEASURE_TREE_WORK_HOME`` names another work home for the databases after the clock tree.
-A later stage older than the placement is left over from an earlier run and is passed over.
-``MEASURE_DB_<level>`` and ``MEASURE_TREE_DB_<level>`` name a database outright.
-
-Utilization
-~~~~~~~~~~~
-
-Utilization is standard-cell area, taps included and fill and decap excluded, over the core area less the macro footprints, as in the run records.
-The target holds for the routed database.
-A placed database is reported against the same band and normally lies below it, because the clock tree, the hold buffers and the routing repairs come later.
-``check-floorplan`` judges the same figure on the partitions, with a window reaching 6 points below the target for a placed database.
-
-SLVT share
-~~~~~~~~~~
-
-The share is the count of SLVT cells (suffix ``_SL``) over the logic cells of one level.
-Taps, fill, decap, the SRAMs and, at the top, the partitions are not counted, so the top counts its own cells only and each partition is measured in its own database.
-A cell of no known threshold voltage fails the measurement.
-
-Channels
-~~~~~~~~
-
-The gaps are measured in the placed top between neighbouring lanes, from the east edge of one to the west edge of the next, and from the top edge of the lanes under ``u_order`` to its south edge.
-An overlap fails as well.
-``top-check`` judges the same gaps among its floorplan checks.
-
-Clock arrival at port registers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A port register is a register whose D pin ends a timed path from a functional input, or whose output starts a timed path to an output port.
-Clock, reset and scan ports are left out.
-A register's latency is the midpoint of its early and late clock arrival, which removes the 5% derate, as in the flow's stage reports.
-Each corner runs in a session of its own, in ``func`` mode at 980.4 ps, with the level's own constraints and propagated clocks.
-The limit files give no port-skew value.
-The sign-off tool's clocks rule for ASAP7 allows 5% of the period or 30 ps, and the lesser is used (5% of 980.4 ps is 49 ps).
-Parasitics come from the SPEF named by ``MEASURE_SPEF`` or lying beside a final database, else from the global routing stored in the database, else from the placement with clock wires on M5 as the flow estimates them.
-A database without clock buffers fails, since its clocks have no tree.
-
-Sign-off's clocks check judges the final database of each level.
-This measurement gives the same figures on the databases after the tree, and at the top it covers the top's own registers only.
-The partitions' port registers inside the top are measured by flat timing, against the mean of every register of the flat design.
-
-Flat timing
-~~~~~~~~~~~
-
-OpenSTA reads the kit Liberty of one corner with both SRAM views, the netlists of ``fce_top``, ``fce_lane`` and ``fce_order``, links ``fce_top`` and reads ``constraints/fce_top.sdc`` with ``SIGNOFF_MODE`` set to the mode, ``clk`` at 980.4 ps and ``clock_tree_built`` from ``FLAT_CLOCK_TREE`` (1 by default).
-Two constraints are added in the flat session:
-
-- The SRAMs get the 10% derate of the partitions' constraints, which the top's constraints lack.
-- The top's release bound on ``rst_n`` ends at the partitions' ``rst_n`` pins, which are no endpoints in a flat netlist, so the same bound is given again at each partition's ``u_reset_sync`` flip-flops.
-
-The parasitics are then read once, each partition's with ``-path`` for each of its instances and the top's without.
-They must come after the constraints, because port loads set after a read are not applied, and a second read before the first timing update took a lane path from +114.1 ps to -97.2 ps in a trial.
-Once any parasitics are named, every level needs its own, and a driver with loads but no parasitics fails, reported for the top and for each instance.
-Nets that cross a partition's pins are annotated in two pieces, one from each level, and OpenSTA counts their drivers as partly annotated (4,051 of them in the placed design), which the script reports without failing.
-A netlist cell with no Liberty fails, because its paths would vanish unseen.
-
-The report gives the total negative slack, the ten worst endpoints of each path group, the worst path into and out of each partition and from each partition to another, the full path of the worst of these, and the verdict on the worst slack of the design.
-With propagated clocks it adds the latency of the partitions' port registers against the mean of all registers.
-``FLAT_STAGE`` selects the databases: the default ``6_final`` reads ``6_final.v`` and ``6_final.spef`` of each level, and an earlier stage writes netlists from the databases with ``write_netlist.tcl``, with parasitics estimated from the placement when ``FLAT_PARASITICS=estimated``.
-
-Failing inputs
-~~~~~~~~~~~~~~
-
-``make test-measure`` runs ``tests/measure/test_measure.py``, which builds bad inputs from the current databases and expects each script to exit non-zero with the named failure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Script
-     - Bad input
-     - Expected failure
-   * - ``utilization.tcl``
-     - the lane after global routing (48.06%) with its hold buffers removed (45.73%)
-     - ``utilization``
-   * - ``utilization.tcl``
-     - the lane's database measured as ``fce_order``, and a missing database
-     - ``setup``
-   * - ``slvt.tcl``
-     - the lane with every cell swapped for its SLVT twin
-     - ``slvt``
-   * - ``channels.tcl``
-     - the top with ``u_lane3`` moved 10 um east, and with ``u_order`` raised 5 um
-     - ``channel/u_lane2-u_lane3``, ``channel/lanes-u_order``
-   * - ``port_clock.tcl``
-     - the placed lane, which has no tree
-     - ``setup``
-   * - ``port_clock.tcl``
-     - the lane after the tree with eight buffers in front of the clock pin of the register behind ``axi_awaddr[28]``
-     - ``port_skew/clk``
-   * - ``flat_timing.tcl``
-     - the order partition's parasitics missing, and the top's parasitics alone
-     - ``parasitics``
-   * - ``flat_timing.tcl``
-     - the lane's parasitics replaced by a file that annotates no lane net
-     - ``parasitics/u_lane0``
-   * - ``flat_timing.tcl``
-     - ``clk`` at 600 ps
-     - ``setup/func/SS``
-
-Results
-~~~~~~~
-
-The figures below were measured on 2026-12-20 on the databases of the runs named, with the scripts of this section.
-Run 004's placements are the inputs of runs 006 and 008, kept in those runs' work home.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Measurement
-     - Level
-     - Database
-     - Figure
-     - Verdict
-   * - Utilization
-     - ``fce_lane``
-     - run 004, placed
-     - 45.10%
-     - FAIL (placed, below the routed band)
-   * - Utilization
-     - ``fce_lane``
-     - run 006, after the tree / after global routing
-     - 47.97% / 48.06%
-     - PASS
-   * - Utilization
-     - ``fce_order``
-     - run 004, placed
-     - 54.66%
-     - FAIL (placed, below the routed band)
-   * - Utilization
-     - ``fce_order``
-     - run 008, after the tree
-     - 56.32%
-     - PASS
-   * - SLVT share
-     - ``fce_lane``
-     - run 004 / run 006 after global routing
-     - 10.62% of 31,298 / 9.94% of 34,785
-     - PASS
-   * - SLVT share
-     - ``fce_order``
-     - run 004 / run 008
-     - 9.75% of 30,236 / 9.36% of 31,539
-     - PASS
-   * - SLVT share
-     - ``fce_top``
-     - run 007, placed
-     - 6.44% of 14,462
-     - PASS
-   * - Channels
-     - ``fce_top``
-     - run 007, placed
-     - 6.48 um between each pair of lanes, 6.75 um from the lanes to ``u_order``
-     - PASS
-   * - Port registers, SS
-     - ``fce_lane``
-     - run 006 after the tree / after global routing
-     - mean 316.0 / 325.7 ps, port registers -11.8 to +15.8 / -14.0 to +19.8 ps from it
-     - PASS
-   * - Port registers, FF
-     - ``fce_lane``
-     - run 006 after the tree / after global routing
-     - mean 181.5 / 187.8 ps, port registers -7.1 to +18.5 / -8.4 to +24.9 ps from it
-     - PASS
-   * - Port registers, SS
-     - ``fce_order``
-     - run 008
-     - mean 232.3 ps, port registers -7.5 to +6.3 ps from it
-     - PASS
-   * - Port registers, FF
-     - ``fce_order``
-     - run 008
-     - mean 134.7 ps, port registers -4.8 to +5.0 ps from it
-     - PASS
-   * - Port registers
-     - ``fce_top``
-     - run 007, placed
-     - no clock tree
-     - FAIL
-   * - Flat setup, ``func``, SS
-     - all
-     - runs 004 and 007, placed
-     - +107.9 ps (``scan_in[6]`` to a scan input in ``u_lane3``), TNS 0
-     - PASS
-   * - Flat hold, ``func``, FF
-     - all
-     - runs 004 and 007, placed
-     - +9.7 ps (``lane1_axi_rdata[175]`` into ``u_lane1``)
-     - PASS
-   * - Flat setup, ``shift``, SS
-     - all
-     - runs 004 and 007, placed
-     - +4,145.1 ps (``rst_n`` into ``u_lane2``)
-     - PASS
-   * - Flat hold, ``shift``, FF
-     - all
-     - runs 004 and 007, placed
-     - +9.8 ps (an SRAM write-data pin in ``u_lane0``)
-     - PASS
-
-The port-register figures equal those in the records of runs 006 and 008, which use the same definition.
-The flat runs read netlists written from the placed databases, parasitics estimated from their placement and ideal clocks (``FLAT_STAGE=3_place FLAT_PARASITICS=estimated FLAT_CLOCK_TREE=0``), and every instance was annotated.
-The worst paths between partitions, at SS and FF in ``func`` mode:
-
-.. list-table::
-   :header-rows: 1
-
-   * - From
-     - To
-     - Setup, SS (ps)
-     - Hold, FF (ps)
-   * - ``u_order`` (``disp_*``)
-     - ``u_lane0`` to ``u_lane3``
-     - +447.9, +513.2, +564.2, +564.2
-     - +75.8, +75.3, +89.3, +89.3
-   * - ``u_lane0``, ``u_lane1``, ``u_lane3`` (``done_*``)
-     - ``u_order``
-     - +591.4, none found, +540.0
-     - +83.2, +87.9, +81.6
-   * - die inputs
-     - lanes, ``u_order``
-     - +107.9 (scan), +239.9 (``lane0_axi_rid``)
-     - +9.7 (``lane1_axi_rdata``), +20.3 (``meta_axi_rresp``)
-
-No path from ``u_lane2`` to ``u_order`` was found in any run, nor from ``u_lane1`` at SS, although lanes 0 and 3 have such paths.
-This has not been explained, so a path between two partitions that the search misses cannot be ruled out.
-
-One further run exercised the partitions' port registers with propagated clocks, on the netlists of runs 006 and 008 after the tree and of run 007's placed top.
-The top has no tree, so its own registers reach up to 2,560 ps and the mean of all registers is 590 ps, and the figures (setup -1,974.3 ps, partitions' port registers 106 to 221 ps before the mean) describe only the missing tree.
-
-Not covered
-~~~~~~~~~~~
-
-- No level is routed, so the routed utilization target has not been measured on a routed database.
-- The top has no clock tree, so ``measure-port-clock`` fails at the top, and the partitions' port registers inside the top have not been measured.
-- Flat timing has run on placed netlists with parasitics estimated from the placement and with ideal clocks only. It has not read extracted parasitics or propagated clocks.
-- Flat timing reports setup at SS and hold at FF. Setup at FF, hold at SS, recovery, removal and pulse width are not reported, and slew, capacitance and unconstrained endpoints are left to sign-off at each level.
-- A boundary net's two pieces are timed as OpenSTA joins them, which has not been compared with an extraction of the whole top.
-
-Targets measured elsewhere or not at all
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-These targets of the specification are measured neither by sign-off nor by the scripts above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Reason
-   * - The top's share of a die-pin path (at most 10% of the period) and the half period between partitions
-     - Flat timing gives the slack of the whole path, not its split between levels, and sign-off judges each level against its own port budgets.
-   * - Every partition port registered next to its pin
-     - The port registers are found by timing, but no script checks that each port has one or how far it lies from the pin.
-   * - At most 2% of a level's instances added or moved over the ECO rounds, with the RTL, floorplan, pins, SRAMs and clock tree unchanged
-     - No ECO has run. Sign-off's ``frozen`` check compares only what a ``[frozen]`` entry names, and no configuration has one yet.
-   * - Two scan chains per partition of at most 4,000 flip-flops, none across a clock domain or through a reset synchronizer, and a shift through every chain
-     - The scan shift check (``make scan-shift``) and ``check-floorplan`` and ``top-check`` judge the chains, outside sign-off.
-   * - The clock entering on the west edge and running along the channel between the rows
-     - ``top-check`` judges the clock pin's edge. The route of the clock along the channel is not checked.
-   * - Pin edges, SRAM orientation and the rows of port buffers
-     - ``check-floorplan`` and ``top-check`` judge them on the placed databases.
+The check covers only the listed outputs and register reads and the idle state after one reset with the inputs at 0.
+On RTL, the simulator's ``if`` on X takes its ``else`` branch, so an unknown there can be hidden.

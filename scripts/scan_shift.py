@@ -561,6 +561,7 @@ def simulate(out, netlists, plusargs):
     models = out / "cells.v"
     write_cell_models(models)
     build = out / "sim.vvp"
+    build.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-o", str(build), "-I", str(out), "-s", "scan_shift_tb",
                str(BENCH), str(models)] + [str(m) for m in SRAM_MODELS] + [str(n) for n in netlists]
     started = time.time()
@@ -568,7 +569,8 @@ def simulate(out, netlists, plusargs):
     (out / "compile.log").write_text(result.stdout + result.stderr)
     errors = [line for line in (result.stdout + result.stderr).splitlines()
               if "sorry: ifnone" not in line and line.strip()]
-    if result.returncode != 0:
+    # iverilog's exit status counts errors modulo 256
+    if result.returncode != 0 or any("error" in line for line in errors) or not build.is_file():
         print("\n".join(errors[:20]))
         fail(f"iverilog failed, see {out / 'compile.log'}")
     compiled = time.time()

@@ -35,6 +35,32 @@ module xcheck_tb;
         trace_controls();
     end
 
+  // every register word read over APB once the level is idle, at the top only
+  localparam int LAST_WORD = 'h12;
+  int reads = 0;
+
+  task automatic register_reads();
+`ifdef XCHECK_APB
+    for (int word = 0; word <= LAST_WORD; word++) begin
+      @(negedge pclk);
+      apb_paddr = 12'(4 * word);
+      apb_pwrite = 1'b0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      if ($isunknown(apb_prdata)) begin
+        $display("FAIL %0.3f ns: apb_prdata is %h in the read of word 0x%0h", $realtime, apb_prdata, word);
+        errors++;
+      end
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      reads++;
+    end
+`endif
+  endtask
+
   initial begin
     #(RESET_START);
     rst_n = 1'b0;
@@ -45,9 +71,10 @@ module xcheck_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (IDLE_CYCLES) @(posedge clk);
+    register_reads();
     @(negedge clk);
-    $display("checked from %0.1f ns to %0.1f ns, reset released at %0.1f ns, errors %0d",
-             CHECK_START, $realtime, RESET_END, errors);
+    $display("checked from %0.1f ns to %0.1f ns, reset released at %0.1f ns, register reads %0d, errors %0d",
+             CHECK_START, $realtime, RESET_END, reads, errors);
     if (errors == 0)
       $display("XCHECK PASS");
     else
