@@ -645,7 +645,7 @@ Each chain's inversions equal its flip-flops in these netlists, so no inverter s
 The top's next placed database (23:39), the first in which each partition chain ends on a flip-flop of the top, fails the trace on all ten partition chains.
 Its partitions' scan nets carry the names of the die's ``scan_out`` ports, and the netlist writer joins a net to the port of the same name, so in the netlist each partition's ``scan_out`` drives the die's port as well as the SI of that top flip-flop, whose QN then reaches no port.
 The trace reports ``chain 0: forks after u_lane0/u_extract.axi_wdata[74]$_DFFE_PP_: scan_out[0], u_status.lookup_slot[0]$_DFF_P_`` and 10 of 31,161 scan flip-flops on no chain.
-Commit cc7355d renames those nets in the flow, and the top has not been placed again since.
+Commit cc7355d renames those nets in the flow, and no top database placed after it existed when these runs were made.
 
 The lane's clock-tree database of 22:49 (``4_cts.odb``) passes as well with the same two chains, in 369 s, so the 10 ps clock-to-output delay is enough for the buffers of the tree.
 
