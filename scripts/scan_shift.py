@@ -37,6 +37,10 @@ def fail(message):
     sys.exit(1)
 
 
+def compile_error(line):
+    return ": error" in line or "syntax error" in line
+
+
 # netlist reader
 
 TOKEN = re.compile(
@@ -570,7 +574,7 @@ def simulate(out, netlists, plusargs):
     errors = [line for line in (result.stdout + result.stderr).splitlines()
               if "sorry: ifnone" not in line and line.strip()]
     # iverilog's exit status counts errors modulo 256
-    if result.returncode != 0 or any("error" in line for line in errors) or not build.is_file():
+    if result.returncode != 0 or any(compile_error(line) for line in errors) or not build.is_file():
         print("\n".join(errors[:20]))
         fail(f"iverilog failed, see {out / 'compile.log'}")
     compiled = time.time()

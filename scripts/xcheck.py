@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import SRAM_MODELS, write_cell_models  # noqa: E402
+from scan_shift import SRAM_MODELS, compile_error, write_cell_models  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/xcheck/xcheck_tb.sv"
@@ -58,7 +58,7 @@ def ports(source):
     return re.findall(r"\b(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", header)
 
 
-def controls_of_ports(level):
+def outputs_of(level):
     return {name for direction, _, name in ports(ROOT / f"rtl/{level}.sv") if direction == "output"}
 
 
@@ -120,7 +120,7 @@ def simulate(level, out, files, start=None):
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     (out / f"{name}.compile.log").write_text(result.stdout + result.stderr)
-    errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line]
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if compile_error(line)]
     if result.returncode != 0 or errors or not build.is_file():
         print("\n".join(errors[:20]))
         fail(f"{level}: iverilog failed, see {out / name}.compile.log")
@@ -157,8 +157,7 @@ def choose(level, out, substitutes, kind, chosen):
         build.unlink(missing_ok=True)
         result = subprocess.run(["iverilog", "-g2012", "-o", str(build), "-s", level, *map(str, files),
                                  str(models), *map(str, SRAM_MODELS)], capture_output=True, text=True)
-        errors = [line for line in (result.stdout + result.stderr).splitlines()
-                  if "error" in line or "syntax" in line]
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if compile_error(line)]
         # iverilog's exit status counts errors modulo 256, so 256 of them read as success
         if result.returncode == 0 and not errors and build.is_file():
             chosen[level] = ("RTL", files)
@@ -185,7 +184,7 @@ def run(level, out, substitutes, kind, chosen):
     write_include(out / "xcheck_dut.svh", level, ROOT / f"rtl/{level}.sv")
 
     controls = CONTROLS[level]
-    judged = controls + (["apb_prdata"] if "apb_prdata" in controls_of_ports(level) else [])
+    judged = controls + (["apb_prdata"] if "apb_prdata" in outputs_of(level) else [])
     print(f"{level} ({source_kind}): {len(controls)} control outputs")
     lines = simulate(level, out, files)
     for line in lines:
