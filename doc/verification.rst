@@ -582,7 +582,7 @@ Every clock port runs on one 10 ns shift clock, and ``rst_n`` and ``presetn`` st
 Before every edge each ``scan_out[i]`` is compared with the bit that entered its chain as many edges earlier as the chain has flip-flops, inverted when the chain's inversions are odd.
 From that edge on, a mismatch or an unknown value fails the run.
 
-The function-mode SDC gives ``scan_en`` and ``scan_mode`` a multicycle of 10 ``clk`` periods, which rests on the test protocol.
+The SDCs in the flow mode give ``scan_en`` and ``scan_mode`` a multicycle of 10 ``clk`` periods, which rests on the test protocol.
 The testbench therefore changes either only while the clock stands still for a whole shift period, and an assertion fails the run when a rising clock edge comes within 9.43 ns (10 periods at 0.943 ns) of a change.
 This shows that the testbench keeps the protocol. It is not a timing check of the netlist.
 
