@@ -50,7 +50,7 @@ STEPS = [
 ]
 
 # settings that do not change a step's result
-IGNORED = {"NUM_CORES", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR",
+IGNORED = {"NUM_CORES", "OPENROAD_ARGS", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR",
            "FLOW_HOME", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_HOME"}
 
 
