@@ -470,8 +470,8 @@ The bar is 90% of each.
 The partitions are measured through the top-level bench, as ``dut.u_lane0`` and ``dut.u_order``.
 CI runs the check at every level in the same sign-off step as lock, design, bench and mutants.
 
-Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 2 --out build/cov/LEVEL``, with the RTL, the bench and the cases of the commit given.
-Every check of these runs passed.
+Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 2`` with the run folder given as ``--out``, on the commit given.
+The three commits have the same RTL, bench and cases, and every check of these runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -488,8 +488,8 @@ Every check of these runs passed.
      - 530 of 530 (100%)
      - 28 of 30, 1 proved equivalent
      - 20 of 20
-     - ``build/cov/fce_top``
-     - 9f53b54
+     - ``build/cov/fce_top_2``
+     - cc7355d
    * - ``fce_lane``
      - 412 of 412 (100%)
      - 243 of 243 (100%)
