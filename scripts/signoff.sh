@@ -34,7 +34,7 @@ for check in utilization slvt channels port-clock; do
   step measure-$check make --no-print-directory measure-$check
 done
 for mode in func shift; do
-  for corner in slow fast; do
+  for corner in SS FF; do
     step flat-timing-$mode-$corner make --no-print-directory flat-timing MODE=$mode CORNER=$corner
   done
 done

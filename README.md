@@ -54,12 +54,17 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, sign-off of lock, design, bench and mutants at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, and sign-off's early run at every level |
+| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, and sign-off's early run at every level |
+| `make signoff` | Every level from RTL to GDS, the partitions first and the top over their routed views, then `signoff run` on each level and the project's own checks (hours, outside CI) |
+| `make handoff` | The hand-off views of every level from the routed databases: GDS, netlist, SPEF, SDC, LEF and Liberty at SS, TT and FF |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make model` | The Murphi models of the ordering rules, outside CI |
-| `make lane-place`, `make order-place` | A partition from RTL through detailed placement |
-| `make top-place` | The top level over the partitions' views, through detailed placement |
+| `make lane-final`, `make order-final` | A partition from RTL to GDS (`lane-place`, `lane-cts`, `lane-grt`, `lane-route` stop earlier) |
+| `make top-final TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final` | The top level over the routed partitions' views, to GDS |
 | `make check-floorplan` | The floorplan and scan targets on the placed partitions |
+| `make scan-shift-lane`, `-order`, `-top` | The scan shift simulation of a level's netlist through every chain (`make test-scan-shift` plants broken chains) |
+| `make xcheck` | The four-state reset simulation of every level in Icarus (`make test-xcheck` plants faults) |
+| `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 `make ci` took 37 minutes in a clean clone with an empty HOME (14 steps passed, commit ce0759b), of which about 13 went to a second synthesis of the lane, because the placement step after the CI gate does not reuse the gate's stages.
