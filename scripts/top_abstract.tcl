@@ -58,7 +58,8 @@ proc set_driving_cell {args} {
   stock_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
 set routed [expr {[info exists ::env(FCE_SPEF)] && $::env(FCE_SPEF) ne ""}]
-if {$routed} {
+set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
+if {$tree_buffers > 0} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FCE_SDC)
@@ -89,8 +90,29 @@ close $handle
 # without a clock tree the arcs count from an ideal clock, so the view's tree
 # delay must be zero as well. The model gives the delay of the bare clock net,
 # several ns, which the top would subtract from every capture at the partition.
-set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
-if {$tree_buffers == 0} {
+if {$tree_buffers > 0} {
+  # the model's tree delay follows the gates and SRAM buffers, well short of
+  # the registers (about 210 ps against 300 at SS in the lane), and the top's
+  # tree builder balances the clock pin by it. The registers' mean arrival
+  # puts them level with the top's own.
+  set mean [format %.3f [mean_clock_arrival clk]]
+  set start [string first {pin("clk") } $text]
+  set end [string first {pin(} $text [expr {$start + 10}]]
+  if {$start < 0} {
+    utl::error FLW 957 "abstract: no clk pin in $lib"
+  }
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set block_text [string range $text $start [expr {$end - 1}]]
+  set replaced [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
+    $block_text "\\1$mean\\2$mean\\3" block_text]
+  if {$replaced != 2} {
+    utl::error FLW 958 "abstract: $replaced clock tree delays of clk set in $lib, expected 2"
+  }
+  set text [string replace $text $start [expr {$end - 1}] $block_text]
+  utl::info FLW 959 "abstract: clk tree delay set to the registers' mean arrival, $mean"
+} else {
   set zeroed [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
     $text {\10.0\20.0\3} text]
   if {$zeroed != 2} {

@@ -13,7 +13,9 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -c
 # setup gets 10 ps of margin for what routing costs; hold keeps the margin of
 # the placement repair
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -repair_tns 100 -verbose
+# the partitions' pass-through inputs can each need hold buffers, more than the
+# default fifth of the design
+repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 50 -verbose
 detailed_placement
 estimate_parasitics -placement
 
