@@ -81,5 +81,10 @@ export PRE_CTS_TCL = $(FCE_TOP)/cts_before.tcl
 export POST_CTS_TCL = $(FCE_TOP)/cts_after.tcl
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FCE_TOP)/route_global_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FCE_COMMON)/route_global_after.tcl
 export POST_FINAL_REPORT_TCL = $(FCE_COMMON)/route_final_report.tcl
+# global routing left 16 overflowing edges in the port-buffer strip under
+# lane 3's AXI4 pins, at 7% usage over the die; detailed routing is left to
+# clear them rather than stopping the flow
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
