@@ -54,6 +54,12 @@ IGNORED = {"NUM_CORES", "OPENROAD_ARGS", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", 
            "FLOW_HOME", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_HOME"}
 
 
+# the ORFS make must not inherit the calling make's command-line variables
+# (CI_CORES, say), which would count as settings of every step
+ORFS_ENVIRONMENT = {key: value for key, value in os.environ.items()
+                    if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+
+
 def orfs_command(block, work_home, cores, dont_use, targets):
     return ["make", "--no-print-directory", "-C", FLOW_HOME,
             f"DESIGN_CONFIG={ROOT}/flow/{block}/config.mk", f"WORK_HOME={work_home}",
@@ -64,7 +70,7 @@ def read_settings(block, work_home, cores, dont_use):
     """Settings as ORFS resolves them, from its vars.sh."""
     objects = os.path.join(work_home, "objects", "asap7", block, "base")
     result = subprocess.run(orfs_command(block, work_home, cores, dont_use, ["vars"]),
-                            capture_output=True, text=True)
+                            capture_output=True, text=True, env=ORFS_ENVIRONMENT)
     if result.returncode != 0:
         sys.exit(f"flow_stage: make vars failed for {block}:\n{result.stderr}")
     settings = {}
@@ -145,7 +151,7 @@ def main():
             print(f"{args.block} {name}: running", flush=True)
             start = time.time()
             result = subprocess.run(orfs_command(args.block, args.work_home, args.cores,
-                                                 args.dont_use, targets))
+                                                 args.dont_use, targets), env=ORFS_ENVIRONMENT)
             if result.returncode != 0:
                 sys.exit(f"{args.block} {name}: failed, see {args.work_home}/logs/asap7/{args.block}/base")
             with open(stamp, "w") as handle:
