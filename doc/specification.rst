@@ -56,27 +56,64 @@ The first synthesis gave about 33,000 cells for each partition, so every accepte
      - Planned cells
      - Synthesized at 32 entries
      - Placed at 32 entries
-     - Run
+     - Routed
+     - Runs
    * - ``fce_lane``, each of four
      - 20,000
-     - 31,331
-     - 31,298
-     - 004
+     - 30,903
+     - 31,104
+     - 35,022
+     - 010
    * - ``fce_order``
      - 21,000
-     - 30,429
+     - 30,427
      - 30,236
-     - 004
+     - 31,612
+     - 009
    * - ``fce_top``, own logic and port buffers
      - 14,000
      - 10,797
-     - 14,462
-     - 007
+     - 18,219
+     - not routed
+     - 011
    * - all levels
      - 111,000
      -
-     - 169,890
+     - 172,871
      -
+     -
+
+Most of the growth from placed to routed cells comes from hold buffers, of which each lane has 3,860 and the order partition 1,536.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 0b23e2b.
+The partitions' outlines below meet their utilization targets on the routed databases (``make measure-utilization``), and the top's follows from them, the channels and the port-buffer strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width x height (um)
+     - Die area (um2)
+     - Core (um)
+     - Utilization
+   * - ``fce_lane``
+     - 112.32 x 125.01
+     - 14,041
+     - 110.16 x 122.85
+     - 48.52% (run 010)
+   * - ``fce_order``
+     - 155.79 x 73.17
+     - 11,399
+     - 153.63 x 71.01
+     - 56.38% (run 009)
+   * - ``fce_top``
+     - 483.84 x 217.89
+     - 105,424
+     - 481.68 x 215.73
+     - 6.48 um between lanes, 6.75 um between the rows
 
 Storage dominates both partitions.
 A held bit costs a flip-flop and, where no clock gate serves its group, a hold multiplexer, and the lane keeps two 1,536-bit tile registers and the order partition the codes and addresses of its read-ahead lines.

@@ -1,5 +1,5 @@
 009: order partition to GDS and its first sign-off run
-=====================================================
+======================================================
 
 This run took the order partition from RTL to GDS with the flow of commit 77fa890 and the RTL of commit 0b23e2b (the order partition's RTL is unchanged since run 004), and then ran ``signoff run signoff/fce_order.toml`` on the result.
 Synthesis to routing ran at seven threads and the final stage at four.

@@ -2,9 +2,9 @@ Run records
 ===========
 
 Each record is one run of the partition flow, with its cause, its results and what it left open.
-Slack is at 0.943 ns with OCV derates, the SRAM derate, uncertainty and scan flops in, setup at SS and hold at FF.
+Slack is at 0.943 ns with OCV derates, the SRAM derate, uncertainty and scan flops in, setup at SS and hold at FF, except for runs that reached sign-off, which time 0.9804 ns on extracted parasitics in every mode and corner.
 Utilization is standard-cell area with taps, without fill and decap, over the core less the macro footprints.
-No run has been routed yet, so no DRC count exists.
+DRC counts the router's violations and sign-off's DRC markers on routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,39 @@ No run has been routed yet, so no DRC count exists.
      - 31,539
      - 56.32%
      - 2026-12-20
+   * - 009
+     - fce_order
+     - GDS, sign-off at 0.9804 ns
+     - +5.2
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 153.63 x 71.01
+     - 31,612
+     - 56.38%
+     - 2026-12-21
+   * - 010
+     - fce_lane
+     - GDS, sign-off at 0.9804 ns
+     - -21.4
+     - -610
+     - -13.3
+     - 0
+     - 0
+     - 110.16 x 122.85
+     - 35,022
+     - 48.52%
+     - 2026-12-21
+   * - 011
+     - fce_top
+     - global route, detailed route unfinished
+     - -100.4
+     - -155
+     - -50.5
+     - 0
+     - not routed
+     - 481.68 x 215.73
+     - 25,006 own
+     - not measured
+     - 2026-12-21

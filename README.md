@@ -6,46 +6,56 @@ A table of in-flight tiles stalls the color backend's writes to them.
 The design is one top level, `fce_top`, with four copies of the lane partition `fce_lane`, one order partition `fce_order` and ten SRAM macros.
 The specification is in `doc/`, starting at `doc/specification.rst`.
 
-<img src="runs/007-top.png" width="480" alt="fce_top placed, run 007">
+<img src="runs/011-top.png" width="480" alt="fce_top after global routing, run 011">
 
-*fce_top after detailed placement (run 007): lanes 0 to 3 along the south edge over their AXI4 pins, the order partition in the north row under the metadata pins, the top's own logic west of it beside the APB, clock and scan pins.*
+*fce_top after global routing (run 011): lanes 0 to 3 along the south edge over their AXI4 pins, the order partition in the north row under the metadata pins, the top's own logic west of it beside the APB, clock and scan pins.*
 
 ## Status
 
 The design is not signed off.
-The RTL, the testbench, the Murphi models, the constraints and the flow through detailed placement exist for every level, and the partitions meet the trial timing gate.
-No level has been routed to completion, so there is no GDS, full `signoff` run or 1.06 GHz ECO, and the RTL is not frozen.
-A first clock tree of the lane (run 006) reached global routing with no overflow, a register latency spread of 32 ps and 2,894 hold buffers after the tree, and its detailed routing was stopped unfinished at 11,831 violations.
-The order partition's first tree (run 008) left -14.3 ps at SS, almost all of it on the bound of the `rst_n` path, whose set_max_delay counts the tree latency on the launch side only.
-The top's worst placed path is a scan output that crosses the die from lane 3 (run 007), which the partition's scan pin placement should shorten.
-`TABLE_DEPTH` is 32, because each partition synthesizes to about 31,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest (see `signoff/pending`).
+The RTL is frozen at commit 0b23e2b: the last changes registered the lane's `axi_rid` bare and rebuilt its write-data port so that `axi_wready` drives no wide load (run 010).
+Both partitions are routed to GDS with no router violation, and each has had a full `signoff` run in both modes at 0.9804 ns (1.02 GHz).
+The order partition passes every check but `electrical`, on which one net of fanout 126 reaches 326 ps of slew at FF against 320 ps (run 009).
+The lane fails `slack` by 21 ps on its write-data outputs and 13 ps of hold at FF, both at port registers that its clock tree puts up to 45 ps after the mean arrival (run 010).
+The top level was built over the partitions' views with built trees and reached global routing with no overflow (run 011), at -100 ps of setup on a far scan input and -50 ps of hold on lane 3's pass-through inputs at 0.943 ns. Its detailed routing was not finished, so the top has no GDS and no sign-off run yet.
+Every open item stands in `signoff/pending` with its figure.
+There is no 1.06 GHz ECO yet.
+`TABLE_DEPTH` is 32, because each partition synthesizes to about 31,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
 
 ## Targets and measured results
 
-Figures come from the runs named, all on commits of 2026-12-20 (the records under `runs/` give each commit).
-Slack is at SS with 5% OCV, 30 ps setup uncertainty, the SRAM derate and the scan flip-flops in, with ideal clocks, since no tree is built yet.
+Figures come from the runs named, on commits of 2026-12-20 and 2026-12-21 (the records under `runs/` give each commit).
+Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty and the SRAM derate, in the function and shift modes at SS, TT and FF.
 
 | Target | Specification | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Placed setup slack at 0.943 ns, fce_lane | +20 ps or better | +33.6 ps | run 004 | met |
-| Placed setup slack at 0.943 ns, fce_order | +20 ps or better | +28.0 ps | run 004 | met |
-| Placed setup slack at 0.943 ns, fce_top | +20 ps or better | -20.0 ps on one path, lane 3's scan output to `scan_out[7]`; every functional interface +106 ps or better | run 007 | missed by 40 ps on the scan path |
-| Hold at FF, placed, ideal clocks | not negative | lane +9.8 ps, order +10.0 ps, top +9.7 ps | runs 004 and 007 | met before the tree |
-| Main clock 1.02 GHz, routed, sign-off | 0.980 ns | not routed | | open |
-| Main clock 1.06 GHz by ECO | 0.943 ns | not routed | | open |
+| Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +5.2 ps, hold +5.2 ps | run 009, `signoff` | met |
+| Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup -14.2 ps (2 endpoints), output setup -21.4 ps (129 of 392 outputs), hold -13.3 ps at FF (96 endpoints) | run 010, `signoff` | missed |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | not routed; at global route and 0.943 ns, setup -100.4 ps (`scan_in[7]` to lane 3), hold -50.5 ps at FF (lane 3's AXI4 inputs) | run 011 | open |
+| Main clock 1.06 GHz by ECO | 0.943 ns | no ECO yet | | open |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles | 2,000 (read and write latency 4 cycles) | bench run `test=workload` | met, no margin |
-| Cells, fce_lane | about 20,000 | 31,331 synthesized, 31,298 placed | run 004 | over the estimate |
-| Cells, fce_order | about 21,000 | 30,429 synthesized, 30,236 placed | run 004 | over the estimate |
-| Cells, fce_top own logic | about 14,000 | 10,797 synthesized, 14,462 placed with 3,445 port buffers | run 007 | near the estimate |
-| Cells, all levels | about 111,000 | 169,890 placed (4 x 31,298 + 30,236 + 14,462) | runs 004 and 007 | 53% over |
-| Die | outline from the utilization targets | 483.84 x 217.89 um | run 007 | not yet a locked limit |
-| Utilization, fce_lane | 48% routed | 45.10% placed | run 004 | routed figure open |
-| Utilization, fce_order | 56% routed | 54.66% placed | run 004 | routed figure open |
-| SLVT share per level | at most 28% | lane 10.6%, order 9.8%, top 6.4% placed | runs 004 and 007 | met so far |
-| Testbench | every run passes | 12 of 12 at every level | `signoff run --only bench` | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 27/30 and 20/20, lane 30/30 and 20/20, order 30/30 and 20/20 | `signoff run --only mutants` | met, 3 survivors at the top explained in `doc/verification.rst` |
+| Cells, fce_lane | about 20,000 | 30,903 synthesized, 35,022 routed with 3,860 hold buffers | run 010 | over the estimate |
+| Cells, fce_order | about 21,000 | 30,427 synthesized, 31,612 routed | run 009 | over the estimate |
+| Cells, fce_top own logic | about 14,000 | 10,797 synthesized, 25,006 at global route with 3,445 port buffers and 9,961 hold buffers | run 011 | over the estimate by the hold buffers |
+| Utilization, fce_lane | 48% routed, within a point | 48.52% | run 010, `make measure-utilization` | met |
+| Utilization, fce_order | 56% routed, within a point | 56.38% | run 009, `make measure-utilization` | met |
+| Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | `make measure-channels` on run 011 | met |
+| SLVT share per level | at most 28% | lane 12.76%, order 9.35%, top 4.17% at global route | runs 009 to 011, `make measure-slvt` | met |
+| Static IR drop | 2% per partition, 1% at the top | order 0.63%, lane 0.51%; top not run | `signoff` | met at the partitions |
+| Routing, DRC, LVS | clean | order and lane: 0 router violations, DRC and LVS clean; top not routed | `signoff` | met at the partitions |
+| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, each shifted clean through the routed netlist; the top's 12 chains shifted clean on an earlier placed top | `make scan-shift-lane`, `make scan-shift-order` | met at the partitions |
+| Testbench | every run passes | 12 of 12 at every level, also on the synthesized and routed netlists (gatesim) | `signoff` | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | `signoff`, in CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 20/20, lane 30/30 and 19/20, order 30/30 and 20/20 | `signoff`, in CI | met |
 | Ordering rules, Murphi | no error, expected counterexamples | 36 of 36 runs as expected | `make model` | met |
-| Coverage, gate simulation, equivalence, crossings, layout, IR drop, DRC, LVS | as in `signoff help checks` | not run | | open until the first routed databases |
+
+The RTL freeze gives these outlines, which the limits do not hold yet:
+
+| Level | Die (um) | Die area (um2) | Core (um) | Utilization |
+| --- | --- | --- | --- | --- |
+| fce_lane | 112.32 x 125.01 | 14,041 | 110.16 x 122.85 | 48.52% |
+| fce_order | 155.79 x 73.17 | 11,399 | 153.63 x 71.01 | 56.38% |
+| fce_top | 483.84 x 217.89 | 105,424 | 481.68 x 215.73 | partitions and own logic |
 
 ## Building and testing
 
@@ -67,5 +77,5 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` took 37 minutes in a clean clone with an empty HOME (14 steps passed, commit ce0759b), of which about 13 went to a second synthesis of the lane, because the placement step after the CI gate does not reuse the gate's stages.
+`make ci` took 53 minutes in a clean clone with an empty HOME (14 steps passed, commit 982a7c9) while the partitions' sign-off and the top's routing shared the machine, against the 20 minutes that CI aims at.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
