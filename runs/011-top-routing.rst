@@ -79,4 +79,5 @@ The top now keeps a 10% reserve (``flow/fce_top/route_global_before.tcl``), and 
 Not run
 -------
 
-DETAILED_ROUTE_STATUS
+Detailed routing started at eight threads, and its first pass had reached 9,267 violations at 80% after about 25 minutes.
+It had not finished when this record was written, so the top has no routed database, no GDS and no sign-off run, and neither the scan shift simulation nor flat timing has run on a routed top.
