@@ -77,5 +77,5 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` took 53 minutes in a clean clone with an empty HOME (14 steps passed, commit 982a7c9) while the partitions' sign-off and the top's routing shared the machine, against the 20 minutes that CI aims at. That run synthesized the lane twice, because a command-line variable of the CI gate's make reached the flow as a setting. Since commit 10aa9c5 the CI gate keeps the placed lane's stages, which saves one synthesis and global placement of the lane (about 13 minutes), and a full clean run has not been repeated since.
+`make ci` took 53 minutes in a clean clone with an empty HOME (14 steps passed, commit 982a7c9) while the partitions' sign-off and the top's routing shared the machine, against the 20 minutes that CI aims at. That run synthesized the lane twice, because a command-line variable of the CI gate's make reached the flow as a setting. Since commit 10aa9c5 the placement step after the CI gate reuses the gate's stages (seen in the clean clone, where the gate then kept all of the placement step's stages), which saves one synthesis and global placement of the lane, about 13 minutes. A full clean run has not been repeated since.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
