@@ -73,6 +73,12 @@ Global routing
 With the stock 25% layer reserve, global routing overflowed 16 edges in the port-buffer strip under lane 3's AXI4 pins, at 7% usage over the die, and the flow stopped (``GRT-0116``).
 The top now keeps a 10% reserve (``flow/fce_top/route_global_before.tcl``), and global routing had no overflow.
 
+Checks on the global-route database
+-----------------------------------
+
+Sign-off's early run on the global-route database passed lock, placement (taps), exceptions, constrained and sdc, and a run of crossings, structure and macros on the same database, with the partitions' views from their routed databases, passed all three.
+The crossings between ``clk`` and ``pclk`` are listed by scheme in ``signoff/fce_top.toml``.
+
 .. image:: 011-top.png
    :alt: fce_top after global routing
 
