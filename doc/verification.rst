@@ -738,3 +738,29 @@ In both, the output is X from 50.0 ns and the three starts disagree or stay unkn
 
 The check covers only the listed outputs and register reads and the idle state after one reset with the inputs at 0.
 On RTL, the simulator's ``if`` on X takes its ``else`` branch, so an unknown there can be hidden.
+
+Sign-off runs
+-------------
+
+``signoff run`` has been made on the routed partitions only, at 0.9804 ns in the function and shift modes at SS, TT and FF.
+The records give each run's lines and causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Passed
+     - Failed
+   * - ``fce_order``
+     - 009
+     - 26 checks, among them slack, clocks, gatesim, equiv, rtl, crossings, routing, drc, lvs, power and ir
+     - electrical (slew at FF of one net of fanout 126, 326 ps against 320 ps)
+   * - ``fce_lane``
+     - 010
+     - 25 checks, among them electrical, gatesim, equiv, rtl, crossings, routing, drc, lvs, power and ir
+     - slack (write port, -21.4 ps setup and -13.3 ps hold), clocks (slew at TT of 46 clock pins, 78 ps against 60 ps), record
+   * - ``fce_top``
+     - 011
+     - on the global-route database only: lock, placement, exceptions, constrained and sdc in the early run, and crossings, structure and macros
+     - not routed, so no full run
