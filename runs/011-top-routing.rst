@@ -78,6 +78,7 @@ Checks on the global-route database
 
 Sign-off's early run on the global-route database passed lock, placement (taps), exceptions, constrained and sdc, and a run of crossings, structure and macros on the same database, with the partitions' views from their routed databases, passed all three.
 The crossings between ``clk`` and ``pclk`` are listed by scheme in ``signoff/fce_top.toml``.
+The scan shift simulation of the global-route netlist with the routed partitions' netlists shifted all 12 chains clean (``make scan-shift-top``, 2,941 shifts, 35 minutes): chains 0 to 7 through the lanes with 2,876 or 2,877 flip-flops each, including the top flop at each chain's end, chains 8 and 9 through the order partition with 2,568, chain 10 with the top's 2,635 ``clk`` flip-flops and chain 11 with its 446 ``pclk`` flip-flops.
 
 .. image:: 011-top.png
    :alt: fce_top after global routing
@@ -85,5 +86,5 @@ The crossings between ``clk`` and ``pclk`` are listed by scheme in ``signoff/fce
 Not run
 -------
 
-Detailed routing started at eight threads, and its first pass had reached 9,267 violations at 80% after about 25 minutes.
+Detailed routing started at eight threads. Its first pass left 13,014 violations after about 33 minutes and its second 3,446 after about 32 more.
 It had not finished when this record was written, so the top has no routed database, no GDS and no sign-off run, and neither the scan shift simulation nor flat timing has run on a routed top.

@@ -43,7 +43,7 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | SLVT share per level | at most 28% | lane 12.76%, order 9.35%, top 4.17% at global route | runs 009 to 011, `make measure-slvt` | met |
 | Static IR drop | 2% per partition, 1% at the top | order 0.63%, lane 0.51%; top not run | `signoff` | met at the partitions |
 | Routing, DRC, LVS | clean | order and lane: 0 router violations, DRC and LVS clean; top not routed | `signoff` | met at the partitions |
-| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, each shifted clean through the routed netlist; the top's 12 chains shifted clean on an earlier placed top | `make scan-shift-lane`, `make scan-shift-order` | met at the partitions |
+| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, each shifted clean through the routed netlist; the top's 12 chains (446 to 2,877 flip-flops) shifted clean through the top's global-route netlist with the routed partitions | `make scan-shift-lane`, `-order`, `-top` | met, the top not yet on a routed netlist |
 | Testbench | every run passes | 12 of 12 at every level, and on the partitions' synthesized and routed netlists (gatesim, runs 009 and 010) | `signoff` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | `signoff`, in CI | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 20/20, lane 30/30 and 19/20, order 30/30 and 20/20 | `signoff`, in CI | met |
