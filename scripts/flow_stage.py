@@ -38,7 +38,7 @@ STEPS = [
     ("3_5_place_dp", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb",
      "place", ["POST_DETAIL_PLACE_TCL"], [], []),
     ("4_cts", ["do-4_1_cts", "do-4_cts"], "4_cts.odb",
-     "cts", ["PRE_CTS_TCL", "POST_CTS_TCL"], ["stage_report.tcl"], []),
+     "cts", ["PRE_CTS_TCL", "POST_CTS_TCL", "FCE_CTS_SOURCES"], ["stage_report.tcl"], []),
     ("5_1_grt", ["do-5_1_grt"], "5_1_grt.odb",
      "grt", ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"], ["stage_report.tcl"], []),
     ("5_2_route", ["do-5_2_route"], "5_2_route.odb",

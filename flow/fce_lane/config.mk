@@ -27,3 +27,8 @@ export PLACE_DENSITY = 0.60
 export FCE_SETUP_MARGIN = 25
 
 export PRE_GLOBAL_ROUTE_TCL = $(FCE_COMMON)/route_global_before.tcl
+
+# clock tree: the lane's own edits of the built tree, which then source the
+# common script
+export POST_CTS_TCL = $(FCE_BLOCK)/cts_after.tcl
+export FCE_CTS_SOURCES = $(FCE_COMMON)/cts_after.tcl
