@@ -25,3 +25,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_BLOCK)/scan.tcl
 export PLACE_DENSITY = 0.60
 # legalization took 9 ps from the worst port path at a 25 ps margin
 export FCE_SETUP_MARGIN = 35
+
+# routing: nets of very high fanout are split before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FCE_BLOCK)/route_detail_before.tcl
