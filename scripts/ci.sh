@@ -7,26 +7,11 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-step() {
-  local name=$1
-  shift
-  local started=$(date +%s)
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo pass > "$out/$name.status"
-    echo "pass $name ($(( $(date +%s) - started )) s)"
-  else
-    echo fail > "$out/$name.status"
-    echo "FAIL $name ($(( $(date +%s) - started )) s), last lines of $out/$name.log:"
-    tail -15 "$out/$name.log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
-# sign-off runs exit 0 on PARTIAL, so the verdict line is read too
+# sign-off runs of a landing stop short of layout, so their verdict is PARTIAL
 signoff_step() {
-  local name=$1
-  shift
-  step "$name" bash -c 'signoff run "$@" | tee "$0"; test "${PIPESTATUS[0]}" -eq 0 && tail -1 "$0" | grep -q "^SIGNOFF PARTIAL"' \
-    "$out/$name.verdict" "$@"
+  verdict_step "$1" PARTIAL "${@:2}"
 }
 
 # reference model
@@ -60,8 +45,4 @@ signoff_step early-top signoff/fce_top.toml -D views=build/top_views \
   --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
   --out "$out/early-top"
 
-passed=$(grep -l pass "$out"/*.status | wc -l)
-failed=$(grep -l fail "$out"/*.status | wc -l)
-echo "failed steps: $(grep -l fail "$out"/*.status | xargs -r -n1 basename | sed 's/.status//' | tr '\n' ' ')"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci
