@@ -45,4 +45,4 @@ signoff_step early-top signoff/fce_top.toml -D views=build/top_views \
   --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
   --out "$out/early-top"
 
-summary ci
+summary ci 14

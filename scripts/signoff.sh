@@ -40,4 +40,4 @@ for mode in func shift; do
 done
 step handoff make --no-print-directory handoff
 
-summary signoff
+summary signoff 19

@@ -26,10 +26,18 @@ verdict_step() {
     "$out/$name.verdict" "$verdict" "$@"
 }
 
+# a run passes only when every expected step left a status and none failed;
+# a step whose status went missing counts as failed
 summary() {
-  local passed=$(grep -l pass "$out"/*.status | wc -l)
-  local failed=$(grep -l fail "$out"/*.status | wc -l)
-  echo "failed steps: $(grep -l fail "$out"/*.status | xargs -r -n1 basename | sed 's/.status//' | tr '\n' ' ')"
-  echo "$1: $passed passed, $failed failed"
-  [ "$failed" -eq 0 ]
+  local name=$1
+  local expected=$2
+  local passed=$(grep -l pass "$out"/*.status 2>/dev/null | wc -l)
+  local failed=$(grep -l fail "$out"/*.status 2>/dev/null | wc -l)
+  echo "failed steps: $(grep -l fail "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/.status//' | tr '\n' ' ')"
+  if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "$name: $((passed + failed)) of $expected steps left a status"
+    failed=$((failed + expected - passed - failed))
+  fi
+  echo "$name: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
 }
