@@ -46,8 +46,12 @@ STEPS = [
     ("5_3_fillcell", ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb",
      "route", ["PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"], [], []),
     ("6_final", ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"],
-     "6_final.odb", "final", ["POST_FINAL_REPORT_TCL"], ["stage_report.tcl"], []),
+     "6_final.odb", "final", ["POST_FINAL_REPORT_TCL", "ADDITIONAL_GDS"], ["stage_report.tcl"], []),
 ]
+
+# settings that ORFS derives from ADDITIONAL_GDS and reads only when it merges
+# the GDS, which variables.yaml lists for no stage
+FINAL_ONLY = {"GDS_FILES", "GDSOAS_FILES", "ADDITIONAL_GDSOAS"}
 
 # settings that do not change a step's result
 IGNORED = {"NUM_CORES", "OPENROAD_ARGS", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR",
@@ -99,7 +103,7 @@ def step_hash(step, settings, stages, upstream, tools):
     for key in sorted(settings):
         if key in IGNORED or (key.startswith("FCE_") and key not in own):
             continue
-        wanted = stages.get(key)
+        wanted = ["final"] if key in FINAL_ONLY else stages.get(key)
         if wanted is None or "All stages" in wanted or stage in wanted:
             digest.update(f"{key}={settings[key]}\n".encode())
     for hook in hooks:
