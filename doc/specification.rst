@@ -62,20 +62,20 @@ The first synthesis gave about 33,000 cells for each partition, so every accepte
      - 20,000
      - 30,903
      - 31,104
-     - 35,022
-     - 010
+     - 34,596
+     - 013
    * - ``fce_order``
      - 21,000
      - 30,427
      - 30,236
-     - 31,612
-     - 009
+     - 31,613
+     - 012
    * - ``fce_top``, own logic and port buffers
      - 14,000
      - 10,797
      - 18,219
-     - not routed
-     - 011
+     - 25,006
+     - 011, 014
    * - all levels
      - 111,000
      -
@@ -83,7 +83,8 @@ The first synthesis gave about 33,000 cells for each partition, so every accepte
      -
      -
 
-Most of the growth from placed to routed cells comes from hold buffers, of which each lane has 3,860 and the order partition 1,536.
+Most of the growth from placed to routed cells comes from hold buffers, of which each lane has 3,434, the order partition 1,536 and the top 9,961.
+Routed, the levels hold 4 x 34,596 + 31,613 + 25,006 = 195,003 cells.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -103,12 +104,12 @@ The partitions' outlines below meet their utilization targets on the routed data
      - 112.32 x 125.01
      - 14,041
      - 110.16 x 122.85
-     - 48.52% (run 010)
+     - 48.14% (run 013; 48.52% in run 010)
    * - ``fce_order``
      - 155.79 x 73.17
      - 11,399
      - 153.63 x 71.01
-     - 56.38% (run 009)
+     - 56.39% (run 012; 56.38% in run 009)
    * - ``fce_top``
      - 483.84 x 217.89
      - 105,424

@@ -647,6 +647,9 @@ Its partitions' scan nets carry the names of the die's ``scan_out`` ports, and t
 The trace reports ``chain 0: forks after u_lane0/u_extract.axi_wdata[74]$_DFFE_PP_: scan_out[0], u_status.lookup_slot[0]$_DFF_P_`` and 10 of 31,161 scan flip-flops on no chain.
 Commit cc7355d renames those nets in the flow, and no top database placed after it existed when these runs were made.
 
+On the routed databases of runs 012 to 014 every chain shifts clean, with the same chains as on the placed databases: the lane's two chains of 2,875 and 2,876 flip-flops (2,940 shifts, 236 s of simulation), the order partition's two of 2,567 (2,631 shifts), and the top's 12 chains through the routed top with the routed partitions' netlists (446 to 2,877 flip-flops, 2,941 shifts, 1,725 s of simulation).
+The partition chains at the top now end on a top flip-flop beside the west pins, one more than in the partition.
+
 The lane's clock-tree database of 22:49 (``4_cts.odb``) passes as well with the same two chains, in 369 s, so the 10 ps clock-to-output delay is enough for the buffers of the tree.
 
 ``make test-scan-shift`` passes only when the check rejects each of three planted faults on a copy of the lane's netlist, each for its own reason.
@@ -742,8 +745,8 @@ On RTL, the simulator's ``if`` on X takes its ``else`` branch, so an unknown the
 Sign-off runs
 -------------
 
-``signoff run`` has been made on the routed partitions only, at 0.9804 ns in the function and shift modes at SS, TT and FF.
-The records give each run's lines and causes.
+``signoff run`` has been made on every level, routed, at 0.9804 ns in the function and shift modes at SS, TT and FF.
+The records give each run's lines and causes; the latest run of each level is listed.
 
 .. list-table::
    :header-rows: 1
@@ -753,14 +756,37 @@ The records give each run's lines and causes.
      - Passed
      - Failed
    * - ``fce_order``
-     - 009
-     - 26 checks, among them slack, clocks, gatesim, equiv, rtl, crossings, routing, drc, lvs, power and ir
-     - electrical (slew at FF of one net of fanout 126, 326 ps against 320 ps)
+     - 012
+     - all 28 that apply (SIGNOFF PASS), among them slack, clocks, electrical, gatesim, equiv, rtl, crossings, routing, drc, lvs, power, ir and record
+     - none
    * - ``fce_lane``
-     - 010
-     - 25 checks, among them electrical, gatesim, equiv, rtl, crossings, routing, drc, lvs, power and ir
-     - slack (write port, -21.4 ps setup and -13.3 ps hold), clocks (slew at TT of 46 clock pins, 78 ps against 60 ps), record
+     - 013
+     - 24 checks, among them clocks (failed only on its pending row, since removed), gatesim, equiv, rtl, crossings, routing, drc, lvs, power and ir
+     - slack (``axi_rdata`` inputs, -36.4 ps setup and -8.0 ps hold), electrical (one scan-enable net, 339 ps of slew at SS against 320 ps), record (pending until slack is met)
    * - ``fce_top``
-     - 011
-     - on the global-route database only: lock, placement, exceptions, constrained and sdc in the early run, and crossings, structure and macros
-     - not routed, so no full run
+     - 014
+     - 25 checks, among them electrical, crossings, structure, equiv, rtl, gatesim, coverage, mutants, routing, drc, lvs, power and macros
+     - slack (lane 3's inputs, -76.4 ps setup; -7.6 ps hold on one input), clocks (slew at TT of 3 clock pins, 60.5 ps against 60 ps), ir (7.3% against 1%), levels (the lane's run fails), record (pending until the top meets its items)
+
+The top's slack is judged on the partitions' Liberty views as given, so paths inside the partitions are left out there; ``make flat-timing`` times the whole hierarchy on the routed netlists and parasitics of runs 012 to 014:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst slack
+     - Port registers from the flat mean, outside 30 ps
+   * - function, SS
+     - setup -96.7 ps, ``lane3_axi_rdata[127]`` to lane 3's ``beat_data[127]``
+     - lane 2 up to +30.8 ps, lane 3 -63.7 to -21.1 ps, order +24.6 to +41.6 ps
+   * - function, FF
+     - hold -38.9 ps, ``cb_aw_addr[32]`` to ``u_table.cb_address_q[32]``
+     - lane 2 up to +36.6 ps
+   * - shift, SS
+     - setup +4,224 ps
+     - lanes 0 to 3, down to -83.3 ps (lane 3)
+   * - shift, FF
+     - hold -42.7 ps, ``cb_aw_addr[32]`` to ``u_table.cb_address_q[32]``
+     - lanes 0 and 3, down to -40.1 ps
+
+Flat, the mean takes in every register of the hierarchy, so a partition whose clock pin the top reaches early or late shows here and not in the partition's own run.

@@ -189,3 +189,39 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 25,006 own
      - not measured
      - 2026-12-21
+   * - 012
+     - fce_order
+     - GDS, sign-off at 0.9804 ns
+     - +5.9
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 153.63 x 71.01
+     - 31,613
+     - 56.39%
+     - 2026-12-21
+   * - 013
+     - fce_lane
+     - GDS, sign-off at 0.9804 ns
+     - -36.4
+     - -303
+     - -8.0
+     - 0
+     - 0
+     - 110.16 x 122.85
+     - 34,596
+     - 48.14%
+     - 2026-12-21
+   * - 014
+     - fce_top
+     - GDS, sign-off at 0.9804 ns
+     - -76.4
+     - -2,044
+     - -7.6
+     - 0
+     - 0
+     - 481.68 x 215.73
+     - 25,006 own
+     - not measured
+     - 2026-12-21
