@@ -69,7 +69,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, and sign-off's early run at every level |
-| `make signoff` | Every level from RTL to GDS, the partitions first and the top over their routed views, then `signoff run` on each level and the project's own checks (hours, outside CI) |
+| `make signoff` | Every level from RTL to GDS, the partitions first and the top over their routed views, then `signoff run` on each level and the project's own checks (hours, outside CI; not yet run end to end: runs 012 to 014 made its steps separately, the top's flow over the lane's earlier views as run 014 says; `make xcheck` passes on the synthesized netlists of the same runs) |
 | `make handoff` | The hand-off views of every level from the routed databases: GDS, netlist, SPEF, SDC, LEF and Liberty at SS, TT and FF |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make model` | The Murphi models of the ordering rules, outside CI |
@@ -81,6 +81,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` took 51 minutes in a clean clone with an empty HOME (14 steps passed, commit dc66e0e) while both partitions' detailed routing shared the machine, against the 20 minutes that CI aims at.
-CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step (commit 8f8e25d, after that clean run).
+`make ci` took 37 minutes in a clean clone with an empty HOME (14 steps passed, commit 90e6464) while the top's sign-off run shared the machine, against the 20 minutes that CI aims at.
+CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
