@@ -70,3 +70,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rgba8_kilotile_cycles"
 max = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 97000
