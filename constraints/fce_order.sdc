@@ -49,9 +49,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
-# every port is registered next to its pin and keeps 25% of the period inside
+# every port is registered next to its pin; the metadata axi ports face the
+# top's port buffers at the north edge and keep 45% of the period inside, and
+# the ports to the lanes and the top's logic keep 25%
 set outside [at_mean_arrival clk]
 set budget [expr {0.75 * $clk_period}]
+set axi_budget [expr {0.55 * $clk_period}]
+if {$mode eq "shift"} {
+  set axi_budget $budget
+}
 
 # configuration
 set inputs [get_ports {cfg_format[*]}]
@@ -83,11 +89,11 @@ set_output_delay {*}$outside -min 0 $outputs
 # metadata axi manager
 set inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast
   axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*]}]
-set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -max $axi_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_rready
   axi_awvalid axi_awaddr[*] axi_awid[*] axi_awlen[*] axi_wvalid axi_wdata[*] axi_wlast axi_bready}]
-set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -max $axi_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # reset

@@ -2,6 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and again by a second reading of both.
+Rows 16 to 20 come from a review of the lowered north row that was given only the specification and the new floorplan.
 Each row below is a fault that was shown with a concrete failing case, the change that answers it, and the test or run that keeps it answered.
 
 .. list-table::
@@ -88,3 +89,28 @@ Each row below is a fault that was shown with a concrete failing case, the chang
      - serious
      - ``STATUS`` separates the errors after which the surface must be redrawn (tile write, metadata rewrite, abort) from those after which a walk can be repeated (tile read, metadata read, reserved code), and :doc:`interface` and :doc:`integration` say so.
      - Bench run ``test=errors`` checks each error's status bit and that read errors leave the tile and its code unchanged.
+   * - 16
+     - The lowered north row puts the order partition at its east end. With the dispatch and completion pins anywhere under the column between its SRAMs, a pin near the column's centre (x 369 um on the die) is 356 um from lane 0's pin, and at the 1.37 ps/um of the dispatch wire timed in run 014 (331 ps over 241 um) the top's share comes to about 490 ps, the whole half period between partitions.
+     - serious
+     - The dispatch and completion pins sit in a 20 um span at the west end of the column (x 285.9 to 305.9 um on the die). Lane 0's pin is then about 280 um away and lane 3's at most about 120 um.
+     - Top timing of ``disp_*`` and ``done*`` at each run, and the flat timing.
+   * - 17
+     - The top's IR-drop sources were generated on the 217.89 um die. On the 194.13 um die 45 of its 523 VDD points and 90 of its 523 VSS points lie outside the die.
+     - moderate
+     - ``make top-feed-points`` is run again on the new top floorplan and its output committed with the layout that it was made from.
+     - The top's ``ir`` check, which reads the committed sources.
+   * - 18
+     - An order partition 231.12 um wide, with its east edge on lane 3's, holds its 4,397 um2 of routed cells at 57.06% of the area beside the SRAMs, outside the floorplan check's one-point window around 56%.
+     - minor
+     - The partition is 234.36 um wide and starts on the 10.8 um grid 7.56 um short of lane 3's east edge, which gives 55.95% within the 11,700 um2 limit (11,580 um2).
+     - The floorplan check's outline and utilization items on the placed and routed order partition.
+   * - 19
+     - The order's floorplan database carries no signal pins, because the flow places them after global placement, so a review of pin fit on that database sees only the supply straps.
+     - minor
+     - Pin fit is judged on a trial placement of the pin constraints or on the database after pin placement.
+     - The floorplan check's pin-edge item on the placed database.
+   * - 20
+     - The top's M5 straps keep the order partition's strap phase, and in run 012's view 12 of its 236 north-edge M5 pins lie under a top strap (``axi_araddr[61]`` at 50.016 to 50.040 um against a VSS strap at 49.92 to 50.04 um), which the router can reach only by a detour.
+     - minor
+     - No change. The top's router reached every such pin in run 014, and the grid's comment no longer says that the pins stay clear of the straps.
+     - Detailed routing of the top and its DRC.

@@ -91,6 +91,7 @@ Outline at RTL freeze
 
 The RTL was frozen at commit 0b23e2b.
 The partitions' outlines below meet their utilization targets on the routed databases (``make measure-utilization``), and the top's follows from them, the channels and the port-buffer strips.
+The order partition and the die were lowered after the freeze, as given under Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +232,35 @@ The base revision keeps the same fractions of its period.
 Every die port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
 
 Every partition port is registered inside the partition next to its pin.
-A partition keeps at most 25% of the period between pin and register, so a path from one partition to another leaves half the period (471 ps at 0.943 ns) for the top's wires and buffers.
-For a die pin the top keeps at most 10% of the period (94 ps) for its port buffer and wire, so a lane's AXI4 input reaches the lane's pin at 63% of the period and the lane's own 25% leaves 12% spare.
+Each partition port's share of the period follows from the path that the top measures outside it.
+A port that faces a die pin gets what is left after the die-pin budget, the top's port buffer and wire, and 3% for the spread between the top's clock and the partition's port registers (the 30 ps target of the flat timing), rounded down to 5%.
+The top's port buffer and wire took 30 ps (3%) at SS in run 014, from ``lane3_axi_rdata[127]`` through ``input970`` (BUFx2_ASAP7_75t_L, 23.9 ps) to the lane's pin, with the top's hold buffers left out, since a balanced tree needs none there.
+A port between two partitions, or between a partition and the top's logic, crosses the channel, and each side keeps 25%, which leaves half the period (490 ps at 0.9804 ns) for the top's wires and buffers.
+In run 014 the longest of these, the dispatch bus from the order partition to lane 0, arrived 465 ps after the mean clock arrival, hold buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Outside the partition
+     - Inside
+   * - Lane ``axi_*``
+     - 53% die pin + 3% port buffer + 3% clock = 59%
+     - 40%
+   * - Order ``axi_*``
+     - 44.52% die pin + 3% port buffer + 3% clock = 50.52%
+     - 45%
+   * - Lane ``disp_*``, ``done_*``, ``cfg_*``, order ``disp_*``, ``done*``, ``lreq_*``, status, ``cfg_*``
+     - 25% in the other partition or the top's logic + 50% for the top
+     - 25%
+   * - ``scan_*`` (function mode)
+     - 75%
+     - 25%
+   * - Every port (shift mode)
+     - 75%, and 50% of 10 ns for ``scan_*``
+     -
+
+A top path then meets its budget when its port buffer, wire and clock spread stay within the 6% (59 ps) that the AXI4 shares leave, or within the half period between partitions.
 The ``cb_`` address is captured in a register of the top next to the north-edge pins, where 40.28% outside and the top's 10% leave half the period for the capture.
 
 The trial netlist must reach a placed setup slack of +20 ps or better against 0.943 ns at SS, with scan flip-flops, clock gates, OCV, uncertainty and the SRAM derate in.
@@ -247,16 +275,46 @@ Each lane's AXI4 pins are on its south edge, directly above its die pins.
 The two sector SRAMs stand at the lane's west and east edges, mirrored so that their pin edges face a central datapath column.
 The extractor and rebuild stages sit in that column with the R and W channel registers below it, and the slot descriptors and completion logic sit along the lane's north edge, where its pins to the order partition and the table are.
 
-The north row holds the top's own logic at its west end and the order partition to its east, at most 8 um above the lanes.
+The north row holds the top's own logic at its west end and the order partition at its east end, at most 8 um above the lanes.
+The order partition is as low as its SRAMs allow: the two 33.25 x 46.8 um line SRAMs stand over the core's full height, and the width holds its logic at 56% utilization.
+It starts on the 10.8 um grid nearest lane 3's east edge, 7.56 um short of it, and the top's logic fills the 226.8 um of the north row to its west.
 The APB, clock and scan pins are on the west edge beside the top's logic, and the ``cb_`` pins on the north edge above the table.
-The order partition's metadata pins are on its north edge at the die edge, its two SRAMs face a central column, and its dispatch pins are on its south edge.
+The order partition's metadata pins are on its north edge at the die edge, over the column between its SRAMs.
+Its dispatch and completion pins are on its south edge at the west end of that column, nearest lane 0, and its line-request, status, configuration, clock and scan pins on its west edge, which faces the top's logic.
+The west SRAM stands 10 um off the west edge, so those pins face a strip of interface registers.
 The clock enters on the west edge and runs along the channel between the rows to the partitions' clock pins.
 A row of port buffers lies between each die edge and the blocks behind it.
 
-Sizes come from the first placement's cell area and the utilization targets, with allowance for what the flow adds before routing: about five hold buffers on each SRAM input, the clock tree and timing repair.
-At about 0.13 um2 a cell, a lane core is about 80 x 106 um, the order core about 145 x 58 um and the die about 360 x 180 um.
-The lane width is chosen so that the north row, top logic and order partition together, spans the same width as the four lanes.
-The measured sizes are in the run records.
+Sizes come from the routed cell area and the utilization targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Limit (um2)
+   * - ``fce_lane``
+     - 112.32 x 125.01
+     - 110.16 x 122.85
+     - 14,041
+     - 14,050
+   * - ``fce_order``
+     - 234.36 x 49.41
+     - 232.20 x 47.25
+     - 11,580
+     - 11,700
+   * - ``fce_top``
+     - 483.84 x 194.13
+     - 481.68 x 191.97
+     - 93,928
+     - 97,000
+
+The order core's height is 175 rows of 0.27 um (47.25 um), which holds the SRAM's 46.8 um with 0.45 um to spare, and its width follows from the 4,397 um2 of standard cells routed in run 012 at 56% of the area beside the SRAMs (55.95%).
+The die's height is the 6.48 um south port-buffer strip, a lane, a channel of 6.75 um, the order partition and the 6.48 um north strip.
+Its width is the four lanes, three gaps of 6.48 um, 10.8 um on the west for the clock and APB port buffers and 4.32 um on the east.
+Lanes and the order partition start on a 10.8 um grid, so that their 5.4 um strap pitch lines up with the top's.
 
 Power
 -----

@@ -7,11 +7,13 @@ set stage $::env(FCE_STAGE)
 # targets of the specification
 set targets {
   fce_lane {
+    outline {112.32 125.01}
     utilization 48.0
     sram fakeram_256x128
     edges {axi_ south disp_ north done_ north cfg_ north clk north rst_n north scan_ north}
   }
   fce_order {
+    outline {234.36 49.41}
     utilization 56.0
     sram fakeram7_64x256
     edges {axi_ north disp_ south done south lreq_ west order_idle west line_passed west
@@ -74,6 +76,13 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set um [$block getDbUnitsPerMicron]
+
+# outline
+lassign [dict get $target outline] width height
+set die_width [expr {[$die dx] / double($um)}]
+set die_height [expr {[$die dy] / double($um)}]
+verdict [expr {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}] outline \
+  [format "die %.3f x %.3f um against %.2f x %.2f" $die_width $die_height $width $height]
 
 # utilization
 set core_area [expr {double([$core dx]) * [$core dy]}]

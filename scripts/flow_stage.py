@@ -32,7 +32,7 @@ STEPS = [
      "place", ["POST_GLOBAL_PLACE_SKIP_IO_TCL"], ["scan_stitch.tcl"], []),
     ("3_2_place_iop", ["do-3_2_place_iop"], "3_2_place_iop.odb", "place", [], [], []),
     ("3_3_place_gp", ["do-3_3_place_gp"], "3_3_place_gp.odb",
-     "place", ["POST_GLOBAL_PLACE_TCL"], [], []),
+     "place", ["POST_GLOBAL_PLACE_TCL"], ["scan_enable_tree.tcl"], []),
     ("3_4_place_resized", ["do-3_4_place_resized"], "3_4_place_resized.odb",
      "place", ["POST_RESIZE_TCL"], [], ["FCE_SETUP_MARGIN"]),
     ("3_5_place_dp", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb",
@@ -113,6 +113,10 @@ def step_hash(step, settings, stages, upstream, tools):
             digest_file(path, digest)
     for helper in helpers:
         digest_file(os.path.join(ROOT, "flow", "common", helper), digest)
+    # every step reads the constraints that synthesis copied forward, so a
+    # change to them reruns the steps after synthesis too
+    if "SDC_FILE" not in hooks and os.path.isfile(settings.get("SDC_FILE", "")):
+        digest_file(settings["SDC_FILE"], digest)
     if upstream:
         digest_file(upstream, digest)
     return digest.hexdigest()

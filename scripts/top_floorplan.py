@@ -64,9 +64,11 @@ def plan(args):
     if channel > args.max_gap + 1e-6:
         sys.exit(f"top_floorplan: channel of {channel:.2f} um exceeds {args.max_gap} um")
 
-    # the order partition sits over the middle of the lane row, so the dispatch
-    # bus reaches the outer lanes about equally
-    order_x = near(lane_x + lanes_width / 2 - order_width / 2, X_GRID)
+    # the order partition ends over lane 3's east edge, and the top's own logic
+    # fills the north row west of it, beside the APB and cb_ pins
+    order_x = math.floor(round((lane_x + lanes_width - order_width) / X_GRID, 6)) * X_GRID
+    if order_x < lane_x:
+        sys.exit(f"top_floorplan: a {order_width} um order partition is wider than the lane row")
 
     die_width = up(lane_x + lanes_width + args.east, SITE)
     die_height = up(order_y + order_height + args.north, ROW)

@@ -35,7 +35,8 @@ def digest_files(paths, extra=""):
 
 
 def views(args):
-    """LEF and one Liberty a corner of each partition, from its placed database."""
+    """LEF and one Liberty a corner of each partition, from its placed, globally routed or
+    routed database."""
     os.makedirs(args.views, exist_ok=True)
     stamps = os.path.join(args.views, "stamps")
     os.makedirs(stamps, exist_ok=True)
@@ -43,7 +44,8 @@ def views(args):
     tool = subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip()
     for partition in ("fce_lane", "fce_order"):
         results = os.path.join(args.partition_work_home, "results", "asap7", partition, "base")
-        database = os.path.join(results, "3_place.odb" if args.source == "place" else "6_final.odb")
+        database = os.path.join(results, {"place": "3_place.odb", "grt": "5_1_grt.odb",
+                                          "final": "6_final.odb"}[args.source])
         parasitics = os.path.join(results, "6_final.spef") if args.source == "final" else ""
         sdc = os.path.join(ROOT, "constraints", f"{partition}.sdc")
         for path in (database, parasitics):
@@ -108,8 +110,9 @@ def main():
     parser.add_argument("--partition-work-home", help="where the placed partitions are")
     parser.add_argument("--views", default=os.path.join(ROOT, "build", "top_views"))
     parser.add_argument("--dont-use", default="")
-    parser.add_argument("--source", choices=["place", "final"], default="place",
-                        help="the partitions' placed or routed databases")
+    parser.add_argument("--source", choices=["place", "grt", "final"], default="place",
+                        help="the partitions' placed, globally routed or routed databases; the "
+                             "first two are timed on placement estimates")
     args = parser.parse_args()
     if args.partition_work_home is None:
         args.partition_work_home = args.work_home

@@ -24,9 +24,31 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
-# partition ports keep 25% of the period between pin and register
+# the axi ports keep 40% of the period between pin and register, the ports
+# that cross the channel 25%
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "done_*"
+modes = ["func"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 75.0]
 output_pct = [0.0, 75.0]

@@ -25,8 +25,52 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
 # partition ports keep 25% of the period between pin and register
+# the metadata axi ports keep 45% of the period between pin and register, the
+# ports to the lanes and the top's logic 25%
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "lreq_*"
+modes = ["func"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "done*"
+modes = ["func"]
+input_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "order_idle"
+modes = ["func"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "line_passed"
+modes = ["func"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "oerr_*"
+modes = ["func"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 75.0]
 output_pct = [0.0, 75.0]

@@ -6,5 +6,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# buffers from timing-driven placement join the supply nets
+source $::env(FCE_COMMON)/scan_enable_tree.tcl
+
+# buffers from timing-driven placement and the scan trees join the supply nets
 global_connect

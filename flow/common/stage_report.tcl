@@ -94,6 +94,18 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 dict set summary clock_pin_slew_max_ps [format %.1f $max_clock_slew]
+
+# scan-enable and scan-mode trees, which no repair touches
+set max_scan_slew 0.0
+foreach net [get_nets -quiet fce_scan_*_tree_*_net] {
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $max_scan_slew} {
+      set max_scan_slew $slew
+    }
+  }
+}
+dict set summary scan_tree_slew_max_ps [format %.1f $max_scan_slew]
 dict set summary setup_wns_ps [format %.1f [sta::worst_slack -max -scene slow]]
 dict set summary setup_tns_ps [format %.1f [sta::total_negative_slack -max -scene slow]]
 dict set summary hold_wns_ps [format %.1f [sta::worst_slack -min -scene fast]]

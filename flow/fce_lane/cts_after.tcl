@@ -95,7 +95,7 @@ fce_split_clock_nets $block $slew_target tree
 detailed_placement
 estimate_parasitics -placement
 
-# mean arrival at SS of the free registers' branch against all registers
+# mean arrival of the free registers' branch against all registers, at SS and FF
 set root [$block findInst clkbuf_regs_0_clk]
 if {$root eq "NULL"} {
   utl::error FLW 951 "no root buffer clkbuf_regs_0_clk of the free registers' branch"
@@ -113,17 +113,20 @@ while {[llength $queue]} {
     }
   }
 }
-set all {}
-set free {}
-dict for {pin corners} $latencies {
-  set time [expr {[dict get $corners slow] * 1e12}]
-  lappend all $time
-  if {[dict exists $free_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]]} {
-    lappend free $time
+set offset [dict create]
+foreach corner {slow fast} {
+  set all {}
+  set free {}
+  dict for {pin corners} $latencies {
+    set time [expr {[dict get $corners $corner] * 1e12}]
+    lappend all $time
+    if {[dict exists $free_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]]} {
+      lappend free $time
+    }
   }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  dict set offset $corner [expr {[tcl::mathop::+ {*}$free] / [llength $free] - $mean}]
 }
-set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-set offset [expr {[tcl::mathop::+ {*}$free] / [llength $free] - $mean}]
 
 # the delay buffers in series ahead of the branch's root, nearest first
 set chain {}
@@ -136,12 +139,34 @@ while {1} {
   lappend chain [$driver getInst]
   set net [[[$driver getInst] findITerm A] getNet]
 }
+
+# The branch is balanced at FF. Its long wires scale less from FF to SS than
+# the gated branches' cells, so in run 013 it sat 26 ps before the mean at SS
+# and 41 ps after it at FF, and each input then needed up to four hold buffers
+# of about 45 ps at SS for 14 ps at FF. The branch may run at most 60 ps early
+# at SS, which the paths into the output registers pay.
 set removed 0
+set step [dict create slow 0.0 fast 0.0]
 if {[llength $chain]} {
   set first [lindex $chain 0]
-  set step [expr {[get_property [get_pins [$first getName]/Y] arrival_max_rise]
-    - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
-  set removed [expr {min([llength $chain], int(round($offset / $step)))}]
+  foreach corner {slow fast} {
+    set times [dict create]
+    foreach pin {A Y} {
+      set vertex [lindex [[get_pins [$first getName]/$pin] vertices] 0]
+      dict set times $pin [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+    }
+    dict set step $corner [expr {([dict get $times Y] - [dict get $times A]) * 1e12}]
+  }
+  set early_limit -60.0
+  while {$removed < [llength $chain]} {
+    set fast_after [expr {[dict get $offset fast] - ($removed + 1) * [dict get $step fast]}]
+    set slow_after [expr {[dict get $offset slow] - ($removed + 1) * [dict get $step slow]}]
+    set fast_now [expr {[dict get $offset fast] - $removed * [dict get $step fast]}]
+    if {abs($fast_after) >= abs($fast_now) || $slow_after < $early_limit} {
+      break
+    }
+    incr removed
+  }
   foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
     set in [[$buffer findITerm A] getNet]
     set out [[$buffer findITerm Y] getNet]
@@ -154,19 +179,24 @@ if {[llength $chain]} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out
   }
-  set offset_step [format %.1f $step]
-} else {
-  set offset_step -
 }
-utl::info FLW 952 "free registers: [llength $free] at [format %+.1f $offset] ps from the mean of\
-  [llength $all] at SS; [llength $chain] delay buffers of $offset_step ps ahead of the branch, $removed removed"
+utl::info FLW 952 "free registers: [format %+.1f [dict get $offset slow]] ps at SS and\
+  [format %+.1f [dict get $offset fast]] ps at FF from the mean of [dict size $latencies];\
+  [llength $chain] delay buffers of [format %.1f [dict get $step slow]] and\
+  [format %.1f [dict get $step fast]] ps ahead of the branch, $removed removed"
 estimate_parasitics -placement
 
 source $::env(FCE_COMMON)/cts_after.tcl
 
 # timing repair and legalization move cells under the tree, so nets over a
-# looser target are split once more, with the same depth
+# looser target are split once more, with the same depth; the split moves
+# clock arrivals, which cost run 015 17 ps of setup and 14 ps of hold at this
+# stage, so timing is repaired again
 if {[fce_split_clock_nets $block 55.0 repair] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -repair_tns 100 -verbose
   detailed_placement
   estimate_parasitics -placement
   global_connect

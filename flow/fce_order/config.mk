@@ -14,8 +14,9 @@ export FCE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-export DIE_AREA = 0 0 155.79 73.17
-export CORE_AREA = 1.08 1.08 154.71 72.09
+# the SRAMs fill the core's height, and the width holds the logic at 56%
+export DIE_AREA = 0 0 234.36 49.41
+export CORE_AREA = 1.08 1.08 233.28 48.33
 export MACRO_PLACEMENT_TCL = $(FCE_BLOCK)/macros.tcl
 export IO_CONSTRAINTS = $(FCE_BLOCK)/pins.tcl
 export PDN_TCL = $(FCE_BLOCK)/pdn.tcl

@@ -10,8 +10,12 @@ proc port_names {pattern} {
 set_io_pin_constraint -pin_names [port_names axi_*] \
   -region top:[expr {$width * 0.3}]-[expr {$width * 0.78}]
 
-# south: dispatch and completions toward the lanes and the in-flight table
-set_io_pin_constraint -pin_names [port_names {disp_* done*}] -region bottom:4-[expr {$width - 4}]
+# south: dispatch and completions at the west end of the column between the
+# SRAMs, which reach down to the core's edge; the partition stands at the east
+# end of the north row, and there the bus to lane 0 is 290 um long, not 360
+set column_west [expr {1.08 + 10 + 33.25 + 4}]
+set_io_pin_constraint -pin_names [port_names {disp_* done*}] \
+  -region bottom:$column_west-[expr {$column_west + 20}]
 
 # west: line requests, status and configuration from the top's own logic
 set_io_pin_constraint -pin_names [port_names {lreq_* order_idle line_passed oerr_* cfg_* rst_n}] \

@@ -1,5 +1,5 @@
 # partitions at the origins that the die was sized with: lanes 0 to 3 from west
-# to east in the south row, the order partition over the middle of the lanes
+# to east in the south row, the order partition at the east end of the north row
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set max_gap [ord::microns_to_dbu 8.0]

@@ -11,6 +11,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 # planted faults and the check that must name each
 PLANTED = {
+    "outline": "a die of 82.08 x 108 um against 112.32 x 125.01",
     "utilization": "ten cells in a full-size core",
     "macro_facing/u_sector_lo.u_macro": "west SRAM unmirrored, pins toward the die edge",
     "keepout/u_sector_lo.u_macro": "a buffer inside the west SRAM's halo",
