@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and again by a second reading of both.
 Rows 16 to 20 come from a review of the lowered north row that was given only the specification and the new floorplan.
+Rows 21 to 25 come from a review of the change to the order partition's pick and slot reuse that was given only the specification and the proposed change.
 Each row below is a fault that was shown with a concrete failing case, the change that answers it, and the test or run that keeps it answered.
 
 .. list-table::
@@ -114,3 +115,28 @@ Each row below is a fault that was shown with a concrete failing case, the chang
      - minor
      - No change. The top's router reached every such pin in run 014, and the grid's comment no longer says that the pins stay clear of the straps.
      - Detailed routing of the top and its DRC.
+   * - 21
+     - With a slot offered in the cycle of its release, the completion's free path and the allocation both act on the slot's free bit at the next edge. If the free path wins, the slot still shows free and the next tile of the lane is dispatched into it while the first is in flight.
+     - serious
+     - The free register takes the free and released slots less the one taken, so the allocation wins, and a completion sets a slot free only in its own cycle. The RTL asserts that no completion releases a slot that is free or awaits a restore.
+     - The workload run, whose lanes hold 8 tiles each, and the bench's check that no lane ID is reused while its tile is in flight. No unit case holds the lanes full, and no mutant in which the free path wins was run.
+   * - 22
+     - Offering the slot of any completion in its own cycle lets a failed tile's slot take a new tile before the restore engine has read the slot's line and index, so the failed tile's code is lost and its line is rewritten as expanded.
+     - serious
+     - Only a completion with status 0 offers its slot in its own cycle. Status 1 and 2 keep the slot until the restore frees it, as before.
+     - Bench runs ``test=errors`` and ``+case=errors`` and the order unit cases with failed tiles. No run holds the lanes full while tiles fail, and no mutant that ignores the status was run.
+   * - 23
+     - If ``line_passed`` and the take of the staged line followed the highest-index work tile, a line whose last tiles sit in free lanes would pass while tiles of a full lane were still in the window, so ``PROGRESS`` would count unallocated tiles and the window reload would drop them.
+     - serious
+     - ``line_passed`` and the take of the staged line follow the dispatch that empties the window when no group of the line is left, and the window is reloaded only when it is empty.
+     - The order unit testbench's checks of ``line_passed`` and of each dispatch against the earlier tiles of its lane, and the bench's line-order and ``PROGRESS`` checks.
+   * - 24
+     - The throughput rule counted an entry's lifetime against ``2 x TABLE_DEPTH``, but an entry is busy for 2 more cycles before its next allocation. At R + W = 39 a lane writes 8 tiles in 66 cycles, and the figure is 2058.
+     - moderate
+     - :doc:`specification` counts the entry's lifetime plus the 2 cycles of reuse, which leaves R + W = 37, and the bench derives its latencies that way. The bound has no margin: one cycle more per entry gives 2030.
+     - Bench run ``test=workload`` (figure 2000 at R = 19 and W = 18) and its check of the reuse gap.
+   * - 25
+     - The order unit testbench required every work tile of a line to be dispatched in walk order, which a correct pick by lane breaks.
+     - minor
+     - The check takes walk order within each lane, and a mutant that dispatches a lane's tiles out of order fails it.
+     - ``tests/unit/order/run.sh`` and ``mutants.sh``.

@@ -65,7 +65,7 @@ It then reports the line's code errors, one a cycle, taking the line eight tiles
 A line with a read error, or with no work tile, is dropped from the stage: ``line_passed`` pulses, the slot is freed, and a read error raises ``oerr_valid[0]``.
 Since the line buffer holds the cleared codes before the first tile of the line is dispatched, no restore of the line can precede that write.
 
-The pick dispatches the line's work tiles in order, as described below, and pulses ``line_passed`` with the last one.
+The pick dispatches the line's work tiles, in walk order within each lane as described below, and pulses ``line_passed`` when the last of them goes.
 Completions free lane slots.
 When every dispatched tile of a line has been released, the line is rewritten from the line buffer with one 2-beat write to its metadata address, and its slot is freed on the write response.
 
@@ -84,14 +84,21 @@ Tile pick
 ---------
 
 The current line is held as its 128-bit work mask, its tile classes and its tile number, and the live tiles of one group of eight sit in an 8-bit window.
-In every cycle the pick finds the first tile in the window and the lane of that tile.
-If the lane has a free slot, it allocates the lowest free slot of that lane, loads the dispatch bus and clears the tile from the window.
-If the lane is full, the pick waits.
-When the last tile of the window goes, the window is loaded with the next group of the line that has work, which is found from registers, so the loop stays an 8-bit find-first, a lane check and a window update.
-
 The lane of a tile is its address bits 10 and 9.
-Within a line they repeat every eight tiles, so the lane of each window position follows from the low bits of the line's tile number alone.
+Within a line they repeat every eight tiles, so the lane of each window position follows from the low bits of the line's tile number alone, and it is registered when the line is taken into the pick.
+
+In every cycle the pick dispatches the first tile in the window whose lane has a free slot.
+It allocates the lowest free slot of that lane, loads the dispatch bus and clears the tile from the window.
+A tile whose lane is full stays in the window, and tiles of other lanes behind it may go first.
+Tiles of one lane share the free bit of their lane and therefore go out in walk order, while tiles of different lanes within a window may go out of walk order.
+When no tile in the window has a free slot, the pick waits.
+
+The window is reloaded only when it is empty, with the next group of the line that has work, so no tile of a later group or a later line passes a tile of the window.
+The next group is found from registers, and the loop is the window ANDed with the free bit of each position's lane, an 8-bit find-first and the window update.
+``lane_free`` is formed from the free register and the completion in the pin register, not from the search for the lowest free slot, to keep that loop short.
+
 A staged line is taken into the pick in the cycle in which the last tile of the current line goes, or at once if the pick is idle, so consecutive lines are dispatched without a gap.
+``line_passed`` pulses with the last tile of a line to go, which need not be the last work tile in walk order.
 The tile address is the line's tile number plus the tile index, shifted left by one for RGBA16F.
 
 Completions and the rewrite
@@ -100,7 +107,8 @@ Completions and the rewrite
 The completion bookkeeping holds, for each of the 64 lane slots, the line slot of its tile, the tile index and the tile class.
 The line slot is written when the slot is allocated, and the index and class one cycle later.
 
-A completion with status 0 frees the slot in the cycle after the pin register takes it.
+A completion with status 0 releases its slot while it is held in the pin register, and the slot is offered to the pick in that same cycle.
+The dispatch bus can carry the slot again from the next edge, so a slot is busy for two edges beyond its tile's time in the lane, one for the pin register and one for the dispatch bus register.
 A completion with status 1 or 2 keeps the slot allocated and marks it for a restore.
 The restore engine takes one marked slot at a time.
 It reads the half of the line that holds the tile, writes it back in the next cycle with the tile's original code, and then frees the slot.
@@ -186,7 +194,7 @@ Bits 0 and 2 are never set together.
 Assertions
 ----------
 
-The RTL asserts that at most one tile is allocated in a cycle, that no tile is allocated to a slot that is not free, that the dispatch bus is one-hot, and that the read and write responses have ID 0 and match outstanding transfers.
+The RTL asserts that at most one tile is allocated in a cycle, that no tile is allocated to a slot that is neither free nor released in that cycle, that no completion releases a slot that is free or awaits a restore, that the dispatch bus is one-hot, and that the read and write responses have ID 0 and match outstanding transfers.
 Synthesis reads the RTL with assertions ignored.
 
 Verification
@@ -194,11 +202,11 @@ Verification
 
 The unit testbench ``tests/unit/order/fce_order_tb.sv`` drives the partition alone.
 A metadata memory answers reads and writes with random ready, latency and error responses, and four lane models take dispatched tiles into their slots and release them after random delays, some with status 1 or 2.
-The testbench checks that every work tile of a line is dispatched exactly once, in order, to the lane of its address bits 10 and 9 and to a free slot, with its code.
+The testbench checks that every work tile of a line is dispatched exactly once, to the lane of its address bits 10 and 9 and to a free slot, with its code, and that no tile is dispatched while an earlier work tile of the same line and lane is still waiting.
 It checks that a line is rewritten only after all of its dispatched tiles have completed, with completed tiles at 0x0 and failed ones at their original code, that lines without work or with a read error are never rewritten, and that reads go out in request order.
 It also checks every error report, with its address where it is the lowest-numbered report of its cycle, the order of ``line_passed``, ``order_idle``, W never ahead of AW, and the reset values.
 In the throughput cases the lanes release tiles within three cycles and the read round trip is up to 120 cycles, and the testbench requires a dispatch in every cycle from the first tile to the last, across line boundaries as well.
 
 ``tests/unit/order/run.sh`` builds the testbench with Verilator and runs ten cases over three seeds, ending with a line ``N passed, N failed``.
-``tests/unit/order/mutants.sh`` runs one seed of the same cases on seven copies of the RTL with a known fault each (restore skipped, work codes not cleared, rewrite before release, full lane not checked, wrong dispatch code, W ahead of AW, dropped line not passed), and counts a copy as passed when the testbench fails on it.
+``tests/unit/order/mutants.sh`` runs one seed of the same cases on eight copies of the RTL with a known fault each (restore skipped, work codes not cleared, rewrite before release, full lane not checked, tiles of one lane out of walk order, wrong dispatch code, W ahead of AW, dropped line not passed), and counts a copy as passed when the testbench fails on it.
 ``tests/unit/order/synth.tcl`` synthesizes the partition with Yosys in the ORFS mapping, and ``tests/unit/order/sta.tcl`` times the netlist with OpenSTA against ``constraints/fce_order.sdc``.

@@ -143,7 +143,7 @@ Each firing of the rule ``clock`` is one edge, and its parameters are the inputs
    * - ``cb_`` port register
      - The transfer of the cycle ending at *e* (valid, address, and the queue place that the write took).
    * - Dispatch bus
-     - The tile that the pick allocates to the lowest free slot, from the free mask of the cycle. The lane and the table take it at *e* + 1.
+     - The tile that the pick allocates to the lowest free slot, from the free mask of the cycle. A slot released at an edge is free in the next cycle, in which the order partition holds the completion in its pin register and offers the slot. The lane and the table take it at *e* + 1.
    * - Entry valid and address
      - Set from the bus taken at *e*, cleared by the completion taken at *e*.
    * - Entry waiting bit

@@ -124,16 +124,48 @@ Throughput
 ----------
 
 A lane writes one 256-bit beat per cycle, so it finishes an RGBA8 tile every 8 cycles and the four lanes together one every 2 cycles.
-A table entry lives from the tile's allocation to its release.
-By Little's law, ``TABLE_DEPTH`` entries sustain one tile every two cycles while that lifetime stays under ``2 x TABLE_DEPTH`` cycles, 64 at the 32 entries of this design.
-This lifetime is the tile's L2 round trip.
-It is made of the L2 slice's read latency R, its write-response latency W and the engine's own cycles between and around them.
-When every slot is busy, a tile also waits in its lane for the write channel, and the lifetime then equals the slot count times the 8 cycles of a tile, whatever the latencies.
-The covered round trip scales with the depth: 64 cycles at 32 entries, 128 at 64 and 192 at 96.
+Each lane owns ``TABLE_DEPTH/4`` table entries, so at that rate a lane's entry must serve a new tile every ``2 x TABLE_DEPTH`` cycles (Little's law), 64 cycles at the 32 entries of this design, 128 at 64 and 192 at 96.
+This is the covered round trip.
+An entry is held from its tile's allocation to its release, the tile's lifetime, and the order partition can allocate it again 2 cycles after the release at the earliest, since a completion passes the order partition's completion register and then its dispatch register.
+The lifetime plus these 2 cycles must therefore stay within ``2 x TABLE_DEPTH``.
+
+The lifetime is the L2 slice's read latency R and write-response latency W plus the engine's own cycles.
+R is counted at a lane's AXI4 port from the AR transfer to the first R beat, and W from the last W beat to the B transfer.
+The table gives the lifetime of a compressed RGBA8 tile of three sectors, the longest in that format, when its lane's write channel is free.
+Its figures were measured at the ports in simulation of the RTL.
+Allocation and release do not appear at the ports, so their offsets from AR and B are taken from ``cb_stall`` by the hit rule of :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Cycles
+   * - Allocation to AR
+     - 2
+   * - AR to first R beat
+     - R
+   * - First to last R beat
+     - 2
+   * - Last R beat to first W beat
+     - 12
+   * - First to last W beat
+     - 7
+   * - Last W beat to B
+     - W
+   * - B to release
+     - 2
+   * - Lifetime
+     - 25 + R + W
+
+The AW transfer comes 3 cycles after the last R beat, within the 12.
+The engine's own 25 cycles and the 2 cycles of reuse leave R + W = 37 of the covered round trip, and the workload of the testbench runs at R = 19 and W = 18.
+The bound is exact: at R + W = 37 the workload sustains one tile every two cycles, and one cycle more per entry costs about 1.5% of the rate.
+A cleared tile has no read and lives 20 + W cycles, so it does not bind.
+A tile that waits for its lane's write channel behind earlier tiles lives longer by that wait, which costs nothing while the channel is busy.
 
 A compressed RGBA8 tile of at most three sectors passes the sector buffer's single port six times, three writes and three reads, against eight write beats, so the port is at most 75% busy at the full write rate.
 
-The sustained workload of the testbench runs an RGBA8 surface of cleared and compressed tiles at the largest L2 latencies that keep every round trip under ``2 x TABLE_DEPTH``, and prints the cycles per 1,000 tiles in steady state.
+The sustained workload of the testbench runs an RGBA8 surface of cleared and compressed tiles at these latencies, and prints the cycles per 1,000 tiles in steady state.
 The target is 2,000 at most.
 
 Memories

@@ -252,8 +252,8 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
      - Below.
    * - ``+test=workload``
      - ``workload_rgba8``, ``lines_rgba8``
-     - 4, 4, 0, 100%, in order; then 6, 6 (metadata writes 150), 0, 100%, in order
-     - Prints ``FIGURE rgba8_kilotile_cycles N``, then the moved windows, below.
+     - 19, 18, 0, 100%, in order, ``+read_latency`` and ``+write_latency`` override; then 6, 6 (metadata writes 150), 0, 100%, in order
+     - Prints the lifetime figures and ``FIGURE rgba8_kilotile_cycles N``, then the moved windows, below.
    * - ``+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60``
      - ``basic_rgba8``
      - 80, 60, random spread, 30%
@@ -347,11 +347,21 @@ Each must return its ``apb_pslverr`` and read data as if it stood alone.
 Workload run
 ~~~~~~~~~~~~
 
-``workload_rgba8`` (4096 tiles) runs with no back-pressure.
-The latencies (read 4, write 4 at ``TABLE_DEPTH`` 32) are the largest found to keep every tile's first-access-to-response time below 2 x ``TABLE_DEPTH`` = 64 cycles under this load, where the wait for a lane's write channel adds to the latencies.
-The run prints the latencies and the longest time seen, and fails when that time plus the three edges from allocation to first access and from response to release reaches 2 x ``TABLE_DEPTH``.
+``workload_rgba8`` holds 4096 RGBA8 tiles, half cleared and half compressed in three sectors, and every lane gets one of each kind in every run of eight tiles.
+It runs with no back-pressure at the read and write latencies of the specification's Throughput section.
+The bench derives them from ``2 x TABLE_DEPTH`` less the engine's own 25 cycles (``ENGINE_CYCLES``) and the 2 cycles from a slot's release to its next allocation (``REUSE_GAP``), with the odd cycle given to the read.
+
+The monitor records the edges of every tile's AR, first and last R beat, AW, first and last W beat and B.
+The run prints the least and most edges between these events over the compressed tiles, and the shortest compressed lifetime, counted with 2 edges from allocation to AR and 2 from B to release as the hazard run shows them.
+It fails when the engine's own part of that lifetime is not ``ENGINE_CYCLES``, because the latencies would then no longer fill the covered round trip.
+It also prints the shortest time from a slot's write response to the first read of its next compressed tile, which is the reuse gap plus the 2 edges on each side, and fails when the gap is not ``REUSE_GAP``.
+
 The figure is the number of cycles between the 1000th and the 3000th tile write response, divided by 2, and the run fails above 2000.
+It is printed as ``FIGURE rgba8_kilotile_cycles N``, and the line after it gives the read and write latencies of the run.
 Each lane writes one beat per cycle and an RGBA8 tile has 8 beats, so four lanes write at most one tile every two cycles and 2000 is also the bound that the write channels set.
+
+At R = 19 and W = 18 the figure is 2000, the bound itself.
+With one cycle more per slot it is 2030 (R = 20 and W = 18, or R = 19 and W = 19), and at R = 20 and W = 19 it is 2058.
 
 The run then walks ``lines_rgba8`` (48 lines, one rewrite error) with metadata writes answered after 150 cycles, so that up to 16 rewrites wait for their responses while lines are read and their tiles written.
 The same case is then moved to three windows and walked in each, one after the other, with the read-ahead check on:
@@ -433,7 +443,7 @@ The script fails unless every fault makes its run fail and the run without a fau
      - basic
      - write data
    * - metadata read address bit 54 forced low
-     - workload
+     - workload at read and write latency 4, where the figure passes
      - line order, in the moved windows
    * - ``apb_pslverr`` held high one ``pclk`` cycle past the access phase
      - regs
@@ -553,14 +563,14 @@ What is not checked
 - Verilator simulates two states, so X and Z on outputs are not seen. Control outputs are checked only for their values after reset.
 - Allocation is not visible. A backend write that transfers more than three edges before its tile's first access, and whose stall was not observed in isolation, is classed as unordered, and a compressed tile that it changed is left out of the comparison.
 - Read data of different IDs is never interleaved beat by beat, and no response is offered without a request, also not right after reset.
-- The write-order check takes the walk order (rows, lines, tile index) as the allocation order, which the specification implies but does not state for tiles within a line. Reads are not checked for order.
+- The write-order check takes the walk order (rows, lines, tile index) as each lane's allocation order, which :doc:`order` states for the tiles of one lane. Tiles of different lanes may be allocated out of walk order, and the bench does not check their relative order. Reads are not checked for order.
 - ``ERROR_ADDR`` is compared only where a case asks. Which of several errors in one cycle it keeps, and an error arriving in the same ``pclk`` cycle as its bit is cleared, are not checked.
 - ``STATUS`` error bits are judged at the end of a walk, not when each error arises. ``irq`` is judged only where the bench waits for it to settle.
 - ``PROGRESS`` is judged at the end and for monotonic growth while polled, not for its lag.
 - ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not read. ``scan_mode`` is high only around one reset of ``+test=clk_reset``, from just before a reset that cuts a walk to four edges after its release, so no walk is judged in scan mode.
 - ``pclk`` runs at 10 ns only, against ``clk`` at the period of the run.
 - Verilator does not model the kit's cell models (UDP tables) faithfully: with them, ``fce_reset_sync`` released its reset at the first edge after ``rst_n`` rose. ``tb/bench.sh`` therefore builds with behavioral models of ``DFFASRHQNx1_ASAP7_75t_R`` and ``ICGx1_ASAP7_75t_R`` that it writes into ``build/bench``. Sign-off builds with its own models of kit cells.
-- The workload latencies were chosen on the RTL at the time they were set. A design with a longer round trip fails the run, and the latencies must then be chosen again.
+- The workload latencies rest on the engine's own cycles as measured on the RTL. A change to them fails the run until ``ENGINE_CYCLES`` and the specification's table are updated.
 - The read-ahead check runs only in the moved-window walks, whose timing it was set for. Line rate is otherwise judged only by the workload figure.
 - The first code error of a line is compared tile by tile only for RGBA8 (``codes_rgba8``). RGBA16F reserved codes are judged by whole walks, where a code taken for a compressed one is seen as an access, but a code error that is simply lost is not seen.
 - An APB access whose setup phase falls while the ``pclk`` domain is in reset is not judged for ``apb_pslverr`` or read data, since :doc:`interface` does not say how such an access ends.

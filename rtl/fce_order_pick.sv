@@ -131,19 +131,24 @@ module fce_order_pick
   assign stage_more = |(stage_any & stage_after);
 
   // address bits 10:9 repeat every eight tiles, so the lane of a window position is fixed per line
+  // the pattern is registered with the line to keep the tile number's low bits out of the pick loop
   logic [GROUP_TILES-1:0][LANES-1:0] lane_pattern;
+  logic [GROUP_TILES-1:0][LANES-1:0] next_pattern;
 
   for (genvar j = 0; j < GROUP_TILES; j++) begin : g_pattern
     logic [1:0] narrow_lane;
     logic [1:0] wide_lane;
 
-    assign narrow_lane = 2'((tile[2:0] + 3'(j)) >> 1);
-    assign wide_lane = tile[1:0] + 2'(j);
-    assign lane_pattern[j] = LANES'(1) << (wide ? wide_lane : narrow_lane);
+    assign narrow_lane = 2'((next_tile[2:0] + 3'(j)) >> 1);
+    assign wide_lane = next_tile[1:0] + 2'(j);
+    assign next_pattern[j] = LANES'(1) << (wide ? wide_lane : narrow_lane);
   end
 
-  // pick loop: first live tile of the window, its lane, a free slot
+  // pick loop: first live tile of the window whose lane has a free slot
+  // tiles of one lane keep their walk order, while the tiles of a full lane let those of the other lanes pass
+  logic [GROUP_TILES-1:0] ready;
   logic [GROUP_TILES-1:0] first;
+  logic [2:0] position;
   logic [LANES-1:0] lane_select;
   logic [LANES-1:0] lane_single;
   logic go;
@@ -151,11 +156,18 @@ module fce_order_pick
   logic advance;
   logic accept;
 
-  assign first[0] = window[0];
-
-  for (genvar j = 1; j < GROUP_TILES; j++) begin : g_first
-    assign first[j] = window[j] && !(|window[j-1:0]);
+  for (genvar j = 0; j < GROUP_TILES; j++) begin : g_ready
+    assign ready[j] = window[j] && (|(lane_pattern[j] & lane_free));
   end
+
+  fce_order_first #(
+    .WIDTH(GROUP_TILES)
+  ) u_first (
+    .request(ready),
+    .grant(first),
+    .index(position),
+    .any(go)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [GROUP_TILES-1:0] column;
@@ -184,8 +196,7 @@ module fce_order_pick
     assign quad_many[quad] = pair_many[2*quad] || pair_many[2*quad+1] || (pair_any[2*quad] && pair_any[2*quad+1]);
   end
 
-  assign allocate = lane_select & lane_free;
-  assign go = |allocate;
+  assign allocate = lane_select;
   assign single = busy && !(|quad_many) && !(&quad_any);
   assign advance = single && go && more;
   assign last = single && go && !more;
@@ -222,6 +233,7 @@ module fce_order_pick
       work <= next_work;
       tile_class <= next_class;
       tile <= next_tile;
+      lane_pattern <= next_pattern;
       line <= next_line;
       group <= stage_group;
       group_index <= stage_group_index;
@@ -235,17 +247,9 @@ module fce_order_pick
   end
 
   // tile address, with the group offset added ahead and the window position here
-  logic [2:0] position;
   logic [7:0] low_sum;
   logic [48:0] high_next;
   logic [55:0] tile_sum;
-
-  always_comb begin
-    position = '0;
-    for (int j = 0; j < GROUP_TILES; j++) begin
-      position |= first[j] ? 3'(j) : 3'd0;
-    end
-  end
 
   assign low_sum = {1'b0, group_low[6:0]} + {5'd0, position};
   assign high_next = tile[55:7] + 49'd1;

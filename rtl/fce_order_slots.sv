@@ -50,23 +50,6 @@ module fce_order_slots
   logic [6:0] index_of [ENTRIES];
   logic [2:0] class_of [ENTRIES];
 
-  // lowest free slot of each lane
-  logic [ENTRIES-1:0] lowest;
-  logic [ENTRIES-1:0] taken;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    fce_order_first #(
-      .WIDTH(SLOTS)
-    ) u_lowest (
-      .request(free[lane*SLOTS+:SLOTS]),
-      .grant(lowest[lane*SLOTS+:SLOTS]),
-      .index(lane_slot[lane]),
-      .any(lane_free[lane])
-    );
-
-    assign taken[lane*SLOTS+:SLOTS] = lowest[lane*SLOTS+:SLOTS] & {SLOTS{allocate[lane]}};
-  end
-
   // completions
   logic [ENTRIES-1:0] released;
   logic [ENTRIES-1:0] failed;
@@ -91,6 +74,30 @@ module fce_order_slots
         disp_entry[lane*SLOTS+int'(disp_slot)] = 1'b1;
       end
     end
+  end
+
+  // lowest free slot of each lane
+  // a slot released by the completion in the pin register is offered in the same cycle, which takes a
+  // cycle off every reuse of a slot
+  logic [ENTRIES-1:0] available;
+  logic [ENTRIES-1:0] lowest;
+  logic [ENTRIES-1:0] taken;
+
+  assign available = free | released;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    fce_order_first #(
+      .WIDTH(SLOTS)
+    ) u_lowest (
+      .request(available[lane*SLOTS+:SLOTS]),
+      .grant(lowest[lane*SLOTS+:SLOTS]),
+      .index(lane_slot[lane]),
+      .any()
+    );
+
+    // lane_free stays off the find-first to keep the pick loop short
+    assign lane_free[lane] = (|free[lane*SLOTS+:SLOTS]) || (done_valid[lane] && done_status[lane] == DONE_OK);
+    assign taken[lane*SLOTS+:SLOTS] = lowest[lane*SLOTS+:SLOTS] & {SLOTS{allocate[lane]}};
   end
 
   // restore engine: read the half line, put the old code back, write it
@@ -167,7 +174,7 @@ module fce_order_slots
       free <= '1;
       restore_pending <= '0;
     end else begin
-      free <= (free & ~taken) | released | restore_clear;
+      free <= (available & ~taken) | restore_clear;
       restore_pending <= (restore_pending | failed) & ~restore_clear;
     end
   end
@@ -245,8 +252,9 @@ module fce_order_slots
     check_busy <= |check_match;
   end
 
-  // allocation rules of the dispatch bus
+  // allocation and release rules
   assert property (@(posedge clk) disable iff (rst) $onehot0(allocate));
-  assert property (@(posedge clk) disable iff (rst) (taken & ~free) == '0);
+  assert property (@(posedge clk) disable iff (rst) (taken & ~available) == '0);
+  assert property (@(posedge clk) disable iff (rst) (released & (free | restore_pending)) == '0);
 
 endmodule

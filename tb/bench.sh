@@ -251,32 +251,33 @@ verilator --binary --timing -Wno-fatal --top-module fce_tb -Irtl -Mdir "$fault_d
   rtl/fce_pkg.sv "${sources[@]}" "$fault_dir/fce_top_core.sv" "$fault_dir/fce_top_fault.sv" models/*.v tb/*.sv \
   "$out/cells.v" > "$fault_dir/build.log" 2>&1 || { grep %Error "$fault_dir/build.log" | head; exit 1; }
 
+# fault 17 runs the workload at latencies whose figure passes, so that only the line order can catch it
 faults=(
-  "1 +test=hazard cb_stall never high once out of reset"
-  "2 +test=hazard cb_stall always high"
-  "3 +test=hazard cb_stall drops for one cycle in a long stall"
-  "4 +test=hazard cb_stall one cycle late"
-  "5 +test=basic lane0 awlen one too long"
-  "6 +test=basic metadata rready low every fifth cycle"
-  "7 +test=basic one bit of lane2 write data flipped"
-  "8 +test=regs irq inverted"
-  "9 +test=regs pslverr never set"
-  "10 +test=clk_reset lane1 arvalid high in reset"
-  "11 +test=basic metadata rewrite to the next line"
-  "12 +test=basic lane3 write to another tile"
-  "13 +test=regs prdata bit 1 flipped"
-  "14 +test=basic lane0 reads all with ID 0"
-  "15 +test=basic metadata lines read out of order"
-  "16 +test=basic lane1 write address after its data"
-  "17 +test=workload metadata read address bit 54 low"
-  "18 +test=regs pslverr held a cycle past the access"
-  "19 +test=clk_reset cb_stall released late in scan mode"
-  "0 +test=basic no fault"
+  "1|+test=hazard|cb_stall never high once out of reset"
+  "2|+test=hazard|cb_stall always high"
+  "3|+test=hazard|cb_stall drops for one cycle in a long stall"
+  "4|+test=hazard|cb_stall one cycle late"
+  "5|+test=basic|lane0 awlen one too long"
+  "6|+test=basic|metadata rready low every fifth cycle"
+  "7|+test=basic|one bit of lane2 write data flipped"
+  "8|+test=regs|irq inverted"
+  "9|+test=regs|pslverr never set"
+  "10|+test=clk_reset|lane1 arvalid high in reset"
+  "11|+test=basic|metadata rewrite to the next line"
+  "12|+test=basic|lane3 write to another tile"
+  "13|+test=regs|prdata bit 1 flipped"
+  "14|+test=basic|lane0 reads all with ID 0"
+  "15|+test=basic|metadata lines read out of order"
+  "16|+test=basic|lane1 write address after its data"
+  "17|+test=workload +read_latency=4 +write_latency=4|metadata read address bit 54 low"
+  "18|+test=regs|pslverr held a cycle past the access"
+  "19|+test=clk_reset|cb_stall released late in scan mode"
+  "0|+test=basic|no fault"
 )
 caught=0
 missed=0
 for entry in "${faults[@]}"; do
-  read -r number test description <<< "$entry"
+  IFS='|' read -r number test description <<< "$entry"
   log=$fault_dir/fault$number.log
   timeout 120 "$fault_dir/obj/fce_tb" $test +fault=$number +period_ns=$period > "$log" 2>&1
   verdict=$(grep -v '^- ' "$log" | tail -1)

@@ -263,6 +263,8 @@ module fce_tb;
     .awaddr(awaddr),
     .awid(awid),
     .wvalid(wvalid),
+    .wready(wready),
+    .wlast(wlast),
     .bvalid(bvalid),
     .bready(bready),
     .bid(bid),
@@ -983,42 +985,107 @@ module fce_tb;
     expect_register(REG_ERROR_ADDR_HI, expected[63:32], "ERROR_ADDR_HI after the single lines");
   endtask
 
-  task automatic test_workload();
-    longint per_thousand;
-    int read;
-    int write;
+  // the engine's own cycles in the lifetime of a compressed RGBA8 tile of three sectors; allocation and
+  // release are seen at the ports only through cb_stall, and the hazard run gives their offsets from AR and B
+  localparam int ENGINE_CYCLES = 25;
+  localparam int ALLOCATION_LEAD = 2;
+  localparam int RELEASE_LAG = 2;
+  // cycles from a slot's release to its next allocation at the earliest
+  localparam int REUSE_GAP = 2;
 
-    // largest latencies whose round trips stay under 2 x TABLE_DEPTH at each depth
-    case (fce_pkg::TABLE_DEPTH)
-      32: begin
-        read = 4;
-        write = 4;
+  // least and most edges between the port events of the walk's compressed tiles, and the shortest lifetime
+  function automatic void report_lifetimes(int read, int write);
+    string labels [6] = '{"AR to first R beat", "first to last R beat", "last R beat to AW", "AW to first W beat",
+                          "first to last W beat", "last W beat to B"};
+    longint least [6] = '{-1, -1, -1, -1, -1, -1};
+    longint most [6] = '{-1, -1, -1, -1, -1, -1};
+    longint shortest = -1;
+    int count = 0;
+
+    foreach (monitor.tiles[i]) begin
+      longint events [7];
+      if (!monitor.tiles[i].compressed || monitor.tiles[i].written < 0)
+        continue;
+      events = '{monitor.tiles[i].first, monitor.tiles[i].read_first, monitor.tiles[i].read_last,
+                 monitor.tiles[i].write_request, monitor.tiles[i].write_first, monitor.tiles[i].write_last,
+                 monitor.tiles[i].written};
+      for (int stage = 0; stage < 6; stage++) begin
+        longint span = events[stage + 1] - events[stage];
+        if (least[stage] < 0 || span < least[stage])
+          least[stage] = span;
+        if (span > most[stage])
+          most[stage] = span;
       end
-      64: begin
-        read = 22;
-        write = 21;
-      end
-      default: begin
-        read = 0;
-        write = 0;
-        fail($sformatf("workload: no latencies chosen for TABLE_DEPTH %0d", fce_pkg::TABLE_DEPTH));
-      end
-    endcase
+      if (shortest < 0 || events[6] - events[0] < shortest)
+        shortest = events[6] - events[0];
+      count++;
+    end
+    if (count == 0) begin
+      fail("workload: no compressed tile was written");
+      return;
+    end
+
+    note($sformatf("workload: edges between port events of the %0d compressed tiles (least, most)", count));
+    foreach (labels[stage])
+      note($sformatf("  %s: %0d to %0d", labels[stage], least[stage], most[stage]));
+    shortest += ALLOCATION_LEAD + RELEASE_LAG;
+    note($sformatf("workload: shortest compressed tile lifetime %0d cycles, %0d of them the engine's own",
+                   shortest, shortest - read - write));
+
+    // the latencies rest on ENGINE_CYCLES, so a change in the engine must fail here rather than skew the figure
+    if (shortest != ENGINE_CYCLES + read + write)
+      fail($sformatf("workload: the engine's own cycles are %0d, not the %0d from which the latencies were derived",
+                     shortest - read - write, ENGINE_CYCLES));
+  endfunction
+
+  // shortest time from a slot's write response to the first access of its next compressed tile; tiles of
+  // one lane are allocated in walk order, so the walk gives each slot's tiles in turn
+  function automatic void report_reuse();
+    longint response [int];
+    longint shortest = -1;
+
+    foreach (monitor.tiles[i]) begin
+      int key;
+      if (monitor.tiles[i].id < 0 || monitor.tiles[i].first < 0)
+        continue;
+      key = int'(monitor.tiles[i].address[10:9]) * 256 + monitor.tiles[i].id;
+      if (monitor.tiles[i].compressed && response.exists(key) && response[key] >= 0
+          && (shortest < 0 || monitor.tiles[i].first - response[key] < shortest))
+        shortest = monitor.tiles[i].first - response[key];
+      response[key] = monitor.tiles[i].written;
+    end
+    if (shortest < 0) begin
+      fail("workload: no slot was seen in use twice");
+      return;
+    end
+
+    note($sformatf("workload: shortest slot reuse %0d cycles from write response to the next read, %0d of them from release to allocation",
+                   shortest, shortest - RELEASE_LAG - ALLOCATION_LEAD));
+    if (shortest != RELEASE_LAG + REUSE_GAP + ALLOCATION_LEAD)
+      fail($sformatf("workload: a slot is allocated again %0d cycles after its release, not the %0d from which the latencies were derived",
+                     shortest - RELEASE_LAG - ALLOCATION_LEAD, REUSE_GAP));
+  endfunction
+
+  task automatic test_workload();
+    // a slot serves one tile each 2 x TABLE_DEPTH cycles at the full rate, and the engine's own cycles and the
+    // reuse gap leave the rest to the L2 slice, with the odd cycle given to the read
+    int read = (2 * fce_pkg::TABLE_DEPTH - ENGINE_CYCLES - REUSE_GAP + 1) / 2;
+    int write = 2 * fce_pkg::TABLE_DEPTH - ENGINE_CYCLES - REUSE_GAP - read;
+    longint per_thousand;
+
     void'($value$plusargs("read_latency=%d", read));
     void'($value$plusargs("write_latency=%d", write));
     set_timing(read, write, 0, 100, 1'b0);
     run_case("workload_rgba8");
-    note($sformatf("workload: read latency %0d, write latency %0d, longest first-access-to-response time %0d cycles",
-                   read, write, monitor.largest_round_trip));
-    // a tile is allocated two edges before its first access and released one edge after its response
-    if (monitor.largest_round_trip + 3 >= 2 * fce_pkg::TABLE_DEPTH)
-      fail($sformatf("workload: the longest round trip reaches 2 x TABLE_DEPTH = %0d cycles, so the latencies above are too long",
-                     2 * fce_pkg::TABLE_DEPTH));
+    report_lifetimes(read, write);
+    report_reuse();
+
     if (monitor.lane_responses.size() < 3000) begin
       fail($sformatf("workload wrote %0d tiles, fewer than 3000", monitor.lane_responses.size()));
     end else begin
       per_thousand = (monitor.lane_responses[2999] - monitor.lane_responses[999]) / 2;
       $display("FIGURE rgba8_kilotile_cycles %0d", per_thousand);
+      note($sformatf("workload: figure at read latency %0d and write latency %0d", read, write));
       if (per_thousand > 2000)
         fail($sformatf("workload takes %0d cycles per 1000 tiles, more than 2000", per_thousand));
     end

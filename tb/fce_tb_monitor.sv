@@ -19,6 +19,8 @@ module fce_tb_monitor (
   input  logic [4:0][63:0] awaddr,
   input  logic [4:0][fce_pkg::SLOT_BITS-1:0] awid,
   input  logic [4:0] wvalid,
+  input  logic [4:0] wready,
+  input  logic [4:0] wlast,
   input  logic [4:0] bvalid,
   input  logic [4:0] bready,
   input  logic [4:0][fce_pkg::SLOT_BITS-1:0] bid,
@@ -46,6 +48,11 @@ module fce_tb_monitor (
     int sectors;
     longint first;
     int id;
+    longint read_first;
+    longint read_last;
+    longint write_request;
+    longint write_first;
+    longint write_last;
     bit read_done;
     bit read_error;
     bit write_offered;
@@ -106,6 +113,8 @@ module fce_tb_monitor (
   // tiles with work of each lane in walk order, and the next one due for a write
   int lane_tiles [LANES][$];
   int lane_next [LANES];
+  // tiles whose write address has gone out and whose last write beat has not
+  int write_data_due [LANES][$];
   bit order_reported [LANES];
   longint lane_responses [$];
   int ignored_tiles = 0;
@@ -172,6 +181,7 @@ module fce_tb_monitor (
       largest_in_flight[lane] = 0;
       lane_next[lane] = 0;
       order_reported[lane] = 1'b0;
+      write_data_due[lane].delete();
     end
   endfunction
 
@@ -214,6 +224,11 @@ module fce_tb_monitor (
           tile.work = tile.compressed || tile.code == 4'h1;
           tile.first = -1;
           tile.id = -1;
+          tile.read_first = -1;
+          tile.read_last = -1;
+          tile.write_request = -1;
+          tile.write_first = -1;
+          tile.write_last = -1;
           tile.read_done = 1'b0;
           tile.read_error = 1'b0;
           tile.write_offered = 1'b0;
@@ -450,6 +465,8 @@ module fce_tb_monitor (
       return;
     end
     tiles[index].write_offered = 1'b1;
+    tiles[index].write_request = now;
+    write_data_due[lane].push_back(index);
 
     // tiles are allocated in walk order, and a lane writes them in that order
     while (lane_next[lane] < lane_tiles[lane].size()) begin
@@ -495,12 +512,30 @@ module fce_tb_monitor (
     end
     if (resp != 2'b00)
       tiles[index].read_error = 1'b1;
+    if (tiles[index].read_first < 0)
+      tiles[index].read_first = now;
     if (last) begin
+      tiles[index].read_last = now;
       tiles[index].read_done = 1'b1;
       if (tiles[index].read_error) begin
         tile_errors++;
         release_tile(index, lane, now);
       end
+    end
+  endfunction
+
+  function automatic void on_write_beat(int port, bit last, longint now);
+    int lane = port - 1;
+    int index;
+    // the subordinate takes no write beat ahead of its address, and fails the run on one offered early
+    if (port == 0 || write_data_due[lane].size() == 0)
+      return;
+    index = write_data_due[lane][0];
+    if (tiles[index].write_first < 0)
+      tiles[index].write_first = now;
+    if (last) begin
+      tiles[index].write_last = now;
+      void'(write_data_due[lane].pop_front());
     end
   endfunction
 
@@ -808,6 +843,8 @@ module fce_tb_monitor (
       for (int p = 0; p < 5; p++) begin
         if (rvalid[p] && rready[p] && walk_active)
           on_read_beat(p, int'(rid[p]), rresp[p], rlast[p], now);
+        if (wvalid[p] && wready[p] && walk_active)
+          on_write_beat(p, wlast[p], now);
         if (bvalid[p] && bready[p] && walk_active)
           on_write_response(p, int'(bid[p]), bresp[p], now);
         ar_waiting[p] = arvalid[p] && !arready[p];

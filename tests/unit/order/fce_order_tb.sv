@@ -122,6 +122,11 @@ module fce_order_tb;
     return k < line_count[line] && !is_work(code_of(line, k)) && code_of(line, k) != 4'h0;
   endfunction
 
+  function automatic int lane_of(int line, int k);
+    longint addr = line_tile[line] + longint'(k) * tile_bytes();
+    return int'(addr[10:9]);
+  endfunction
+
   function automatic int work_total(int line);
     return work_count[line];
   endfunction
@@ -499,9 +504,10 @@ module fce_order_tb;
             if (slot_busy[lane][disp_slot]) begin
               fail($sformatf("slot %0d of lane %0d is not free", disp_slot, lane));
             end
+            // walk order within a lane, while tiles of other lanes may pass
             for (int j = 0; j < k; j++) begin
-              if (work_tile(line, j) && !dispatched[line][j]) begin
-                fail($sformatf("tile %0d of line %0d dispatched ahead of tile %0d", k, line, j));
+              if (work_tile(line, j) && !dispatched[line][j] && lane_of(line, j) == lane) begin
+                fail($sformatf("tile %0d of line %0d dispatched ahead of tile %0d of lane %0d", k, line, j, lane));
                 break;
               end
             end
