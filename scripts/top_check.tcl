@@ -309,6 +309,57 @@ foreach {chain domain} {10 clk 11 pclk} {
   verdict [expr {[llength $problems] == 0 && $length > 0}] chain/$chain \
     "$length $domain flops, last $last, [llength $problems] problems [lrange $problems 0 3]"
 }
+# partition chains 0 to 9 leave their partition into one top flop beside the
+# west scan pins, whose QN drives the die's scan_out
+proc partition_source {net} {
+  # the partition pin that drives a net through buffers, or ""
+  for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc driver_past_buffers {net} {
+  # the first driver of a net that is not a buffer, or NULL
+  for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+for {set chain 0} {$chain < 10} {incr chain} {
+  set problems {}
+  set source ""
+  set driver [driver_past_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  set terminal [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$terminal eq "NULL" || ![string match SDFH* [[$terminal getMaster] getName]]} {
+    lappend problems "scan_out\[$chain\] is not driven by a scan flop"
+  } else {
+    set source [partition_source [[$terminal findITerm SI] getNet]]
+    if {![string match */scan_out* $source]} {
+      lappend problems "[$terminal getName] takes SI from '$source', not a partition's scan_out"
+    } elseif {![dict exists $scan_flops [$terminal getName]] || [dict get $scan_flops [$terminal getName]]} {
+      lappend problems "[$terminal getName] twice or unknown"
+    } else {
+      # 0 marks a flop on no chain
+      dict set scan_flops [$terminal getName] [expr {$chain + 1}]
+    }
+  }
+  verdict [expr {[llength $problems] == 0}] chain/$chain "$source to scan_out\[$chain\], [llength $problems] problems [lrange $problems 0 3]"
+}
 set unchained [llength [lsearch -all -exact [dict values $scan_flops] 0]]
 verdict [expr {$unchained == 0}] chains_complete "[dict size $scan_flops] scan flops, $unchained on no chain"
 

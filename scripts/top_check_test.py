@@ -70,6 +70,21 @@ foreach inst [$block getInsts] {
   }
 }
 """),
+    ("partition_chain_cut", "chain/4", """
+set net [[$block findBTerm {scan_out[4]}] getNet]
+while 1 {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  set net [[$inst findITerm A] getNet]
+}
+[$inst findITerm SI] disconnect
+"""),
     ("flop_north_east", "own_logic", """
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -38,5 +38,35 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 995 "ports: $moved port buffers moved next to their pins"
 
+# own registers into the north row
+# registers that capture the lanes' completions are pulled east under the
+# order partition, into the channel, where the floorplan leaves no room for
+# the top's own logic. Each goes to the nearest spot west of the order
+# partition and above the lanes, and detailed placement legalizes it there.
+set order [[$block findInst u_order] getBBox]
+set lanes_north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] < [$order yMin]} {
+    set lanes_north [expr {max($lanes_north, [[$inst getBBox] yMax])}]
+  }
+}
+set halo [ord::microns_to_dbu 1.08]
+set pulled 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match SDFH* [$master getName]] && ![string match DFF* [$master getName]]
+      && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {min([$box xMin], [$order xMin] - $halo - [$master getWidth])}]
+  set y [expr {max([$box yMin], $lanes_north + $halo)}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr pulled
+  }
+}
+utl::info FLW 996 "own logic: $pulled registers and clock gates pulled into the north row"
+
 # buffers from timing-driven placement join the supply nets
 global_connect
