@@ -56,6 +56,7 @@ FINAL_ONLY = {"GDS_FILES", "GDSOAS_FILES", "ADDITIONAL_GDSOAS"}
 # settings that do not change a step's result
 IGNORED = {"NUM_CORES", "OPENROAD_ARGS", "WORK_HOME", "LOG_DIR", "OBJECTS_DIR", "REPORTS_DIR", "RESULTS_DIR",
            "FLOW_HOME", "SCRIPTS_DIR", "UTILS_DIR", "PLATFORM_HOME"}
+RESULTS_LISTINGS = ("RESULTS_ODB", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V")
 
 
 # the ORFS make must not inherit the calling make's command-line variables
@@ -86,6 +87,12 @@ def read_settings(block, work_home, cores, dont_use):
             name, value = line[len("export "):].split("=", 1)
             words = shlex.split(value.replace("${FLOW_HOME}", FLOW_HOME))
             settings[name] = " ".join(words)
+    # ORFS lists the files already in the results folder (RESULTS_V and the
+    # like), which is no setting: hashed as on a fresh build, a step's stamp
+    # holds from the first invocation to the next
+    for name in RESULTS_LISTINGS:
+        if name in settings:
+            settings[name] = ""
     return settings
 
 
