@@ -14,35 +14,55 @@ signoff_step() {
   verdict_step "$1" PARTIAL "${@:2}"
 }
 
-# reference model
-step model python3 -m pytest -q tests/model
+# at most 8 cores at once: 3 for the lane's flow, 2 for the order's and 1 for
+# each function run while the partitions are placed, then 3 for the top and 2
+# for the lane's own checks
+lane_cores=3
+order_cores=2
+top_cores=3
 
 # function at every level, the partitions' mutants drawn from their own RTL
 for level in fce_top fce_lane fce_order; do
-  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage --out "$out/so-$level" &
+  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage -j 1 \
+    --out "$out/so-$level" &
 done
 
-# the lane through global placement with its gate, then both partitions placed
+# the lane through global placement with its gate, then placed
 (
-  step flow-lane make --no-print-directory ci-flow CI_CORES=4
+  step flow-lane make --no-print-directory ci-flow CI_CORES=$lane_cores
+  step place-lane make --no-print-directory lane-place NUM_CORES=$lane_cores
+) &
+lane=$!
+
+# the order placed, with the model tests and the early run beside its
+# single-threaded synthesis and floorplan
+(
+  (
+    step model python3 -m pytest -q tests/model
+    step floorplan-check-fails make --no-print-directory test-check-floorplan
+  ) &
+  step synth-order make --no-print-directory order-synth NUM_CORES=$order_cores
+  signoff_step early-order signoff/fce_order.toml -j 1 --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
+    --out "$out/early-order" &
+  step place-order make --no-print-directory order-place NUM_CORES=$order_cores
+  wait
+) &
+order=$!
+wait $lane $order
+
+# the top over the partitions' views, beside the placed lane's checks
+(
+  step synth-top make --no-print-directory top-synth TOP_CORES=$top_cores
+  signoff_step early-top signoff/fce_top.toml -j $top_cores -D views=build/top_views \
+    --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
+    --out "$out/early-top"
+) &
+(
   step flow-check-fails make --no-print-directory test-ci-flow-check
-  step place-lane make --no-print-directory lane-place NUM_CORES=4
   step floorplan-lane make --no-print-directory check-floorplan-lane
-  step floorplan-check-fails make --no-print-directory test-check-floorplan
-  signoff_step early-lane signoff/fce_lane.toml --early build/flow/results/asap7/fce_lane/base/3_place.odb \
-    --out "$out/early-lane"
 ) &
-(
-  step place-order make --no-print-directory order-place NUM_CORES=4
-  signoff_step early-order signoff/fce_order.toml --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
-    --out "$out/early-order"
-) &
+signoff_step early-lane signoff/fce_lane.toml -j 1 --early build/flow/results/asap7/fce_lane/base/3_place.odb \
+  --out "$out/early-lane" &
 wait
 
-# the top over the partitions' views
-step synth-top make --no-print-directory top-synth TOP_CORES=8
-signoff_step early-top signoff/fce_top.toml -D views=build/top_views \
-  --early build/flow/results/asap7/fce_top/base/1_2_yosys.v \
-  --out "$out/early-top"
-
-summary ci 14
+summary ci 15
