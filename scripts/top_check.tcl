@@ -309,8 +309,8 @@ foreach {chain domain} {10 clk 11 pclk} {
   verdict [expr {[llength $problems] == 0 && $length > 0}] chain/$chain \
     "$length $domain flops, last $last, [llength $problems] problems [lrange $problems 0 3]"
 }
-# partition chains 0 to 9 leave their partition into one top flop beside the
-# west scan pins, whose QN drives the die's scan_out
+# partition chains 0 to 9 start on a top flop beside the west scan pins and
+# leave their partition into another, whose QN drives the die's scan_out
 proc partition_source {net} {
   # the partition pin that drives a net through buffers, or ""
   for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
@@ -340,6 +340,22 @@ proc driver_past_buffers {net} {
   }
   return NULL
 }
+proc partition_loads {net {depth 0}} {
+  # the partition pins that a net reaches through buffers
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && $depth < 10} {
+      lappend found {*}[partition_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
 for {set chain 0} {$chain < 10} {incr chain} {
   set problems {}
   set source ""
@@ -357,6 +373,17 @@ for {set chain 0} {$chain < 10} {incr chain} {
       # 0 marks a flop on no chain
       dict set scan_flops [$terminal getName] [expr {$chain + 1}]
     }
+  }
+  set heads [scan_successors [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set head [lindex $heads 0]
+  if {[llength $heads] != 1 || [string match scan_out* $head]} {
+    lappend problems "scan_in\[$chain\] reaches [llength $heads] scan flops"
+  } elseif {[lsearch -glob [partition_loads [[$head findITerm QN] getNet]] */scan_in*] < 0} {
+    lappend problems "[$head getName] does not feed a partition's scan_in"
+  } elseif {![dict exists $scan_flops [$head getName]] || [dict get $scan_flops [$head getName]]} {
+    lappend problems "[$head getName] twice or unknown"
+  } else {
+    dict set scan_flops [$head getName] [expr {$chain + 1}]
   }
   verdict [expr {[llength $problems] == 0}] chain/$chain "$source to scan_out\[$chain\], [llength $problems] problems [lrange $problems 0 3]"
 }

@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
     set lanes_north [expr {max($lanes_north, [[$inst getBBox] yMax])}]
   }
 }
-set halo [ord::microns_to_dbu 1.08]
+# a 3 um margin keeps legalization and the later resizing from pushing a
+# register back past the order partition's west edge
+set margin [ord::microns_to_dbu 3.0]
 set pulled 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -59,8 +61,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set x [expr {min([$box xMin], [$order xMin] - $halo - [$master getWidth])}]
-  set y [expr {max([$box yMin], $lanes_north + $halo)}]
+  set x [expr {min([$box xMin], [$order xMin] - $margin - [$master getWidth])}]
+  set y [expr {max([$box yMin], $lanes_north + $margin)}]
   if {$x != [$box xMin] || $y != [$box yMin]} {
     $inst setLocation $x $y
     incr pulled

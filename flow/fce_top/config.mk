@@ -68,20 +68,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_TOP)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FCE_TOP)/after_global_place.tcl
-export POST_RESIZE_TCL = $(FCE_COMMON)/repair.tcl
+export POST_RESIZE_TCL = $(FCE_TOP)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FCE_TOP)/report.tcl
 export FCE_SETUP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
-# the partitions' clock pins are macro sinks whose views carry their own tree's
-# insertion delay, which the builder balances against the top's registers
+# a trunk of matched buffers from the clk pin along the channel to each
+# partition's clock pin, and the builder's trees only below the own roots and
+# clock gates; delay chains on the branches balance the partitions' pins plus
+# their views' insertion delay against the own registers
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 -sink_clustering_levels 2
 export PRE_CTS_TCL = $(FCE_TOP)/cts_before.tcl
 export POST_CTS_TCL = $(FCE_TOP)/cts_after.tcl
+export FCE_CTS_SOURCES = $(FCE_TOP)/clock_trunk.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FCE_TOP)/route_global_before.tcl

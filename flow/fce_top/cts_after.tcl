@@ -1,3 +1,11 @@
+# delay chains on the branches of the trunk
+set_propagated_clock [all_clocks]
+fce_trunk::balance_own clk
+fce_trunk::balance_own pclk
+fce_trunk::balance_partitions
+detailed_placement
+fce_trunk::report $::env(REPORTS_DIR)/fce_trunk.rpt
+
 # port budgets count from the built tree's mean arrival, so the top's SDC is
 # read again before timing repair
 set ::clock_tree_built 1

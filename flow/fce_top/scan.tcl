@@ -92,6 +92,35 @@ for {set chain 0} {$chain < 10} {incr chain} {
   $partition_net rename "scan_partition_$chain"
   utl::info FLW 989 "scan: chain $chain ends on [$terminal getName]"
 }
+# and each starts on another such flop, so that the wire from the west pins
+# to an east partition's scan_in is a register-to-register path rather than
+# an input path within the port budget
+for {set chain 0} {$chain < 10} {incr chain} {
+  set scan_input [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$scan_input getNet]
+  if {$port_net eq "NULL" || [llength $candidates] == 0} {
+    utl::error FLW 988 "scan: scan_in\[$chain\] has no net or no top flop is left"
+  }
+  set head [lindex $candidates 0 0]
+  set candidates [lrange $candidates 1 end]
+  dict set terminals $head $chain
+  set output [$head findITerm QN]
+  set head_net [$output getNet]
+  if {$head_net eq "NULL"} {
+    set head_net [odb::dbNet_create $block "scan_head_[$head getName]"]
+    $output connect $head_net
+  }
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+  set scan_data [$head findITerm SI]
+  if {[$scan_data getNet] ne "NULL"} {
+    $scan_data disconnect
+  }
+  $scan_data connect $port_net
+  utl::info FLW 990 "scan: chain $chain starts on [$head getName]"
+}
 dict set members clk [lmap member [dict get $members clk] {
   if {[dict exists $terminals [lindex $member 0]]} continue
   set member
