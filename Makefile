@@ -11,6 +11,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 STAGE = $(PYTHON_EXE) scripts/flow_stage.py --cores $(NUM_CORES) --work-home $(WORK_HOME) --dont-use '$(DONT_USE)'
 RESULTS = $(WORK_HOME)/results/asap7
+# the flow variant of each level that sign-off reads: the partitions'
+# routed databases after their ECO rounds
+VARIANT_fce_lane = eco
+VARIANT_fce_order = eco
+VARIANT_fce_top = base
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place
@@ -103,7 +108,7 @@ test-ci-flow-check:
 .PHONY: handoff
 handoff:
 	$(PYTHON_EXE) scripts/handoff.py --work-home $(WORK_HOME) --views $(CURDIR)/build/top_views_final \
-	  --out $(CURDIR)/build/handoff
+	  --lane-variant $(VARIANT_fce_lane) --order-variant $(VARIANT_fce_order) --out $(CURDIR)/build/handoff
 
 # every level to GDS, then sign-off and the project's checks on each (hours)
 .PHONY: signoff

@@ -11,8 +11,8 @@ MEASURE_OPENROAD = openroad -no_init -no_splash -exit
 MEASURE_LEVELS = fce_lane fce_order fce_top
 
 # the latest current database of each level, or the one named
-MEASURE_DB_fce_lane ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_lane/base)
-MEASURE_DB_fce_order ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_order/base)
+MEASURE_DB_fce_lane ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_lane/$(VARIANT_fce_lane))
+MEASURE_DB_fce_order ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_order/$(VARIANT_fce_order))
 MEASURE_DB_fce_top ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_top/base)
 MEASURE_TREE_DB_fce_lane ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_lane/base)
 MEASURE_TREE_DB_fce_order ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_order/base)
@@ -71,15 +71,15 @@ CORNER ?= SS
 FLAT_STAGE ?= 6_final
 FLAT_PARASITICS ?= $(if $(filter 6_final,$(FLAT_STAGE)),final,none)
 FLAT_CLOCK_TREE ?= 1
-FLAT_DB_fce_lane ?= $(MEASURE_RESULTS)/fce_lane/base/$(FLAT_STAGE).odb
-FLAT_DB_fce_order ?= $(MEASURE_RESULTS)/fce_order/base/$(FLAT_STAGE).odb
+FLAT_DB_fce_lane ?= $(MEASURE_RESULTS)/fce_lane/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_lane),base)/$(FLAT_STAGE).odb
+FLAT_DB_fce_order ?= $(MEASURE_RESULTS)/fce_order/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_order),base)/$(FLAT_STAGE).odb
 FLAT_DB_fce_top ?= $(MEASURE_RESULTS)/fce_top/base/$(FLAT_STAGE).odb
 FLAT_NETLISTS = $(MEASURE_OUT)/netlists/$(FLAT_STAGE)
 FLAT_NAME = flat_$(MODE)_$(CORNER)
 
 ifeq ($(FLAT_STAGE),6_final)
-flat_netlist = $(MEASURE_RESULTS)/$(1)/base/6_final.v
-flat_spef = $(if $(filter final,$(FLAT_PARASITICS)),$(MEASURE_RESULTS)/$(1)/base/6_final.spef)
+flat_netlist = $(MEASURE_RESULTS)/$(1)/$(VARIANT_$(1))/6_final.v
+flat_spef = $(if $(filter final,$(FLAT_PARASITICS)),$(MEASURE_RESULTS)/$(1)/$(VARIANT_$(1))/6_final.spef)
 else
 flat_netlist = $(FLAT_NETLISTS)/$(1).v
 flat_spef = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_NETLISTS)/$(1).spef)

@@ -1,8 +1,8 @@
 # scan shift simulation of a level's netlist, from the routed database unless
 # SCAN_LANE_DB, SCAN_ORDER_DB or SCAN_TOP_DB names another, with
 # every step on one thread
-SCAN_LANE_DB ?= $(RESULTS)/fce_lane/base/6_final.odb
-SCAN_ORDER_DB ?= $(RESULTS)/fce_order/base/6_final.odb
+SCAN_LANE_DB ?= $(RESULTS)/fce_lane/$(VARIANT_fce_lane)/6_final.odb
+SCAN_ORDER_DB ?= $(RESULTS)/fce_order/$(VARIANT_fce_order)/6_final.odb
 SCAN_TOP_DB ?= $(RESULTS)/fce_top/base/6_final.odb
 SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py
 

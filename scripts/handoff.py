@@ -18,11 +18,14 @@ def main():
     parser.add_argument("--work-home", required=True)
     parser.add_argument("--views", required=True, help="the partitions' views from the routed databases")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lane-variant", default="base", help="flow variant of the signed-off lane")
+    parser.add_argument("--order-variant", default="base", help="flow variant of the signed-off order partition")
     args = parser.parse_args()
 
     missing = []
     for level in LEVELS:
-        results = os.path.join(args.work_home, "results", "asap7", level, "base")
+        variant = {"fce_lane": args.lane_variant, "fce_order": args.order_variant}.get(level, "base")
+        results = os.path.join(args.work_home, "results", "asap7", level, variant)
         target = os.path.join(args.out, level)
         os.makedirs(target, exist_ok=True)
         for suffix in ("gds", "v", "spef", "sdc"):

@@ -4,8 +4,9 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/fce_lane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fce_lane/base/6_final.odb"
-gds = "build/flow/results/asap7/fce_lane/base/6_final.gds"
+# the routed database after its ECO round (make lane-eco)
+odb = "build/flow/results/asap7/fce_lane/eco/6_final.odb"
+gds = "build/flow/results/asap7/fce_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -95,7 +95,7 @@ lef = "$views/fce_lane.lef"
 lib.slow = "$views/fce_lane_slow.lib"
 lib.typical = "$views/fce_lane_typical.lib"
 lib.fast = "$views/fce_lane_fast.lib"
-gds = "build/flow/results/asap7/fce_lane/base/6_final.gds"
+gds = "build/flow/results/asap7/fce_lane/eco/6_final.gds"
 
 [[macro]]
 name = "fce_order"
@@ -103,7 +103,7 @@ lef = "$views/fce_order.lef"
 lib.slow = "$views/fce_order_slow.lib"
 lib.typical = "$views/fce_order_typical.lib"
 lib.fast = "$views/fce_order_fast.lib"
-gds = "build/flow/results/asap7/fce_order/base/6_final.gds"
+gds = "build/flow/results/asap7/fce_order/eco/6_final.gds"
 
 [[coverage.exclude]]
 module = "fce_top_handshake"

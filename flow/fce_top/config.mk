@@ -20,9 +20,10 @@ export FCE_SDC = $(SDC_FILE)
 export SYNTH_BLACKBOXES = fce_lane fce_order
 export ADDITIONAL_LEFS = $(FCE_VIEWS)/fce_lane.lef $(FCE_VIEWS)/fce_order.lef
 export ADDITIONAL_LIBS = $(FCE_VIEWS)/fce_lane_slow.lib $(FCE_VIEWS)/fce_order_slow.lib
-# the routed partitions' layouts, merged into the top's GDS
-export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/fce_lane/base/6_final.gds \
-                        $(WORK_HOME)/results/asap7/fce_order/base/6_final.gds
+# the routed partitions' layouts after their ECO rounds, merged into the
+# top's GDS
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/fce_lane/eco/6_final.gds \
+                        $(WORK_HOME)/results/asap7/fce_order/eco/6_final.gds
 export FCE_VIEW_FILES = $(ADDITIONAL_LEFS) $(foreach corner,slow fast,$(FCE_VIEWS)/fce_lane_$(corner).lib $(FCE_VIEWS)/fce_order_$(corner).lib)
 
 # corners

@@ -7,8 +7,10 @@ TOP_VIEWS ?= $(CURDIR)/build/top_views
 TOP_PARTITION_WORK_HOME ?= $(WORK_HOME)
 # placed partitions for the early top, routed ones for the full pass
 TOP_VIEW_SOURCE ?= place
+TOP_LANE_VARIANT ?= $(VARIANT_fce_lane)
+TOP_ORDER_VARIANT ?= $(VARIANT_fce_order)
 TOP_STAGE = FCE_VIEWS=$(TOP_VIEWS) $(PYTHON_EXE) scripts/top_stage.py --cores $(TOP_CORES) \
-  --source $(TOP_VIEW_SOURCE) \
+  --source $(TOP_VIEW_SOURCE) --lane-variant $(TOP_LANE_VARIANT) --order-variant $(TOP_ORDER_VARIANT) \
   --work-home $(WORK_HOME) --partition-work-home $(TOP_PARTITION_WORK_HOME) \
   --views $(TOP_VIEWS) --dont-use '$(DONT_USE)'
 TOP_RESULTS = $(RESULTS)/fce_top/base
