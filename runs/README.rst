@@ -225,3 +225,39 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 25,006 own
      - not measured
      - 2026-12-21
+   * - 015
+     - fce_lane
+     - GDS, sign-off at 0.9804 ns
+     - +11.5
+     - 0.0
+     - +4.3
+     - 0
+     - 0
+     - 110.16 x 122.85
+     - 34,531
+     - 48.06%
+     - 2026-12-21
+   * - 016
+     - fce_order
+     - GDS, sign-off at 0.9804 ns
+     - -5.1
+     - -5.1
+     - +6.1
+     - 0
+     - 0
+     - 232.20 x 47.25
+     - 32,033
+     - 56.97%
+     - 2026-12-21
+   * - 017
+     - fce_top
+     - global route
+     - +8.8
+     - not recorded
+     - +5.5
+     - 0
+     - not routed
+     - 481.68 x 191.97
+     - 14,404 own
+     - not measured
+     - 2026-12-21
