@@ -115,6 +115,7 @@ ECO round
 ---------
 
 Both misses are to be fixed on the routed database by the ECO stage (``make lane-eco``, ``eco/lane_base.edits``): the clock leaf's driver becomes a BUFx16f and ``place4946`` a BUFx12f, with hold repaired where it fails and the released nets routed again.
+Seventeen minutes into its first routing pass the router stopped with ``[ERROR DRT-1231] Pin u_extract.staging\[183\]$_DFF_P_/SE does not have access point`` on a scan-enable tree net that the round had not released; the stage released that net (``fce_scan_en_tree_0_114_net``) and started routing again.
 The round was still routing when this record was written, so its result and the sign-off run on it are not part of this record.
 
 Not checked

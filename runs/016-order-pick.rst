@@ -89,9 +89,17 @@ The recorded figures are run 012's, on the earlier floorplan, and are to be reco
 ECO round
 ---------
 
-The setup miss is to be fixed on the routed database by the ECO stage (``make order-eco`` at sign-off's period with 5 ps of setup margin, hold repaired only where it fails): repair found 2 endpoints within the margin, inserted 1 buffer and sized 1 cell up, and found no hold miss.
-The router's first pass over the released nets left 16 violations (metal spacing on M1 and M2) and took 16 minutes at six threads, because each pass walks the whole die.
-The round was still routing when this record was written, so its result and the sign-off run on it are not part of this record.
+The round of ``make order-eco`` at sign-off's period (5 ps of setup margin, hold repaired only where it fails, the flow's extraction) inserted 1 buffer, sized 1 cell up, found no hold miss, released 4 nets and routed them to 0 violations in four passes (16, 16, 16, 0), 40 minutes at six threads, each pass walking the whole die.
+Eight nets that were not released were rerouted as well, four of them clock nets.
+
+.. code-block:: text
+
+   | setup WNS at SS (ps) | 3.4 | 5.6 | 5.6 |
+   | hold WNS at FF (ps) | 0.7 | 0.7 | 0.8 |
+
+Sign-off on the round's database still reads -5.1 ps on ``lreq_tile_addr[11]``, with the path unchanged: the flow's timing puts that input at +3.4 ps or better, so the repair never saw it.
+The two differ in the register that the port budget counts from, which sign-off fixes at its first reading of the constraints.
+The path's three RVT hold buffers (``hold5077``, ``hold6092``, ``hold6093``) are the next edit to try, as an LVT swap listed for the round, once their FF hold margin is read from sign-off's reports.
 
 .. image:: 016-order.png
    :width: 640

@@ -18,7 +18,7 @@ Both partitions were rebuilt from RTL to GDS on the floorplans of commit 1ea4102
 
 - `fce_lane` (run 015) meets slack (setup +11.5 ps, hold +4.3 ps, against -36.4 and -8.0 ps in run 013) and passes 25 checks. It fails clock-pin slew at TT on one clock leaf (62.9 ps on 5 pins against 60 ps) and data slew at SS on one placement-repair net (333.4 ps on 17 pins against 320 ps).
 - `fce_order` (run 016) passes 27 checks and misses setup by 5.1 ps on one input from the top's logic through four hold buffers; its recorded figures are run 012's, from the earlier floorplan.
-- Both misses of each partition are answered by an ECO round on its routed database (`make lane-eco`, `make order-eco`), whose results and sign-off runs are not yet made. Sign-off's configurations and `make signoff` read the ECO rounds' databases.
+- The misses of each partition are answered by an ECO round on its routed database (`make lane-eco`, `make order-eco`), which sign-off's configurations and `make signoff` read. The order partition's round routed clean but left its miss at -5.1 ps, because the flow's timing, which the round repairs by, puts that input 8.5 ps better than sign-off does (run 016). The lane's round has no result yet.
 - `fce_top` reached global route on the lowered die of 483.84 x 194.13 um (93,928 um2) with its own clock trunk, at +8.8 ps setup and +5.5 ps hold at 0.943 ns and no overflow (run 017), over the partitions' global-route views. It has not been routed or signed off on this floorplan; its last sign-off run (run 014, earlier floorplan) failed slack, clocks, IR drop and levels.
 
 Every open item stands in `signoff/pending` with its figure.
@@ -29,12 +29,12 @@ There is no 1.06 GHz ECO yet.
 
 Figures come from the runs named, on commits of 2026-12-20 and 2026-12-21 (the records under `runs/` give each commit).
 Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty and the SRAM derate, in the function and shift modes at SS, TT and FF.
-Runs 015 and 016 are the partitions before their ECO rounds.
+Run 015 is the lane before its ECO round; run 016's figures hold before and after the order partition's.
 
 | Target | Specification | Measured | Source | State |
 | --- | --- | --- | --- | --- |
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +11.5 ps, hold +4.3 ps | run 015, `signoff` | met |
-| Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup -5.1 ps (1 endpoint, `lreq_tile_addr[11]`), hold +6.1 ps | run 016, `signoff` | missed, ECO round open |
+| Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup -5.1 ps (1 endpoint, `lreq_tile_addr[11]`), hold +6.1 ps, before and after its ECO round | run 016, `signoff` | missed by 5.1 ps |
 | Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | +8.8 ps setup and +5.5 ps hold at 0.943 ns at global route, over the partitions' global-route views; last sign-off -76.4 ps setup and -7.6 ps hold on the earlier floorplan | run 017, flow; run 014, `signoff` | open |
 | Main clock 1.06 GHz by ECO | 0.943 ns | no ECO yet | | open |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021 | met, no margin |
