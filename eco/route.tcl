@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 set_thread_count $::env(ECO_THREADS)
 
 # constraints
+# the parasitics are read ahead of the SDC, since the port budgets count from
+# the register nearest the tree's mean arrival, chosen when the SDC is read:
+# read before them, the choice fell on another register than sign-off's and
+# the round's timing of the order partition's worst input was 8 ps off
+read_spef -corner SS $::env(ECO_SPEF_SLOW)
+read_spef -corner FF $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -45,6 +51,23 @@ proc net_pins {block} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
+}
+
+proc fce_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+proc fce_same_footprint {before master} {
+  set old [[ord::get_db] findMaster $before]
+  return [expr {$old ne "NULL" && [fce_footprint $old] eq [fce_footprint $master]}]
 }
 
 # starting point without fill
@@ -98,6 +121,7 @@ if {$::env(ECO_HOLD_MARGIN) ne ""} {
 if {$::env(ECO_EDITS) ne ""} {
   set inserts {}
   set resizes {}
+  set splits {}
   set handle [open $::env(ECO_EDITS)]
   foreach line [split [read $handle] \n] {
     set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
@@ -108,6 +132,9 @@ if {$::env(ECO_EDITS) ne ""} {
       }
       resize - swap {
         lappend resizes [lrange $words 1 end]
+      }
+      split {
+        lappend splits [lindex $words 1]
       }
       default {
         utl::error FLW 960 "unknown edit in $::env(ECO_EDITS): $line"
@@ -120,12 +147,75 @@ if {$::env(ECO_EDITS) ne ""} {
     insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $words 0]] 0] \
       -load_pins [get_pins [lrange $words 1 end]] -buffer_name eco_buffer -net_name eco_net
   }
+  # a resize to a cell of the same outline and pins (a threshold-voltage
+  # swap) waits until global routing has closed: a replace_cell inside the
+  # incremental global route makes global_route -end_incremental destroy the
+  # detailed wires of the cell's nets. Made on the database afterwards, it
+  # keeps them, and the nets need no routing.
+  set in_place {}
   foreach words $resizes {
-    replace_cell [get_cells [lindex $words 0]] [lindex [get_lib_cells */[lindex $words 1]] 0]
+    lassign $words name cell
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $cell]
+    if {$inst eq "NULL" || $master eq "NULL" || [llength [get_lib_cells -quiet */$cell]] == 0} {
+      utl::error FLW 968 "resize: no instance $name or no cell $cell"
+    }
+    if {[fce_same_footprint [[$inst getMaster] getName] $master]} {
+      lappend in_place [list $inst $master]
+    } else {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    }
+  }
+  # a split keeps the half of the driver's loads nearest to it; the far half
+  # moves to a copy of the driver, fed from the driver's input net and placed
+  # at their centre, so both halves keep the net's depth
+  set split_count 0
+  foreach name $splits {
+    set source [$block findInst $name]
+    if {$source eq "NULL"} {
+      utl::error FLW 964 "split: no instance $name"
+    }
+    set output [$source getFirstOutput]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    if {[llength $loads] < 4 || [llength [$net getBTerms]] > 0} {
+      utl::error FLW 965 "split: [$net getName] has [llength $loads] loads or drives a port"
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set sx 0
+    set sy 0
+    foreach load $far {
+      set sx [expr {$sx + [lindex $load 2]}]
+      set sy [expr {$sy + [lindex $load 3]}]
+    }
+    set clone [odb::dbInst_create $block [$source getMaster] eco_split_$split_count]
+    $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block eco_split_${split_count}_net]
+    $clone_net setSigType [$net getSigType]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+    foreach load $far {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    utl::info FLW 966 "split: [llength $far] of [llength $loads] loads of [$net getName] moved to eco_split_$split_count"
+    incr split_count
   }
 }
-lappend figures {*}[timing_figures edited]
-
 # legalization
 # every cell that kept its master is locked, so only new and resized cells move
 set changed {}
@@ -187,7 +277,39 @@ dict for {name pins} $pins_after {
   }
   lappend released $name
 }
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 global_route -end_incremental
+
+# threshold-voltage swaps, on the database
+set swapped_in_place 0
+if {[info exists in_place]} {
+  foreach pair $in_place {
+    lassign $pair inst master
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 969 "swap of [$inst getName] to [$master getName] refused"
+    }
+    incr swapped_in_place
+  }
+}
+lappend figures {*}[timing_figures edited]
+
+# any net that global routing left without its wires is routed too
+set unwired {}
+foreach name [dict keys $wired] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && [lsearch -exact $released $name] < 0} {
+    lappend unwired $name
+    lappend released $name
+  }
+}
+if {[llength $unwired]} {
+  utl::warn FLW 970 "[llength $unwired] nets lost their wires in global routing and are routed again"
+}
 
 # detailed routing
 # an ECO route can stop with DRT-1231 (a pin without an access point) on a
@@ -238,7 +360,13 @@ proc route_with_retry {} {
   }
   utl::error FLW 963 "detailed routing still stops with DRT-1231 after $attempt rounds"
 }
-route_with_retry
+if {[llength $released] > 0} {
+  route_with_retry
+} else {
+  # nothing to route: the report of the round says so
+  utl::info FLW 967 "no net released, detailed routing skipped"
+  close [open $::env(ECO_DRC_REPORT) w]
+}
 
 # antennas
 set antenna_rounds 0
@@ -268,8 +396,8 @@ global_connect
 write_db $::env(ECO_DB_OUT)
 
 # figures
-lappend figures cells_resized $resized cells_inserted $inserted cells_removed $removed \
-  cells_moved $moved nets_released [llength $released] nets_released_again [llength $retried] \
+lappend figures cells_resized $resized cells_swapped_in_place $swapped_in_place cells_inserted $inserted cells_removed $removed \
+  cells_moved $moved nets_released [llength $released] nets_unwired [llength $unwired] nets_released_again [llength $retried] \
   antenna_repair_rounds $antenna_rounds antenna_nets $antenna_nets drc_violations $violations
 set handle [open $::env(ECO_FIGURES) w]
 foreach {key value} $figures {

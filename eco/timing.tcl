@@ -8,11 +8,13 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_DB)
 
+# parasitics ahead of the SDC, as in eco/route.tcl: the port budgets count
+# from the register nearest the mean arrival when the SDC is read
+read_spef -corner SS $::env(ECO_SPEF)
+read_spef -corner FF $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner SS $::env(ECO_SPEF)
-read_spef -corner FF $::env(ECO_SPEF)
 
 set slow [sta::find_scene SS]
 set fast [sta::find_scene FF]

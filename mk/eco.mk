@@ -2,11 +2,11 @@
 # (results/asap7/BLOCK/eco); timing comes from sign-off's parasitics, or from
 # the flow's own extraction with ECO_SPEF_DIR='$(RESULTS)/$(ECO_BLOCK)/base'
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(ECO_BLOCK)/parasitics
-# margins in ps; an empty setup margin skips setup repair, and the hold
-# margin defaults to the block's HOLD_SLACK_MARGIN
+# margins in ps; an empty setup margin skips setup repair, a hold margin of
+# none skips hold repair, and an empty one is the block's HOLD_SLACK_MARGIN
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?=
-# resize, swap and insert lines, applied after the repairs
+# resize, swap, insert and split lines, applied after the repairs
 ECO_EDITS ?=
 
 ECO_STAGE = $(PYTHON_EXE) scripts/eco_stage.py $(ECO_BLOCK) --cores $(NUM_CORES) --work-home $(WORK_HOME) \

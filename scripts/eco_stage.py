@@ -135,7 +135,7 @@ def main():
     parser.add_argument("--spef-dir", required=True,
                         help="signoff's parasitics folder (SS.spef, FF.spef) or the flow's results")
     parser.add_argument("--setup-margin", default="0", help="ps, empty for no setup repair")
-    parser.add_argument("--hold-margin", help="ps, by default the config's HOLD_SLACK_MARGIN")
+    parser.add_argument("--hold-margin", help="ps, none for no hold repair, by default the config's HOLD_SLACK_MARGIN")
     parser.add_argument("--edits", default="", help="resize, swap and insert lines")
     parser.add_argument("--source-variant", default="base")
     parser.add_argument("--variant", default="eco")
@@ -160,6 +160,8 @@ def main():
     spef_slow, spef_fast = parasitics(os.path.abspath(args.spef_dir))
     edits = os.path.abspath(args.edits) if args.edits else ""
     hold_margin = args.hold_margin if args.hold_margin is not None else settings.get("HOLD_SLACK_MARGIN", "0")
+    if hold_margin == "none":
+        hold_margin = ""
     slow_libs = settings.get("SLOW_LIB_FILES") or " ".join(
         [settings["WC_NLDM_LIB_FILES"], settings.get("ADDITIONAL_LIBS", "")]).strip()
     fast_libs = settings.get("FAST_LIB_FILES") or " ".join(
@@ -282,7 +284,7 @@ def main():
             handle.write(f"| {label} | {figures.get('before_' + name)} | {figures.get('edited_' + name)} | "
                          f"{figures.get('routed_' + name)} |\n")
         handle.write("\n| Count | Value |\n| --- | --- |\n")
-        for name in ("cells_resized", "cells_inserted", "cells_removed", "cells_moved", "nets_released",
+        for name in ("cells_resized", "cells_swapped_in_place", "cells_inserted", "cells_removed", "cells_moved", "nets_released", "nets_unwired",
                      "nets_released_again", "antenna_repair_rounds", "antenna_nets", "drc_violations"):
             handle.write(f"| {name.replace('_', ' ')} | {figures.get(name)} |\n")
         handle.write(f"| nets rerouted (DEF against {args.source_variant}) | {len(rerouted)} |\n")

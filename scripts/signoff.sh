@@ -12,18 +12,21 @@ source scripts/steps.sh
 # partitions side by side
 (
   step flow-lane make --no-print-directory lane-final NUM_CORES=$cores
-  # the lane's routed clock leaf over the slew limit gets a stronger driver
+  # the lane's routed clock leaf and one net over the slew limits: the leaf
+  # is split and the net's driver resized (eco/lane_base.edits)
   step eco-lane make --no-print-directory lane-eco NUM_CORES=$cores CLK_PERIOD=980.4 \
-    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=0 ECO_EDITS=eco/lane_base.edits \
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits \
     "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_lane/base"
   verdict_step signoff-lane PASS signoff/fce_lane.toml -j $cores
 ) &
 (
   step flow-order make --no-print-directory order-final NUM_CORES=$cores
-  # the last setup misses of the routed order partition are fixed by an ECO
-  # round at sign-off's period on the flow's extraction, which sign-off reads
+  # the last setup misses of the routed order partition: threshold-voltage
+  # swaps of hold buffers on its inputs, which need no new wires
+  # (eco/order_base.edits)
   step eco-order make --no-print-directory order-eco NUM_CORES=$cores CLK_PERIOD=980.4 \
-    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=0 "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/order_base.edits \
+    "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
   verdict_step signoff-order PASS signoff/fce_order.toml -j $cores
 ) &
 wait
