@@ -1,15 +1,15 @@
 name,figure,value
 fce_order,bench_rgba8_kilotile_cycles,2000
-fce_order,cell_area_um2,4357.77
-fce_order,core_area_um2,10909.3
-fce_order,die_area_um2,11399.2
+fce_order,cell_area_um2,4441.2
+fce_order,core_area_um2,10971.5
+fce_order,die_area_um2,11579.7
 fce_order,excepted_endpoints,874
 fce_order,exceptions,7
-fce_order,hold_slack_ns,0.005185
+fce_order,hold_slack_ns,0.006088
 fce_order,max_delays_ns,10.9804
 fce_order,period_ns,0.9804
-fce_order,power_mw,19.7007
-fce_order,setup_slack_ns,0.005188
-fce_order,synth_cells,30427
-fce_order,timed_endpoints,22621
-fce_order,wire_length_um,240328
+fce_order,power_mw,19.8359
+fce_order,setup_slack_ns,0.011414
+fce_order,synth_cells,30258
+fce_order,timed_endpoints,22749
+fce_order,wire_length_um,289927
