@@ -70,6 +70,19 @@ proc fce_same_footprint {before master} {
   return [expr {$old ne "NULL" && [fce_footprint $old] eq [fce_footprint $master]}]
 }
 
+# threshold-voltage repair
+# with ECO_VT_MARGIN set, setup is first repaired by swaps of threshold
+# voltage alone (eco/vt_swap.tcl), before global routing opens, so that the
+# swapped cells' nets keep their wires; the swaps are counted apart from the
+# round's other changes
+set figures [timing_figures start]
+set vt_swapped 0
+if {[info exists ::env(ECO_VT_MARGIN)] && $::env(ECO_VT_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+  set vt_swapped [fce_vt_repair $block $::env(ECO_VT_MARGIN) $::env(ECO_VT_PASSES)]
+  lappend figures {*}[timing_figures vt]
+}
+
 # starting point without fill
 remove_fillers
 set cells_before {}
@@ -101,7 +114,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner SS $::env(ECO_SPEF_SLOW)
 read_spef -corner FF $::env(ECO_SPEF_FAST)
-set figures [timing_figures before]
+lappend figures {*}[timing_figures before]
 
 # timing repair
 if {$::env(ECO_SETUP_MARGIN) ne ""} {
@@ -360,8 +373,59 @@ proc route_with_retry {} {
   }
   utl::error FLW 963 "detailed routing still stops with DRT-1231 after $attempt rounds"
 }
+# non-default rules
+# the tree's upper nets carry the builder's non-default rule (double spacing).
+# Read back from disk, their wires have lost the taper marks at the pins, so
+# the router took the rule's spacing at every clock pin, found spacing errors
+# against the rails and other wires that it could not repair, and could find
+# no access point on some pins near them (DRT-1231): in the lane's round of
+# run 015, 197 violations were left after 64 passes, most on such nets. The
+# rules are taken off: every wire routed under them keeps at least the
+# default spacing, and a rerouted net gets the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 976 "non-default rules taken off $ndr_nets nets"
+
+# nets that still carry violations after the router are released once more
+proc violation_nets {report} {
+  global block
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![string match "*srcs:*" $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string map {\\ {}} [string range $word 4 end]]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+
+set released_after_route {}
 if {[llength $released] > 0} {
   route_with_retry
+  set left [violation_nets $::env(ECO_DRC_REPORT)]
+  if {[dict size $left] > 0} {
+    utl::warn FLW 977 "[dict size $left] nets carry violations after routing and are routed again"
+    dict for {name net} $left {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend released_after_route $name
+    }
+    route_with_retry
+  }
 } else {
   # nothing to route: the report of the round says so
   utl::info FLW 967 "no net released, detailed routing skipped"
@@ -396,8 +460,8 @@ global_connect
 write_db $::env(ECO_DB_OUT)
 
 # figures
-lappend figures cells_resized $resized cells_swapped_in_place $swapped_in_place cells_inserted $inserted cells_removed $removed \
-  cells_moved $moved nets_released [llength $released] nets_unwired [llength $unwired] nets_released_again [llength $retried] \
+lappend figures cells_vt_swapped $vt_swapped cells_resized $resized cells_swapped_in_place $swapped_in_place cells_inserted $inserted cells_removed $removed \
+  cells_moved $moved nets_released [llength $released] nets_unwired [llength $unwired] nets_released_again [expr {[llength $retried] + [llength $released_after_route]}] non_default_rule_nets $ndr_nets \
   antenna_repair_rounds $antenna_rounds antenna_nets $antenna_nets drc_violations $violations
 set handle [open $::env(ECO_FIGURES) w]
 foreach {key value} $figures {
@@ -408,7 +472,7 @@ set handle [open $::env(ECO_NETS) w]
 foreach name $released {
   puts $handle "released $name"
 }
-foreach name $retried {
+foreach name [concat $retried $released_after_route] {
   puts $handle "released_again $name"
 }
 close $handle

@@ -17,6 +17,7 @@ from flow_stage import FINAL_ONLY, FLOW_HOME, IGNORED, ORFS_ENVIRONMENT, RESULTS
 
 ROUTE_TCL = os.path.join(ROOT, "eco", "route.tcl")
 TIMING_TCL = os.path.join(ROOT, "eco", "timing.tcl")
+VT_SWAP_TCL = os.path.join(ROOT, "eco", "vt_swap.tcl")
 
 # variables.yaml stages whose settings shape the round and its final step
 STAGES = ("grt", "route", "final")
@@ -135,6 +136,8 @@ def main():
     parser.add_argument("--spef-dir", required=True,
                         help="signoff's parasitics folder (SS.spef, FF.spef) or the flow's results")
     parser.add_argument("--setup-margin", default="0", help="ps, empty for no setup repair")
+    parser.add_argument("--vt-margin", default="",
+                        help="ps, setup repair by threshold-voltage swaps alone ahead of the round; empty for none")
     parser.add_argument("--hold-margin", help="ps, none for no hold repair, by default the config's HOLD_SLACK_MARGIN")
     parser.add_argument("--edits", default="", help="resize, swap and insert lines")
     parser.add_argument("--source-variant", default="base")
@@ -178,7 +181,7 @@ def main():
                      for tool in ("openroad", "klayout"))
     # the block's SDC reads the period and the mode from the environment
     digest = hashlib.sha256()
-    digest.update(f"{tools} {args.setup_margin} {hold_margin} {slow_libs} {fast_libs} "
+    digest.update(f"{tools} {args.vt_margin} {args.setup_margin} {hold_margin} {slow_libs} {fast_libs} "
                   f"{route_arguments(settings)} {os.environ.get('CLK_PERIOD')} "
                   f"{os.environ.get('SIGNOFF_MODE')}".encode())
     for key in sorted(settings):
@@ -190,7 +193,14 @@ def main():
     for hook in ("PRE_GLOBAL_ROUTE_TCL", "FASTROUTE_TCL", "POST_FINAL_REPORT_TCL"):
         for path in settings.get(hook, "").split():
             digest_file(path, digest)
-    for path in [ROUTE_TCL, TIMING_TCL, source_db, source_sdc, sdc, spef_slow, spef_fast] + \
+    # a top's partitions: their views' and layouts' content, which the paths
+    # in the settings do not show; the kit's compressed libraries are
+    # named by version
+    for path in (slow_libs + " " + fast_libs).split() + settings.get("ADDITIONAL_LEFS", "").split() + \
+            settings.get("ADDITIONAL_GDS", "").split():
+        if not path.endswith(".gz") and os.path.isfile(path):
+            digest_file(path, digest)
+    for path in [ROUTE_TCL, VT_SWAP_TCL, TIMING_TCL, source_db, source_sdc, sdc, spef_slow, spef_fast] + \
             ([edits] if edits else []):
         digest_file(path, digest)
     current = digest.hexdigest()
@@ -222,7 +232,7 @@ def main():
         "ECO_SDC": sdc, "ECO_SPEF_SLOW": spef_slow, "ECO_SPEF_FAST": spef_fast,
         "ECO_SLOW_LIBS": slow_libs, "ECO_FAST_LIBS": fast_libs,
         "ECO_LAYER_RC": settings.get("LAYER_PARASITICS_FILE") or os.path.join(settings["PLATFORM_DIR"], "setRC.tcl"),
-        "ECO_SETUP_MARGIN": args.setup_margin, "ECO_HOLD_MARGIN": hold_margin, "ECO_EDITS": edits,
+        "ECO_VT_MARGIN": args.vt_margin, "ECO_VT_PASSES": "8", "ECO_SETUP_MARGIN": args.setup_margin, "ECO_HOLD_MARGIN": hold_margin, "ECO_EDITS": edits,
         "ECO_THREADS": str(args.cores), "ECO_ROUTE_ARGS": route_arguments(settings),
         "ECO_DRC_REPORT": os.path.join(reports, "eco_drc.rpt"),
         "ECO_FIGURES": figures_file, "ECO_NETS": nets_file})
@@ -230,7 +240,14 @@ def main():
     times = {}
     start = time.time()
     round_log = os.path.join(logs, "eco_route.log")
-    if run_logged(["openroad", "-threads", str(args.cores), "-no_init", "-no_splash", "-exit", ROUTE_TCL],
+    # openroad reads a script as it runs it, so the round runs a copy that an
+    # edit of the checkout cannot change under it
+    scripts = os.path.join(logs, "scripts")
+    os.makedirs(scripts, exist_ok=True)
+    for path in (ROUTE_TCL, VT_SWAP_TCL, TIMING_TCL):
+        shutil.copyfile(path, os.path.join(scripts, os.path.basename(path)))
+    if run_logged(["openroad", "-threads", str(args.cores), "-no_init", "-no_splash", "-exit",
+                   os.path.join(scripts, "route.tcl")],
                   round_log, environment) != 0:
         sys.exit(f"{design} {args.variant}: round failed, see {round_log}")
     times["round"] = time.time() - start
@@ -252,7 +269,8 @@ def main():
     environment.update({"ECO_DB": os.path.join(results, "6_final.odb"),
                         "ECO_SPEF": os.path.join(results, "6_final.spef"), "ECO_FIGURES": timing_file})
     timing_log = os.path.join(logs, "eco_timing.log")
-    if run_logged(["openroad", "-threads", str(args.cores), "-no_init", "-no_splash", "-exit", TIMING_TCL],
+    if run_logged(["openroad", "-threads", str(args.cores), "-no_init", "-no_splash", "-exit",
+                   os.path.join(scripts, "timing.tcl")],
                   timing_log, environment) != 0:
         sys.exit(f"{design} {args.variant}: timing failed, see {timing_log}")
     times["timing"] = time.time() - start
@@ -275,17 +293,20 @@ def main():
         handle.write(f"ECO round on {design}, {args.source_variant}/6_final.odb to {args.variant}/6_final.gds\n\n")
         handle.write(f"parasitics: {spef_slow} (SS), {spef_fast} (FF)\n")
         handle.write(f"constraints: {sdc}\n")
-        handle.write(f"setup margin {args.setup_margin or 'none'} ps, hold margin {hold_margin or 'none'} ps, "
+        handle.write(f"threshold-voltage margin {args.vt_margin or 'none'} ps, setup margin {args.setup_margin or 'none'} ps, hold margin {hold_margin or 'none'} ps, "
                      f"edits {edits or 'none'}, {args.cores} threads\n\n")
-        handle.write("| Figure | Before | After edits (estimated) | Routed (extracted) |\n")
-        handle.write("| --- | --- | --- | --- |\n")
+        handle.write("| Figure | Start | After threshold-voltage swaps | Before edits (global routes) "
+                     "| After edits (estimated) | Routed (extracted) |\n")
+        handle.write("| --- | --- | --- | --- | --- | --- |\n")
         for name, label in (("setup_wns_ps", "setup WNS at SS (ps)"), ("setup_tns_ps", "setup TNS at SS (ps)"),
                             ("hold_wns_ps", "hold WNS at FF (ps)")):
-            handle.write(f"| {label} | {figures.get('before_' + name)} | {figures.get('edited_' + name)} | "
+            handle.write(f"| {label} | {figures.get('start_' + name)} | {figures.get('vt_' + name, 'none')} | "
+                         f"{figures.get('before_' + name)} | {figures.get('edited_' + name)} | "
                          f"{figures.get('routed_' + name)} |\n")
         handle.write("\n| Count | Value |\n| --- | --- |\n")
-        for name in ("cells_resized", "cells_swapped_in_place", "cells_inserted", "cells_removed", "cells_moved", "nets_released", "nets_unwired",
-                     "nets_released_again", "antenna_repair_rounds", "antenna_nets", "drc_violations"):
+        for name in ("cells_vt_swapped", "cells_resized", "cells_swapped_in_place", "cells_inserted",
+                     "cells_removed", "cells_moved", "nets_released", "nets_unwired", "nets_released_again",
+                     "non_default_rule_nets", "antenna_repair_rounds", "antenna_nets", "drc_violations"):
             handle.write(f"| {name.replace('_', ' ')} | {figures.get(name)} |\n")
         handle.write(f"| nets rerouted (DEF against {args.source_variant}) | {len(rerouted)} |\n")
         handle.write(f"| of those not released | {len(disturbed)} |\n\n")

@@ -21,9 +21,12 @@ export SYNTH_BLACKBOXES = fce_lane fce_order
 export ADDITIONAL_LEFS = $(FCE_VIEWS)/fce_lane.lef $(FCE_VIEWS)/fce_order.lef
 export ADDITIONAL_LIBS = $(FCE_VIEWS)/fce_lane_slow.lib $(FCE_VIEWS)/fce_order_slow.lib
 # the routed partitions' layouts after their ECO rounds, merged into the
-# top's GDS
-export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/fce_lane/eco/6_final.gds \
-                        $(WORK_HOME)/results/asap7/fce_order/eco/6_final.gds
+# top's GDS: the base revision's (flow variant eco), or the 1.06 GHz
+# revision's (1g06) for the top's own round. The variable is not exported,
+# so that it is no setting of the top's steps.
+FCE_PARTITION_VARIANT ?= eco
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/fce_lane/$(FCE_PARTITION_VARIANT)/6_final.gds \
+                        $(WORK_HOME)/results/asap7/fce_order/$(FCE_PARTITION_VARIANT)/6_final.gds
 export FCE_VIEW_FILES = $(ADDITIONAL_LEFS) $(foreach corner,slow fast,$(FCE_VIEWS)/fce_lane_$(corner).lib $(FCE_VIEWS)/fce_order_$(corner).lib)
 
 # corners

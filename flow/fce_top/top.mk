@@ -57,3 +57,17 @@ top-feed-points:
 top-image:
 	FCE_DB=$(TOP_RESULTS)/3_place.odb FCE_IMAGE=$(WORK_HOME)/fce_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/top_image.tcl
+
+# the 1.06 GHz revision: the partitions' views of their 1g06 rounds, then one
+# round at 0.943 ns on the top's routed database by threshold-voltage swaps
+# (scripts/eco_stage.py, eco/vt_swap.tcl), to GDS with the partitions' 1g06
+# layouts merged
+TOP_1G06_VIEWS = $(CURDIR)/build/top_views_1g06
+.PHONY: top-views-1g06 top-1g06
+top-views-1g06:
+	$(MAKE) --no-print-directory top-views TOP_VIEWS=$(TOP_1G06_VIEWS) TOP_VIEW_SOURCE=final \
+	  TOP_LANE_VARIANT=1g06 TOP_ORDER_VARIANT=1g06
+top-1g06: top-views-1g06
+	FCE_VIEWS=$(TOP_1G06_VIEWS) FCE_PARTITION_VARIANT=1g06 CLK_PERIOD=943.0 $(PYTHON_EXE) scripts/eco_stage.py fce_top \
+	  --cores $(TOP_CORES) --work-home $(WORK_HOME) --dont-use '$(DONT_USE)' --spef-dir $(TOP_RESULTS) \
+	  --vt-margin 10 --setup-margin '' --hold-margin none --source-variant base --variant 1g06
