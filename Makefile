@@ -16,6 +16,14 @@ RESULTS = $(WORK_HOME)/results/asap7
 VARIANT_fce_lane = eco
 VARIANT_fce_order = eco
 VARIANT_fce_top = base
+# the 1.06 GHz revision's databases for the project's checks and hand-off
+# views: make flat-timing REVISION=1g06, and so on
+REVISION ?= base
+ifeq ($(REVISION),1g06)
+VARIANT_fce_lane = 1g06
+VARIANT_fce_order = 1g06
+VARIANT_fce_top = 1g06
+endif
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: lane-synth lane-floorplan lane-gp lane-place
@@ -108,7 +116,9 @@ test-ci-flow-check:
 .PHONY: handoff
 handoff:
 	$(PYTHON_EXE) scripts/handoff.py --work-home $(WORK_HOME) --views $(CURDIR)/build/top_views_final \
-	  --lane-variant $(VARIANT_fce_lane) --order-variant $(VARIANT_fce_order) --out $(CURDIR)/build/handoff
+	  --lane-variant eco --order-variant eco --top-variant base --out $(CURDIR)/build/handoff/base
+	$(PYTHON_EXE) scripts/handoff.py --work-home $(WORK_HOME) --views $(CURDIR)/build/top_views_1g06 \
+	  --lane-variant 1g06 --order-variant 1g06 --top-variant 1g06 --out $(CURDIR)/build/handoff/1g06
 
 # every level to GDS, then sign-off and the project's checks on each (hours)
 .PHONY: signoff

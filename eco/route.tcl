@@ -83,6 +83,10 @@ if {[info exists ::env(ECO_VT_MARGIN)] && $::env(ECO_VT_MARGIN) ne ""} {
   lappend figures {*}[timing_figures vt]
 }
 
+# ECO_FROM_GRT=1: the source is a global-route database, whose detailed
+# routing the flow makes after the round
+set from_grt [expr {[info exists ::env(ECO_FROM_GRT)] && $::env(ECO_FROM_GRT) eq "1"}]
+
 # starting point without fill
 remove_fillers
 set cells_before {}
@@ -103,6 +107,12 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 }
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+# from a global-route database the routes are built again first, as the
+# flow's global routing step builds them, since the incremental router does
+# not take over the routes stored in the database (it stopped with GRT-0116)
+if {$from_grt} {
+  global_route -congestion_iterations 30 -verbose
 }
 global_route -start_incremental
 
@@ -373,6 +383,16 @@ proc route_with_retry {} {
   }
   utl::error FLW 963 "detailed routing still stops with DRT-1231 after $attempt rounds"
 }
+# from a global-route database (ECO_FROM_GRT=1) the round stops here, and the
+# flow's own detailed routing, fill and final steps follow on its result
+if {$from_grt} {
+  set ndr_nets 0
+  set released_after_route {}
+  set antenna_rounds 0
+  set antenna_nets 0
+  set violations 0
+} else {
+
 # non-default rules
 # the tree's upper nets carry the builder's non-default rule (double spacing).
 # Read back from disk, their wires have lost the taper marks at the pins, so
@@ -456,6 +476,7 @@ close $handle
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
+}
 global_connect
 write_db $::env(ECO_DB_OUT)
 

@@ -14,7 +14,10 @@ ECO_HOLD_MARGIN ?=
 # resize, swap, insert and split lines, applied after the repairs
 ECO_EDITS ?=
 
+# ECO_FROM_GRT=1 edits the global-route database and lets the flow route it
+ECO_FROM_GRT ?=
 ECO_STAGE = $(PYTHON_EXE) scripts/eco_stage.py $(ECO_BLOCK) --cores $(NUM_CORES) --work-home $(WORK_HOME) \
+  $(if $(ECO_FROM_GRT),--from-global-route) \
   --dont-use '$(DONT_USE)' --spef-dir $(ECO_SPEF_DIR) --setup-margin '$(ECO_SETUP_MARGIN)' \
   --vt-margin '$(ECO_VT_MARGIN)' --source-variant $(ECO_SOURCE_VARIANT) --variant $(ECO_VARIANT) \
   $(if $(ECO_HOLD_MARGIN),--hold-margin $(ECO_HOLD_MARGIN)) $(if $(ECO_EDITS),--edits $(ECO_EDITS))

@@ -13,7 +13,7 @@ MEASURE_LEVELS = fce_lane fce_order fce_top
 # the latest current database of each level, or the one named
 MEASURE_DB_fce_lane ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_lane/$(VARIANT_fce_lane))
 MEASURE_DB_fce_order ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_order/$(VARIANT_fce_order))
-MEASURE_DB_fce_top ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_top/base)
+MEASURE_DB_fce_top ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_top/$(VARIANT_fce_top))
 MEASURE_TREE_DB_fce_lane ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_lane/base)
 MEASURE_TREE_DB_fce_order ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_order/base)
 MEASURE_TREE_DB_fce_top ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_top/base)
@@ -73,9 +73,11 @@ FLAT_PARASITICS ?= $(if $(filter 6_final,$(FLAT_STAGE)),final,none)
 FLAT_CLOCK_TREE ?= 1
 FLAT_DB_fce_lane ?= $(MEASURE_RESULTS)/fce_lane/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_lane),base)/$(FLAT_STAGE).odb
 FLAT_DB_fce_order ?= $(MEASURE_RESULTS)/fce_order/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_order),base)/$(FLAT_STAGE).odb
-FLAT_DB_fce_top ?= $(MEASURE_RESULTS)/fce_top/base/$(FLAT_STAGE).odb
+FLAT_DB_fce_top ?= $(MEASURE_RESULTS)/fce_top/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_top),base)/$(FLAT_STAGE).odb
 FLAT_NETLISTS = $(MEASURE_OUT)/netlists/$(FLAT_STAGE)
-FLAT_NAME = flat_$(MODE)_$(CORNER)
+FLAT_NAME = flat_$(MODE)_$(CORNER)$(if $(filter 1g06,$(REVISION)),_1g06)
+# sign-off's period of each revision
+FLAT_PERIOD = $(if $(filter 1g06,$(REVISION)),943.0,980.4)
 
 ifeq ($(FLAT_STAGE),6_final)
 flat_netlist = $(MEASURE_RESULTS)/$(1)/$(VARIANT_$(1))/6_final.v
@@ -96,7 +98,7 @@ ifneq ($(FLAT_STAGE),6_final)
 	    || { tail -3 $(FLAT_NETLISTS).$$level.log; exit 1; }; \
 	done
 endif
-	@FLAT_MODE=$(MODE) FLAT_CORNER=$(CORNER) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	@CLK_PERIOD=$(FLAT_PERIOD) FLAT_MODE=$(MODE) FLAT_CORNER=$(CORNER) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,fce_top) FLAT_LANE_NETLIST=$(call flat_netlist,fce_lane) \
 	  FLAT_ORDER_NETLIST=$(call flat_netlist,fce_order) FLAT_TOP_SPEF=$(call flat_spef,fce_top) \
 	  FLAT_LANE_SPEF=$(call flat_spef,fce_lane) FLAT_ORDER_SPEF=$(call flat_spef,fce_order) \

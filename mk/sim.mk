@@ -3,7 +3,7 @@
 # every step on one thread
 SCAN_LANE_DB ?= $(RESULTS)/fce_lane/$(VARIANT_fce_lane)/6_final.odb
 SCAN_ORDER_DB ?= $(RESULTS)/fce_order/$(VARIANT_fce_order)/6_final.odb
-SCAN_TOP_DB ?= $(RESULTS)/fce_top/base/6_final.odb
+SCAN_TOP_DB ?= $(RESULTS)/fce_top/$(VARIANT_fce_top)/6_final.odb
 SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py
 
 .PHONY: scan-shift-lane scan-shift-order scan-shift-top

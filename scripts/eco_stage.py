@@ -141,6 +141,9 @@ def main():
     parser.add_argument("--hold-margin", help="ps, none for no hold repair, by default the config's HOLD_SLACK_MARGIN")
     parser.add_argument("--edits", default="", help="resize, swap and insert lines")
     parser.add_argument("--source-variant", default="base")
+    parser.add_argument("--from-global-route", action="store_true",
+                        help="edit the source's global-route database, then run the flow's own detailed "
+                             "routing, fill and final steps on it")
     parser.add_argument("--variant", default="eco")
     args = parser.parse_args()
 
@@ -156,8 +159,9 @@ def main():
     for folder in (results, logs, reports, stamps):
         os.makedirs(folder, exist_ok=True)
 
-    source_db = os.path.join(source, "6_final.odb")
-    source_sdc = os.path.join(source, "6_final.sdc")
+    start_stage = "5_1_grt" if args.from_global_route else "6_final"
+    source_db = os.path.join(source, f"{start_stage}.odb")
+    source_sdc = os.path.join(source, f"{start_stage}.sdc")
     source_def = os.path.join(source, "6_final.def")
     sdc = os.path.abspath(args.sdc or settings["SDC_FILE"])
     spef_slow, spef_fast = parasitics(os.path.abspath(args.spef_dir))
@@ -181,7 +185,7 @@ def main():
                      for tool in ("openroad", "klayout"))
     # the block's SDC reads the period and the mode from the environment
     digest = hashlib.sha256()
-    digest.update(f"{tools} {args.vt_margin} {args.setup_margin} {hold_margin} {slow_libs} {fast_libs} "
+    digest.update(f"{tools} {start_stage} {args.vt_margin} {args.setup_margin} {hold_margin} {slow_libs} {fast_libs} "
                   f"{route_arguments(settings)} {os.environ.get('CLK_PERIOD')} "
                   f"{os.environ.get('SIGNOFF_MODE')}".encode())
     for key in sorted(settings):
@@ -212,7 +216,7 @@ def main():
             all(os.path.isfile(path) for path in outputs):
         print(f"{design} {args.variant}: inputs unchanged, kept")
         return
-    for path in [stamp, os.path.join(results, "6_1_fill.odb")] + outputs:
+    for path in [stamp, os.path.join(results, "6_1_fill.odb"), os.path.join(results, "5_1_grt.odb")] + outputs:
         if os.path.isfile(path):
             os.remove(path)
 
@@ -228,7 +232,9 @@ def main():
     environment = dict(ORFS_ENVIRONMENT)
     environment.update(settings)
     environment.update({
-        "ECO_DB_IN": start_db, "ECO_DB_OUT": os.path.join(results, "6_1_fill.odb"),
+        "ECO_DB_IN": start_db,
+        "ECO_DB_OUT": os.path.join(results, "5_1_grt.odb" if args.from_global_route else "6_1_fill.odb"),
+        "ECO_FROM_GRT": "1" if args.from_global_route else "0",
         "ECO_SDC": sdc, "ECO_SPEF_SLOW": spef_slow, "ECO_SPEF_FAST": spef_fast,
         "ECO_SLOW_LIBS": slow_libs, "ECO_FAST_LIBS": fast_libs,
         "ECO_LAYER_RC": settings.get("LAYER_PARASITICS_FILE") or os.path.join(settings["PLATFORM_DIR"], "setRC.tcl"),
@@ -252,14 +258,22 @@ def main():
         sys.exit(f"{design} {args.variant}: round failed, see {round_log}")
     times["round"] = time.time() - start
 
-    # final report and GDS
-    for name in ("6_1_fill.sdc", "6_final.sdc"):
-        shutil.copyfile(source_sdc, os.path.join(results, name))
-    print(f"{design} {args.variant}: final report and GDS", flush=True)
+    # final report and GDS, after the flow's detailed routing and fill when
+    # the round started from global routing
+    if args.from_global_route:
+        shutil.copyfile(source_sdc, os.path.join(results, "5_1_grt.sdc"))
+        targets = ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-6_1_fill",
+                   "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"]
+    else:
+        for name in ("6_1_fill.sdc", "6_final.sdc"):
+            shutil.copyfile(source_sdc, os.path.join(results, name))
+        targets = ["do-6_report", "do-gds"]
+    print(f"{design} {args.variant}: {'detailed routing, ' if args.from_global_route else ''}final report and GDS",
+          flush=True)
     start = time.time()
     final_log = os.path.join(logs, "eco_final.log")
     if run_logged(orfs_command(config, work_home, args.cores, args.dont_use, args.variant,
-                               ["do-6_report", "do-gds"]), final_log, ORFS_ENVIRONMENT) != 0:
+                               targets), final_log, ORFS_ENVIRONMENT) != 0:
         sys.exit(f"{design} {args.variant}: final step failed, see {final_log}")
     times["final"] = time.time() - start
 
@@ -288,7 +302,11 @@ def main():
     # report
     figures = read_figures(figures_file)
     figures.update(read_figures(timing_file))
-    passes = re.findall(r"Number of violations = (\d+)", open(round_log).read())
+    route_log = os.path.join(logs, "5_2_route.log") if args.from_global_route else round_log
+    passes = re.findall(r"Number of violations = (\d+)", open(route_log).read())
+    if args.from_global_route:
+        with open(os.path.join(reports, "5_route_drc.rpt")) as handle:
+            figures["drc_violations"] = str(sum(line.startswith("violation type") for line in handle))
     with open(report, "w") as handle:
         handle.write(f"ECO round on {design}, {args.source_variant}/6_final.odb to {args.variant}/6_final.gds\n\n")
         handle.write(f"parasitics: {spef_slow} (SS), {spef_fast} (FF)\n")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hand-off views of every level from its routed database: GDS, netlist, SPEF,
-SDC, LEF and one Liberty a corner."""
+"""Hand-off views of every level from its routed database of one revision:
+GDS, netlist, SPEF, SDC, LEF and one Liberty a corner. The SDC is the one that
+the flow wrote with the database, at the flow's period of 0.943 ns."""
 
 import argparse
 import os
@@ -20,11 +21,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lane-variant", default="base", help="flow variant of the signed-off lane")
     parser.add_argument("--order-variant", default="base", help="flow variant of the signed-off order partition")
+    parser.add_argument("--top-variant", default="base", help="flow variant of the signed-off top")
     args = parser.parse_args()
 
     missing = []
     for level in LEVELS:
-        variant = {"fce_lane": args.lane_variant, "fce_order": args.order_variant}.get(level, "base")
+        variant = {"fce_lane": args.lane_variant, "fce_order": args.order_variant,
+                   "fce_top": args.top_variant}[level]
         results = os.path.join(args.work_home, "results", "asap7", level, variant)
         target = os.path.join(args.out, level)
         os.makedirs(target, exist_ok=True)

@@ -5,7 +5,8 @@ signoff/LEVEL_1g06.toml, from the base revision's signoff/LEVEL.toml.
 The 1.06 GHz revision is the base revision's routed database after timing ECO
 rounds at 0.943 ns. Its configuration is the base one with four changes: the
 layout files are the rounds' (flow variant 1g06), the function mode's period
-is 943 ps, the top reads the partitions' views of the revision, and a [frozen]
+is 943 ps and the power workload runs at 0.943 ns, the top reads the partitions'
+views of the revision, and a [frozen]
 table compares the layout with the base revision's routed database, keeping
 logic, clock tree, pins, pin order and outline, with a goal that holds the
 added and moved instances to 2% of the base database's.
@@ -34,6 +35,10 @@ FROZEN = """
 start = "build/flow/results/asap7/{level}/{base}/6_final.odb"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the revision changes timing only: RTL, floorplan, pins, SRAMs and the clock tree stay as in the base revision"
+
+# power on the workload run at the revision's period
+[power]
+workload = "test=workload +period_ns=0.943"
 
 [[goal]]
 figure = "eco_disturbed_pct"

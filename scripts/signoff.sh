@@ -12,12 +12,17 @@ source scripts/steps.sh
 # partitions side by side
 (
   step flow-lane make --no-print-directory lane-final NUM_CORES=$cores
-  # the lane's routed clock leaf and one net over the slew limits: the leaf
-  # is split and the net's driver resized (eco/lane_base.edits)
-  step eco-lane make --no-print-directory lane-eco NUM_CORES=$cores CLK_PERIOD=980.4 \
+  # the lane's routed clock leaf and one net over the slew limits: both
+  # drivers are resized on the global-route database, which the flow then
+  # routes again (eco/lane_base.edits); detailed routing of the change on the
+  # routed database left shorts that the router did not repair
+  step eco-lane make --no-print-directory lane-eco NUM_CORES=$cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 \
     ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits \
     "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_lane/base"
   verdict_step signoff-lane PASS signoff/fce_lane.toml -j $cores
+  # the 1.06 GHz revision of the lane: threshold-voltage swaps at 0.943 ns
+  step eco-lane-1g06 make --no-print-directory lane-1g06 NUM_CORES=$cores
+  verdict_step signoff-lane-1g06 PASS signoff/fce_lane_1g06.toml -j $cores
 ) &
 (
   step flow-order make --no-print-directory order-final NUM_CORES=$cores
@@ -28,6 +33,8 @@ source scripts/steps.sh
     ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/order_base.edits \
     "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
   verdict_step signoff-order PASS signoff/fce_order.toml -j $cores
+  step eco-order-1g06 make --no-print-directory order-1g06 NUM_CORES=$cores
+  verdict_step signoff-order-1g06 PASS signoff/fce_order_1g06.toml -j $cores
 ) &
 wait
 
@@ -35,6 +42,9 @@ wait
 step flow-top make --no-print-directory top-final TOP_CORES=$((2 * cores)) \
   TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final
 verdict_step signoff-top PASS signoff/fce_top.toml -j $((2 * cores))
+# the top's 1.06 GHz revision over the partitions' 1g06 views
+step eco-top-1g06 make --no-print-directory top-1g06 TOP_CORES=$((2 * cores))
+verdict_step signoff-top-1g06 PASS signoff/fce_top_1g06.toml -j $((2 * cores))
 
 # the project's own checks
 for level in lane order top; do
@@ -44,11 +54,14 @@ step xcheck make --no-print-directory xcheck
 for check in utilization slvt channels port-clock; do
   step measure-$check make --no-print-directory measure-$check
 done
-for mode in func shift; do
-  for corner in SS FF; do
-    step flat-timing-$mode-$corner make --no-print-directory flat-timing MODE=$mode CORNER=$corner
+for revision in base 1g06; do
+  for mode in func shift; do
+    for corner in SS FF; do
+      step flat-timing-$revision-$mode-$corner make --no-print-directory flat-timing REVISION=$revision \
+        MODE=$mode CORNER=$corner
+    done
   done
 done
 step handoff make --no-print-directory handoff
 
-summary signoff 21
+summary signoff 31
