@@ -56,3 +56,82 @@ It must stay low for at least two ``clk`` cycles, and ``presetn`` for at least t
 At power-on, ``rst_n`` must stay low until ``presetn`` has been low for two ``pclk`` edges, or the first status read may show ``ABORTED``.
 A reset of the ``clk`` domain alone aborts a running walk, which is reported once the ``clk`` domain is out of reset.
 A reset of the ``pclk`` domain alone lets a running walk finish.
+
+Clock
+-----
+
+``clk`` enters at one pin on the die's west edge and ``pclk`` at another beside it.
+The top's trunk runs from the ``clk`` pin along the channel between the rows to a hub over the lanes, and from the hub through mirrored, equally buffered arms to a buffer beside each lane's clock pin; branches from the hub's input feed the order partition's clock pin and the roots of the top's own registers (``flow/fce_top/clock_trunk.tcl``).
+The partitions' clock pins are balanced against the top's own registers with the insertion delay that the partitions' routed views give, which is their registers' mean arrival from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition view
+     - SS
+     - TT
+     - FF
+   * - ``fce_lane``
+     - 260.5 ps
+     - 195.3 ps
+     - 158.1 ps
+   * - ``fce_order``
+     - 197.0 ps
+     - 151.3 ps
+     - 124.7 ps
+
+These are the views of run 015's lane and run 018's order partition (``build/top_views_run019``, written by ``make top-views``).
+After the top's tree in run 019, the top's own ``clk`` registers sat 582.0 to 624.0 ps (mean 613.8 ps) from the die pin at SS and 359.4 to 385.6 ps at FF, and the lanes' clock pins at 355.7 to 356.7 ps at SS, so a lane's registers are clocked about 616 ps after the die pin at SS.
+The chip's clock must therefore reach ``clk`` about 614 ps ahead of the registers it talks to at SS, or the die-pin budgets below move by the difference.
+These are the flow's figures at the tree; sign-off's and flat timing's figures of the routed top are in the run records.
+
+Port timing
+-----------
+
+Every die port is constrained against a BUFx4_ASAP7_75t_R driver and a 4 fF load, and the budgets outside the engine are those of :doc:`specification`, Port budgets, counted from the mean clock arrival at the registers.
+The same fractions of the period hold in both revisions: 520 ps of the 980 ps period (500 ps of 943 ps) for the lanes' AXI4 ports, 436 ps (420 ps) for the metadata ports, 395 ps (380 ps) for the ``cb_`` ports, and 5 ns of ``pclk`` for APB.
+Every die port meets a port buffer in the 6.48 um strip between the die edge and the blocks behind it.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are carried on M7 straps across the whole die, 0.544 um wide, a pair every 10.8 um, joined to the partitions' M6 supply pins and to the top's own M5 and M6 grid.
+The chip feeds them from its M8 straps where those cross the M7 straps; sign-off feeds the top at the crossings of a pair of M8 straps every 20 um (``make top-feed-points``, ``signoff/fce_top.sources.toml``).
+Of the specification's 3% static IR-drop budget the partitions take 2% and the top 1%, since the drops add; the partitions read 0.50% (lane, run 015) and 0.62% (order partition, run 018).
+
+Revisions
+---------
+
+Two revisions are delivered from one netlist, floorplan, pin set, SRAM set and clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Period
+     - Databases (flow variants)
+     - Sign-off configuration
+   * - Base, 1.02 GHz
+     - 0.9804 ns
+     - ``fce_lane`` and ``fce_order``: ``eco``, the partitions' closing ECO rounds; ``fce_top``: ``base``
+     - ``signoff/LEVEL.toml``
+   * - 1.06 GHz
+     - 0.943 ns
+     - ``1g06`` at every level: the base database after threshold-voltage swaps
+     - ``signoff/LEVEL_1g06.toml``, which adds a ``[frozen]`` check against the base database
+
+The 1.06 GHz revision differs from the base only in the threshold voltage of some cells: the order partition's round swapped 133 cells (run 020), with no cell added or moved and no wire changed.
+Both revisions' cells have the same outlines and pins, so the two GDS differ only in the cells' implant layers.
+
+Delivered views
+---------------
+
+``make handoff`` writes ``build/handoff/base`` and ``build/handoff/1g06``, each with a folder a level holding its GDS, netlist, SPEF and SDC, and for the partitions the LEF and a Liberty view at SS, TT and FF (one corner a session, written without a driver on the clock port).
+The SDC in the hand-off is the one that the flow wrote with the database, at the flow's period of 0.943 ns in both revisions; the sign-off period of the base revision is set by ``CLK_PERIOD=980.4`` on the committed constraints in ``constraints/``.
+
+Estimates that rest on typical-only views
+-----------------------------------------
+
+The SRAM macros (``fakeram_256x128`` in the lanes, ``fakeram7_64x256`` in the order partition) have a typical Liberty view only.
+Their timing at SS and FF is that view with twice the derate of the cells (10% early and late), their power is the typical view's, and their hold need of about 50 ps at every corner is met with buffers on their inputs.
+Figures that include them (the SRAMs' access paths, macro power, the IR drop around them) are estimates until characterized views are available.

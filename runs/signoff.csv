@@ -13,3 +13,18 @@ fce_order,setup_slack_ns,0.011414
 fce_order,synth_cells,30258
 fce_order,timed_endpoints,22749
 fce_order,wire_length_um,289927
+fce_order_1g06,bench_rgba8_kilotile_cycles,2000
+fce_order_1g06,cell_area_um2,4441.2
+fce_order_1g06,core_area_um2,10971.5
+fce_order_1g06,die_area_um2,11579.7
+fce_order_1g06,eco_disturbed_pct,0
+fce_order_1g06,excepted_endpoints,874
+fce_order_1g06,exceptions,7
+fce_order_1g06,hold_slack_ns,0.006088
+fce_order_1g06,max_delays_ns,10.943
+fce_order_1g06,period_ns,0.943
+fce_order_1g06,power_mw,20.4224
+fce_order_1g06,setup_slack_ns,0.010353
+fce_order_1g06,synth_cells,30258
+fce_order_1g06,timed_endpoints,22749
+fce_order_1g06,wire_length_um,289927
