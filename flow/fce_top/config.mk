@@ -22,11 +22,12 @@ export ADDITIONAL_LEFS = $(FCE_VIEWS)/fce_lane.lef $(FCE_VIEWS)/fce_order.lef
 export ADDITIONAL_LIBS = $(FCE_VIEWS)/fce_lane_slow.lib $(FCE_VIEWS)/fce_order_slow.lib
 # the routed partitions' layouts after their ECO rounds, merged into the
 # top's GDS: the base revision's (flow variant eco), or the 1.06 GHz
-# revision's (1g06) for the top's own round. The variable is not exported,
-# so that it is no setting of the top's steps.
-FCE_PARTITION_VARIANT ?= eco
-export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/fce_lane/$(FCE_PARTITION_VARIANT)/6_final.gds \
-                        $(WORK_HOME)/results/asap7/fce_order/$(FCE_PARTITION_VARIANT)/6_final.gds
+# revision's (1g06) for the top's own round. The variables are not exported,
+# so that they are no settings of the top's steps.
+FCE_LANE_VARIANT ?= eco
+FCE_ORDER_VARIANT ?= eco
+export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/fce_lane/$(FCE_LANE_VARIANT)/6_final.gds \
+                        $(WORK_HOME)/results/asap7/fce_order/$(FCE_ORDER_VARIANT)/6_final.gds
 export FCE_VIEW_FILES = $(ADDITIONAL_LEFS) $(foreach corner,slow fast,$(FCE_VIEWS)/fce_lane_$(corner).lib $(FCE_VIEWS)/fce_order_$(corner).lib)
 
 # corners

@@ -68,6 +68,6 @@ top-views-1g06:
 	$(MAKE) --no-print-directory top-views TOP_VIEWS=$(TOP_1G06_VIEWS) TOP_VIEW_SOURCE=final \
 	  TOP_LANE_VARIANT=1g06 TOP_ORDER_VARIANT=1g06
 top-1g06: top-views-1g06
-	FCE_VIEWS=$(TOP_1G06_VIEWS) FCE_PARTITION_VARIANT=1g06 CLK_PERIOD=943.0 $(PYTHON_EXE) scripts/eco_stage.py fce_top \
+	FCE_VIEWS=$(TOP_1G06_VIEWS) FCE_LANE_VARIANT=1g06 FCE_ORDER_VARIANT=1g06 CLK_PERIOD=943.0 $(PYTHON_EXE) scripts/eco_stage.py fce_top \
 	  --cores $(TOP_CORES) --work-home $(WORK_HOME) --dont-use '$(DONT_USE)' --spef-dir $(TOP_RESULTS) \
 	  --vt-margin 10 --setup-margin '' --hold-margin none --source-variant base --variant 1g06
