@@ -78,3 +78,8 @@ With routed views the trunk put the own ``clk`` registers at 582.0 to 624.0 ps a
 Slack is the flow's, at 0.943 ns.
 Global routing had no overflow.
 Detailed routing went 11,379, 3,045, 2,641, 298, 12 and 5 violations in its first six passes.
+
+.. image:: 019-top.png
+   :width: 640
+
+The top after placement (``make top-image``): lanes 0 to 3 along the south edge, the order partition at the east end of the north row, the top's own logic west of it under the ``cb_`` pins, and the port-buffer strips along the die edges.
