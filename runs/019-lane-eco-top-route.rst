@@ -63,6 +63,7 @@ ECO on the global-route database
 The fourth round makes the last row of the table's edits on run 015's global-route database (``make lane-eco ECO_FROM_GRT=1``): it builds the global routes again as the flow's step does (the incremental router does not take over the stored routes and stopped with GRT-0116), resizes both drivers, legalizes them with every other cell locked, and writes the variant ``eco``'s global-route database, which the flow's own detailed routing, fill and final steps then take to GDS.
 The edits left setup at +11.4 ps and hold at +4.3 ps on the flow's timing with the routed parasitics (2 cells resized, 1 moved, 4 nets released).
 Detailed routing of the whole lane took 121 minutes at eight threads in run 015.
+At six threads here its passes went 12,634 (34 min) and 2,011 (35 min) violations, and the third was at 1,514 when the session's runs were stopped, so this round has no routed result and no sign-off run.
 
 Top
 ---
@@ -77,7 +78,15 @@ With routed views the trunk put the own ``clk`` registers at 582.0 to 624.0 ps a
 
 Slack is the flow's, at 0.943 ns.
 Global routing had no overflow.
-Detailed routing went 11,379, 3,045, 2,641, 298, 12 and 5 violations in its first six passes.
+Detailed routing went 11,379, 3,045, 2,641, 298, 12 and 5 violations in its first six passes (35, 55, 50, 30, 13, 8 and 3 minutes), and its seventh pass, on the router's stubborn tiles, had run 30 minutes without a result when the session's runs were stopped, 3 hours 20 minutes into detailed routing; run 014's top took 124 minutes to 0.
+The five violations after the fifth pass (``5_route_drc.rpt-5.rpt``) are two M2 shorts and three spacing and end-of-line errors against the rails, all in the top's own logic at 165 to 196 um by 159 to 170 um, where placement packed the table's storage beside the order partition.
+So the top has no routed database, sign-off run, flat timing or hand-off views on this floorplan.
+
+Open
+----
+
+- The lane's fourth round is to be run again (``make lane-eco`` with the settings in ``scripts/signoff.sh``, about two hours at six threads) and signed off; then the lane's 1.06 GHz round.
+- The top's own logic is packed where detailed routing stalls; the placement density there, or a region for the table's storage, is the next thing to change before routing it again. Its detailed routing alone took longer than three hours at six threads beside the lane's.
 
 .. image:: 019-top.png
    :width: 640

@@ -3,7 +3,7 @@
 
 The 1.06 GHz revision is the base revision's routed database of each level after timing ECO rounds at 0.943 ns, with RTL, floorplan, pins, SRAMs and the clock tree unchanged and at most 2% of a level's instances added or moved.
 This record holds the round table.
-The order partition's round ran here; the lane's and the top's wait for their signed-off base databases (runs 019 and later).
+The order partition's round ran here; the lane's and the top's wait for their signed-off base databases, which run 019 did not reach.
 
 Configurations
 --------------
