@@ -51,7 +51,7 @@ ECO rounds on the routed database
 
 Three rounds on run 015's routed database did not route clean:
 
-1. BUFx16f for the leaf and BUFx12f for the placement buffer (previous session): detailed routing stopped with DRT-1231 (no access point) on ``u_extract.staging[183]/SE``, a pin of a scan-enable net that was not released, and was still routing when the session ended.
+1. BUFx16f for the leaf and BUFx12f for the placement buffer (the round of commit 76469b6): detailed routing stopped with DRT-1231 (no access point) on ``u_extract.staging[183]/SE``, a pin of a scan-enable net that was not released, and was still routing when its run was stopped.
 2. The leaf split (its far 15 sinks moved to a copy of the buffer at their centre) and BUFx12f: DRT-1231 again on the same pin; with that net released the router went 528, 395, 394, 202 and then 197 violations for the remaining passes of 64. Most were metal spacing at clock pins of the 57 nets under the tree builder's non-default rule: read back from disk those wires have lost their taper marks, and the router took the double spacing at every pin.
 3. The same edits with the non-default rules taken off before routing, and the nets with violations released and routed once more: DRT-1231 again; 186, 63 and then 62 violations, on which the router spent no more time, then 464, 79, 70 and 62 after the second routing. The 62 were shorts of the rerouted nets (30 on ``net4942``, 15 on the split's new net, one a load) with neighbours that were not released. Setup +11.7 ps and hold +0.4 ps on the flow's extraction; the split cost 3.9 ps of hold. The round took 107 minutes at six threads.
 
