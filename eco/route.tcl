@@ -16,8 +16,13 @@ set_thread_count $::env(ECO_THREADS)
 # the register nearest the tree's mean arrival, chosen when the SDC is read:
 # read before them, the choice fell on another register than sign-off's and
 # the round's timing of the order partition's worst input was 8 ps off
-read_spef -corner SS $::env(ECO_SPEF_SLOW)
-read_spef -corner FF $::env(ECO_SPEF_FAST)
+# Without a SPEF (ECO_SPEF_SLOW empty, a round from a global-route database
+# that was never routed), timing starts from the global routes built below.
+set have_spef [expr {$::env(ECO_SPEF_SLOW) ne ""}]
+if {$have_spef} {
+  read_spef -corner SS $::env(ECO_SPEF_SLOW)
+  read_spef -corner FF $::env(ECO_SPEF_FAST)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -75,9 +80,15 @@ proc fce_same_footprint {before master} {
 # voltage alone (eco/vt_swap.tcl), before global routing opens, so that the
 # swapped cells' nets keep their wires; the swaps are counted apart from the
 # round's other changes
-set figures [timing_figures start]
+set figures {}
+if {$have_spef} {
+  set figures [timing_figures start]
+}
 set vt_swapped 0
 if {[info exists ::env(ECO_VT_MARGIN)] && $::env(ECO_VT_MARGIN) ne ""} {
+  if {!$have_spef} {
+    utl::error FLW 978 "threshold-voltage repair needs the routed parasitics"
+  }
   source [file join [file dirname [info script]] vt_swap.tcl]
   set vt_swapped [fce_vt_repair $block $::env(ECO_VT_MARGIN) $::env(ECO_VT_PASSES)]
   lappend figures {*}[timing_figures vt]
@@ -122,8 +133,10 @@ global_route -start_incremental
 # net. Extraction is kept out of this session, because ahead of
 # detailed_route it multiplied the first pass's violations and broke nets.
 estimate_parasitics -global_routing
-read_spef -corner SS $::env(ECO_SPEF_SLOW)
-read_spef -corner FF $::env(ECO_SPEF_FAST)
+if {$have_spef} {
+  read_spef -corner SS $::env(ECO_SPEF_SLOW)
+  read_spef -corner FF $::env(ECO_SPEF_FAST)
+}
 lappend figures {*}[timing_figures before]
 
 # timing repair

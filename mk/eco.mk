@@ -1,7 +1,9 @@
 # one ECO round on a routed partition, from the flow variant ECO_SOURCE_VARIANT
 # to GDS as the variant ECO_VARIANT (results/asap7/BLOCK/VARIANT); timing
-# comes from sign-off's parasitics, or from the flow's own extraction with
-# ECO_SPEF_DIR='$(RESULTS)/$(ECO_BLOCK)/base'
+# comes from sign-off's parasitics, from the flow's own extraction with
+# ECO_SPEF_DIR='$(RESULTS)/$(ECO_BLOCK)/base', or, for a round with
+# ECO_FROM_GRT=1 on a block that was routed only globally, from its global
+# routes with ECO_SPEF_DIR=global-route
 ECO_SOURCE_VARIANT ?= base
 ECO_VARIANT ?= eco
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(ECO_BLOCK)/parasitics
@@ -14,10 +16,12 @@ ECO_HOLD_MARGIN ?=
 # resize, swap, insert and split lines, applied after the repairs
 ECO_EDITS ?=
 
-# ECO_FROM_GRT=1 edits the global-route database and lets the flow route it
+# ECO_FROM_GRT=1 edits the global-route database and lets the flow route it;
+# ECO_ROUND_ONLY=1 stops after the edited global-route database is written
 ECO_FROM_GRT ?=
+ECO_ROUND_ONLY ?=
 ECO_STAGE = $(PYTHON_EXE) scripts/eco_stage.py $(ECO_BLOCK) --cores $(NUM_CORES) --work-home $(WORK_HOME) \
-  $(if $(ECO_FROM_GRT),--from-global-route) \
+  $(if $(ECO_FROM_GRT),--from-global-route) $(if $(ECO_ROUND_ONLY),--round-only) \
   --dont-use '$(DONT_USE)' --spef-dir $(ECO_SPEF_DIR) --setup-margin '$(ECO_SETUP_MARGIN)' \
   --vt-margin '$(ECO_VT_MARGIN)' --source-variant $(ECO_SOURCE_VARIANT) --variant $(ECO_VARIANT) \
   $(if $(ECO_HOLD_MARGIN),--hold-margin $(ECO_HOLD_MARGIN)) $(if $(ECO_EDITS),--edits $(ECO_EDITS))

@@ -134,7 +134,9 @@ def main():
     parser.add_argument("--config", help="ORFS design config, by default flow/BLOCK/config.mk")
     parser.add_argument("--sdc", help="constraints, by default the config's SDC_FILE")
     parser.add_argument("--spef-dir", required=True,
-                        help="signoff's parasitics folder (SS.spef, FF.spef) or the flow's results")
+                        help="signoff's parasitics folder (SS.spef, FF.spef), the flow's results, or "
+                             "global-route with --from-global-route: the source was never routed and "
+                             "timing comes from its global routes")
     parser.add_argument("--setup-margin", default="0", help="ps, empty for no setup repair")
     parser.add_argument("--vt-margin", default="",
                         help="ps, setup repair by threshold-voltage swaps alone ahead of the round; empty for none")
@@ -145,6 +147,10 @@ def main():
                         help="edit the source's global-route database, then run the flow's own detailed "
                              "routing, fill and final steps on it")
     parser.add_argument("--variant", default="eco")
+    parser.add_argument("--round-only", action="store_true",
+                        help="with --from-global-route, stop after the round has written the edited "
+                             "global-route database, for views that the top builds on while the "
+                             "block routes; a later call without it keeps the round")
     args = parser.parse_args()
 
     config = os.path.abspath(args.config or os.path.join(ROOT, "flow", args.block, "config.mk"))
@@ -164,7 +170,12 @@ def main():
     source_sdc = os.path.join(source, f"{start_stage}.sdc")
     source_def = os.path.join(source, "6_final.def")
     sdc = os.path.abspath(args.sdc or settings["SDC_FILE"])
-    spef_slow, spef_fast = parasitics(os.path.abspath(args.spef_dir))
+    # a round on a global-route database that was never routed has no
+    # routed parasitics and no routed DEF to compare against
+    unrouted = args.spef_dir == "global-route"
+    if unrouted and not args.from_global_route:
+        sys.exit("eco_stage: --spef-dir global-route needs --from-global-route")
+    spef_slow, spef_fast = ("", "") if unrouted else parasitics(os.path.abspath(args.spef_dir))
     edits = os.path.abspath(args.edits) if args.edits else ""
     hold_margin = args.hold_margin if args.hold_margin is not None else settings.get("HOLD_SLACK_MARGIN", "0")
     if hold_margin == "none":
@@ -173,7 +184,8 @@ def main():
         [settings["WC_NLDM_LIB_FILES"], settings.get("ADDITIONAL_LIBS", "")]).strip()
     fast_libs = settings.get("FAST_LIB_FILES") or " ".join(
         [settings["BC_NLDM_LIB_FILES"], settings.get("ADDITIONAL_LIBS", "")]).strip()
-    for path in [source_db, source_sdc, source_def, sdc, spef_slow, spef_fast] + ([edits] if edits else []):
+    for path in [source_db, source_sdc, sdc] + ([] if unrouted else [source_def, spef_slow, spef_fast]) + \
+            ([edits] if edits else []):
         if not os.path.isfile(path):
             sys.exit(f"eco_stage: missing input {path}")
 
@@ -204,19 +216,33 @@ def main():
             settings.get("ADDITIONAL_GDS", "").split():
         if not path.endswith(".gz") and os.path.isfile(path):
             digest_file(path, digest)
-    for path in [ROUTE_TCL, VT_SWAP_TCL, TIMING_TCL, source_db, source_sdc, sdc, spef_slow, spef_fast] + \
-            ([edits] if edits else []):
+    for path in [ROUTE_TCL, VT_SWAP_TCL, TIMING_TCL, source_db, source_sdc, sdc] + \
+            ([] if unrouted else [spef_slow, spef_fast]) + ([edits] if edits else []):
         digest_file(path, digest)
     current = digest.hexdigest()
 
+    if args.round_only and not args.from_global_route:
+        sys.exit("eco_stage: --round-only needs --from-global-route")
     stamp = os.path.join(stamps, args.variant)
+    # the round's own stamp, for a round from global routing whose edited
+    # database is kept while its routing is still to run
+    round_stamp = stamp + ".round"
     report = os.path.join(reports, "eco.rpt")
     outputs = [os.path.join(results, name) for name in ("6_final.odb", "6_final.gds")] + [report]
     if os.path.isfile(stamp) and open(stamp).read().strip() == current and \
             all(os.path.isfile(path) for path in outputs):
         print(f"{design} {args.variant}: inputs unchanged, kept")
         return
-    for path in [stamp, os.path.join(results, "6_1_fill.odb"), os.path.join(results, "5_1_grt.odb")] + outputs:
+    figures_file = os.path.join(reports, "eco_round.txt")
+    nets_file = os.path.join(reports, "eco_nets.txt")
+    round_outputs = [os.path.join(results, "5_1_grt.odb"), figures_file, nets_file]
+    round_kept = args.from_global_route and os.path.isfile(round_stamp) and \
+        open(round_stamp).read().strip() == current and all(os.path.isfile(path) for path in round_outputs)
+    if round_kept and args.round_only:
+        print(f"{design} {args.variant}: round inputs unchanged, kept")
+        return
+    for path in [stamp, os.path.join(results, "6_1_fill.odb")] + outputs + \
+            ([] if round_kept else [round_stamp, os.path.join(results, "5_1_grt.odb")]):
         if os.path.isfile(path):
             os.remove(path)
 
@@ -225,10 +251,10 @@ def main():
     # write new ones into their folder while the round runs
     start_db = os.path.join(results, "eco_start.odb")
     start_def = os.path.join(results, "eco_start.def")
-    shutil.copyfile(source_db, start_db)
-    shutil.copyfile(source_def, start_def)
-    figures_file = os.path.join(reports, "eco_round.txt")
-    nets_file = os.path.join(reports, "eco_nets.txt")
+    if not round_kept:
+        shutil.copyfile(source_db, start_db)
+        if not unrouted:
+            shutil.copyfile(source_def, start_def)
     environment = dict(ORFS_ENVIRONMENT)
     environment.update(settings)
     environment.update({
@@ -242,7 +268,6 @@ def main():
         "ECO_THREADS": str(args.cores), "ECO_ROUTE_ARGS": route_arguments(settings),
         "ECO_DRC_REPORT": os.path.join(reports, "eco_drc.rpt"),
         "ECO_FIGURES": figures_file, "ECO_NETS": nets_file})
-    print(f"{design} {args.variant}: round running", flush=True)
     times = {}
     start = time.time()
     round_log = os.path.join(logs, "eco_route.log")
@@ -252,11 +277,21 @@ def main():
     os.makedirs(scripts, exist_ok=True)
     for path in (ROUTE_TCL, VT_SWAP_TCL, TIMING_TCL):
         shutil.copyfile(path, os.path.join(scripts, os.path.basename(path)))
-    if run_logged(["openroad", "-threads", str(args.cores), "-no_init", "-no_splash", "-exit",
-                   os.path.join(scripts, "route.tcl")],
-                  round_log, environment) != 0:
-        sys.exit(f"{design} {args.variant}: round failed, see {round_log}")
+    if round_kept:
+        print(f"{design} {args.variant}: round inputs unchanged, its global-route database kept", flush=True)
+    else:
+        print(f"{design} {args.variant}: round running", flush=True)
+        if run_logged(["openroad", "-threads", str(args.cores), "-no_init", "-no_splash", "-exit",
+                       os.path.join(scripts, "route.tcl")],
+                      round_log, environment) != 0:
+            sys.exit(f"{design} {args.variant}: round failed, see {round_log}")
+        if args.from_global_route:
+            with open(round_stamp, "w") as handle:
+                handle.write(current + "\n")
     times["round"] = time.time() - start
+    if args.round_only:
+        print(f"{design} {args.variant}: round done, routing left to a later call", flush=True)
+        return
 
     # final report and GDS, after the flow's detailed routing and fill when
     # the round started from global routing
@@ -290,14 +325,20 @@ def main():
     times["timing"] = time.time() - start
 
     # nets whose routing changed
-    before = def_routes(start_def)
-    after = def_routes(os.path.join(results, "6_final.def"))
+    # (none to compare when the source was never routed: the flow routed
+    # every net)
     released = set()
     with open(nets_file) as handle:
         for line in handle:
             released.add(line.split(maxsplit=1)[1].strip().replace("\\", ""))
-    rerouted = {name for name in after if before.get(name) != after[name]}
-    disturbed = sorted(rerouted - released)
+    if unrouted:
+        rerouted = None
+        disturbed = []
+    else:
+        before = def_routes(start_def)
+        after = def_routes(os.path.join(results, "6_final.def"))
+        rerouted = {name for name in after if before.get(name) != after[name]}
+        disturbed = sorted(rerouted - released)
 
     # report
     figures = read_figures(figures_file)
@@ -308,8 +349,9 @@ def main():
         with open(os.path.join(reports, "5_route_drc.rpt")) as handle:
             figures["drc_violations"] = str(sum(line.startswith("violation type") for line in handle))
     with open(report, "w") as handle:
-        handle.write(f"ECO round on {design}, {args.source_variant}/6_final.odb to {args.variant}/6_final.gds\n\n")
-        handle.write(f"parasitics: {spef_slow} (SS), {spef_fast} (FF)\n")
+        handle.write(f"ECO round on {design}, {args.source_variant}/{start_stage}.odb to {args.variant}/6_final.gds\n\n")
+        handle.write(f"parasitics: {spef_slow} (SS), {spef_fast} (FF)\n" if not unrouted else
+                     "parasitics: the source's global routes, estimated (it was never routed)\n")
         handle.write(f"constraints: {sdc}\n")
         handle.write(f"threshold-voltage margin {args.vt_margin or 'none'} ps, setup margin {args.setup_margin or 'none'} ps, hold margin {hold_margin or 'none'} ps, "
                      f"edits {edits or 'none'}, {args.cores} threads\n\n")
@@ -318,7 +360,7 @@ def main():
         handle.write("| --- | --- | --- | --- | --- | --- |\n")
         for name, label in (("setup_wns_ps", "setup WNS at SS (ps)"), ("setup_tns_ps", "setup TNS at SS (ps)"),
                             ("hold_wns_ps", "hold WNS at FF (ps)")):
-            handle.write(f"| {label} | {figures.get('start_' + name)} | {figures.get('vt_' + name, 'none')} | "
+            handle.write(f"| {label} | {figures.get('start_' + name, 'none')} | {figures.get('vt_' + name, 'none')} | "
                          f"{figures.get('before_' + name)} | {figures.get('edited_' + name)} | "
                          f"{figures.get('routed_' + name)} |\n")
         handle.write("\n| Count | Value |\n| --- | --- |\n")
@@ -326,8 +368,11 @@ def main():
                      "cells_removed", "cells_moved", "nets_released", "nets_unwired", "nets_released_again",
                      "non_default_rule_nets", "antenna_repair_rounds", "antenna_nets", "drc_violations"):
             handle.write(f"| {name.replace('_', ' ')} | {figures.get(name)} |\n")
-        handle.write(f"| nets rerouted (DEF against {args.source_variant}) | {len(rerouted)} |\n")
-        handle.write(f"| of those not released | {len(disturbed)} |\n\n")
+        if rerouted is None:
+            handle.write(f"| nets rerouted (DEF against {args.source_variant}) | all: the flow routed the block |\n\n")
+        else:
+            handle.write(f"| nets rerouted (DEF against {args.source_variant}) | {len(rerouted)} |\n")
+            handle.write(f"| of those not released | {len(disturbed)} |\n\n")
         handle.write(f"router violations by pass: {' '.join(passes) or 'none reported'}\n")
         handle.write(f"runtime: round {times['round']:.0f} s, final report and GDS {times['final']:.0f} s, "
                      f"timing {times['timing']:.0f} s\n")

@@ -3,44 +3,74 @@
 # each; a level's sign-off step passes only on SIGNOFF PASS
 set -u
 cd "$(dirname "$0")/.."
+# threads are pinned per partition: the edit lists in eco/ name instances of
+# the flow's results at these counts (the lane's run 015 at eight, the order
+# partition's run 016 at four), and a run repeats exactly only at its count
+lane_cores=8
+order_cores=4
 cores=${SIGNOFF_CORES:-7}
 out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
 source scripts/steps.sh
 
-# partitions side by side
+top_cores=6
+# the top's own flow reads the partitions' global-route views: the lane's
+# after its ECO round, the order partition's base (its round edits the routed
+# database); sign-off times the top over their routed views
+top_grt=(TOP_VIEWS=$PWD/build/top_views_grt TOP_VIEW_SOURCE=grt TOP_LANE_VARIANT=eco TOP_ORDER_VARIANT=base)
+
+# waits until each named step has left its status, and fails if one failed
+await() {
+  local name
+  for name in "$@"; do
+    while [ ! -f "$out/$name.status" ]; do
+      sleep 30
+    done
+    grep -q pass "$out/$name.status" || return 1
+  done
+}
+
+# the partitions side by side, and the top routed beside their detailed
+# routing
 (
-  step flow-lane make --no-print-directory lane-final NUM_CORES=$cores
-  # the lane's routed clock leaf and one net over the slew limits: both
-  # drivers are resized on the global-route database, which the flow then
-  # routes again (eco/lane_base.edits); detailed routing of the change on the
-  # routed database left shorts that the router did not repair
-  step eco-lane make --no-print-directory lane-eco NUM_CORES=$cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 \
-    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits \
-    "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_lane/base"
+  step flow-lane make --no-print-directory lane-grt NUM_CORES=$lane_cores
+  # run 015's routed lane had one clock leaf and one net over the slew
+  # limits: both drivers are resized on the global-route database, which the
+  # flow then routes (eco/lane_base.edits), so the lane is routed once;
+  # detailed routing of the change on the routed database left shorts that
+  # the router did not repair
+  lane_round=(lane-eco NUM_CORES=$lane_cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 ECO_SETUP_MARGIN=
+    ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits ECO_SPEF_DIR=global-route)
+  step round-lane make --no-print-directory "${lane_round[@]}" ECO_ROUND_ONLY=1
+  step eco-lane make --no-print-directory "${lane_round[@]}"
   verdict_step signoff-lane PASS signoff/fce_lane.toml -j $cores
   # the 1.06 GHz revision of the lane: threshold-voltage swaps at 0.943 ns
-  step eco-lane-1g06 make --no-print-directory lane-1g06 NUM_CORES=$cores
+  step eco-lane-1g06 make --no-print-directory lane-1g06 NUM_CORES=$lane_cores
   verdict_step signoff-lane-1g06 PASS signoff/fce_lane_1g06.toml -j $cores
 ) &
 (
-  step flow-order make --no-print-directory order-final NUM_CORES=$cores
+  step grt-order make --no-print-directory order-grt NUM_CORES=$order_cores
+  step flow-order make --no-print-directory order-final NUM_CORES=$order_cores
   # the last setup misses of the routed order partition: threshold-voltage
   # swaps of hold buffers on its inputs, which need no new wires
   # (eco/order_base.edits)
-  step eco-order make --no-print-directory order-eco NUM_CORES=$cores CLK_PERIOD=980.4 \
+  step eco-order make --no-print-directory order-eco NUM_CORES=$order_cores CLK_PERIOD=980.4 \
     ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/order_base.edits \
     "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
   verdict_step signoff-order PASS signoff/fce_order.toml -j $cores
-  step eco-order-1g06 make --no-print-directory order-1g06 NUM_CORES=$cores
+  step eco-order-1g06 make --no-print-directory order-1g06 NUM_CORES=$order_cores
   verdict_step signoff-order-1g06 PASS signoff/fce_order_1g06.toml -j $cores
+) &
+(
+  step route-top bash -c "$(declare -f await); out=$out; await round-lane grt-order &&
+    make --no-print-directory top-route TOP_CORES=$top_cores ${top_grt[*]}"
 ) &
 wait
 
-# the top over the routed partitions' views
-step flow-top make --no-print-directory top-final TOP_CORES=$((2 * cores)) \
-  TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final
+# the top's GDS merges the partitions' routed layouts after their rounds
+step flow-top make --no-print-directory top-final TOP_CORES=$((2 * cores)) "${top_grt[@]}"
+step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final
 verdict_step signoff-top PASS signoff/fce_top.toml -j $((2 * cores))
 # the top's 1.06 GHz revision over the partitions' 1g06 views
 step eco-top-1g06 make --no-print-directory top-1g06 TOP_CORES=$((2 * cores))
@@ -64,4 +94,4 @@ for revision in base 1g06; do
 done
 step handoff make --no-print-directory handoff
 
-summary signoff 31
+summary signoff 35

@@ -43,8 +43,11 @@ def views(args):
     script = os.path.join(ROOT, "scripts", "top_abstract.tcl")
     tool = subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip()
     for partition in ("fce_lane", "fce_order"):
+        # placed views come from the base flow; globally routed and routed
+        # ones from the given variants (the lane's ECO round edits its
+        # global-route database, the order partition's its routed one)
         variant = {"fce_lane": args.lane_variant, "fce_order": args.order_variant}[partition] \
-            if args.source == "final" else "base"
+            if args.source != "place" else "base"
         results = os.path.join(args.partition_work_home, "results", "asap7", partition, variant)
         database = os.path.join(results, {"place": "3_place.odb", "grt": "5_1_grt.odb",
                                           "final": "6_final.odb"}[args.source])
@@ -113,9 +116,9 @@ def main():
     parser.add_argument("--views", default=os.path.join(ROOT, "build", "top_views"))
     parser.add_argument("--dont-use", default="")
     parser.add_argument("--lane-variant", default="base",
-                        help="flow variant of the lane's routed database, for the final views")
+                        help="flow variant of the lane's database, for the globally routed and final views")
     parser.add_argument("--order-variant", default="base",
-                        help="flow variant of the order partition's routed database, for the final views")
+                        help="flow variant of the order partition's database, for the globally routed and final views")
     parser.add_argument("--source", choices=["place", "grt", "final"], default="place",
                         help="the partitions' placed, globally routed or routed databases; the "
                              "first two are timed on placement estimates")

@@ -68,7 +68,16 @@ export MACRO_PLACEMENT_TCL = $(FCE_TOP)/macros.tcl
 export PDN_TCL = $(FCE_TOP)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# Run 019 packed the own logic at the stock density of 0.60 into one blob
+# beside the order partition while the west of the north row stayed empty,
+# and detailed routing stalled for over an hour at 5 violations there (M2
+# shorts and spacing to the rails at 165 to 196 um by 159 to 170 um). A lower
+# target spreads the blob, and one site of padding on each side of every
+# cell in detailed placement (two in global placement) leaves the router
+# room for pin access between neighbours.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCE_TOP)/scan.tcl
