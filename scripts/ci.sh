@@ -14,16 +14,20 @@ signoff_step() {
   verdict_step "$1" PARTIAL "${@:2}"
 }
 
-# at most 8 cores at once: 3 for the lane's flow, 2 for the order's and 1 for
-# each function run while the partitions are placed, then 3 for the top and 2
-# for the lane's own checks
+# at most 10 cores at once: 3 for the lane's flow, 2 for the order's, 1 for
+# each partition's function run and 3 for the top's while the partitions are
+# placed, then 3 for the top's flow and 2 for the lane's own checks. The top's
+# function run is the longest step (1,299 s at one thread on an idle machine),
+# so it gets three.
 lane_cores=3
 order_cores=2
 top_cores=3
 
 # function at every level, the partitions' mutants drawn from their own RTL
 for level in fce_top fce_lane fce_order; do
-  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage -j 1 \
+  jobs=1
+  [ "$level" = fce_top ] && jobs=3
+  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs \
     --out "$out/so-$level" &
 done
 
