@@ -114,7 +114,20 @@ def def_routes(path):
             if routing:
                 text.append(stripped)
             if stripped.endswith(";") and name is not None:
-                routes[name] = " ".join(text)
+                # the taper marks (TAPER, TAPERRULE and its rule) follow the
+                # net's non-default rule, which a round takes off, and not
+                # its wires
+                words = " ".join(text).split()
+                kept = []
+                skip = False
+                for word in words:
+                    if skip:
+                        skip = False
+                    elif word == "TAPERRULE":
+                        skip = True
+                    elif word != "TAPER":
+                        kept.append(word)
+                routes[name] = " ".join(kept)
                 name = None
     return routes
 
