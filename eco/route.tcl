@@ -148,8 +148,10 @@ if {$::env(ECO_HOLD_MARGIN) ne ""} {
 }
 
 # listed edits
-# one a line: resize INSTANCE CELL, swap INSTANCE CELL, or insert CELL
-# LOAD_PIN..., which buffers the listed loads off their net. They are made
+# one a line: resize INSTANCE CELL, swap INSTANCE CELL, insert CELL
+# LOAD_PIN..., which buffers the listed loads off their net, split INSTANCE,
+# or move INSTANCE loads, which puts a driver at the centre of its output
+# net's loads before legalization. They are made
 # after the repairs, because repair_timing stops with EST-0104 after an edit
 # made outside it in the same session. For the same reason the buffers go in
 # ahead of the resizes: insert_buffer stops likewise after a replace_cell
@@ -158,6 +160,7 @@ if {$::env(ECO_EDITS) ne ""} {
   set inserts {}
   set resizes {}
   set splits {}
+  set moves {}
   set handle [open $::env(ECO_EDITS)]
   foreach line [split [read $handle] \n] {
     set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
@@ -171,6 +174,12 @@ if {$::env(ECO_EDITS) ne ""} {
       }
       split {
         lappend splits [lindex $words 1]
+      }
+      move {
+        if {[lindex $words 2] ne "loads"} {
+          utl::error FLW 971 "move takes an instance and the word loads: $line"
+        }
+        lappend moves [lindex $words 1]
       }
       default {
         utl::error FLW 960 "unknown edit in $::env(ECO_EDITS): $line"
@@ -250,6 +259,38 @@ if {$::env(ECO_EDITS) ne ""} {
     }
     utl::info FLW 966 "split: [llength $far] of [llength $loads] loads of [$net getName] moved to eco_split_$split_count"
     incr split_count
+  }
+  # a move puts the driver's centre at the centre of its output net's loads;
+  # legalization then finds it a site
+  foreach name $moves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 972 "move: no instance $name"
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      utl::error FLW 973 "move: [$net getName] has no loads"
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($sx / $count - [$master getWidth] / 2.0)}]
+    set y [expr {round($sy / $count - [$master getHeight] / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 974 "move: $name from [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] um to\
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, the centre of the $count loads of [$net getName]"
   }
 }
 # legalization
