@@ -15,10 +15,11 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 top_cores=6
-# the top's own flow reads the partitions' global-route views: the lane's
-# after its ECO round, the order partition's base (its round edits the routed
-# database); sign-off times the top over their routed views
-top_grt=(TOP_VIEWS=$PWD/build/top_views_grt TOP_VIEW_SOURCE=grt TOP_LANE_VARIANT=eco TOP_ORDER_VARIANT=base)
+# the top's own flow reads the partitions' base global-route views, so that
+# it starts once they are globally routed; their ECO rounds change cells
+# inside them (the lane's edits of run 021 moved four values of its Liberty
+# by at most 0.007 ps), and sign-off times the top over their routed views
+top_grt=(TOP_VIEWS=$PWD/build/top_views_grt TOP_VIEW_SOURCE=grt TOP_LANE_VARIANT=base TOP_ORDER_VARIANT=base)
 
 # waits until each named step has left its status, and fails if one failed
 await() {
@@ -40,10 +41,8 @@ await() {
   # flow then routes (eco/lane_base.edits), so the lane is routed once;
   # detailed routing of the change on the routed database left shorts that
   # the router did not repair
-  lane_round=(lane-eco NUM_CORES=$lane_cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 ECO_SETUP_MARGIN=
-    ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits ECO_SPEF_DIR=global-route)
-  step round-lane make --no-print-directory "${lane_round[@]}" ECO_ROUND_ONLY=1
-  step eco-lane make --no-print-directory "${lane_round[@]}"
+  step eco-lane make --no-print-directory lane-eco NUM_CORES=$lane_cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 \
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits ECO_SPEF_DIR=global-route
   verdict_step signoff-lane PASS signoff/fce_lane.toml -j $cores
   # the 1.06 GHz revision of the lane: threshold-voltage swaps at 0.943 ns
   step eco-lane-1g06 make --no-print-directory lane-1g06 NUM_CORES=$lane_cores
@@ -63,7 +62,7 @@ await() {
   verdict_step signoff-order-1g06 PASS signoff/fce_order_1g06.toml -j $cores
 ) &
 (
-  step route-top bash -c "$(declare -f await); out=$out; await round-lane grt-order &&
+  step route-top bash -c "$(declare -f await); out=$out; await flow-lane grt-order &&
     make --no-print-directory top-route TOP_CORES=$top_cores ${top_grt[*]}"
 ) &
 wait
@@ -94,4 +93,4 @@ for revision in base 1g06; do
 done
 step handoff make --no-print-directory handoff
 
-summary signoff 35
+summary signoff 34
