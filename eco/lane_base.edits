@@ -24,3 +24,21 @@ move place4946 loads
 # run 021 the path gains 9.4 ps of hold at FF, the block's worst hold becomes
 # +3.2 ps on another path, and the flop's worst setup path keeps 794 ps.
 swap u_extract.s3_base\[48\]$_DFF_P_ SDFHx1_ASAP7_75t_R
+# Routed anew in run 021, three more placement-repair nets and one enable
+# came within 31 ps of the 320 ps limit at SS or over it; each driver is sized
+# up, with sign-off's parasitics of that run on the present wires:
+# - net4039, 18 loads over 84 um from a BUFx2 at their north end: 357.6 ps,
+#   207.3 ps with a BUFx12f
+resize place4043 BUFx12f_ASAP7_75t_L
+# - net4943, 47 loads 25 to 56 um north of their BUFx6f: 320.5 ps at SS and
+#   318.4 ps at FF, 289.3 and 303.7 ps with a BUFx12f; it moves to its loads
+#   as well
+resize place4947 BUFx12f_ASAP7_75t_L
+move place4947 loads
+# - net4548, a BUFx5 over 56 um: 298.7 ps, 264.0 ps with a BUFx12f
+resize place4552 BUFx12f_ASAP7_75t_L
+# - _27815_, an RVT INVx1 over 53 um into the extract stage's clock-gate
+#   enable: 289.5 ps, 103.5 ps with an LVT INVx3
+resize _46381_ INVx3_ASAP7_75t_L
+# These edits leave the worst hold at FF (+2.1 ps) and the worst setup at SS
+# (+10.6 ps) of that run as they were; their own paths keep at least 58 ps.
