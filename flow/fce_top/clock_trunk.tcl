@@ -42,14 +42,17 @@ proc fce_trunk::location {inst} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a clock buffer centred at x y (um), driving a net of its own name
+# a clock buffer centred at x y (um), driving the net NAME_net: a net of the
+# buffer's own name clashes with it in the Verilog netlist, where sign-off's
+# gate simulation refused the netlist and its parasitics left the 88 such
+# nets of run 021 without wires, so the trunk was timed without them
 proc fce_trunk::add_buffer {name x y input} {
   variable block
   set master [master]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

@@ -86,16 +86,26 @@ export POST_RESIZE_TCL = $(FCE_TOP)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FCE_TOP)/report.tcl
 export FCE_SETUP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
+# The partitions' views put no slew limit on their input pins, so the
+# resizer sees only the driver's pin, and the flow's layer RC underestimates
+# the long nets across the die: in run 021 the driver of cfg_clear[20], an
+# INVx4 into all four lanes, had 276 ps by the placement estimate and 396 ps
+# by the extraction, against the library's 320 ps. Slew is repaired 30% below
+# the limit.
+export SLEW_MARGIN = 30
 
 # clock tree
 # a trunk of matched buffers from the clk pin along the channel to each
 # partition's clock pin, and the builder's trees only below the own roots and
 # clock gates; delay chains on the branches balance the partitions' pins plus
-# their views' insertion delay against the own registers
+# their views' insertion delay against the own registers; leaves of at most
+# 20 sinks within 40 um, since at 30 within 60 um the own registers' leaves,
+# spread by the lower placement density, reached 69.3 ps of pin slew at TT in
+# run 021, against 60 ps
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -sink_clustering_levels 2
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_levels 2
 export PRE_CTS_TCL = $(FCE_TOP)/cts_before.tcl
 export POST_CTS_TCL = $(FCE_TOP)/cts_after.tcl
 export FCE_CTS_SOURCES = $(FCE_TOP)/clock_trunk.tcl
