@@ -261,3 +261,99 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 14,404 own
      - not measured
      - 2026-12-21
+   * - 018
+     - fce_order
+     - ECO round, sign-off at 0.9804 ns
+     - +11.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 232.20 x 47.25
+     - 32,031
+     - 56.97%
+     - 2026-12-21
+   * - 019
+     - fce_top
+     - detailed routing, stopped at 5 violations
+     - +2.4 (global route)
+     - not recorded
+     - +10.0
+     - 0
+     - not routed
+     - 481.68 x 191.97
+     - 14,404 own
+     - not measured
+     - 2026-12-21
+   * - 020
+     - fce_order_1g06
+     - ECO round, sign-off at 0.943 ns
+     - +10.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 232.20 x 47.25
+     - 32,031
+     - 56.97%
+     - 2026-12-21
+   * - 021
+     - fce_lane
+     - ECO round 3 from global route, sign-off at 0.9804 ns
+     - +10.2
+     - 0.0
+     - +2.6
+     - 0
+     - 0
+     - 110.16 x 122.85
+     - 34,531
+     - 48.07%
+     - 2026-12-22
+   * - 021
+     - fce_lane_1g06
+     - ECO round, sign-off at 0.943 ns
+     - +10.1
+     - 0.0
+     - +2.6
+     - 0
+     - 0
+     - 110.16 x 122.85
+     - 34,531
+     - 48.07%
+     - 2026-12-22
+   * - 021
+     - fce_order
+     - rebuilt, ECO round, sign-off at 0.9804 ns
+     - +11.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 232.20 x 47.25
+     - 32,031
+     - 56.97%
+     - 2026-12-22
+   * - 021
+     - fce_order_1g06
+     - rebuilt, ECO round, sign-off at 0.943 ns
+     - +10.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 232.20 x 47.25
+     - 32,031
+     - 56.97%
+     - 2026-12-22
+   * - 021
+     - fce_top
+     - GDS; sign-off failed (netlist names, slew, clock slew)
+     - +0.6 (global route, 0.943 ns)
+     - not recorded
+     - +10.0 (global route)
+     - 0
+     - 0
+     - 481.68 x 191.97
+     - 18,593 own
+     - not measured
+     - 2026-12-22

@@ -1,4 +1,33 @@
 name,figure,value
+fce_lane,bench_rgba8_kilotile_cycles,2000
+fce_lane,cell_area_um2,5110.79
+fce_lane,core_area_um2,13533.2
+fce_lane,die_area_um2,14041.1
+fce_lane,excepted_endpoints,298
+fce_lane,exceptions,7
+fce_lane,hold_slack_ns,0.002633
+fce_lane,max_delays_ns,10.9804
+fce_lane,period_ns,0.9804
+fce_lane,power_mw,20.6712
+fce_lane,setup_slack_ns,0.010192
+fce_lane,synth_cells,30903
+fce_lane,timed_endpoints,24395
+fce_lane,wire_length_um,298896
+fce_lane_1g06,bench_rgba8_kilotile_cycles,2000
+fce_lane_1g06,cell_area_um2,5110.79
+fce_lane_1g06,core_area_um2,13533.2
+fce_lane_1g06,die_area_um2,14041.1
+fce_lane_1g06,eco_disturbed_pct,0
+fce_lane_1g06,excepted_endpoints,298
+fce_lane_1g06,exceptions,7
+fce_lane_1g06,hold_slack_ns,0.002633
+fce_lane_1g06,max_delays_ns,10.943
+fce_lane_1g06,period_ns,0.943
+fce_lane_1g06,power_mw,21.1665
+fce_lane_1g06,setup_slack_ns,0.01007
+fce_lane_1g06,synth_cells,30903
+fce_lane_1g06,timed_endpoints,24395
+fce_lane_1g06,wire_length_um,298896
 fce_order,bench_rgba8_kilotile_cycles,2000
 fce_order,cell_area_um2,4441.2
 fce_order,core_area_um2,10971.5
