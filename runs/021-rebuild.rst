@@ -207,7 +207,121 @@ The lanes' clock pins are at 356.8 to 357.8 ps at SS and the order partition's a
 The top now reads the partitions' base global-route views, so that it can start when they are globally routed and route beside them: the lane's round-2 edits had moved four values of its Liberty by at most 0.007 ps, and on views of the edited database every such round rebuilt the top from synthesis.
 Sign-off times the top over the routed views.
 
-TOPSIGNOFF
+``make top-final`` took the top to GDS with the routed partitions' layouts merged (the lane's round 3, the order partition's round), and ``make top-views TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final`` wrote the routed views that sign-off reads.
+The flow's own timing of the final database at 0.943 ns was -34.8 ps setup and -23.7 ps hold.
+
+First sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fce_top.toml`` with every ``fce_top`` pending row taken out, stopped once its findings were in:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 6 s
+        error run: yosys exited with 1: .../layout/final.v:46333: ERROR: Cannot add cell `\clkbuf_clk_gate_0_delay_0' because a signal with the same name was already created at .../layout/final.v:15247.7-15247.32!
+   FAIL  parasitics   0 of 3 items passed, 127 s
+        fail SS: 88 of 22125 loaded nets have no or partial parasitics (unrouted or open?): clkbuf_pclk_own_branch_1, clkbuf_pclk_own_branch_3, clkbuf_pclk_own_gates, ...
+   FAIL  electrical   11 of 13 items passed, 128 s
+        fail slew/func/SS: 44 pins over; worst _13449_/Y 0.3962 ns (at most 0.32), _13432_/Y 0.3934 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 129 s
+        fail setup/func/SS: -0.021736 ns (at least 0), lane2_axi_wready to u_lane2/axi_wready; 4 of 8268 endpoints miss
+        fail hold/func/SS: -0.061957 ns (at least 0), u_lane1/done_slot[2] to u_status.lookup_slot[5]$_DFF_P_/D; 11 of 8123 endpoints miss
+        fail hold/func/FF: -0.049547 ns (at least 0), u_lane1/done_slot[2] to u_status.lookup_slot[5]$_DFF_P_/D; 27 of 8123 endpoints miss
+   FAIL  clocks       14 of 16 items passed, 509 s
+        fail slew/func/TT: 69.27 ps (at most 60), u_table.cb_address_q[61]$_DFF_P_/CLK; 22 of 3095 pins over
+
+``structure``, ``crossings``, ``equiv``, ``power``, ``ir`` and ``gatesim`` stopped on the same netlist error; ``placement``, ``grid``, ``design``, ``bench``, ``macros``, ``routing``, ``corners``, ``exceptions``, ``constrained``, ``sdc`` and ``coverage`` passed.
+
+Causes, as read from the reports:
+
+- The trunk script (``flow/fce_top/clock_trunk.tcl``) gave each buffer's output net the buffer's own name. In Verilog a wire and an instance of one name clash, so sign-off's netlist reading stopped, and the 88 trunk nets got no parasitics: the hold path above reaches lane 1's clock pin at 199 ps at SS through trunk nets of 0.87 fF each, where the flow puts the lanes' clock pins at 357 ps. The clock balance of the whole top was therefore timed without the trunk's wires, and the slack failures are read as a consequence.
+- ``cfg_clear[20]`` and its neighbours are driven by an RVT INVx4 each into all four lanes. The partitions' views put no slew limit on their input pins, so the resizer saw only the driver's pin: 276 ps by the flow's placement estimate, 396 ps by the extraction.
+- At density 0.50 the own registers' leaves of up to 30 sinks within 60 um span more wire: 69.3 ps at TT against 60 ps.
+
+Flat timing of these databases on the flow's extraction (``make flat-timing``; the Verilog reader of ``sta`` took the netlist):
+
+.. code-block:: text
+
+   PASS setup/func/SS: worst      11.0 ps  u_status.lane_error[7]$_SDFF_PP0_/QN -> u_status.error_address[37]$_DFF_P_/D
+   FAIL port_skew/u_order/clk: 918 port registers +5.6 to +37.0 ps from the mean, against 30.0 ps
+   FAIL hold/func/FF: worst     -75.1 ps  u_lane0/beat_count[6][4]$_SDFFCE_PP0P_/QN -> u_table.cb_address_q[43]$_DFF_P_/SI
+   FAIL port_skew/u_lane0/clk: 361 port registers -36.5 to -16.2 ps from the mean, against 30.0 ps   (shift mode, SS)
+
+The hold miss is a scan stitch from a lane's last flop into the top's chain: the top's flow, which times the lanes through views written with ``scan_mode`` held low, showed +10.0 ps of hold, so the views' model of that path is a weakness to answer in the next round.
+``make measure-port-clock`` gave the top's ``clk`` port registers 37.1 ps from the mean at SS (20.4 ps at FF), against 30 ps; ``make scan-shift-top`` could not compile the netlist, for the clash above.
+
+Second top
+~~~~~~~~~~
+
+``flow/fce_top/clock_trunk.tcl`` now names each trunk net ``NAME_net``, ``flow/fce_top/config.mk`` repairs slew 30% below the limit (``SLEW_MARGIN``) and clusters at most 20 sinks within 40 um, and the top was rebuilt with them (commit 009b921).
+
+The slew repair at placement found 133 violations at the 30% margin and inserted 123 buffers in 86 nets.
+The smaller clock leaves brought the own ``clk`` registers to 625.1 / 640.6 / 651.2 ps at SS (spread 26.1 ps, against 56.2 ps) and 377.9 / 387.2 / 394.1 ps at FF; the lanes' clock pins stayed at 356.9 to 357.9 ps at SS and the order partition's at 404.3 ps.
+At the flow's 0.943 ns: +11.4 ps setup and +9.9 ps hold with 3,431 hold buffers after the tree, +0.7 ps and +10.0 ps with 3,515 at global route, -21.1 ps and -3.1 ps on the final extraction (the first top: -34.8 ps and -23.7 ps).
+Detailed routing went 7,137, 1,158, 857, 28, 1, 1 and 0 violations in 39 minutes; 18,693 own cells.
+
+``signoff run signoff/fce_top.toml --record`` with the ``fce_top`` pending rows taken out:
+
+.. code-block:: text
+
+   PASS  parasitics, clocks, crossings, power, gatesim, lvs, routing, bench, coverage, sdc and 10 more
+   FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst _13440_/Y 0.3273 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.004756 ns (at least 0), scan_in[0] to u_table.storage[5].address[63]$_DFF_P_/SI; 4 of 8123 endpoints miss, by 0.01174 ns in all
+   FAIL  equiv        5 of 6 items passed
+        fail macros: 10 of 2069 macro inputs differ from the synthesised netlist: u_order/scan_in[0], u_order/scan_in[1], u_lane3/scan_in[0], u_lane3/scan_in[1], u_lane2/scan_in[0] and 5 more
+   FAIL  rtl          4 of 6 items passed
+        fail registers: 3 of 3087 registers' next states differ from the RTL: u_handshake.ack, u_handshake.active, u_handshake.result
+        note: 3 registers of the final netlist have no partner: _17656_, _17657_, _17658_
+   FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 1.0121 % (at most 1), 7.09 mV at u_order (354.78, 161.817)
+        fail drop/VSS: 1.0366 % (at most 1), 7.26 mV at u_order (354.78, 161.433)
+   ERROR mutants      0 of 1 items passed
+        error run: Yosys cannot read the RTL: 7. Executing OPT_CLEAN pass (remove unused cells and wires).
+
+
+Setup is met in every mode and corner, and every trunk net has its parasitics; the remaining misses are:
+
+- hold at FF by 4.8 ps on four paths from ``scan_in[0]`` into the table's scan chain;
+- one driver at 327.3 ps of slew at SS, 7.3 ps over;
+- static IR drop of 1.01% on VDD and 1.04% on VSS at the order partition's pins, against the top's 1% share: the first reading of the rebuilt grid (commit c96c320) by sign-off;
+- ``equiv`` and ``rtl``: the partitions' ``scan_in`` pins, which the flow stitches after synthesis, are not declared as inserted (the ``[[inserted]]`` table names only the die's ``scan_in*`` and ``scan_out*`` ports), and three registers of the start handshake (``u_handshake``) have no partner in the final netlist, not yet read;
+- ``mutants`` stopped in Yosys's reading of the RTL in this run, with four sign-off runs and the flows on the machine; CI's run of the same group on the same RTL (``make ci``, function at every level) passed.
+
+Flat timing of the rebuilt top with the routed partitions (``make flat-timing``, base revision):
+
+.. code-block:: text
+
+   PASS setup/func/SS: worst      16.3 ps  u_status.lane_error[7]$_SDFF_PP0_/QN -> u_status.error_address[37]$_DFF_P_/D
+   FAIL port_skew/u_order/clk: 918 port registers -49.6 to -18.3 ps from the mean, against 30.0 ps      (func, SS)
+   FAIL hold/func/FF: worst     -44.6 ps  u_order/u_line_queue.entries[373]$_DFFE_PP_/QN -> u_table.storage[6].address[44]$_DFF_P_/SI
+   FAIL port_skew/u_lane0/clk: 361 port registers +17.4 to +37.7 ps from the mean, against 30.0 ps      (shift, SS)
+   FAIL hold/shift/FF: worst     -35.6 ps  lane0_axi_rdata[125] -> u_lane0/beat_data[125]$_DFF_P_/D
+
+The lanes' port registers now sit within 20.6 ps of the flat mean in the function mode (37.0 ps before), and the order partition's 49.6 ps early.
+The cause is in the views: the global-route views time each partition's tree on placement estimates, and give it more insertion delay than the routed views that sign-off and flat timing read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree delay of the view (registers' mean arrival)
+     - SS
+     - TT
+     - FF
+   * - ``fce_lane``, global route / routed
+     - 278.3 / 261.3 ps
+     - 213.1 / 196.0 ps
+     - 175.7 / 158.6 ps
+   * - ``fce_order``, global route / routed
+     - 232.0 / 197.0 ps
+     - 184.0 / 151.3 ps
+     - 156.1 / 124.7 ps
+
+The top balanced its own registers against 17 ps too much at the lanes and 31 to 35 ps too much at the order partition, so the order partition's registers are early against the top's, and the flat hold misses are the paths between them, which the top's hold repair saw with the wrong skew.
+Building the top over the global-route views let it route beside the partitions, but its clock balance needs the routed tree delay: the next round times the global-route views' trees with their global routes rather than the placement estimate, or builds the top over the routed views.
+
+The top's 1.06 GHz round on the rebuilt top (``make top-1g06``, threshold-voltage swaps at 0.943 ns) and ``signoff run signoff/fce_top_1g06.toml`` met setup at 0.943 ns and failed as the base did (hold -4.8 ps on ``scan_in[0]``, the slew, ``equiv``, ``rtl``, ``ir``), and ``lvs`` as well: the GDS's ``fce_lane`` and ``fce_order`` cells are not drawn as in their library, which the next round has to read.
 
 CI
 --
@@ -219,4 +333,7 @@ The top's function run was the whole critical path (1,299 s at one thread); at t
 Open
 ----
 
-OPEN
+- The top: hold at FF by 4.8 ps on ``scan_in[0]`` into the table's chain, one slew of 327.3 ps, static IR drop of 1.01% and 1.04% at the order partition's pins, the partitions' ``scan_in`` pins in ``equiv`` and ``rtl``, three registers of ``u_handshake`` without partner in ``rtl``, and ``mutants``, which stopped in this run; then its clock balance against the routed views (flat timing: hold -44.6 ps at FF, the order partition's port registers 49.6 ps from the flat mean).
+- The top's 1.06 GHz revision: the same items, and ``lvs`` on the merged partitions' cells.
+- ``make signoff`` has not run end to end; its steps ran separately here, on one machine, in about four and a half hours from an empty ``build/`` to the second top's sign-off (lane to global route 15 minutes, lane routing 31 to 37 minutes per round, order partition to GDS 60 minutes, top to GDS 53 minutes, sign-off 13 to 25 minutes per level), with two extra lane rounds and one extra top.
+- The hand-off views were not rebuilt in this run.

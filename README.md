@@ -17,7 +17,7 @@ Every level was rebuilt from RTL in run 021 (commits of 2026-12-22, the record n
 
 - `fce_lane` is signed off at 0.9804 ns (1.02 GHz): SIGNOFF PASS, 28 checks, setup +10.2 ps, hold +2.6 ps (run 021, commit 2b936ee's edit list). Its ECO round resizes, swaps and moves eleven cells on the global-route database (`eco/lane_base.edits`), and the flow then routes the lane once. Its 1.06 GHz revision is signed off at 0.943 ns: SIGNOFF PASS, 29 checks with the `[frozen]` check, 159 threshold-voltage swaps, no instance added or moved.
 - `fce_order` is signed off in both revisions: its rebuild repeats runs 016, 018 and 020 figure for figure (setup +11.4 ps and hold +6.1 ps at 0.9804 ns after 13 swaps from RVT to LVT; +10.4 ps and +6.1 ps at 0.943 ns after 133 swaps).
-- `fce_top` is routed on the lowered die of 483.84 x 194.13 um: with the own logic placed at density 0.50 and padded, detailed routing reached 0 violations in 34 minutes, where run 019 had stalled at 5 after 3 hours 20 minutes. Its first sign-off run failed: the clock trunk's nets bore their buffers' names, so sign-off could not read the netlist and timed the trunk without its wires, the `cfg_clear` nets across the die had up to 396 ps of slew, and own clock leaves 69.3 ps at TT. The flow now names the trunk nets apart, repairs slew 30% below the limit and clusters smaller clock leaves (commit 009b921); the top rebuilt with them has no sign-off run yet, and neither has its 1.06 GHz revision.
+- `fce_top` is routed on the lowered die of 483.84 x 194.13 um: with the own logic placed at density 0.50 and padded, detailed routing reaches 0 violations in 34 to 39 minutes, where run 019 had stalled at 5 after 3 hours 20 minutes. Its first sign-off run failed on clock-trunk nets named as their buffers, slew on the `cfg_clear` nets and own clock-leaf slew; the flow now names the trunk nets apart, repairs slew 30% below the limit and clusters smaller leaves (commit 009b921). The rebuilt top meets setup everywhere and passes `parasitics`, `clocks`, `lvs`, `gatesim` and 16 more groups, and misses hold at FF by 4.8 ps on four scan-input paths, one slew by 7.3 ps, static IR drop by 0.04 points (1.04% against 1%), and `equiv` and `rtl` on the partitions' stitched scan inputs and three handshake registers. Flat timing shows the top's clock balance off by the partitions' tree delay: the global-route views that the top is built over give 17 to 35 ps more than the routed views. Its 1.06 GHz revision meets setup at 0.943 ns and misses the same items and `lvs`.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
@@ -31,22 +31,22 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | --- | --- | --- | --- | --- |
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 021, `signoff` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (was -5.1 ps) | runs 018 and 021, `signoff` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | routed; first sign-off run timed the trunk without its wires (setup -21.7 ps, hold -62.0 ps at SS); rebuilt with the trunk's nets named apart, not yet signed off | run 021, `signoff` | open |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top not signed off | run 021, `signoff` (SIGNOFF PASS for fce_lane_1g06 and fce_order_1g06) | met at the partitions, open at the top |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup met; hold -4.8 ps at FF on 4 paths from `scan_in[0]` (second top); the first top, timed without its trunk's wires, had -21.7 ps and -62.0 ps | run 021, `signoff` | open |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup met at 0.943 ns, hold -4.8 ps at FF as in the base | run 021, `signoff` (SIGNOFF PASS for fce_lane_1g06 and fce_order_1g06) | met at the partitions, open at the top |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021; sign-off's bench in run 021 | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 routed with 1,697 hold buffers | run 021 | over the estimate |
-| Cells, fce_top own logic | about 14,000 | 14,500 placed with 3,445 port buffers; 18,593 routed with 3,504 hold buffers at global route (first top of run 021) | run 021 | over the estimate by the hold buffers |
+| Cells, fce_top own logic | about 14,000 | 14,500 placed with 3,445 port buffers; 18,693 routed with 3,515 hold buffers (second top) | run 021 | over the estimate by the hold buffers |
 | Die area | lane 14,050, order 11,700, top 97,000 um2 | lane 14,041, order 11,580, top 93,928 um2 | run 021, `signoff` goals at the partitions | met at the partitions, open at the top |
 | Utilization, fce_lane | 48% routed, within a point | 48.07% | run 021, `make measure-utilization` | met |
 | Utilization, fce_order | 56% routed, within a point | 56.97% | run 021, `make measure-utilization` | met |
 | Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 021, `make measure-channels` | met |
 | SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.41%; 1.06 GHz revision: lane 10.45%, order 7.33% | run 021, `make measure-slvt` | met |
-| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top not read by sign-off in run 021, 7.3% (VDD) on the earlier floorplan before its grid was rebuilt (commit c96c320) | runs 021 and 014, `signoff` | met at the partitions, open at the top |
-| Routing, DRC, LVS | clean | 0 router violations at every level; DRC and LVS clean at both partitions | run 021, `signoff` | met at the partitions, open at the top |
-| Clock-pin slew | at most 60 ps at TT | lane and order within 60 ps (sign-off's `clocks` passes); top 69.3 ps on 22 own register pins | run 021, `signoff` | met at the partitions, open at the top |
-| Data slew | at most the library's 320 ps | within it at both partitions; top 396.2 ps at SS on the `cfg_clear` nets | run 021, `signoff` | met at the partitions, open at the top |
-| Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | on run 021's first top: setup +11.0 ps at SS; hold -75.1 ps at FF on lane 0's `scan_out` into the top's chain; port registers up to 37.0 ps from the flat mean | run 021, `make flat-timing` | missed, open |
+| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top 1.01% on VDD and 1.04% on VSS at the order partition's pins (second top) | run 021, `signoff` | met at the partitions, missed at the top by 0.04 points |
+| Routing, DRC, LVS | clean | 0 router violations at every level; DRC and LVS clean at both partitions; LVS clean at the top (base revision) | run 021, `signoff` | met at the partitions, open at the top |
+| Clock-pin slew | at most 60 ps at TT | within 60 ps at every level (sign-off's `clocks` passes; the first top had 69.3 ps on 22 own register pins) | run 021, `signoff` | met |
+| Data slew | at most the library's 320 ps | within it at both partitions; top 327.3 ps at SS on one pin (second top; 396.2 ps on the `cfg_clear` nets in the first) | run 021, `signoff` | met at the partitions, missed at the top |
+| Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | second top: setup +16.3 ps at SS; hold -44.6 ps at FF (function) and -35.6 ps (shift); the order partition's port registers up to 49.6 ps from the flat mean, the lanes' within 20.6 ps in the function mode and up to 37.7 ps in the shift mode | run 021, `make flat-timing` | missed, open |
 | Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567 flip-flops; the shift simulation passes on both routed partitions; the top's netlist of run 021 did not compile (the trunk net named as its buffer) | run 021, `make scan-shift-lane`, `-order`, `-top` | met at the partitions, open at the top |
 | Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation of both partitions | `tb/bench.sh`; run 021, `signoff` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both partitions | run 021, `signoff` | met |
