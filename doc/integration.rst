@@ -72,17 +72,18 @@ The partitions' clock pins are balanced against the top's own registers with the
      - TT
      - FF
    * - ``fce_lane``
-     - 260.5 ps
-     - 195.3 ps
-     - 158.1 ps
+     - 261.3 ps
+     - 196.0 ps
+     - 158.6 ps
    * - ``fce_order``
      - 197.0 ps
      - 151.3 ps
      - 124.7 ps
 
-These are the views of run 015's lane and run 018's order partition (``build/top_views_run019``, written by ``make top-views``).
-After the top's tree in run 019, the top's own ``clk`` registers sat 582.0 to 624.0 ps (mean 613.8 ps) from the die pin at SS and 359.4 to 385.6 ps at FF, and the lanes' clock pins at 355.7 to 356.7 ps at SS, so a lane's registers are clocked about 616 ps after the die pin at SS.
-The chip's clock must therefore reach ``clk`` about 614 ps ahead of the registers it talks to at SS, or the die-pin budgets below move by the difference.
+These are the routed views of run 021 (``build/top_views_final``, written by ``make top-views TOP_VIEW_SOURCE=final``).
+The top itself is built over the partitions' global-route views, whose trees, timed on placement estimates, are 17 ps later at the lanes and 31 to 35 ps later at the order partition; run 021 found the top's clock balance off by that much in flat timing, and it is not yet corrected.
+After the top's tree in run 021, the top's own ``clk`` registers sat 625.1 to 651.2 ps (mean 640.6 ps) from the die pin at SS and 377.9 to 394.1 ps at FF, and the lanes' clock pins at 356.9 to 357.9 ps at SS, so a lane's registers are clocked about 618 ps after the die pin at SS.
+The chip's clock must therefore reach ``clk`` about 640 ps ahead of the registers it talks to at SS, or the die-pin budgets below move by the difference.
 These are the flow's figures at the tree; sign-off's and flat timing's figures of the routed top are in the run records.
 
 Port timing
@@ -97,7 +98,7 @@ Power
 
 ``VDD`` and ``VSS`` are carried on M7 straps across the whole die, 0.544 um wide, a pair every 10.8 um, joined to the partitions' M6 supply pins and to the top's own M5 and M6 grid.
 The chip feeds them from its M8 straps where those cross the M7 straps; sign-off feeds the top at the crossings of a pair of M8 straps every 20 um (``make top-feed-points``, ``signoff/fce_top.sources.toml``).
-Of the specification's 3% static IR-drop budget the partitions take 2% and the top 1%, since the drops add; the partitions read 0.50% (lane, run 015) and 0.62% (order partition, run 018).
+Of the specification's 3% static IR-drop budget the partitions take 2% and the top 1%, since the drops add; the partitions read 0.50% (lane, run 021) and 0.62% (order partition, runs 018 and 021), and the top 1.04% (run 021, against its 1%).
 
 Revisions
 ---------
