@@ -121,7 +121,7 @@ Two revisions are delivered from one netlist, floorplan, pin set, SRAM set and c
      - ``1g06`` at every level: the base database after threshold-voltage swaps
      - ``signoff/LEVEL_1g06.toml``, which adds a ``[frozen]`` check against the base database
 
-The 1.06 GHz revision differs from the base only in the threshold voltage of some cells: the order partition's round swapped 133 cells (run 020), with no cell added or moved and no wire changed.
+The 1.06 GHz revision differs from the base only in the threshold voltage of some cells: the lane's round swapped 159 cells and the order partition's 133 (run 021), with no cell added or moved and no wire changed; the top's round is not yet signed off.
 Both revisions' cells have the same outlines and pins, so the two GDS differ only in the cells' implant layers.
 
 Delivered views
