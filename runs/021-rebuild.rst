@@ -279,15 +279,22 @@ Detailed routing went 7,137, 1,158, 857, 28, 1, 1 and 0 violations in 39 minutes
         fail drop/VSS: 1.0366 % (at most 1), 7.26 mV at u_order (354.78, 161.433)
    ERROR mutants      0 of 1 items passed
         error run: Yosys cannot read the RTL: 7. Executing OPT_CLEAN pass (remove unused cells and wires).
+   PASS  drc          3 of 3 items passed, 2245 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_rgba8_kilotile_cycles=2000 synth_cells=10797 die_area_um2=93928 core_area_um2=92468 cell_area_um2=2692.2 wire_length_um=2.3519e+05 power_mw=104.45 period_ns=0.9804 setup_slack_ns=0.016331 hold_slack_ns=-0.004756 timed_endpoints=20466 exceptions=12 excepted_endpoints=2632 max_delays_ns=10.98
+   SIGNOFF FAIL fce_top (not signed off): 23 passed; failed: mutants, equiv, rtl, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 
-Setup is met in every mode and corner, and every trunk net has its parasitics; the remaining misses are:
+Setup is met in every mode and corner (+16.3 ps), every trunk net has its parasitics, DRC and LVS are clean, the partitions are judged signed off (``levels``) and the die meets its area goal; ``--record`` wrote the top's figures, which were taken out of ``runs/signoff.csv`` again since the run failed. The remaining misses are:
 
 - hold at FF by 4.8 ps on four paths from ``scan_in[0]`` into the table's scan chain;
 - one driver at 327.3 ps of slew at SS, 7.3 ps over;
 - static IR drop of 1.01% on VDD and 1.04% on VSS at the order partition's pins, against the top's 1% share: the first reading of the rebuilt grid (commit c96c320) by sign-off;
 - ``equiv`` and ``rtl``: the partitions' ``scan_in`` pins, which the flow stitches after synthesis, are not declared as inserted (the ``[[inserted]]`` table names only the die's ``scan_in*`` and ``scan_out*`` ports), and three registers of the start handshake (``u_handshake``) have no partner in the final netlist, not yet read;
-- ``mutants`` stopped in Yosys's reading of the RTL in this run, with four sign-off runs and the flows on the machine; CI's run of the same group on the same RTL (``make ci``, function at every level) passed.
+- ``mutants`` stopped in Yosys's reading of the RTL in this run, with four sign-off runs and the flows on the machine; the 1.06 GHz revision's run of the same group on the same RTL passed, and so did CI's (``make ci``, function at every level).
+
+``make scan-shift-top`` passed on the rebuilt top with the routed partitions (1,562 s), and ``make measure-port-clock`` puts the top's own ``clk`` port registers within 16.8 ps of their mean at SS and 11.2 ps at FF (37.1 ps and 20.4 ps on the first top).
 
 Flat timing of the rebuilt top with the routed partitions (``make flat-timing``, base revision):
 
@@ -299,6 +306,7 @@ Flat timing of the rebuilt top with the routed partitions (``make flat-timing``,
    FAIL port_skew/u_lane0/clk: 361 port registers +17.4 to +37.7 ps from the mean, against 30.0 ps      (shift, SS)
    FAIL hold/shift/FF: worst     -35.6 ps  lane0_axi_rdata[125] -> u_lane0/beat_data[125]$_DFF_P_/D
 
+In the 1.06 GHz revision at 0.943 ns, flat setup at SS is met by 7.2 ps in the function mode.
 The lanes' port registers now sit within 20.6 ps of the flat mean in the function mode (37.0 ps before), and the order partition's 49.6 ps early.
 The cause is in the views: the global-route views time each partition's tree on placement estimates, and give it more insertion delay than the routed views that sign-off and flat timing read:
 

@@ -37,17 +37,17 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 routed with 1,697 hold buffers | run 021 | over the estimate |
 | Cells, fce_top own logic | about 14,000 | 14,500 placed with 3,445 port buffers; 18,693 routed with 3,515 hold buffers (second top) | run 021 | over the estimate by the hold buffers |
-| Die area | lane 14,050, order 11,700, top 97,000 um2 | lane 14,041, order 11,580, top 93,928 um2 | run 021, `signoff` goals at the partitions | met at the partitions, open at the top |
+| Die area | lane 14,050, order 11,700, top 97,000 um2 | lane 14,041, order 11,580, top 93,928 um2 | run 021, `signoff` goals at every level | met |
 | Utilization, fce_lane | 48% routed, within a point | 48.07% | run 021, `make measure-utilization` | met |
 | Utilization, fce_order | 56% routed, within a point | 56.97% | run 021, `make measure-utilization` | met |
 | Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 021, `make measure-channels` | met |
 | SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.41%; 1.06 GHz revision: lane 10.45%, order 7.33% | run 021, `make measure-slvt` | met |
 | Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top 1.01% on VDD and 1.04% on VSS at the order partition's pins (second top) | run 021, `signoff` | met at the partitions, missed at the top by 0.04 points |
-| Routing, DRC, LVS | clean | 0 router violations at every level; DRC and LVS clean at both partitions; LVS clean at the top (base revision) | run 021, `signoff` | met at the partitions, open at the top |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in the base revision; the top's 1.06 GHz GDS fails LVS on its merged partition cells | run 021, `signoff` | met in the base revision, open at the top's 1.06 GHz revision |
 | Clock-pin slew | at most 60 ps at TT | within 60 ps at every level (sign-off's `clocks` passes; the first top had 69.3 ps on 22 own register pins) | run 021, `signoff` | met |
 | Data slew | at most the library's 320 ps | within it at both partitions; top 327.3 ps at SS on one pin (second top; 396.2 ps on the `cfg_clear` nets in the first) | run 021, `signoff` | met at the partitions, missed at the top |
 | Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | second top: setup +16.3 ps at SS; hold -44.6 ps at FF (function) and -35.6 ps (shift); the order partition's port registers up to 49.6 ps from the flat mean, the lanes' within 20.6 ps in the function mode and up to 37.7 ps in the shift mode | run 021, `make flat-timing` | missed, open |
-| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567 flip-flops; the shift simulation passes on both routed partitions; the top's netlist of run 021 did not compile (the trunk net named as its buffer) | run 021, `make scan-shift-lane`, `-order`, `-top` | met at the partitions, open at the top |
+| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, top 446 to 2,877 flip-flops; the shift simulation passes on both routed partitions and on the routed top with them (1,562 s) | run 021, `make scan-shift-lane`, `-order`, `-top` | met |
 | Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation of both partitions | `tb/bench.sh`; run 021, `signoff` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both partitions | run 021, `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20 | runs 015, 018 and 021, `signoff` | met |
