@@ -47,7 +47,7 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Clock-pin slew | at most 60 ps at TT | within 60 ps at every level (sign-off's `clocks` passes; the first top had 69.3 ps on 22 own register pins) | run 021, `signoff` | met |
 | Data slew | at most the library's 320 ps | within it at both partitions; top 327.3 ps at SS on one pin (second top; 396.2 ps on the `cfg_clear` nets in the first) | run 021, `signoff` | met at the partitions, missed at the top |
 | Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | second top: setup +16.3 ps at SS; hold -44.6 ps at FF (function) and -35.6 ps (shift); the order partition's port registers up to 49.6 ps from the flat mean, the lanes' within 20.6 ps in the function mode and up to 37.7 ps in the shift mode | run 021, `make flat-timing` | missed, open |
-| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, top 446 to 2,877 flip-flops; the shift simulation passes on both routed partitions and on the routed top with them (1,562 s) | run 021, `make scan-shift-lane`, `-order`, `-top` | met |
+| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, top chains of 446 to 2,878 flip-flops; the shift simulation passes on both routed partitions and on the routed top with them (1,562 s) | run 021, `make scan-shift-lane`, `-order`, `-top` | met |
 | Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation of both partitions | `tb/bench.sh`; run 021, `signoff` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both partitions | run 021, `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20 | runs 015, 018 and 021, `signoff` | met |
