@@ -65,26 +65,49 @@ Setup at SS and hold at FF at 0.943 ns; counts against the base database.
      - 0%
      - 7.33%
      - ``signoff run signoff/fce_order_1g06.toml --record``
-   * - fce_lane
-     - not run
+   * - fce_lane, start
+     - +0.8 / 0 ps (flow)
+     - +2.6 ps (flow)
      -
      -
      -
      -
      -
+     - 10.45%
+     - run 021's database after the lane's ECO round 3
+   * - fce_lane, round 1
+     - +10.1 / 0 ps
+     - +2.6 ps
+     - 0
+     - 159
+     - 0
+     - 0
+     - 0%
+     - 10.45%
+     - run 021, ``signoff run signoff/fce_lane_1g06.toml --record`` (SIGNOFF PASS)
+   * - fce_top, start
+     - -21.1 / -41.5 ps (flow)
+     - -4.9 ps (flow)
      -
      -
-     - waits for the lane's base sign-off
-   * - fce_top
-     - not run
      -
      -
      -
-     -
-     -
-     -
-     -
-     - waits for the top's base sign-off and the lane's round
+     - 5.42%
+     - run 021's second top
+   * - fce_top, round 1
+     - met at 0.943 ns (sign-off)
+     - -4.8 ps (sign-off, 4 paths from ``scan_in[0]``)
+     - 0
+     - 23
+     - 0
+     - 0
+     - not recorded (``frozen`` passed)
+     - 5.42%
+     - run 021, ``signoff run signoff/fce_top_1g06.toml``: failed slack, electrical, equiv, lvs, rtl and ir (see run 021)
+
+The rows of run 021 are on its rebuilt databases; the order partition's round of that run repeats round 1 above figure for figure.
+Flat timing of the whole hierarchy at 0.943 ns (run 021, ``make flat-timing REVISION=1g06``): setup met by 7.2 ps at SS in the function mode; the order partition's port registers up to 49.6 ps from the flat mean, as in the base revision.
 
 Sign-off
 --------
