@@ -66,6 +66,14 @@ def revision(level):
         if text.count(views) != 1:
             sys.exit(f"revision_configs: signoff/{level}.toml does not set {views} once")
         text = text.replace(views, 'views = "build/top_views_1g06"')
+        # the partitions' layouts that the top's GDS merges are their 1.06 GHz
+        # rounds': with the base rounds' GDS named here, run 021's LVS found
+        # the merged cells not drawn as in their library
+        for partition in ("fce_lane", "fce_order"):
+            layout = f'gds = "build/flow/results/asap7/{partition}/{BASE_VARIANT[partition]}/6_final.gds"'
+            if text.count(layout) != 1:
+                sys.exit(f"revision_configs: signoff/{level}.toml does not name {layout} once")
+            text = text.replace(layout, f'gds = "build/flow/results/asap7/{partition}/{REVISION_VARIANT}/6_final.gds"')
     text = re.sub(r"(\n# the routed database after its ECO round[^\n]*)", "\n# the routed database after the 1.06 GHz rounds", text)
     # the [frozen] table goes ahead of the first array of tables
     first = text.index("\n[[")
