@@ -306,7 +306,7 @@ Flat timing of the rebuilt top with the routed partitions (``make flat-timing``,
    FAIL port_skew/u_lane0/clk: 361 port registers +17.4 to +37.7 ps from the mean, against 30.0 ps      (shift, SS)
    FAIL hold/shift/FF: worst     -35.6 ps  lane0_axi_rdata[125] -> u_lane0/beat_data[125]$_DFF_P_/D
 
-In the 1.06 GHz revision at 0.943 ns, flat setup at SS is met by 7.2 ps in the function mode.
+In the 1.06 GHz revision at 0.943 ns (``make flat-timing REVISION=1g06``), flat setup at SS is met by 7.2 ps in the function mode, and hold misses at FF by the same 44.6 ps and 35.6 ps.
 The lanes' port registers now sit within 20.6 ps of the flat mean in the function mode (37.0 ps before), and the order partition's 49.6 ps early.
 The cause is in the views: the global-route views time each partition's tree on placement estimates, and give it more insertion delay than the routed views that sign-off and flat timing read:
 
@@ -344,4 +344,4 @@ Open
 - The top: hold at FF by 4.8 ps on ``scan_in[0]`` into the table's chain, one slew of 327.3 ps, static IR drop of 1.01% and 1.04% at the order partition's pins, the partitions' ``scan_in`` pins in ``equiv`` and ``rtl``, three registers of ``u_handshake`` without partner in ``rtl``, and ``mutants``, which stopped in this run; then its clock balance against the routed views (flat timing: hold -44.6 ps at FF, the order partition's port registers 49.6 ps from the flat mean).
 - The top's 1.06 GHz revision: the same items, and ``lvs`` on the merged partitions' cells.
 - ``make signoff`` has not run end to end; its steps ran separately here, on one machine, in about four and a half hours from an empty ``build/`` to the second top's sign-off (lane to global route 15 minutes, lane routing 31 to 37 minutes per round, order partition to GDS 60 minutes, top to GDS 53 minutes, sign-off 13 to 25 minutes per level), with two extra lane rounds and one extra top.
-- The hand-off views were not rebuilt in this run.
+- ``make handoff`` wrote the hand-off views of every level in both revisions from this run's routed databases (143 s), the top's among them although it is not signed off.
