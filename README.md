@@ -69,7 +69,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the check that the 1.06 GHz configurations follow the base ones |
-| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (35 steps; hours, outside CI; not yet run end to end: runs 015 to 021 made its steps separately). The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' global-route views while they route, and signed off over their routed views |
+| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; hours, outside CI; not yet run end to end: runs 015 to 021 made its steps separately, run 021 from an empty build/ in about four and a half hours with two extra lane rounds and one extra top). The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views while they route, and signed off over their routed views (run 021 found those views' tree delays 17 to 35 ps above the routed ones, which the top's clock balance does not yet correct) |
 | `make handoff` | The hand-off views of every level and both revisions from the routed databases (`build/handoff/base`, `build/handoff/1g06`): GDS, netlist, SPEF, the flow's SDC, and for the partitions LEF and Liberty at SS, TT and FF |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make model` | The Murphi models of the ordering rules, outside CI |
