@@ -76,7 +76,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make lane-final`, `make order-final` | A partition from RTL to GDS (`lane-place`, `lane-cts`, `lane-grt`, `lane-route` stop earlier) |
 | `make lane-eco`, `make order-eco` | One ECO round on a partition, to GDS as the flow variant `eco`: timing repair, threshold-voltage repair (`ECO_VT_MARGIN`), listed resizes, swaps, splits and buffers (`ECO_EDITS`), then detailed routing of the released nets on the routed database, or with `ECO_FROM_GRT=1` on the global-route database followed by the flow's own routing (`ECO_SPEF_DIR=global-route` times a block that was never routed on its global routes; `ECO_ROUND_ONLY=1` stops once the edited global-route database is written); `scripts/signoff.sh` gives the settings of the signed-off rounds |
 | `make lane-1g06`, `make order-1g06`, `make top-1g06` | The 1.06 GHz revision's round on a level's base database at 0.943 ns by threshold-voltage swaps (`eco/vt_swap.tcl`), to GDS as the flow variant `1g06`, signed off by `signoff/LEVEL_1g06.toml` |
-| `make top-final TOP_VIEWS=$PWD/build/top_views_grt TOP_VIEW_SOURCE=grt TOP_LANE_VARIANT=eco TOP_ORDER_VARIANT=base` | The top level over the partitions' global-route views (the lane's after its ECO round), to GDS with the routed partitions' layouts merged; `make top-views TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final` writes the routed views that sign-off reads |
+| `make top-final TOP_VIEWS=$PWD/build/top_views_grt TOP_VIEW_SOURCE=grt TOP_LANE_VARIANT=base TOP_ORDER_VARIANT=base` | The top level over the partitions' base global-route views, to GDS with the routed partitions' layouts merged; `make top-views TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final` writes the routed views that sign-off reads |
 | `make check-floorplan` | The floorplan and scan targets on the placed partitions |
 | `make scan-shift-lane`, `-order`, `-top` | The scan shift simulation of a level's netlist through every chain (`make test-scan-shift` plants broken chains) |
 | `make xcheck` | The four-state reset simulation of every level in Icarus (`make test-xcheck` plants faults) |
