@@ -329,7 +329,9 @@ The cause is in the views: the global-route views time each partition's tree on 
 The top balanced its own registers against 17 ps too much at the lanes and 31 to 35 ps too much at the order partition, so the order partition's registers are early against the top's, and the flat hold misses are the paths between them, which the top's hold repair saw with the wrong skew.
 Building the top over the global-route views let it route beside the partitions, but its clock balance needs the routed tree delay: the next round times the global-route views' trees with their global routes rather than the placement estimate, or builds the top over the routed views.
 
-The top's 1.06 GHz round on the rebuilt top (``make top-1g06``, threshold-voltage swaps at 0.943 ns) and ``signoff run signoff/fce_top_1g06.toml`` met setup at 0.943 ns and failed as the base did (hold -4.8 ps on ``scan_in[0]``, the slew, ``equiv``, ``rtl``, ``ir``), and ``lvs`` as well: the GDS's ``fce_lane`` and ``fce_order`` cells are not drawn as in their library, which the next round has to read.
+The top's 1.06 GHz round on the rebuilt top (``make top-1g06``, threshold-voltage swaps at 0.943 ns) and ``signoff run signoff/fce_top_1g06.toml`` met setup at 0.943 ns and failed as the base did (hold -4.8 ps on ``scan_in[0]``, the slew, ``equiv``, ``rtl``, ``ir``), and ``lvs`` and ``drc`` as well, on one item each: the GDS's ``fce_lane`` and ``fce_order`` cells were not drawn as in their library.
+The cause was the configuration: ``signoff/fce_top_1g06.toml`` named the partitions' base layouts as the macros' GDS while the top's 1.06 GHz GDS merges their 1.06 GHz layouts.
+``scripts/revision_configs.py`` now substitutes them (its ``--check`` failed on the old file), and ``signoff run signoff/fce_top_1g06.toml --only lvs`` then passed all 7 items of ``lvs`` and failed only on the pending row that had nothing left under it, which is removed; ``drc``, whose ``gds/cells`` item makes the same comparison, was not run again (47 minutes).
 
 CI
 --
