@@ -17,7 +17,7 @@ Every level was rebuilt from RTL in run 021 (commits of 2026-12-22, the record n
 
 - `fce_lane` is signed off at 0.9804 ns (1.02 GHz): SIGNOFF PASS, 28 checks, setup +10.2 ps, hold +2.6 ps (run 021, commit 2b936ee's edit list). Its ECO round resizes, swaps and moves eleven cells on the global-route database (`eco/lane_base.edits`), and the flow then routes the lane once. Its 1.06 GHz revision is signed off at 0.943 ns: SIGNOFF PASS, 29 checks with the `[frozen]` check, 159 threshold-voltage swaps, no instance added or moved.
 - `fce_order` is signed off in both revisions: its rebuild repeats runs 016, 018 and 020 figure for figure (setup +11.4 ps and hold +6.1 ps at 0.9804 ns after 13 swaps from RVT to LVT; +10.4 ps and +6.1 ps at 0.943 ns after 133 swaps).
-- `fce_top` is routed on the lowered die of 483.84 x 194.13 um: with the own logic placed at density 0.50 and padded, detailed routing reaches 0 violations in 34 to 39 minutes, where run 019 had stalled at 5 after 3 hours 20 minutes. Its first sign-off run failed on clock-trunk nets named as their buffers, slew on the `cfg_clear` nets and own clock-leaf slew; the flow now names the trunk nets apart, repairs slew 30% below the limit and clusters smaller leaves (commit 009b921). The rebuilt top meets setup everywhere and passes `parasitics`, `clocks`, `lvs`, `gatesim` and 16 more groups, and misses hold at FF by 4.8 ps on four scan-input paths, one slew by 7.3 ps, static IR drop by 0.04 points (1.04% against 1%), and `equiv` and `rtl` on the partitions' stitched scan inputs and three handshake registers. Flat timing shows the top's clock balance off by the partitions' tree delay: the global-route views that the top is built over give 17 to 35 ps more than the routed views. Its 1.06 GHz revision meets setup at 0.943 ns and misses the same items and `lvs`.
+- `fce_top` is routed on the lowered die of 483.84 x 194.13 um: with the own logic placed at density 0.50 and padded, detailed routing reaches 0 violations in 34 to 39 minutes, where run 019 had stalled at 5 after 3 hours 20 minutes. Its first sign-off run failed on clock-trunk nets named as their buffers, slew on the `cfg_clear` nets and own clock-leaf slew; the flow now names the trunk nets apart, repairs slew 30% below the limit and clusters smaller leaves (commit 009b921). The rebuilt top meets setup everywhere and passes `parasitics`, `clocks`, `lvs`, `gatesim` and 16 more groups, and misses hold at FF by 4.8 ps on four scan-input paths, one slew by 7.3 ps, static IR drop by 0.04 points (1.04% against 1%), and `equiv` and `rtl` on the partitions' stitched scan inputs and three handshake registers. Flat timing shows the top's clock balance off by the partitions' tree delay: the global-route views that the top is built over give 17 to 35 ps more than the routed views. Its 1.06 GHz revision meets setup at 0.943 ns and misses the same items.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
@@ -43,7 +43,7 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 021, `make measure-channels` | met |
 | SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.41%; 1.06 GHz revision: lane 10.45%, order 7.33% | run 021, `make measure-slvt` | met |
 | Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top 1.01% on VDD and 1.04% on VSS at the order partition's pins (second top) | run 021, `signoff` | met at the partitions, missed at the top by 0.04 points |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in the base revision; the top's 1.06 GHz GDS fails LVS on its merged partition cells | run 021, `signoff` | met in the base revision, open at the top's 1.06 GHz revision |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in the base revision; at the top's 1.06 GHz revision LVS passes once its configuration names the partitions' 1.06 GHz layouts, and DRC was not run again after that fix | run 021, `signoff` | met in the base revision, open at the top's 1.06 GHz revision |
 | Clock-pin slew | at most 60 ps at TT | within 60 ps at every level (sign-off's `clocks` passes; the first top had 69.3 ps on 22 own register pins) | run 021, `signoff` | met |
 | Data slew | at most the library's 320 ps | within it at both partitions; top 327.3 ps at SS on one pin (second top; 396.2 ps on the `cfg_clear` nets in the first) | run 021, `signoff` | met at the partitions, missed at the top |
 | Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | second top: setup +16.3 ps at SS; hold -44.6 ps at FF (function) and -35.6 ps (shift); the order partition's port registers up to 49.6 ps from the flat mean, the lanes' within 20.6 ps in the function mode and up to 37.7 ps in the shift mode | run 021, `make flat-timing` | missed, open |
