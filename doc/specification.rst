@@ -361,7 +361,7 @@ Test
 
 Scan is muxed-D.
 Flip-flops are swapped for SDFH cells and stitched by location in the flow, two chains per partition of at most 4,000 flip-flops each, with no chain crossing a clock domain and none through a reset synchronizer.
-The top links the partitions' chains and its own to ``scan_in`` and ``scan_out``.
+The top links the partitions' chains and its own to ``scan_in`` and ``scan_out``; a register of the top in the RTL starts each partition chain, and one of the top's flip-flops ends it.
 ``scan_mode`` takes every reset from the reset pins.
 A simulation shifts a pattern through every chain.
 

@@ -177,6 +177,17 @@ module fce_top
   // chains 10 and 11 are stitched by the flow
   assign scan_out[11:10] = 2'b00;
 
+  // each partition chain starts on a register of the top, so that the wire
+  // from the west scan pins to an east partition is a register-to-register
+  // path rather than an input path within the port budget. The flow keeps
+  // these registers off the top's own chains and gives their scan input the
+  // net of their data input, so that they load scan_in in every mode.
+  logic [9:0] scan_head;
+
+  always_ff @(posedge clk) begin
+    scan_head <= scan_in[9:0];
+  end
+
   // crossing nets
   logic req;
   logic seen;
@@ -343,7 +354,7 @@ module fce_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[9:8]),
+    .scan_in(scan_head[9:8]),
     .scan_out(scan_out[9:8]),
     .cfg_format(cfg_format),
     .lreq_valid(lreq_valid),
@@ -402,7 +413,7 @@ module fce_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[1:0]),
+    .scan_in(scan_head[1:0]),
     .scan_out(scan_out[1:0]),
     .cfg_format(cfg_format),
     .cfg_clear(cfg_clear),
@@ -444,7 +455,7 @@ module fce_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[3:2]),
+    .scan_in(scan_head[3:2]),
     .scan_out(scan_out[3:2]),
     .cfg_format(cfg_format),
     .cfg_clear(cfg_clear),
@@ -486,7 +497,7 @@ module fce_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[5:4]),
+    .scan_in(scan_head[5:4]),
     .scan_out(scan_out[5:4]),
     .cfg_format(cfg_format),
     .cfg_clear(cfg_clear),
@@ -528,7 +539,7 @@ module fce_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[7:6]),
+    .scan_in(scan_head[7:6]),
     .scan_out(scan_out[7:6]),
     .cfg_format(cfg_format),
     .cfg_clear(cfg_clear),

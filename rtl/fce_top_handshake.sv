@@ -30,6 +30,10 @@ module fce_top_handshake (
     RELEASE
   } state_t;
 
+  // kept in its binary code: ack and active are registers of their own that
+  // cross into pclk, and a one-hot recoding by synthesis leaves the netlist's
+  // state registers without a partner in this code for the equivalence proof
+  (* fsm_encoding = "none" *)
   state_t state;
   state_t state_next;
 

@@ -36,8 +36,14 @@ proc clock_port {net} {
 
 # flops by domain
 set members {clk {} pclk {}}
+set heads {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # the RTL's scan_head registers start the partition chains, below
+  if {[string match {scan_head\[*} [$inst getName]]} {
+    lappend heads $inst
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -92,34 +98,35 @@ for {set chain 0} {$chain < 10} {incr chain} {
   $partition_net rename "scan_partition_$chain"
   utl::info FLW 989 "scan: chain $chain ends on [$terminal getName]"
 }
-# and each starts on another such flop, so that the wire from the west pins
-# to an east partition's scan_in is a register-to-register path rather than
-# an input path within the port budget
+# and each starts on the RTL's register scan_head[chain], which loads
+# scan_in[chain] and drives the partition's scan_in, so that the wire from the
+# west pins to an east partition is a register-to-register path. Its scan
+# input takes the net of its data input, so that it loads the same bit in
+# every mode and the partition's pin is driven as the RTL drives it.
 for {set chain 0} {$chain < 10} {incr chain} {
-  set scan_input [$block findBTerm "scan_in\[$chain\]"]
-  set port_net [$scan_input getNet]
-  if {$port_net eq "NULL" || [llength $candidates] == 0} {
-    utl::error FLW 988 "scan: scan_in\[$chain\] has no net or no top flop is left"
+  set found {}
+  foreach head $heads {
+    if {[string match "scan_head\\\[$chain\\\]*" [$head getName]]} {
+      lappend found $head
+    }
   }
-  set head [lindex $candidates 0 0]
-  set candidates [lrange $candidates 1 end]
-  dict set terminals $head $chain
-  set output [$head findITerm QN]
-  set head_net [$output getNet]
-  if {$head_net eq "NULL"} {
-    set head_net [odb::dbNet_create $block "scan_head_[$head getName]"]
-    $output connect $head_net
+  if {[llength $found] != 1} {
+    utl::error FLW 988 "scan: [llength $found] registers scan_head\[$chain\], expected 1"
   }
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $head_net
+  set head [lindex $found 0]
+  set data_net [[$head findITerm D] getNet]
+  if {$data_net eq "NULL"} {
+    utl::error FLW 991 "scan: [$head getName] has no data input"
   }
   set scan_data [$head findITerm SI]
   if {[$scan_data getNet] ne "NULL"} {
     $scan_data disconnect
   }
-  $scan_data connect $port_net
+  $scan_data connect $data_net
   utl::info FLW 990 "scan: chain $chain starts on [$head getName]"
+}
+if {[llength $heads] != 10} {
+  utl::error FLW 992 "scan: [llength $heads] scan_head registers, expected 10"
 }
 dict set members clk [lmap member [dict get $members clk] {
   if {[dict exists $terminals [lindex $member 0]]} continue
