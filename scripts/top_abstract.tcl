@@ -1,7 +1,8 @@
 # abstract views of one partition for the top, one corner a session
-# FCE_PARTITION, FCE_DB (placed or routed database), FCE_SDC, FCE_CORNER (slow,
-# typical or fast), FCE_VIEWS (output folder), FCE_LEF (1 to write the LEF as
-# well), FCE_SPEF (the routed database's parasitics, with its clock tree)
+# FCE_PARTITION, FCE_DB (placed, globally routed or routed database), FCE_SDC,
+# FCE_CORNER (slow, typical or fast), FCE_VIEWS (output folder), FCE_LEF (1 to
+# write the LEF as well), FCE_SPEF (the routed database's parasitics, with its
+# clock tree), FCE_ESTIMATE (placement or global_routing, without FCE_SPEF)
 set partition $::env(FCE_PARTITION)
 set corner $::env(FCE_CORNER)
 set views $::env(FCE_VIEWS)
@@ -74,8 +75,20 @@ set_case_analysis 0 [get_ports scan_mode]
 if {$routed} {
   read_spef $::env(FCE_SPEF)
 } else {
+  # a globally routed database is estimated on its global routes. On the
+  # placement estimate the partitions' trees read 17 ps (lane) and 35 ps
+  # (order partition) slower at SS than routed, and the top balanced its own
+  # registers against that; on the global routes both read about 9 ps slower,
+  # so the offset between the partitions is kept within a picosecond.
+  set estimate placement
+  if {[info exists ::env(FCE_ESTIMATE)] && $::env(FCE_ESTIMATE) ne ""} {
+    set estimate $::env(FCE_ESTIMATE)
+  }
+  if {$estimate ni {placement global_routing}} {
+    utl::error FLW 950 "abstract: FCE_ESTIMATE is '$estimate', not placement or global_routing"
+  }
   source $platform/setRC.tcl
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
 }
 
 # the top's tree reaches the clock pin, so no source latency goes into the arcs

@@ -73,6 +73,7 @@ def views(args):
         for corner in CORNERS:
             environment = dict(os.environ, FCE_PARTITION=partition, FCE_DB=database, FCE_SDC=sdc,
                                FCE_CORNER=corner, FCE_VIEWS=args.views, FCE_SPEF=parasitics,
+                               FCE_ESTIMATE="global_routing" if args.source == "grt" else "placement",
                                FCE_LEF="1" if corner == "slow" else "0")
             log = os.path.join(args.views, f"{partition}_{corner}.log")
             handle = open(log, "w")
