@@ -85,7 +85,9 @@ export POST_GLOBAL_PLACE_TCL = $(FCE_TOP)/after_global_place.tcl
 export POST_RESIZE_TCL = $(FCE_TOP)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FCE_TOP)/report.tcl
 export FCE_SETUP_MARGIN = 25
-export HOLD_SLACK_MARGIN = 10
+# routing took 13 ps of hold slack from the global-route estimate (run 021:
+# +10.0 ps at global route, -3.1 ps routed, -4.8 ps at sign-off)
+export HOLD_SLACK_MARGIN = 20
 # The partitions' views put no slew limit on their input pins, so the
 # resizer sees only the driver's pin, and the flow's layer RC underestimates
 # the long nets across the die: in run 021 the driver of cfg_clear[20], an

@@ -18,12 +18,12 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -corner fast
 
 # timing repair
-# setup gets 10 ps of margin for what routing costs; hold keeps the margin of
-# the placement repair
+# setup gets 10 ps of margin for what routing costs; hold gets the flow's
+# margin, which global route repairs to again
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # the partitions' pass-through inputs can each need hold buffers, more than the
 # default fifth of the design
-repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 50 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 50 -verbose
 detailed_placement
 estimate_parasitics -placement
 

@@ -10,8 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set straps {
   M5 {axis x width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {axis y width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-  M7 {axis x width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
+  M7 {axis x width 0.544 spacing 0.32 pitch 5.4 offset 2.0}
 }
+# M7 at 5.4 um: at 10.8 um the order partition's supply entered its M6 pins
+# up to 5.2 um from the nearest M7 strap, and the top's drop read 1.01% (VDD)
+# and 1.04% (VSS) at its pins against the 1% share
 
 proc strap_options {strap} {
   return [list -width [dict get $strap width] -spacing [dict get $strap spacing] \
