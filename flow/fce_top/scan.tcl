@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  # the RTL's scan_head registers start the partition chains, below
-  if {[string match {scan_head\[*} [$inst getName]]} {
+  # the RTL's scan_head registers start the partition chains, below; the
+  # database escapes the brackets of their names
+  if {[string match {scan_head\[*} [string map {\\ {}} [$inst getName]]]} {
     lappend heads $inst
     continue
   }
@@ -106,7 +107,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
 for {set chain 0} {$chain < 10} {incr chain} {
   set found {}
   foreach head $heads {
-    if {[string match "scan_head\\\[$chain\\\]*" [$head getName]]} {
+    if {[string match "scan_head\\\[$chain\\\]*" [string map {\\ {}} [$head getName]]]} {
       lappend found $head
     }
   }
