@@ -70,27 +70,43 @@ wait
 # the top's GDS merges the partitions' routed layouts after their rounds
 step flow-top make --no-print-directory top-final TOP_CORES=$((2 * cores)) "${top_grt[@]}"
 step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_views_final TOP_VIEW_SOURCE=final
-verdict_step signoff-top PASS signoff/fce_top.toml -j $((2 * cores))
-# the top's 1.06 GHz revision over the partitions' 1g06 views
-step eco-top-1g06 make --no-print-directory top-1g06 TOP_CORES=$((2 * cores))
-verdict_step signoff-top-1g06 PASS signoff/fce_top_1g06.toml -j $((2 * cores))
 
-# the project's own checks
-for level in lane order top; do
-  step scan-shift-$level make --no-print-directory scan-shift-$level
-done
-step xcheck make --no-print-directory xcheck
-for check in utilization slvt channels port-clock; do
-  step measure-$check make --no-print-directory measure-$check
-done
-for revision in base 1g06; do
+# then the top's sign-off, its 1.06 GHz round and the project's own checks
+# side by side: each reads the routed databases and writes only its own
+# folder, and together they keep about 15 threads busy
+(
+  verdict_step signoff-top PASS signoff/fce_top.toml -j $cores
+) &
+(
+  # the top's 1.06 GHz revision over the partitions' 1g06 views
+  step eco-top-1g06 make --no-print-directory top-1g06 TOP_CORES=$cores
+  verdict_step signoff-top-1g06 PASS signoff/fce_top_1g06.toml -j $cores
+) &
+(
+  for level in lane order top; do
+    step scan-shift-$level make --no-print-directory scan-shift-$level
+  done
+  step xcheck make --no-print-directory xcheck
+  for check in utilization slvt channels port-clock; do
+    step measure-$check make --no-print-directory measure-$check
+  done
+) &
+(
   for mode in func shift; do
     for corner in SS FF; do
-      step flat-timing-$revision-$mode-$corner make --no-print-directory flat-timing REVISION=$revision \
+      step flat-timing-base-$mode-$corner make --no-print-directory flat-timing REVISION=base \
         MODE=$mode CORNER=$corner
     done
   done
-done
-step handoff make --no-print-directory handoff
+  await eco-top-1g06
+  for mode in func shift; do
+    for corner in SS FF; do
+      step flat-timing-1g06-$mode-$corner make --no-print-directory flat-timing REVISION=1g06 \
+        MODE=$mode CORNER=$corner
+    done
+  done
+  step handoff make --no-print-directory handoff
+) &
+wait
 
 summary signoff 34
