@@ -90,18 +90,34 @@ measure_sram_derate
 measure_line "$mode mode, $corner, clocks [expr {$clock_tree_built ? "propagated" : "ideal"}],\
   clk period [get_property [get_clocks clk] period] ps"
 
-# parasitics, each partition's under its instance path. They are read once and
-# after the constraints: a second read before the first timing update doubled
-# the wire load of some nets, and port loads set after a read are not applied.
+# parasitics: one SPEF of the flat netlist, written by flat_spef.py from each
+# level's file. Read one by one (a partition's under its instance path),
+# OpenSTA leaves every net that crosses a partition's edge without wire: the
+# top's part ends on a hierarchical pin and the partition's part starts on a
+# port, and neither is joined to the flat net. The merged file joins them at
+# the pin. It is read once and after the constraints: a second read before
+# the first timing update doubled the wire load of some nets, and port loads
+# set after a read are not applied.
 if {[dict size $spefs]} {
-  foreach {name level} [list {*}$instances {} fce_top] {
-    set file [dict get $spefs $level]
-    set path [expr {$name eq "" ? {} : [list -path $name]}]
-    if {[catch {read_spef {*}$path $file} message]} {
-      measure_verdict 0 parasitics "$file not read: $message"
-      measure_finish
-    }
+  if {[info exists ::env(MEASURE_REPORT)] && $::env(MEASURE_REPORT) ne ""} {
+    set merged [file rootname $::env(MEASURE_REPORT)].spef
+  } else {
+    set merged [file join [file dirname [dict get $spefs fce_top]] flat_[pid].spef]
   }
+  set command [list python3 $root/scripts/measure/flat_spef.py --top [dict get $spefs fce_top] --out $merged]
+  foreach {name level} $instances {
+    lappend command --partition $name=[dict get $spefs $level]
+  }
+  if {[catch {exec {*}$command 2>@1} message]} {
+    measure_verdict 0 parasitics "the flat SPEF was not written: [string range $message 0 400]"
+    measure_finish
+  }
+  measure_line $message
+  if {[catch {read_spef $merged} message]} {
+    measure_verdict 0 parasitics "$merged not read: $message"
+    measure_finish
+  }
+  file delete $merged
   dict for {level file} $spefs {
     measure_line "parasitics $level $file"
   }
@@ -166,7 +182,33 @@ if {[dict size $spefs]} {
       "[llength $missing] loaded drivers without parasitics[expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
   }
   measure_line "[llength $unannotated] unloaded drivers without parasitics are ignored;\
-    $partial drivers are partly annotated, on the nets that cross a level's boundary"
+    $partial drivers are partly annotated"
+
+  # every net on a partition's pin has wire: a net that crosses the edge
+  # without any shows that the levels' parasitics were not joined
+  set boundary 0
+  set bare {}
+  foreach {name level} $instances {
+    foreach pin [get_pins -quiet $name/*] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -digits 6 [get_full_name [lindex $net 0]]
+      set text [sta::redirect_string_end]
+      if {![regexp {Number of loads: (\d+)} $text -> loads] || $loads == 0
+          || ![regexp {Number of drivers: (\d+)} $text -> drivers] || $drivers == 0} {
+        continue
+      }
+      incr boundary
+      if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || $wire <= 0} {
+        lappend bare [get_full_name $pin]
+      }
+    }
+  }
+  measure_verdict [expr {$boundary > 0 && ![llength $bare]}] parasitics/boundary \
+    "[llength $bare] of $boundary partition pins are on nets without wire[expr {[llength $bare] ? ", such as [lindex $bare 0]" : ""}]"
 }
 
 # worst paths; a path object lives only until the next search, so its

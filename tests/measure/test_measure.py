@@ -234,3 +234,46 @@ def test_flat_fails_on_unannotated_instance(placed_netlists):
 def test_flat_fails_on_negative_slack(placed_netlists):
     result = flat(placed_netlists, {}, CLK_PERIOD="600")
     assert failed(result, "setup/func/SS"), result.stdout[-3000:]
+
+
+def without_boundary_nets(source, target, instances=None):
+    """A copy of a SPEF without the nets that touch a partition: in the top's
+    file those on a partition's pin, in a partition's file those on a port."""
+    ids = set()
+    with open(source) as handle, open(target, "w") as out:
+        block = []
+        in_map = False
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith(("*PORTS", "*D_NET")):
+                in_map = False
+            if in_map and instances:
+                fields = line.split()
+                if len(fields) == 2 and fields[1] in instances:
+                    ids.add(fields[0])
+            if line.startswith("*D_NET"):
+                block = [line]
+                continue
+            if block:
+                block.append(line)
+                if line.startswith("*END"):
+                    text = "".join(block)
+                    touches = any(f"*I {key}:" in text for key in ids) if instances else "\n*P " in text
+                    if not touches:
+                        out.write(text)
+                    block = []
+                continue
+            out.write(line)
+
+
+def test_flat_fails_on_boundary_nets_without_wire(placed_netlists):
+    # the nets that cross a partition's edge lose their wires in every file
+    spefs = {}
+    for level in LEVELS:
+        target = os.path.join(OUT, f"{level}_no_boundary.spef")
+        instances = {"u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_order"} if level == "fce_top" else None
+        without_boundary_nets(placed_netlists[level][1], target, instances)
+        spefs[level] = target
+    result = flat(placed_netlists, spefs)
+    assert failed(result, "parasitics/boundary"), result.stdout[-3000:]
