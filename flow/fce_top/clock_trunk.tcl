@@ -620,3 +620,68 @@ proc fce_trunk::report {file} {
   }
   close $handle
 }
+
+# leaves of the built tree whose registers spread far get a twin. The loads
+# are cut at the median of the longer side, the far half moves to a new
+# buffer of the same master on the same input, centred on them, and the leaf
+# moves to the centre of the rest: the level count stays, and each wire
+# halves. Run 022's second top: clkbuf_leaf_1_clkbuf_clk_own_registers_net
+# drove 20 registers over 66 x 35 um and gave them 61.4 ps at TT in sign-off,
+# against 60 ps; its slew comes from the wire (72.2 ps at SS in the flow's
+# extraction, 68.3 ps as SLVT).
+proc fce_trunk::split_leaves {limit_um} {
+  variable block
+  set split {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match *_twin $name]} {
+      continue
+    }
+    set net [output $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set other 0
+    foreach iterm [loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } else {
+        incr other
+      }
+    }
+    if {$other || [llength $registers] < 4} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[um [expr {$dx + $dy}]] <= $limit_um} {
+      continue
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set order [lsort -integer -index $axis [lmap iterm $registers x $xs y $ys {list $iterm $x $y}]]
+    set half [expr {[llength $order] / 2}]
+    set near [lmap item [lrange $order 0 [expr {$half - 1}]] {lindex $item 0}]
+    set far [lmap item [lrange $order $half end] {lindex $item 0}]
+    lassign [centroid $far] x y
+    set twin [add_buffer ${name}_twin $x $y [[$inst findITerm A] getNet]]
+    $twin swapMaster [$inst getMaster]
+    move $far [output $twin]
+    lassign [centroid $near] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+    lappend split $name
+    utl::info FLW 935 "clock leaves: $name drove [llength $registers] registers over\
+      [format %.1f [um $dx]] x [format %.1f [um $dy]] um; [llength $far] moved to ${name}_twin"
+  }
+  utl::info FLW 936 "clock leaves: [llength $split] leaves split, over $limit_um um of half perimeter"
+  return $split
+}

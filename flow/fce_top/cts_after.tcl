@@ -1,4 +1,6 @@
-# delay chains on the branches of the trunk
+# leaves over 60 um of half perimeter are split in two, then delay chains go
+# on the branches of the trunk
+fce_trunk::split_leaves 60
 set_propagated_clock [all_clocks]
 fce_trunk::balance_own clk
 fce_trunk::balance_own pclk
