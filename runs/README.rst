@@ -357,3 +357,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 18,593 own
      - not measured
      - 2026-12-22
+   * - 022
+     - fce_top
+     - GDS, third top; sign-off failed on ``clocks`` (61.4 ps at TT), passed ``slack``, ``ir``, ``equiv``, ``rtl``, ``drc``
+     - +50.4 (sign-off, 0.9804 ns)
+     - not recorded
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 481.68 x 191.97
+     - 21,071 own
+     - not measured
+     - 2026-12-22
