@@ -6,48 +6,47 @@ A table of in-flight tiles stalls the color backend's writes to them.
 The design is one top level, `fce_top`, with four copies of the lane partition `fce_lane`, one order partition `fce_order` and ten SRAM macros.
 The specification is in `doc/`, starting at `doc/specification.rst`.
 
-<img src="runs/021-top.png" width="480" alt="fce_top after placement, run 021">
+<img src="runs/023-top.png" width="480" alt="fce_top routed, run 023">
 
-*fce_top after placement on the lowered die (run 021): lanes 0 to 3 along the south edge over their AXI4 pins, the order partition at the east end of the north row under the metadata pins, the top's own logic west of it beside the `cb_` pins.*
+*fce_top routed on the lowered die (run 023, `make signoff` from an empty build folder): lanes 0 to 3 along the south edge over their AXI4 pins, the order partition at the east end of the north row under the metadata pins, the top's own logic west of it beside the `cb_` pins.*
 
 ## Status
 
-The design is not signed off as a whole: both partitions are, in both revisions, and the top is not.
-Every level was rebuilt from RTL in run 021 (commits of 2026-12-22, the record names each), on the RTL of commit 3517021.
+Run 023 ran `make signoff` end to end on a clean clone of commit 5d3007d with `build/` empty, in 2 h 8 min: every level from RTL to GDS, both revisions, and the project's checks.
 
-- `fce_lane` is signed off at 0.9804 ns (1.02 GHz): SIGNOFF PASS, 28 checks, setup +10.2 ps, hold +2.6 ps (run 021, commit 2b936ee's edit list). Its ECO round resizes, swaps and moves eleven cells on the global-route database (`eco/lane_base.edits`), and the flow then routes the lane once. Its 1.06 GHz revision is signed off at 0.943 ns: SIGNOFF PASS, 29 checks with the `[frozen]` check, 159 threshold-voltage swaps, no instance added or moved.
-- `fce_order` is signed off in both revisions: its rebuild repeats runs 016, 018 and 020 figure for figure (setup +11.4 ps and hold +6.1 ps at 0.9804 ns after 13 swaps from RVT to LVT; +10.4 ps and +6.1 ps at 0.943 ns after 133 swaps).
-- `fce_top` is routed on the lowered die of 483.84 x 194.13 um: with the own logic placed at density 0.50 and padded, detailed routing reaches 0 violations in 34 to 39 minutes, where run 019 had stalled at 5 after 3 hours 20 minutes. Its first sign-off run failed on clock-trunk nets named as their buffers, slew on the `cfg_clear` nets and own clock-leaf slew; the flow now names the trunk nets apart, repairs slew 30% below the limit and clusters smaller leaves (commit 009b921). The rebuilt top meets setup everywhere and passes `parasitics`, `clocks`, `lvs`, `gatesim` and 16 more groups, and misses hold at FF by 4.8 ps on four scan-input paths, one slew by 7.3 ps, static IR drop by 0.04 points (1.04% against 1%), and `equiv` and `rtl` on the partitions' stitched scan inputs and three handshake registers. Flat timing shows the top's clock balance off by the partitions' tree delay: the global-route views that the top is built over give 17 to 35 ps more than the routed views. Its 1.06 GHz revision meets setup at 0.943 ns and misses the same items.
+- `fce_lane` and `fce_order` give SIGNOFF PASS in both revisions (0.9804 ns and 0.943 ns), with the figures of runs 021 and 020 repeated exactly.
+- `fce_top` passes every sign-off group in both revisions but `record`, which needs a row in `runs/signoff.csv`: setup +51.3 ps and hold +10.1 ps at 0.9804 ns, setup +32.6 ps at 0.943 ns, DRC, LVS, `equiv`, `rtl`, `clocks`, IR drop and slew within their limits. The fixes that brought it there are in run 022 (views timed on their global routes, scan heads in the RTL, the handshake kept in binary, M7 straps at 5.4 um, hold margin 20 ps, long wires buffered, clock leaves split). It is not signed off until a `signoff run --record` of these databases passes and its rows are committed; see `runs/signoff.csv` for whether that has landed.
+- The project's checks pass, except flat timing's hold at FF in the shift mode: -6.3 ps on `lane0_axi_rdata[178]` in both revisions (`signoff/pending`, `flat_timing`).
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
 
 ## Targets and measured results
 
-Figures come from the runs named (the records under `runs/` give each commit); run 021's are from commits of 2026-12-22.
+Figures come from the runs named (the records under `runs/` give each commit); runs 021 to 023 are from commits of 2026-12-22.
 Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty and the SRAM derate, in the function and shift modes at SS, TT and FF; the 1.06 GHz revision's at 0.943 ns.
 
 | Target | Specification | Measured | Source | State |
 | --- | --- | --- | --- | --- |
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 021, `signoff` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (was -5.1 ps) | runs 018 and 021, `signoff` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup met; hold -4.8 ps at FF on 4 paths from `scan_in[0]` (second top); the first top, timed without its trunk's wires, had -21.7 ps and -62.0 ps | run 021, `signoff` | open |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup met at 0.943 ns, hold -4.8 ps at FF as in the base | run 021, `signoff` (SIGNOFF PASS for fce_lane_1g06 and fce_order_1g06) | met at the partitions, open at the top |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps; every sign-off group passes but `record` | run 023, `signoff` (commit 5d3007d) | met; not signed off until recorded |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved, every group but `record` | run 023, `signoff` (SIGNOFF PASS for fce_lane_1g06 and fce_order_1g06) | met; the top not signed off until recorded |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021; sign-off's bench in run 021 | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 routed with 1,697 hold buffers | run 021 | over the estimate |
-| Cells, fce_top own logic | about 14,000 | 14,500 placed with 3,445 port buffers; 18,693 routed with 3,515 hold buffers (second top) | run 021 | over the estimate by the hold buffers |
+| Cells, fce_top own logic | about 14,000 | 10,781 synthesized; 5,480 hold buffers after the tree (run 023); 21,071 routed in run 022's third top | runs 022 and 023 | over the estimate by the hold buffers |
 | Die area | lane 14,050, order 11,700, top 97,000 um2 | lane 14,041, order 11,580, top 93,928 um2 | run 021, `signoff` goals at every level | met |
 | Utilization, fce_lane | 48% routed, within a point | 48.07% | run 021, `make measure-utilization` | met |
 | Utilization, fce_order | 56% routed, within a point | 56.97% | run 021, `make measure-utilization` | met |
 | Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 021, `make measure-channels` | met |
-| SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.41%; 1.06 GHz revision: lane 10.45%, order 7.33% | run 021, `make measure-slvt` | met |
-| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top 1.01% on VDD and 1.04% on VSS at the order partition's pins (second top) | run 021, `signoff` | met at the partitions, missed at the top by 0.04 points |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in the base revision; at the top's 1.06 GHz revision LVS passes once its configuration names the partitions' 1.06 GHz layouts, and DRC was not run again after that fix | run 021, `signoff` | met in the base revision, open at the top's 1.06 GHz revision |
-| Clock-pin slew | at most 60 ps at TT | within 60 ps at every level (sign-off's `clocks` passes; the first top had 69.3 ps on 22 own register pins) | run 021, `signoff` | met |
-| Data slew | at most the library's 320 ps | within it at both partitions; top 327.3 ps at SS on one pin (second top; 396.2 ps on the `cfg_clear` nets in the first) | run 021, `signoff` | met at the partitions, missed at the top |
-| Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | second top: setup +16.3 ps at SS; hold -44.6 ps at FF (function) and -35.6 ps (shift); the order partition's port registers up to 49.6 ps from the flat mean, the lanes' within 20.6 ps in the function mode and up to 37.7 ps in the shift mode | run 021, `make flat-timing` | missed, open |
-| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, top chains of 446 to 2,878 flip-flops; the shift simulation passes on both routed partitions and on the routed top with them (1,562 s) | run 021, `make scan-shift-lane`, `-order`, `-top` | met |
+| SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.49%; 1.06 GHz revision: lane 10.45%, order 7.33% | run 023, `make measure-slvt` (order 1.06 GHz: run 021) | met |
+| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top 0.55% on VDD and 0.74% on VSS at the order partition's pins (1.01% and 1.04% in run 021, before the M7 straps at 5.4 um) | runs 021 and 023, `signoff` | met |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in both revisions | run 023, `signoff` | met |
+| Clock-pin slew | at most 60 ps at TT | within 60 ps at every level; top 40.4 ps at TT after the leaf split (61.4 ps in run 022's third top) | runs 022 and 023, `signoff` | met |
+| Data slew | at most the library's 320 ps | within it at every level; top 284.3 ps at SS (327.3 ps in run 021) | run 023, `signoff` | met |
+| Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | setup +19.3 ps at SS (+1.7 ps at 0.943 ns), hold +2.6 ps at FF in the function mode, port registers within 19.7 ps of the flat mean; hold -6.3 ps at FF in the shift mode on `lane0_axi_rdata[178]`, both revisions | run 023, `make flat-timing` | missed in the shift mode, open |
+| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, top chains up to 2,879 flip-flops with the scan heads; the shift simulation passes at every level | run 023, `make scan-shift-lane`, `-order`, `-top` | met |
 | Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation of both partitions | `tb/bench.sh`; run 021, `signoff` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both partitions | run 021, `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20 | runs 015, 018 and 021, `signoff` | met |
@@ -69,7 +68,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the check that the 1.06 GHz configurations follow the base ones |
-| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; hours, outside CI; not yet run end to end: runs 015 to 021 made its steps separately, run 021 from an empty build/ in about four and a half hours with two extra lane rounds and one extra top). The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views while they route, and signed off over their routed views (run 021 found those views' tree delays 17 to 35 ps above the routed ones, which the top's clock balance does not yet correct) |
+| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; outside CI). Run 023 ran it end to end from an empty build/ in 2 h 8 min on 15 cores. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off views of every level and both revisions from the routed databases (`build/handoff/base`, `build/handoff/1g06`): GDS, netlist, SPEF, the flow's SDC, and for the partitions LEF and Liberty at SS, TT and FF |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make model` | The Murphi models of the ordering rules, outside CI |
