@@ -31,7 +31,14 @@ The top, built with the fixes of run 022 and the clock-leaf split (commit 8ec8e7
    SIGNOFF FAIL fce_top_1g06 (not signed off): 29 passed; failed: record
 
 The leaf split removed run 022's one sign-off miss (clock-pin slew 61.4 ps at TT): ``clocks`` passes at both revisions.
-``signoff run --record`` at ``fce_top`` and ``fce_top_1g06`` on these databases was started after this run; its result is stated in the README and ``runs/signoff.csv``.
+``signoff run --record`` at ``fce_top`` and ``fce_top_1g06`` on these databases, after this run, wrote their rows to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fce_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fce_top_1g06: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+With those rows committed, every level is signed off in both revisions on run 023's databases.
 
 The project's checks:
 
@@ -66,6 +73,6 @@ The routed top of this run (``scripts/top_image.tcl`` on ``6_final.odb``).
 Open
 ----
 
-- ``record`` at the top's two revisions, until the ``--record`` runs' rows are committed.
+- ``make signoff`` has not yet run again with the top's rows in ``runs/signoff.csv``; the next clean run should give SIGNOFF PASS at all six configurations.
 - Flat hold at FF in the shift mode, -6.3 ps on the lanes' input ports.
 - ``TABLE_DEPTH`` 32 leaves the partitions far above their cell estimates (``cells_estimate``).

@@ -15,7 +15,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 Run 023 ran `make signoff` end to end on a clean clone of commit 5d3007d with `build/` empty, in 2 h 8 min: every level from RTL to GDS, both revisions, and the project's checks.
 
 - `fce_lane` and `fce_order` give SIGNOFF PASS in both revisions (0.9804 ns and 0.943 ns), with the figures of runs 021 and 020 repeated exactly.
-- `fce_top` passes every sign-off group in both revisions but `record`, which needs a row in `runs/signoff.csv`: setup +51.3 ps and hold +10.1 ps at 0.9804 ns, setup +32.6 ps at 0.943 ns, DRC, LVS, `equiv`, `rtl`, `clocks`, IR drop and slew within their limits. The fixes that brought it there are in run 022 (views timed on their global routes, scan heads in the RTL, the handshake kept in binary, M7 straps at 5.4 um, hold margin 20 ps, long wires buffered, clock leaves split). It is not signed off until a `signoff run --record` of these databases passes and its rows are committed; see `runs/signoff.csv` for whether that has landed.
+- `fce_top` is signed off in both revisions: `signoff run --record` on run 023's databases gave SIGNOFF PASS fce_top (28 groups; setup +51.3 ps, hold +10.1 ps at 0.9804 ns, 104.6 mW) and SIGNOFF PASS fce_top_1g06 (29 groups with `[frozen]`; setup +32.6 ps at 0.943 ns, 0% added or moved), and their figures are in `runs/signoff.csv`. In the `make signoff` run itself the two top runs failed only `record`, which had no rows yet; a clean `make signoff` now finds them. The fixes that brought the top there are in run 022 (views timed on their global routes, scan heads in the RTL, the handshake kept in binary, M7 straps at 5.4 um, hold margin 20 ps, long wires buffered, clock leaves split).
 - The project's checks pass, except flat timing's hold at FF in the shift mode: -6.3 ps on `lane0_axi_rdata[178]` in both revisions (`signoff/pending`, `flat_timing`).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -30,8 +30,8 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | --- | --- | --- | --- | --- |
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 021, `signoff` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (was -5.1 ps) | runs 018 and 021, `signoff` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps; every sign-off group passes but `record` | run 023, `signoff` (commit 5d3007d) | met; not signed off until recorded |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved, every group but `record` | run 023, `signoff` (SIGNOFF PASS for fce_lane_1g06 and fce_order_1g06) | met; the top not signed off until recorded |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps | run 023, `signoff` and `signoff run --record` (SIGNOFF PASS, commit 5d3007d) | met |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved, every group but `record` | run 023, `signoff` (SIGNOFF PASS at all three levels, the top's by `--record`) | met |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021; sign-off's bench in run 021 | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 routed with 1,697 hold buffers | run 021 | over the estimate |
