@@ -15,7 +15,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 Run 023 ran `make signoff` end to end on a clean clone of commit 5d3007d with `build/` empty, in 2 h 8 min: every level from RTL to GDS, both revisions, and the project's checks.
 
 - `fce_lane` and `fce_order` give SIGNOFF PASS in both revisions (0.9804 ns and 0.943 ns), with the figures of runs 021 and 020 repeated exactly.
-- `fce_top` is signed off in both revisions: `signoff run --record` on run 023's databases gave SIGNOFF PASS fce_top (28 groups; setup +51.3 ps, hold +10.1 ps at 0.9804 ns, 104.6 mW) and SIGNOFF PASS fce_top_1g06 (29 groups with `[frozen]`; setup +32.6 ps at 0.943 ns, 0% added or moved), and their figures are in `runs/signoff.csv`. In the `make signoff` run itself the two top runs failed only `record`, which had no rows yet; a clean `make signoff` now finds them. The fixes that brought the top there are in run 022 (views timed on their global routes, scan heads in the RTL, the handshake kept in binary, M7 straps at 5.4 um, hold margin 20 ps, long wires buffered, clock leaves split).
+- `fce_top` is signed off in both revisions: `signoff run --record` on run 023's databases gave SIGNOFF PASS fce_top (28 groups; setup +51.3 ps, hold +10.1 ps at 0.9804 ns, 104.6 mW) and SIGNOFF PASS fce_top_1g06 (29 groups with `[frozen]`; setup +32.6 ps at 0.943 ns, 0% added or moved), and their figures are in `runs/signoff.csv`. In the `make signoff` run itself the two top runs failed only `record`, which had no rows yet; a clean `make signoff` should now find them, and has not yet been run again to show it. The fixes that brought the top there are in run 022 (views timed on their global routes, scan heads in the RTL, the handshake kept in binary, M7 straps at 5.4 um, hold margin 20 ps, long wires buffered, clock leaves split).
 - The project's checks pass, except flat timing's hold at FF in the shift mode: -6.3 ps on `lane0_axi_rdata[178]` in both revisions (`signoff/pending`, `flat_timing`).
 
 Every open item stands in `signoff/pending` with its figure.
@@ -31,7 +31,7 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 021, `signoff` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (was -5.1 ps) | runs 018 and 021, `signoff` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps | run 023, `signoff` and `signoff run --record` (SIGNOFF PASS, commit 5d3007d) | met |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved, every group but `record` | run 023, `signoff` (SIGNOFF PASS at all three levels, the top's by `--record`) | met |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved | run 023, `signoff` (SIGNOFF PASS at all three levels, the top's by `--record`) | met |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021; sign-off's bench in run 021 | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 routed with 1,697 hold buffers | run 021 | over the estimate |
@@ -82,6 +82,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 15 of 15 steps in 48 minutes in a clean clone with an empty HOME (commit 66350a0's CI script at the state of a32f694) while three place-and-route runs loaded the machine (load 15 to 46); it has 16 steps since the check of the 1.06 GHz configurations was added, and its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
+`make ci` passed 16 of 16 steps in 1,007 s (17 minutes) in a clean clone of commit b3f03a3 with an empty HOME, while two top sign-off runs of 7 threads each loaded the machine; its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
