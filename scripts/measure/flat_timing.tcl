@@ -211,6 +211,12 @@ if {[dict size $spefs]} {
     "[llength $bare] of $boundary partition pins are on nets without wire[expr {[llength $bare] ? ", such as [lindex $bare 0]" : ""}]"
 }
 
+# every register is clocked in this mode: one that no active clock edge
+# reaches has no paths, and would pass unseen
+set unclocked [measure_unclocked_registers {fakeram_256x128 fakeram7_64x256}]
+measure_verdict [expr {![llength $unclocked]}] clocked/$mode/$corner \
+  "[llength $unclocked] register clock pins without an active clock edge[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]"
+
 # worst paths; a path object lives only until the next search, so its
 # figures are copied out at once
 proc path_summary {path} {

@@ -19,8 +19,61 @@ proc measure_read_libraries {corner} {
     if {![file exists $file]} {
       error "missing liberty $file"
     }
+  }
+  # the kit's clock gates (ICGx*) give their CLK to GCLK arc a second timing
+  # group, for the falling edge only, under the condition "(ENA) + (!ENA *
+  # SE)". Where case analysis holds that condition true, as scan_en at 1 does
+  # in the shift mode, OpenSTA takes the conditional group and drops the
+  # default one, so the gate passes no rising edge and every register behind
+  # it goes unclocked and untimed. The sequential files are read from a
+  # run-time copy in which that group has no condition.
+  set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+    fce_liberty_[pid]]
+  file mkdir $scratch
+  foreach file $files {
+    if {[string match *_SEQ_* [file tail $file]]} {
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+        $text {\1} text]
+      if {$count == 0} {
+        file delete -force $scratch
+        error "no conditional clock-gate arc in $file: the kit's liberty has changed"
+      }
+      set file [file join $scratch [file tail $file]]
+      set handle [open $file w]
+      puts -nonewline $handle $text
+      close $handle
+    }
     read_liberty $file
   }
+  file delete -force $scratch
+}
+
+# register clock pins that no clock's active edge reaches, macros named in
+# skip aside: OpenSTA leaves their paths out without a word, so a measurement
+# that counts on them fails instead. A pin with no clock at all and a pin that
+# gets only the inactive edge, as behind a clock gate that passes no rising
+# edge, both count. Needs the clock arrivals of /opt/signoff/sdc.tcl, which
+# the constraints source.
+proc measure_unclocked_registers {skip} {
+  set clocked {}
+  dict for {clock pins} [::clock_arrival::latencies $skip] {
+    foreach pin [dict keys $pins] {
+      dict set clocked [get_full_name $pin] 1
+    }
+  }
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] ref_name] in $skip} {
+      continue
+    }
+    if {![dict exists $clocked [get_full_name $pin]]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  return $unclocked
 }
 
 # the SRAM derate of the partitions' constraints, which the top's constraints lack

@@ -1,6 +1,7 @@
 """Each measurement under scripts/measure must fail on a bad input."""
 
 import os
+import re
 import subprocess
 import sys
 
@@ -277,3 +278,19 @@ def test_flat_fails_on_boundary_nets_without_wire(placed_netlists):
         spefs[level] = target
     result = flat(placed_netlists, spefs)
     assert failed(result, "parasitics/boundary"), result.stdout[-3000:]
+
+
+def test_flat_fails_on_unclocked_register(placed_netlists):
+    # one register of the top has its clock pin on a constant
+    source, _ = placed_netlists["fce_top"]
+    target = os.path.join(OUT, "fce_top_unclocked.v")
+    with open(source) as handle:
+        text = handle.read()
+    text, count = re.subn(r"(\n\s*(?:DFF|SDF)\w+\s+\S+\s*\([^;]*?)\.CLK\([^)]*\)", r"\1.CLK(1'b0)", text, count=1)
+    assert count == 1, "no register in the top's netlist"
+    with open(target, "w") as handle:
+        handle.write(text)
+    files = dict(placed_netlists)
+    files["fce_top"] = (target, placed_netlists["fce_top"][1])
+    result = flat(files, {})
+    assert failed(result, "clocked/func/SS"), result.stdout[-3000:]
