@@ -800,3 +800,8 @@ The top's slack is judged on the partitions' Liberty views as given, so paths in
      - lanes 0 and 3, down to -40.1 ps
 
 Flat, the mean takes in every register of the hierarchy, so a partition whose clock pin the top reaches early or late shows here and not in the partition's own run.
+
+The kit's clock gate ``ICGx1`` gives its CLK-to-GCLK arc a falling-only timing group under the condition ``(ENA) + (!ENA * SE)``.
+Where ``scan_en`` is held at 1, as in the shift mode, OpenSTA takes that group and drops the default one, so no rising edge passes a clock gate and every register behind one goes untimed.
+The project's measurements therefore read the sequential Liberty from a run-time copy without that condition (``scripts/measure/libraries.tcl``), and flat timing fails on any register clock pin that no active clock edge reaches (``clocked/MODE/CORNER``; ``make test-measure`` plants a register with its clock on a constant).
+Before that change, flat timing in the shift mode counted 8,140 of the 30,830 registers on ``clk`` and reported a hold miss of 6.3 ps at a lane input (runs 023 and 024); with it, both modes give the same figures, and all eight mode, corner and revision pairs pass on run 024's routed databases, as its record shows.

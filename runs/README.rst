@@ -369,3 +369,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 21,071 own
      - not measured
      - 2026-12-22
+   * - 024
+     - fce_top
+     - ``make signoff`` from an empty build/, every level SIGNOFF PASS in both revisions; release runs
+     - +51.3 (sign-off, 0.9804 ns)
+     - 0.0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 481.68 x 191.97
+     - not measured
+     - not measured
+     - 2026-12-22

@@ -12,25 +12,26 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 
 ## Status
 
-Run 023 ran `make signoff` end to end on a clean clone of commit 5d3007d with `build/` empty, in 2 h 8 min: every level from RTL to GDS, both revisions, and the project's checks.
+Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 on a new machine with `build/` empty, in 5 h 56 min on this machine, beside the release runs: every level from RTL to GDS, both revisions, and the project's checks.
 
-- `fce_lane` and `fce_order` give SIGNOFF PASS in both revisions (0.9804 ns and 0.943 ns), with the figures of runs 021 and 020 repeated exactly.
-- `fce_top` is signed off in both revisions: `signoff run --record` on run 023's databases gave SIGNOFF PASS fce_top (28 groups; setup +51.3 ps, hold +10.1 ps at 0.9804 ns, 104.6 mW) and SIGNOFF PASS fce_top_1g06 (29 groups with `[frozen]`; setup +32.6 ps at 0.943 ns, 0% added or moved), and their figures are in `runs/signoff.csv`. In the `make signoff` run itself the two top runs failed only `record`, which had no rows yet; a clean `make signoff` should now find them, and has not yet been run again to show it. The fixes that brought the top there are in run 022 (views timed on their global routes, scan heads in the RTL, the handshake kept in binary, M7 straps at 5.4 um, hold margin 20 ps, long wires buffered, clock leaves split).
-- The project's checks pass, except flat timing's hold at FF in the shift mode: -6.3 ps on `lane0_axi_rdata[178]` in both revisions (`signoff/pending`, `flat_timing`).
+- Every level gives SIGNOFF PASS in both revisions within the one `make signoff` run: `fce_lane`, `fce_order` and `fce_top` at 0.9804 ns and their 1.06 GHz revisions at 0.943 ns, with run 023's figures repeated exactly (top: setup +51.3 ps, hold +10.1 ps; 1.06 GHz: setup +32.6 ps, 0% added or moved). Its only failed steps were the two shift-mode flat timing steps, answered below.
+- `signoff run --release` on run 024's databases gives SIGNOFF PASS at `fce_lane`, `fce_order`, `fce_top`, `fce_lane_1g06` and `fce_order_1g06`, with the locked limits compared; `fce_top_1g06`'s release run was still in its drc group when this was written.
+- Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
+- The `v1.0` tag waits on `fce_top_1g06`'s release run.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
 
 ## Targets and measured results
 
-Figures come from the runs named (the records under `runs/` give each commit); runs 021 to 023 are from commits of 2026-12-22.
+Figures come from the runs named (the records under `runs/` give each commit); runs 021 to 024 are from commits of 2026-12-22. Run 024 (commit 0042e83) repeated every sign-off figure below that names runs 021 and 023.
 Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty and the SRAM derate, in the function and shift modes at SS, TT and FF; the 1.06 GHz revision's at 0.943 ns.
 
 | Target | Specification | Measured | Source | State |
 | --- | --- | --- | --- | --- |
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 021, `signoff` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (was -5.1 ps) | runs 018 and 021, `signoff` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps | run 023, `signoff` and `signoff run --record` (SIGNOFF PASS, commit 5d3007d) | met |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps | run 023, `signoff` and `signoff run --record` (SIGNOFF PASS, commit 5d3007d); repeated in run 024 (commit 0042e83) | met |
 | Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved | run 023, `signoff` (SIGNOFF PASS at all three levels, the top's by `--record`) | met |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021; sign-off's bench in run 021 | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
@@ -45,8 +46,8 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in both revisions | run 023, `signoff` | met |
 | Clock-pin slew | at most 60 ps at TT | within 60 ps at every level; top 40.4 ps at TT after the leaf split (61.4 ps in run 022's third top) | runs 022 and 023, `signoff` | met |
 | Data slew | at most the library's 320 ps | within it at every level; top 284.3 ps at SS (327.3 ps in run 021) | run 023, `signoff` | met |
-| Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | setup +19.3 ps at SS (+1.7 ps at 0.943 ns), hold +2.6 ps at FF in the function mode, port registers within 19.7 ps of the flat mean; hold -6.3 ps at FF in the shift mode on `lane0_axi_rdata[178]`, both revisions | run 023, `make flat-timing` | missed in the shift mode, open |
-| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,567, top chains up to 2,879 flip-flops with the scan heads; the shift simulation passes at every level | run 023, `make scan-shift-lane`, `-order`, `-top` | met |
+| Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | setup +19.3 ps at SS (+1.7 ps at 0.943 ns), hold +2.6 ps at FF in both modes and revisions, every register clocked in both modes, port registers within 19.7 ps of the flat mean | run 024's databases, `make flat-timing` with the scripts of commit 6f70096 | met |
+| Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,583, top chains up to 2,879 flip-flops with the scan heads; the shift simulation passes at every level | run 024, `make scan-shift-lane`, `-order`, `-top` | met |
 | Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation of both partitions | `tb/bench.sh`; run 021, `signoff` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both partitions | run 021, `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20 | runs 015, 018 and 021, `signoff` | met |
@@ -68,7 +69,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the check that the 1.06 GHz configurations follow the base ones |
-| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; outside CI). Run 023 ran it end to end from an empty build/ in 2 h 8 min on 15 cores. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
+| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; outside CI). Run 023 ran it end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off views of every level and both revisions from the routed databases (`build/handoff/base`, `build/handoff/1g06`): GDS, netlist, SPEF, the flow's SDC, and for the partitions LEF and Liberty at SS, TT and FF |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make model` | The Murphi models of the ordering rules, outside CI |
