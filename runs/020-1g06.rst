@@ -105,6 +105,26 @@ Setup at SS and hold at FF at 0.943 ns; counts against the base database.
      - not recorded (``frozen`` passed)
      - 5.42%
      - run 021, ``signoff run signoff/fce_top_1g06.toml``: failed slack, electrical, equiv, lvs, rtl and ir (see run 021)
+   * - fce_top, start (run 024)
+     - +30.9 / 0.0 ps (flow, extracted)
+     - +9.3 ps (flow, extracted)
+     -
+     -
+     -
+     -
+     -
+     - 5.49%
+     - run 024's top, built by ``make signoff`` from an empty build/
+   * - fce_top, round 1 (run 024)
+     - +32.6 ps / 0.0 (sign-off)
+     - +10.1 ps (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0%
+     - 5.49%
+     - run 024, ``make top-1g06`` (no swap needed at a 10 ps margin) and ``signoff run signoff/fce_top_1g06.toml`` (SIGNOFF PASS, 30 checks with ``frozen``)
 
 The rows of run 021 are on its rebuilt databases; the order partition's round of that run repeats round 1 above figure for figure.
 Flat timing of the whole hierarchy at 0.943 ns (run 021, ``make flat-timing REVISION=1g06``): setup met by 7.2 ps at SS in the function mode; the order partition's port registers up to 49.6 ps from the flat mean, as in the base revision.

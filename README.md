@@ -83,6 +83,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 16 of 16 steps in 1,007 s (17 minutes) in a clean clone of commit b3f03a3 with an empty HOME, while two top sign-off runs of 7 threads each loaded the machine; its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
+`make ci` passed 16 of 16 steps in 1,451 s (24 minutes) in a clean clone of commit 6951561 with an empty HOME, beside one top release run of 3 threads, on the machine of run 024 (1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
