@@ -78,7 +78,7 @@ The figures equal run 023's.
 Release runs
 ------------
 
-``signoff run --release`` at each level on run 024's databases, from the project's checkout at commit 6f70096 (the design, flow, constraints and configurations of commit 0042e83; 6f70096 changes only the project's measurements) with ``build/`` linked to this run's, each with its own ``--out``, four threads each (the top's 1.06 GHz run three):
+``signoff run --release`` at each level on run 024's databases, from the project's checkout at commit 6f70096 (the design, flow, constraints and configurations of commit 0042e83; 6f70096 changes only the project's measurements) with ``build/`` linked to this run's, each with its own ``--out``, four threads each (the top's 1.06 GHz run three); every one gave SIGNOFF PASS, and the commit that holds this record is tagged ``v1.0``:
 
 .. code-block:: text
 
@@ -87,7 +87,7 @@ Release runs
    SIGNOFF PASS fce_lane_1g06: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS fce_order_1g06: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS fce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   fce_top_1g06: still in its drc group when this record was written
+   SIGNOFF PASS fce_top_1g06: 31 passed; not applicable: antenna, rebuilt, faults
 
 Unlike the runs of ``make signoff``, which work in a clone outside the project's parent folder, the release runs compared the locked limits (``lock`` passes) and read every figure against ``runs/signoff.csv`` (``record`` passes).
 

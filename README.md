@@ -15,9 +15,9 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 on a new machine with `build/` empty, in 5 h 56 min on this machine, beside the release runs: every level from RTL to GDS, both revisions, and the project's checks.
 
 - Every level gives SIGNOFF PASS in both revisions within the one `make signoff` run: `fce_lane`, `fce_order` and `fce_top` at 0.9804 ns and their 1.06 GHz revisions at 0.943 ns, with run 023's figures repeated exactly (top: setup +51.3 ps, hold +10.1 ps; 1.06 GHz: setup +32.6 ps, 0% added or moved). Its only failed steps were the two shift-mode flat timing steps, answered below.
-- `signoff run --release` on run 024's databases gives SIGNOFF PASS at `fce_lane`, `fce_order`, `fce_top`, `fce_lane_1g06` and `fce_order_1g06`, with the locked limits compared; `fce_top_1g06`'s release run was still in its drc group when this was written.
+- `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
-- The `v1.0` tag waits on `fce_top_1g06`'s release run.
+- Release 1.0 is the tag `v1.0`, on the commit that records the release runs. Its figures come from run 024, which was `make signoff` of commit 0042e83; the design sources, flow, constraints and configurations of that commit are the release's. Flat timing comes from commit 6f70096's scripts, run on run 024's databases.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
