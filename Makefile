@@ -112,13 +112,14 @@ test-ci-flow-check:
 # top level
 -include flow/fce_top/top.mk
 
-# hand-off views of every level from the routed databases
+# hand-off views of every level and revision from the databases that the
+# sign-off configurations name, with each mode's SDC read back
+HANDOFF_OUT ?= $(CURDIR)/build/handoff
+HANDOFF_JOBS ?= 4
 .PHONY: handoff
 handoff:
-	$(PYTHON_EXE) scripts/handoff.py --work-home $(WORK_HOME) --views $(CURDIR)/build/top_views_final \
-	  --lane-variant eco --order-variant eco --top-variant base --out $(CURDIR)/build/handoff/base
-	$(PYTHON_EXE) scripts/handoff.py --work-home $(WORK_HOME) --views $(CURDIR)/build/top_views_1g06 \
-	  --lane-variant 1g06 --order-variant 1g06 --top-variant 1g06 --out $(CURDIR)/build/handoff/1g06
+	$(PYTHON_EXE) scripts/handoff.py write --revision base --period 980.4 --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
+	$(PYTHON_EXE) scripts/handoff.py write --revision 1g06 --period 943.0 --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 
 # every level to GDS, then sign-off and the project's checks on each (hours)
 .PHONY: signoff

@@ -80,11 +80,34 @@ The partitions' clock pins are balanced against the top's own registers with the
      - 151.3 ps
      - 124.7 ps
 
-These are the routed views of run 021 (``build/top_views_final``, written by ``make top-views TOP_VIEW_SOURCE=final``).
-The top itself is built over the partitions' global-route views, whose trees, timed on placement estimates, are 17 ps later at the lanes and 31 to 35 ps later at the order partition; run 021 found the top's clock balance off by that much in flat timing, and it is not yet corrected.
-After the top's tree in run 021, the top's own ``clk`` registers sat 625.1 to 651.2 ps (mean 640.6 ps) from the die pin at SS and 377.9 to 394.1 ps at FF, and the lanes' clock pins at 356.9 to 357.9 ps at SS, so a lane's registers are clocked about 618 ps after the die pin at SS.
-The chip's clock must therefore reach ``clk`` about 640 ps ahead of the registers it talks to at SS, or the die-pin budgets below move by the difference.
-These are the flow's figures at the tree; sign-off's and flat timing's figures of the routed top are in the run records.
+These are the routed views of release 1.0 (run 024, ``build/top_views_final``, written by ``make top-views TOP_VIEW_SOURCE=final``), the same in both revisions.
+The top is built over the partitions' views estimated on their global routes, whose tree delays lie 9 ps above the routed views' at SS and 4 to 6 ps above at FF, and is signed off over the routed views.
+
+The chip's clock must allow for the insertion delay from the ``clk`` and ``pclk`` die pins to the registers.
+Measured on the released databases (run 024) with the die pins driven by a BUFx4_ASAP7_75t_R, the registers' arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers, from the die pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``, every register of the die (30,830), min / mean / max
+     - 598.1 / 634.9 / 663.4 ps
+     - 450.1 / 482.7 / 509.6 ps
+     - 366.5 / 395.6 / 422.8 ps
+   * - ``clk``, the top's own registers (2,650), mean
+     - 626.8 ps
+     - 471.2 ps
+     - 383.2 ps
+   * - ``pclk``, every register (448), min / mean / max
+     - 318.4 / 327.6 / 340.2 ps
+     - 238.5 / 245.7 / 257.8 ps
+     - 192.9 / 199.0 / 211.0 ps
+
+The die's registers are taken from flat timing of the whole hierarchy (``make flat-timing MODE=func CORNER=SS``, ``TT`` and ``FF``), the top's own from sign-off of the top; both revisions share the clock tree and give the same figures.
+The chip's clock must therefore reach ``clk`` about 635 ps at SS (483 ps at TT, 396 ps at FF) ahead of the registers that the engine talks to, or the die-pin budgets below move by the difference.
 
 Port timing
 -----------
@@ -98,7 +121,8 @@ Power
 
 ``VDD`` and ``VSS`` are carried on M7 straps across the whole die, 0.544 um wide, a pair every 10.8 um, joined to the partitions' M6 supply pins and to the top's own M5 and M6 grid.
 The chip feeds them from its M8 straps where those cross the M7 straps; sign-off feeds the top at the crossings of a pair of M8 straps every 20 um (``make top-feed-points``, ``signoff/fce_top.sources.toml``).
-Of the specification's 3% static IR-drop budget the partitions take 2% and the top 1%, since the drops add; the partitions read 0.50% (lane, run 021) and 0.62% (order partition, runs 018 and 021), and the top 1.04% (run 021, against its 1%).
+Of the specification's 3% static IR-drop budget the partitions take 2% and the top 1%, since the drops add.
+Release 1.0 (run 024) reads 0.44% on ``VDD`` and 0.50% on ``VSS`` in the lane, 0.62% and 0.52% in the order partition, and 0.55% and 0.74% at the top; the 1.06 GHz revision reads 0.46% and 0.52%, 0.65% and 0.54%, and 0.57% and 0.76%.
 
 Revisions
 ---------
@@ -121,14 +145,62 @@ Two revisions are delivered from one netlist, floorplan, pin set, SRAM set and c
      - ``1g06`` at every level: the base database after threshold-voltage swaps
      - ``signoff/LEVEL_1g06.toml``, which adds a ``[frozen]`` check against the base database
 
-The 1.06 GHz revision differs from the base only in the threshold voltage of some cells: the lane's round swapped 159 cells and the order partition's 133 (run 021), with no cell added or moved and no wire changed; the top's round is not yet signed off.
-Both revisions' cells have the same outlines and pins, so the two GDS differ only in the cells' implant layers.
+The 1.06 GHz revision differs from the base in the threshold voltage of some cells: the lane's round swapped 159 cells and the order partition's 133, and the top's round needed no swap, with no cell added or moved at any level (release 1.0, run 024).
+Swapped cells keep their outlines and pins, so the two GDS differ in the cells' implant layers and in the wires that the rounds' routing redrew, which sign-off's frozen check counts as 56 nets in the lane, none in the order partition and 110 at the top.
 
 Delivered views
 ---------------
 
-``make handoff`` writes ``build/handoff/base`` and ``build/handoff/1g06``, each with a folder a level holding its GDS, netlist, SPEF and SDC, and for the partitions the LEF and a Liberty view at SS, TT and FF (one corner a session, written without a driver on the clock port).
-The SDC in the hand-off is the one that the flow wrote with the database, at the flow's period of 0.943 ns in both revisions; the sign-off period of the base revision is set by ``CLK_PERIOD=980.4`` on the committed constraints in ``constraints/``.
+``make handoff`` writes one folder a revision, ``build/handoff/base`` and ``build/handoff/1g06``, with a folder a level (``fce_lane``, ``fce_order``, ``fce_top``).
+Each level's views come from the routed database that the revision's sign-off configuration names (see Revisions), and the partitions' LEF and Liberty views are those that the top was signed off over (``build/top_views_final`` in the base revision, ``build/top_views_1g06`` in the 1.06 GHz revision).
+The step writes only in its own folder (``HANDOFF_OUT``) and took 304 s at 4 threads on the databases of run 024.
+Each revision's folder holds the files below, with LEVEL the level and REVISION ``base`` or ``1g06``, and its ``README.rst`` lists every file by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``LEVEL/LEVEL.gds``
+     - layout; the top's contains the partitions' layouts
+   * - ``LEVEL/LEVEL.odb``
+     - routed OpenROAD database (the flow's ``6_final.odb``)
+   * - ``LEVEL/LEVEL.v``
+     - netlist
+   * - ``LEVEL/LEVEL.spef``
+     - parasitics of the routed layout
+   * - ``LEVEL/LEVEL.lef``
+     - abstract for placement and routing
+   * - ``LEVEL/LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF
+   * - ``LEVEL/LEVEL.REVISION.func.sdc``
+     - sign-off constraints in function: ``clk`` at the revision's period (980.4 ps or 943.0 ps), ``scan_en`` and ``scan_mode`` held at 0
+   * - ``LEVEL/LEVEL.REVISION.shift.sdc``
+     - sign-off constraints in scan shift: ``clk`` at 10 ns, ``scan_en`` and ``scan_mode`` held at 1
+   * - ``fce_top/partitions/``
+     - LEF and the SS, TT and FF Liberty views of ``fce_lane`` and ``fce_order`` that the top was signed off over
+   * - ``readback.txt``
+     - the read-back line of every SDC
+   * - ``logs/``
+     - logs of the sessions that wrote the top's own views and wrote and read back each SDC
+   * - ``README.rst``
+     - list of the revision's files
+
+Every Liberty view, the top's own and the partitions', is written one corner a session from the constraints in the flow's mode, in which ``scan_en`` is free, without a driver on the clock port and with ``scan_mode`` held at 0, so that ``rst_n`` is modelled by its path to each synchronizer.
+
+Each SDC is written from the committed constraints with the mode and period that sign-off sets for that mode (``SIGNOFF_MODE`` and ``CLK_PERIOD``), read by the timer on the routed database with its SPEF, the kit's SS Liberty and the clock tree marked as built, and then written out by the timer.
+It is therefore self-contained and needs none of the sign-off's own files.
+In both modes the top's ``pclk`` runs at 10 ns.
+The flow's SDC is not delivered, because it leaves ``scan_en`` and ``scan_mode`` free with the flow's multicycle paths on them and runs ``clk`` at 0.943 ns in both revisions.
+
+Port budgets count from the clock pin of one register (``-reference_pin``), which is chosen at SS as the register whose clock arrival lies nearest the mean arrival of all the level's registers at SS.
+SS is used because the budgets' maximum delays bound setup, which is tightest there.
+The timer that reads the SDC computes that pin's arrival at each corner itself, so the budgets follow the clock tree at TT and FF as well, and only the choice of register comes from SS.
+Sign-off picks its register at each corner separately, so at TT and FF the delivered budgets can differ from the signed-off ones by the offset of the SS register from the mean arrival at that corner, which the project's scripts do not measure.
+
+Every written SDC is read back in a fresh session on the level's netlist in the hand-off, with the partitions' views at the top, and the step fails unless ``clk`` has the revision's period (10 ns in shift), the top's ``pclk`` has 10 ns, and ``scan_en`` and ``scan_mode`` are held by case analysis at 0 in function and at 1 in shift.
+The step also fails on an SDC that sources another file, on any warning or error while the SDC is read (a name that matches nothing, for example), and on a missing file.
+``make test-handoff`` shows the read-back failing on wrong periods, wrong or missing case analysis, unknown names and commands, and missing files.
 
 Estimates that rest on typical-only views
 -----------------------------------------

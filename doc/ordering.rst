@@ -8,13 +8,14 @@ Both rules are defined in :doc:`interface`, sections "In-flight tiles and the co
 
 Two models check them at two levels.
 ``murphi/messages.m`` has every actor that takes part in a walk of one metadata line and the messages between them, one clock edge per step.
-``murphi/pipeline.m`` has the in-flight table of one lane register by register, with the ``cb_`` port register, the dispatch bus and the completion register, one clock edge per rule firing.
+``murphi/pipeline.m`` has the in-flight table of two lanes register by register, with the ``cb_`` port register, the dispatch bus, the completion registers and the free slots of the order partition, one clock edge per firing of its rule ``clock``.
+Their tile pick and slot reuse follow :doc:`order`, sections "Tile pick" and "Completions and the rewrite", as changed by commit 3517021, with the omissions given under each model's Left out.
 
 Running the models
 ------------------
 
 ``make -C murphi tools`` installs Rumur from the Debian archive when it is missing.
-``make -C murphi -j2 all`` runs every line of ``murphi/runs.tsv`` and ends with a tally line (``murphi: 36 passed, 0 failed``), and it exits non-zero when any line fails.
+``make -C murphi -j2 all`` runs every line of ``murphi/runs.tsv`` and ends with a tally line (``murphi: 44 passed, 0 failed``), and it exits non-zero when any line fails.
 A line names a run, the model, the expected outcome, options for Rumur and a sed edit of the model.
 A variant is the model with a few lines edited by that sed script, so the variants cannot drift from the model.
 
@@ -41,7 +42,8 @@ Messages model
 Contents
 ~~~~~~~~
 
-The model walks one metadata line of two tiles in one lane of two slots, while the color backend makes one write to one of the two tiles.
+The model walks one metadata line of three tiles in two lanes of one slot each, while the color backend makes one write to one of the three tiles.
+Tiles 0 and 1 fall in lane 0 and tile 2 in lane 1, as in an RGBA8 line that starts at tile 0, so tile 2 can go ahead of tile 1 while tile 0 holds lane 0.
 Each step is one clock edge, and it ends with the rule ``edge``.
 Within a step each actor acts at most once (the L2 slice once for each slot), and the actions of one step are simultaneous.
 A message is sent into a one-place channel and can be taken no earlier than the next edge, so every hop takes at least one cycle and any number more.
@@ -55,8 +57,8 @@ When the walk has ended and the engine is quiet, ``next walk`` checks the final 
      - Contents
      - Acts by
    * - Order partition
-     - Line state, the four-bit codes of the two tiles, pick pointer, dispatched and outstanding counts
-     - Sending the line read, taking the line, passing an expanded tile, allocating a tile to a free slot (one per edge), closing the line or sending its rewrite, taking the rewrite response
+     - Line state, the four-bit codes of the three tiles and whether each was restored, the window of work tiles not yet dispatched, dispatched and outstanding counts, the tile of each slot and the slots that wait for a restore
+     - Sending the line read, taking the line, allocating the first window tile whose lane has a free slot (one per edge), closing the line or sending its rewrite, taking the rewrite response, and in its restore engine restoring the code of one failed tile per edge
    * - Metadata memory
      - None
      - Answering the line read with any codes (expanded, cleared or compressed for each tile) and either response, answering the rewrite
@@ -64,8 +66,8 @@ When the walk has ended and the engine is quiet, ``next walk`` checks the final 
      - An entry per slot with valid, tile and waiting bits, the ``cb_`` port register, ``cb_stall``
      - At every edge, the compare of the port register against the entries valid after the edge, including the one allocated at it and without the one released at it
    * - Lane slot
-     - Free, taken, reading, decoded, writing, answered
-     - Reading a compressed tile, taking the read data, writing the tile, taking the write response, releasing the slot
+     - Free, taken, reading, decoded, writing, answered, and whether the tile failed
+     - Reading a compressed tile, taking the read data, writing the tile, taking the write response, releasing the slot with its status
    * - L2 slice
      - The data of each tile: original, engine write-back, backend write, or garbage
      - Serving a read with the current data, serving a write, with either response
@@ -74,7 +76,10 @@ When the walk has ended and the engine is quiet, ``next walk`` checks the final 
      - Transferring the write address, and committing the write no earlier than the third edge after the transfer, in a cycle in which ``cb_stall`` is low and the write is not held back
 
 A lane that reads anything but the original compressed data decodes garbage and writes it back.
-A read error releases the tile without a write.
+A read error releases the tile without a write, and a read or write error releases it as failed.
+The in-flight table lets go of every released tile at the edge of its release.
+The order partition frees the slot of a completed tile at that edge, but keeps the slot of a failed tile allocated until the restore engine has put the tile's code back, and only then counts the tile as released.
+The line is taken with its expanded tiles left out of the window, and a line without work tiles goes straight to the close, which drops it without a rewrite.
 A channel that a message reaches in a state that does not expect it, and a message sent on a busy channel, are errors.
 
 Rules checked
@@ -101,9 +106,18 @@ Rules checked
    * - tile allocated twice
      - assertion in the pick
      -
+   * - tile dispatched ahead of an earlier tile of its lane
+     - assertion in the pick
+     - Tiles of one lane are dispatched in walk order.
+   * - line closed before all its work tiles were dispatched
+     - assertion at the close
+     - The line is passed only with the dispatch that empties its window.
    * - metadata line rewritten before all its tiles were released
      - assertion at the rewrite
      - Every tile that was dispatched was released at an earlier edge.
+   * - metadata line rewritten with a wrong tile code
+     - assertion at the rewrite
+     - Every failed tile has its code restored, and no completed tile has.
    * - table tracks the lane, waiting bit only on a valid entry, outstanding count, hold-back never outlasts the stall
      - invariants
      - Consistency of the table and the count with the lanes, and of the held bit with ``cb_stall``.
@@ -119,12 +133,16 @@ A write with a lead of 2 or more is not ordered, and the variant ``messages_lead
 Left out
 ~~~~~~~~
 
-The model has one line, one lane and one backend write per walk, and no reset.
+The model has one line, two lanes of one slot each and one backend write per walk, and no reset.
 A transfer is one message, so beats, the W channel and burst lengths are absent.
-The metadata codes written back and the error status bits are not modelled, and a write error is treated as a completed write.
+A tile's code in the line buffer is reduced to cleared or restored, and the two failure statuses are one.
 The dispatch bus register and the cycle-accurate table pipeline are left to the pipeline model, so here the table compares at the edge after the transfer against the entries valid after that edge.
-The order partition acts once per edge, which serializes taking the line, the pick and the rewrite of one line (they are sequential for one line in any case).
-A model with one lane slot adds nothing, since every behaviour of one slot is a behaviour of two in which the pick waits.
+The order partition acts once per edge, which serializes taking the line, the pick and the rewrite of one line (they are sequential for one line in any case), and its restore engine acts on its own.
+The window holds the whole line, so the reload of the window with the next group of eight is not modelled, nor a line that follows while tiles of the last one still wait.
+A slot is free for the pick from the edge after its release, and the lane and the table take the next tile at the edge of its allocation.
+In the RTL the completion passes the lane's completion register, the pin register of the order partition and the dispatch bus first, so this model reuses a slot sooner, and since the pick may wait any number of edges, the RTL's timing is among its behaviours.
+A second slot in a lane would only let one lane hold two tiles at once, which the pipeline model covers.
+The pass of a tile by a later one of another lane needs only one slot per lane, and the cover below shows that it occurs.
 
 Pipeline model
 --------------
@@ -132,8 +150,9 @@ Pipeline model
 Contents
 ~~~~~~~~
 
-The model has three in-flight entries of one lane, tile addresses from a set of two, and a write queue that holds two backend writes.
+The model has two lanes, lane 0 with two slots and lane 1 with one, which gives three in-flight entries, tile addresses from a set of two, and a write queue that holds two backend writes.
 Each firing of the rule ``clock`` is one edge, and its parameters are the inputs of the cycle before it.
+The lanes' inputs of the same cycle are chosen just before by the rule ``lanes``, which keeps the number of rule instances low, so a trace shows both rules for every edge.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +162,11 @@ Each firing of the rule ``clock`` is one edge, and its parameters are the inputs
    * - ``cb_`` port register
      - The transfer of the cycle ending at *e* (valid, address, and the queue place that the write took).
    * - Dispatch bus
-     - The tile that the pick allocates to the lowest free slot, from the free mask of the cycle. A slot released at an edge is free in the next cycle, in which the order partition holds the completion in its pin register and offers the slot. The lane and the table take it at *e* + 1.
+     - The tile that the pick allocates to the lowest free slot of the lane it chooses, from the free mask of the cycle. The lane and the table take it at *e* + 1.
+   * - Pin register of the order partition
+     - The completion registers of the lanes.
+   * - Free bits of the order partition
+     - The free bits and the slot of the completion in the pin register, less the slot allocated in the cycle ending at *e*. The free mask of a cycle is the same OR, so a slot released at an edge can be allocated in the next cycle, and the allocation wins over the release.
    * - Entry valid and address
      - Set from the bus taken at *e*, cleared by the completion taken at *e*.
    * - Entry waiting bit
@@ -151,12 +174,13 @@ Each firing of the rule ``clock`` is one edge, and its parameters are the inputs
    * - ``cb_stall``
      - OR of the waiting bits as they were before *e*, OR the delayed reset.
    * - Completion register
-     - The slot that the lane reports, taken at *e* + 1 (the release edge).
+     - One for each lane, with the slot that the lane reports. The table and the pin register take it at *e* + 1 (the release edge).
    * - Delayed reset
      - High for one edge after a reset, so that ``cb_stall`` falls two edges after the reset is released.
 
 The lane of each slot is idle, busy, ended (the write-back has reached the L2 slice, or the read failed) or reported (on the completion register).
-In any cycle one busy slot can end, one ended slot can report, one tile can be allocated, one write can transfer and one write can commit.
+In any cycle one busy slot can end, each lane can report one ended slot, one tile can be allocated, one write can transfer and one write can commit.
+The pick takes any lane with a free slot and any address, or nothing, in every cycle, so every order of tiles within and across lanes is included, among them the RTL's first window tile whose lane has a free slot.
 A write commits no earlier than the third edge after its transfer, in a cycle in which ``cb_stall`` is low and it is not held back.
 A write is held back when ``cb_stall`` rises within three edges of its transfer (the transfer edge and the two after it), until ``cb_stall`` falls.
 A reset clears the engine, sets ``cb_stall`` and empties the write queue, since ``rst_n`` also resets the color backend.
@@ -185,7 +209,7 @@ Rules checked
    * - backend write committed ahead of the engine's write-back
      - assertion at the commit
      - No write commits before, or in the same cycle as, the write-back of a tile that was in flight with its address at *t* + 1.
-   * - table tracks the lane, waiting bit only on a valid entry, hold-back never outlasts the stall
+   * - table tracks the lane, waiting bit only on a valid entry, free bit only on an idle slot, hold-back never outlasts the stall
      - invariants
      -
    * - lane: tile dispatched to a busy slot
@@ -195,8 +219,8 @@ Rules checked
      - liveness
      -
 
-Covers show that a hit caught only by the bypass (of the default arrangement), a hit on a tile released at the compare edge, a stall held by two tiles, a miss while the stall is held and a held write all occur.
-Deadlock detection is off, because ``clock`` can always fire with new inputs and a stuck table shows as a liveness failure instead.
+Covers show that a hit caught only by the bypass (of the default arrangement), a hit on a tile released at the compare edge, a stall held by two tiles, a miss while the stall is held, a held write, a completion that offers a slot of a full lane and two lanes completing in one cycle all occur.
+Deadlock detection is off, because ``lanes`` and ``clock`` can always fire with new inputs and a stuck table shows as a liveness failure instead.
 
 Variants
 ~~~~~~~~
@@ -212,7 +236,11 @@ Left out
 ~~~~~~~~
 
 The lane's AXI traffic is reduced to the end of the write-back and the report, and the metadata line is absent.
-Only one lane is modelled, so one completion per cycle reaches the table, where four lanes can release four entries in one cycle.
+Two lanes are modelled, with one or two slots against eight, so at most two completions reach the table in one cycle, where four lanes can release four entries.
+A tile address is not tied to a lane, which only adds behaviours.
+Every completion has status 0.
+A completion with status 1 or 2 releases the table entry just the same and keeps its slot until the restore, which only delays the slot's next allocation, and the pick may wait any number of cycles in any case.
+The status and the restore are checked in the messages model instead, because with the status the base run of this model alone took most of the 600 s limit, which left no room for the variants that explore more states.
 Addresses compare as two values, so the width of the compare (bits 63 to 8, or 63 to 9 for RGBA16F) is not modelled.
 A tile address can be allocated again at once after its release, which a walk never does, and two entries can hold the same address.
 This only adds behaviours.
@@ -220,7 +248,7 @@ This only adds behaviours.
 Results
 -------
 
-The figures below come from one run of ``make -C murphi -j2 all``, with one thread per verifier and two verifiers at a time.
+The figures below come from one run of ``make -C murphi -j2 all`` against the RTL of commit 8d3aab9, with one thread per verifier and two verifiers at a time.
 State counts are exact and repeat from run to run, and the times are wall time of the verifier alone, without translation and compilation.
 
 .. list-table::
@@ -233,54 +261,55 @@ State counts are exact and repeat from run to run, and the times are wall time o
      - Time
    * - ``messages``
      - no error
-     - 79,766
-     - 177,890
-     - 2.3 s
+     - 1,048,931
+     - 2,281,997
+     - 50 s
    * - ``pipeline``
      - no error
-     - 144,834
-     - 1,123,635
-     - 59 s
+     - 809,544
+     - 2,375,408
+     - 108 s
    * - ``pipeline_late``
      - no error
-     - 225,822
-     - 1,862,769
-     - 97 s
+     - 1,255,836
+     - 3,723,918
+     - 161 s
    * - ``pipeline_dual``
      - no error
-     - 156,258
-     - 1,220,411
-     - 154 s
+     - 860,088
+     - 2,795,828
+     - 263 s
    * - ``messages_lead2``
      - fails as expected
-     - 1,293
-     - 2,166
-     - 0.0 s
+     - 4,394
+     - 7,809
+     - 0.1 s
    * - ``pipeline_pulse``
      - fails as expected
-     - 19,740
-     - 46,921
-     - 1.0 s
+     - 130,665
+     - 208,815
+     - 4.5 s
    * - ``pipeline_one_bypass``
      - fails as expected
-     - 10,782
-     - 21,739
-     - 0.9 s
+     - 58,586
+     - 87,669
+     - 3.0 s
    * - ``pipeline_no_bypass``
      - fails as expected
-     - 4,409
-     - 6,506
-     - 0.2 s
+     - 23,915
+     - 31,525
+     - 0.6 s
    * - ``pipeline_late_no_bypass``
      - fails as expected
-     - 4,919
-     - 7,046
-     - 0.2 s
+     - 26,921
+     - 35,017
+     - 0.8 s
 
-A state is 239 bits in the messages model and 99 bits in the pipeline model.
-No run needed cutting down to keep within five minutes.
+A state is 291 bits in the messages model and 142 bits in the pipeline model, and the state counts of the pipeline model include the states between its rules ``lanes`` and ``clock``.
+The longest run is ``pipeline_dual``, at about four and a half minutes.
 Neither model found an error in the design as specified.
-The whole table, with the checks of the checks below, takes about 5.5 minutes on two cores, most of it in compiling the verifiers.
+All 44 lines of the table, with the checks of the checks below, passed in 13.2 minutes on two cores of a shared machine.
+The verifiers used 18.6 minutes of processor time, and translation and compilation about 7 minutes more.
 
 Decisions
 ---------
@@ -302,8 +331,11 @@ A read error ends a tile without a write, and the tile then needs no order.
 A waiting bit is never set on an entry cleared at the same edge, which matches "released at edge *t* + 1 leaves ``cb_stall`` as it is".
 ``cb_stall`` is the OR of the waiting bits before the edge, so a tile released at *t* + 2 still gives one cycle of stall.
 
-The pick in the pipeline model always takes the lowest free slot, because the entries are interchangeable.
-The messages model lets the pick take any free slot.
+The pick in the pipeline model takes the lowest free slot of its lane, as the RTL does.
+The messages model has one slot per lane, so its pick has no choice of slot.
+
+In the pipeline model a slot comes back to the pick in the cycle after its release edge, while the order partition holds the completion in its pin register, which is the RTL's timing.
+The table lets go of the entry at the release edge and writes the next tile's entry no earlier than two edges later, or three with the late compare, so the two never meet at one edge.
 
 Counterexamples
 ---------------
@@ -324,7 +356,7 @@ It is the case of row 3 in :doc:`design_review`, which is answered by the guaran
    * - Edge
      - Events
      - Port register after
-     - Entry 0 after
+     - Entry 1 after
      - ``cb_stall`` after
    * - 0
      - order sends the line read
@@ -332,8 +364,8 @@ It is the case of row 3 in :doc:`design_review`, which is answered by the guaran
      -
      - 0
    * - 1
-     - line returned (tile 0 cleared, tile 1 expanded), backend transfers a write to tile 0
-     - tile 0
+     - line returned (tiles 0 and 1 expanded, tile 2 cleared), backend transfers a write to tile 2
+     - tile 2
      -
      - 0
    * - 2
@@ -342,19 +374,19 @@ It is the case of row 3 in :doc:`design_review`, which is answered by the guaran
      -
      - 0
    * - 3
-     - tile 0 allocated to slot 0 (lead 2)
+     - tile 2 allocated to slot 1 (lead 2)
      -
      - valid, not waiting
      - 0
    * - 4
-     - backend write commits (age 3, ``cb_stall`` low) while tile 0 is in flight
+     - backend write commits (age 3, ``cb_stall`` low) while tile 2 is in flight
      -
      - valid
      - 0
 
 The error is "backend write committed ahead of the engine's write-back".
 With that assertion removed (``messages_data_lost``), the walk goes on.
-The lane's write of the clear color reaches tile 0 at edge 5, over the backend's data, and the end of the walk fails with "backend data lost to the engine's write-back".
+The lane's write of the clear color reaches tile 2 at edge 5, over the backend's data, and the end of the walk fails with "backend data lost to the engine's write-back".
 A compressed tile fails the same way, with the lane decoding the backend's pixels as block records.
 
 The hazard test of the testbench (``test=hazard``) covers this case with its sweep of isolated backend transfers from ten edges before each tile's first access to three after it.
@@ -499,8 +531,20 @@ Their traces are in ``build/murphi`` and show only the break, so no testbench ca
    * - ``messages_busy_slot``
      - the pick ignores the table's valid bit
      - lane: tile dispatched to a busy slot
+   * - ``messages_lane_order``
+     - the pick takes the last window tile whose lane has a free slot
+     - tile dispatched ahead of an earlier tile of its lane
+   * - ``messages_early_pass``
+     - the line is passed with the dispatch of its last work tile in walk order (row 23 in :doc:`design_review`)
+     - line closed before all its work tiles were dispatched
+   * - ``messages_failed_reused``
+     - a failed tile's slot is free for the pick at once (row 22 in :doc:`design_review`)
+     - outstanding count
+   * - ``messages_failed_reused_code``
+     - as above, with the outstanding count invariant removed and deadlock detection off
+     - metadata line rewritten with a wrong tile code
    * - ``messages_double_alloc``
-     - the pick does not advance after an allocation
+     - the pick does not clear an allocated tile from the window
      - tile allocated twice
    * - ``messages_b_for_r``
      - the L2 slice answers a read with a write response
@@ -533,8 +577,11 @@ Their traces are in ``build/murphi`` and show only the break, so no testbench ca
      - a line with no dispatched tile is never closed (deadlock detection off)
      - walk can end
    * - ``messages_no_empty_line``
-     - the pick never moves past an expanded tile
+     - a line without work tiles ends at the take, without the close
      - the cover "line with no dispatched tile"
+   * - ``messages_pick_in_order``
+     - the pick waits on the first window tile while its lane is full, as before commit 3517021
+     - the cover "tile dispatched ahead of an earlier tile of a full lane"
    * - ``messages_stall_stuck``
      - ``cb_stall`` never falls once raised
      - deadlock
@@ -551,8 +598,17 @@ Their traces are in ``build/murphi`` and show only the break, so no testbench ca
      - a hit sets the waiting bit of an entry cleared at the same edge
      - waiting bit only on a valid entry
    * - ``pipeline_busy_slot``
-     - the free mask ignores the lanes
+     - the pick takes the lowest slot of the lane whether it is free or not
      - lane: tile dispatched to a busy slot
+   * - ``pipeline_free_wins``
+     - the release sets the free bit of a slot that is allocated in the same cycle (row 21 in :doc:`design_review`)
+     - free bit only on an idle slot
+   * - ``pipeline_free_wins_lane``
+     - as above, with that invariant removed
+     - lane: tile dispatched to a busy slot
+   * - ``pipeline_one_report``
+     - at most one lane reports in a cycle
+     - the cover "two lanes complete in one cycle"
    * - ``pipeline_held_kept``
      - the held bit is not cleared when the stall falls
      - hold-back never outlasts the stall
@@ -566,15 +622,21 @@ Their traces are in ``build/murphi`` and show only the break, so no testbench ca
      - late compare, with ``cb_stall`` loaded from the waiting bits only
      - cb_stall follows its definition
 
+In ``messages_failed_reused`` tile 0 fails, tile 1 takes the slot, and tile 1 fails as well, so the two failures leave one restore behind and the count no longer matches the lanes.
+In ``messages_failed_reused_code`` the restore engine reads the slot after tile 1 has taken it and restores tile 1's code, so the line is rewritten with tile 0 cleared and tile 1 restored.
+In ``pipeline_free_wins`` a slot is reported, the pin register offers it in the next cycle, and the pick allocates it at the following edge, at which the faulty release also sets its free bit, so that the pick of the next cycle could take the slot a second time.
+
 Covers are removed in the two "stall can fall" runs because an unreached cover ends a Rumur run before its liveness pass.
 The error "no free slot" in the pick helper of the pipeline model cannot be reached past the rule's guard and was not seen to fail.
+The covers "full lane offered a slot by its completion" and "failed tile's slot awaiting its restore with a tile of its lane waiting" were not seen unreached on a broken model.
 
 Limits
 ------
 
-The models are small: two tiles, two or three slots, one lane, one or two backend writes, two addresses.
-A fault that needs more of any of them (a third outstanding backend write, four lanes releasing in one cycle, a second metadata line whose rewrite overtakes the first) is outside both models.
+The models are small: three tiles or two addresses, two lanes of one or two slots, one or two backend writes.
+A fault that needs more of any of them (a third outstanding backend write, three or four lanes releasing in one cycle, a second group of a line or a second metadata line whose rewrite overtakes the first) is outside both models.
 The pipeline model checks the table against the definition in :doc:`interface`, and the RTL is checked against the same definition only by the testbench.
-Neither model is derived from the RTL, so a difference between the RTL and these models is found only by the hazard test.
+Neither model is derived from the RTL, so a difference between the RTL and these models is found only by the hazard test and, for the pick, by the order unit testbench.
+The pick and the slot reuse were brought to the RTL by hand, and the runs above were made against the RTL of commit 8d3aab9.
 The liveness properties say that a state with the walk ended, or with ``cb_stall`` low, can always be reached, and not that it must be.
 There is no fairness in either model, so a schedule in which an actor waits for ever is not reported.

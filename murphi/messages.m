@@ -1,5 +1,6 @@
 const
-  TILES : 2;
+  -- tiles 0 and 1 fall in lane 0 and tile 2 in lane 1, as for RGBA8; each lane has one slot
+  TILES : 3;
   SLOTS : 2;
 
   -- largest lead, in edges from the backend transfer to its tile's allocation,
@@ -36,14 +37,19 @@ type
   end;
 
 var
-  -- order partition: line buffer, tile pick and outstanding count
+  -- order partition: line buffer, window of work tiles not yet dispatched, outstanding count,
+  -- and the slots with their tiles, those of failed tiles awaiting the restore of the tile's code
   order : record
     state : order_state_t;
     code : array [tile_t] of code_t;
-    next : count_t;
+    restored : array [tile_t] of boolean;
+    window : array [tile_t] of boolean;
     dispatched : count_t;
     outstanding : count_t;
     acted : boolean;
+    slot_tile : array [slot_t] of tile_t;
+    restore : array [slot_t] of boolean;
+    restore_acted : boolean;
   end;
 
   -- in-flight table and its cb_ port register
@@ -58,6 +64,8 @@ var
   -- events taken at the edge that is being built
   alloc : array [slot_t] of event_t;
   release : array [slot_t] of boolean;
+  release_failed : array [slot_t] of boolean;
+  restored : array [slot_t] of boolean;
   transfer : event_t;
 
   lane : array [slot_t] of record
@@ -65,6 +73,7 @@ var
     tile : tile_t;
     code : code_t;
     data : data_t;
+    failed : boolean;
     acted : boolean;
   end;
 
@@ -91,6 +100,7 @@ var
 
   -- observers
   tile_state : array [tile_t] of tile_state_t;
+  tile_failed : array [tile_t] of boolean;
   write_begun : array [tile_t] of boolean;
 
 procedure clear_message(var m : message_t);
@@ -128,6 +138,7 @@ begin
   undefine order;
   order.state := O_START;
   order.acted := false;
+  order.restore_acted := false;
 
   for s : slot_t do
     undefine entry[s];
@@ -135,6 +146,9 @@ begin
     entry[s].waiting := false;
     clear_event(alloc[s]);
     release[s] := false;
+    release_failed[s] := false;
+    restored[s] := false;
+    order.restore[s] := false;
     free_lane(s);
     clear_message(ar[s]);
     clear_message(r[s]);
@@ -159,8 +173,35 @@ begin
   for t : tile_t do
     memory[t] := ORIGINAL;
     tile_state[t] := T_NEW;
+    tile_failed[t] := false;
     write_begun[t] := false;
   end;
+end;
+
+function tile_lane(t : tile_t) : slot_t;
+begin
+  return t / 2;
+end;
+
+-- a failed tile keeps its slot until its code is restored
+function slot_free(s : slot_t) : boolean;
+begin
+  return !entry[s].valid & !alloc[s].valid &
+         !order.restore[s];
+end;
+
+-- first tile of the window whose lane has a free slot, or TILES
+function first_ready() : count_t;
+var
+  found : count_t;
+begin
+  found := TILES;
+  for t : tile_t do
+    if found = TILES & order.window[t] & slot_free(tile_lane(t)) then
+      found := t;
+    end;
+  end;
+  return found;
 end;
 
 function ordered() : boolean;
@@ -182,6 +223,9 @@ begin
     if release[s] then
       n := n + 1;
     end;
+    if order.restore[s] then
+      n := n + 1;
+    end;
   end;
   return n;
 end;
@@ -201,7 +245,7 @@ begin
   order.acted := true;
 end;
 
-ruleset code0 : code_t; code1 : code_t; resp : resp_t do
+ruleset code0 : code_t; code1 : code_t; code2 : code_t; resp : resp_t do
 rule "metadata memory returns the line"
   meta_ar.valid & !meta_ar.fresh
 ==>
@@ -210,6 +254,7 @@ begin
   send(meta_r, 0, ORIGINAL, resp);
   meta_code[0] := code0;
   meta_code[1] := code1;
+  meta_code[2] := code2;
 end;
 end;
 
@@ -224,10 +269,20 @@ begin
   -- a failed line read drops the line without dispatch or rewrite
   if meta_r.resp = OKAY then
     order.code := meta_code;
-    order.next := 0;
     order.dispatched := 0;
     order.outstanding := 0;
-    order.state := O_PICK;
+    for t : tile_t do
+      order.restored[t] := false;
+      order.window[t] := meta_code[t] != EXPANDED;
+      if meta_code[t] = EXPANDED then
+        tile_state[t] := T_SKIPPED;
+      end;
+    end;
+    if exists t : tile_t do order.window[t] end then
+      order.state := O_PICK;
+    else
+      order.state := O_DRAIN;
+    end;
   else
     order.state := O_END;
   end;
@@ -236,27 +291,16 @@ begin
   order.acted := true;
 end;
 
-rule "pick passes an expanded tile"
-  order.state = O_PICK & !order.acted & order.code[order.next] = EXPANDED
-==>
-begin
-  tile_state[order.next] := T_SKIPPED;
-  order.next := order.next + 1;
-  if order.next = TILES then
-    order.state := O_DRAIN;
-  end;
-  order.acted := true;
-end;
-
-ruleset s : slot_t do
+-- each lane has one slot, so the slot of a tile is its lane
 rule "pick allocates a tile"
-  order.state = O_PICK & !order.acted & order.code[order.next] != EXPANDED &
-  !entry[s].valid & !alloc[s].valid
+  order.state = O_PICK & !order.acted & first_ready() != TILES
 ==>
 var
   t : tile_t;
+  s : slot_t;
 begin
-  t := order.next;
+  t := first_ready();
+  s := tile_lane(t);
 
   -- the lane and the in-flight table take the dispatch bus at this edge
   if lane[s].state != L_FREE then
@@ -265,11 +309,18 @@ begin
   lane[s].state := L_TAKEN;
   lane[s].tile := t;
   lane[s].code := order.code[t];
+  lane[s].failed := false;
   lane[s].acted := true;
   alloc[s].valid := true;
   alloc[s].tile := t;
+  order.slot_tile[s] := t;
 
   assert tile_state[t] = T_NEW "tile allocated twice";
+  for u : tile_t do
+    if u < t & tile_lane(u) = s then
+      assert tile_state[u] != T_NEW "tile dispatched ahead of an earlier tile of its lane";
+    end;
+  end;
   tile_state[t] := T_ALLOCATED;
   if backend.state != B_IDLE & backend.tile = t & isundefined(backend.lead) then
     backend.lead := backend.age;
@@ -277,23 +328,30 @@ begin
 
   order.dispatched := order.dispatched + 1;
   order.outstanding := order.outstanding + 1;
-  order.next := order.next + 1;
-  if order.next = TILES then
+  order.window[t] := false;
+
+  -- the line is passed with the dispatch that empties the window
+  if forall u : tile_t do !order.window[u] end then
     order.state := O_DRAIN;
   end;
   order.acted := true;
-end;
 end;
 
 rule "order closes the line"
   order.state = O_DRAIN & !order.acted & order.outstanding = 0
 ==>
 begin
+  for t : tile_t do
+    assert tile_state[t] != T_NEW "line closed before all its work tiles were dispatched";
+  end;
   if order.dispatched = 0 then
     order.state := O_END;
   else
     for t : tile_t do
       assert tile_state[t] != T_ALLOCATED "metadata line rewritten before all its tiles were released";
+      if tile_state[t] = T_RELEASED then
+        assert order.restored[t] = tile_failed[t] "metadata line rewritten with a wrong tile code";
+      end;
     end;
     send(meta_aw, 0, ENGINE, OKAY);
     order.state := O_REWRITE;
@@ -308,6 +366,18 @@ rule "metadata memory takes the rewrite"
 begin
   clear_message(meta_aw);
   send(meta_b, 0, ORIGINAL, resp);
+end;
+end;
+
+-- restore engine, one slot at a time
+ruleset s : slot_t do
+rule "order restores a failed tile's code"
+  order.restore[s] & !restored[s] & !order.restore_acted
+==>
+begin
+  order.restored[order.slot_tile[s]] := true;
+  restored[s] := true;
+  order.restore_acted := true;
 end;
 end;
 
@@ -346,6 +416,7 @@ begin
 
   -- anything but the original block records decodes to garbage
   if r[s].resp = SLVERR then
+    lane[s].failed := true;
     lane[s].state := L_ANSWERED;
   elsif r[s].data = ORIGINAL then
     lane[s].data := ENGINE;
@@ -380,6 +451,7 @@ begin
   if lane[s].state != L_WRITE then
     error "lane: write response not expected";
   end;
+  lane[s].failed := b[s].resp = SLVERR;
   clear_message(b[s]);
   lane[s].state := L_ANSWERED;
   lane[s].acted := true;
@@ -390,7 +462,9 @@ rule "lane releases the slot"
 ==>
 begin
   tile_state[lane[s].tile] := T_RELEASED;
+  tile_failed[lane[s].tile] := lane[s].failed;
   release[s] := true;
+  release_failed[s] := lane[s].failed;
   free_lane(s);
   lane[s].acted := true;
 end;
@@ -474,11 +548,23 @@ begin
     stall := stall | entry[s].waiting;
   end;
 
-  -- in-flight table: allocations, releases and the compare of the port register
+  -- order slots: a failed tile's slot waits for its restore, and the table lets go of it at once
   for s : slot_t do
-    if release[s] then
+    if (release[s] & !release_failed[s]) | restored[s] then
       released := released + 1;
     end;
+    if release[s] & release_failed[s] then
+      order.restore[s] := true;
+    end;
+    if restored[s] then
+      order.restore[s] := false;
+    end;
+    release_failed[s] := false;
+    restored[s] := false;
+  end;
+
+  -- in-flight table: allocations, releases and the compare of the port register
+  for s : slot_t do
     if alloc[s].valid then
       entry[s].tile := alloc[s].tile;
     end;
@@ -517,6 +603,7 @@ begin
   end;
 
   order.acted := false;
+  order.restore_acted := false;
   backend.acted := false;
   for s : slot_t do
     lane[s].acted := false;
@@ -581,3 +668,13 @@ cover "line with no dispatched tile"
 
 cover "both slots in flight"
   forall s : slot_t do lane[s].state != L_FREE end;
+
+cover "failed tile's slot awaiting its restore with a tile of its lane waiting"
+  order.state = O_PICK &
+  exists s : slot_t do exists t : tile_t do order.restore[s] & order.window[t] & tile_lane(t) = s end end;
+
+cover "tile dispatched ahead of an earlier tile of a full lane"
+  order.state = O_PICK &
+  exists u : tile_t do exists t : tile_t do
+    u < t & order.window[u] & !order.window[t] & tile_state[t] != T_SKIPPED
+  end end;

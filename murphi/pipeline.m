@@ -1,5 +1,9 @@
 const
-  ENTRIES : 3;
+  -- lane 0 has two slots and lane 1 one
+  LANES : 2;
+  SLOTS0 : 2;
+  SLOTS1 : 1;
+  ENTRIES : SLOTS0 + SLOTS1;
   WRITES : 2;
 
   -- allocations per cycle and dispatch buses that the compare looks at
@@ -16,6 +20,7 @@ const
   CHECK_TIMING : true;
 
 type
+  lane_t : 0..LANES-1;
   entry_t : 0..ENTRIES-1;
   write_t : 0..WRITES-1;
   bus_t : 0..1;
@@ -24,7 +29,14 @@ type
 
   -- rule parameters: 0 is none, 1 and 2 are tile addresses 0 and 1
   request_t : 0..2;
-  second_pick_t : 0..(ALLOCS - 1) * 2;
+
+  -- 0 is none, then lane 0 with addresses 0 and 1, lane 1 with addresses 0 and 1
+  pick_t : 0..LANES*2;
+  second_pick_t : 0..(ALLOCS - 1) * LANES * 2;
+
+  -- slot of the lane, or SLOTS0 for none
+  report_t : 0..SLOTS0;
+
   entry_choice_t : 0..ENTRIES;
   write_choice_t : 0..WRITES;
 
@@ -34,6 +46,11 @@ type
     valid : boolean;
     slot : entry_t;
     addr : addr_t;
+  end;
+
+  completion_t : record
+    valid : boolean;
+    slot : entry_t;
   end;
 
 var
@@ -63,11 +80,19 @@ var
   end;
   cb_stall : boolean;
 
-  -- completion register of the lane, taken at the next edge
-  done : record
-    valid : boolean;
-    slot : entry_t;
+  -- lane events of the cycle, chosen ahead of its clock edge
+  input : record
+    chosen : boolean;
+    finish : entry_choice_t;
+    report : array [lane_t] of report_t;
   end;
+
+  -- completion register of each lane, taken by the table and the order pin register at the next edge
+  done : array [lane_t] of completion_t;
+
+  -- order partition: pin register of the completions and free slots
+  pin : array [lane_t] of completion_t;
+  free : array [entry_t] of boolean;
 
   lane : array [entry_t] of record
     state : lane_state_t;
@@ -88,41 +113,74 @@ var
   spec_stall : boolean;
   reset_seen : boolean;
 
-function free_slots() : 0..ENTRIES;
+function lane_of(e : entry_t) : lane_t;
+begin
+  if e < SLOTS0 then
+    return 0;
+  end;
+  return 1;
+end;
+
+function lane_slots(l : lane_t) : 1..SLOTS0;
+begin
+  if l = 0 then
+    return SLOTS0;
+  end;
+  return SLOTS1;
+end;
+
+function report_entry(l : lane_t; r : report_t) : entry_t;
+begin
+  return l * SLOTS0 + r;
+end;
+
+function pick_lane(p : pick_t) : lane_t;
+begin
+  return (p - 1) / 2;
+end;
+
+function on_bus(e : entry_t) : boolean;
+begin
+  for b : bus_t do
+    if bus[b].valid & bus[b].slot = e then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the completion in the pin register offers its slot in its own cycle
+function offered(e : entry_t) : boolean;
+begin
+  return pin[lane_of(e)].valid & pin[lane_of(e)].slot = e;
+end;
+
+function available(e : entry_t) : boolean;
+begin
+  return free[e] | offered(e);
+end;
+
+function free_slots(l : lane_t) : 0..SLOTS0;
 var
-  n : 0..ENTRIES;
-  used : boolean;
+  n : 0..SLOTS0;
 begin
   n := 0;
   for e : entry_t do
-    used := lane[e].state != IDLE;
-    for b : bus_t do
-      if bus[b].valid & bus[b].slot = e then
-        used := true;
-      end;
-    end;
-    if !used then
+    if lane_of(e) = l & available(e) then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
--- the n-th free slot, counting from 0
-function free_slot(n : 0..1) : entry_t;
+-- the n-th free slot of a lane, counting from the lowest
+function free_slot(l : lane_t; n : 0..1) : entry_t;
 var
-  seen : 0..ENTRIES;
-  used : boolean;
+  seen : 0..SLOTS0;
 begin
   seen := 0;
   for e : entry_t do
-    used := lane[e].state != IDLE;
-    for b : bus_t do
-      if bus[b].valid & bus[b].slot = e then
-        used := true;
-      end;
-    end;
-    if !used then
+    if lane_of(e) = l & available(e) then
       if seen = n then
         return e;
       end;
@@ -130,6 +188,20 @@ begin
     end;
   end;
   error "no free slot";
+end;
+
+function reportable(l : lane_t; r : report_t) : boolean;
+begin
+  return r = SLOTS0 | (r < lane_slots(l) & lane[report_entry(l, r)].state = ENDED);
+end;
+
+procedure clear_input();
+begin
+  input.chosen := false;
+  input.finish := ENTRIES;
+  for l : lane_t do
+    input.report[l] := SLOTS0;
+  end;
 end;
 
 function free_write() : write_choice_t;
@@ -170,15 +242,21 @@ begin
     entry[e].waiting := false;
     undefine lane[e];
     lane[e].state := IDLE;
+    free[e] := true;
     mark[e] := false;
   end;
   cb_stall := true;
   spec_stall := true;
-  undefine done;
-  done.valid := false;
+  for l : lane_t do
+    undefine done[l];
+    done[l].valid := false;
+    undefine pin[l];
+    pin[l].valid := false;
+  end;
   for w : write_t do
     clear_write(w);
   end;
+  clear_input();
 end;
 
 startstate "reset"
@@ -188,22 +266,38 @@ end;
 
 -- one reset in mid-run, so that no state escapes a liveness check through reset
 rule "reset"
-  !reset_seen
+  !reset_seen & !input.chosen
 ==>
 begin
   reset_all();
   reset_seen := true;
 end;
 
-ruleset transfer : request_t; pick0 : request_t; pick1 : second_pick_t;
-        finish : entry_choice_t; report : entry_choice_t; commit : write_choice_t do
-rule "clock"
-  (commit != WRITES -> queue[commit].valid & queue[commit].age = 3 & !queue[commit].held & !cb_stall) &
+-- in a cycle one busy slot can end, and each lane can report one ended slot
+-- these are chosen by a rule of their own, which keeps the clock's parameters few
+ruleset finish : entry_choice_t; report0 : report_t; report1 : report_t do
+rule "lanes"
+  !input.chosen &
   (finish != ENTRIES -> lane[finish].state = BUSY) &
-  (report != ENTRIES -> lane[report].state = ENDED) &
+  reportable(0, report0) & reportable(1, report1)
+==>
+begin
+  input.chosen := true;
+  input.finish := finish;
+  input.report[0] := report0;
+  input.report[1] := report1;
+end;
+end;
+
+ruleset transfer : request_t; pick0 : pick_t; pick1 : second_pick_t; commit : write_choice_t do
+rule "clock"
+  input.chosen &
+  (commit != WRITES -> queue[commit].valid & queue[commit].age = 3 & !queue[commit].held & !cb_stall) &
   (transfer != 0 -> exists x : write_t do !queue[x].valid end) &
-  (pick0 != 0 -> free_slots() >= 1) &
-  (pick1 != 0 -> pick0 != 0 & free_slots() >= 2)
+  (pick0 != 0 -> free_slots(pick_lane(pick0)) >= 1) &
+  (pick1 != 0 -> pick0 != 0 &
+    (pick_lane(pick1) = pick_lane(pick0) -> free_slots(pick_lane(pick1)) >= 2) &
+    free_slots(pick_lane(pick1)) >= 1)
 ==>
 var
   stall : boolean;
@@ -214,11 +308,13 @@ var
   hit : boolean;
   valid : boolean;
   next_bus : array [bus_t] of dispatch_t;
+  next_free : array [entry_t] of boolean;
   source : array [bus_t] of dispatch_t;
   compare : record
     valid : boolean;
     addr : addr_t;
   end;
+  r : report_t;
   w : write_choice_t;
 begin
   -- write queue commit, seen against the stall of this cycle
@@ -236,13 +332,28 @@ begin
   end;
   if pick0 != 0 then
     next_bus[0].valid := true;
-    next_bus[0].slot := free_slot(0);
-    next_bus[0].addr := pick0 - 1;
+    next_bus[0].slot := free_slot(pick_lane(pick0), 0);
+    next_bus[0].addr := (pick0 - 1) % 2;
   end;
   if pick1 != 0 then
     next_bus[1].valid := true;
-    next_bus[1].slot := free_slot(1);
-    next_bus[1].addr := pick1 - 1;
+    if pick_lane(pick1) = pick_lane(pick0) then
+      next_bus[1].slot := free_slot(pick_lane(pick1), 1);
+    else
+      next_bus[1].slot := free_slot(pick_lane(pick1), 0);
+    end;
+    next_bus[1].addr := (pick1 - 1) % 2;
+  end;
+
+  -- free bits: the allocation wins over the release of the same slot
+  for e : entry_t do
+    taken := false;
+    for b : bus_t do
+      if next_bus[b].valid & next_bus[b].slot = e then
+        taken := true;
+      end;
+    end;
+    next_free[e] := available(e) & !taken;
   end;
 
   undefine compare;
@@ -268,7 +379,7 @@ begin
   end;
 
   for e : entry_t do
-    released := done.valid & done.slot = e;
+    released := done[lane_of(e)].valid & done[lane_of(e)].slot = e;
     taken := false;
     for b : bus_t do
       if source[b].valid & source[b].slot = e then
@@ -317,16 +428,13 @@ begin
         lane[e].addr := bus[b].addr;
       end;
     end;
-    if finish = e then
+    if input.finish = e then
       lane[e].state := ENDED;
       for x : write_t do
         if queue[x].valid then
           queue[x].owed[e] := false;
         end;
       end;
-    end;
-    if report = e then
-      lane[e].state := REPORTED;
     end;
 
     -- observers: the transfer of the last edge hits every tile in flight after this one
@@ -385,14 +493,22 @@ begin
     port.write := w;
   end;
 
-  undefine done;
-  done.valid := false;
-  if report != ENTRIES then
-    done.valid := true;
-    done.slot := report;
+  -- completions: the lanes load their registers, and the order partition takes the last ones
+  pin := done;
+  for l : lane_t do
+    r := input.report[l];
+    undefine done[l];
+    done[l].valid := false;
+    if r != SLOTS0 then
+      done[l].valid := true;
+      done[l].slot := report_entry(l, r);
+      lane[report_entry(l, r)].state := REPORTED;
+    end;
   end;
+  clear_input();
 
   bus := next_bus;
+  free := next_free;
   cb_stall := stall;
   spec_stall := expected;
   rst_q := false;
@@ -415,6 +531,11 @@ invariant "waiting bit only on a valid entry"
     entry[e].waiting -> entry[e].valid
   end;
 
+invariant "free bit only on an idle slot"
+  forall e : entry_t do
+    free[e] -> lane[e].state = IDLE & !on_bus(e)
+  end;
+
 liveness "stall can fall"
   !cb_stall;
 
@@ -426,7 +547,7 @@ cover "hit caught by the bypass"
   forall e : entry_t do entry[e].valid -> entry[e].addr != port.addr end;
 
 cover "hit on a tile released at the compare edge"
-  port.valid & done.valid & lane[done.slot].addr = port.addr;
+  port.valid & exists l : lane_t do done[l].valid & lane[done[l].slot].addr = port.addr end;
 
 cover "stall held by two tiles"
   exists e : entry_t do exists f : entry_t do e != f & entry[e].waiting & entry[f].waiting end end;
@@ -437,6 +558,14 @@ cover "miss while the stall is held"
 
 cover "write held back at its commit cycle"
   exists w : write_t do queue[w].valid & queue[w].age = 3 & queue[w].held end;
+
+cover "full lane offered a slot by its completion"
+  exists l : lane_t do
+    pin[l].valid & forall e : entry_t do lane_of(e) = l -> !free[e] end
+  end;
+
+cover "two lanes complete in one cycle"
+  done[0].valid & done[1].valid;
 
 invariant "hold-back never outlasts the stall"
   forall w : write_t do queue[w].held -> cb_stall end;

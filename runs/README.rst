@@ -381,3 +381,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - not measured
      - not measured
      - 2026-12-22
+   * - 025
+     - every level
+     - Release 1.0.1: the hand-off's sign-off constraints and databases, clock insertion at TT, the ordering models brought up to the pick; run 024's databases
+     - +142.0 (flat, TT, 0.9804 ns)
+     - 0.0
+     - not measured
+     - 0
+     - 0
+     - 481.68 x 191.97
+     - not measured
+     - not measured
+     - 2026-12-23

@@ -1,5 +1,6 @@
 # flat timing of fce_top with its partitions in OpenSTA, one mode and one
-# corner a session: setup at SS, hold at FF
+# corner a session: setup at SS, hold at FF, and at TT setup with the clock
+# latencies that integration needs
 source [file join [file dirname [info script]] libraries.tcl]
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 
@@ -13,11 +14,11 @@ set instances {
   u_lane3 fce_lane
   u_order fce_order
 }
-if {$corner ni {SS FF} || $mode ni {func shift}} {
-  measure_verdict 0 setup "mode $mode and corner $corner, not func or shift and SS or FF"
+if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+  measure_verdict 0 setup "mode $mode and corner $corner, not func or shift and SS, TT or FF"
   measure_finish
 }
-set path_delay [dict get {SS max FF min} $corner]
+set path_delay [dict get {SS max TT max FF min} $corner]
 set check [dict get {max setup min hold} $path_delay]
 
 # inputs: every netlist, and every level's parasitics once any is named

@@ -1,7 +1,7 @@
-# kit liberty of one corner (SS or FF) with both SRAM views, in openroad or sta
+# kit liberty of one corner (SS, TT or FF) with both SRAM views, in openroad or sta
 proc measure_read_libraries {corner} {
-  if {$corner ni {SS FF}} {
-    error "corner must be SS or FF, not '$corner'"
+  if {$corner ni {SS TT FF}} {
+    error "corner must be SS, TT or FF, not '$corner'"
   }
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set files {}

@@ -17,41 +17,48 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - Every level gives SIGNOFF PASS in both revisions within the one `make signoff` run: `fce_lane`, `fce_order` and `fce_top` at 0.9804 ns and their 1.06 GHz revisions at 0.943 ns, with run 023's figures repeated exactly (top: setup +51.3 ps, hold +10.1 ps; 1.06 GHz: setup +32.6 ps, 0% added or moved). Its only failed steps were the two shift-mode flat timing steps, answered below.
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
-- Release 1.0 is the tag `v1.0`, on the commit that records the release runs. Its figures come from run 024, which was `make signoff` of commit 0042e83; the design sources, flow, constraints and configurations of that commit are the release's. Flat timing comes from commit 6f70096's scripts, run on run 024's databases.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
 
+## Releases
+
+| Release | Commit that holds its records | Commit whose design sources, flow and configurations were built | What it is |
+| --- | --- | --- | --- |
+| 1.0 | 8d3aab9 | 0042e83 (run 024) | The design signed off at both revisions: `signoff run --release` gives SIGNOFF PASS at all six configurations on run 024's databases, with flat timing from the scripts of commit 6f70096 |
+| 1.0.1 | RELEASE_101 | 0042e83 (run 024) | Release 1.0's design and databases with the hand-off corrected: `make handoff` writes each level's routed database and the sign-off constraints of each mode and revision, and the integration notes give the released figures (`runs/025-release-1.0.1.rst`); the release runs of 1.0 stand for it |
+
+
 ## Targets and measured results
 
-Figures come from the runs named (the records under `runs/` give each commit); runs 021 to 024 are from commits of 2026-12-22. Run 024 (commit 0042e83) repeated every sign-off figure below that names runs 021 and 023.
+Figures come from release 1.0, run 024 (`make signoff` of commit 0042e83, and `signoff run --release` on its databases), except where a row names another run; runs 021 to 024 are from commits of 2026-12-22.
 Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup and 8 ps hold uncertainty and the SRAM derate, in the function and shift modes at SS, TT and FF; the 1.06 GHz revision's at 0.943 ns.
 
 | Target | Specification | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 021, `signoff` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (was -5.1 ps) | runs 018 and 021, `signoff` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps | run 023, `signoff` and `signoff run --record` (SIGNOFF PASS, commit 5d3007d); repeated in run 024 (commit 0042e83) | met |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, 0% added or moved | run 023, `signoff` (SIGNOFF PASS at all three levels, the top's by `--record`) | met |
-| Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | bench run `test=workload`, commit 3517021; sign-off's bench in run 021 | met, no margin |
-| Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,531 routed with 3,303 hold buffers | run 021 | over the estimate |
-| Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 routed with 1,697 hold buffers | run 021 | over the estimate |
-| Cells, fce_top own logic | about 14,000 | 10,781 synthesized; 5,480 hold buffers after the tree (run 023); 21,071 routed in run 022's third top | runs 022 and 023 | over the estimate by the hold buffers |
-| Die area | lane 14,050, order 11,700, top 97,000 um2 | lane 14,041, order 11,580, top 93,928 um2 | run 021, `signoff` goals at every level | met |
-| Utilization, fce_lane | 48% routed, within a point | 48.07% | run 021, `make measure-utilization` | met |
-| Utilization, fce_order | 56% routed, within a point | 56.97% | run 021, `make measure-utilization` | met |
-| Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 021, `make measure-channels` | met |
-| SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.49%; 1.06 GHz revision: lane 10.45%, order 7.33% | run 023, `make measure-slvt` (order 1.06 GHz: run 021) | met |
-| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS (0.46% and 0.52% at 0.943 ns), order 0.62% (0.65%); top 0.55% on VDD and 0.74% on VSS at the order partition's pins (1.01% and 1.04% in run 021, before the M7 straps at 5.4 um) | runs 021 and 023, `signoff` | met |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in both revisions | run 023, `signoff` | met |
-| Clock-pin slew | at most 60 ps at TT | within 60 ps at every level; top 40.4 ps at TT after the leaf split (61.4 ps in run 022's third top) | runs 022 and 023, `signoff` | met |
-| Data slew | at most the library's 320 ps | within it at every level; top 284.3 ps at SS (327.3 ps in run 021) | run 023, `signoff` | met |
+| Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 024, `signoff` and `signoff run --release` (SIGNOFF PASS) | met |
+| Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (run 018) | run 024, `signoff` and `--release` (SIGNOFF PASS) | met |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +51.3 ps, hold +10.1 ps | run 024, `signoff` and `--release` (SIGNOFF PASS) | met |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, no swap, 0% | run 024, `signoff` and `--release` of the `_1g06` configurations (SIGNOFF PASS) | met |
+| Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | run 024, sign-off's bench at every level (`test=workload`, RTL of commit 3517021) | met, no margin |
+| Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,529 placed; 3,303 hold buffers in run 021 | run 024, `signoff` (hold buffers: run 021, not measured by the release) | over the estimate |
+| Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 placed; 1,697 hold buffers in run 021 | run 024, `signoff` (hold buffers as above) | over the estimate |
+| Cells, fce_top own logic | about 14,000 | 10,781 synthesized, 21,184 placed; 5,480 hold buffers after the tree in run 023 | run 024, `signoff` (hold buffers as above) | over the estimate by the hold buffers |
+| Die area | lane 14,050, order 11,700, top 97,000 um2 | lane 14,041, order 11,580, top 93,928 um2 | run 024, `signoff` goals at every level | met |
+| Utilization, fce_lane | 48% routed, within a point | 48.07% | run 024, `make measure-utilization` | met |
+| Utilization, fce_order | 56% routed, within a point | 56.97% | run 024, `make measure-utilization` | met |
+| Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 024, `make measure-channels` | met |
+| SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.49%; 1.06 GHz revision: lane 10.45%, order 7.33%, top 5.49% | run 024, `make measure-slvt` (1.06 GHz revision: `REVISION=1g06` on run 024's databases) | met |
+| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS, order 0.62% and 0.52%, top 0.55% and 0.74% at the order partition's pins; 1.06 GHz revision 0.46% and 0.52%, 0.65% and 0.54%, 0.57% and 0.76% | run 024, `signoff --release` | met |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in both revisions | run 024, `signoff --release` | met |
+| Clock-pin slew | at most 60 ps at TT | lane 58.8 ps, order 48.5 ps, top 40.4 ps at TT | run 024, `signoff --release` | met |
+| Data slew | at most the library's 320 ps | lane 296.7 ps, order 286.0 ps, top 284.3 ps at SS | run 024, `signoff --release` | met |
 | Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | setup +19.3 ps at SS (+1.7 ps at 0.943 ns), hold +2.6 ps at FF in both modes and revisions, every register clocked in both modes, port registers within 19.7 ps of the flat mean | run 024's databases, `make flat-timing` with the scripts of commit 6f70096 | met |
 | Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,583, top chains up to 2,879 flip-flops with the scan heads; the shift simulation passes at every level | run 024, `make scan-shift-lane`, `-order`, `-top` | met |
-| Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation of both partitions | `tb/bench.sh`; run 021, `signoff` | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both partitions | run 021, `signoff` | met |
-| Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20 | runs 015, 018 and 021, `signoff` | met |
-| Ordering rules, Murphi | no error, expected counterexamples | 36 of 36 runs as expected, on the pick before commit 3517021 | `make model` | not rerun; the models have one lane, and the change reorders only tiles of different lanes |
+| Testbench | every run passes | 12 of 12 on the RTL and in sign-off's bench and gate simulation at every level | `tb/bench.sh`; run 024, `signoff --release` | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | run 024, `signoff --release` | met |
+| Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20, top 28/30 and 20/20 | run 024, `signoff --release` | met |
+| Ordering rules, Murphi | no error, expected counterexamples | 44 of 44 runs as expected, on models brought up to the pick of commit 3517021 (two lanes, the order partition's free register, slots of failed tiles held); 36 of 36 with the models as they were | `make model` on commit 8d3aab9 (`runs/025-release-1.0.1.rst`) | met; what the models leave out is in `doc/ordering.rst` |
 
 The outlines that the limits hold:
 
@@ -70,7 +77,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the check that the 1.06 GHz configurations follow the base ones |
 | `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; outside CI). Run 023 ran it end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
-| `make handoff` | The hand-off views of every level and both revisions from the routed databases (`build/handoff/base`, `build/handoff/1g06`): GDS, netlist, SPEF, the flow's SDC, and for the partitions LEF and Liberty at SS, TT and FF |
+| `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make model` | The Murphi models of the ordering rules, outside CI |
 | `make lane-final`, `make order-final` | A partition from RTL to GDS (`lane-place`, `lane-cts`, `lane-grt`, `lane-route` stop earlier) |
