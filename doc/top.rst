@@ -28,7 +28,7 @@ The handshake's state register keeps its binary code in synthesis (``fsm_encodin
      - In-flight table, ``cb_`` port registers, ``cb_stall`` and the address read for tile errors
    * - ``fce_top_status``
      - ``clk``
-     - Error flags, first error address and the line count
+     - Error reports with their first addresses, and the line count
    * - ``fce_top_clock_gate``
      - either
      - ICGx1 wrapper, with ``scan_en`` on the cell's SE pin
@@ -84,7 +84,7 @@ In normal operation ``START`` sets ``BUSY`` and raises ``req`` at the same ``pcl
 The ``clk`` side, idle and armed, sees ``req`` through its synchronizer, copies the configuration, clears its line count and starts the sequencer.
 At the walk's end it settles ``result`` to 0 and raises ``ack`` one edge later.
 The ``pclk`` side sees ``ack``, sets ``DONE``, clears ``BUSY``, drops ``req`` and raises ``seen``, all at one edge.
-The ``clk`` side sees ``seen``, drops ``ack`` and ``active`` and clears its error flags.
+The ``clk`` side sees ``seen`` and drops ``ack`` and ``active``.
 The ``pclk`` side sees ``ack`` low and drops ``seen``, and the ``clk`` side returns to idle once it sees ``seen`` low.
 Waiting for ``seen`` to fall keeps a stale high ``req`` in its synchronizer from starting a second walk.
 
@@ -107,14 +107,14 @@ The ``pclk`` side cannot change a configuration register while ``BUSY`` is set, 
      - Forms the first line request.
      - ``WALK``, with ``active`` rising
    * - ``WALK``
-     - Sends line requests until the walk's end.
+     - Sends line requests until the walk's end, then waits until every error of the walk has been reported.
      - ``FINISH`` with ``result`` 0
    * - ``FINISH``
      - ``result`` settles.
      - ``ACK``
    * - ``ACK``
      - ``ack`` high.
-     - ``RELEASE`` on ``seen``, dropping ``ack`` and ``active`` and clearing the error flags
+     - ``RELEASE`` on ``seen``, dropping ``ack`` and ``active``
    * - ``RELEASE``
      - Waits for ``seen`` to fall.
      - ``IDLE``
@@ -138,7 +138,7 @@ Its ``DONE`` or ``ABORTED`` is recorded and ``seen`` raised as usual, but ``BUSY
    * - ``rst_n`` low while idle
      - ``req`` is low when the ``clk`` side leaves reset, so it arms without a report.
    * - ``presetn`` low during a walk
-     - ``req``, ``seen``, ``BUSY`` and every register return to 0, and the walk runs on. Its ``ack`` is taken as orphaned and sets ``DONE`` (or ``ABORTED``) and its error bits, the error flags being seen as new after the reset. A start taken in the meantime sets ``BUSY`` at once and raises ``req`` only after ``seen``, ``ack`` and ``active`` are all low.
+     - ``req``, ``seen``, ``BUSY`` and every register return to 0, and the walk runs on. Its ``ack`` is taken as orphaned and sets ``DONE`` (or ``ABORTED``). Its errors reported after the reset are held hidden until then and appear with it. A start taken in the meantime sets ``BUSY`` at once and raises ``req`` only after ``seen``, ``ack`` and ``active`` are all low.
    * - ``presetn`` low while ``ack`` is high
      - The report is taken again as orphaned once the ``pclk`` side leaves reset, so ``DONE`` or ``ABORTED`` reappears after the reset.
    * - ``presetn`` low while idle
@@ -173,7 +173,7 @@ Only ``lreq_valid`` and the transfer register depend on ``lreq_ready`` in the cy
 The walk ends in the first cycle in which every request has been taken, the registered ``order_idle`` is high, and the last transfer is at least three edges old.
 ``order_idle`` falls only from the second cycle after a transfer, and the top registers it once more, so the registered value is first trustworthy in the third cycle after the last transfer.
 A surface of width or height zero sends no request and ends in its first ``WALK`` cycle.
-In the order partition every ``done`` and ``oerr_valid`` event of a walk comes before ``order_idle`` rises, so the error flags are set at least one ``clk`` cycle before ``ack``.
+In the order partition every ``done`` and ``oerr_valid`` event of a walk comes before ``order_idle`` rises, and the handshake then waits for the walk's last error report, as Errors and status describes.
 
 In-flight table
 ---------------
@@ -228,16 +228,31 @@ An assertion checks that at most one ``disp_valid`` bit is high in any cycle.
 Errors and status
 -----------------
 
+This section describes release 1.1, whose RTL is ``rtl/`` with ``eco/top_errors.rtl.patch`` applied (``make eco-sources`` writes it to ``build/eco/src``).
+Release 1.0 kept each error flag high for the rest of the walk, loaded the address only on the walk's first error and set a ``STATUS`` bit only when a synchronized flag rose, so a bit that software cleared during a walk was not set again, and a ``pclk`` reset reported the flags again at once.
+
 Each lane's completion status is registered at the release edge, and the order partition's error events at the edge at which they arrive.
-In the next cycle, status 1 and 2 set the ``TILE_READ_ERROR`` and ``TILE_WRITE_ERROR`` flags, and ``oerr_valid`` bits 0 to 2 set ``META_READ_ERROR``, ``META_WRITE_ERROR`` and ``CODE_ERROR``.
-The flags are sticky for the walk and clear when ``ack`` falls.
-When an event arrives while no flag is set, the address register takes the tile address of the first failing lane, read from its entry through a one-hot select, or else ``oerr_addr``.
+In the next cycle, status 1 and 2 are ``TILE_READ_ERROR`` and ``TILE_WRITE_ERROR`` events, and ``oerr_valid`` bits 0 to 2 are ``META_READ_ERROR``, ``META_WRITE_ERROR`` and ``CODE_ERROR`` events.
+Events collect in five pending bits.
+The first event after the pending bits were clear also leaves its address in ``order_address``, which then holds until the pending bits are offered.
+The address is the tile address of the first failing lane, read from its entry through a one-hot select, or else ``oerr_addr``, which the register took one edge before.
 The entry still holds the address in that cycle, because a freed slot is allocated again at the second edge after its release at the earliest and its entry is written one edge after that.
 
-The ``pclk`` side synchronizes the five flags and sets a ``STATUS`` bit on each rising edge.
-Its edge detector is cleared by the ``pclk`` reset, so flags that are already high when the ``pclk`` side leaves reset are reported again.
-``ERROR_ADDR`` loads the ``clk`` side's address register when a bit rises while bits 7 to 3, after any clear written in the same cycle, are all 0.
-The address register changes only when the first flag of a walk rises, at least two ``pclk`` edges before the ``pclk`` side acts on that flag, so it is a qualified crossing.
+Errors cross in reports, each a four-phase handshake of the five flags (``error_flags``) with ``flags_taken``.
+When the flags are clear and the synchronized ``flags_taken`` is low, one edge moves the pending bits to the flags and ``order_address`` to ``error_address``.
+An order event with no lane event in that cycle would need ``order_address`` at the same edge, so the offer waits for a cycle without one.
+The ``pclk`` side takes a report one cycle after it first sees a flag, because flags that rose together can leave their synchronizers a cycle apart.
+The take sets the reported ``STATUS`` bits, even against a clear written in the same cycle, loads ``ERROR_ADDR`` from ``error_address`` if bits 7 to 3 are clear after that clear, and raises ``flags_taken``.
+The ``clk`` side clears the flags on seeing ``flags_taken``, which falls once the synchronized flags are all low.
+Events that arrive while a report crosses wait for the next one, so no error is lost or reported twice, and ``ERROR_ADDR`` names the first error reported since software last cleared bits 7 to 3.
+``error_address`` changes only at an offer, at least two ``pclk`` periods before the take, and holds until ``flags_taken`` has returned, so it is a qualified crossing.
+The walk leaves ``WALK`` only when no event, pending bit or flag is left, so its error bits are set before ``DONE``.
+
+A ``clk`` reset clears the pending bits and the flags, so errors that have not been taken are lost with the aborted walk.
+After a ``pclk`` reset, reports taken while ``req`` is low belong to the orphaned walk.
+They set ``hidden``, under which bits 7 to 3 and ``ERROR_ADDR`` read 0 and ignore clears, until the walk's ``DONE`` or ``ABORTED`` is recorded and they appear with it.
+Its error bits are therefore those reported after the reset, with ``ERROR_ADDR`` the first of them, because the reset has cleared ``STATUS`` like every other register.
+A report that was being taken when the reset came is taken again after it.
 
 The ``clk`` side counts ``line_passed`` in a 25-bit counter that is cleared at the configuration copy and has no reset, so a ``clk`` reset keeps the count of the aborted walk.
 The counter crosses in Gray code through a 25-bit synchronizer and is decoded in the ``pclk`` domain.
@@ -255,7 +270,7 @@ Crossings
    * - Signal
      - Kind
      - Requirement
-   * - ``req``, ``seen``, ``ack``, ``active``, the five error flags
+   * - ``req``, ``seen``, ``ack``, ``active``, the five error flags, ``flags_taken``
      - Two-flop synchronizer (``fce_sync``) from a register
      - None beyond the usual synchronizer placement
    * - Line count
@@ -268,7 +283,7 @@ Crossings
      - Qualified by ``req``, stable while ``BUSY`` is set
      - Datapath-only maximum delay of one ``pclk`` period
    * - First error address
-     - Qualified by the error flags
+     - Qualified by the error flags, held until ``flags_taken`` has returned
      - Datapath-only maximum delay of one ``pclk`` period
 
 The top's constraints bound every path between the two clocks to one ``clk`` period, which meets each of these requirements.
@@ -328,11 +343,6 @@ The only hold failures are the ``cb_`` inputs with their zero minimum input dela
 
 Limitations
 -----------
-
-A flag of the ``clk`` side rises once per walk, so an error of a kind whose ``STATUS`` bit software has already cleared during the same walk does not set that bit again.
-The ``clk`` side keeps only the first error address of the walk.
-If software clears the error bits during a walk and a later error of another kind then sets its bit, ``ERROR_ADDR`` is loaded with the walk's first error address, not with that of the later error.
-Both cases need a write of ``STATUS`` while ``BUSY`` is set, and a repeat of the walk reports every error again.
 
 The interface puts the fall of ``cb_stall`` after a reset two edges after the synchronized reset releases.
 The top reads this as the fourth edge after ``rst_n`` rises, one edge later than its other registers leave reset.

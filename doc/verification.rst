@@ -382,6 +382,34 @@ Each walk has at most two distinct values of metadata address bits 63 to 16 and 
 With fewer than 62 lines the line slots never run out, and the metadata port takes every read at once, so the read of line n + 1 can always be offered before line n has been staged, well before its rewrite.
 The read-ahead check holds the engine to that.
 
+Runs of release 1.1
+-------------------
+
+Release 1.1 fixes the top's error reporting by a functional ECO (:doc:`top`), and its bench comes as a test patch of ``tb/`` (``eco/top_errors.bench.patch``), which ``make eco-sources`` applies with the RTL patch to copies in ``build/eco/src``.
+It adds three runs, with cases from the reference model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Case
+     - What the run checks
+   * - ``+test=clear_walk``
+     - ``walk_errors_rgba8``: 128 x 12 RGBA8 tiles, lane read errors on the tiles at 0xA5_00070700 (row 0) and 0xA5_000C1D00 (row 10), reserved code 0x3 on the tile at 0xA5_000CAC00 (row 11); latencies 30, ready 100%
+     - ``STATUS`` is polled until it reads 0x09, and 0xFE is written to it. On every later poll a bit may be set only after an error of its kind has come back at the ports, and must be set within 100 edges of a read error response. ``ERROR_ADDR`` keeps 0xA5_00070700 until a bit is set again, and then holds an error that the first poll with an error bit names. At the end ``STATUS`` must read 0x8A.
+   * - ``+test=preset_walk``
+     - ``walk_errors_rgba8``, same timing
+     - Once ``STATUS`` reads 0x09, ``presetn`` is low for three ``pclk`` cycles. Every register must then read its reset value, and every poll must read ``STATUS`` and ``ERROR_ADDR`` as 0 until the walk has ended at the ports, then ``STATUS`` 0x8A with ``ERROR_ADDR`` at one of the walk's errors.
+   * - ``+test=hazard +case=hazard_rgba16f``
+     - ``hazard_rgba16f``: one line of 128 RGBA16F tiles
+     - The hazard run on 512-byte tiles, with backend writes to every sector of a tile, so that the compare of address bits 63 to 9 is exercised.
+
+In this case the code error of row 11 reaches the top before the read error of row 10, by 75 to 107 edges at every timing tried, so the first error after the clear in ``+test=clear_walk`` is the code error at 0xA5_000CAC00.
+``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: the ECO's sign-off (``eco/design.json``) folds the new runs into ``+test=errors,clear_walk``, ``+test=pclk_reset,preset_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` in the patched copy runs all fifteen separately.
+
+``make eco-bench`` runs the fifteen on the patched sources, and ``make eco-bench-released`` runs the three new ones on the released RTL with the test patch alone, where the two fault runs must fail with the bench's own ``BENCH FAIL`` and the RGBA16F hazard run must pass.
+The ECO's sign-off configurations also plant the released RTL back into the patched sources as a fault, which the bench must catch.
+
 Fault set
 ---------
 

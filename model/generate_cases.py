@@ -724,6 +724,48 @@ tiles and 2 to 6 sectors. Stale data is zero.
 """
 
 
+def case_walk_errors_rgba8(rng):
+    config, surface = errors_surface(rng, 128, 12, 0x070000, 0x002c00)
+    surface.add_error(fce.READ_ERROR, surface.place(rng, 7, 0, "compressed", 3))
+    surface.add_error(fce.READ_ERROR, surface.place(rng, 9, 10, "compressed", 3))
+    surface.place(rng, 22, 11, "code", 0x3)
+    return config, surface, """
+RGBA8 surface of 128 x 12 tiles, one line a row, with lane read errors on
+compressed tiles in row 0 (tile 7) and row 10 (tile 9) and the reserved code
+0x3 on tile 22 of row 11. The first error comes long before the other two,
+so software can clear it or reset the register port in between. STATUS and
+ERROR_ADDR here are those of a walk left alone.
+"""
+
+
+def case_hazard_rgba16f(rng):
+    config = fce.Config(
+        surface_base=window_address(0x0b0400),
+        meta_base=window_address(0x003000),
+        pitch=128 * 512,
+        width=128,
+        height=1,
+        fmt=RGBA16F,
+        clear_lo=rng.getrandbits(32),
+        clear_hi=rng.getrandbits(32),
+    )
+    surface = Surface(config)
+    surface.fill(rng, weighted([
+        ("cleared", 0, 4),
+        ("junk", 1, 1),
+        ("compressed", 2, 1),
+        ("compressed", 3, 1),
+        ("compressed", 4, 1),
+        ("compressed", 5, 1),
+        ("compressed", 6, 1),
+    ]))
+    return config, surface, """
+One line of 128 RGBA16F tiles, cleared or compressed in 1 to 6 sectors (the
+one-sector tiles of random bytes), for the color-backend ordering tests on
+512-byte tiles.
+"""
+
+
 CASES = {
     "basic_rgba8": (case_basic_rgba8, 101),
     "rgba16f": (case_rgba16f, 102),
@@ -742,6 +784,8 @@ CASES = {
     "codes_rgba16f": (case_codes_rgba16f, 115),
     "deep_rgba16f": (case_deep_rgba16f, 116),
     "restores_rgba8": (case_restores_rgba8, 117),
+    "walk_errors_rgba8": (case_walk_errors_rgba8, 118),
+    "hazard_rgba16f": (case_hazard_rgba16f, 119),
 }
 
 

@@ -14,9 +14,10 @@ signoff_step() {
   verdict_step "$1" PARTIAL "${@:2}"
 }
 
-# at most 10 cores at once: 3 for the lane's flow, 2 for the order's, 1 for
-# each partition's function run and 3 for the top's while the partitions are
-# placed, then 3 for the top's flow and 2 for the lane's own checks. The top's
+# at most 13 cores at once: 3 for the lane's flow, 2 for the order's, 1 for
+# each partition's function run, 3 for the top's and 3 for release 1.1's while
+# the partitions are placed, then 3 for the top's flow and 2 for the lane's
+# own checks. The top's
 # function run is the longest step (1,299 s at one thread on an idle machine),
 # so it gets three.
 lane_cores=3
@@ -30,6 +31,16 @@ for level in fce_top fce_lane fce_order; do
   signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs \
     --out "$out/so-$level" &
 done
+
+# release 1.1: the patched sources, the new bench runs failing on the released
+# RTL, and function on the ECO's configuration, whose fault plants the released
+# RTL back
+(
+  step eco-sources make --no-print-directory eco-sources
+  step eco-bench-released make --no-print-directory eco-bench-released
+  signoff_step function-fce_top_r11 signoff/fce_top_r11.toml --only lock,design,bench,mutants,coverage,faults -j 3 \
+    --out "$out/so-fce_top_r11"
+) &
 
 # the lane through global placement with its gate, then placed
 (
@@ -46,6 +57,7 @@ lane=$!
     step floorplan-check-fails make --no-print-directory test-check-floorplan
     # the 1.06 GHz revision's sign-off configurations follow the base ones
     step revision-configs python3 scripts/revision_configs.py --check
+    step eco-configs python3 scripts/eco_configs.py --check
   ) &
   step synth-order make --no-print-directory order-synth NUM_CORES=$order_cores
   signoff_step early-order signoff/fce_order.toml -j 1 --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
@@ -71,4 +83,4 @@ signoff_step early-lane signoff/fce_lane.toml -j 1 --early build/flow/results/as
   --out "$out/early-lane" &
 wait
 
-summary ci 16
+summary ci 20
