@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, and again by a second reading of both.
 Rows 16 to 20 come from a review of the lowered north row that was given only the specification and the new floorplan.
 Rows 21 to 25 come from a review of the change to the order partition's pick and slot reuse that was given only the specification and the proposed change.
+Rows 26 to 30 come from a review of release 1.1's change to the error reporting (``eco/top_errors.rtl.patch``) that was given only the interface, the two faults that the change answers and the change itself. It worked a clear in the same ``pclk`` cycle as a new error, a clear of one bit while another kind arrives, an error while an earlier report crosses, ``presetn`` and ``rst_n`` alone in mid-walk, a start in the first cycle after each reset and several sources in one cycle, cycle by cycle and in 352 simulations of its own over clock phases, both periods and a synchronizer that settles a cycle late, and found them as the interface requires.
 Each row below is a fault that was shown with a concrete failing case, the change that answers it, and the test or run that keeps it answered.
 
 .. list-table::
@@ -140,3 +141,28 @@ Each row below is a fault that was shown with a concrete failing case, the chang
      - minor
      - The check takes walk order within each lane, and a mutant that dispatches a lane's tiles out of order fails it.
      - ``tests/unit/order/run.sh`` and ``mutants.sh``.
+   * - 26
+     - ``presetn`` and then ``rst_n`` in one walk. After ``presetn`` the walk's reports are taken with ``req`` low and set ``hidden``. ``rst_n`` then cuts the walk, which sends no ``ack``, so ``hidden`` never clears: the next walk's write error is taken but ``STATUS`` reads 0x01, ``ERROR_ADDR`` 0 and ``irq`` stays low, a W1C of bit 4 is ignored, and that walk ends at 0x1A with ``ERROR_ADDR`` on the cut walk's tile.
+     - serious
+     - ``hidden`` also clears once the synchronized ``active`` falls, so the cut walk's errors appear then and the next walk's errors show as they arise.
+     - Bench run ``test=preset_clk_walk`` of release 1.1, folded into the ``pclk_reset`` entry of the ECO's sign-off.
+   * - 27
+     - If ``walk_end`` rose in the cycle in which the last error reaches the top's pins, the handshake would leave ``WALK`` before that error reaches ``events``, and its report would be taken after ``DONE``, with ``req`` low, and hidden into the next walk. If ``walk_end`` were a pulse, a walk waiting for its last report would never end.
+     - moderate
+     - No change. ``walk_end`` is the level ``sent_all & ~settling & order_idle_q`` and holds until ``FINISH``. ``order_idle`` rises at least one edge after the order partition registers the last ``done_valid`` at its pins, or at the edge after its last ``oerr_valid``, and the top registers it once more, so ``walk_end`` rises at least one edge after the event is in ``events``, when ``reported`` is already low.
+     - Bench runs ``test=errors``, ``test=clear_walk`` and ``+case=errors``, which read the error bits with ``DONE``. No assertion in the RTL ties ``walk_end`` to the last event.
+   * - 28
+     - ``rst_n`` in mid-walk with a report crossing: in 53 of 1,536 simulated offsets with a late-settling synchronizer only part of the report was taken (``CODE_ERROR`` with ``ERROR_ADDR`` at the report's read-error tile), and 455 times none of it.
+     - minor
+     - No change. The interface states only ``ABORTED`` for a walk cut by ``rst_n``, and release 1.0 takes such reports in part too.
+     - Bench run ``test=clk_reset``, which judges ``ABORTED`` and the registers after each cut.
+   * - 29
+     - A report that is crossing when ``presetn`` falls is taken again after the reset, so an error that arose before the reset can show with ``DONE`` (0x3A where only errors after the reset would give 0x32).
+     - minor
+     - No change. "(and any error bits)" does not say whether such an error counts, and it is reported once to software after the reset.
+     - Bench run ``test=preset_walk``, which requires 0 until the walk's end and the walk's own errors then.
+   * - 30
+     - Two behaviours of release 1.0 that the change keeps: ``presetn`` and then ``rst_n`` in one walk sets no ``ABORTED``, since the ``pclk`` side no longer owns the walk, and the cut walk's ``DONE`` is set while ``BUSY`` stays set for a start taken after the ``presetn``.
+     - minor
+     - No change in this release. Both follow from ``presetn`` clearing the ``pclk`` side's ownership of the walk, which :doc:`top` describes under the reset cases.
+     - Bench run ``test=pclk_reset`` for the start taken after ``presetn``.

@@ -251,6 +251,7 @@ The walk leaves ``WALK`` only when no event, pending bit or flag is left, so its
 A ``clk`` reset clears the pending bits and the flags, so errors that have not been taken are lost with the aborted walk.
 After a ``pclk`` reset, reports taken while ``req`` is low belong to the orphaned walk.
 They set ``hidden``, under which bits 7 to 3 and ``ERROR_ADDR`` read 0 and ignore clears, until the walk's ``DONE`` or ``ABORTED`` is recorded and they appear with it.
+If ``rst_n`` then cuts that walk, no ``ack`` comes, and ``hidden`` clears once the synchronized ``active`` falls, so that the errors appear then and the next walk's errors are not hidden.
 Its error bits are therefore those reported after the reset, with ``ERROR_ADDR`` the first of them, because the reset has cleared ``STATUS`` like every other register.
 A report that was being taken when the reset came is taken again after it.
 

@@ -386,7 +386,7 @@ Runs of release 1.1
 -------------------
 
 Release 1.1 fixes the top's error reporting by a functional ECO (:doc:`top`), and its bench comes as a test patch of ``tb/`` (``eco/top_errors.bench.patch``), which ``make eco-sources`` applies with the RTL patch to copies in ``build/eco/src``.
-It adds three runs, with cases from the reference model:
+It adds four runs, with cases from the reference model:
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +400,17 @@ It adds three runs, with cases from the reference model:
    * - ``+test=preset_walk``
      - ``walk_errors_rgba8``, same timing
      - Once ``STATUS`` reads 0x09, ``presetn`` is low for three ``pclk`` cycles. Every register must then read its reset value, and every poll must read ``STATUS`` and ``ERROR_ADDR`` as 0 until the walk has ended at the ports, then ``STATUS`` 0x8A with ``ERROR_ADDR`` at one of the walk's errors.
+   * - ``+test=preset_clk_walk``
+     - ``walk_errors_rgba8``, same timing, then ``error_single_read``: 128 x 2 RGBA8 tiles, lane read error on the tile at 0xA5_0006AA00
+     - Once ``STATUS`` reads 0x09, ``presetn`` is low for three ``pclk`` cycles, and at least 100 edges after the read error response of row 10 ``rst_n`` is low for four ``clk`` edges. What ``STATUS`` shows for the cut walk is only logged, and no traffic may follow the cut. Software then writes 0xFE to ``STATUS`` and 0xF8 to ``IRQ_ENABLE`` and walks ``error_single_read``. While it runs, ``TILE_READ_ERROR`` must be set within 100 edges of the error response and not before it, with ``ERROR_ADDR`` at the error and ``irq`` high, and a write of 0x08 must clear the bit and drop ``irq``. No bits other than ``BUSY``, ``DONE`` and ``TILE_READ_ERROR`` may show, and the walk must end with ``STATUS`` 0x02.
    * - ``+test=hazard +case=hazard_rgba16f``
      - ``hazard_rgba16f``: one line of 128 RGBA16F tiles
      - The hazard run on 512-byte tiles, with backend writes to every sector of a tile, so that the compare of address bits 63 to 9 is exercised.
 
 In this case the code error of row 11 reaches the top before the read error of row 10, by 75 to 107 edges at every timing tried, so the first error after the clear in ``+test=clear_walk`` is the code error at 0xA5_000CAC00.
-``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: the ECO's sign-off (``eco/design.json``) folds the new runs into ``+test=errors,clear_walk``, ``+test=pclk_reset,preset_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` in the patched copy runs all fifteen separately.
+``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: the ECO's sign-off (``eco/design.json``) folds the new runs into ``+test=errors,clear_walk``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` in the patched copy runs all sixteen separately.
 
-``make eco-bench`` runs the fifteen on the patched sources, and ``make eco-bench-released`` runs the three new ones on the released RTL with the test patch alone, where the two fault runs must fail with the bench's own ``BENCH FAIL`` and the RGBA16F hazard run must pass.
+``make eco-bench`` runs the sixteen on the patched sources, and ``make eco-bench-released`` runs the four new ones on the released RTL with the test patch alone, where ``+test=clear_walk`` and ``+test=preset_walk`` must fail with the bench's own ``BENCH FAIL`` and the other two must pass.
 The ECO's sign-off configurations also plant the released RTL back into the patched sources as a fault, which the bench must catch.
 
 Fault set

@@ -73,7 +73,7 @@
       "+test=errors,clear_walk",
       "+test=hazard +case=hazard_rgba8,hazard_rgba16f",
       "+test=clk_reset",
-      "+test=pclk_reset,preset_walk",
+      "+test=pclk_reset,preset_walk,preset_clk_walk",
       "+test=regs",
       "+test=workload",
       "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60",

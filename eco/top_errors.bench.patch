@@ -8,17 +8,18 @@ diff -ruN a/tb/bench.sh b/tb/bench.sh
  set -u
  cd "$(dirname "$0")/.."
  out=${BENCH_DIR:-build/bench}
-@@ -18,6 +18,9 @@
+@@ -18,6 +18,10 @@
    "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60"
    "+test=basic +seed=3 +case=rgba16f"
    "+test=basic +seed=4 +case=errors"
 +  "+test=hazard +case=hazard_rgba16f"
 +  "+test=clear_walk"
 +  "+test=preset_walk"
++  "+test=preset_clk_walk"
  )
  period=0.9804
  
-@@ -65,6 +68,8 @@
+@@ -65,6 +69,8 @@
  }
  
  if [ "${1:-}" != faults ]; then
@@ -102,7 +103,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      program_case();
      start_walk();
      wait_anchor();
-@@ -1716,6 +1730,271 @@
+@@ -1716,6 +1730,414 @@
        fail($sformatf("%s: STATUS %h, expected %h", label, status, value));
    endtask
  
@@ -371,10 +372,153 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +      fail("walk after presetn left the wrong memory");
 +  endtask
 +
++  // presetn and then rst_n in one walk, and a second walk after them: the cut walk may report anything,
++  // while the second walk's error must show, load ERROR_ADDR, raise irq and clear as usual
++  task automatic test_preset_clk_walk();
++    localparam logic [31:0] ENABLED = 32'hf8;
++    logic [31:0] status;
++    logic [31:0] later;
++    logic [31:0] own;
++    logic [31:0] final_status;
++    longint unsigned address;
++    longint unsigned expected_address;
++    longint deadline;
++    longint released;
++    longint start;
++    longint seen_at = -1;
++    int index;
++    int polls = 0;
++    bit cleared = 1'b0;
++    bit seen_busy = 1'b0;
++
++    reported.delete();
++    set_timing(30, 30, 0, 100, 1'b0);
++    load_case("walk_errors_rgba8");
++    program_case();
++    start_walk();
++    find_errors();
++    wait_first_error();
++
++    // presetn
++    @(posedge pclk);
++    #2.0;
++    presetn = 1'b0;
++    repeat (3) @(posedge pclk);
++    #3.0;
++    presetn = 1'b1;
++    reset_shadow();
++    note($sformatf("presetn high again at clk edge %0d", cycle));
++
++    // rst_n once the next error response has come back and has had time to reach STATUS
++    deadline = cycle + 40000;
++    while (!error_seen(1) && !monitor.finished() && cycle < deadline)
++      @(posedge clk);
++    if (!error_seen(1)) begin
++      fail($sformatf("walk of %s ended or stalled before its error at %h came back", case_name,
++                     monitor.tiles[error_tiles[1]].address));
++      finish();
++    end
++    released = monitor.tiles[error_tiles[1]].released;
++    while (cycle < released + STATUS_LAG)
++      @(posedge clk);
++    poll_errors(status, address, later);
++    note($sformatf("after presetn: STATUS %h, ERROR_ADDR %h, STATUS %h at clk edge %0d, error of tile %h back at edge %0d",
++                   status, address, later, cycle, monitor.tiles[error_tiles[1]].address, released));
++    if (monitor.finished()) begin
++      fail("walk ended before rst_n could cut it");
++      finish();
++    end
++    @(posedge clk);
++    pulse_rst_n(4);
++    note($sformatf("rst_n high again at clk edge %0d", cycle));
++
++    // the cut walk's traffic must stop, and its STATUS is only recorded
++    repeat (200) @(posedge clk);
++    if (monitor.walk_active)
++      fail("walk still active in the bench after rst_n");
++    poll_errors(status, address, later);
++    note($sformatf("after rst_n: STATUS %h, ERROR_ADDR %h, STATUS %h at clk edge %0d", status, address, later,
++                   cycle));
++
++    // second walk with interrupts on error bits
++    load_case("error_single_read");
++    program_case();
++    write_register(REG_IRQ_ENABLE, ENABLED);
++    shadow[REG_IRQ_ENABLE[6:2]] = ENABLED;
++    own = case_expect[0] & ENABLED;
++    expected_address = {case_expect[2], case_expect[1]};
++    start_walk();
++    index = monitor.tile_at(expected_address);
++    if (index < 0 || own != TILE_READ_ERROR) begin
++      fail($sformatf("%s needs a single lane read error", case_name));
++      finish();
++    end
++
++    do begin
++      repeat (40) @(posedge clk);
++      start = cycle;
++      poll_errors(status, address, later);
++      polls++;
++      released = monitor.tiles[index].released;
++
++      if (((status | later) & ~(BUSY | DONE | own)) != 0)
++        fail_once("second bits", $sformatf("STATUS %h, then %h in the second walk, expected no bits beyond %h",
++                                           status, later, BUSY | DONE | own));
++      if (status[1] && !monitor.finished())
++        fail_once("second done", $sformatf("DONE set before the second walk ended at the ports: STATUS %h", status));
++      if ((status & own) != 0 && released < 0)
++        fail_once("second early", $sformatf("STATUS %h before the read error of tile %h came back", status,
++                                            expected_address));
++      if (!cleared && released >= 0 && start > released + STATUS_LAG && (status & own) == 0)
++        fail_once("second late", $sformatf("STATUS %h: TILE_READ_ERROR still clear %0d edges after the read error of tile %h at edge %0d",
++                                           status, start - released, expected_address, released));
++
++      // the bit names the error, drives irq and clears on a write of 1
++      if (!cleared && (status & own) != 0) begin
++        seen_at = start;
++        seen_busy = status[0];
++        note($sformatf("second walk: STATUS %h at clk edge %0d, %0d edges after the read error of tile %h", status,
++                       start, start - released, expected_address));
++        if (address != expected_address)
++          fail($sformatf("ERROR_ADDR %h with STATUS %h in the second walk, expected %h", address, status,
++                         expected_address));
++        repeat (3) @(posedge pclk);
++        if (!irq)
++          fail($sformatf("irq low with STATUS %h and IRQ_ENABLE %h", later, ENABLED));
++        write_register(REG_STATUS, own);
++        read_register(REG_STATUS, later);
++        cleared = 1'b1;
++        note($sformatf("second walk: STATUS %h after the write of %h at clk edge %0d", later, own, cycle));
++        if ((later & own) != 0)
++          fail($sformatf("STATUS %h after the write of %h, expected the bit clear", later, own));
++        if ((later & ENABLED) == 0) begin
++          repeat (3) @(posedge pclk);
++          if (irq)
++            fail($sformatf("irq high with STATUS %h and IRQ_ENABLE %h", later, ENABLED));
++        end
++        status = later;
++      end
++    end while (status[0] && polls < 1000);
++
++    if (!cleared)
++      fail("TILE_READ_ERROR of the second walk never showed in STATUS");
++    else if (!seen_busy)
++      fail($sformatf("TILE_READ_ERROR of the second walk first showed at clk edge %0d, after the walk had ended",
++                     seen_at));
++    read_register(REG_STATUS, final_status);
++    if ((final_status & ENABLED) == 0) begin
++      repeat (3) @(posedge pclk);
++      if (irq)
++        fail($sformatf("irq high with STATUS %h and IRQ_ENABLE %h", final_status, ENABLED));
++    end
++    case_expect[0] = cleared ? DONE : DONE | own;
++    check_outcome(final_status);
++  endtask
++
  
    // run control
  
-@@ -1773,32 +2052,55 @@
+@@ -1773,32 +2195,56 @@
      presetn = 1'b1;
      repeat (4) @(posedge pclk);
  
@@ -394,7 +538,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    foreach (test_list[i]) begin
 +      case (test_list[i])
 +        "basic", "formats", "cleared", "errors", "hazard", "clk_reset", "pclk_reset", "regs", "workload",
-+        "clear_walk", "preset_walk":
++        "clear_walk", "preset_walk", "preset_clk_walk":
 +          ;
 +        default: begin
 +          fail($sformatf("unknown test %s", test_list[i]));
@@ -451,5 +595,6 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +  initial forever begin @(test_start); if (current_test == "workload") begin test_workload(); ->test_end; end end
 +  initial forever begin @(test_start); if (current_test == "clear_walk") begin test_clear_walk(); ->test_end; end end
 +  initial forever begin @(test_start); if (current_test == "preset_walk") begin test_preset_walk(); ->test_end; end end
++  initial forever begin @(test_start); if (current_test == "preset_clk_walk") begin test_preset_clk_walk(); ->test_end; end end
  
  endmodule

@@ -147,7 +147,7 @@ diff -ruN a/rtl/fce_top_registers.sv b/rtl/fce_top_registers.sv
  
    always_ff @(posedge pclk) begin
      if (rst) begin
-@@ -379,22 +390,29 @@
+@@ -379,22 +390,30 @@
        aborted <= 1'b0;
        errors <= '0;
        flags_previous <= '0;
@@ -165,8 +165,9 @@ diff -ruN a/rtl/fce_top_registers.sv b/rtl/fce_top_registers.sv
 +      irq <= |({errors_shown, aborted, done} & irq_enable);
 +
 +      // errors taken while req is low belong to a walk orphaned by a reset of this domain,
-+      // and show with its DONE or ABORTED
-+      hidden <= ~finish & (hidden | take & ~req);
++      // and show with its DONE or ABORTED, or once active falls if rst_n cuts that walk,
++      // which then sends no ack
++      hidden <= ~finish & active_sync & (hidden | take & ~req);
      end
    end
  

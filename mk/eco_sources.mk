@@ -8,7 +8,7 @@ ECO_BENCH_PATCH = eco/top_errors.bench.patch
 ECO_PATCH = patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --reject-file=-
 
 # the new runs and their verdict on release 1.0 (tb/bench.sh names its logs by position)
-ECO_PASS_RUNS = "+test=hazard +case=hazard_rgba16f"
+ECO_PASS_RUNS = "+test=hazard +case=hazard_rgba16f" "+test=preset_clk_walk"
 ECO_FAIL_RUNS = "+test=clear_walk" "+test=preset_walk"
 
 ECO_DIR = $(abspath $(ECO_BUILD))

@@ -75,9 +75,9 @@ FLAT_DB_fce_lane ?= $(MEASURE_RESULTS)/fce_lane/$(if $(filter 6_final,$(FLAT_STA
 FLAT_DB_fce_order ?= $(MEASURE_RESULTS)/fce_order/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_order),base)/$(FLAT_STAGE).odb
 FLAT_DB_fce_top ?= $(MEASURE_RESULTS)/fce_top/$(if $(filter 6_final,$(FLAT_STAGE)),$(VARIANT_fce_top),base)/$(FLAT_STAGE).odb
 FLAT_NETLISTS = $(MEASURE_OUT)/netlists/$(FLAT_STAGE)
-FLAT_NAME = flat_$(MODE)_$(CORNER)$(if $(filter 1g06,$(REVISION)),_1g06)
+FLAT_NAME = flat_$(MODE)_$(CORNER)$(if $(filter-out base,$(REVISION)),_$(REVISION))
 # sign-off's period of each revision
-FLAT_PERIOD = $(if $(filter 1g06,$(REVISION)),943.0,980.4)
+FLAT_PERIOD = $(if $(filter 1g06 r11_1g06,$(REVISION)),943.0,980.4)
 
 ifeq ($(FLAT_STAGE),6_final)
 flat_netlist = $(MEASURE_RESULTS)/$(1)/$(VARIANT_$(1))/6_final.v

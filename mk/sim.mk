@@ -13,7 +13,7 @@ scan-shift-order:
 	$(SCAN_SHIFT) --top fce_order --db fce_order=$(SCAN_ORDER_DB) --out build/scan/fce_order
 scan-shift-top:
 	$(SCAN_SHIFT) --top fce_top --db fce_top=$(SCAN_TOP_DB) --db fce_lane=$(SCAN_LANE_DB) \
-	  --db fce_order=$(SCAN_ORDER_DB) --out build/scan/fce_top
+	  --db fce_order=$(SCAN_ORDER_DB) --out build/scan/fce_top$(if $(filter-out base,$(REVISION)),_$(REVISION))
 
 # a broken chain, a flop that captures while shifting and an early scan_en
 # must each fail; any lane database with chains will do
@@ -28,3 +28,9 @@ xcheck:
 	$(PYTHON_EXE) scripts/xcheck.py --out build/xcheck
 test-xcheck:
 	$(PYTHON_EXE) tests/xcheck/run_faults.py
+
+# the four-state check of release 1.1's top, on the ECO'd top's netlist
+.PHONY: xcheck-r11
+xcheck-r11:
+	$(PYTHON_EXE) scripts/xcheck.py fce_top --kind netlist --out build/xcheck_r11 \
+	  --source build/flow/results/asap7/fce_top/base/1_2_yosys.v=$(RESULTS)/fce_top/r11/6_final.v

@@ -29,7 +29,14 @@ class HandoffError(Exception):
     pass
 
 
+# release 1.1 changes only the top, so its partitions are release 1.0's of the
+# same period
+PARTITION_REVISION = {"base": "base", "1g06": "1g06", "r11": "base", "r11_1g06": "1g06"}
+
+
 def config_path(level, revision):
+    if level != "fce_top":
+        revision = PARTITION_REVISION[revision]
     name = level if revision == "base" else f"{level}_{revision}"
     return os.path.join(ROOT, "signoff", f"{name}.toml")
 
@@ -283,7 +290,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     views = commands.add_parser("write", help="every view of one revision, with its SDC read back")
-    views.add_argument("--revision", required=True, choices=["base", "1g06"])
+    views.add_argument("--revision", required=True, choices=sorted(PARTITION_REVISION))
     views.add_argument("--period", required=True, help="the function mode's clk period in ps")
     views.add_argument("--out", required=True, help="folder that gets one subfolder a revision")
     views.add_argument("--jobs", type=int, default=4)

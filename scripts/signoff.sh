@@ -107,6 +107,36 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
   done
   step handoff make --no-print-directory handoff
 ) &
+
+# release 1.1: the functional ECO of the top's error reporting on each
+# revision's routed top, its sign-off once the released top's has finished,
+# and the project's checks on the ECO'd databases
+(
+  step eco-sources make --no-print-directory eco-sources
+  step eco-bench make --no-print-directory eco-bench
+  step eco-top-r11 make --no-print-directory top-eco-r11 NUM_CORES=4
+  await signoff-top && verdict_step signoff-top-r11 PASS signoff/fce_top_r11.toml -j $cores
+) &
+(
+  await eco-top-1g06 eco-sources
+  step eco-top-r11-1g06 make --no-print-directory top-eco-r11-1g06 NUM_CORES=4
+  await signoff-top-1g06 && verdict_step signoff-top-r11-1g06 PASS signoff/fce_top_r11_1g06.toml -j $cores
+) &
+(
+  await eco-top-r11 scan-shift-top
+  step scan-shift-top-r11 make --no-print-directory scan-shift-top REVISION=r11
+  step xcheck-r11 make --no-print-directory xcheck-r11
+  for revision in r11 r11_1g06; do
+    await eco-top-${revision//_/-}
+    for mode in func shift; do
+      for corner in SS FF; do
+        step flat-timing-$revision-$mode-$corner make --no-print-directory flat-timing REVISION=$revision \
+          MODE=$mode CORNER=$corner
+      done
+    done
+  done
+  step handoff-r11 make --no-print-directory handoff-r11 HANDOFF_OUT=$PWD/build/handoff
+) &
 wait
 
-summary signoff 34
+summary signoff 51
