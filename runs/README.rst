@@ -393,3 +393,27 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - not measured
      - not measured
      - 2026-12-23
+   * - 026
+     - fce_top
+     - Release 1.1's bench runs and RTL patch: the new runs fail on release 1.0 and pass patched; function sign-off of the patched RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 481.68 x 191.97
+     - 10,932 synthesized
+     - not measured
+     - 2026-12-23
+   * - 027
+     - fce_top
+     - Release 1.1's ECO on both revisions' routed tops, routed with no violation; setup and the 1% target missed
+     - -184.0 (sign-off, 0.9804 ns; -210.3 at 0.943 ns)
+     - -4,034.7 (ECO stage)
+     - -38.3 (sign-off, SS)
+     - 0
+     - 0
+     - 481.68 x 191.97
+     - 21,828 placed (705 added, 61 removed)
+     - not measured
+     - 2026-12-23

@@ -18,6 +18,8 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
 
+Release 1.1, the functional ECO of the top's error reporting, is not signed off. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in: the new runs fail on release 1.0's RTL and pass on the patched one, and sign-off's bench, coverage (100% of lines and branches), mutants (28 of 30, 20 of 20) and fault check pass on the patched RTL at the top (`runs/026-eco-tests.rst`). A review of the change found one more fault, which is fixed and covered (`doc/design_review.rst`, rows 26 to 30). The ECO stages' first try on both revisions' routed tops (run 027) routed clean, is equivalent to the patched synthesis and passes gate simulation, LVS and IR drop, but misses setup by 184.0 ps (210.3 ps at 0.943 ns) and adds 3.33% of the top's instances against 1%; its misses stand in `signoff/pending`. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
+
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
 
@@ -27,6 +29,7 @@ Every open item stands in `signoff/pending` with its figure.
 | --- | --- | --- | --- |
 | 1.0 | 8d3aab9 | 0042e83 (run 024) | The design signed off at both revisions: `signoff run --release` gives SIGNOFF PASS at all six configurations on run 024's databases, with flat timing from the scripts of commit 6f70096 |
 | 1.0.1 | 11adcdc | 0042e83 (run 024) | Release 1.0's design and databases with the hand-off corrected: `make handoff` writes each level's routed database and the sign-off constraints of each mode and revision, and the integration notes give the released figures (`runs/025-release-1.0.1.rst`); the release runs of 1.0 stand for it |
+| 1.1 | not released | | The functional ECO of the top's error reporting on both revisions; not signed off (run 027) |
 
 
 ## Targets and measured results
@@ -75,10 +78,13 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the check that the 1.06 GHz configurations follow the base ones |
-| `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; outside CI). Run 023 ran it end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
+| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (20 steps) |
+| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (51 steps; outside CI). Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; the 51 steps have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
+| `make eco-sources`, `make eco-bench`, `make eco-bench-released` | Release 1.1's sources: `rtl/` and `tb/` with `eco/top_errors.rtl.patch` and `eco/top_errors.bench.patch` applied in `build/eco/src`; all sixteen bench runs on them; and the four new runs on the released RTL, where the two fault runs must fail |
+| `make top-eco-r11`, `make top-eco-r11-1g06` | The functional ECO of release 1.1 on the released routed top of each revision (`base` at 0.9804 ns, `1g06` at 0.943 ns): the patched RTL synthesized, its changed cones carried into the database, placed in free sites, repaired and routed incrementally, to GDS as the flow variants `r11` and `r11_1g06`, signed off by `signoff/fce_top_r11.toml` and `signoff/fce_top_r11_1g06.toml` (written by `scripts/eco_configs.py`) |
+| `make handoff-r11`, `make xcheck-r11`, `make scan-shift-top REVISION=r11`, `make flat-timing REVISION=r11` | Release 1.1's hand-off, four-state check, scan shift and flat timing (`REVISION=r11_1g06` for its 1.06 GHz revision) |
 | `make model` | The Murphi models of the ordering rules, outside CI |
 | `make lane-final`, `make order-final` | A partition from RTL to GDS (`lane-place`, `lane-cts`, `lane-grt`, `lane-route` stop earlier) |
 | `make lane-eco`, `make order-eco` | One ECO round on a partition, to GDS as the flow variant `eco`: timing repair, threshold-voltage repair (`ECO_VT_MARGIN`), listed resizes, swaps, splits and buffers (`ECO_EDITS`), then detailed routing of the released nets on the routed database, or with `ECO_FROM_GRT=1` on the global-route database followed by the flow's own routing (`ECO_SPEF_DIR=global-route` times a block that was never routed on its global routes; `ECO_ROUND_ONLY=1` stops once the edited global-route database is written); `scripts/signoff.sh` gives the settings of the signed-off rounds |
@@ -90,6 +96,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 16 of 16 steps in 1,451 s (24 minutes) in a clean clone of commit 6951561 with an empty HOME, beside one top release run of 3 threads, on the machine of run 024 (1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
+`make ci` passed 20 of 20 steps in 1,420 s (24 minutes) in a clean clone of commit f8aef49 with an empty HOME, beside one 4-thread layout run (16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
