@@ -95,13 +95,28 @@ Causes
 - The frozen check's ``except`` list names the new registers but not the 21 registers that the patched synthesis renamed (``error_address`` and ``error_flags`` among them, with new type suffixes) nor the new gate's clock buffers.
 - The four unlisted crossings from ``clk`` registers to ``apb_prdata[16]`` were not yet traced; the patched RTL has no such path.
 
+The project's own checks on the ECO'd base top (``make xcheck-r11``, ``make flat-timing REVISION=r11``):
+
+.. code-block:: text
+
+   fce_top (netlist): 34 control outputs, on r11/6_final.v
+     checked from 50.0 ns to 1140.4 ns, reset released at 100.0 ns, register reads 19, errors 0
+   XCHECK PASS
+   PASS clocked/func/SS, clocked/func/FF, clocked/shift/SS: 0 register clock pins without an active clock edge
+   FAIL setup/func/SS: worst -184.0 ps  u_status.lane_error[7]$_SDFF_PP0_/QN -> u_status.order_address[58]$_DFF_P_/D
+   FAIL hold/func/FF:  worst  -18.5 ps  u_status.order_address[4]$_SDFF_PP0_/QN -> u_sequencer.meta_full[0]$_DFF_P_/SI
+   PASS setup/shift/SS: worst 3814.8 ps
+   port registers within 20.3 ps of the flat mean at SS and 13.0 ps at FF (547 a lane, 918 in the order partition)
+
+Flat timing repeats sign-off's setup miss exactly, so the miss lies in the top's own logic and not at the partitions' edges.
+
 The stages' own equivalence check of the edited database against the patched synthesis (``scripts/top_eco_cones.py``) was seen to fail on a database with one register moved to another clock and on one with a broken scan chain (``FAIL clock of state:u_status.error_flags[0]``, ``FAIL scan: chain 10 ends at no scan_out port``) while the stages were written; no committed test plants those faults yet.
 
 Not done
 --------
 
 - A second try with cone reuse, buffering of the new nets from the port buffers, timing repair of the re-clocked registers and a balanced leaf for the new gate.
-- ``drc`` of either ECO'd top, flat timing, the scan shift simulation and the four-state check of the ECO'd netlists, the hand-off of release 1.1, ``signoff run --record`` and ``--release``.
+- ``drc`` of either ECO'd top, flat timing in the shift mode at FF and of the 1.06 GHz revision, the four-state check of the 1.06 GHz revision's netlist, the scan shift simulation of either (80 minutes at run 024's pace), the hand-off of release 1.1, ``signoff run --record`` and ``--release``.
 - ``make signoff`` with the release 1.1 steps (51 steps) has not run.
 
 .. image:: 027-r11.png
