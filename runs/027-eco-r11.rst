@@ -102,10 +102,11 @@ The project's own checks on the ECO'd base top (``make xcheck-r11``, ``make flat
    fce_top (netlist): 34 control outputs, on r11/6_final.v
      checked from 50.0 ns to 1140.4 ns, reset released at 100.0 ns, register reads 19, errors 0
    XCHECK PASS
-   PASS clocked/func/SS, clocked/func/FF, clocked/shift/SS: 0 register clock pins without an active clock edge
+   PASS clocked/*: all four mode and corner pairs, 0 register clock pins without an active clock edge
    FAIL setup/func/SS: worst -184.0 ps  u_status.lane_error[7]$_SDFF_PP0_/QN -> u_status.order_address[58]$_DFF_P_/D
    FAIL hold/func/FF:  worst  -18.5 ps  u_status.order_address[4]$_SDFF_PP0_/QN -> u_sequencer.meta_full[0]$_DFF_P_/SI
    PASS setup/shift/SS: worst 3814.8 ps
+   FAIL hold/shift/FF: worst  -18.5 ps  the same path as in the function mode
    port registers within 20.3 ps of the flat mean at SS and 13.0 ps at FF (547 a lane, 918 in the order partition)
 
 Flat timing repeats sign-off's setup miss exactly, so the miss lies in the top's own logic and not at the partitions' edges.
@@ -116,7 +117,7 @@ Not done
 --------
 
 - A second try with cone reuse, buffering of the new nets from the port buffers, timing repair of the re-clocked registers and a balanced leaf for the new gate.
-- ``drc`` of either ECO'd top, flat timing in the shift mode at FF and of the 1.06 GHz revision, the four-state check of the 1.06 GHz revision's netlist, the scan shift simulation of either (80 minutes at run 024's pace), the hand-off of release 1.1, ``signoff run --record`` and ``--release``.
+- ``drc`` of either ECO'd top, flat timing of the 1.06 GHz revision, the four-state check of the 1.06 GHz revision's netlist, the scan shift simulation of either (80 minutes at run 024's pace), the hand-off of release 1.1, ``signoff run --record`` and ``--release``.
 - ``make signoff`` with the release 1.1 steps (51 steps) has not run.
 
 .. image:: 027-r11.png
