@@ -89,6 +89,7 @@ Causes
 ------
 
 - The stages replace the whole cone of every endpoint whose function changed, and the patch changes 177: all 32 bits of ``apb_prdata`` (the ``STATUS`` and ``ERROR_ADDR`` words of the read mux), the 64 bits of ``order_address`` (its input mux moved there from ``error_address``), the handshake's state and the new registers. The patched synthesis maps those cones afresh, so 539 logic cells come in where the RTL change needs a few tens, and their 131 hold buffers follow. Reaching 1% needs the new cones to reuse the released cones' internal nets wherever they compute the same function.
+  Of the added cells, about 316 rebuild the whole read path of ``apb_prdata``, because the patched synthesis groups the APB address decode differently and no net of the routed database matched; 64 are inverters, since ``error_address`` now loads from ``order_address`` and the scan flops have only QN; 64 are the two-input muxes (AO22) of ``order_address``'s new source; and about 132 are hold buffers, about 64 of them on the new path from ``order_address`` to ``error_address`` and about 6 on each of three scan links where the new gate's clock arrives about 60 ps early.
 - The worst setup path runs from the lane error registers through the one-hot select of the table's address into a new mux (``eco_mux_598``, AO22x1, 16.7 fF and 265 ps of slew) far from its register, with ``order_address`` moved to the new clock gate ``u_order_gate``. The stage's own check of the new paths counted paths through released nets but not paths into registers whose clock net changed, so it estimated +30.7 ps and repaired nothing; its timing script has since been changed to time those registers too.
 - The hold misses are scan paths into and out of ``order_address``, which now hangs on the new clock gate and its four new clock buffers.
 - The slew misses are on new cells (``eco_*``), which no repair of the stages buffers. The 15 ``apb_`` inputs that meet logic with no buffer between are most likely new loads joined to the port's own net instead of its buffer's output; this was not yet traced.
@@ -116,6 +117,7 @@ The stages' own equivalence check of the edited database against the patched syn
 Not done
 --------
 
+- The same stages run in a second work home on a machine loaded by this run did not finish: detailed routing of ``r11_1g06`` stayed at 677 violations (M2 end-of-line spacing and shorts around x 190 to 210 um, y 140 to 150 um) and ``r11``'s router was stopped twice for lack of memory, so run 027's clean routes are the stages' only finished ones.
 - A second try with cone reuse, buffering of the new nets from the port buffers, timing repair of the re-clocked registers and a balanced leaf for the new gate.
 - ``drc`` of either ECO'd top, flat timing of the 1.06 GHz revision, the four-state check of the 1.06 GHz revision's netlist, the scan shift simulation of either (80 minutes at run 024's pace), the hand-off of release 1.1, ``signoff run --record`` and ``--release``.
 - ``make signoff`` with the release 1.1 steps (51 steps) has not run.
