@@ -33,8 +33,9 @@ FROZEN = """
 start = "build/flow/results/asap7/fce_top/{source}/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["u_status.pending*", "u_status.u_taken_sync*", "u_registers.flags_taken*", "u_registers.hidden*",
-  "u_status.u_order_gate*", "u_status.order_address*"]
-reason = "the fix adds the report's pending bits, its acknowledge and the acknowledge's synchronizer as registers on existing clock leaves, and moves order_address behind a new clock gate, which now holds the pending report's first address; the partitions, SRAMs, pins, outline and clock trunk are unchanged"
+  "u_status.u_order_gate*", "u_status.order_address*", "u_status.error_address*", "u_status.error_flags*",
+  "clkbuf_eco_*"]
+reason = "the fix adds the report's pending bits, its acknowledge and the acknowledge's synchronizer as registers on existing clock leaves, and moves order_address behind a new clock gate with its own leaf buffers (clkbuf_eco_*), which now holds the pending report's first address; error_address and error_flags keep their cells and clocks but take the names that the patched synthesis gives them (a new type suffix); the partitions, SRAMs, pins, outline and clock trunk are unchanged"
 
 [[goal]]
 figure = "eco_disturbed_pct"

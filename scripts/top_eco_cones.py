@@ -41,7 +41,21 @@ def escaped(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+# patterns that counterexamples fix for some leaves: key -> value and mask
+FIXED = {}
+# leaf names of the miters by their hash, for counterexamples
+LEAF_KEYS = {}
+
+
 def pattern(key):
+    fixed = FIXED.get(key)
+    value = random_pattern(key)
+    if fixed is not None:
+        value = (value & ~fixed[1]) | fixed[0]
+    return value
+
+
+def random_pattern(key):
     """Random value of a leaf, the same for every netlist that names it. A
     quarter of the patterns is uniform, a quarter has ones at 7/8, a quarter
     at 1/8, and the last a probability of the leaf's own, so that wide ANDs
@@ -678,7 +692,9 @@ def leaf_namer(netlist):
                 key = f"pin:{inst}/{pin}"
             else:
                 key = f"clock:{inst}/{pin}"
-        return "l_" + hashlib.md5(key.rstrip("~").encode()).hexdigest() + ("_n" if key.endswith("~") else "")
+        digest = hashlib.md5(key.rstrip("~").encode()).hexdigest()
+        LEAF_KEYS["l_" + digest] = key.rstrip("~")
+        return "l_" + digest + ("_n" if key.endswith("~") else "")
     return name
 
 
@@ -738,6 +754,8 @@ def abc_miter(first_netlist, first, second_netlist, second, conditions, folder, 
     swept = os.path.join(folder, f"{label}_swept.blif")
     with open(path, "w") as handle:
         handle.write(inverted_leaves(text))
+    if label.startswith("cex"):
+        return path
     if os.path.isfile(swept):
         os.remove(swept)
     result = subprocess.run(["yosys-abc", "-c", f"read {path}; strash; &get; &sat -a -z -C 1000000; &put; "
@@ -760,6 +778,53 @@ def abc_miter(first_netlist, first, second_netlist, second, conditions, folder, 
             if following in ("0", "") or following.startswith("."):
                 constant.add(words[1])
     return [key for key, output in zip(keys, outputs) if output not in constant]
+
+
+def counterexamples(new, database, keys, folder):
+    """Leaf values under which each endpoint's new function differs from the
+    database's, from a SAT call on its own miter, for the endpoints that the
+    random patterns did not tell apart; {key: {leaf key: bit}}."""
+    new_found, new_clocks = endpoints(new)
+    base_found = endpoints(database)[0]
+    enables = {key: enable for key, (gate, enable) in register_enables(new, new_found, new_clocks).items()}
+    found = {}
+    for index, key in enumerate(keys):
+        conditions = {key: enables[key]} if key in enables else {}
+        path = abc_miter(new, {key: new_found[key]}, database, {key: base_found[key]}, conditions, folder,
+                         f"cex{index}")
+        cex = os.path.join(folder, f"cex{index}.txt")
+        if os.path.isfile(cex):
+            os.remove(cex)
+        result = subprocess.run(["yosys-abc", "-c", f"read {path}; strash; sat; write_cex -n {cex}"],
+                                capture_output=True, text=True, timeout=600)
+        if "SATISFIABLE" not in result.stdout or "UNSATISFIABLE" in result.stdout or not os.path.isfile(cex):
+            continue
+        values = {}
+        for line in open(cex):
+            match = re.match(r"(\S+)=([01])$", line.strip())
+            if match and match.group(1) in LEAF_KEYS:
+                values[LEAF_KEYS[match.group(1)]] = int(match.group(2))
+        found[key] = values
+    return found
+
+
+def fix_patterns(found):
+    """The last patterns take each counterexample and variants of it with a
+    sixteenth of its leaves flipped, so that simulation sees the
+    differences that only rare inputs show."""
+    FIXED.clear()
+    position = WIDTH - 1
+    for key in sorted(found):
+        values = found[key]
+        for variant in range(16):
+            for leaf, bit in sorted(values.items()):
+                if variant and hashlib.md5(f"{leaf}/{variant}".encode()).digest()[0] < 16:
+                    bit ^= 1
+                value, mask = FIXED.get(leaf, (0, 0))
+                FIXED[leaf] = (value | (bit << position), mask | (1 << position))
+            position -= 1
+            if position < WIDTH - 4096:
+                return
 
 
 # comparison
@@ -953,6 +1018,13 @@ class Planner:
         self.no_patch = set()
         self.patch_keys = {}
         self.prefer = None
+        self.stale_nets = set()
+        self.taken = set()
+        self.excluded_rewires = set()
+        self.rewire_claims = {}
+        self.forward_memo = {}
+        self.level = self.levels()
+        self.endpoint_keys = self.endpoint_pins()
 
     @staticmethod
     def is_buffer(cell):
@@ -1040,7 +1112,7 @@ class Planner:
                         inputs.append(self.root(mapped) if mapped else "")
                     else:
                         found = self.by_structure.get(self.structure_key(cell, pin, inputs))
-        if found is not None and self.database.net_type.get(found) == "CLOCK":
+        if found is not None and (self.database.net_type.get(found) == "CLOCK" or self.stale(found)):
             found = None
         self.structural_memo[net] = found
         return found
@@ -1066,10 +1138,10 @@ class Planner:
         if inverted:
             value = (~value) & MASK
         if self.prefer is not None and self.base_simulation.value(self.prefer) == value and \
-                (net, self.prefer, inverted) not in self.excluded:
+                (net, self.prefer, inverted) not in self.excluded and not self.stale(self.prefer):
             return self.prefer
         for candidate in self.by_value.get(value, []):
-            if (net, candidate, inverted) not in self.excluded:
+            if (net, candidate, inverted) not in self.excluded and not self.stale(candidate):
                 return candidate
         return None
 
@@ -1188,6 +1260,8 @@ class Planner:
             keep = None
             if value & mask:
                 for candidate in self.masked_by(mask)[1].get(hash(value & mask), []):
+                    if self.stale(candidate):
+                        continue
                     claim = (net, ("mux", old, candidate, "1'b0"), ("when", tuple([(inverted, 0)] + care_pins)))
                     if claim not in self.excluded:
                         keep = candidate
@@ -1251,6 +1325,8 @@ class Planner:
         value = (~self.base_simulation.value(database_net)) & MASK
         found = None
         for candidate in self.by_value.get(value, []):
+            if self.stale(candidate):
+                continue
             driver = self.database.driver.get(candidate)
             # an inverter on the net itself needs no proof
             if driver and driver[0] and self.database.insts[driver[0]].get("A") == database_net and \
@@ -1321,13 +1397,400 @@ class Planner:
                     first = self.prefer
                 elif previous & low_mask == value & low_mask:
                     second = self.prefer
-            if first is None or second is None or len({select, first, second}) < 3:
+            if first is None or second is None or len({select, first, second}) < 3 or \
+                    self.stale(select) or self.stale(first) or self.stale(second):
                 continue
             claim = (net, ("mux", select, first, second), False)
             if claim in self.excluded:
                 continue
             return select, first, second
         return None
+
+    # rewiring of the released cones: an endpoint whose new function is a
+    # released cone with one input taken from elsewhere takes that cone over,
+    # and endpoints that differ from their released function only while a new
+    # register is high get that register into their cones at the nets where
+    # it matters, so that the released read and address paths stay in place
+
+    def stale(self, net):
+        return net in self.stale_nets
+
+    def evaluate(self, inst, overrides, values):
+        """A cell's outputs with some of its input pins given other values."""
+        cell = self.library[self.database.masters[inst]]
+        pins = self.database.insts[inst]
+        arguments = []
+        for name in cell.inputs:
+            if (inst, name) in overrides:
+                arguments.append(overrides[(inst, name)])
+            elif name in pins:
+                net = pins[name]
+                arguments.append(values[net] if net in values else self.base_simulation.value(net))
+            else:
+                arguments.append(0)
+        return {pin: cell.evaluators[pin](*arguments) for pin in cell.outputs if pin in pins and pin in cell.evaluators}
+
+    def single_load(self, net):
+        loads = self.database.loads.get(net, [])
+        return len(loads) == 1 and loads[0][0] != ""
+
+    def comb_driver(self, net):
+        driver = self.database.driver.get(net)
+        if driver is None or driver[0] == "" or self.base_simulation.kind(driver[0]) != "comb":
+            return None
+        return driver
+
+    def takeover_chain(self, net):
+        """The cells that compute a net for its one load: the first cell
+        above any buffers, and the cells that drive its inputs for it alone."""
+        chain = []
+        current = net
+        for _ in range(16):
+            if not self.single_load(current):
+                return []
+            driver = self.comb_driver(current)
+            if driver is None:
+                return []
+            cell = self.library[self.database.masters[driver[0]]]
+            if self.is_buffer(cell):
+                current = self.database.insts[driver[0]][cell.inputs[0]]
+                continue
+            break
+        else:
+            return []
+        top = driver[0]
+        chain.append((top, None))
+        for name in self.library[self.database.masters[top]].inputs:
+            source = self.database.insts[top].get(name)
+            if source is None or not self.single_load(source):
+                continue
+            driver = self.comb_driver(source)
+            if driver is not None and not self.is_buffer(self.library[self.database.masters[driver[0]]]):
+                chain.append((driver[0], (top, name, driver[1])))
+        return chain
+
+    def cone_candidates(self, net, depth=4):
+        """Database nets that carry nets of the new netlist's cone of a net."""
+        found = []
+        level = [net]
+        seen = set()
+        for _ in range(depth):
+            following = []
+            for current in level:
+                driver = self.new.driver.get(current)
+                if driver is None or driver[0] == "" or self.new_simulation.kind(driver[0]) != "comb":
+                    continue
+                for pin in self.library[self.new.masters[driver[0]]].inputs:
+                    source = self.new.insts[driver[0]].get(pin)
+                    if source is None or source in seen:
+                        continue
+                    seen.add(source)
+                    following.append(source)
+                    mapped = self.structural(source)
+                    if mapped is None and not self.rare(source):
+                        mapped = self.match(source)
+                    if mapped is not None and not self.stale(mapped) and mapped not in found:
+                        found.append(mapped)
+            level = following
+        return found
+
+    def takeover(self, key, net, care):
+        """(net of the database, rewire) for an endpoint whose new function a
+        released cone computes with one input rewired, or None; the rewire is
+        (cell, pin, source, inverted)."""
+        value = self.new_simulation.value(net)
+        candidates = None
+        order = [key] + sorted((other for other in self.old_nets if other != key and other not in self.taken),
+                               key=lambda other: (bin((self.old_values[other] ^ value) & care).count("1"), other))[:4]
+        for other in order:
+            old = self.old_nets[other]
+            if other in self.taken or other in self.no_patch or self.stale(old):
+                continue
+            chain = self.takeover_chain(old)
+            if not chain:
+                continue
+            if candidates is None:
+                candidates = self.cone_candidates(net)
+            for inst, parent in chain:
+                cell = self.library[self.database.masters[inst]]
+                for pin in cell.inputs:
+                    current = self.database.insts[inst].get(pin)
+                    if current is None:
+                        continue
+                    # an input that a cell of the cone drives for it alone
+                    # stays: rewiring it would leave that cell's cone dead
+                    if self.single_load(current) and self.comb_driver(current) is not None:
+                        continue
+                    for source in candidates:
+                        if source == current:
+                            continue
+                        for inverted in (False, True):
+                            claim = (key, inst, pin, source, inverted)
+                            if claim in self.excluded_rewires:
+                                continue
+                            given = self.base_simulation.value(source)
+                            if inverted:
+                                given = (~given) & MASK
+                            output = self.evaluate(inst, {(inst, pin): given}, {})
+                            if parent is None:
+                                result = next(iter(output.values()))
+                            else:
+                                top, top_pin, out_pin = parent
+                                result = self.evaluate(top, {(top, top_pin): output[out_pin]}, {})
+                                result = next(iter(result.values()))
+                            if (result ^ value) & care == 0:
+                                return old, other, (inst, pin, source, inverted)
+        return None
+
+    def endpoint_pins(self):
+        pins = {}
+        for register, inst in self.base_registers.items():
+            for pin in self.database.insts[inst]:
+                if pin not in ("CLK", "SE", "SI") and pin not in self.library[self.database.masters[inst]].outputs:
+                    pins[(inst, pin)] = f"next:{register}/{pin}"
+        for inst, cellpins in self.database.insts.items():
+            kind = self.base_simulation.kind(inst)
+            if kind == "gate":
+                for pin in cellpins:
+                    if pin != "CLK" and pin not in self.library[self.database.masters[inst]].outputs:
+                        pins[(inst, pin)] = f"enable:{inst}/{pin}"
+            elif kind == "block":
+                for pin in cellpins:
+                    if self.database.direction(inst, pin) == "INPUT" and pin.split("[")[0] not in SCAN_PINS \
+                            and pin != "clk":
+                        pins[(inst, pin)] = f"pin:{inst}/{pin}"
+        for port, (direction, net) in self.database.ports.items():
+            if direction == "OUTPUT":
+                pins[("", port)] = f"port:{port}"
+        return pins
+
+    def forward(self, inst):
+        """The combinational cells that a cell's output reaches, in order, and
+        the endpoint pins where they end."""
+        if inst in self.forward_memo:
+            return self.forward_memo[inst]
+        cells = []
+        ends = []
+        seen = {inst}
+        queue = [inst]
+        while queue and len(cells) < 400:
+            current = queue.pop(0)
+            cells.append(current)
+            for pin, net in self.database.insts[current].items():
+                if self.database.direction(current, pin) != "OUTPUT":
+                    continue
+                for load in self.database.loads.get(net, []):
+                    if load in self.endpoint_keys:
+                        ends.append(load)
+                    elif load[0] and load[0] not in seen and self.base_simulation.kind(load[0]) == "comb":
+                        seen.add(load[0])
+                        queue.append(load[0])
+        if queue:
+            cells = None
+        else:
+            cells.sort(key=lambda name: self.level[name])
+        self.forward_memo[inst] = (cells, sorted(set(ends)))
+        return self.forward_memo[inst]
+
+    def levels(self):
+        level = {}
+        for inst in self.database.insts:
+            if self.base_simulation.kind(inst) != "comb" or inst in level:
+                continue
+            stack = [(inst, False)]
+            while stack:
+                current, done = stack.pop()
+                if current in level:
+                    continue
+                pins = self.database.insts[current]
+                sources = []
+                for name in self.library[self.database.masters[current]].inputs:
+                    driver = self.comb_driver(pins[name]) if name in pins else None
+                    if driver is not None and driver[0] not in level:
+                        sources.append(driver[0])
+                if done or not sources:
+                    level[current] = 1 + max([level.get(self.comb_driver(pins[name])[0], 0)
+                                              for name in self.library[self.database.masters[current]].inputs
+                                              if name in pins and self.comb_driver(pins[name]) is not None] or [0])
+                    continue
+                stack.append((current, True))
+                stack.extend((source, False) for source in sources)
+        return level
+
+    def mismatch(self, ends, values, targets):
+        result = {}
+        for end in ends:
+            inst, pin = end
+            net = self.database.ports[pin][1] if inst == "" else self.database.insts[inst][pin]
+            have = values.get(net, None)
+            if have is None:
+                have = self.base_simulation.value(net)
+            want, care = targets[end]
+            result[end] = (have ^ want) & care
+        return result
+
+    def trial(self, overrides, inst, values):
+        """Values of the nets downstream of a cell with its pins overridden."""
+        cells, ends = self.forward(inst)
+        changed = dict(values)
+        for current in cells:
+            outputs = self.evaluate(current, overrides, changed)
+            for pin, value in outputs.items():
+                changed[self.database.insts[current][pin]] = value
+        return changed, ends
+
+    def internal_patches(self, keys, new_found, cares):
+        """Patches of released cones by the new registers: (net, form,
+        register, loads) each, and the endpoints that they make right."""
+        fixed = set()
+        patches = []
+        targets = {}
+        # an endpoint behind a clock gate counts only while its gate is open
+        enables = self.results["new"][5]
+        for pin, key in self.endpoint_keys.items():
+            net = self.database.ports[pin[1]][1] if pin[0] == "" else self.database.insts[pin[0]][pin[1]]
+            targets[pin] = (self.base_simulation.value(net), enables.get(key, MASK))
+        point_of = {}
+        for key in keys:
+            point = self.points[key]
+            point_of[key] = point
+        for inst in sorted(self.new.insts):
+            if self.new_simulation.kind(inst) != "flop" or register_key(inst) in self.base_registers:
+                continue
+            inverted = self.new.insts[inst].get("QN")
+            if inverted is None:
+                continue
+            state = pattern(f"state:{register_key(inst)}")
+            group = []
+            for key in keys:
+                if key in fixed or key in self.taken or key in self.no_patch:
+                    continue
+                value = self.new_simulation.value(new_found[key])
+                old = self.base_simulation.value(self.old_nets[key])
+                care = cares[key]
+                if (value ^ old) & ~state & care & MASK == 0 and (value ^ old) & care:
+                    group.append(key)
+            if not group:
+                continue
+            local = dict(targets)
+            for key in group:
+                local[point_of[key]] = (self.new_simulation.value(new_found[key]), cares[key])
+            # the cones of the group, six cells deep
+            cone = set()
+            level = [self.old_nets[key] for key in group]
+            for _ in range(6):
+                following = []
+                for net in level:
+                    driver = self.comb_driver(net)
+                    if driver is None or driver[0] in cone:
+                        continue
+                    cone.add(driver[0])
+                    following += [self.database.insts[driver[0]][name] for name in
+                                  self.library[self.database.masters[driver[0]]].inputs
+                                  if name in self.database.insts[driver[0]]]
+                level = following
+            nets = sorted(set(self.database.insts[cell][name] for cell in cone
+                              for name in self.library[self.database.masters[cell]].inputs
+                              if name in self.database.insts[cell]))
+            values = {}
+            overrides = {}
+            accepted = defaultdict(list)
+            forms = {"or": lambda value: value | state, "andn": lambda value: value & ~state & MASK}
+            for _ in range(64):
+                best = None
+                for net in nets:
+                    if self.database.net_type.get(net) == "CLOCK":
+                        continue
+                    loads = [load for load in self.database.loads.get(net, []) if load[0] in cone
+                             and load not in overrides]
+                    if not loads:
+                        continue
+                    base = values.get(net, self.base_simulation.value(net))
+                    for form, function in forms.items():
+                        given = function(base)
+                        if given == base:
+                            continue
+                        gain = 0
+                        taken = []
+                        for load in loads:
+                            cells, ends = self.forward(load[0])
+                            if cells is None:
+                                continue
+                            before = self.mismatch(ends, values, local)
+                            trial = dict(overrides)
+                            trial[load] = given
+                            after_values, _ = self.trial(trial, load[0], values)
+                            after = self.mismatch(ends, after_values, local)
+                            if any(after[end] & ~before[end] for end in ends):
+                                continue
+                            reduced = sum(bin(before[end]).count("1") - bin(after[end]).count("1") for end in ends)
+                            if reduced > 0:
+                                gain += reduced
+                                taken.append(load)
+                        if taken and (best is None or gain > best[0]):
+                            best = (gain, net, form, taken)
+                if best is None:
+                    break
+                gain, net, form, taken = best
+                given = forms[form](values.get(net, self.base_simulation.value(net)))
+                # the loads together must not spoil what each mends
+                trial = dict(overrides)
+                for load in taken:
+                    trial[load] = given
+                ends = sorted(set(end for load in taken for end in self.forward(load[0])[1]))
+                before = self.mismatch(ends, values, local)
+                after_values = dict(values)
+                for load in sorted(taken, key=lambda item: self.level[item[0]]):
+                    after_values, _ = self.trial(trial, load[0], after_values)
+                after = self.mismatch(ends, after_values, local)
+                if any(after[end] & ~before[end] for end in ends):
+                    taken = taken[:1]
+                    trial = dict(overrides)
+                    trial[taken[0]] = given
+                    after_values, _ = self.trial(trial, taken[0][0], values)
+                overrides = trial
+                values = after_values
+                accepted[(net, form)] += taken
+                # the net's other loads whose endpoints all belong to the group
+                # follow where simulation sees no harm: the counterexamples
+                # show each endpoint one way to differ, not every one, and
+                # ABC judges the result
+                for load in self.database.loads.get(net, []):
+                    if load[0] not in cone or load in overrides:
+                        continue
+                    cells, ends = self.forward(load[0])
+                    if cells is None or not ends:
+                        continue
+                    before = self.mismatch(ends, values, local)
+                    trial = dict(overrides)
+                    trial[load] = given
+                    after_values, _ = self.trial(trial, load[0], values)
+                    after = self.mismatch(ends, after_values, local)
+                    if any(after[end] & ~before[end] for end in ends):
+                        continue
+                    overrides = trial
+                    values = after_values
+                    accepted[(net, form)].append(load)
+            ends = sorted(set(end for load in overrides for end in self.forward(load[0])[1]))
+            wrong = self.mismatch(ends, values, local)
+            print(f"top_eco_cones: {register_key(inst)} patches {len(group)} endpoints at "
+                  f"{sum(len(loads) for loads in accepted.values())} pins of {len(accepted)} nets, "
+                  f"{sum(1 for end in ends if wrong[end])} of {len(ends)} endpoints still wrong", flush=True)
+            unchanged = [end for end in ends if wrong[end] and self.endpoint_keys[end] not in group]
+            for end in ends:
+                if wrong[end]:
+                    print(f"top_eco_cones:   still wrong {self.endpoint_keys[end]} "
+                          f"({bin(wrong[end]).count('1')} patterns)", flush=True)
+            if unchanged:
+                continue
+            for key in group:
+                if not self.mismatch([point_of[key]], values, local)[point_of[key]]:
+                    fixed.add(key)
+            for (net, form), loads in sorted(accepted.items()):
+                patches.append((net, form, inst, sorted(loads)))
+            for net, value in values.items():
+                self.stale_nets.add(net)
+        return patches, fixed
 
     def flop(self, inst):
         """A new register of the patched netlist, as a scan flop."""
@@ -1407,6 +1870,7 @@ class Planner:
             self.changed = sorted(set(self.changed) | set(found))
         else:
             sys.exit("top_eco_cones: ABC still finds changed endpoints after 30 rounds")
+        self.rare_changed = sorted(set(self.changed) - set(differing(results, "database", "new")))
         self.added = sorted(key for key in new_found if key not in base_found)
         self.dropped = sorted(key for key in base_found if key not in new_found)
         # registers of both whose clock source differs move to the new source
@@ -1437,6 +1901,13 @@ class Planner:
             memo = {}
             self.reconnects = []
             self.patched = []
+            self.stale_nets = set()
+            self.taken = set()
+            self.structural_memo = {}
+            self.rewire_claims = {}
+            self.taken_over = []
+            self.internal = []
+            self.patch_inverters = {}
             new_keys = {}
             for inst in self.new.insts:
                 kind = self.new_simulation.kind(inst)
@@ -1455,10 +1926,12 @@ class Planner:
                     self.gate(rest.rsplit("/", 1)[0])
                 else:
                     sys.exit(f"top_eco_cones: the patched netlist has {key}, which the database lacks")
-            # changed endpoints
+            # changed endpoints: where each attaches and its released net
+            self.points = {}
+            self.old_nets = {}
+            self.old_values = {}
             for key in self.changed:
                 kind, rest = key.split(":", 1)
-                net = new_found[key]
                 if kind == "next":
                     register, pin = rest.rsplit("/", 1)
                     point = self.attach_point(base_registers[register], pin)
@@ -1467,13 +1940,78 @@ class Planner:
                 else:
                     inst, pin = rest.rsplit("/", 1)
                     point = self.attach_point(inst, pin)
+                self.points[key] = point
+                self.old_nets[key] = self.database.ports[point[1]][1] if point[0] == "" else \
+                    self.database.insts[point[0]][point[1]]
+                self.old_values[key] = self.base_simulation.value(self.old_nets[key])
+            cares = {key: results["new"][5].get(key, MASK) for key in self.changed}
+            done = {}
+
+            def condition(key):
+                enable = self.enable_nets.get(key)
+                return ("when", ((enable, 1),)) if enable is not None else False
+
+            # released cones taken over with one input rewired
+            for key in self.changed:
+                if key in self.no_patch:
+                    continue
+                found = self.takeover(key, new_found[key], cares[key])
+                if found is None:
+                    continue
+                old, other, (inst, pin, source, inverted) = found
+                self.taken.add(other)
+                net = self.inverse(source) if inverted else source
+                self.reconnects.append(((inst, pin), net, f"rewire:{key}"))
+                self.stale_nets.add(old)
+                for name, output in self.database.insts[inst].items():
+                    if self.database.direction(inst, name) == "OUTPUT":
+                        self.stale_nets.add(output)
+                claim = (new_found[key], old, condition(key))
+                self.claims[claim] = True
+                self.rewire_claims[claim] = (key, inst, pin, source, inverted)
+                self.taken_over.append((key, other, inst, pin, source, inverted))
+                done[key] = old
+            # released cones patched with a new register where it matters
+            patches, fixed = self.internal_patches([key for key in self.changed if key not in done],
+                                                   new_found, cares)
+            for net, form, register, loads in patches:
+                low = self.flop(register)["QN"]
+                size = "x4" if len(loads) > 8 else "x2"
+                target = self.name("eco_net_")
+                self.new_nets.add(target)
+                if form == "andn":
+                    self.new_cells[self.name("eco_patch_")] = (f"AND2{size}_ASAP7_75t_R",
+                                                               {"A": net, "B": low, "Y": target})
+                else:
+                    if register not in self.patch_inverters:
+                        high = self.name("eco_net_")
+                        self.new_nets.add(high)
+                        self.new_cells[self.name("eco_inv_")] = ("INVx1_ASAP7_75t_R", {"A": low, "Y": high})
+                        self.patch_inverters[register] = high
+                    self.new_cells[self.name("eco_patch_")] = (f"OR2{size}_ASAP7_75t_R", {
+                        "A": net, "B": self.patch_inverters[register], "Y": target})
+                for load in loads:
+                    self.reconnects.append((load, target, f"patch:{register}"))
+                self.internal.append((net, form, register, len(loads)))
+            for key in sorted(fixed):
+                claim = (new_found[key], self.old_nets[key], condition(key))
+                self.claims[claim] = True
+                self.rewire_claims[claim] = (key,)
+                done[key] = self.old_nets[key]
+            self.patched += sorted(done)
+            for key in self.changed:
+                net = new_found[key]
+                point = self.points[key]
+                if key in done:
+                    self.reconnects.append((point, done[key], key))
+                    continue
                 target = None
                 self.prefer = self.database.ports[point[1]][1] if point[0] == "" else \
                     self.database.insts[point[0]][point[1]]
-                if key not in self.no_patch:
+                old = self.database.ports[point[1]][1] if point[0] == "" else \
+                    self.database.insts[point[0]][point[1]]
+                if key not in self.no_patch and not self.stale(old):
                     self.patch_keys[net] = key
-                    old = self.database.ports[point[1]][1] if point[0] == "" else \
-                        self.database.insts[point[0]][point[1]]
                     target = self.gated_patch(net, old, results["new"][5].get(key, MASK),
                                               self.enable_nets.get(key), memo)
                     if target is not None:
@@ -1495,6 +2033,14 @@ class Planner:
             if not failures:
                 break
             for claim in failures:
+                rewire = self.rewire_claims.get(claim)
+                if rewire is not None:
+                    if len(rewire) == 1:
+                        self.no_patch.add(rewire[0])
+                    else:
+                        self.excluded_rewires.add(rewire)
+                    print(f"top_eco_cones: ABC refutes the rewired cone of {rewire[0]}", flush=True)
+                    continue
                 self.excluded.add(claim)
                 # a refuted patch is not tried again: its endpoint is rebuilt
                 if isinstance(claim[2], tuple) and claim[0] in self.patch_keys:
@@ -1523,8 +2069,29 @@ class Planner:
                 conditions[index] = list(inverted[1])
             elif inverted:
                 second[index] = ("mux", found, "1'b0", "1'b1")
-        refuted = abc_miter(self.new, first, self.database, second, conditions, self.folder, "claims")
+        refuted = abc_miter(self.new, first, self.edited(), second, conditions, self.folder, "claims")
         return [claims[index] for index in refuted]
+
+    def edited(self):
+        """The database with the new cells and the rewired pins, in which
+        the claims hold."""
+        result = Netlist()
+        result.library = self.database.library
+        result.block_pins = self.database.block_pins
+        result.insts = {inst: dict(pins) for inst, pins in self.database.insts.items()}
+        result.masters = dict(self.database.masters)
+        result.ports = dict(self.database.ports)
+        result.net_type = dict(self.database.net_type)
+        for name, (master, pins) in self.new_cells.items():
+            result.insts[name] = dict(pins)
+            result.masters[name] = master
+        for (inst, pin), target, key in self.reconnects:
+            if inst == "":
+                result.ports[pin] = (result.ports[pin][0], target)
+            else:
+                result.insts[inst][pin] = target
+        result.index()
+        return result
 
 
 def place_targets(database, cells, reconnects):
@@ -1532,6 +2099,9 @@ def place_targets(database, cells, reconnects):
     relaxed over the cells that connect only to new ones."""
     net_points = defaultdict(list)
     for inst, pins in database.insts.items():
+        # a partition's origin is far from its pins
+        if database.masters[inst] in database.block_pins:
+            continue
         for pin, net in pins.items():
             net_points[net].append(database.location[inst])
     for (inst, pin), target, key in reconnects:
@@ -1804,6 +2374,23 @@ def write_plan(planner, out, report):
             continue
         for name, location in members:
             master = cells[name][0] if name in cells else database.masters[name]
+            # a new gate whose registers come from one released leaf takes
+            # the net that fed that leaf's buffer: its registers then keep
+            # about their released insertion delay, one cell (the gate) in
+            # place of the leaf buffer and the new leaf buffer after it
+            moved = [inst for inst, wanted_gate in planner.reclocked if wanted_gate == f"clock:{name}"]
+            if name in planner.new_gates and moved:
+                leaves = defaultdict(int)
+                for inst in moved:
+                    leaves[database.insts[inst]["CLK"]] += 1
+                leaf = max(sorted(leaves), key=lambda net: leaves[net])
+                driver = database.driver.get(leaf)
+                if driver and driver[0] and library.get(database.masters[driver[0]]) is not None and \
+                        library[database.masters[driver[0]]].kind == "comb" and \
+                        len(library[database.masters[driver[0]]].inputs) == 1:
+                    clock_connects.append((name, database.insts[driver[0]][library[database.masters[driver[0]]].inputs[0]]))
+                    planner.gate_feeds = (name, leaf, driver[0])
+                    continue
             # a new gate takes the clock of the nearest gate, as every gate
             # of the flow does: on the leaf that its registers left, the
             # table's lookup paths into them missed hold by 35 ps at FF
@@ -1864,6 +2451,54 @@ def write_plan(planner, out, report):
             renames.append(f"rename {database.raw[inst]} {escaped(wanted)}")
             renamed.append((inst, wanted))
 
+    # a new cell's input takes the copy of its net, behind the buffers that
+    # the flow put on it, that lies nearest; a port's own net only where the
+    # port has no buffer, since sign-off wants a buffer between a port and
+    # the logic
+    def copies(net):
+        found = [net]
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for inst, pin in database.loads.get(current, []):
+                if not inst or inst in swept or inst in cells:
+                    continue
+                cell = library.get(database.masters[inst])
+                if cell is None or not planner.is_buffer(cell):
+                    continue
+                output = database.insts[inst].get(next(iter(cell.outputs)))
+                if output is not None and database.net_type.get(output) != "CLOCK":
+                    found.append(output)
+                    pending.append(output)
+        return found
+
+    planner.copied = 0
+    for name in sorted(cells):
+        master, pins = cells[name]
+        if library[master].kind not in ("comb",) or name in planner.clock_tree:
+            continue
+        for pin in library[master].inputs:
+            net = pins.get(pin)
+            if net is None or net not in database.driver or database.net_type.get(net) == "CLOCK":
+                continue
+            found = copies(net)
+            if database.driver[net][0] == "" and len(found) > 1:
+                found = found[1:]
+            if len(found) == 1:
+                continue
+            x, y = targets[name]
+
+            def distance(candidate):
+                inst = database.driver[candidate][0]
+                if not inst:
+                    return 10 ** 12
+                cx, cy = database.location[inst]
+                return abs(cx - x) + abs(cy - y)
+            best = min(found, key=lambda candidate: (distance(candidate), candidate))
+            if best != net:
+                pins[pin] = best
+                planner.copied += 1
+
     edits = []
     for net in sorted(new_nets):
         edits.append(f"net {net} {'CLOCK' if net in clock_nets or net.startswith('eco_clock_') else 'SIGNAL'}")
@@ -1900,6 +2535,17 @@ def write_plan(planner, out, report):
                      f"ties {counts['tie']})\n")
         handle.write(f"cells removed {len(swept)} (registers {len(removed_registers)})\n")
         handle.write(f"nets taken over from the database {len(planner.claims)}\n")
+        handle.write(f"released cones taken over with one input rewired {len(planner.taken_over)}\n")
+        for key, other, inst, pin, source, inverted in planner.taken_over:
+            handle.write(f"  takeover {key} by the cone of {other}: {inst}/{pin} from "
+                         f"{'the complement of ' if inverted else ''}{source}\n")
+        handle.write(f"released nets patched with a new register {len(planner.internal)}\n")
+        for net, form, register, count in planner.internal:
+            handle.write(f"  patch {net} {'| ' if form == 'or' else '& ~'}{register_key(register)} at {count} loads\n")
+        handle.write(f"new cell inputs moved to the nearest buffered copy of their net {planner.copied}\n")
+        if getattr(planner, "gate_feeds", None):
+            name, leaf, buffer = planner.gate_feeds
+            handle.write(f"new gate {name} clocked from the input net of {buffer}, the leaf buffer of {leaf}\n")
         handle.write(f"registers renamed {len(renamed)}\n")
         for old, new in renamed:
             handle.write(f"  renamed {old} {new}\n")
@@ -2001,6 +2647,21 @@ def main():
         return
 
     if args.command == "plan":
+        # endpoints that differ only under rare inputs get patterns of their
+        # own first, so that the plan's simulation sees where they differ
+        results = compare(new, database)
+        changed = set(differing(results, "database", "new"))
+        rare = []
+        for _ in range(30):
+            failures = functional_check(new, database, work, "rare", exclude=changed | set(rare))[0]
+            found = [line.split(": ", 1)[1] for line in failures if line.startswith("not equivalent: ")]
+            if not found:
+                break
+            rare += found
+        if rare:
+            fix_patterns(counterexamples(new, database, sorted(rare), work))
+            print(f"top_eco_cones: {len(rare)} endpoints differ only under rare inputs; "
+                  f"{len(FIXED)} leaves take their counterexamples", flush=True)
         planner = Planner(new, database, library, work)
         # the plan must give the patched netlist before any cell is placed;
         # an endpoint whose patch on its old function fails is rebuilt whole
