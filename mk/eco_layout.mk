@@ -28,3 +28,9 @@ top-eco-r11:
 top-eco-r11-1g06:
 	$(TOP_ECO_STAGE) --variant r11_1g06 --source-variant 1g06 --period 943.0 --views $(TOP_ECO_VIEWS_1G06) \
 	  --partition-variant 1g06
+
+# the ECO stages' equivalence check must pass a matching database and fail
+# each fault planted in it, and a plan's edit list must check clean
+.PHONY: test-eco-cones
+test-eco-cones:
+	PYTHON_EXE=$(PYTHON_EXE) python3 -m pytest -q tests/eco

@@ -58,6 +58,7 @@ lane=$!
     # the 1.06 GHz revision's sign-off configurations follow the base ones
     step revision-configs python3 scripts/revision_configs.py --check
     step eco-configs python3 scripts/eco_configs.py --check
+    step eco-cones-fails make --no-print-directory test-eco-cones
   ) &
   step synth-order make --no-print-directory order-synth NUM_CORES=$order_cores
   signoff_step early-order signoff/fce_order.toml -j 1 --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
@@ -83,4 +84,4 @@ signoff_step early-lane signoff/fce_lane.toml -j 1 --early build/flow/results/as
   --out "$out/early-lane" &
 wait
 
-summary ci 20
+summary ci 21

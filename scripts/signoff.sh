@@ -135,8 +135,9 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
       done
     done
   done
+  step xcheck-r11-1g06 make --no-print-directory xcheck-r11-1g06
   step handoff-r11 make --no-print-directory handoff-r11 HANDOFF_OUT=$PWD/build/handoff
 ) &
 wait
 
-summary signoff 51
+summary signoff 52

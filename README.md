@@ -78,8 +78,8 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (20 steps) |
-| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (51 steps; outside CI). Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; the 51 steps have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
+| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks and the ECO stages' equivalence check fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (21 steps) |
+| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (52 steps; outside CI). Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; the 52 steps have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-released` | Release 1.1's sources: `rtl/` and `tb/` with `eco/top_errors.rtl.patch` and `eco/top_errors.bench.patch` applied in `build/eco/src`; all sixteen bench runs on them; and the four new runs on the released RTL, where the two fault runs must fail |
