@@ -2351,6 +2351,10 @@ def write_plan(planner, out, report):
                       sum(centre[1] for centre, group in leaves) // len(leaves))
             targets[gate] = centre
             clock_nets.add(output)
+            # the synthesized gate drives one register; with leaf buffers on
+            # its output the routed ICGx1 took 108 ps at FF with 89 ps of
+            # slew, and its registers missed hold by 51 ps
+            cells[gate] = ("ICGx4_ASAP7_75t_L", cells[gate][1])
             # up to four leaves hang on the gate itself, more on a root buffer
             root_net = output
             if len(leaves) > 4:
@@ -2384,12 +2388,21 @@ def write_plan(planner, out, report):
                 for inst in moved:
                     leaves[database.insts[inst]["CLK"]] += 1
                 leaf = max(sorted(leaves), key=lambda net: leaves[net])
-                driver = database.driver.get(leaf)
-                if driver and driver[0] and library.get(database.masters[driver[0]]) is not None and \
-                        library[database.masters[driver[0]]].kind == "comb" and \
-                        len(library[database.masters[driver[0]]].inputs) == 1:
-                    clock_connects.append((name, database.insts[driver[0]][library[database.masters[driver[0]]].inputs[0]]))
-                    planner.gate_feeds = (name, leaf, driver[0])
+                # the gate and its leaf buffer stand for the released leaf
+                # buffer and the one above it, so the gate takes the net
+                # that fed the upper one
+                feed = leaf
+                buffers = []
+                for _ in range(2):
+                    driver = database.driver.get(feed)
+                    cell = library.get(database.masters[driver[0]]) if driver and driver[0] else None
+                    if cell is None or cell.kind != "comb" or len(cell.inputs) != 1:
+                        break
+                    buffers.append(driver[0])
+                    feed = database.insts[driver[0]][cell.inputs[0]]
+                if len(buffers) == 2:
+                    clock_connects.append((name, feed))
+                    planner.gate_feeds = (name, leaf, buffers[1])
                     continue
             # a new gate takes the clock of the nearest gate, as every gate
             # of the flow does: on the leaf that its registers left, the
@@ -2451,10 +2464,11 @@ def write_plan(planner, out, report):
             renames.append(f"rename {database.raw[inst]} {escaped(wanted)}")
             renamed.append((inst, wanted))
 
-    # a new cell's input takes the copy of its net, behind the buffers that
-    # the flow put on it, that lies nearest; a port's own net only where the
-    # port has no buffer, since sign-off wants a buffer between a port and
-    # the logic
+    # a new cell's input on a port's net takes the nearest of the port's
+    # buffers, since sign-off wants a buffer between a port and the logic;
+    # other nets keep their driver, whose buffered copies lie deeper in
+    # their trees (a copy of the lookup select cost the new gate enable
+    # 109 ps)
     def copies(net):
         found = [net]
         pending = [net]
@@ -2481,10 +2495,10 @@ def write_plan(planner, out, report):
             net = pins.get(pin)
             if net is None or net not in database.driver or database.net_type.get(net) == "CLOCK":
                 continue
-            found = copies(net)
-            if database.driver[net][0] == "" and len(found) > 1:
-                found = found[1:]
-            if len(found) == 1:
+            if database.driver[net][0] != "":
+                continue
+            found = copies(net)[1:]
+            if not found:
                 continue
             x, y = targets[name]
 
@@ -2498,6 +2512,17 @@ def write_plan(planner, out, report):
             if best != net:
                 pins[pin] = best
                 planner.copied += 1
+
+    # new logic in the low threshold: the layout's estimates ran 200 ps
+    # optimistic on the new gate enable, and no repair then took place
+    planner.low_threshold = 0
+    for name in sorted(cells):
+        master, pins = cells[name]
+        if library[master].kind == "comb" and name not in planner.clock_tree and master.endswith("_ASAP7_75t_R"):
+            faster = master[:-1] + "L"
+            if faster in library:
+                cells[name] = (faster, pins)
+                planner.low_threshold += 1
 
     edits = []
     for net in sorted(new_nets):
@@ -2542,10 +2567,12 @@ def write_plan(planner, out, report):
         handle.write(f"released nets patched with a new register {len(planner.internal)}\n")
         for net, form, register, count in planner.internal:
             handle.write(f"  patch {net} {'| ' if form == 'or' else '& ~'}{register_key(register)} at {count} loads\n")
-        handle.write(f"new cell inputs moved to the nearest buffered copy of their net {planner.copied}\n")
+        handle.write(f"new cell inputs moved from a port to its nearest buffer {planner.copied}\n")
+        handle.write(f"new logic cells in the low threshold {planner.low_threshold}\n")
         if getattr(planner, "gate_feeds", None):
             name, leaf, buffer = planner.gate_feeds
-            handle.write(f"new gate {name} clocked from the input net of {buffer}, the leaf buffer of {leaf}\n")
+            handle.write(f"new gate {name} clocked from the input net of {buffer}, the buffer above the "
+                         f"released leaf {leaf}\n")
         handle.write(f"registers renamed {len(renamed)}\n")
         for old, new in renamed:
             handle.write(f"  renamed {old} {new}\n")
