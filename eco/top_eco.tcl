@@ -345,7 +345,9 @@ proc hold_ends {pins clocked floor} {
 set hold_buffers 0
 set swapped 0
 set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_BUFFER)] 0]
-for {set round 0} {$round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+# on placement estimates only with ECO_PLACEMENT_HOLD: those ran 50 ps early on
+# the new gate's leaves, and the routed repair then judges hold instead
+for {set round 0} {$::env(ECO_PLACEMENT_HOLD) && $round < $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   # the new buffers' nets have no parasitics until they are estimated again
   if {$round > 0} {
     annotate $released

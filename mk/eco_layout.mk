@@ -7,7 +7,7 @@ TOP_ECO_RTL ?= $(CURDIR)/build/eco/src/rtl
 TOP_ECO_SOURCES ?= eco-sources
 TOP_ECO_VIEWS_BASE ?= $(CURDIR)/build/top_views_final
 TOP_ECO_VIEWS_1G06 ?= $(CURDIR)/build/top_views_1g06
-# the last stage to run (synth, plan, layout, final or report), and
+# the last stage to run (synth, plan, layout, repair, final or report), and
 # TOP_ECO_STOP=place for a layout that ends before detailed routing
 TOP_ECO_THROUGH ?= report
 TOP_ECO_STOP ?= route

@@ -22,10 +22,11 @@ from flow_stage import FLOW_HOME, IGNORED, RESULTS_LISTINGS, ROOT, digest_file
 CONES = os.path.join(ROOT, "scripts", "top_eco_cones.py")
 DUMP_TCL = os.path.join(ROOT, "eco", "top_dump.tcl")
 ECO_TCL = os.path.join(ROOT, "eco", "top_eco.tcl")
+REPAIR_TCL = os.path.join(ROOT, "eco", "top_eco_repair.tcl")
 TIMING_TCL = os.path.join(ROOT, "eco", "top_eco_timing.tcl")
 IMAGE_TCL = os.path.join(ROOT, "eco", "top_eco_image.tcl")
 SLVT_TCL = os.path.join(ROOT, "scripts", "measure", "slvt.tcl")
-STAGES = ["synth", "plan", "layout", "final", "report"]
+STAGES = ["synth", "plan", "layout", "repair", "final", "report"]
 
 # the top's placed cells, apart from fill, taps and decaps, against which
 # the ECO's added and moved cells are counted
@@ -184,13 +185,13 @@ def eco_environment(args, settings):
 
 def layout(args, settings, stage):
     edits = os.path.join(args.results, "eco.edits")
-    out = os.path.join(args.results, "eco_placed.odb" if args.stop == "place" else "6_1_fill.odb")
+    out = os.path.join(args.results, "eco_placed.odb" if args.stop == "place" else "eco_routed.odb")
     figures = os.path.join(args.reports, "eco_layout.txt")
     nets = os.path.join(args.reports, "eco_nets.txt")
     cells = os.path.join(args.reports, "eco_cells.txt")
     stage.settings(settings, ["grt", "route"])
     stage.text(args.period, args.cores, args.hold_margin, args.setup_margin, args.hold_buffer, args.repair_rounds, args.stop,
-               eco_stage.route_arguments(settings))
+               args.placement_hold, eco_stage.route_arguments(settings))
     stage.files(args.source_db, args.source_spef, args.source_def, edits, args.sdc, ECO_TCL, CONES,
                 *settings["SLOW_LIB_FILES"].split(), *settings["FAST_LIB_FILES"].split())
     for hook in ("PRE_GLOBAL_ROUTE_TCL", "FASTROUTE_TCL"):
@@ -198,7 +199,8 @@ def layout(args, settings, stage):
             stage.files(path)
     if stage.kept([out, figures, nets, cells]):
         return
-    for path in (out, os.path.join(args.results, "6_final.odb"), os.path.join(args.results, "6_final.gds")):
+    for path in (out, os.path.join(args.results, "6_1_fill.odb"), os.path.join(args.results, "6_final.odb"),
+                 os.path.join(args.results, "6_final.gds")):
         if os.path.isfile(path):
             os.remove(path)
     # the source database and DEF are copied first, and openroad runs a copy
@@ -217,11 +219,52 @@ def layout(args, settings, stage):
         "ECO_ROUTE_ARGS": eco_stage.route_arguments(settings), "ECO_DRC_REPORT": os.path.join(args.reports, "eco_drc.rpt"),
         "ECO_FIGURES": figures, "ECO_NETS": nets, "ECO_CELLS": cells, "ECO_WORK": work,
         "ECO_HOLD_MARGIN": args.hold_margin, "ECO_SETUP_MARGIN": args.setup_margin,
-        "ECO_HOLD_BUFFER": args.hold_buffer, "ECO_REPAIR_ROUNDS": str(args.repair_rounds), "ECO_STOP": args.stop})
+        "ECO_HOLD_BUFFER": args.hold_buffer, "ECO_REPAIR_ROUNDS": str(args.repair_rounds), "ECO_STOP": args.stop,
+        "ECO_PLACEMENT_HOLD": "1" if args.placement_hold == "yes" else "0"})
     openroad(args, os.path.join(scripts, "top_eco.tcl"), os.path.join(args.logs, "eco_layout.log"), environment)
     values = eco_stage.read_figures(figures)
     if args.stop != "place" and (values.get("drc_violations") != "0" or values.get("antenna_nets") != "0"):
         sys.exit(f"top_eco: routing is not clean, see {figures}")
+    stage.done()
+
+
+def repair(args, settings, stage):
+    routed = os.path.join(args.results, "eco_routed.odb")
+    out = os.path.join(args.results, "6_1_fill.odb")
+    figures = os.path.join(args.reports, "eco_repair.txt")
+    repairs = os.path.join(args.reports, "eco_repairs.txt")
+    stage.settings(settings, ["grt", "route"])
+    stage.text(args.period, args.cores, args.hold_margin, args.setup_margin, args.hold_buffer, args.hold_step_ss,
+               args.hold_step_ff, eco_stage.route_arguments(settings))
+    stage.files(routed, args.sdc, REPAIR_TCL, *settings["SLOW_LIB_FILES"].split(), *settings["FAST_LIB_FILES"].split())
+    for hook in ("PRE_GLOBAL_ROUTE_TCL", "FASTROUTE_TCL"):
+        for path in settings.get(hook, "").split():
+            stage.files(path)
+    if stage.kept([out, figures, repairs]):
+        return
+    for path in (out, os.path.join(args.results, "6_final.odb"), os.path.join(args.results, "6_final.gds")):
+        if os.path.isfile(path):
+            os.remove(path)
+    scripts = os.path.join(args.logs, "scripts")
+    os.makedirs(scripts, exist_ok=True)
+    shutil.copyfile(REPAIR_TCL, os.path.join(scripts, "top_eco_repair.tcl"))
+    work = os.path.join(args.objects, "eco_repair")
+    os.makedirs(work, exist_ok=True)
+    environment = eco_environment(args, settings)
+    environment.update({
+        "ECO_DB_IN": routed, "ECO_DB_OUT": out, "ECO_WORK": work, "ECO_FIGURES": figures, "ECO_REPAIRS": repairs,
+        "ECO_ROUTE_ARGS": eco_stage.route_arguments(settings),
+        "ECO_DRC_REPORT": os.path.join(args.reports, "eco_repair_drc.rpt"),
+        "ECO_HOLD_MARGIN": args.hold_margin, "ECO_SETUP_MARGIN": args.setup_margin,
+        "ECO_HOLD_BUFFER": args.hold_buffer, "ECO_HOLD_STEP_SS": args.hold_step_ss,
+        "ECO_HOLD_STEP_FF": args.hold_step_ff})
+    openroad(args, os.path.join(scripts, "top_eco_repair.tcl"), os.path.join(args.logs, "eco_extract.log"),
+             dict(environment, ECO_EXTRACT_ONLY="1"))
+    openroad(args, os.path.join(scripts, "top_eco_repair.tcl"), os.path.join(args.logs, "eco_repair.log"),
+             dict(environment, ECO_EXTRACT_ONLY="0"))
+    values = eco_stage.read_figures(figures)
+    if values.get("repair_drc_violations") != "0" or values.get("repair_antenna_nets") != "0":
+        sys.exit(f"top_eco: routing after the repair is not clean, see {figures}")
     stage.done()
 
 
@@ -252,7 +295,8 @@ def report(args, settings, stage):
     stage.files(final_db, final_spef, os.path.join(args.results, "6_final.def"), args.source_db, args.source_spef,
                 args.source_def, os.path.join(args.results, "1_2_yosys.v"), nets, args.sdc, CONES, DUMP_TCL,
                 TIMING_TCL, IMAGE_TCL, SLVT_TCL, os.path.join(args.reports, "eco_layout.txt"),
-                os.path.join(args.reports, "eco_plan.txt"), os.path.join(args.reports, "eco_cells.txt"))
+                os.path.join(args.reports, "eco_plan.txt"), os.path.join(args.reports, "eco_cells.txt"),
+                os.path.join(args.reports, "eco_repair.txt"), os.path.join(args.reports, "eco_repairs.txt"))
     if stage.kept([summary, check, image]):
         return
 
@@ -322,11 +366,23 @@ def report(args, settings, stage):
             elif words[0] == "I" and not PHYSICAL.match(words[2]) and words[2] not in blocks:
                 placed += 1
     counts = {"added": 0, "resized": 0, "moved": 0, "removed": 0}
+    kinds = {}
     for line in open(os.path.join(args.reports, "eco_cells.txt")):
         words = line.split()
         if words:
             counts[words[0]] += 1
+            kinds[words[1]] = words[0]
+    # the routed repair's hold buffers are added cells, and its flavours
+    # resize the cells of the source that they touch
+    for line in open(os.path.join(args.reports, "eco_repairs.txt")):
+        words = line.split()
+        if words and words[0] == "hold":
+            counts["added"] += int(words[2])
+        elif words and words[0] == "flavour" and words[1] not in kinds:
+            kinds[words[1]] = "resized"
+            counts["resized"] += 1
     layout_figures = eco_stage.read_figures(os.path.join(args.reports, "eco_layout.txt"))
+    repair_figures = eco_stage.read_figures(os.path.join(args.reports, "eco_repair.txt"))
     timing = {}
     for label in ("before", "after"):
         for mode in ("func", "shift"):
@@ -351,7 +407,8 @@ def report(args, settings, stage):
         handle.write("| Count | Value |\n| --- | --- |\n")
         for label, value in (
                 ("placed cells of the source", placed),
-                ("cells added (hold buffers among them)", f"{counts['added']} ({layout_figures.get('hold_buffers')})"),
+                ("cells added (hold buffers among them)",
+                 f"{counts['added']} ({int(layout_figures.get('hold_buffers', 0)) + int(repair_figures.get('repair_hold_buffers', 0))})"),
                 ("cells removed", counts["removed"]),
                 ("cells resized", counts["resized"]),
                 ("cells moved", counts["moved"]),
@@ -361,8 +418,12 @@ def report(args, settings, stage):
                 ("nets released", layout_figures.get("nets_released")),
                 ("nets rerouted (DEF against the source)", len(rerouted)),
                 ("of those not released", len(disturbed)),
-                ("router violations left", layout_figures.get("drc_violations")),
-                ("antenna nets", layout_figures.get("antenna_nets"))):
+                ("router violations left", repair_figures.get("repair_drc_violations")),
+                ("antenna nets", repair_figures.get("repair_antenna_nets")),
+                ("routed repair: faster flavours", repair_figures.get("repair_flavours")),
+                ("routed repair: hold buffers (endpoints)",
+                 f"{repair_figures.get('repair_hold_buffers')} ({repair_figures.get('repair_hold_endpoints')})"),
+                ("routed repair: nets released", repair_figures.get("repair_nets_released"))):
             handle.write(f"| {label} | {value} |\n")
         handle.write("\n| Timing (ps) | Before | After |\n| --- | --- | --- |\n")
         for mode in ("func", "shift"):
@@ -384,6 +445,10 @@ def report(args, settings, stage):
             else:
                 handle.write(f"| {label} | {layout_figures.get(key + '_setup_wns_ps')} | "
                              f"{layout_figures.get(key + '_hold_wns_ps')} |\n")
+        handle.write("\n| Routed, before the repair (ps) | Value |\n| --- | --- |\n")
+        for key, label in (("routed_setup_ss_ps", "setup WNS at SS"), ("routed_hold_ss_ps", "hold WNS at SS"),
+                           ("routed_hold_ff_ps", "hold WNS at FF")):
+            handle.write(f"| {label} | {repair_figures.get(key)} |\n")
         handle.write("\nrun times: " + ", ".join(f"{name} {seconds} s" for name, seconds in times.items()) + "\n\n")
         handle.write(plan_text.split("\n  added")[0].split("\n  changed")[0] + "\n")
         if disturbed:
@@ -412,6 +477,10 @@ def main():
     parser.add_argument("--setup-margin", default="10", help="ps at SS, for the new paths")
     parser.add_argument("--hold-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--repair-rounds", type=int, default=6)
+    parser.add_argument("--placement-hold", choices=["yes", "no"], default="no",
+                        help="repair hold on the layout's estimates too, ahead of the routed repair")
+    parser.add_argument("--hold-step-ss", default="18", help="ps of one hold buffer at SS, for the routed repair")
+    parser.add_argument("--hold-step-ff", default="10", help="ps of one hold buffer at FF, for the routed repair")
     parser.add_argument("--through", choices=STAGES, default="report", help="last stage to run")
     parser.add_argument("--stop", choices=["route", "place"], default="route",
                         help="place: the layout stage ends before detailed routing (a trial)")
@@ -453,7 +522,7 @@ def main():
 
     for name in STAGES[:STAGES.index(args.through) + 1]:
         stage = Stage(args, name)
-        {"synth": synthesis, "plan": plan, "layout": layout, "final": final, "report": report}[name](
+        {"synth": synthesis, "plan": plan, "layout": layout, "repair": repair, "final": final, "report": report}[name](
             args, settings, stage)
         if name == "layout" and args.stop == "place":
             print(f"fce_top {args.variant}: placed and repaired, routing left out (--stop place)")
