@@ -50,7 +50,7 @@ utl::info FLW 960 "routed: setup [worst SS max] ps at SS, hold [worst SS min] ps
 set swapped 0
 set swaps {}
 for {set round 0} {$round < 40} {incr round} {
-  set path [lindex [find_timing_paths -path_delay max -scenes SS -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0]
   if {$path eq "" || [get_property $path slack] >= $::env(ECO_SETUP_MARGIN)} {
     break
   }

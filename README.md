@@ -18,7 +18,7 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
 
-Release 1.1, the functional ECO of the top's error reporting, is not signed off. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in: the new runs fail on release 1.0's RTL and pass on the patched one, and sign-off's bench, coverage (100% of lines and branches), mutants (28 of 30, 20 of 20) and fault check pass on the patched RTL at the top (`runs/026-eco-tests.rst`). A review of the change found one more fault, which is fixed and covered (`doc/design_review.rst`, rows 26 to 30). The ECO stages' first try on both revisions' routed tops (run 027) routed clean, is equivalent to the patched synthesis and passes gate simulation, LVS, IR drop and the four-state check, but misses setup by 184.0 ps (210.3 ps at 0.943 ns) and adds 3.33% of the top's instances against 1%; its misses stand in `signoff/pending`. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
+Release 1.1, the functional ECO of the top's error reporting, is not signed off. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages' third try (run 028) keeps the released cones, repairs hold and setup on the routed database, and passes slack, electrical, frozen, crossings, equivalence, bench, gate simulation, mutants, coverage, LVS and IR at both revisions, as well as flat timing, the four-state check and the base revision's scan shift. It adds 1.67% (1.56% at 1.06 GHz) of the top's instances against 1%, which three tries have missed (`signoff/pending`). The 1.06 GHz revision also misses port skew at five scan_head registers, and DRC of the ECO'd tops had not finished at this record. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
