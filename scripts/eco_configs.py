@@ -75,6 +75,12 @@ def configuration(name):
         if not power:
             sys.exit(f"eco_configs: signoff/{config}.toml has no [power] workload in its [frozen] part")
         text = text[:start] + power.group(0).rstrip("\n") + "\n" + text[end:]
+        # the revision's own goal counts against the base revision's database,
+        # which its [frozen] part named; the ECO's goal takes its place
+        goal = re.search(r'\n\[\[goal\]\]\nfigure = "eco_disturbed_pct"\n[^\[]*', text)
+        if not goal:
+            sys.exit(f"eco_configs: signoff/{config}.toml has no eco_disturbed_pct goal with its [frozen] part")
+        text = text[:goal.start()] + "\n" + text[goal.end():]
 
     text = replace_once(text, 'design = "design.json"', 'design = "eco/design.json"', config)
     text = replace_once(text, 'synth = "build/flow/results/asap7/fce_top/base/1_2_yosys.v"',

@@ -135,9 +135,10 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
       done
     done
   done
+  step scan-shift-top-r11-1g06 make --no-print-directory scan-shift-top REVISION=r11_1g06
   step xcheck-r11-1g06 make --no-print-directory xcheck-r11-1g06
   step handoff-r11 make --no-print-directory handoff-r11 HANDOFF_OUT=$PWD/build/handoff
 ) &
 wait
 
-summary signoff 52
+summary signoff 53

@@ -2393,16 +2393,31 @@ def write_plan(planner, out, report):
                 # that fed the upper one
                 feed = leaf
                 buffers = []
-                for _ in range(2):
+                for _ in range(3):
                     driver = database.driver.get(feed)
                     cell = library.get(database.masters[driver[0]]) if driver and driver[0] else None
                     if cell is None or cell.kind != "comb" or len(cell.inputs) != 1:
                         break
                     buffers.append(driver[0])
                     feed = database.insts[driver[0]][cell.inputs[0]]
-                if len(buffers) == 2:
-                    clock_connects.append((name, feed))
-                    planner.gate_feeds = (name, leaf, buffers[1])
+                # that net's driver feeds the released tree below it: wired
+                # straight to the gate, the gate's 13 fF of wire took its
+                # output slew up, and the registers under it (scan_head, port
+                # registers) came 20 ps late against the others (run 028,
+                # port skew 50.9 ps). A new buffer beside that driver, fed
+                # from the net above it, drives the gate's wire instead, and
+                # stands for the driver's delay on the gate's branch
+                if len(buffers) == 3:
+                    base = name.rsplit(".", 1)[0].replace(".u_cell", "")
+                    tap = f"clkbuf_eco_tap_{base}"
+                    tap_net = f"clknet_eco_tap_{base}"
+                    cells[tap] = ("BUFx12_ASAP7_75t_L", {"A": feed, "Y": tap_net})
+                    targets[tap] = database.location[buffers[2]]
+                    new_nets.add(tap_net)
+                    clock_nets.add(tap_net)
+                    planner.clock_tree.append(tap)
+                    clock_connects.append((name, tap_net))
+                    planner.gate_feeds = (name, leaf, buffers[2], tap)
                     continue
             # a new gate takes the clock of the nearest gate, as every gate
             # of the flow does: on the leaf that its registers left, the
@@ -2570,9 +2585,9 @@ def write_plan(planner, out, report):
         handle.write(f"new cell inputs moved from a port to its nearest buffer {planner.copied}\n")
         handle.write(f"new logic cells in the low threshold {planner.low_threshold}\n")
         if getattr(planner, "gate_feeds", None):
-            name, leaf, buffer = planner.gate_feeds
-            handle.write(f"new gate {name} clocked from the input net of {buffer}, the buffer above the "
-                         f"released leaf {leaf}\n")
+            name, leaf, buffer, tap = planner.gate_feeds
+            handle.write(f"new gate {name} clocked by the new buffer {tap}, which sits beside {buffer}, two "
+                         f"buffers above the released leaf {leaf}, and takes that buffer's input net\n")
         handle.write(f"registers renamed {len(renamed)}\n")
         for old, new in renamed:
             handle.write(f"  renamed {old} {new}\n")
