@@ -150,6 +150,9 @@ The checks that had finished are listed below.
    OPEN  goals: eco_disturbed_pct 1.5578 (at most 1), listed in signoff/pending; the configuration's formula
          is named like the figure that sign-off now computes itself ("eco_disturbed_pct is already a figure")
 
+The last reading was wrong: run 029 found that ``fce_top_r11_1g06`` held two goals of that name, the ECO's and the
+1.06 GHz revision's own, which ``scripts/eco_configs.py`` had copied (``runs/029-eco-r11.rst``).
+
 The project's own checks pass on the third try's databases.
 Flat timing (``make flat-timing REVISION=r11`` and ``r11_1g06``, both modes, SS and FF) passes, with port registers within 20.0 ps of the flat mean.
 ``make xcheck-r11``, ``make xcheck-r11-1g06`` and ``make scan-shift-top REVISION=r11`` (2,942 shifts, 12 chains, 0 errors) pass too.

@@ -417,3 +417,27 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 21,828 placed (705 added, 61 removed)
      - not measured
      - 2026-12-23
+   * - 028
+     - fce_top
+     - Release 1.1's ECO, second and third tries: cone reuse and routed repair; setup and hold met at both revisions, 1% target missed, port skew missed at 1.06 GHz
+     - +22.6 (ECO stage, SS; +15.8 at 0.943 ns)
+     - 0 (ECO stage)
+     - +5.1 (ECO stage, FF; +5.3 at 0.943 ns)
+     - 0
+     - 0
+     - 481.68 x 191.97
+     - 21,465 placed (353 added, 72 removed)
+     - not measured
+     - 2026-12-23
+   * - 029
+     - fce_top
+     - Release 1.1's ECO with the new gate on its own clock buffer: SIGNOFF OPEN at both revisions, only the 1% goal open
+     - +29.9 (sign-off, 0.9804 ns; +11.9 at 0.943 ns)
+     - 0 (ECO stage)
+     - +5.4 (sign-off, FF; +5.3 at 0.943 ns)
+     - 0
+     - 0 (sign-off drc)
+     - 481.68 x 191.97
+     - 21,463 placed (351 added, 72 removed)
+     - not measured
+     - 2026-12-23

@@ -86,3 +86,33 @@ fce_top_1g06,setup_slack_ns,0.032575
 fce_top_1g06,synth_cells,10781
 fce_top_1g06,timed_endpoints,20478
 fce_top_1g06,wire_length_um,235511
+fce_top_r11,bench_rgba8_kilotile_cycles,2000
+fce_top_r11,cell_area_um2,2934.68
+fce_top_r11,core_area_um2,92468.1
+fce_top_r11,die_area_um2,93927.9
+fce_top_r11,eco_disturbed_pct,1.65691
+fce_top_r11,excepted_endpoints,2636
+fce_top_r11,exceptions,12
+fce_top_r11,hold_slack_ns,0.005389
+fce_top_r11,max_delays_ns,10.9804
+fce_top_r11,period_ns,0.9804
+fce_top_r11,power_mw,104.67
+fce_top_r11,setup_slack_ns,0.029941
+fce_top_r11,synth_cells,10932
+fce_top_r11,timed_endpoints,20516
+fce_top_r11,wire_length_um,241811
+fce_top_r11_1g06,bench_rgba8_kilotile_cycles,2000
+fce_top_r11_1g06,cell_area_um2,2934.68
+fce_top_r11_1g06,core_area_um2,92468.1
+fce_top_r11_1g06,die_area_um2,93927.9
+fce_top_r11_1g06,eco_disturbed_pct,1.65691
+fce_top_r11_1g06,excepted_endpoints,2636
+fce_top_r11_1g06,exceptions,12
+fce_top_r11_1g06,hold_slack_ns,0.005348
+fce_top_r11_1g06,max_delays_ns,10.943
+fce_top_r11_1g06,period_ns,0.943
+fce_top_r11_1g06,power_mw,107.309
+fce_top_r11_1g06,setup_slack_ns,0.011853
+fce_top_r11_1g06,synth_cells,10932
+fce_top_r11_1g06,timed_endpoints,20516
+fce_top_r11_1g06,wire_length_um,241811

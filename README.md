@@ -18,7 +18,7 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
 
-Release 1.1, the functional ECO of the top's error reporting, is not signed off. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages' third try (run 028) keeps the released cones, repairs hold and setup on the routed database, and passes slack, electrical, frozen, crossings, equivalence, bench, gate simulation, mutants, coverage, LVS and IR at both revisions, as well as flat timing, the four-state check and the base revision's scan shift. It adds 1.67% (1.56% at 1.06 GHz) of the top's instances against 1%, which three tries have missed (`signoff/pending`). The 1.06 GHz revision also misses port skew at five scan_head registers, and DRC of the ECO'd tops had not finished at this record. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
+Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). With the goal open, `signoff run --release` cannot pass at release 1.1, and its `make signoff` (53 steps) has not run end to end. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
@@ -29,7 +29,7 @@ Every open item stands in `signoff/pending` with its figure.
 | --- | --- | --- | --- |
 | 1.0 | 8d3aab9 | 0042e83 (run 024) | The design signed off at both revisions: `signoff run --release` gives SIGNOFF PASS at all six configurations on run 024's databases, with flat timing from the scripts of commit 6f70096 |
 | 1.0.1 | 11adcdc | 0042e83 (run 024) | Release 1.0's design and databases with the hand-off corrected: `make handoff` writes each level's routed database and the sign-off constraints of each mode and revision, and the integration notes give the released figures (`runs/025-release-1.0.1.rst`); the release runs of 1.0 stand for it |
-| 1.1 | not released | | The functional ECO of the top's error reporting on both revisions; not signed off (run 027) |
+| 1.1 | not released | daa9301 (run 029) | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open (`runs/029-eco-r11.rst`); not released, since the release bars admit no open item |
 
 
 ## Targets and measured results
@@ -62,6 +62,11 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | run 024, `signoff --release` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20, top 28/30 and 20/20 | run 024, `signoff --release` | met |
 | Ordering rules, Murphi | no error, expected counterexamples | 44 of 44 runs as expected, on models brought up to the pick of commit 3517021 (two lanes, the order partition's free register, slots of failed tiles held); 36 of 36 with the models as they were | `make model` on commit 8d3aab9 (`runs/025-release-1.0.1.rst`) | met; what the models leave out is in `doc/ordering.rst` |
+| Release 1.1: error reporting as `doc/interface.rst` says | the two faults fixed: `STATUS` error bits and `ERROR_ADDR` after a clear and after `presetn` during a walk | 16 of 16 bench runs on the patched RTL and in gate simulation of the ECO netlists; the two fault runs fail on release 1.0's RTL; mutants 28/30 and 20/20, coverage 100% of lines and branches | run 029, `signoff` of `fce_top_r11` and `fce_top_r11_1g06` (commit daa9301); run 026 for the failing runs | met |
+| Release 1.1: main clock | setup and hold met at 0.9804 ns (`r11`) and 0.943 ns (`r11_1g06`) | r11: setup +29.9 ps, hold +5.4 ps at FF; r11_1g06: setup +11.9 ps, hold +5.3 ps at FF | run 029, `signoff --record` | met |
+| Release 1.1: ECO scope | every partition, the die pins and their order, the outline, SRAMs and clock trunk unchanged; at most 1% of the top's instances added or moved in each revision | `frozen`: 0 changes of pins, pin order, outline and clock tree at both; partitions' databases and views are release 1.0's; 351 cells added (44 hold buffers), 72 removed, 0 moved at both revisions, 17 resized at r11_1g06: 1.66% | run 029, `signoff` and `eco.rpt` of the ECO stages | partitions and trunk met; 1% missed after three tries (best 1.56%, run 028), in `signoff/pending` |
+| Release 1.1: across the hierarchy, scan, four-state | as release 1.0 | flat setup +19.3 ps (r11) and +1.7 ps (r11_1g06) at SS, hold +2.6 ps at FF in both modes, partition port registers within 19.9 ps of the flat mean; scan shift 2,942 shifts in 12 chains with 0 errors at both; four-state check 0 errors at both | run 029, `make flat-timing`, `scan-shift-top`, `xcheck-r11`, `xcheck-r11-1g06` | met |
+| Release 1.1: clock, IR, SLVT | port skew within the limit, IR drop 1% at the top, SLVT at most 28% | top port skew 36.2 ps (r11, limit 49.02 ps) and 36.2 ps (r11_1g06, limit 47.15 ps; 50.9 ps in run 028); IR 0.55% on VDD and 0.74% on VSS , 0.57% and 0.76% (r11_1g06); SLVT 5.51% at both (ECO stage) | run 029, `signoff`; SLVT from the ECO stages' report | met |
 
 The outlines that the limits hold:
 
@@ -79,7 +84,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks and the ECO stages' equivalence check fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (21 steps) |
-| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (52 steps; outside CI). Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; the 52 steps have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
+| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (53 steps; outside CI). Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; the 53 steps have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-released` | Release 1.1's sources: `rtl/` and `tb/` with `eco/top_errors.rtl.patch` and `eco/top_errors.bench.patch` applied in `build/eco/src`; all sixteen bench runs on them; and the four new runs on the released RTL, where the two fault runs must fail |
