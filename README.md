@@ -101,6 +101,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 20 of 20 steps in 1,634 s (27 minutes) in a clean clone of commit e628716 with an empty HOME, beside a 4-thread layout run and flat timing (20 of 20 in 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
+`make ci` passed 21 of 21 steps in 1,953 s (33 minutes) in a clean clone of commit daa9301 with an empty HOME, beside two 6-thread sign-off runs and the hand-off (21 of 21 at commit dd54a90; 20 of 20 in 1,634 s at commit e628716, 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
