@@ -184,10 +184,24 @@ Project checks on this run's databases
 
 The flat worst paths are the released ones, inside and into the lanes; the ECO's paths are not among them.
 
+Release bars
+------------
+
+``signoff run --release -j 7`` on this run's databases, both side by side, from the checkout of commit aded9d9.
+``record`` now compares with the rows written above:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+         fail eco_disturbed_pct: 1.6569 (at most 1) [open: ...]
+   SIGNOFF FAIL fce_top_r11 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+   SIGNOFF FAIL fce_top_r11_1g06 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+
+Under the release bars the open goal fails, and nothing else does, so release 1.1 is not released.
+
 Not done
 --------
 
-- ``signoff run --release`` of ``fce_top_r11`` and ``fce_top_r11_1g06``. With the 1% goal open, the release bars cannot pass ("an open item fails").
 - ``make signoff`` end to end (53 steps) from a clean checkout.
 - The 1% goal: 351 cells added at both revisions (1.66%). The best was 330 (1.56%, run 028). Three tries have missed it, and it stays in ``signoff/pending``.
 

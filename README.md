@@ -18,7 +18,7 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
 
-Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). With the goal open, `signoff run --release` cannot pass at release 1.1, and its `make signoff` (53 steps) has not run end to end. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
+Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). `signoff run --release` fails at both release 1.1 configurations on that goal alone (31 groups pass), and its `make signoff` (53 steps) has not run end to end. Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
