@@ -16,7 +16,7 @@ MEASURE_DB_fce_order ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_order/$
 MEASURE_DB_fce_top ?= $(shell $(MEASURE_LATEST) $(MEASURE_RESULTS)/fce_top/$(VARIANT_fce_top))
 MEASURE_TREE_DB_fce_lane ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_lane/base)
 MEASURE_TREE_DB_fce_order ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_order/base)
-MEASURE_TREE_DB_fce_top ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_top/base)
+MEASURE_TREE_DB_fce_top ?= $(shell $(MEASURE_LATEST) --tree $(MEASURE_TREE_RESULTS)/fce_top/$(VARIANT_fce_top))
 
 .PHONY: measure measure-utilization measure-slvt measure-channels measure-port-clock flat-timing test-measure
 measure: measure-utilization measure-slvt measure-channels measure-port-clock
@@ -49,16 +49,21 @@ measure-channels:
 	status=$$?; grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/channels.log; exit $$status
 
 # one corner a session; the top's own port registers only, the partitions'
-# inside it come from flat-timing
+# inside it come from flat-timing. REVISION names the top's database and
+# period (1g06, r11, r11_1g06); the partitions' own trees are measured at the
+# base revision only, and inside the top at every revision by flat-timing
+PORT_CLOCK_LEVELS = $(if $(filter base,$(REVISION)),$(MEASURE_LEVELS),fce_top)
+PORT_CLOCK_TAG = $(if $(filter-out base,$(REVISION)),_$(REVISION))
 measure-port-clock:
 	@mkdir -p $(MEASURE_OUT)
 	@status=0; \
-	for level in $(MEASURE_LEVELS); do \
+	for level in $(PORT_CLOCK_LEVELS); do \
 	  case $$level in fce_lane) db="$(MEASURE_TREE_DB_fce_lane)";; fce_order) db="$(MEASURE_TREE_DB_fce_order)";; *) db="$(MEASURE_TREE_DB_fce_top)";; esac; \
 	  for corner in SS FF; do \
-	    MEASURE_DB="$$db" MEASURE_CORNER=$$corner MEASURE_REPORT=$(MEASURE_OUT)/port_clock_$${level}_$$corner.rpt \
-	      $(MEASURE_OPENROAD) scripts/measure/port_clock.tcl > $(MEASURE_OUT)/port_clock_$${level}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/port_clock_$${level}_$$corner.log; \
+	    name=port_clock_$${level}$(PORT_CLOCK_TAG)_$$corner; \
+	    CLK_PERIOD=$(FLAT_PERIOD) MEASURE_DB="$$db" MEASURE_CORNER=$$corner MEASURE_REPORT=$(MEASURE_OUT)/$$name.rpt \
+	      $(MEASURE_OPENROAD) scripts/measure/port_clock.tcl > $(MEASURE_OUT)/$$name.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/$$name.log; \
 	  done; \
 	done; exit $$status
 

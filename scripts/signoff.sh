@@ -32,6 +32,16 @@ await() {
   done
 }
 
+# waits until each named step has left its status, passed or failed
+settled() {
+  local name
+  for name in "$@"; do
+    while [ ! -f "$out/$name.status" ]; do
+      sleep 30
+    done
+  done
+}
+
 # the partitions side by side, and the top routed beside their detailed
 # routing
 (
@@ -118,7 +128,11 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
   await signoff-top && verdict_step signoff-top-r11 PASS signoff/fce_top_r11.toml -j $cores
 ) &
 (
+  # the two ECO layouts one after the other: each routes at about 13 GB, and
+  # side by side with the two released tops' sign-offs (7 to 8 GB each), flat
+  # timing and the scan shift they ran out of the machine's 47 GB
   await eco-top-1g06 eco-sources
+  settled eco-top-r11
   step eco-top-r11-1g06 make --no-print-directory top-eco-r11-1g06 NUM_CORES=4
   await signoff-top-1g06 && verdict_step signoff-top-r11-1g06 PASS signoff/fce_top_r11_1g06.toml -j $cores
 ) &
@@ -128,6 +142,7 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
   step xcheck-r11 make --no-print-directory xcheck-r11
   for revision in r11 r11_1g06; do
     await eco-top-${revision//_/-}
+    step measure-port-clock-${revision//_/-} make --no-print-directory measure-port-clock REVISION=$revision
     for mode in func shift; do
       for corner in SS FF; do
         step flat-timing-$revision-$mode-$corner make --no-print-directory flat-timing REVISION=$revision \
@@ -141,4 +156,4 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
 ) &
 wait
 
-summary signoff 53
+summary signoff 55

@@ -5,7 +5,8 @@ set root [file dirname [file dirname [file dirname [file normalize [info script]
 
 set corner [measure_setting MEASURE_CORNER]
 set mode [expr {[info exists ::env(MEASURE_MODE)] ? $::env(MEASURE_MODE) : "func"}]
-# the lesser of 5% of the period and 30 ps, sign-off's bar for ASAP7
+# the lesser of 5% of the period and 30 ps: the stricter reading of sign-off's
+# ASAP7 bar ('5% or 30'); the locked limits take 5% of the period
 set bar_share 0.05
 set bar_ps 30.0
 
