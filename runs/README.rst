@@ -441,3 +441,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 21,463 placed (351 added, 72 removed)
      - not measured
      - 2026-12-23
+   * - 030
+     - every level
+     - ``make signoff`` with release 1.1 from an empty build/: release 1.0 SIGNOFF PASS at all six configurations with run 024's figures; ``r11``'s ECO stage killed for want of memory; ``r11_1g06``'s ECO stage repeats run 029; its sign-off unfinished
+     - +51.3 (fce_top sign-off, 0.9804 ns); +11.9 (r11_1g06 ECO stage, 0.943 ns)
+     - 0.0
+     - +10.1 (fce_top sign-off, FF); +5.3 (r11_1g06 ECO stage, FF)
+     - 0
+     - 0 (router, r11_1g06)
+     - 481.68 x 191.97
+     - 351 added, 72 removed at r11_1g06
+     - not measured
+     - 2026-12-24
