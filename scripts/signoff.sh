@@ -136,9 +136,20 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
   step eco-top-r11-1g06 make --no-print-directory top-eco-r11-1g06 NUM_CORES=4
   await signoff-top-1g06 && verdict_step signoff-top-r11-1g06 PASS signoff/fce_top_r11_1g06.toml -j $cores
 ) &
+# the scan shift simulations of the ECO'd tops (the released top's took
+# 3,347 s on one thread in run 030, at 1.4 GB) beside each other and beside
+# the timing checks: queued behind those checks, they would end the run about
+# two hours after the ECO'd tops' sign-offs at run 030's step times
 (
   await eco-top-r11 scan-shift-top
   step scan-shift-top-r11 make --no-print-directory scan-shift-top REVISION=r11
+) &
+(
+  await eco-top-r11-1g06 scan-shift-top
+  step scan-shift-top-r11-1g06 make --no-print-directory scan-shift-top REVISION=r11_1g06
+) &
+(
+  await eco-top-r11
   step xcheck-r11 make --no-print-directory xcheck-r11
   for revision in r11 r11_1g06; do
     await eco-top-${revision//_/-}
@@ -150,7 +161,6 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
       done
     done
   done
-  step scan-shift-top-r11-1g06 make --no-print-directory scan-shift-top REVISION=r11_1g06
   step xcheck-r11-1g06 make --no-print-directory xcheck-r11-1g06
   step handoff-r11 make --no-print-directory handoff-r11 HANDOFF_OUT=$PWD/build/handoff
 ) &
