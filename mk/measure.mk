@@ -67,6 +67,31 @@ measure-port-clock:
 	  done; \
 	done; exit $$status
 
+# the clock arrivals of an ECO'd top (REVISION r11 or r11_1g06) against the
+# released top it was made from, at both corners: how far its registers'
+# latencies moved and at which stages of the released network
+# (scripts/measure/clock_shift.py). The port-clock verdicts of these sessions
+# are measure-port-clock's; here the arrival files must be complete.
+CLOCK_SHIFT_SOURCE = $(if $(filter r11_1g06,$(REVISION)),1g06,base)
+.PHONY: measure-clock-shift
+measure-clock-shift:
+	@case "$(REVISION)" in r11|r11_1g06) ;; *) echo "measure-clock-shift: REVISION must be r11 or r11_1g06"; exit 1;; esac
+	@mkdir -p $(MEASURE_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	  for variant in $(CLOCK_SHIFT_SOURCE) $(REVISION); do \
+	    name=clock_arrivals_fce_top_$${variant}_$$corner; rm -f $(MEASURE_OUT)/$$name.tsv; \
+	    CLK_PERIOD=$(FLAT_PERIOD) MEASURE_DB=$(MEASURE_RESULTS)/fce_top/$$variant/6_final.odb MEASURE_CORNER=$$corner \
+	      MEASURE_REPORT=$(MEASURE_OUT)/$$name.rpt MEASURE_ARRIVALS=$(MEASURE_OUT)/$$name.tsv \
+	      $(MEASURE_OPENROAD) scripts/measure/port_clock.tcl > $(MEASURE_OUT)/$$name.log 2>&1 & \
+	  done; wait; \
+	  name=clock_shift_fce_top_$(REVISION)_$$corner; \
+	  python3 scripts/measure/clock_shift.py --before $(MEASURE_OUT)/clock_arrivals_fce_top_$(CLOCK_SHIFT_SOURCE)_$$corner.tsv \
+	    --after $(MEASURE_OUT)/clock_arrivals_fce_top_$(REVISION)_$$corner.tsv --report $(MEASURE_OUT)/$$name.rpt \
+	    > $(MEASURE_OUT)/$$name.log 2>&1 || status=1; \
+	  echo "$$corner:"; grep -E '^(FAIL|clk|pclk)' $(MEASURE_OUT)/$$name.log; \
+	done; exit $$status
+
 # flat timing in sta, one mode and corner a session: final netlists and
 # parasitics by default, or netlists written from the databases of an earlier
 # stage (FLAT_STAGE=3_place) with parasitics estimated from their placement

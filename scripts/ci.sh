@@ -59,6 +59,7 @@ lane=$!
     step revision-configs python3 scripts/revision_configs.py --check
     step eco-configs python3 scripts/eco_configs.py --check
     step eco-cones-fails make --no-print-directory test-eco-cones
+    step clock-shift-fails python3 -m pytest -q tests/measure/test_clock_shift.py
   ) &
   step synth-order make --no-print-directory order-synth NUM_CORES=$order_cores
   signoff_step early-order signoff/fce_order.toml -j 1 --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
@@ -84,4 +85,4 @@ signoff_step early-lane signoff/fce_lane.toml -j 1 --early build/flow/results/as
   --out "$out/early-lane" &
 wait
 
-summary ci 21
+summary ci 22

@@ -154,6 +154,7 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
   for revision in r11 r11_1g06; do
     await eco-top-${revision//_/-}
     step measure-port-clock-${revision//_/-} make --no-print-directory measure-port-clock REVISION=$revision
+    step measure-clock-shift-${revision//_/-} make --no-print-directory measure-clock-shift REVISION=$revision
     for mode in func shift; do
       for corner in SS FF; do
         step flat-timing-$revision-$mode-$corner make --no-print-directory flat-timing REVISION=$revision \
@@ -166,4 +167,4 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
 ) &
 wait
 
-summary signoff 55
+summary signoff 57

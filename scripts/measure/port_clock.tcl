@@ -146,4 +146,87 @@ dict for {clock pins} $latencies {
 if {$clocks == 0} {
   measure_verdict 0 port_skew "no port register on a propagated clock"
 }
+
+# with MEASURE_ARRIVALS, every register's latency and the clock network above
+# it, pin by pin up to the clock port, for make measure-clock-shift to set two
+# databases side by side: a register line per clock pin, and a pin line per
+# network pin with its arrival, the pin it is fed from (a cell's clock input
+# from the driver of its net, a driver from its clock input) and, at a
+# driver, the sink count of its net
+proc arrival_ps {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  expr {[lindex [dict values [dict get $times $clock]] 0] * 1e12}
+}
+proc write_network {handle clock pin seen_name} {
+  upvar $seen_name seen
+  while {1} {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      return
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "$name has no net"
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $drivers] + [llength $ports] != 1} {
+      error "the net of $name has [llength $drivers] driving pins and [llength $ports] ports"
+    }
+    if {[llength $ports]} {
+      set port [lindex $ports 0]
+      set port_name [get_full_name $port]
+      puts $handle [format "pin\t%s\t%.3f\t%s\t-" $name [arrival_ps $pin $clock] $port_name]
+      dict set seen $name 1
+      if {![dict exists $seen $port_name]} {
+        puts $handle [format "pin\t%s\t%.3f\t-\t-" $port_name \
+          [arrival_ps [sta::get_port_pin_error port $port] $clock]]
+        dict set seen $port_name 1
+      }
+      return
+    }
+    set driver [lindex $drivers 0]
+    set driver_name [get_full_name $driver]
+    puts $handle [format "pin\t%s\t%.3f\t%s\t-" $name [arrival_ps $pin $clock] $driver_name]
+    dict set seen $name 1
+    if {[dict exists $seen $driver_name]} {
+      return
+    }
+    # the driver's clock input: A of a buffer or inverter, CLK of a clock gate
+    set input ""
+    foreach candidate [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+      if {[get_property $candidate lib_pin_name] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      error "$driver_name drives the clock network and has no input A or CLK"
+    }
+    set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
+    puts $handle [format "pin\t%s\t%.3f\t%s\t%d" $driver_name [arrival_ps $driver $clock] \
+      [get_full_name $input] $sinks]
+    dict set seen $driver_name 1
+    set pin $input
+  }
+}
+if {[info exists ::env(MEASURE_ARRIVALS)] && $::env(MEASURE_ARRIVALS) ne ""} {
+  set handle [open $::env(MEASURE_ARRIVALS) w]
+  puts $handle "# clock arrivals of $level at $corner in $mode mode, ps, written by scripts/measure/port_clock.tcl from $db"
+  dict for {clock pins} $latencies {
+    set seen {}
+    dict for {pin corners} $pins {
+      set instance [get_full_name [$pin instance]]
+      puts $handle [format "register\t%s\t%s\t%.3f\t%d\t%s" $clock $instance \
+        [expr {[lindex [dict values $corners] 0] * 1e12}] [dict exists $port_registers $instance] \
+        [get_full_name $pin]]
+      write_network $handle $clock $pin seen
+    }
+  }
+  puts $handle "end"
+  close $handle
+  measure_line "clock arrivals written to $::env(MEASURE_ARRIVALS)"
+}
 measure_finish
