@@ -83,8 +83,8 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks and the ECO stages' equivalence check fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (21 steps) |
-| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, port clock, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (55 steps; outside CI). The two ECO layouts run one after the other, since side by side with the released tops' sign-offs they ran out of the machine's 47 GB in run 030. Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; run 030, on a new machine, in 5 h 35 min. The steps with release 1.1 have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
+| `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks, the ECO stages' equivalence check and the clock-shift report fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (22 steps) |
+| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, port clock, clock shift, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (57 steps; outside CI). The two ECO layouts run one after the other, since side by side with the released tops' sign-offs they ran out of the machine's 47 GB in run 030; the ECO'd tops' scan shift simulations run beside each other and beside their timing checks. Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; run 030, on a new machine, in 5 h 35 min. The steps with release 1.1 have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-released` | Release 1.1's sources: `rtl/` and `tb/` with `eco/top_errors.rtl.patch` and `eco/top_errors.bench.patch` applied in `build/eco/src`; all sixteen bench runs on them; and the four new runs on the released RTL, where the two fault runs must fail |
@@ -99,6 +99,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make scan-shift-lane`, `-order`, `-top` | The scan shift simulation of a level's netlist through every chain (`make test-scan-shift` plants broken chains) |
 | `make xcheck` | The four-state reset simulation of every level in Icarus (`make test-xcheck` plants faults) |
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period, `r11` and `r11_1g06` release 1.1's; `measure-port-clock` with a `REVISION` other than `base` measures the top alone, since the partitions' trees are measured at the base revision and inside the top by `flat-timing` |
+| `make measure-clock-shift REVISION=r11` (or `r11_1g06`) | An ECO'd top's clock arrivals beside those of the released top it was made from, at SS and FF (`build/measure/clock_shift_fce_top_REVISION_CORNER.rpt`): the latency shift of every register in both, the port registers' spread from the mean before and after, the stages of the released clock network where the shift arises, and the network above the furthest port register, pin by pin. A report with no bar of its own (the port-clock measurement judges the spread); it fails on a missing, unfinished or unread arrival file (`tests/measure/test_clock_shift.py`, in CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 `make ci` passed 21 of 21 steps in 1,953 s (33 minutes) in a clean clone of commit daa9301 with an empty HOME, beside two 6-thread sign-off runs and the hand-off (21 of 21 at commit dd54a90; 20 of 20 in 1,634 s at commit e628716, 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
