@@ -453,3 +453,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 351 added, 72 removed at r11_1g06
      - not measured
      - 2026-12-24
+   * - 031
+     - every level
+     - ``make signoff`` of both releases (55 steps) on run 030's databases: release 1.0 SIGNOFF PASS at all six configurations; ``r11``'s ECO stage rebuilt with run 029's figures; both ECO'd tops SIGNOFF OPEN, only the 1% goal open; project's port-clock bar missed at FF by 0.6 and 0.5 ps, cause traced by ``make measure-clock-shift``
+     - +51.3 (fce_top, 0.9804 ns); +29.9 (r11, 0.9804 ns); +11.9 (r11_1g06, 0.943 ns)
+     - 0.0
+     - +10.1 (fce_top, FF); +5.4 (r11); +5.3 (r11_1g06)
+     - 0
+     - 0 (router and sign-off drc, every configuration)
+     - 481.68 x 191.97
+     - 351 added, 72 removed at both ECO'd tops
+     - not measured
+     - 2026-12-24

@@ -18,7 +18,7 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
 
-Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). `signoff run --release` fails at both release 1.1 configurations on that goal alone (31 groups pass), and its `make signoff` has not yet run to the end: in run 030 (a clean clone of f8181ad, empty build/) release 1.0's part gave SIGNOFF PASS at all six configurations with run 024's figures in 5 h 35 min, and the ECO stage of `r11_1g06` repeated run 029's figures, but the `r11` ECO stage was killed for want of memory beside the released tops' sign-offs, and the ECO'd tops' sign-offs had not ended when the run was written up (`runs/030-signoff.rst`). The project's own port-clock measurement misses its 30 ps bar at `r11_1g06` by 0.5 ps at FF (30.5 ps; sign-off's port skew there passes, 36.2 ps against 47.15 ps as it measures it). Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
+Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). `signoff run --release` fails at both release 1.1 configurations on that goal alone (31 groups pass). Run 031 ran the whole `make signoff` of commit c52e93f, release 1.0 and release 1.1 (55 steps), on a build folder that held run 030's databases, so that only the `r11` ECO stage was rebuilt: all six release 1.0 configurations gave SIGNOFF PASS with run 024's figures, the `r11` ECO stage rebuilt run 029's database figures exactly (351 added, 72 removed, 806 nets rerouted, setup +29.9 ps, hold +5.4 ps), both ECO'd tops gave SIGNOFF OPEN with run 029's figures and only the 1% goal open, and flat timing, scan shift, the four-state check and the hand-off passed on both ECO'd tops (4 h 15 min; `runs/031-signoff.rst`). It is not the run from an empty build folder that the release asks for, and the five hours asked for it are not met on this machine: release 1.0's part alone took 5 h 35 min here from an empty folder (run 030), and with release 1.1's ECO stage (1 h 50 min) and the ECO'd tops' sign-offs (about 1 h 50 min each, most of it drc) after it, a run from an empty folder would take about 6 h 56 min by the two runs' step times (an estimate; `signoff/pending`). The project's own port-clock measurement misses its 30 ps bar at FF at both ECO'd tops, by 0.6 ps at `r11` (30.6 ps) and 0.5 ps at `r11_1g06` (30.5 ps); sign-off's port skew passes at both. `make measure-clock-shift` (commit 3b5abbd) puts the 4.1 ps by which the worst port register's clock moved on coupling from the ECO's new wires to two released clock wires (+2.5 ps and +0.9 ps) and on the new gate's buffer joining a released net (+0.8 ps); no released clock cell changed (`runs/031-signoff.rst`). Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
@@ -29,7 +29,7 @@ Every open item stands in `signoff/pending` with its figure.
 | --- | --- | --- | --- |
 | 1.0 | 8d3aab9 | 0042e83 (run 024) | The design signed off at both revisions: `signoff run --release` gives SIGNOFF PASS at all six configurations on run 024's databases, with flat timing from the scripts of commit 6f70096 |
 | 1.0.1 | 11adcdc | 0042e83 (run 024) | Release 1.0's design and databases with the hand-off corrected: `make handoff` writes each level's routed database and the sign-off constraints of each mode and revision, and the integration notes give the released figures (`runs/025-release-1.0.1.rst`); the release runs of 1.0 stand for it |
-| 1.1 | not released | daa9301 (run 029) | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open (`runs/029-eco-r11.rst`); not released, since the release bars admit no open item |
+| 1.1 | not released | daa9301 (run 029); c52e93f (run 031, the same figures) | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open (`runs/029-eco-r11.rst`, `runs/031-signoff.rst`); not released, since the release bars admit no open item |
 
 
 ## Targets and measured results
@@ -66,7 +66,8 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Release 1.1: main clock | setup and hold met at 0.9804 ns (`r11`) and 0.943 ns (`r11_1g06`) | r11: setup +29.9 ps, hold +5.4 ps at FF; r11_1g06: setup +11.9 ps, hold +5.3 ps at FF | run 029, `signoff --record` | met |
 | Release 1.1: ECO scope | every partition, the die pins and their order, the outline, SRAMs and clock trunk unchanged; at most 1% of the top's instances added or moved in each revision | `frozen`: 0 changes of pins, pin order, outline and clock tree at both; partitions' databases and views are release 1.0's; 351 cells added (44 hold buffers), 72 removed, 0 moved at both revisions, 17 resized at r11_1g06: 1.66% | run 029, `signoff` and `eco.rpt` of the ECO stages | partitions and trunk met; 1% missed after three tries (best 1.56%, run 028), in `signoff/pending` |
 | Release 1.1: across the hierarchy, scan, four-state | as release 1.0 | flat setup +19.3 ps (r11) and +1.7 ps (r11_1g06) at SS, hold +2.6 ps at FF in both modes, partition port registers within 19.9 ps of the flat mean; scan shift 2,942 shifts in 12 chains with 0 errors at both; four-state check 0 errors at both | run 029, `make flat-timing`, `scan-shift-top`, `xcheck-r11`, `xcheck-r11-1g06` | met |
-| Release 1.1: clock, IR, SLVT | port skew within the limit, IR drop 1% at the top, SLVT at most 28% | top port skew 36.2 ps (r11, limit 49.02 ps) and 36.2 ps (r11_1g06, limit 47.15 ps; 50.9 ps in run 028); IR 0.55% on VDD and 0.74% on VSS , 0.57% and 0.76% (r11_1g06); SLVT 5.51% at both (ECO stage); the project's own port-clock bar (30 ps from the mean): r11_1g06 28.1 ps at SS and 30.5 ps at FF (run 030), r11 not measured | run 029, `signoff`; SLVT from the ECO stages' report; port clock `make measure-port-clock REVISION=r11_1g06` on run 030's database | sign-off's limits met; own port-clock bar missed by 0.5 ps at r11_1g06 FF |
+| Release 1.1: clock, IR, SLVT | port skew within the limit, IR drop 1% at the top, SLVT at most 28% | top port skew 36.2 ps (r11, limit 49.02 ps) and 36.2 ps (r11_1g06, limit 47.15 ps; 50.9 ps in run 028); IR 0.55% on VDD and 0.74% on VSS , 0.57% and 0.76% (r11_1g06); SLVT 5.51% at both (ECO stage); the project's own port-clock bar (30 ps from the mean): r11 28.0 ps at SS and 30.6 ps at FF, r11_1g06 28.1 ps and 30.5 ps (released tops 28.6 ps and 28.5 ps); the ECO moves the worst port register's clock 4.1 ps later at FF by coupling of its new wires to released clock wires and by the new gate's load | run 029, `signoff`; SLVT from the ECO stages' report; port clock and clock shift: run 031, `make measure-port-clock` and `make measure-clock-shift` with `REVISION=r11` and `r11_1g06` | sign-off's limits met; own port-clock bar missed by 0.6 ps (r11) and 0.5 ps (r11_1g06) at FF |
+| `make signoff` from an empty build folder | both releases signed off in one run of about five hours on 15 cores | release 1.0's part 5 h 35 min (run 030, empty folder); release 1.1's part, run after release 1.0's kept databases, ended 3 h 32 min after the released top's views were ready (run 031); both from an empty folder not run | runs 030 and 031, `make signoff` | not met on this machine (about 6 h 56 min by runs 030 and 031's step times, an estimate); release 1.0's part took 2 h 8 min on the machine of run 023 |
 
 The outlines that the limits hold:
 
@@ -84,7 +85,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level and of release 1.1's top on its patched sources (with the released RTL planted back as a fault), the new bench runs of release 1.1 failing on the released RTL, both partitions placed with the CI gate and the floorplan check, the tests that both checks, the ECO stages' equivalence check and the clock-shift report fail on bad inputs, sign-off's early run at every level, and the checks that the 1.06 GHz and release 1.1 configurations follow the ones they come from (22 steps) |
-| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, port clock, clock shift, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (57 steps; outside CI). The two ECO layouts run one after the other, since side by side with the released tops' sign-offs they ran out of the machine's 47 GB in run 030; the ECO'd tops' scan shift simulations run beside each other and beside their timing checks. Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; run 030, on a new machine, in 5 h 35 min. The steps with release 1.1 have not run end to end. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
+| `make signoff` | Release 1.0 as before: every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views. Then release 1.1: the patched sources and their bench, the ECO stages on both revisions' routed tops, their `signoff run`, port clock, clock shift, flat timing, scan shift and the four-state check of the ECO'd tops and their hand-off (57 steps; outside CI). The two ECO layouts run one after the other, since side by side with the released tops' sign-offs they ran out of the machine's 47 GB in run 030; the ECO'd tops' scan shift simulations run beside each other and beside their timing checks. Run 023 ran release 1.0's part (34 steps) end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; run 030, on a new machine, in 5 h 35 min. Run 031 ran all 55 steps of commit c52e93f on a build folder that held run 030's databases, so release 1.1's part ran end to end while release 1.0's layouts were kept by content; no run from an empty folder has yet run both releases. The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views |
 | `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
 | `tb/bench.sh` | The top-level testbench's twelve runs |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-released` | Release 1.1's sources: `rtl/` and `tb/` with `eco/top_errors.rtl.patch` and `eco/top_errors.bench.patch` applied in `build/eco/src`; all sixteen bench runs on them; and the four new runs on the released RTL, where the two fault runs must fail |
@@ -102,6 +103,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-clock-shift REVISION=r11` (or `r11_1g06`) | An ECO'd top's clock arrivals beside those of the released top it was made from, at SS and FF (`build/measure/clock_shift_fce_top_REVISION_CORNER.rpt`): the latency shift of every register in both, the port registers' spread from the mean before and after, the stages of the released clock network where the shift arises, and the network above the furthest port register, pin by pin. A report with no bar of its own (the port-clock measurement judges the spread); it fails on a missing, unfinished or unread arrival file (`tests/measure/test_clock_shift.py`, in CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 21 of 21 steps in 1,953 s (33 minutes) in a clean clone of commit daa9301 with an empty HOME, beside two 6-thread sign-off runs and the hand-off (21 of 21 at commit dd54a90; 20 of 20 in 1,634 s at commit e628716, 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
+`make ci` passed 22 of 22 steps in 1,913 s (32 minutes) in a clean clone of commit d2c7d6f with an empty HOME, beside two 7-thread sign-off runs and the project's checks of run 031 (21 of 21 in 1,393 s at commit 62f7fc1, 1,953 s at commit daa9301 and at commit dd54a90; 20 of 20 in 1,634 s at commit e628716, 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
