@@ -18,7 +18,7 @@ Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 
 - `signoff run --release` on run 024's databases gives SIGNOFF PASS at all six configurations (`fce_lane`, `fce_order`, `fce_top` and their `_1g06` revisions), with the locked limits compared and every figure against `runs/signoff.csv`.
 - Flat timing's shift-mode hold miss of runs 023 and 024 (-6.3 ps at a lane input) was the check's own fault: the kit's clock gates passed no rising edge in OpenSTA with `scan_en` held at 1, so 22,690 of the 30,830 registers on `clk` went untimed and the input budgets' reference moved. With commit 6f70096 the check reads the gates' Liberty without that condition and fails on any register left unclocked; on run 024's databases flat timing then passes in all eight mode, corner and revision pairs (`runs/024-signoff.rst`).
 
-Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). `signoff run --release` fails at both release 1.1 configurations on that goal alone (31 groups pass). Run 031 ran the whole `make signoff` of commit c52e93f, release 1.0 and release 1.1 (55 steps), on a build folder that held run 030's databases, so that only the `r11` ECO stage was rebuilt: all six release 1.0 configurations gave SIGNOFF PASS with run 024's figures, the `r11` ECO stage rebuilt run 029's database figures exactly (351 added, 72 removed, 806 nets rerouted, setup +29.9 ps, hold +5.4 ps), both ECO'd tops gave SIGNOFF OPEN with run 029's figures and only the 1% goal open, and flat timing, scan shift, the four-state check and the hand-off passed on both ECO'd tops (4 h 15 min; `runs/031-signoff.rst`). It is not the run from an empty build folder that the release asks for, and the five hours asked for it are not met on this machine: release 1.0's part alone took 5 h 35 min here from an empty folder (run 030), and with release 1.1's ECO stage (1 h 50 min) and the ECO'd tops' sign-offs (about 1 h 50 min each, most of it drc) after it, a run from an empty folder would take about 6 h 56 min by the two runs' step times (an estimate; `signoff/pending`). The project's own port-clock measurement misses its 30 ps bar at FF at both ECO'd tops, by 0.6 ps at `r11` (30.6 ps) and 0.5 ps at `r11_1g06` (30.5 ps); sign-off's port skew passes at both. `make measure-clock-shift` (commit 3b5abbd) puts the 4.1 ps by which the worst port register's clock moved on coupling from the ECO's new wires to two released clock wires (+2.5 ps and +0.9 ps) and on the new gate's buffer joining a released net (+0.8 ps); no released clock cell changed (`runs/031-signoff.rst`). Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
+Release 1.1, the functional ECO of the top's error reporting, gives SIGNOFF OPEN at both revisions (run 029, commit daa9301): every check passes except the goal of at most 1% of the top's instances added or moved, which three tries have missed (351 cells added, 1.66%, at both revisions; best 1.56% in run 028) and which stays in `signoff/pending`. Its RTL patch (`eco/top_errors.rtl.patch`) and bench runs (`eco/top_errors.bench.patch`) are in, and the new runs fail on release 1.0's RTL and pass on the patched one (`runs/026-eco-tests.rst`). The ECO stages keep the released cones, clock the new gate from its own buffer beside the released tree, repair hold and setup on the routed database and route incrementally; the partitions, pins, pin order, outline, SRAMs and clock trunk are unchanged (`frozen`, 0 changes). Flat timing, the four-state check, the scan shift and the hand-off pass on both ECO'd tops (`runs/029-eco-r11.rst`). `signoff run --release` fails at both release 1.1 configurations on that goal alone (31 groups pass), so release 1.1, the design of commit c52e93f with its records in f312c8b, is named with that goal open and is not signed off. Run 031 ran the whole `make signoff` of commit c52e93f, release 1.0 and release 1.1 (55 steps), on a build folder that held run 030's databases, so that only the `r11` ECO stage was rebuilt: all six release 1.0 configurations gave SIGNOFF PASS with run 024's figures, the `r11` ECO stage rebuilt run 029's database figures exactly (351 added, 72 removed, 806 nets rerouted, setup +29.9 ps, hold +5.4 ps), both ECO'd tops gave SIGNOFF OPEN with run 029's figures and only the 1% goal open, and flat timing, scan shift, the four-state check and the hand-off passed on both ECO'd tops (4 h 15 min; `runs/031-signoff.rst`). It is not the run from an empty build folder that the release asks for, and the five hours asked for it are not met on this machine: release 1.0's part alone took 5 h 35 min here from an empty folder (run 030), and with release 1.1's ECO stage (1 h 50 min) and the ECO'd tops' sign-offs (about 1 h 40 min each, most of it drc) after it, a run from an empty folder would take about 6 h 56 min by the two runs' step times (an estimate; `signoff/pending`). The project's own port-clock measurement misses its 30 ps bar at FF at both ECO'd tops, by 0.6 ps at `r11` (30.6 ps) and 0.5 ps at `r11_1g06` (30.5 ps); sign-off's port skew passes at both. `make measure-clock-shift` (commit 3b5abbd) puts the 4.1 ps by which the worst port register's clock moved on coupling from the ECO's new wires to two released clock wires (+2.5 ps and +0.9 ps) and on the new gate's buffer joining a released net (+0.8 ps); no released clock cell changed (`runs/031-signoff.rst`). Release 1.0 is still built by the same make targets, and `make signoff` runs release 1.1's stages after it.
 
 Every open item stands in `signoff/pending` with its figure.
 `TABLE_DEPTH` is 32, because each partition synthesizes to about 30,000 cells against the 20,000 and 21,000 planned, so every accepted depth lands well above the 111,000 planned and the smallest comes nearest.
@@ -29,7 +29,7 @@ Every open item stands in `signoff/pending` with its figure.
 | --- | --- | --- | --- |
 | 1.0 | 8d3aab9 | 0042e83 (run 024) | The design signed off at both revisions: `signoff run --release` gives SIGNOFF PASS at all six configurations on run 024's databases, with flat timing from the scripts of commit 6f70096 |
 | 1.0.1 | 11adcdc | 0042e83 (run 024) | Release 1.0's design and databases with the hand-off corrected: `make handoff` writes each level's routed database and the sign-off constraints of each mode and revision, and the integration notes give the released figures (`runs/025-release-1.0.1.rst`); the release runs of 1.0 stand for it |
-| 1.1 | not released | daa9301 (run 029); c52e93f (run 031, the same figures) | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open (`runs/029-eco-r11.rst`, `runs/031-signoff.rst`); not released, since the release bars admit no open item |
+| 1.1 | f312c8b (run 031; run 029's records in f8181ad) | c52e93f (run 031); daa9301 (run 029), with the same figures | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open after three tries (`runs/029-eco-r11.rst`, `runs/031-signoff.rst`). Named release 1.1 with that goal open, as a target that three tries miss allows; it is not signed off, and `signoff run --release` fails at both configurations, since the release bars admit no open item |
 
 
 ## Targets and measured results
