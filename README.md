@@ -103,6 +103,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-clock-shift REVISION=r11` (or `r11_1g06`) | An ECO'd top's clock arrivals beside those of the released top it was made from, at SS and FF (`build/measure/clock_shift_fce_top_REVISION_CORNER.rpt`): the latency shift of every register in both, the port registers' spread from the mean before and after, the stages of the released clock network where the shift arises, and the network above the furthest port register, pin by pin. A report with no bar of its own (the port-clock measurement judges the spread); it fails on a missing, unfinished or unread arrival file (`tests/measure/test_clock_shift.py`, in CI) |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 22 of 22 steps in 1,913 s (32 minutes) in a clean clone of commit d2c7d6f with an empty HOME, beside two 7-thread sign-off runs and the project's checks of run 031 (21 of 21 in 1,393 s at commit 62f7fc1, 1,953 s at commit daa9301 and at commit dd54a90; 20 of 20 in 1,634 s at commit e628716, 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); its time on a quiet machine is not measured, against the 20 minutes that CI aims at.
+`make ci` passed 22 of 22 steps in 1,913 s (32 minutes) in a clean clone of commit d2c7d6f with an empty HOME, beside two 7-thread sign-off runs and the project's checks of run 031 (21 of 21 in 1,393 s at commit 62f7fc1, 1,953 s at commit daa9301 and at commit dd54a90; 20 of 20 in 1,634 s at commit e628716, 1,420 s at commit f8aef49, 16 of 16 in 1,451 s at commit 6951561, 1,007 s at commit b3f03a3 on the machine of run 023); with nothing else running it passed 22 of 22 in 1,519 s (25 minutes) in a clean clone of commit f312c8b, against the 20 minutes that CI aims at.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
