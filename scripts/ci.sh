@@ -65,6 +65,7 @@ lane=$!
   signoff_step early-order signoff/fce_order.toml -j 1 --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
     --out "$out/early-order" &
   step place-order make --no-print-directory order-place NUM_CORES=$order_cores
+  step floorplan-order make --no-print-directory check-floorplan-order
   wait
 ) &
 order=$!
@@ -85,4 +86,4 @@ signoff_step early-lane signoff/fce_lane.toml -j 1 --early build/flow/results/as
   --out "$out/early-lane" &
 wait
 
-summary ci 22
+summary ci 23
