@@ -48,6 +48,8 @@ Tile (x, y) of the surface, with x below the width and y below the height in til
 ``tile address = SURFACE_BASE + y * SURFACE_PITCH + x * TB``
 
 with address bits below the tile size taken as zero (bits 7 to 0, and bit 8 for RGBA16F).
+``SURFACE_PITCH`` must be at least the width times TB, and the surface and its metadata must lie below 2^64.
+Other settings are forbidden.
 Within a tile, pixel (i, j), with i the column and j the row, occupies bytes ``(8 * j + i) * bytes per pixel`` onward.
 Channels are stored in the order R, G, B, A, each little-endian, so that RGBA8's byte 0 is R and RGBA16F's bytes 0 and 1 are R.
 

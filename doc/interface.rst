@@ -69,6 +69,7 @@ Register port
 
 The port is an APB4 completer on ``pclk``.
 ``apb_pready`` is high in the access phase of every access, so each access takes two cycles, and is low while the ``pclk`` domain is in reset, when no access completes.
+An access whose setup phase ends before the ``pclk`` domain leaves reset (one started in the first ``pclk`` cycle after ``presetn`` rises) completes once it has left reset and is never refused.
 Only the low 12 address bits are decoded, and bits 1 and 0 are ignored.
 ``apb_pstrb`` selects the bytes written.
 ``apb_pslverr`` is high in the access phase of an access that is refused: an address with no register, a write to a read-only register, a write to a configuration register while ``STATUS.BUSY`` is set, and a start that cannot be taken.
@@ -217,6 +218,7 @@ After the other errors a walk can be repeated, since nothing was written to the 
 ``ERROR_ADDR`` is loaded with the address of an error when the error's ``STATUS`` bit is set while bits 7 to 3 are all clear, so it keeps the first error since software last cleared them.
 The address is the tile's address for tile errors and code errors, and the metadata line's address for metadata errors.
 When errors of several sources arise in one ``clk`` cycle, the address of the first of lane 0, lane 1, lane 2, lane 3 and the order partition is kept.
+Among errors of tiles in flight at the same time, which one counts as first is free.
 
 Starting a walk
 ~~~~~~~~~~~~~~~
@@ -239,17 +241,18 @@ Resets of one domain alone
      - Outcome
    * - ``rst_n`` low while a walk runs
      - All AXI4 traffic stops at the first ``clk`` edge. The walk is not resumed or restarted. Once ``rst_n`` is high again, the ``pclk`` side clears ``BUSY`` and sets ``ABORTED``. Registers keep their values.
-   * - ``rst_n`` low after a start is taken and before the ``clk`` domain has accepted or finished it, including a start accepted a few ``clk`` cycles earlier
+   * - ``rst_n`` low after a start is taken and before the ``clk`` domain has accepted or finished it, including a start accepted a few ``clk`` cycles earlier, unless the start waits behind a walk orphaned by ``presetn``
      - As above: ``ABORTED``, no walk.
    * - ``rst_n`` low with no walk
      - No visible effect at the register port.
    * - ``presetn`` low while a walk runs
-     - The registers return to their reset values and ``BUSY`` reads 0, but the walk runs on with the configuration that it copied. When it ends after ``presetn`` is high again, ``DONE`` is set (and any error bits). Until then ``BUSY`` stays 0 and a start is taken but waits until the ``clk`` domain has reported the old walk's end.
+     - The registers return to their reset values and ``BUSY`` reads 0, but the walk runs on with the configuration that it copied. When it ends after ``presetn`` is high again, ``DONE`` is set (and any error bits). Until then ``BUSY`` stays 0 and a start is taken but waits until the ``clk`` domain has reported the old walk's end. A start that waits behind the orphaned walk reaches the ``clk`` domain only when that walk ends or ``rst_n`` cuts it. After such a cut it either walks or is reported as ``ABORTED``.
    * - ``presetn`` low with no walk
      - Registers return to their reset values, no walk starts.
 
 A start taken while ``rst_n`` is low is reported as ``ABORTED`` without a walk.
-One taken within a few cycles of the release either walks or is reported as ``ABORTED``, and the order is free.
+One whose access ends within four ``clk`` cycles after ``rst_n`` rises either walks or is reported as ``ABORTED``, and the order is free.
+A later start walks.
 A reset of either domain never creates a walk.
 
 APB access against a running walk

@@ -69,3 +69,4 @@ Compressed RGBA16F tiles take about 22.5 cycles, because that format is single-b
 The lane adds about 25 cycles of its own to a compressed tile's round trip, so at 8 slots a lane keeps its full rate while the read and write latencies together stay under about 25 to 30 cycles.
 Streams of compressed tiles whose read data returns in long bursts lose 1% to 2%, because the single buffer port then serves the read beats first.
 These rates come from the lane's unit testbench (``tests/unit/lane``).
+The figures given as "about" are typical figures, not limits.

@@ -51,6 +51,7 @@ A metadata read is issued at most every second cycle, which matches the two beat
 The line stage takes about 7 cycles for a line without work, and a full line keeps the pick busy for 128 cycles or more.
 Sixteen lines ahead therefore hide a 128-cycle read round trip whenever lines average 8 cycles or more in the stage and the pick.
 A walk of lines that have no work at all runs at about 7.9 cycles a line with a 120-cycle round trip, against 7.0 when the round trip is 10 cycles.
+These line times are typical figures, not limits.
 
 Line flow
 ---------

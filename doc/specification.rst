@@ -159,7 +159,8 @@ Allocation and release do not appear at the ports, so their offsets from AR and 
 
 The AW transfer comes 3 cycles after the last R beat, within the 12.
 The engine's own 25 cycles and the 2 cycles of reuse leave R + W = 37 of the covered round trip, and the workload of the testbench runs at R = 19 and W = 18.
-The bound is exact: at R + W = 37 the workload sustains one tile every two cycles, and one cycle more per entry costs about 1.5% of the rate.
+At the 32 entries of this design the bound is exact: at R + W = 37 the workload sustains one tile every two cycles, and one cycle more per entry costs about 1.5% of the rate.
+At the larger depths R + W must stay below ``2 x TABLE_DEPTH - 27``.
 A cleared tile has no read and lives 20 + W cycles, so it does not bind.
 A tile that waits for its lane's write channel behind earlier tiles lives longer by that wait, which costs nothing while the channel is busy.
 

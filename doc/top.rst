@@ -131,14 +131,14 @@ Its ``DONE`` or ``ABORTED`` is recorded and ``seen`` raised as usual, but ``BUSY
      - Mechanism
    * - ``rst_n`` low during a walk
      - The ``clk`` side returns to ``CHECK`` and the partitions to reset. ``req`` is still high, so the ``clk`` side reports ``ABORTED`` from ``CHECK``, without a walk. The ``pclk`` registers are untouched, and ``PROGRESS`` keeps the count reached.
-   * - ``rst_n`` low after ``START`` and before the ``clk`` side accepted it, or just after it accepted it
+   * - ``rst_n`` low after ``START`` and before the ``clk`` side accepted it, or just after it accepted it, for a start that does not wait behind a walk orphaned by ``presetn``
      - The same. A request that is high when the ``clk`` side leaves reset is never walked.
    * - ``rst_n`` low while ``ack`` is high
      - ``ack`` falls with the reset, and ``req`` is still high unless the ``pclk`` side has already seen ``ack``, so the walk is reported as ``ABORTED``. If the ``pclk`` side saw ``ack`` just before the reset, it records ``DONE``, and may record ``ABORTED`` as well when the second report follows.
    * - ``rst_n`` low while idle
      - ``req`` is low when the ``clk`` side leaves reset, so it arms without a report.
    * - ``presetn`` low during a walk
-     - ``req``, ``seen``, ``BUSY`` and every register return to 0, and the walk runs on. Its ``ack`` is taken as orphaned and sets ``DONE`` (or ``ABORTED``). Its errors reported after the reset are held hidden until then and appear with it. A start taken in the meantime sets ``BUSY`` at once and raises ``req`` only after ``seen``, ``ack`` and ``active`` are all low.
+     - ``req``, ``seen``, ``BUSY`` and every register return to 0, and the walk runs on. Its ``ack`` is taken as orphaned and sets ``DONE`` (or ``ABORTED``). Its errors reported after the reset are held hidden until then and appear with it. A start taken in the meantime sets ``BUSY`` at once and raises ``req`` only after ``seen``, ``ack`` and ``active`` are all low. If ``rst_n`` cuts the orphaned walk, ``active`` falls at once, and a short reset ends before ``req`` rises, so the start is walked, while a long reset still sees ``req`` and reports ``ABORTED``.
    * - ``presetn`` low while ``ack`` is high
      - The report is taken again as orphaned once the ``pclk`` side leaves reset, so ``DONE`` or ``ABORTED`` reappears after the reset.
    * - ``presetn`` low while idle
