@@ -17,22 +17,12 @@ VARIANT_fce_lane = eco
 VARIANT_fce_order = eco
 VARIANT_fce_top = base
 # the 1.06 GHz revision's databases for the project's checks and hand-off
-# views: make flat-timing REVISION=1g06, and so on (r11 and r11_1g06 for
-# release 1.1)
+# views: make flat-timing REVISION=1g06, and so on
 REVISION ?= base
 ifeq ($(REVISION),1g06)
 VARIANT_fce_lane = 1g06
 VARIANT_fce_order = 1g06
 VARIANT_fce_top = 1g06
-endif
-# release 1.1: the top after the functional ECO, over the same partitions
-ifeq ($(REVISION),r11)
-VARIANT_fce_top = r11
-endif
-ifeq ($(REVISION),r11_1g06)
-VARIANT_fce_lane = 1g06
-VARIANT_fce_order = 1g06
-VARIANT_fce_top = r11_1g06
 endif
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -131,19 +121,15 @@ handoff:
 	$(PYTHON_EXE) scripts/handoff.py write --revision base --period 980.4 --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 	$(PYTHON_EXE) scripts/handoff.py write --revision 1g06 --period 943.0 --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 
-# release 1.1's hand-off: the ECO'd top with release 1.0's partitions
-.PHONY: handoff-r11
-handoff-r11:
-	$(PYTHON_EXE) scripts/handoff.py write --revision r11 --period 980.4 --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
-	$(PYTHON_EXE) scripts/handoff.py write --revision r11_1g06 --period 943.0 --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
-
 # every level to GDS, then sign-off and the project's checks on each (hours)
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
 # checks of the project beside sign-off: scan shift, four-state simulation,
-# measurements
-include $(sort $(wildcard mk/*.mk))
+# measurements. The functional ECO of release 1.1 (mk/eco_sources.mk,
+# mk/eco_layout.mk) applies its patches to the RTL of its own commit, which
+# rtl/ now holds, so it is not part of this build.
+include $(filter-out mk/eco_sources.mk mk/eco_layout.mk,$(sort $(wildcard mk/*.mk)))
 
 # Murphi models of the ordering rules, outside CI
 .PHONY: model

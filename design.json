@@ -70,10 +70,10 @@
       "+test=basic",
       "+test=formats",
       "+test=cleared",
-      "+test=errors",
-      "+test=hazard",
-      "+test=clk_reset",
-      "+test=pclk_reset",
+      "+test=errors,clear_walk",
+      "+test=hazard +case=hazard_rgba8,hazard_rgba16f",
+      "+test=clk_reset,progress_start",
+      "+test=pclk_reset,preset_walk,preset_clk_walk",
       "+test=regs",
       "+test=workload",
       "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60",

@@ -145,7 +145,7 @@ Each row below is a fault that was shown with a concrete failing case, the chang
      - ``presetn`` and then ``rst_n`` in one walk. After ``presetn`` the walk's reports are taken with ``req`` low and set ``hidden``. ``rst_n`` then cuts the walk, which sends no ``ack``, so ``hidden`` never clears: the next walk's write error is taken but ``STATUS`` reads 0x01, ``ERROR_ADDR`` 0 and ``irq`` stays low, a W1C of bit 4 is ignored, and that walk ends at 0x1A with ``ERROR_ADDR`` on the cut walk's tile.
      - serious
      - ``hidden`` also clears once the synchronized ``active`` falls, so the cut walk's errors appear then and the next walk's errors show as they arise.
-     - Bench run ``test=preset_clk_walk`` of release 1.1, folded into the ``pclk_reset`` entry of the ECO's sign-off.
+     - Bench run ``test=preset_clk_walk`` of release 1.1, folded into the ``pclk_reset`` entry of sign-off's runs.
    * - 27
      - If ``walk_end`` rose in the cycle in which the last error reaches the top's pins, the handshake would leave ``WALK`` before that error reaches ``events``, and its report would be taken after ``DONE``, with ``req`` low, and hidden into the next walk. If ``walk_end`` were a pulse, a walk waiting for its last report would never end.
      - moderate

@@ -148,19 +148,12 @@ Two revisions are delivered from one netlist, floorplan, pin set, SRAM set and c
 The 1.06 GHz revision differs from the base in the threshold voltage of some cells: the lane's round swapped 159 cells and the order partition's 133, and the top's round needed no swap, with no cell added or moved at any level (release 1.0, run 024).
 Swapped cells keep their outlines and pins, so the two GDS differ in the cells' implant layers and in the wires that the rounds' routing redrew, which sign-off's frozen check counts as 56 nets in the lane, none in the order partition and 110 at the top.
 
-Release 1.1 fixes the top's error reporting (``STATUS`` error bits and ``ERROR_ADDR`` after a clear or a ``presetn`` during a walk) by a functional ECO on each revision's routed top, as the flow variants ``r11`` (0.9804 ns) and ``r11_1g06`` (0.943 ns), signed off by ``signoff/fce_top_r11.toml`` and ``signoff/fce_top_r11_1g06.toml``.
-The partitions are release 1.0's in the matching revision, and the top keeps its pins, pin order, outline, SRAMs and clock trunk: sign-off's frozen check counts no change in any of them (run 029).
-The ECO adds 351 cells to the top and removes 72 in each revision. Among the added cells are one clock gate and the five clock buffers of its branch, which hangs on the top's own register tree.
-In run 029's sign-off, the mean clock arrival at the top's port registers on ``clk`` at SS is 630.4 ps in ``r11`` and 630.3 ps in ``r11_1g06``, and their spread is 36.2 ps in both.
-In the sign-off of release 1.0's 1.06 GHz revision, the mean was 626.8 ps and the spread 35.5 ps.
-Release 1.1 adds one crossing from ``pclk`` to ``clk``, the acknowledge of the error report (``flags_taken``), through the project's synchronizer.
-Its sign-off is OPEN: the target of at most 1% of the top's instances added or moved is missed (1.66%).
+Besides the handshake, the top has one crossing from ``pclk`` to ``clk``, the acknowledge of the error report (``flags_taken``), through the project's synchronizer.
 
 Delivered views
 ---------------
 
 ``make handoff`` writes one folder a revision, ``build/handoff/base`` and ``build/handoff/1g06``, with a folder a level (``fce_lane``, ``fce_order``, ``fce_top``).
-``make handoff-r11`` writes release 1.1's two revisions the same way, to ``build/handoff/r11`` and ``build/handoff/r11_1g06``.
 Each level's views come from the routed database that the revision's sign-off configuration names (see Revisions), and the partitions' LEF and Liberty views are those that the top was signed off over (``build/top_views_final`` in the base revision, ``build/top_views_1g06`` in the 1.06 GHz revision).
 The step writes only in its own folder (``HANDOFF_OUT``) and took 304 s at 4 threads on the databases of run 024.
 Each revision's folder holds the files below, with LEVEL the level and REVISION ``base`` or ``1g06``, and its ``README.rst`` lists every file by name.

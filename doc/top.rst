@@ -228,9 +228,6 @@ An assertion checks that at most one ``disp_valid`` bit is high in any cycle.
 Errors and status
 -----------------
 
-This section describes release 1.1, whose RTL is ``rtl/`` with ``eco/top_errors.rtl.patch`` applied (``make eco-sources`` writes it to ``build/eco/src``).
-Release 1.0 kept each error flag high for the rest of the walk, loaded the address only on the walk's first error and set a ``STATUS`` bit only when a synchronized flag rose, so a bit that software cleared during a walk was not set again, and a ``pclk`` reset reported the flags again at once.
-
 Each lane's completion status is registered at the release edge, and the order partition's error events at the edge at which they arrive.
 In the next cycle, status 1 and 2 are ``TILE_READ_ERROR`` and ``TILE_WRITE_ERROR`` events, and ``oerr_valid`` bits 0 to 2 are ``META_READ_ERROR``, ``META_WRITE_ERROR`` and ``CODE_ERROR`` events.
 Events collect in five pending bits.

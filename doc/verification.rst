@@ -209,7 +209,7 @@ Runs
 ----
 
 Each entry runs once from the project root, with ``+period_ns`` added last.
-``tb/bench.sh`` builds the bench in ``build/bench`` (or in the folder that ``BENCH_DIR`` names) and runs all twelve.
+``tb/bench.sh`` builds the bench in ``build/bench`` (or in the folder that ``BENCH_DIR`` names) and runs these twelve and the five runs of the next section, seventeen in all.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +382,10 @@ Each walk has at most two distinct values of metadata address bits 63 to 16 and 
 With fewer than 62 lines the line slots never run out, and the metadata port takes every read at once, so the read of line n + 1 can always be offered before line n has been staged, well before its rewrite.
 The read-ahead check holds the engine to that.
 
-Runs of release 1.1
--------------------
+Error reporting and progress runs
+---------------------------------
 
-Release 1.1 fixes the top's error reporting by a functional ECO (:doc:`top`), and its bench comes as a test patch of ``tb/`` (``eco/top_errors.bench.patch``), which ``make eco-sources`` applies with the RTL patch to copies in ``build/eco/src``.
-It adds four runs, with cases from the reference model:
+Five more runs check the error reports across resets of one domain and ``PROGRESS`` after a start, with cases from the reference model:
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +405,12 @@ It adds four runs, with cases from the reference model:
    * - ``+test=hazard +case=hazard_rgba16f``
      - ``hazard_rgba16f``: one line of 128 RGBA16F tiles
      - The hazard run on 512-byte tiles, with backend writes to every sector of a tile, so that the compare of address bits 63 to 9 is exercised.
+   * - ``+test=progress_start``
+     - ``workload_rgba8``, ``cleared_rgba8``, ``basic_rgba8``; latencies 10 to 100, ready 100%
+     - From each ``START`` on, ``PROGRESS`` is read back to back until ``BUSY`` clears, and no read may exceed the new walk's line count or fall. ``cleared_rgba8`` (4 lines) is walked right after ``workload_rgba8`` (32 lines). Starts are cut by ``rst_n`` 0, 1, 2, 4 and 6 ``clk`` edges after the write and at the walk's first metadata read, after a walk of ``basic_rgba8`` (6 lines), and must end with ``ABORTED`` and ``PROGRESS`` 0. A start is taken while a walk orphaned by ``presetn`` runs on, and its 2-line walk must read at most 2 and end with ``DONE`` and ``PROGRESS`` 2.
 
 In this case the code error of row 11 reaches the top before the read error of row 10, by 75 to 107 edges at every timing tried, so the first error after the clear in ``+test=clear_walk`` is the code error at 0xA5_000CAC00.
-``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: the ECO's sign-off (``eco/design.json``) folds the new runs into ``+test=errors,clear_walk``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` in the patched copy runs all sixteen separately.
-
-``make eco-bench`` runs the sixteen on the patched sources, and ``make eco-bench-released`` runs the four new ones on the released RTL with the test patch alone, where ``+test=clear_walk`` and ``+test=preset_walk`` must fail with the bench's own ``BENCH FAIL`` and the other two must pass.
-The ECO's sign-off configurations also plant the released RTL back into the patched sources as a fault, which the bench must catch.
+``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: ``design.json`` folds the five into ``+test=errors,clear_walk``, ``+test=clk_reset,progress_start``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` runs all seventeen separately.
 
 Fault set
 ---------

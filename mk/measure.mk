@@ -50,7 +50,7 @@ measure-channels:
 
 # one corner a session; the top's own port registers only, the partitions'
 # inside it come from flat-timing. REVISION names the top's database and
-# period (1g06, r11, r11_1g06); the partitions' own trees are measured at the
+# period (1g06); the partitions' own trees are measured at the
 # base revision only, and inside the top at every revision by flat-timing
 PORT_CLOCK_LEVELS = $(if $(filter base,$(REVISION)),$(MEASURE_LEVELS),fce_top)
 PORT_CLOCK_TAG = $(if $(filter-out base,$(REVISION)),_$(REVISION))
@@ -65,31 +65,6 @@ measure-port-clock:
 	      $(MEASURE_OPENROAD) scripts/measure/port_clock.tcl > $(MEASURE_OUT)/$$name.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/$$name.log; \
 	  done; \
-	done; exit $$status
-
-# the clock arrivals of an ECO'd top (REVISION r11 or r11_1g06) against the
-# released top it was made from, at both corners: how far its registers'
-# latencies moved and at which stages of the released network
-# (scripts/measure/clock_shift.py). The port-clock verdicts of these sessions
-# are measure-port-clock's; here the arrival files must be complete.
-CLOCK_SHIFT_SOURCE = $(if $(filter r11_1g06,$(REVISION)),1g06,base)
-.PHONY: measure-clock-shift
-measure-clock-shift:
-	@case "$(REVISION)" in r11|r11_1g06) ;; *) echo "measure-clock-shift: REVISION must be r11 or r11_1g06"; exit 1;; esac
-	@mkdir -p $(MEASURE_OUT)
-	@status=0; \
-	for corner in SS FF; do \
-	  for variant in $(CLOCK_SHIFT_SOURCE) $(REVISION); do \
-	    name=clock_arrivals_fce_top_$${variant}_$$corner; rm -f $(MEASURE_OUT)/$$name.tsv; \
-	    CLK_PERIOD=$(FLAT_PERIOD) MEASURE_DB=$(MEASURE_RESULTS)/fce_top/$$variant/6_final.odb MEASURE_CORNER=$$corner \
-	      MEASURE_REPORT=$(MEASURE_OUT)/$$name.rpt MEASURE_ARRIVALS=$(MEASURE_OUT)/$$name.tsv \
-	      $(MEASURE_OPENROAD) scripts/measure/port_clock.tcl > $(MEASURE_OUT)/$$name.log 2>&1 & \
-	  done; wait; \
-	  name=clock_shift_fce_top_$(REVISION)_$$corner; \
-	  python3 scripts/measure/clock_shift.py --before $(MEASURE_OUT)/clock_arrivals_fce_top_$(CLOCK_SHIFT_SOURCE)_$$corner.tsv \
-	    --after $(MEASURE_OUT)/clock_arrivals_fce_top_$(REVISION)_$$corner.tsv --report $(MEASURE_OUT)/$$name.rpt \
-	    > $(MEASURE_OUT)/$$name.log 2>&1 || status=1; \
-	  echo "$$corner:"; grep -E '^(FAIL|clk|pclk)' $(MEASURE_OUT)/$$name.log; \
 	done; exit $$status
 
 # flat timing in sta, one mode and corner a session: final netlists and
@@ -107,7 +82,7 @@ FLAT_DB_fce_top ?= $(MEASURE_RESULTS)/fce_top/$(if $(filter 6_final,$(FLAT_STAGE
 FLAT_NETLISTS = $(MEASURE_OUT)/netlists/$(FLAT_STAGE)
 FLAT_NAME = flat_$(MODE)_$(CORNER)$(if $(filter-out base,$(REVISION)),_$(REVISION))
 # sign-off's period of each revision
-FLAT_PERIOD = $(if $(filter 1g06 r11_1g06,$(REVISION)),943.0,980.4)
+FLAT_PERIOD = $(if $(filter 1g06,$(REVISION)),943.0,980.4)
 
 ifeq ($(FLAT_STAGE),6_final)
 flat_netlist = $(MEASURE_RESULTS)/$(1)/$(VARIANT_$(1))/6_final.v

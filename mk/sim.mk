@@ -28,12 +28,3 @@ xcheck:
 	$(PYTHON_EXE) scripts/xcheck.py --out build/xcheck
 test-xcheck:
 	$(PYTHON_EXE) tests/xcheck/run_faults.py
-
-# the four-state check of release 1.1's top, on the ECO'd top's netlist
-.PHONY: xcheck-r11 xcheck-r11-1g06
-xcheck-r11:
-	$(PYTHON_EXE) scripts/xcheck.py fce_top --kind netlist --out build/xcheck_r11 \
-	  --source build/flow/results/asap7/fce_top/base/1_2_yosys.v=$(RESULTS)/fce_top/r11/6_final.v
-xcheck-r11-1g06:
-	$(PYTHON_EXE) scripts/xcheck.py fce_top --kind netlist --out build/xcheck_r11_1g06 \
-	  --source build/flow/results/asap7/fce_top/base/1_2_yosys.v=$(RESULTS)/fce_top/r11_1g06/6_final.v

@@ -203,13 +203,14 @@ module fce_top
   logic [63:0] clear;
   logic [4:0] error_flags;
   logic [63:0] error_address;
+  logic flags_taken;
   logic [PROGRESS_BITS-1:0] progress_gray;
 
   // clk domain control
   logic start;
   logic load;
   logic walk_end;
-  logic clear_errors;
+  logic reported;
   logic [1:0] cfg_format;
   logic [63:0] cfg_clear;
 
@@ -264,6 +265,7 @@ module fce_top
     .clear(clear),
     .error_flags(error_flags),
     .error_address(error_address),
+    .flags_taken(flags_taken),
     .progress_gray(progress_gray)
   );
 
@@ -283,7 +285,7 @@ module fce_top
     .start(start),
     .load(load),
     .walk_end(walk_end),
-    .clear_errors(clear_errors)
+    .reported(reported)
   );
 
   fce_top_sequencer u_sequencer (
@@ -333,7 +335,7 @@ module fce_top
     .rst(rst),
     .scan_en(scan_en),
     .start(start),
-    .clear_errors(clear_errors),
+    .reported(reported),
     .done_valid(done_valid),
     .done_slot(done_slot),
     .done_status(done_status),
@@ -345,6 +347,7 @@ module fce_top
     .lookup_addr(lookup_addr),
     .error_flags(error_flags),
     .error_address(error_address),
+    .flags_taken(flags_taken),
     .progress_gray(progress_gray)
   );
 

@@ -17,7 +17,7 @@ module fce_top_handshake (
   output logic start,
   output logic load,
   input  logic walk_end,
-  output logic clear_errors
+  input  logic reported
 );
 
   typedef enum logic [2:0] {
@@ -71,7 +71,7 @@ module fce_top_handshake (
       end
       IDLE: if (req_sync) state_next = LOAD;
       LOAD: state_next = WALK;
-      WALK: if (walk_end) state_next = FINISH;
+      WALK: if (walk_end & reported) state_next = FINISH;
       FINISH: state_next = ACK;
       ACK: if (seen_sync) state_next = RELEASE;
       RELEASE: if (~seen_sync) state_next = IDLE;
@@ -81,7 +81,6 @@ module fce_top_handshake (
 
   assign start = (state == IDLE) & req_sync;
   assign load = (state == LOAD);
-  assign clear_errors = (state == ACK) & seen_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin

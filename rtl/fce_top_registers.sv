@@ -32,6 +32,7 @@ module fce_top_registers #(
 
   input  logic [4:0] error_flags,
   input  logic [63:0] error_address,
+  output logic flags_taken,
   input  logic [PROGRESS_BITS-1:0] progress_gray
 );
 
@@ -59,6 +60,8 @@ module fce_top_registers #(
   logic done;
   logic aborted;
   logic [4:0] errors;
+  logic [4:0] errors_shown;
+  logic hidden;
   logic [7:1] irq_enable;
   logic [63:0] error_address_held;
   logic [31:8] surface_low;
@@ -121,7 +124,7 @@ module fce_top_registers #(
         read_data = ID_VALUE;
       end
       WORD_CTRL: ;
-      WORD_STATUS: read_data[7:0] = {errors, aborted, done, busy};
+      WORD_STATUS: read_data[7:0] = {errors_shown, aborted, done, busy};
       WORD_IRQ_ENABLE: read_data[7:1] = irq_enable;
       WORD_SURFACE_BASE_LO: begin
         configuration = 1'b1;
@@ -161,11 +164,15 @@ module fce_top_registers #(
       end
       WORD_ERROR_ADDR_LO: begin
         read_only = 1'b1;
-        read_data = error_address_held[31:0];
+        if (!hidden) begin
+          read_data = error_address_held[31:0];
+        end
       end
       WORD_ERROR_ADDR_HI: begin
         read_only = 1'b1;
-        read_data = error_address_held[63:32];
+        if (!hidden) begin
+          read_data = error_address_held[63:32];
+        end
       end
       WORD_PROGRESS: begin
         read_only = 1'b1;
@@ -366,12 +373,16 @@ module fce_top_registers #(
 
   // sticky status bits, set wins over clear
   logic [7:1] clear_mask;
-  logic [4:0] error_rise;
+  logic take;
   logic [4:0] errors_kept;
 
   assign clear_mask = (write & (apb_word == WORD_STATUS) & apb_pstrb[0]) ? apb_pwdata[7:1] : '0;
-  assign error_rise = flags_sync & ~flags_previous;
-  assign errors_kept = errors & ~clear_mask[7:3];
+  assign errors_kept = hidden ? errors : errors & ~clear_mask[7:3];
+  assign errors_shown = hidden ? 5'd0 : errors;
+
+  // a report is taken whole one cycle after its first flag is seen, because the flags of one
+  // report can leave their synchronizers a cycle apart
+  assign take = ~flags_taken & (flags_previous != '0) & (flags_sync != '0);
 
   always_ff @(posedge pclk) begin
     if (rst) begin
@@ -379,22 +390,30 @@ module fce_top_registers #(
       aborted <= 1'b0;
       errors <= '0;
       flags_previous <= '0;
+      flags_taken <= 1'b0;
+      hidden <= 1'b0;
       irq <= 1'b0;
     end else begin
       done <= done & ~clear_mask[1] | finish & ~result;
       aborted <= aborted & ~clear_mask[2] | finish & result;
-      errors <= errors_kept | error_rise;
+      errors <= errors_kept | (take ? flags_sync : 5'd0);
       flags_previous <= flags_sync;
-      irq <= |({errors, aborted, done} & irq_enable);
+      flags_taken <= take | flags_taken & (flags_sync != '0);
+      irq <= |({errors_shown, aborted, done} & irq_enable);
+
+      // errors taken while req is low belong to a walk orphaned by a reset of this domain,
+      // and show with its DONE or ABORTED, or once active falls if rst_n cuts that walk,
+      // which then sends no ack
+      hidden <= ~finish & active_sync & (hidden | take & ~req);
     end
   end
 
-  // first error address, qualified by the rising flag
+  // first error address, loaded while bits 7 to 3 are clear
   logic address_clk;
 
   fce_clock_gate u_address_gate (
     .clk(pclk),
-    .enable(rst | (error_rise != '0) & (errors_kept == '0)),
+    .enable(rst | take & (errors_kept == '0)),
     .scan_en(scan_en),
     .gated_clk(address_clk)
   );

@@ -8,7 +8,7 @@ module fce_top_status
   input  logic scan_en,
 
   input  logic start,
-  input  logic clear_errors,
+  output logic reported,
 
   input  logic [LANES-1:0] done_valid,
   input  logic [LANES-1:0][SLOT_BITS-1:0] done_slot,
@@ -23,6 +23,7 @@ module fce_top_status
 
   output logic [4:0] error_flags,
   output logic [63:0] error_address,
+  input  logic flags_taken,
   output logic [PROGRESS_BITS-1:0] progress_gray
 );
 
@@ -35,7 +36,6 @@ module fce_top_status
     for (int lane = 0; lane < LANES; lane++) begin
       lookup_slot[lane] <= done_slot[lane];
     end
-    order_address <= oerr_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -54,7 +54,6 @@ module fce_top_status
   logic [LANES-1:0] lane_read;
   logic [LANES-1:0] lane_write;
   logic [4:0] events;
-  logic [63:0] first_address;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -65,28 +64,66 @@ module fce_top_status
 
   assign lookup_valid = lane_read | lane_write;
   assign events = {order_error, |lane_write, |lane_read};
-  assign first_address = (lookup_valid != '0) ? {lookup_addr, 8'h00} : order_address;
 
-  // sticky for the walk, dropped with ack
+  // reports to the pclk side
+  // a report stays on error_flags and error_address until the pclk side has taken it, and the
+  // events that arrive meanwhile wait in pending
+  logic taken_sync;
+  logic order_only;
+  logic offer;
+  logic [4:0] pending;
+
+  fce_sync u_taken_sync (
+    .clk(clk),
+    .d(flags_taken),
+    .q(taken_sync)
+  );
+
+  assign order_only = (order_error != '0) & (lookup_valid == '0);
+  assign offer = (error_flags == '0) & ~taken_sync & (pending != '0) & ~order_only;
+  assign reported = (events == '0) & (pending == '0) & (error_flags == '0);
+
   always_ff @(posedge clk) begin
-    if (rst | clear_errors) begin
+    if (rst) begin
+      pending <= '0;
       error_flags <= '0;
     end else begin
-      error_flags <= error_flags | events;
+      pending <= (offer ? 5'd0 : pending) | events;
+      if (offer) begin
+        error_flags <= pending;
+      end else if (taken_sync) begin
+        error_flags <= '0;
+      end
     end
+  end
+
+  // order_address also keeps the first address of the pending report, from its first event to
+  // the offer. An order event in the cycle of the offer would need the register at the same
+  // edge, so the offer waits for a cycle without one.
+  logic order_clk;
+
+  fce_clock_gate u_order_gate (
+    .clk(clk),
+    .enable(((pending == '0) | offer) & ~order_only),
+    .scan_en(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_address <= (lookup_valid != '0) ? {lookup_addr, 8'h00} : oerr_addr;
   end
 
   logic address_clk;
 
   fce_clock_gate u_address_gate (
     .clk(clk),
-    .enable((error_flags == '0) & (events != '0)),
+    .enable(offer),
     .scan_en(scan_en),
     .gated_clk(address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    error_address <= first_address;
+    error_address <= order_address;
   end
 
   // lines passed, crossed in Gray code

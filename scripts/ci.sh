@@ -15,11 +15,10 @@ signoff_step() {
 }
 
 # at most 13 cores at once: 3 for the lane's flow, 2 for the order's, 1 for
-# each partition's function run, 3 for the top's and 3 for release 1.1's while
-# the partitions are placed, then 3 for the top's flow and 2 for the lane's
-# own checks. The top's
+# each partition's function run and 4 for the top's while the partitions are
+# placed, then 3 for the top's flow and 2 for the lane's own checks. The top's
 # function run is the longest step (1,299 s at one thread on an idle machine),
-# so it gets three.
+# so it gets four.
 lane_cores=3
 order_cores=2
 top_cores=3
@@ -27,20 +26,10 @@ top_cores=3
 # function at every level, the partitions' mutants drawn from their own RTL
 for level in fce_top fce_lane fce_order; do
   jobs=1
-  [ "$level" = fce_top ] && jobs=3
+  [ "$level" = fce_top ] && jobs=4
   signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs \
     --out "$out/so-$level" &
 done
-
-# release 1.1: the patched sources, the new bench runs failing on the released
-# RTL, and function on the ECO's configuration, whose fault plants the released
-# RTL back
-(
-  step eco-sources make --no-print-directory eco-sources
-  step eco-bench-released make --no-print-directory eco-bench-released
-  signoff_step function-fce_top_r11 signoff/fce_top_r11.toml --only lock,design,bench,mutants,coverage,faults -j 3 \
-    --out "$out/so-fce_top_r11"
-) &
 
 # the lane through global placement with its gate, then placed
 (
@@ -57,9 +46,6 @@ lane=$!
     step floorplan-check-fails make --no-print-directory test-check-floorplan
     # the 1.06 GHz revision's sign-off configurations follow the base ones
     step revision-configs python3 scripts/revision_configs.py --check
-    step eco-configs python3 scripts/eco_configs.py --check
-    step eco-cones-fails make --no-print-directory test-eco-cones
-    step clock-shift-fails python3 -m pytest -q tests/measure/test_clock_shift.py
   ) &
   step synth-order make --no-print-directory order-synth NUM_CORES=$order_cores
   signoff_step early-order signoff/fce_order.toml -j 1 --early build/flow/results/asap7/fce_order/base/1_2_yosys.v \
@@ -86,4 +72,4 @@ signoff_step early-lane signoff/fce_lane.toml -j 1 --early build/flow/results/as
   --out "$out/early-lane" &
 wait
 
-summary ci 23
+summary ci 17

@@ -118,53 +118,6 @@ step views-top make --no-print-directory top-views TOP_VIEWS=$PWD/build/top_view
   step handoff make --no-print-directory handoff
 ) &
 
-# release 1.1: the functional ECO of the top's error reporting on each
-# revision's routed top, its sign-off once the released top's has finished,
-# and the project's checks on the ECO'd databases
-(
-  step eco-sources make --no-print-directory eco-sources
-  step eco-bench make --no-print-directory eco-bench
-  step eco-top-r11 make --no-print-directory top-eco-r11 NUM_CORES=4
-  await signoff-top && verdict_step signoff-top-r11 PASS signoff/fce_top_r11.toml -j $cores
-) &
-(
-  # the two ECO layouts one after the other: each routes at about 13 GB, and
-  # side by side with the two released tops' sign-offs (7 to 8 GB each), flat
-  # timing and the scan shift they ran out of the machine's 47 GB
-  await eco-top-1g06 eco-sources
-  settled eco-top-r11
-  step eco-top-r11-1g06 make --no-print-directory top-eco-r11-1g06 NUM_CORES=4
-  await signoff-top-1g06 && verdict_step signoff-top-r11-1g06 PASS signoff/fce_top_r11_1g06.toml -j $cores
-) &
-# the scan shift simulations of the ECO'd tops (the released top's took
-# 3,347 s on one thread in run 030, at 1.4 GB) beside each other and beside
-# the timing checks: queued behind those checks, they would end the run about
-# two hours after the ECO'd tops' sign-offs at run 030's step times
-(
-  await eco-top-r11 scan-shift-top
-  step scan-shift-top-r11 make --no-print-directory scan-shift-top REVISION=r11
-) &
-(
-  await eco-top-r11-1g06 scan-shift-top
-  step scan-shift-top-r11-1g06 make --no-print-directory scan-shift-top REVISION=r11_1g06
-) &
-(
-  await eco-top-r11
-  step xcheck-r11 make --no-print-directory xcheck-r11
-  for revision in r11 r11_1g06; do
-    await eco-top-${revision//_/-}
-    step measure-port-clock-${revision//_/-} make --no-print-directory measure-port-clock REVISION=$revision
-    step measure-clock-shift-${revision//_/-} make --no-print-directory measure-clock-shift REVISION=$revision
-    for mode in func shift; do
-      for corner in SS FF; do
-        step flat-timing-$revision-$mode-$corner make --no-print-directory flat-timing REVISION=$revision \
-          MODE=$mode CORNER=$corner
-      done
-    done
-  done
-  step xcheck-r11-1g06 make --no-print-directory xcheck-r11-1g06
-  step handoff-r11 make --no-print-directory handoff-r11 HANDOFF_OUT=$PWD/build/handoff
-) &
 wait
 
-summary signoff 57
+summary signoff 34

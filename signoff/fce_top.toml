@@ -68,6 +68,12 @@ from = ["u_handshake.ack", "u_handshake.active", "u_registers.req", "u_registers
   "u_status.progress_gray", "u_status.progress_count[24]"]
 reason = "request and acknowledge of the start handshake, the sticky error flags and the Gray-coded progress count, each bit through fce_sync; synthesis merges the Gray count's top bit with the binary count's"
 
+# error report acknowledge, pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.flags_taken"]
+reason = "acknowledge of the four-phase error report: the pclk side raises flags_taken when it takes the report on error_flags and drops it once the synchronized flags are all low, and the clk side sees it through fce_sync u_status.u_taken_sync before it clears the flags or offers the next report"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.height", "u_registers.pitch", "u_registers.width", "u_registers.meta_high", "u_registers.meta_low",

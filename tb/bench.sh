@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/bench.sh [faults]
+# usage: tb/bench.sh [faults | PLUSARGS...]
 set -u
 cd "$(dirname "$0")/.."
 out=${BENCH_DIR:-build/bench}
@@ -18,6 +18,11 @@ runs=(
   "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60"
   "+test=basic +seed=3 +case=rgba16f"
   "+test=basic +seed=4 +case=errors"
+  "+test=hazard +case=hazard_rgba16f"
+  "+test=clear_walk"
+  "+test=preset_walk"
+  "+test=preset_clk_walk"
+  "+test=progress_start"
 )
 period=0.9804
 
@@ -65,6 +70,8 @@ run() {
 }
 
 if [ "${1:-}" != faults ]; then
+  # runs named on the command line replace the list
+  [ $# -gt 0 ] && runs=("$@")
   build "$out/obj" tb/*.sv
   passed=0
   failed=0
