@@ -166,7 +166,7 @@ Registers
      - ``PROGRESS``
      - RO
      - 0
-     - Metadata lines of the current or last walk that the tile pick has passed.
+     - Metadata lines of the current or last walk that the tile pick has passed. A taken start clears it.
 
 ``STATUS`` bits:
 
@@ -225,7 +225,7 @@ Starting a walk
 
 A write of 1 to ``CTRL.START`` is taken when ``STATUS.BUSY`` is clear and ``FORMAT`` is not 3, and is refused with ``apb_pslverr`` otherwise.
 Taking it sets ``BUSY``.
-The ``clk`` domain copies the configuration registers when it accepts the start, which it does only while no walk is running, and clears ``PROGRESS`` and its own error state at the same time.
+The ``clk`` domain copies the configuration registers when it accepts the start, which it does only while no walk is running, and clears its own error state at the same time.
 The configuration registers cannot change while ``BUSY`` is set, so the copy is exact.
 When the walk ends, ``BUSY`` clears in the same ``pclk`` cycle as ``DONE`` or ``ABORTED`` is set.
 
@@ -246,7 +246,7 @@ Resets of one domain alone
    * - ``rst_n`` low with no walk
      - No visible effect at the register port.
    * - ``presetn`` low while a walk runs
-     - The registers return to their reset values and ``BUSY`` reads 0, but the walk runs on with the configuration that it copied. When it ends after ``presetn`` is high again, ``DONE`` is set (and any error bits). Until then ``BUSY`` stays 0 and a start is taken but waits until the ``clk`` domain has reported the old walk's end. A start that waits behind the orphaned walk reaches the ``clk`` domain only when that walk ends or ``rst_n`` cuts it. After such a cut it either walks or is reported as ``ABORTED``.
+     - The registers return to their reset values and ``BUSY`` reads 0, but the walk runs on with the configuration that it copied. ``PROGRESS`` follows that walk until a start is taken. When it ends after ``presetn`` is high again, ``DONE`` is set (and any error bits). Until then ``BUSY`` stays 0 and a start is taken but waits until the ``clk`` domain has reported the old walk's end. A start that waits behind the orphaned walk reaches the ``clk`` domain only when that walk ends or ``rst_n`` cuts it. After such a cut it either walks or is reported as ``ABORTED``.
    * - ``presetn`` low with no walk
      - Registers return to their reset values, no walk starts.
 
@@ -260,6 +260,7 @@ APB access against a running walk
 
 Reads of every register are served at any time.
 ``PROGRESS`` may lag the pick by a few ``pclk`` cycles, and never reads a value above the final one.
+From a taken start on, it counts only the new walk's lines, even while the start waits behind a walk orphaned by ``presetn``, so it reads 0 until the new walk passes its first line, and stays 0 after a start answered with ``ABORTED`` and no walk.
 Writes to configuration registers while ``BUSY`` is set are refused.
 A write of 1 to ``START`` while ``BUSY`` is set is refused and does not affect the walk.
 ``IRQ_ENABLE`` and the W1C bits of ``STATUS`` can be written at any time.

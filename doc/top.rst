@@ -78,7 +78,7 @@ The start crosses with a four-phase handshake on four single-bit synchronizers a
      - 0 for ``DONE``, 1 for ``ABORTED``. Settled one ``clk`` cycle before ``ack`` rises and read by the ``pclk`` side only while the synchronized ``ack`` is high.
    * - ``active``
      - ``clk`` to ``pclk``
-     - The ``clk`` side owns a walk or a report, from one edge after its configuration copy until ``ack`` falls.
+     - The ``clk`` side owns a walk or its report, from one edge after its configuration copy until ``ack`` falls. An abort out of ``CHECK`` copies nothing and leaves ``active`` low.
 
 In normal operation ``START`` sets ``BUSY`` and raises ``req`` at the same ``pclk`` edge, so that a reset of the ``clk`` domain that follows the start finds ``req`` already high.
 The ``clk`` side, idle and armed, sees ``req`` through its synchronizer, copies the configuration, clears its line count and starts the sequencer.
@@ -254,10 +254,12 @@ A report that was being taken when the reset came is taken again after it.
 
 The ``clk`` side counts ``line_passed`` in a 25-bit counter that is cleared at the configuration copy and has no reset, so a ``clk`` reset keeps the count of the aborted walk.
 The counter crosses in Gray code through a 25-bit synchronizer and is decoded in the ``pclk`` domain.
-``PROGRESS`` loads the decoded value only while the synchronized ``active`` is high.
+A taken ``START`` clears ``PROGRESS`` in the ``pclk`` domain.
+``PROGRESS`` then loads the decoded value while the synchronized ``active`` is high and the walk is the current one, which holds while ``req`` is high, or while ``BUSY`` is low after a ``pclk`` reset has orphaned the walk.
+A start that waits behind an orphaned walk therefore reads 0 until its own walk has begun.
 ``active`` rises one edge after the count is cleared, so the clear, which changes many bits at once, is never sampled.
-It falls after the last line has been counted, so ``PROGRESS`` keeps the final count until the next walk starts.
-A start that is answered with ``ABORTED`` and no walk leaves ``PROGRESS`` at the count of the walk before.
+``req`` falls when the walk's end is recorded, after the last line has been counted, so ``PROGRESS`` keeps the final count until the next ``START``.
+A start that is answered with ``ABORTED`` and no walk reads 0, and one whose walk was cut by ``rst_n`` keeps the lines that it passed.
 
 Crossings
 ---------

@@ -411,6 +411,7 @@ Five more runs check the error reports across resets of one domain and ``PROGRES
 
 In this case the code error of row 11 reaches the top before the read error of row 10, by 75 to 107 edges at every timing tried, so the first error after the clear in ``+test=clear_walk`` is the code error at 0xA5_000CAC00.
 ``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: ``design.json`` folds the five into ``+test=errors,clear_walk``, ``+test=clk_reset,progress_start``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` runs all seventeen separately.
+The top's sign-off configurations plant ``tests/faults/progress_after_start.patch``, which restores a ``PROGRESS`` that follows the synchronized ``active`` alone and an ``active`` raised by an abort out of ``CHECK``, as a fault that the bench must catch.
 
 Fault set
 ---------

@@ -92,7 +92,9 @@ module fce_top_handshake (
       state <= state_next;
       check_count <= check_count + {1'b0, ~check_over};
       ack <= (state_next == ACK);
-      active <= (state_next == WALK) | (state_next == FINISH) | (state_next == ACK);
+      // high from one edge after the configuration copy until RELEASE; an abort out of CHECK
+      // copied nothing and keeps it low
+      active <= (state_next == WALK) | active & ((state_next == FINISH) | (state_next == ACK));
     end
   end
 

@@ -426,7 +426,10 @@ module fce_top_registers #(
     end
   end
 
-  // progress, followed only while the clk side owns a walk
+  // progress, cleared by a taken start. It follows the clk side's walk only while that walk
+  // is the current one: this domain's own (req high), or one orphaned by a reset of this
+  // domain before any new start (busy low). A start that waits behind an orphaned walk
+  // therefore never shows that walk's count.
   logic [PROGRESS_BITS-1:0] gray_binary;
 
   always_comb begin
@@ -440,13 +443,13 @@ module fce_top_registers #(
 
   fce_clock_gate u_progress_gate (
     .clk(pclk),
-    .enable(rst | active_sync),
+    .enable(rst | start | active_sync & (req | ~busy)),
     .scan_en(scan_en),
     .gated_clk(progress_clk)
   );
 
   always_ff @(posedge progress_clk) begin
-    if (rst) begin
+    if (rst | start) begin
       progress <= '0;
     end else begin
       progress <= gray_binary;

@@ -23,12 +23,16 @@ lane_cores=3
 order_cores=2
 top_cores=3
 
-# function at every level, the partitions' mutants drawn from their own RTL
+# function at every level, the partitions' mutants drawn from their own RTL,
+# and at the top the planted faults that its bench must catch
 for level in fce_top fce_lane fce_order; do
   jobs=1
-  [ "$level" = fce_top ] && jobs=4
-  signoff_step "function-$level" signoff/$level.toml --only lock,design,bench,mutants,coverage -j $jobs \
-    --out "$out/so-$level" &
+  checks=lock,design,bench,mutants,coverage
+  if [ "$level" = fce_top ]; then
+    jobs=4
+    checks=$checks,faults
+  fi
+  signoff_step "function-$level" signoff/$level.toml --only $checks -j $jobs --out "$out/so-$level" &
 done
 
 # the lane through global placement with its gate, then placed

@@ -11,6 +11,12 @@ synth = "build/flow/results/asap7/fce_top/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/fce_top/base/6_final.odb"
 gds = "build/flow/results/asap7/fce_top/base/6_final.gds"
 
+# the bench must catch PROGRESS showing an earlier walk's count after START
+[[fault]]
+name = "progress_after_start"
+patch = "tests/faults/progress_after_start.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fce_top.sdc"]
