@@ -465,3 +465,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 351 added, 72 removed at both ECO'd tops
      - not measured
      - 2026-12-24
+   * - 032
+     - fce_top (partitions as run 024)
+     - sign-off: 29 of 30 checks pass, levels failed on the run order
+     - +37.5 (fce_top, SS); +21.0 flat
+     - 0.0
+     - +5.1 (fce_top, FF); +2.6 flat
+     - 0
+     - 0 (router and sign-off drc)
+     - 481.68 x 191.97
+     - 21,549 placed at the top
+     - not measured
+     - 2026-12-25

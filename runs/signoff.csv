@@ -58,19 +58,19 @@ fce_order_1g06,synth_cells,30258
 fce_order_1g06,timed_endpoints,22749
 fce_order_1g06,wire_length_um,289927
 fce_top,bench_rgba8_kilotile_cycles,2000
-fce_top,cell_area_um2,2912.24
+fce_top,cell_area_um2,2948.66
 fce_top,core_area_um2,92468.1
 fce_top,die_area_um2,93927.9
-fce_top,excepted_endpoints,2618
+fce_top,excepted_endpoints,2636
 fce_top,exceptions,12
-fce_top,hold_slack_ns,0.010128
+fce_top,hold_slack_ns,0.005148
 fce_top,max_delays_ns,10.9804
 fce_top,period_ns,0.9804
-fce_top,power_mw,104.596
-fce_top,setup_slack_ns,0.051275
-fce_top,synth_cells,10781
-fce_top,timed_endpoints,20478
-fce_top,wire_length_um,235511
+fce_top,power_mw,84.8593
+fce_top,setup_slack_ns,0.037508
+fce_top,synth_cells,10955
+fce_top,timed_endpoints,20516
+fce_top,wire_length_um,237664
 fce_top_1g06,bench_rgba8_kilotile_cycles,2000
 fce_top_1g06,cell_area_um2,2912.24
 fce_top_1g06,core_area_um2,92468.1
