@@ -18,7 +18,7 @@ Sign-off
    SIGNOFF PASS fce_order: 29 passed        setup_slack_ns=0.011414 hold_slack_ns=0.006088 power_mw=19.836
    SIGNOFF PASS fce_order_1g06: 30 passed   setup_slack_ns=0.010353 hold_slack_ns=0.006088 power_mw=20.422
    SIGNOFF FAIL fce_top: 29 passed; failed: levels  setup_slack_ns=0.037508 hold_slack_ns=0.005148 power_mw=84.859
-   fce_top_1g06: levels failed the same way (fce_order); its verdict line is in the step's log
+   SIGNOFF FAIL fce_top_1g06: 30 passed; failed: levels  setup_slack_ns=0.012739 hold_slack_ns=0.005148 power_mw=86.914
 
    FAIL  levels       1 of 2 items passed
            fail fce_order: no run of its own has judged this GDS; see 'signoff help levels'

@@ -72,20 +72,20 @@ fce_top,synth_cells,10955
 fce_top,timed_endpoints,20516
 fce_top,wire_length_um,237664
 fce_top_1g06,bench_rgba8_kilotile_cycles,2000
-fce_top_1g06,cell_area_um2,2912.24
+fce_top_1g06,cell_area_um2,2948.66
 fce_top_1g06,core_area_um2,92468.1
 fce_top_1g06,die_area_um2,93927.9
 fce_top_1g06,eco_disturbed_pct,0
-fce_top_1g06,excepted_endpoints,2618
+fce_top_1g06,excepted_endpoints,2636
 fce_top_1g06,exceptions,12
-fce_top_1g06,hold_slack_ns,0.010128
+fce_top_1g06,hold_slack_ns,0.005148
 fce_top_1g06,max_delays_ns,10.943
 fce_top_1g06,period_ns,0.943
-fce_top_1g06,power_mw,107.233
-fce_top_1g06,setup_slack_ns,0.032575
-fce_top_1g06,synth_cells,10781
-fce_top_1g06,timed_endpoints,20478
-fce_top_1g06,wire_length_um,235511
+fce_top_1g06,power_mw,86.9135
+fce_top_1g06,setup_slack_ns,0.012739
+fce_top_1g06,synth_cells,10955
+fce_top_1g06,timed_endpoints,20516
+fce_top_1g06,wire_length_um,237664
 fce_top_r11,bench_rgba8_kilotile_cycles,2000
 fce_top_r11,cell_area_um2,2934.68
 fce_top_r11,core_area_um2,92468.1

@@ -15,7 +15,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 Run 032 laid out the design of commit 800bb8f, whose top RTL holds release 1.1's error reporting and the fix that makes `PROGRESS` count only the walk of the last `START`, with the 34 steps of `make signoff` from an empty build folder on a new machine (`runs/032-signoff.rst`).
 The partitions, whose RTL is unchanged, repeat run 024's figures exactly, and the top was laid out anew rather than patched by a second ECO.
 The lane's and order partition's sign-offs and their 1.06 GHz revisions give SIGNOFF PASS; the top's 1.06 GHz round needed 23 threshold-voltage swaps and added or moved nothing; flat timing, scan shift, the four-state check, the measurements and the hand-off pass.
-The top's sign-off passes 29 of its 30 checks (setup +37.5 ps, hold +5.1 ps, IR 0.28% and 0.31%, DRC and LVS clean) and gives SIGNOFF FAIL on `levels` alone: it began 7 minutes before the order partition's own sign-off had written its report, because the run started the top's sign-off once the order partition's ECO round had passed, where `scripts/signoff.sh` waits for the partitions' sign-offs. `signoff run --only levels` afterwards passes (2 of 2), but no single run of the top has yet given SIGNOFF PASS, so the top is not signed off at this commit, and the 1.06 GHz top's sign-off meets the same `levels` miss.
+The top's sign-off passes 29 of its 30 checks (setup +37.5 ps, hold +5.1 ps, IR 0.28% and 0.31%, DRC and LVS clean) and gives SIGNOFF FAIL on `levels` alone: it began 7 minutes before the order partition's own sign-off had written its report, because the run started the top's sign-off once the order partition's ECO round had passed, where `scripts/signoff.sh` waits for the partitions' sign-offs. `signoff run --only levels` afterwards passes (2 of 2), but no single run of the top has yet given SIGNOFF PASS, so the top is not signed off at this commit, and the 1.06 GHz top's sign-off (setup +12.7 ps, 30 of 31 checks passed) meets the same `levels` miss.
 The steps ran as two scripts on one build, the partitions' layouts from 21:07 while the top's RTL was fixed and the top and every check from 21:19, so this is the `make signoff` step list but not one invocation of it.
 
 Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 on a new machine with `build/` empty, in 5 h 56 min on this machine, beside the release runs: every level from RTL to GDS, both revisions, and the project's checks.
@@ -51,7 +51,7 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 024, `signoff` and `signoff run --release` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (run 018) | run 024, `signoff` and `--release` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +37.5 ps, hold +5.1 ps (release 1.0: +51.3 ps and +10.1 ps) | run 032, `signoff` (29 of 30 checks pass; `levels` failed on the run order, then passed alone) | met in timing; not signed off |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, no swap, 0% (run 032's top: 23 swaps, 0% added or moved, +12.7 ps at SS in the round's own extraction; its sign-off had not ended when this was written) | run 024, `signoff` and `--release` of the `_1g06` configurations (SIGNOFF PASS) | met |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, no swap, 0% (run 032's top: 23 swaps, 0% added or moved, sign-off setup +12.7 ps, hold +5.1 ps, 30 of 31 checks passed with `levels` failed as at the base top) | run 024, `signoff` and `--release` of the `_1g06` configurations (SIGNOFF PASS) | met |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | run 024, sign-off's bench at every level (`test=workload`, RTL of commit 3517021) | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,529 placed; 3,303 hold buffers in run 021 | run 024, `signoff` (hold buffers: run 021, not measured by the release) | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 placed; 1,697 hold buffers in run 021 | run 024, `signoff` (hold buffers as above) | over the estimate |
