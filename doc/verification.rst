@@ -406,8 +406,8 @@ Five more runs check the error reports across resets of one domain and ``PROGRES
      - ``hazard_rgba16f``: one line of 128 RGBA16F tiles
      - The hazard run on 512-byte tiles, with backend writes to every sector of a tile, so that the compare of address bits 63 to 9 is exercised.
    * - ``+test=progress_start``
-     - ``workload_rgba8``, ``cleared_rgba8``, ``basic_rgba8``; latencies 10 to 100, ready 100%
-     - From each ``START`` on, ``PROGRESS`` is read back to back until ``BUSY`` clears, and no read may exceed the new walk's line count or fall. ``cleared_rgba8`` (4 lines) is walked right after ``workload_rgba8`` (32 lines). Starts are cut by ``rst_n`` 0, 1, 2, 4 and 6 ``clk`` edges after the write and at the walk's first metadata read, after a walk of ``basic_rgba8`` (6 lines), and must end with ``ABORTED`` and ``PROGRESS`` 0. A start is taken while a walk orphaned by ``presetn`` runs on, and its 2-line walk must read at most 2 and end with ``DONE`` and ``PROGRESS`` 2.
+     - ``workload_rgba8``, ``cleared_rgba8``, ``basic_rgba8``, ``lines_rgba8``; latencies 6 to 100, ready 100%
+     - From each ``START`` on, ``PROGRESS`` is read back to back until ``BUSY`` clears. No read may exceed the new walk's line count, or the number of its metadata lines whose read data had come back by the edge that ends the read's setup phase, and no read within the count may fall. ``cleared_rgba8`` (4 lines) is walked right after ``workload_rgba8`` (32 lines). Starts of ``basic_rgba8`` (6 lines) are cut by ``rst_n`` 0, 1, 2, 4 and 6 ``clk`` edges after the write and at the walk's first metadata read, each after a walk of the same surface, and must end with ``ABORTED`` and ``PROGRESS`` 0. The cuts at 0 and 1 edges come before ``req`` has passed its synchronizer and the cut at 2 edges falls on the configuration copy, and only the cut at the metadata read is after the copy at every clock phase. Walks are then cut at their first lane write (``basic_rgba8``), with 20 metadata lines back (``lines_rgba8``, 48 lines) and at a write response for a tile of the third line (``basic_rgba8``), each on a redrawn surface, and ``lines_rgba8`` is walked once more after its cut. After each of these cuts ``PROGRESS`` must keep its last value, which may not exceed the lines back nor fall below the number of lines ahead of any tile seen at a lane 12 or more ``clk`` edges before the cut. A start is taken while a walk of ``workload_rgba8`` orphaned by ``presetn`` runs on, for ``basic_rgba8`` placed 0x140000 bytes higher in the window. Its reads must stay 0 until its own metadata comes back, and it must end with ``DONE``, ``PROGRESS`` 6 and both surfaces as the model expands them.
 
 In this case the code error of row 11 reaches the top before the read error of row 10, by 75 to 107 edges at every timing tried, so the first error after the clear in ``+test=clear_walk`` is the code error at 0xA5_000CAC00.
 ``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: ``design.json`` folds the five into ``+test=errors,clear_walk``, ``+test=clk_reset,progress_start``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` runs all seventeen separately.

@@ -497,6 +497,51 @@ module fce_tb;
     {case_registers[high], case_registers[low]} = {case_registers[high], case_registers[low]} + delta;
   endfunction
 
+  // a second case placed offset bytes above its own addresses, beside the loaded one. Its registers and
+  // expected results replace the loaded case's, and the window keeps both images.
+  task automatic overlay_case(input string name, input longint unsigned offset);
+    string directory = {"tests/cases/", name, "/"};
+    string files [5] = '{"regs.hex", "memory_in.hex", "memory_out.hex", "errors.hex", "expect.hex"};
+    logic [31:0] injected [0:1];
+    int collisions;
+
+    foreach (files[i]) begin
+      if (!file_exists({directory, files[i]})) begin
+        fail($sformatf("case file %s%s is missing", directory, files[i]));
+        finish();
+      end
+    end
+    if (offset[8:0] != 0)
+      fail($sformatf("overlay offset %h is not a multiple of 512 bytes", offset));
+
+    case_name = name;
+    for (int i = 0; i < 256; i++)
+      case_registers[i] = 32'hffff_ffff;
+    for (int i = 0; i < 5; i++)
+      case_expect[i] = 32'hdead_beef;
+    $readmemh({directory, "regs.hex"}, case_registers);
+    $readmemh({directory, "expect.hex"}, case_expect);
+    if (case_expect[4] == 32'hdead_beef)
+      fail($sformatf("%sexpect.hex has fewer than five words", directory));
+
+    // errors are injected by sector, and the overlay does not move them
+    injected = '{32'h0, 32'h0};
+    $readmemh({directory, "errors.hex"}, injected);
+    if (injected[0] != 32'hffff_ffff)
+      fail($sformatf("case %s injects errors and cannot be overlaid", name));
+
+    window.overlay({directory, "memory_in.hex"}, {directory, "memory_out.hex"}, int'(offset >> 5), collisions);
+    if (collisions != 0) begin
+      fail($sformatf("case %s moved by %h meets %0d sectors outside the window or of the loaded case", name,
+                     offset, collisions));
+      finish();
+    end
+    shift_register_pair(REG_SURFACE_BASE_LO, REG_SURFACE_BASE_HI, offset);
+    shift_register_pair(REG_META_BASE_LO, REG_META_BASE_HI, offset);
+    if (case_expect[4] == 32'd1)
+      {case_expect[2], case_expect[1]} = {case_expect[2], case_expect[1]} + offset;
+  endtask
+
   function automatic void derive_walk();
     walk_format = shadow[REG_FORMAT[6:2]][1:0];
     walk_surface = {shadow[REG_SURFACE_BASE_HI[6:2]], shadow[REG_SURFACE_BASE_LO[6:2]] & 32'hffff_ff00};
@@ -2140,10 +2185,38 @@ module fce_tb;
 
   // PROGRESS against a new start
 
+  // A read returns PROGRESS as it was at the edge that ends its setup phase, so the metadata lines back
+  // are taken at that edge. Lines of any walk but the watched one count as none.
+  bit progress_sampling = 1'b0;
+  int progress_walk = 0;
+  int progress_limits [$];
+
+  always @(posedge pclk)
+    if (progress_sampling && apb_psel && !apb_penable && !apb_pwrite && apb_paddr == REG_PROGRESS)
+      progress_limits.push_back(monitor.walks == progress_walk ? lines_back() : 0);
+
+  // metadata lines of the bench's walk whose read data has come back
+  function automatic int lines_back();
+    int count = 0;
+    for (int l = 0; l < monitor.lines.size(); l++)
+      count += int'(monitor.lines[l].read_done);
+    return count;
+  endfunction
+
+  // a tile seen at a lane by the given clk edge shows that the pick has passed every line before its own
+  function automatic int lines_passed(longint latest);
+    int count = 0;
+    for (int t = 0; t < monitor.tiles.size(); t++)
+      if (monitor.tiles[t].first >= 0 && monitor.tiles[t].first <= latest && monitor.tiles[t].line > count)
+        count = monitor.tiles[t].line;
+    return count;
+  endfunction
+
   // reads from the START on, back to back from the pclk cycle after the write, until BUSY clears. None may
-  // exceed the new walk's line count, and those within it must not fall.
-  task automatic watch_start(input string label, input int lines, input int earlier, input longint limit,
-                             output logic [31:0] status);
+  // exceed the new walk's line count or its metadata lines back, and those within the count must not fall.
+  // walk is the bench's number for the new walk, and last returns the final read.
+  task automatic watch_start(input string label, input int lines, input int earlier, input int walk,
+                             input longint limit, output logic [31:0] status, output logic [31:0] last);
     bit writes [$] = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
     logic [11:0] addresses [$] = '{REG_CTRL, REG_PROGRESS, REG_PROGRESS, REG_PROGRESS, REG_PROGRESS, REG_PROGRESS,
                                    REG_PROGRESS, REG_PROGRESS, REG_PROGRESS};
@@ -2153,13 +2226,22 @@ module fce_tb;
     logic [31:0] previous = '0;
     logic [31:0] highest = '0;
     logic [31:0] first_above = '0;
+    logic [31:0] first_ahead = '0;
     longint deadline = cycle + limit;
     int reads = 0;
     int above = 0;
     int first_read = 0;
     int falls = 0;
+    int ahead = 0;
+    int ahead_read = 0;
+    int ahead_back = 0;
+    int unsampled = 0;
 
     status = BUSY;
+    last = '0;
+    progress_limits.delete();
+    progress_walk = walk;
+    progress_sampling = 1'b1;
     apb.chain(writes, addresses, values, read_data, refusals);
     if (refusals[0])
       fail($sformatf("%s: START refused", label));
@@ -2174,6 +2256,17 @@ module fce_tb;
           continue;
         end
         reads++;
+        last = read_data[i];
+        if (reads > progress_limits.size()) begin
+          unsampled++;
+        end else if (read_data[i] > 32'(progress_limits[reads - 1])) begin
+          if (ahead == 0) begin
+            first_ahead = read_data[i];
+            ahead_back = progress_limits[reads - 1];
+            ahead_read = reads;
+          end
+          ahead++;
+        end
         if (read_data[i] > highest)
           highest = read_data[i];
         if (read_data[i] > 32'(lines)) begin
@@ -2199,6 +2292,7 @@ module fce_tb;
       values = '{0, 0, 0, 0};
       apb.chain(writes, addresses, values, read_data, refusals);
     end
+    progress_sampling = 1'b0;
 
     note($sformatf("%s: %0d reads of PROGRESS from START to STATUS %h, highest %0d", label, reads, status, highest));
     if (above > 0)
@@ -2206,6 +2300,24 @@ module fce_tb;
                      label, lines, above, reads, first_above, first_read, highest, earlier));
     if (falls > 0)
       fail($sformatf("%s: PROGRESS fell %0d times within the new walk", label, falls));
+    if (ahead > 0)
+      fail($sformatf("%s: PROGRESS ahead of the new walk's metadata lines back in %0d of %0d reads, first %0d with %0d back at read %0d",
+                     label, ahead, reads, first_ahead, ahead_back, ahead_read));
+    if (unsampled > 0)
+      fail($sformatf("%s: %0d of %0d reads of PROGRESS have no sampled setup phase", label, unsampled, reads));
+  endtask
+
+  // one walk watched from its START, then checked against the case
+  task automatic watched_walk(input string label);
+    logic [31:0] earlier;
+    logic [31:0] status;
+    logic [31:0] last;
+    read_register(REG_PROGRESS, earlier);
+    monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
+    watch_start(label, monitor.lines.size(), int'(earlier), monitor.walks, 40000, status, last);
+    if (status[1] && !monitor.finished())
+      fail($sformatf("%s: DONE set before the walk ended at the ports", label));
+    check_outcome(status);
   endtask
 
   // rst_n after the START write: delay counts clk edges from the pclk edge that takes the write, and a
@@ -2238,16 +2350,15 @@ module fce_tb;
     string label = delay < 0 ? "START cut at the first metadata read" :
                    $sformatf("START cut %0d clk edges after the write", delay);
     logic [31:0] status;
+    logic [31:0] last;
 
-    start_walk();
-    wait_walk(40000, status);
-    check_outcome(status);
+    watched_walk({"walk before the ", label});
     write_register(REG_STATUS, STICKY);
 
     monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
     fork
       cut_start(label, delay);
-      watch_start(label, 0, int'(case_expect[3]), 4000, status);
+      watch_start(label, 0, int'(case_expect[3]), monitor.walks, 4000, status, last);
     join
     if (status != ABORTED)
       fail($sformatf("%s: STATUS %h once BUSY cleared, expected %h", label, status, ABORTED));
@@ -2255,11 +2366,82 @@ module fce_tb;
     expect_register(REG_PROGRESS, 32'd0, {label, ", after ABORTED"});
   endtask
 
+  function automatic bit tile_written(int line);
+    for (int t = 0; t < monitor.tiles.size(); t++)
+      if (monitor.tiles[t].written >= 0 && monitor.tiles[t].line >= line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  typedef enum int {
+    CUT_AT_WRITE,
+    CUT_AT_RESPONSE,
+    CUT_AT_LINES
+  } cut_point_t;
+
+  // rst_n once the ports show the walk running: at its first lane write address, at the first lane write
+  // response for a tile of the given line or a later one, or with the given number of metadata lines back
+  task automatic cut_walk(input string label, input cut_point_t point, input int lines, output longint at);
+    longint deadline = cycle + 20000;
+    bit reached = 1'b0;
+    while (!reached && cycle < deadline) begin
+      @(posedge clk);
+      case (point)
+        CUT_AT_WRITE: reached = awvalid[4:1] != '0;
+        CUT_AT_RESPONSE: reached = tile_written(lines);
+        default: reached = lines_back() >= lines;
+      endcase
+    end
+    at = cycle;
+    if (!reached || monitor.finished()) begin
+      fail($sformatf("%s: the walk did not reach its cut", label));
+      return;
+    end
+    note($sformatf("%s: rst_n low at clk edge %0d, %0d of %0d metadata lines back", label, cycle, lines_back(),
+                   monitor.lines.size()));
+    pulse_rst_n(3);
+  endtask
+
+  // a walk cut by rst_n after the clk side has taken it. PROGRESS keeps the count reached, which lies
+  // between the lines before the last tile seen at a lane and the lines back. Tiles seen in the last
+  // 12 clk edges, about one pclk period, are left out, because the count trails the pick.
+  task automatic late_cut(input string label, input cut_point_t point, input int lines);
+    logic [31:0] earlier;
+    logic [31:0] status;
+    logic [31:0] last;
+    logic [31:0] kept;
+    longint at;
+    int passed;
+    int back;
+
+    read_register(REG_PROGRESS, earlier);
+    monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
+    fork
+      cut_walk(label, point, lines, at);
+      watch_start(label, monitor.lines.size(), int'(earlier), monitor.walks, 20000, status, last);
+    join
+    if (status != ABORTED)
+      fail($sformatf("%s: STATUS %h once BUSY cleared, expected %h", label, status, ABORTED));
+    expect_aborted(label);
+
+    passed = lines_passed(at - 12);
+    back = lines_back();
+    read_register(REG_PROGRESS, kept);
+    note($sformatf("%s: PROGRESS %0d after ABORTED, with at least %0d lines passed and %0d back at the cut", label,
+                   kept, passed, back));
+    if (kept != last)
+      fail($sformatf("%s: PROGRESS %0d after ABORTED, %0d when BUSY cleared", label, kept, last));
+    if (kept < 32'(passed) || kept > 32'(back))
+      fail($sformatf("%s: PROGRESS %0d after the cut, expected %0d to %0d", label, kept, passed, back));
+  endtask
+
   task automatic test_progress_start();
     int cuts [6] = '{0, 1, 2, 4, 6, -1};
     int earlier_lines;
     logic [31:0] status;
     logic [31:0] progress;
+    logic [31:0] last;
+    int mismatches;
 
     // a long walk, then a short one on another surface
     set_timing(10, 10, 0, 100, 1'b0);
@@ -2268,20 +2450,32 @@ module fce_tb;
     set_timing(10, 100, 0, 100, 1'b0);
     load_case("cleared_rgba8");
     program_case();
-    monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
-    watch_start("short walk after a long one", monitor.lines.size(), earlier_lines, 40000, status);
-    if (status[1] && !monitor.finished())
-      fail("short walk after a long one: DONE set before the walk ended at the ports");
-    check_outcome(status);
+    watched_walk("short walk after a long one");
 
-    // starts cut by rst_n. The first two edges come before req has passed its synchronizer, and the first
-    // metadata read comes after the configuration copy.
+    // starts cut by rst_n. Cuts 0 and 1 clk edges after the write come before req has passed its
+    // synchronizer, and a cut 2 edges after it falls on the configuration copy. At 4 and 6 edges the clk
+    // side has taken the start at this clock phase, which the ports do not show, so only the cut at the
+    // first metadata read is certainly after the copy.
     set_timing(6, 6, 0, 100, 1'b0);
     read_latency[0] = 40;
     load_case("basic_rgba8");
     program_case();
     foreach (cuts[i])
       cut_trial(cuts[i]);
+
+    // walks cut later, each on a redrawn surface. The last two STARTs are taken while PROGRESS holds
+    // another walk's count.
+    load_case("basic_rgba8");
+    program_case();
+    late_cut("walk cut at its first lane write", CUT_AT_WRITE, 0);
+    load_case("lines_rgba8");
+    program_case();
+    late_cut("walk cut with 20 metadata lines back", CUT_AT_LINES, 20);
+    load_case("lines_rgba8");
+    watched_walk("walk after the cut with 20 metadata lines back");
+    load_case("basic_rgba8");
+    program_case();
+    late_cut("walk cut at a write response in its third line", CUT_AT_RESPONSE, 2);
 
     // a start taken while a walk orphaned by presetn runs on
     set_timing(30, 30, 0, 100, 1'b0);
@@ -2305,11 +2499,9 @@ module fce_tb;
     note($sformatf("PROGRESS %0d after presetn, orphaned walk at %0d of %0d lines read", progress,
                    monitor.lines_read, monitor.lines.size()));
 
-    // the first two lines of the walked surface again, which the new walk finds expanded
+    // the new walk expands a surface of its own, placed above the orphaned walk's
+    overlay_case("basic_rgba8", 64'h14_0000);
     program_case();
-    write_register(REG_SURFACE_SIZE, 32'h0001_0100);
-    shadow[REG_SURFACE_SIZE[6:2]] = 32'h0001_0100;
-    derive_walk();
     if (monitor.finished()) begin
       fail("orphaned walk ended before the new START could be written");
       finish();
@@ -2324,16 +2516,20 @@ module fce_tb;
         report_walk("orphaned by presetn");
         monitor.begin_walk(walk_format, walk_surface, walk_pitch, walk_width, walk_height, walk_meta);
       end
-      watch_start("START during an orphaned walk", 2, earlier_lines, 80000, status);
+      watch_start("START during an orphaned walk", int'(case_expect[3]), earlier_lines, monitor.walks + 1, 80000,
+                  status, last);
     join
     if (status != DONE)
       fail($sformatf("START during an orphaned walk: STATUS %h at the end, expected %h", status, DONE));
-    expect_register(REG_PROGRESS, 32'd2, "START during an orphaned walk, at the end");
+    if (!monitor.finished())
+      fail("START during an orphaned walk: BUSY cleared before the new walk ended at the ports");
+    expect_register(REG_PROGRESS, case_expect[3], "START during an orphaned walk, at the end");
     drain();
     monitor.end_walk(1'b1, 1'b1);
     report_walk("after the orphaned walk");
-    if (window.compare("walks around presetn") != 0)
-      fail("walks around presetn left the wrong memory");
+    mismatches = window.compare("walks around presetn");
+    if (mismatches != 0)
+      fail($sformatf("walks around presetn left the wrong memory in %0d sectors", mismatches));
   endtask
 
   // run control

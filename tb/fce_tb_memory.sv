@@ -70,6 +70,42 @@ module fce_tb_memory;
     $readmemh(path, expected);
   endtask
 
+  // a second pair of images, moved up by offset sectors, beside the loaded ones. Returns the number of
+  // sectors in the moved span that lie outside the window or already hold data, and 1 for empty images.
+  logic [255:0] extra_in [0:SECTORS-1];
+  logic [255:0] extra_out [0:SECTORS-1];
+
+  task automatic overlay(string path_in, string path_out, int offset, output int collisions);
+    int first = SECTORS;
+    int last = -1;
+    collisions = 0;
+    for (int i = 0; i < SECTORS; i++) begin
+      extra_in[i] = '0;
+      extra_out[i] = '0;
+    end
+    $readmemh(path_in, extra_in);
+    $readmemh(path_out, extra_out);
+    for (int i = 0; i < SECTORS; i++) begin
+      if (extra_in[i] !== '0 || extra_out[i] !== '0) begin
+        if (first == SECTORS)
+          first = i;
+        last = i;
+      end
+    end
+    if (last < 0) begin
+      collisions = 1;
+      return;
+    end
+    for (int i = first; i <= last; i++) begin
+      if (i + offset >= SECTORS || words[i + offset] !== '0 || expected[i + offset] !== '0) begin
+        collisions++;
+        continue;
+      end
+      words[i + offset] = extra_in[i];
+      expected[i + offset] = extra_out[i];
+    end
+  endtask
+
   function automatic void expect_current();
     for (int i = 0; i < SECTORS; i++) begin
       expected[i] = words[i];
