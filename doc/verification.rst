@@ -511,8 +511,7 @@ The bar is 90% of each.
 The partitions are measured through the top-level bench, as ``dut.u_lane0`` and ``dut.u_order``.
 CI runs the check at every level in the same sign-off step as lock, design, bench and mutants.
 
-Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 2`` with the run folder given as ``--out``, on the commit given.
-The three commits have the same RTL, bench and cases, and every check of these runs passed.
+Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage,gatesim`` (with ``faults`` at the top) on commit 6e9c94a, in run 033, and every check of these runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -522,29 +521,21 @@ The three commits have the same RTL, bench and cases, and every check of these r
      - Branches
      - Mutants, all
      - Mutants, control
-     - Run folder
-     - Commit
    * - ``fce_top``
-     - 1123 of 1123 (100%)
-     - 530 of 530 (100%)
+     - 1135 of 1135 (100%)
+     - 541 of 541 (100%)
      - 28 of 30, 1 proved equivalent
      - 20 of 20
-     - ``build/cov/fce_top_2``
-     - cc7355d
    * - ``fce_lane``
      - 412 of 412 (100%)
      - 243 of 243 (100%)
      - 30 of 30, 1 set aside
      - 19 of 20
-     - ``build/cov/fce_lane``
-     - 0b23e2b
    * - ``fce_order``
-     - 373 of 373 (100%)
+     - 370 of 370 (100%)
      - 162 of 162 (100%)
      - 30 of 30, 1 proved equivalent
      - 20 of 20
-     - ``build/cov/fce_order``
-     - 85b7d43
 
 Before the restore walks and the scan-mode reset were added, the same check at commit 40e7d03 left four points uncovered:
 
@@ -568,7 +559,7 @@ Before the restore walks and the scan-mode reset were added, the same check at c
      - 160 of 162
      - The ``scan_mode`` arm, and the second read of a half in ``fce_order_slots`` after a restore write has lost the line buffer to a metadata beat
 
-Changes to ``fce_lane_extract`` between the two runs added six lines, which the top counts as well, and the top's 1123 leaves out the excluded line.
+The line counts differ from those above because the RTL has changed since that commit, and the top's 1135 leaves out the excluded line.
 
 One point is excluded, in ``signoff/fce_top.toml``:
 
@@ -597,7 +588,7 @@ What is not checked
 - The write-order check takes the walk order (rows, lines, tile index) as each lane's allocation order, which :doc:`order` states for the tiles of one lane. Tiles of different lanes may be allocated out of walk order, and the bench does not check their relative order. Reads are not checked for order.
 - ``ERROR_ADDR`` is compared only where a case asks. Which of several errors in one cycle it keeps, and an error arriving in the same ``pclk`` cycle as its bit is cleared, are not checked.
 - ``STATUS`` error bits are judged at the end of a walk, not when each error arises. ``irq`` is judged only where the bench waits for it to settle.
-- ``PROGRESS`` is judged at the end and for monotonic growth while polled, not for its lag.
+- ``PROGRESS`` is judged at the end and for monotonic growth while polled. Only ``+test=progress_start`` holds it to the metadata lines back, and its lag behind the pick is bounded only after the three late cuts, with the tiles of the last 12 ``clk`` edges left out. The late cuts land at the same points at every seed.
 - ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not read. ``scan_mode`` is high only around one reset of ``+test=clk_reset``, from just before a reset that cuts a walk to four edges after its release, so no walk is judged in scan mode.
 - ``pclk`` runs at 10 ns only, against ``clk`` at the period of the run.
 - Verilator does not model the kit's cell models (UDP tables) faithfully: with them, ``fce_reset_sync`` released its reset at the first edge after ``rst_n`` rose. ``tb/bench.sh`` therefore builds with behavioral models of ``DFFASRHQNx1_ASAP7_75t_R`` and ``ICGx1_ASAP7_75t_R`` that it writes into ``build/bench``. Sign-off builds with its own models of kit cells.

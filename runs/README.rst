@@ -477,3 +477,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 21,549 placed at the top
      - not measured
      - 2026-12-25
+   * - 033
+     - fce_top, fce_top_1g06 (run 032's databases)
+     - sign-off repeated after the partitions' reports: SIGNOFF PASS at both tops
+     - +37.5 (fce_top, SS); +12.7 (fce_top_1g06, 0.943 ns)
+     - 0.0
+     - +5.1 (both, FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 481.68 x 191.97
+     - 21,549 placed at the top
+     - not measured
+     - 2026-12-25

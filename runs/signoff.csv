@@ -66,7 +66,7 @@ fce_top,exceptions,12
 fce_top,hold_slack_ns,0.005148
 fce_top,max_delays_ns,10.9804
 fce_top,period_ns,0.9804
-fce_top,power_mw,84.8593
+fce_top,power_mw,104.695
 fce_top,setup_slack_ns,0.037508
 fce_top,synth_cells,10955
 fce_top,timed_endpoints,20516
@@ -81,7 +81,7 @@ fce_top_1g06,exceptions,12
 fce_top_1g06,hold_slack_ns,0.005148
 fce_top_1g06,max_delays_ns,10.943
 fce_top_1g06,period_ns,0.943
-fce_top_1g06,power_mw,86.9135
+fce_top_1g06,power_mw,107.336
 fce_top_1g06,setup_slack_ns,0.012739
 fce_top_1g06,synth_cells,10955
 fce_top_1g06,timed_endpoints,20516

@@ -15,8 +15,10 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 Run 032 laid out the design of commit 800bb8f, whose top RTL holds release 1.1's error reporting and the fix that makes `PROGRESS` count only the walk of the last `START`, with the 34 steps of `make signoff` from an empty build folder on a new machine (`runs/032-signoff.rst`).
 The partitions, whose RTL is unchanged, repeat run 024's figures exactly, and the top was laid out anew rather than patched by a second ECO.
 The lane's and order partition's sign-offs and their 1.06 GHz revisions give SIGNOFF PASS; the top's 1.06 GHz round needed 23 threshold-voltage swaps and added or moved nothing; flat timing, scan shift, the four-state check, the measurements and the hand-off pass.
-The top's sign-off passes 29 of its 30 checks (setup +37.5 ps, hold +5.1 ps, IR 0.28% and 0.31%, DRC and LVS clean) and gives SIGNOFF FAIL on `levels` alone: it began 7 minutes before the order partition's own sign-off had written its report, because the run started the top's sign-off once the order partition's ECO round had passed, where `scripts/signoff.sh` waits for the partitions' sign-offs. `signoff run --only levels` afterwards passes (2 of 2), but no single run of the top has yet given SIGNOFF PASS, so the top is not signed off at this commit, and the 1.06 GHz top's sign-off (setup +12.7 ps, 30 of 31 checks passed) meets the same `levels` miss.
-The steps ran as two scripts on one build, the partitions' layouts from 21:07 while the top's RTL was fixed and the top and every check from 21:19, so this is the `make signoff` step list but not one invocation of it.
+Run 033 repeated the two top sign-offs on run 032's databases once the partitions' reports stood beside them (`runs/033-signoff.rst`): `fce_top` gives SIGNOFF PASS with 30 checks passed (setup +37.5 ps, hold +5.1 ps, 104.7 mW, IR 0.55% and 0.74%, DRC and LVS clean), and `fce_top_1g06` SIGNOFF PASS with 31 (setup +12.7 ps, hold +5.1 ps, 107.3 mW).
+Every level of the design of commit 800bb8f therefore gives SIGNOFF PASS in both revisions on run 032's databases, where the project's scripts pass as well.
+The steps ran as two scripts on one build, the partitions' layouts from 21:07 while the top's RTL was fixed and the top and every check from 21:19, and the tops' sign-offs were repeated afterwards, so this is the `make signoff` step list but not one invocation of it.
+The testbench's `+test=progress_start` was then strengthened (commit 6e9c94a); sign-off's function checks at every level pass with it on the same RTL and netlists (run 033).
 
 Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 on a new machine with `build/` empty, in 5 h 56 min on this machine, beside the release runs: every level from RTL to GDS, both revisions, and the project's checks.
 
@@ -39,7 +41,7 @@ Figures of rows that name run 024 are release 1.0's; run 032 repeated the partit
 | 1.1 | f312c8b (run 031; run 029's records in f8181ad) | c52e93f (run 031); daa9301 (run 029), with the same figures | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open after three tries (`runs/029-eco-r11.rst`, `runs/031-signoff.rst`). Named release 1.1 with that goal open, as a target that three tries miss allows; it is not signed off, and `signoff run --release` fails at both configurations, since the release bars admit no open item |
 
 
-The design of commit 800bb8f, laid out in run 032, is not a release: its top has not yet given SIGNOFF PASS in one run.
+The design of commit 800bb8f, laid out in run 032 and signed off at every level in runs 032 and 033, is not a named release.
 
 ## Targets and measured results
 
@@ -50,8 +52,8 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | --- | --- | --- | --- | --- |
 | Main clock 1.02 GHz, fce_lane | setup and hold met at 0.980 ns | setup +10.2 ps, hold +2.6 ps | run 024, `signoff` and `signoff run --release` (SIGNOFF PASS) | met |
 | Main clock 1.02 GHz, fce_order | setup and hold met at 0.980 ns | setup +11.4 ps, hold +6.1 ps, after an ECO round of 13 RVT-to-LVT swaps (run 018) | run 024, `signoff` and `--release` (SIGNOFF PASS) | met |
-| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +37.5 ps, hold +5.1 ps (release 1.0: +51.3 ps and +10.1 ps) | run 032, `signoff` (29 of 30 checks pass; `levels` failed on the run order, then passed alone) | met in timing; not signed off |
-| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, no swap, 0% (run 032's top: 23 swaps, 0% added or moved, sign-off setup +12.7 ps, hold +5.1 ps, 30 of 31 checks passed with `levels` failed as at the base top) | run 024, `signoff` and `--release` of the `_1g06` configurations (SIGNOFF PASS) | met |
+| Main clock 1.02 GHz, fce_top | setup and hold met at 0.980 ns | setup +37.5 ps, hold +5.1 ps (release 1.0: +51.3 ps and +10.1 ps) | run 033, `signoff` (SIGNOFF PASS) on run 032's databases | met |
+| Main clock 1.06 GHz by ECO | setup and hold met at 0.943 ns, at most 2% of instances added or moved | fce_lane: setup +10.1 ps, hold +2.6 ps, 159 threshold-voltage swaps, 0% added or moved; fce_order: setup +10.4 ps, hold +6.1 ps, 133 swaps, 0%; fce_top: setup +32.6 ps, hold +10.1 ps, no swap, 0% (run 032's top: 23 swaps, 0% added or moved, sign-off setup +12.7 ps, hold +5.1 ps, SIGNOFF PASS in run 033) | run 024, `signoff` and `--release` of the `_1g06` configurations (SIGNOFF PASS) | met |
 | Throughput, RGBA8 | at most 2,000 cycles per 1,000 tiles at the L2 latencies that 2 x `TABLE_DEPTH` leaves | 2,000 at read latency 19 and write latency 18 (2,211 on the RTL of commit 0b23e2b) | run 024, sign-off's bench at every level (`test=workload`, RTL of commit 3517021) | met, no margin |
 | Cells, fce_lane | about 20,000 | 30,903 synthesized, 34,529 placed; 3,303 hold buffers in run 021 | run 024, `signoff` (hold buffers: run 021, not measured by the release) | over the estimate |
 | Cells, fce_order | about 21,000 | 30,258 synthesized, 32,031 placed; 1,697 hold buffers in run 021 | run 024, `signoff` (hold buffers as above) | over the estimate |
@@ -61,17 +63,17 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Utilization, fce_order | 56% routed, within a point | 56.97% | run 024, `make measure-utilization` | met |
 | Channels between partitions | at most 8 um | 6.48 um between lanes, 6.75 um between the rows | run 024, `make measure-channels` | met |
 | SLVT share per level | at most 28% | lane 10.45%, order 7.32%, top 5.01%; 1.06 GHz revision: lane 10.45%, order 7.33%, top 5.01% | run 032, `make measure-slvt` (and `REVISION=1g06`) | met |
-| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS, order 0.62% and 0.52%, top 0.55% and 0.74% at the order partition's pins (run 032's top: 0.28% and 0.31%); 1.06 GHz revision 0.46% and 0.52%, 0.65% and 0.54%, 0.57% and 0.76% | run 024, `signoff --release` | met |
+| Static IR drop | 2% per partition, 1% at the top | lane 0.44% on VDD and 0.50% on VSS, order 0.62% and 0.52%, top 0.55% and 0.74% at the order partition's pins (run 033 on run 032's tops: the same in both revisions); 1.06 GHz revision 0.46% and 0.52%, 0.65% and 0.54%, 0.57% and 0.76% | run 024, `signoff --release` | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean at every level in both revisions | run 024, `signoff --release` | met |
 | Clock-pin slew | at most 60 ps at TT | lane 58.8 ps, order 48.5 ps, top 40.4 ps at TT | run 024, `signoff --release` | met |
 | Data slew | at most the library's 320 ps | lane 296.7 ps, order 286.0 ps, top 284.3 ps at SS (run 032's top: 259 ps) | run 024, `signoff --release` | met |
 | Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | setup +21.0 ps at SS (+3.4 ps at 0.943 ns), hold +2.6 ps at FF in both modes and revisions, every register clocked in both modes, partition port registers within 26.4 ps of the flat mean; the top's own port registers within 27.0 ps at SS and 25.3 ps at FF (`make measure-port-clock`) | run 032, `make flat-timing` and `make measure-port-clock` | met |
 | Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,583, top 12 chains with the partitions'; the shift simulation passes at every level (top: 2,942 shifts, 0 errors) | run 032, `make scan-shift-lane`, `-order`, `-top` | met |
-| Testbench | every run passes | 17 of 17 runs of `tb/bench.sh`, folded into sign-off's 12 runs, on the RTL and in gate simulation at every level; `+test=progress_start` fails 10 checks on the RTL before the `PROGRESS` fix (commit 73467ce) | `tb/bench.sh` on commits 73467ce and 800bb8f; run 032, `signoff` | met |
+| Testbench | every run passes | 17 of 17 runs of `tb/bench.sh`, folded into sign-off's 12 runs, on the RTL and in gate simulation at every level; `+test=progress_start` of commit 6e9c94a fails 29 checks on the RTL before the `PROGRESS` fix (commit 73467ce; 10 with the test of commit 800bb8f) | `tb/bench.sh` on commits 73467ce and 6e9c94a; run 033, sign-off's function checks at every level on commit 6e9c94a | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | run 024, `signoff --release` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20, top 28/30 and 20/20 (the top's two survivors in `fce_lane_extract`, as in run 024) | run 032, `signoff` | met |
 | Ordering rules, Murphi | no error, expected counterexamples | 44 of 44 runs as expected, on models brought up to the pick of commit 3517021 (two lanes, the order partition's free register, slots of failed tiles held); 36 of 36 with the models as they were | `make model` on commit 8d3aab9 (`runs/025-release-1.0.1.rst`) | met; what the models leave out is in `doc/ordering.rst` |
-| Error reporting and `PROGRESS` as `doc/interface.rst` says | `STATUS` error bits and `ERROR_ADDR` after a clear and after `presetn` during a walk; `PROGRESS` never shows an earlier walk's count after `START` | the five runs of `doc/verification.rst` pass on the RTL and in gate simulation of the routed top; the planted fault `progress_after_start` is caught by the bench | run 032, `signoff` of `fce_top` and `fce_top_1g06`; CI on commit 800bb8f | met |
+| Error reporting and `PROGRESS` as `doc/interface.rst` says | `STATUS` error bits and `ERROR_ADDR` after a clear and after `presetn` during a walk; `PROGRESS` never shows an earlier walk's count after `START` | the five runs of `doc/verification.rst` pass on the RTL and in gate simulation of the routed tops; the planted fault `progress_after_start` is caught by the bench | run 033, `signoff` of `fce_top` and `fce_top_1g06`, and their function checks on commit 6e9c94a | met |
 | `make signoff` from an empty build folder | signed off in one run of about five hours on 15 cores | its 34 steps from an empty folder in about 5 h 25 min (run 032, 21:07 to about 02:33, in two scripts on one build, beside a CI run), 5 h 35 min in run 030 | runs 030 and 032 | not met on this machine; release 1.0's part took 2 h 8 min on the machine of run 023 |
 
 The outlines that the limits hold:
