@@ -106,6 +106,8 @@ At the top the planted fault ``progress_after_start`` is caught by ``+test=clk_r
 The late cuts bound ``PROGRESS`` from below by the tiles seen at a lane at least 12 ``clk`` edges before the cut, because the count trails the pick by about one ``pclk`` period.
 That allowance is the testbench's, and the late cuts land at the same points at every seed.
 
+CI on commit 27903fc, in a clean clone with an empty HOME and nothing else running: 17 of 17 steps passed in 1,658 s (``function-fce_top`` 807 s with the longer ``progress_start``).
+
 Not run
 -------
 
