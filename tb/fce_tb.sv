@@ -430,29 +430,34 @@ module fce_tb;
     return 1'b1;
   endfunction
 
-  task automatic do_load_case(input string name);
-    string directory = {"tests/cases/", name, "/"};
+  // registers and expected results of a case, once all five of its files are found
+  task automatic read_case(input string name, input string directory);
     string files [5] = '{"regs.hex", "memory_in.hex", "memory_out.hex", "errors.hex", "expect.hex"};
-    int position;
-    case_name = name;
-    window.base = window.DEFAULT_BASE;
     foreach (files[i]) begin
       if (!file_exists({directory, files[i]})) begin
         fail($sformatf("case file %s%s is missing", directory, files[i]));
         finish();
       end
     end
+    case_name = name;
     for (int i = 0; i < 256; i++)
       case_registers[i] = 32'hffff_ffff;
-    for (int i = 0; i < 1024; i++)
-      case_error_list[i] = 32'hffff_ffff;
     for (int i = 0; i < 5; i++)
       case_expect[i] = 32'hdead_beef;
     $readmemh({directory, "regs.hex"}, case_registers);
-    $readmemh({directory, "errors.hex"}, case_error_list);
     $readmemh({directory, "expect.hex"}, case_expect);
     if (case_expect[4] == 32'hdead_beef)
       fail($sformatf("%sexpect.hex has fewer than five words", directory));
+  endtask
+
+  task automatic do_load_case(input string name);
+    string directory = {"tests/cases/", name, "/"};
+    int position;
+    window.base = window.DEFAULT_BASE;
+    read_case(name, directory);
+    for (int i = 0; i < 1024; i++)
+      case_error_list[i] = 32'hffff_ffff;
+    $readmemh({directory, "errors.hex"}, case_error_list);
     window.load({directory, "memory_in.hex"});
     window.load_expected({directory, "memory_out.hex"});
     window.clear_errors();
@@ -501,28 +506,12 @@ module fce_tb;
   // expected results replace the loaded case's, and the window keeps both images.
   task automatic overlay_case(input string name, input longint unsigned offset);
     string directory = {"tests/cases/", name, "/"};
-    string files [5] = '{"regs.hex", "memory_in.hex", "memory_out.hex", "errors.hex", "expect.hex"};
     logic [31:0] injected [0:1];
     int collisions;
 
-    foreach (files[i]) begin
-      if (!file_exists({directory, files[i]})) begin
-        fail($sformatf("case file %s%s is missing", directory, files[i]));
-        finish();
-      end
-    end
     if (offset[8:0] != 0)
       fail($sformatf("overlay offset %h is not a multiple of 512 bytes", offset));
-
-    case_name = name;
-    for (int i = 0; i < 256; i++)
-      case_registers[i] = 32'hffff_ffff;
-    for (int i = 0; i < 5; i++)
-      case_expect[i] = 32'hdead_beef;
-    $readmemh({directory, "regs.hex"}, case_registers);
-    $readmemh({directory, "expect.hex"}, case_expect);
-    if (case_expect[4] == 32'hdead_beef)
-      fail($sformatf("%sexpect.hex has fewer than five words", directory));
+    read_case(name, directory);
 
     // errors are injected by sector, and the overlay does not move them
     injected = '{32'h0, 32'h0};
