@@ -511,7 +511,7 @@ The bar is 90% of each.
 The partitions are measured through the top-level bench, as ``dut.u_lane0`` and ``dut.u_order``.
 CI runs the check at every level in the same sign-off step as lock, design, bench and mutants.
 
-Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage,gatesim`` (with ``faults`` at the top) on commit 6e9c94a, in run 033, and every check of these runs passed.
+Each figure below comes from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage,gatesim`` (with ``faults`` at the top) on commit f9a288e, in run 033, and every check of these runs passed.
 
 .. list-table::
    :header-rows: 1

@@ -70,12 +70,13 @@ Commit 6e9c94a changes the testbench alone:
 .. code-block:: text
 
    tb/bench.sh on 6e9c94a          17 passed, 0 failed      (+test=progress_start 2,168 ms)
+   tb/bench.sh on f9a288e          17 passed, 0 failed      (+test=progress_start 3,825 ms)
    73467ce RTL, 6e9c94a testbench  BENCH FAIL: 29 failures in test progress_start   (10 with the test of 800bb8f)
      START cut 0 clk edges after the write: PROGRESS above the new walk's 0 lines in 11 of 11 reads after START
      walk cut at a write response in its third line: PROGRESS above the new walk's 6 lines in 2 of 20 reads, first 48
      START during an orphaned walk: PROGRESS ahead of the new walk's metadata lines back in 308 of 362 reads
 
-Sign-off's function checks then ran again on commit 6e9c94a, on the same RTL and netlists (``--only lock,design,bench,mutants,coverage,gatesim``, with ``faults`` at the top):
+Commit f9a288e then gave the loading of a case and of the overlaid case one task, and sign-off's function checks ran again on it, on the same RTL and netlists (``--only lock,design,bench,mutants,coverage,gatesim``, with ``faults`` at the top):
 
 .. list-table::
    :header-rows: 1
@@ -113,5 +114,5 @@ Not run
 
 - ``make signoff`` as one invocation from an empty folder: run 032 ran its step list as two scripts on one build, and this run repeated its last two sign-offs.
 - The project's own checks (flat timing, scan shift, four-state check, measurements, hand-off) were not repeated, since the databases are run 032's, where they passed.
-- The whole top sign-offs ran on the testbench of commit 631c8f3; only the function checks above ran with the testbench of commit 6e9c94a.
+- The whole top sign-offs ran on the testbench of commit 631c8f3; only the function checks above ran with the testbench of commit f9a288e. The same checks on commit 6e9c94a had given the same figures.
 - The layout picture of these databases is ``runs/032-top.png``.

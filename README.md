@@ -18,7 +18,7 @@ The lane's and order partition's sign-offs and their 1.06 GHz revisions give SIG
 Run 033 repeated the two top sign-offs on run 032's databases once the partitions' reports stood beside them (`runs/033-signoff.rst`): `fce_top` gives SIGNOFF PASS with 30 checks passed (setup +37.5 ps, hold +5.1 ps, 104.7 mW, IR 0.55% and 0.74%, DRC and LVS clean), and `fce_top_1g06` SIGNOFF PASS with 31 (setup +12.7 ps, hold +5.1 ps, 107.3 mW).
 Every level of the design of commit 800bb8f therefore gives SIGNOFF PASS in both revisions on run 032's databases, where the project's scripts pass as well.
 The steps ran as two scripts on one build, the partitions' layouts from 21:07 while the top's RTL was fixed and the top and every check from 21:19, and the tops' sign-offs were repeated afterwards, so this is the `make signoff` step list but not one invocation of it.
-The testbench's `+test=progress_start` was then strengthened (commit 6e9c94a); sign-off's function checks at every level pass with it on the same RTL and netlists (run 033).
+The testbench's `+test=progress_start` was then strengthened (commit 6e9c94a); sign-off's function checks at every level pass with it on the same RTL and netlists (commit f9a288e, run 033).
 
 Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 on a new machine with `build/` empty, in 5 h 56 min on this machine, beside the release runs: every level from RTL to GDS, both revisions, and the project's checks.
 
@@ -69,11 +69,11 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Data slew | at most the library's 320 ps | lane 296.7 ps, order 286.0 ps, top 284.3 ps at SS (run 032's top: 259 ps) | run 024, `signoff --release` | met |
 | Timing across the hierarchy | setup and hold met flat, port registers within 30 ps of the flat mean | setup +21.0 ps at SS (+3.4 ps at 0.943 ns), hold +2.6 ps at FF in both modes and revisions, every register clocked in both modes, partition port registers within 26.4 ps of the flat mean; the top's own port registers within 27.0 ps at SS and 25.3 ps at FF (`make measure-port-clock`) | run 032, `make flat-timing` and `make measure-port-clock` | met |
 | Scan | chains of at most 4,000 flip-flops, shift passes | lane 2,875 and 2,876, order 2 x 2,583, top 12 chains with the partitions'; the shift simulation passes at every level (top: 2,942 shifts, 0 errors) | run 032, `make scan-shift-lane`, `-order`, `-top` | met |
-| Testbench | every run passes | 17 of 17 runs of `tb/bench.sh`, folded into sign-off's 12 runs, on the RTL and in gate simulation at every level; `+test=progress_start` of commit 6e9c94a fails 29 checks on the RTL before the `PROGRESS` fix (commit 73467ce; 10 with the test of commit 800bb8f) | `tb/bench.sh` on commits 73467ce and 6e9c94a; run 033, sign-off's function checks at every level on commit 6e9c94a | met |
+| Testbench | every run passes | 17 of 17 runs of `tb/bench.sh`, folded into sign-off's 12 runs, on the RTL and in gate simulation at every level; `+test=progress_start` of commit 6e9c94a fails 29 checks on the RTL before the `PROGRESS` fix (commit 73467ce; 10 with the test of commit 800bb8f) | `tb/bench.sh` on commits 73467ce and f9a288e; run 033, sign-off's function checks at every level on commit f9a288e | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at every level | run 024, `signoff --release` | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20, top 28/30 and 20/20 (the top's two survivors in `fce_lane_extract`, as in run 024) | run 032, `signoff` | met |
 | Ordering rules, Murphi | no error, expected counterexamples | 44 of 44 runs as expected, on models brought up to the pick of commit 3517021 (two lanes, the order partition's free register, slots of failed tiles held); 36 of 36 with the models as they were | `make model` on commit 8d3aab9 (`runs/025-release-1.0.1.rst`) | met; what the models leave out is in `doc/ordering.rst` |
-| Error reporting and `PROGRESS` as `doc/interface.rst` says | `STATUS` error bits and `ERROR_ADDR` after a clear and after `presetn` during a walk; `PROGRESS` never shows an earlier walk's count after `START` | the five runs of `doc/verification.rst` pass on the RTL and in gate simulation of the routed tops; the planted fault `progress_after_start` is caught by the bench | run 033, `signoff` of `fce_top` and `fce_top_1g06`, and their function checks on commit 6e9c94a | met |
+| Error reporting and `PROGRESS` as `doc/interface.rst` says | `STATUS` error bits and `ERROR_ADDR` after a clear and after `presetn` during a walk; `PROGRESS` never shows an earlier walk's count after `START` | the five runs of `doc/verification.rst` pass on the RTL and in gate simulation of the routed tops; the planted fault `progress_after_start` is caught by the bench | run 033, `signoff` of `fce_top` and `fce_top_1g06`, and their function checks on commit f9a288e | met |
 | `make signoff` from an empty build folder | signed off in one run of about five hours on 15 cores | its 34 steps from an empty folder in about 5 h 25 min (run 032, 21:07 to about 02:33, in two scripts on one build, beside a CI run), 5 h 35 min in run 030 | runs 030 and 032 | not met on this machine; release 1.0's part took 2 h 8 min on the machine of run 023 |
 
 The outlines that the limits hold:
