@@ -108,6 +108,7 @@ The late cuts bound ``PROGRESS`` from below by the tiles seen at a lane at least
 That allowance is the testbench's, and the late cuts land at the same points at every seed.
 
 CI on commit 27903fc, in a clean clone with an empty HOME and nothing else running: 17 of 17 steps passed in 1,658 s (``function-fce_top`` 807 s with the longer ``progress_start``).
+On commit 82ea2c1, the same way: 17 of 17 in 1,698 s (``function-fce_top`` 815 s).
 
 Not run
 -------

@@ -106,6 +106,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period; `measure-port-clock` with a `REVISION` other than `base` measures the top alone, since the partitions' trees are measured at the base revision and inside the top by `flat-timing` |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 17 of 17 steps in 1,658 s (28 minutes) in a clean clone of commit 27903fc with an empty HOME and nothing else running (earlier: 2,295 s at commit 800bb8f beside run 032's three detailed routers, 22 of 22 in 1,519 s at commit f312c8b), against the 20 minutes that CI aims at. Its longest chain is the lane's flow to global placement and its placement (986 s and 371 s at three threads), then the top's synthesis and early run over the placed partitions' views (181 s and 118 s); the lane's and order partition's function runs take 1,255 s and 1,182 s at one thread beside it.
+`make ci` passed 17 of 17 steps in 1,698 s (28 minutes) in a clean clone of commit 82ea2c1 with an empty HOME and nothing else running (earlier: 1,658 s at commit 27903fc, 2,295 s at commit 800bb8f beside run 032's three detailed routers, 22 of 22 in 1,519 s at commit f312c8b), against the 20 minutes that CI aims at. Its longest chain is the lane's flow to global placement and its placement (1,028 s and 372 s at three threads), then the top's synthesis and early run over the placed partitions' views (170 s and 127 s); the lane's and order partition's function runs take 1,270 s and 1,232 s at one thread beside it.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
