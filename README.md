@@ -16,8 +16,8 @@ Run 032 laid out the design of commit 800bb8f, whose top RTL holds release 1.1's
 The partitions, whose RTL is unchanged, repeat run 024's figures exactly, and the top was laid out anew rather than patched by a second ECO.
 The lane's and order partition's sign-offs and their 1.06 GHz revisions give SIGNOFF PASS; the top's 1.06 GHz round needed 23 threshold-voltage swaps and added or moved nothing; flat timing, scan shift, the four-state check, the measurements and the hand-off pass.
 Run 033 repeated the two top sign-offs on run 032's databases once the partitions' reports stood beside them (`runs/033-signoff.rst`): `fce_top` gives SIGNOFF PASS with 30 checks passed (setup +37.5 ps, hold +5.1 ps, 104.7 mW, IR 0.55% and 0.74%, DRC and LVS clean), and `fce_top_1g06` SIGNOFF PASS with 31 (setup +12.7 ps, hold +5.1 ps, 107.3 mW).
-Every level of the design of commit 800bb8f therefore gives SIGNOFF PASS in both revisions on run 032's databases, where the project's scripts pass as well.
-The steps ran as two scripts on one build, the partitions' layouts from 21:07 while the top's RTL was fixed and the top and every check from 21:19, and the tops' sign-offs were repeated afterwards, so this is the `make signoff` step list but not one invocation of it.
+Every level of the design of commit 800bb8f gives SIGNOFF PASS in both revisions on run 032's databases, where the project's scripts pass as well, but not within one `make signoff` run: the steps ran as two scripts on one build, and the tops' sign-offs passed only when repeated afterwards.
+The design is therefore not signed off, and `signoff/pending` lists the miss (`make_signoff_run`).
 The testbench's `+test=progress_start` was then strengthened (commit 6e9c94a); sign-off's function checks at every level pass with it on the same RTL and netlists (commit f9a288e, run 033).
 
 Run 024 ran `make signoff` again end to end, on a clean clone of commit 0042e83 on a new machine with `build/` empty, in 5 h 56 min on this machine, beside the release runs: every level from RTL to GDS, both revisions, and the project's checks.
@@ -41,7 +41,7 @@ Figures of rows that name run 024 are release 1.0's; run 032 repeated the partit
 | 1.1 | f312c8b (run 031; run 029's records in f8181ad) | c52e93f (run 031); daa9301 (run 029), with the same figures | The functional ECO of the top's error reporting on both revisions: SIGNOFF OPEN at both, with only the 1% goal open after three tries (`runs/029-eco-r11.rst`, `runs/031-signoff.rst`). Named release 1.1 with that goal open, as a target that three tries miss allows; it is not signed off, and `signoff run --release` fails at both configurations, since the release bars admit no open item |
 
 
-The design of commit 800bb8f, laid out in run 032 and signed off at every level in runs 032 and 033, is not a named release.
+The design of commit 800bb8f, laid out in run 032, is not a named release and is not signed off (`make_signoff_run` in `signoff/pending`).
 
 ## Targets and measured results
 
