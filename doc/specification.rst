@@ -159,10 +159,44 @@ Allocation and release do not appear at the ports, so their offsets from AR and 
 
 The AW transfer comes 3 cycles after the last R beat, within the 12.
 The engine's own 25 cycles and the 2 cycles of reuse leave R + W = 37 of the covered round trip, and the workload of the testbench runs at R = 19 and W = 18.
-At the 32 entries of this design the bound is exact: at R + W = 37 the workload sustains one tile every two cycles, and one cycle more per entry costs about 1.5% of the rate.
-At the larger depths R + W must stay below ``2 x TABLE_DEPTH - 27``.
+At the 32 entries of this design the workload sustains one tile every two cycles at R + W = 37, and one cycle more per entry costs about 1.5% of the rate.
+
 A cleared tile has no read and lives 20 + W cycles, so it does not bind.
 A tile that waits for its lane's write channel behind earlier tiles lives longer by that wait, which costs nothing while the channel is busy.
+
+Below the covered round trip the rate does not follow R + W steadily, so it was measured at 32, 64 and 96 entries, on the RTL with ``TABLE_DEPTH`` changed alone.
+The surfaces held 4,096 RGBA8 tiles (1,024 x 4), each cleared or compressed in one to three sectors, with cleared shares from 10% to 90% and in patterned and lane-skewed mixes.
+Each sum ran at five splits from R = 2 to W = 2 (fewer, with R down to 0, below R + W = 12), with every ready high and the metadata port answering reads in 19 cycles and writes in 18.
+A walk keeps the rate when the middle half of its tiles (2,048), taken in the order of their last W beats, is written within 4,098 cycles, which is two cycles a tile and one tile's share more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TABLE_DEPTH``
+     - Sums measured
+     - Bound on R + W
+     - Sums with a missed walk
+     - Worst miss (cycles over 4,096)
+   * - 32
+     - 2 to 37
+     - 25
+     - 26 to 28, 34 to 36
+     - 12
+   * - 64
+     - 60 to 101, and 10, 37, 50
+     - 68
+     - 16 sums from 69 to 92, and 98 and 100
+     - 6
+   * - 96
+     - 120 to 165, and 10, 37, 60, 80, 100
+     - 132
+     - 16 sums from 133 to 156, and 162 to 165
+     - 27
+
+At and below the bound every measured walk kept the rate, so at 64 and 96 entries R + W must stay at or below 68 and 132.
+Above it, surfaces of nine tenths cleared tiles miss by up to 3 cycles at scattered sums (10 cycles at 32 entries), and the other mixes miss only at the covered round trip or up to three sums below it.
+At 32 entries every measured walk kept the rate at the covered round trip itself, R + W = 37.
+Depths other than 32, 64 and 96 were not measured.
 
 A compressed RGBA8 tile of at most three sectors passes the sector buffer's single port six times, three writes and three reads, against eight write beats, so the port is at most 75% busy at the full write rate.
 

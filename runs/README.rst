@@ -489,3 +489,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 21,549 placed at the top
      - not measured
      - 2026-12-25
+   * - 034
+     - fce_top RTL at TABLE_DEPTH 32, 64 and 96
+     - RTL simulation: rate of one tile every two cycles for each R + W, 118,472 walks
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 2026-12-25
