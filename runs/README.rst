@@ -501,3 +501,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - not measured
      - not measured
      - 2026-12-25
+   * - 035
+     - every level (make signoff of commit e50cfe3)
+     - stopped after 23 of 34 steps: SIGNOFF PASS at fce_lane, fce_order and their 1.06 GHz revisions; the tops' sign-offs had not ended
+     - +10.2 (fce_lane), +11.4 (fce_order); +21.0 flat
+     - 0.0
+     - +2.6 (fce_lane), +6.1 (fce_order)
+     - 0
+     - 0 (router and sign-off drc at the partitions)
+     - as run 032
+     - 34,529 (lane), 32,031 (order)
+     - not measured
+     - 2026-12-25

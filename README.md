@@ -74,7 +74,7 @@ Sign-off slack is at 0.9804 ns with extracted parasitics, 5% OCV, 30 ps setup an
 | Mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 19/20, order 30/30 and 20/20, top 28/30 and 20/20 (the top's two survivors in `fce_lane_extract`, as in run 024) | run 032, `signoff` | met |
 | Ordering rules, Murphi | no error, expected counterexamples | 44 of 44 runs as expected, on models brought up to the pick of commit 3517021 (two lanes, the order partition's free register, slots of failed tiles held); 36 of 36 with the models as they were | `make model` on commit 8d3aab9 (`runs/025-release-1.0.1.rst`) | met; what the models leave out is in `doc/ordering.rst` |
 | Error reporting and `PROGRESS` as `doc/interface.rst` says | `STATUS` error bits and `ERROR_ADDR` after a clear and after `presetn` during a walk; `PROGRESS` never shows an earlier walk's count after `START` | the five runs of `doc/verification.rst` pass on the RTL and in gate simulation of the routed tops; the planted fault `progress_after_start` is caught by the bench | run 033, `signoff` of `fce_top` and `fce_top_1g06`, and their function checks on commit f9a288e | met |
-| `make signoff` from an empty build folder | signed off in one run of about five hours on 15 cores | its 34 steps from an empty folder in about 5 h 25 min (run 032, 21:07 to about 02:33, in two scripts on one build, beside a CI run), 5 h 35 min in run 030 | runs 030 and 032 | not met on this machine; release 1.0's part took 2 h 8 min on the machine of run 023 |
+| `make signoff` from an empty build folder | signed off in one run of about five hours on 15 cores | its 34 steps from an empty folder in about 5 h 25 min (run 032, 21:07 to about 02:33, in two scripts on one build, beside a CI run), 5 h 35 min in run 030; run 035, one invocation beside throughput simulations and a CI run, had passed 23 of 34 steps and none failed after 5 h 38 min, when it was stopped | runs 030, 032 and 035 | not met on this machine; release 1.0's part took 2 h 8 min on the machine of run 023 |
 
 The outlines that the limits hold:
 
@@ -106,6 +106,6 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make measure-utilization`, `-slvt`, `-channels`, `-port-clock`, `make flat-timing MODE=func CORNER=SS` | The targets that sign-off does not measure, and timing across the hierarchy (`make test-measure` feeds each a bad input); `REVISION=1g06` takes the 1.06 GHz databases and period; `measure-port-clock` with a `REVISION` other than `base` measures the top alone, since the partitions' trees are measured at the base revision and inside the top by `flat-timing` |
 
 Build output goes to `build/`, which may be a link to a cache folder.
-`make ci` passed 17 of 17 steps in 1,698 s (28 minutes) in a clean clone of commit 82ea2c1 with an empty HOME and nothing else running (earlier: 1,658 s at commit 27903fc, 2,295 s at commit 800bb8f beside run 032's three detailed routers, 22 of 22 in 1,519 s at commit f312c8b), against the 20 minutes that CI aims at. Its longest chain is the lane's flow to global placement and its placement (1,028 s and 372 s at three threads), then the top's synthesis and early run over the placed partitions' views (170 s and 127 s); the lane's and order partition's function runs take 1,270 s and 1,232 s at one thread beside it.
+`make ci` passed 17 of 17 steps in 1,711 s (29 minutes) in a clean clone of commit c387ff0 with an empty HOME, beside the partitions' sign-offs of run 035, and in 1,698 s at commit 82ea2c1 with nothing else running (earlier: 1,658 s at commit 27903fc, 2,295 s at commit 800bb8f beside run 032's three detailed routers, 22 of 22 in 1,519 s at commit f312c8b), against the 20 minutes that CI aims at. Its longest chain is the lane's flow to global placement and its placement (1,028 s and 372 s at three threads), then the top's synthesis and early run over the placed partitions' views (170 s and 127 s); the lane's and order partition's function runs take 1,270 s and 1,232 s at one thread beside it.
 CI and `make signoff` count the steps that leave a status, so a run that loses its build folder fails instead of passing with no step.
 Only `signoff`'s verdict SIGNOFF PASS means signed off.
