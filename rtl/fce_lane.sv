@@ -90,8 +90,24 @@ module fce_lane
       alloc_valid <= disp_valid;
   end
 
-  // read data and write response registers
+  // read beats land in one register and wait in a second while the sector buffer serves earlier tiles,
+  // so rready drops once both hold a beat
+  logic landed_valid;
+  logic [SLOT_BITS-1:0] landed_id;
+  logic [255:0] landed_data;
+  logic landed_error;
+  logic landed_last;
+  logic held_valid;
+  logic [SLOT_BITS-1:0] held_id;
+  logic [255:0] held_data;
+  logic held_error;
+  logic held_last;
   logic beat_valid;
+  logic beat_write;
+  logic beat_move;
+  logic beat_keep;
+  logic held_next;
+  logic landed_next;
   logic [SLOT_BITS-1:0] beat_id;
   logic [SLOTS-1:0] beat_hot;
   logic [255:0] beat_data;
@@ -101,25 +117,66 @@ module fce_lane
   logic [SLOT_BITS-1:0] response_id;
   logic response_error;
 
+  assign beat_valid = held_valid | landed_valid;
+  assign beat_id = held_valid ? held_id : landed_id;
+  assign beat_data = held_valid ? held_data : landed_data;
+  assign beat_error = held_valid ? held_error : landed_error;
+  assign beat_last = held_valid ? held_last : landed_last;
+
+  assign beat_move = landed_valid & (held_valid ? beat_write : ~beat_write);
+  assign beat_keep = landed_valid & held_valid & ~beat_write;
+  assign held_next = held_valid ? ~beat_write | landed_valid : landed_valid & ~beat_write;
+  assign landed_next = (axi_rvalid & axi_rready) | beat_keep;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_rready <= 1'b0;
       axi_bready <= 1'b0;
-      beat_valid <= 1'b0;
+      landed_valid <= 1'b0;
+      held_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      axi_rready <= 1'b1;
+      axi_rready <= ~(held_next & landed_next);
       axi_bready <= 1'b1;
-      beat_valid <= axi_rvalid & axi_rready;
+      landed_valid <= landed_next;
+      held_valid <= held_next;
       response_valid <= axi_bvalid & axi_bready;
     end
   end
 
+  // the landing register holds while rready is low, which is whenever it must keep its beat
+  logic landed_clk;
+  logic held_clk;
+
+  fce_clock_gate u_landed_gate (
+    .clk(clk),
+    .enable(axi_rready),
+    .scan_en(scan_en),
+    .gated_clk(landed_clk)
+  );
+
+  fce_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(beat_move),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
+    landed_id <= axi_rid;
+    landed_data <= axi_rdata;
+    landed_error <= axi_rresp != RESP_OKAY;
+    landed_last <= axi_rlast;
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_id <= landed_id;
+    held_data <= landed_data;
+    held_error <= landed_error;
+    held_last <= landed_last;
+  end
+
   always_ff @(posedge clk) begin
-    beat_id <= axi_rid;
-    beat_data <= axi_rdata;
-    beat_error <= axi_rresp != RESP_OKAY;
-    beat_last <= axi_rlast;
     response_id <= axi_bid;
     response_error <= axi_bresp != RESP_OKAY;
   end
@@ -171,7 +228,7 @@ module fce_lane
   for (genvar i = 0; i < SLOTS; i++) begin : g_entry
     logic entry_beat;
 
-    assign entry_beat = beat_valid & queue_slot[i] == beat_id;
+    assign entry_beat = beat_write & queue_slot[i] == beat_id;
 
     always_ff @(posedge clk) begin
       if (alloc_valid & alloc_hot[i]) begin
@@ -196,7 +253,7 @@ module fce_lane
     for (int i = 0; i < SLOTS; i++) begin
       if (rst)
         beat_count[i] <= '0;
-      else if (beat_valid & beat_hot[i])
+      else if (beat_write & beat_hot[i])
         beat_count[i] <= beat_last ? '0 : beat_count[i] + 1'b1;
     end
   end
@@ -403,10 +460,10 @@ module fce_lane
   assign clear_take = load_queued & ~load_code[3] & job_room_clear;
   assign fill_take = load_ready & ~fill_active & (wide ? job_room_fill : staged & job_room_clear);
 
-  // port order: read beats, then the tile being filled, then staging of the next
-  assign fill_read = fill_active & fill_open & ~beat_valid;
-  assign stage_read = ~wide & load_ready & ~staged & staging_free & ~fill_read & ~beat_valid
-                    & ~(capture_valid & capture_staging);
+  // port order: the tile being filled, then staging of the next, then read beats, which belong to later tiles
+  assign fill_read = fill_active & fill_open;
+  assign stage_read = ~wide & load_ready & ~staged & staging_free & ~fill_read & ~(capture_valid & capture_staging);
+  assign beat_write = beat_valid & ~fill_read & ~stage_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -444,20 +501,20 @@ module fce_lane
     capture_sector <= stage_read ? 3'd0 : fill_sector;
   end
 
-  // sector buffer: read beats always win the port
+  // sector buffer
   logic sram_ce;
   logic [7:0] sram_addr;
   logic [255:0] sector_data;
 
-  assign sram_ce = beat_valid | fill_read | stage_read;
-  assign sram_addr = beat_valid ? {beat_id, beat_sector}
+  assign sram_ce = beat_write | fill_read | stage_read;
+  assign sram_addr = fill_read ? {fill_slot, SECTOR_BITS'(fill_sector)}
                    : stage_read ? {load_entry_slot, SECTOR_BITS'(0)}
-                   : {fill_slot, SECTOR_BITS'(fill_sector)};
+                   : {beat_id, beat_sector};
 
   fce_sram_256x128 u_sector_lo (
     .clk(clk),
     .ce(sram_ce),
-    .we(beat_valid),
+    .we(beat_write),
     .addr(sram_addr),
     .wdata(beat_data[127:0]),
     .rdata(sector_data[127:0])
@@ -466,7 +523,7 @@ module fce_lane
   fce_sram_256x128 u_sector_hi (
     .clk(clk),
     .ce(sram_ce),
-    .we(beat_valid),
+    .we(beat_write),
     .addr(sram_addr),
     .wdata(beat_data[255:128]),
     .rdata(sector_data[255:128])
