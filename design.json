@@ -75,7 +75,7 @@
       "+test=clk_reset,progress_start",
       "+test=pclk_reset,preset_walk,preset_clk_walk",
       "+test=regs",
-      "+test=workload",
+      "+test=workload,rate",
       "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60",
       "+test=basic +seed=3 +case=rgba16f",
       "+test=basic +seed=4 +case=errors"

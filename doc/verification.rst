@@ -63,6 +63,7 @@ An access outside the window gets DECERR (every read beat outside it, and the wr
 Read data is taken from the window when each beat is offered.
 Write data enters the window as each beat is accepted, which the subordinate does only for a burst whose address it has accepted.
 Read bursts are returned whole, and beats of different IDs are never interleaved.
+A read beat that is offered stays on the channel unchanged until it is taken with ``rready``.
 The subordinates are reset with ``rst_n``, as :doc:`interface` requires of the L2 slices, so they drop every burst in flight.
 
 Case files
@@ -122,7 +123,7 @@ Ports
    * - Handshakes
      - On each of the five ports, ``arvalid``, ``awvalid`` and ``wvalid`` stay high until accepted, with ``araddr``, ``arid``, ``arlen``, ``awaddr``, ``awid``, ``awlen``, ``wdata`` and ``wlast`` unchanged.
    * - Responses
-     - ``rready`` and ``bready`` are high on all five ports from the fourth edge after ``rst_n`` rises, and in particular whenever read data or a write response is offered.
+     - ``rready`` and ``bready`` are high on all five ports at the fourth edge after ``rst_n`` rises. From then on ``bready`` stays high on every port and ``rready`` on the metadata port, in particular whenever a write response or metadata read data is offered. A lane's ``rready`` is judged only at that edge, since a lane may hold it low while its read-beat buffer is full.
    * - Metadata bursts
      - ``arlen`` and ``awlen`` 1, IDs 0, 64-byte aligned addresses.
    * - Lane bursts
@@ -202,14 +203,14 @@ The bench drops ``rst_n`` and ``presetn`` before the first clock edge, so no out
 It releases ``rst_n`` only after ``pclk`` has risen twice with ``presetn`` low, as a power-on reset of the system does.
 The start request of the ``pclk`` domain is reset on ``pclk``, and a flip-flop without reset may power up at 1, so a ``clk`` domain that leaves reset before any ``pclk`` edge can take the power-up value of the request for a start and report ``ABORTED``.
 At every ``clk`` edge from the second after ``rst_n`` falls to the third after it rises, every AXI4 ``valid`` and ``ready`` output must be low.
-With ``scan_mode`` high the reset comes from the pin and not through the two synchronizer flops, so that window ends at the first edge after the rise, and ``rready`` and ``bready`` must be high from the second.
+With ``scan_mode`` high the reset comes from the pin and not through the two synchronizer flops, so that window ends at the first edge after the rise, and the response check of the ports starts at the second.
 A reset cuts the walk in the monitor, after which any traffic before the next start fails.
 
 Runs
 ----
 
 Each entry runs once from the project root, with ``+period_ns`` added last.
-``tb/bench.sh`` builds the bench in ``build/bench`` (or in the folder that ``BENCH_DIR`` names) and runs these twelve and the five runs of the next section, seventeen in all.
+``tb/bench.sh`` builds the bench in ``build/bench`` (or in the folder that ``BENCH_DIR`` names) and runs these thirteen and the five runs of the next section, eighteen in all.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +255,10 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
      - ``workload_rgba8``, ``lines_rgba8``
      - 19, 18, 0, 100%, in order, ``+read_latency`` and ``+write_latency`` override; then 6, 6 (metadata writes 150), 0, 100%, in order
      - Prints the lifetime figures and ``FIGURE rgba8_kilotile_cycles N``, then the moved windows, below.
+   * - ``+test=rate``
+     - ``rate50_rgba8``, ``rate90_rgba8``
+     - 33, 2; 17, 17; 13, 13; all 0, 100%, in order, with metadata reads at 19 and writes at 18
+     - Three walks, each of which fails when it misses the rate of one tile every two cycles, below.
    * - ``+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60``
      - ``basic_rgba8``
      - 80, 60, random spread, 30%
@@ -382,6 +387,34 @@ Each walk has at most two distinct values of metadata address bits 63 to 16 and 
 With fewer than 62 lines the line slots never run out, and the metadata port takes every read at once, so the read of line n + 1 can always be offered before line n has been staged, well before its rewrite.
 The read-ahead check holds the engine to that.
 
+Rate run
+~~~~~~~~
+
+The rate run holds the engine to one RGBA8 tile every two cycles at lane latencies inside the covered round trip (R + W up to 37 at 32 entries, :doc:`specification`, Throughput), on surfaces that mix cleared and compressed tiles at random.
+Each surface has 4096 RGBA8 tiles (1024 x 4).
+A tile is cleared with probability p, and otherwise compressed in 1, 2 or 3 sectors with equal chance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - p
+     - Lane read and write latency
+   * - ``rate50_rgba8``
+     - 1/2
+     - 33 and 2, then 17 and 17
+   * - ``rate90_rgba8``
+     - 9/10
+     - 13 and 13
+
+Every lane port answers with these fixed latencies and every ready is high, while the metadata port answers reads in 19 cycles and writes in 18.
+After each walk the tiles are sorted by their last write beat, and the figure is the number of cycles between the beats of tiles 1024 and 3072 in that order (2048 tiles), scaled to 1000 tiles.
+It is printed as ``rate: CASE at read latency R and write latency W, N cycles for 2048 tiles, F per 1000``.
+A walk fails above 2001.0, which is two cycles a tile and one tile's share more.
+
+The seeds of both cases were chosen among 704 for surfaces that miss the rate in every walk on commit 20c8c1f, at 2004.4 and 2005.9 (``rate50_rgba8``) and 2001.5 (``rate90_rgba8``), so the run fails there.
+Its three walks take 26 us of simulated time.
+
 Error reporting and progress runs
 ---------------------------------
 
@@ -410,7 +443,7 @@ Five more runs check the error reports across resets of one domain and ``PROGRES
      - From each ``START`` on, ``PROGRESS`` is read back to back until ``BUSY`` clears. No read may exceed the new walk's line count, or the number of its metadata lines whose read data had come back by the edge that ends the read's setup phase, and no read within the count may fall. ``cleared_rgba8`` (4 lines) is walked right after ``workload_rgba8`` (32 lines). Starts of ``basic_rgba8`` (6 lines) are cut by ``rst_n`` 0, 1, 2, 4 and 6 ``clk`` edges after the write and at the walk's first metadata read, each after a walk of the same surface, and must end with ``ABORTED`` and ``PROGRESS`` 0. The cuts at 0 and 1 edges come before ``req`` has passed its synchronizer and the cut at 2 edges falls on the configuration copy, and only the cut at the metadata read is after the copy at every clock phase. Walks are then cut at their first lane write (``basic_rgba8``), with 20 metadata lines back (``lines_rgba8``, 48 lines) and at a write response for a tile of the third line (``basic_rgba8``), each on a redrawn surface, and ``lines_rgba8`` is walked once more after its cut. After each of these cuts ``PROGRESS`` must keep its last value, which may not exceed the lines back nor fall below the number of lines ahead of any tile seen at a lane 12 or more ``clk`` edges before the cut. A start is taken while a walk of ``workload_rgba8`` orphaned by ``presetn`` runs on, for ``basic_rgba8`` placed 0x140000 bytes higher in the window. Its reads must stay 0 until its own metadata comes back, and it must end with ``DONE``, ``PROGRESS`` 6 and both surfaces as the model expands them.
 
 In this case the code error of row 11 reaches the top before the read error of row 10, by 75 to 107 edges at every timing tried, so the first error after the clear in ``+test=clear_walk`` is the code error at 0xA5_000CAC00.
-``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: ``design.json`` folds the five into ``+test=errors,clear_walk``, ``+test=clk_reset,progress_start``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, while ``tb/bench.sh`` runs all seventeen separately.
+``+test`` takes a list of tests run one after the other, and the hazard run a list of cases, because sign-off takes at most twelve runs: ``design.json`` folds the five into ``+test=errors,clear_walk``, ``+test=clk_reset,progress_start``, ``+test=pclk_reset,preset_walk,preset_clk_walk`` and ``+test=hazard +case=hazard_rgba8,hazard_rgba16f``, and the rate run into ``+test=workload,rate``, while ``tb/bench.sh`` runs all eighteen separately.
 The top's sign-off configurations plant ``tests/faults/progress_after_start.patch``, which restores a ``PROGRESS`` that follows the synchronized ``active`` alone and an ``active`` raised by an abort out of ``CHECK``, as a fault that the bench must catch.
 
 Fault set

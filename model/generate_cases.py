@@ -484,6 +484,49 @@ zero to keep the image small.
 """
 
 
+def rate_surface(rng, cleared_share):
+    config = fce.Config(
+        surface_base=window_address(0x010000),
+        meta_base=window_address(0x001000),
+        pitch=1024 * 256,
+        width=1024,
+        height=4,
+        fmt=RGBA8,
+        clear_lo=rng.getrandbits(32),
+    )
+    surface = Surface(config)
+
+    # shaping a tile is slow, so a few streams of each length are reused
+    streams = {sectors: [shaped_tile(rng, RGBA8, sectors)[1] for _ in range(8)] for sectors in (1, 2, 3)}
+    for y in range(config.height):
+        for x in range(config.width):
+            if rng.random() < cleared_share:
+                surface.set_code(x, y, fce.CODE_CLEARED)
+            else:
+                sectors = rng.randint(1, 3)
+                surface.put(config.tile_address(x, y), rng.choice(streams[sectors]))
+                surface.set_code(x, y, fce.compressed_code(sectors))
+    return config, surface
+
+
+def case_rate50_rgba8(rng):
+    config, surface = rate_surface(rng, 0.5)
+    return config, surface, """
+Rate surface: 4096 RGBA8 tiles, each cleared with probability 1/2 or else
+compressed in 1, 2 or 3 sectors with equal chance, drawn from eight streams
+of each length. Stale data is zero to keep the image small.
+"""
+
+
+def case_rate90_rgba8(rng):
+    config, surface = rate_surface(rng, 0.9)
+    return config, surface, """
+Rate surface: 4096 RGBA8 tiles, each cleared with probability 9/10 or else
+compressed in 1, 2 or 3 sectors with equal chance, drawn from eight streams
+of each length. Stale data is zero to keep the image small.
+"""
+
+
 def case_junk_rgba8(rng):
     config = fce.Config(
         surface_base=window_address(0x080100),
@@ -786,6 +829,9 @@ CASES = {
     "restores_rgba8": (case_restores_rgba8, 117),
     "walk_errors_rgba8": (case_walk_errors_rgba8, 118),
     "hazard_rgba16f": (case_hazard_rgba16f, 119),
+    # surfaces on which the RTL of commit 20c8c1f misses the rate in every walk, out of 704 seeds tried
+    "rate50_rgba8": (case_rate50_rgba8, 362),
+    "rate90_rgba8": (case_rate90_rgba8, 132),
 }
 
 

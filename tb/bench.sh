@@ -15,6 +15,7 @@ runs=(
   "+test=pclk_reset"
   "+test=regs"
   "+test=workload"
+  "+test=rate"
   "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60"
   "+test=basic +seed=3 +case=rgba16f"
   "+test=basic +seed=4 +case=errors"

@@ -1126,6 +1126,48 @@ module fce_tb;
     high_windows();
   endtask
 
+  // two cycles a tile and one tile's share more, per 1000 tiles
+  localparam real RATE_BOUND = 2001.0;
+  localparam int RATE_META_READ = 19;
+  localparam int RATE_META_WRITE = 18;
+
+  task automatic rate_walk(input string name, input int read, input int write);
+    longint beats [$];
+    int count;
+    longint span;
+    real per_thousand;
+
+    set_timing(read, write, 0, 100, 1'b0);
+    read_latency[0] = RATE_META_READ;
+    write_latency[0] = RATE_META_WRITE;
+    note($sformatf("metadata port: read latency %0d, write latency %0d", RATE_META_READ, RATE_META_WRITE));
+    run_case(name);
+
+    foreach (monitor.tiles[i])
+      if (monitor.tiles[i].write_last >= 0)
+        beats.push_back(monitor.tiles[i].write_last);
+    count = monitor.tiles.size();
+    if (beats.size() != count || count < 4) begin
+      fail($sformatf("rate: %s wrote %0d of its %0d tiles, so no figure", name, beats.size(), count));
+      return;
+    end
+
+    beats.sort();
+    span = beats[3 * count / 4] - beats[count / 4];
+    per_thousand = real'(span) * 1000.0 / real'(3 * count / 4 - count / 4);
+    note($sformatf("rate: %s at read latency %0d and write latency %0d, %0d cycles for %0d tiles, %0.1f per 1000",
+                   name, read, write, span, 3 * count / 4 - count / 4, per_thousand));
+    if (per_thousand > RATE_BOUND)
+      fail($sformatf("rate: %s at read latency %0d and write latency %0d takes %0.1f cycles per 1000 tiles, more than %0.1f",
+                     name, read, write, per_thousand, RATE_BOUND));
+  endtask
+
+  task automatic test_rate();
+    rate_walk("rate50_rgba8", 33, 2);
+    rate_walk("rate50_rgba8", 17, 17);
+    rate_walk("rate90_rgba8", 13, 13);
+  endtask
+
   // many lines in flight whose rewrites wait long for their responses, in the default window and then
   // in three windows high in the address space, walked one after the other: one with many upper bits
   // set, one with the metadata across a 64 KiB boundary at row 24, and one with the tiles across a
@@ -2581,7 +2623,7 @@ module fce_tb;
     foreach (test_list[i]) begin
       case (test_list[i])
         "basic", "formats", "cleared", "errors", "hazard", "clk_reset", "pclk_reset", "regs", "workload",
-        "clear_walk", "preset_walk", "preset_clk_walk", "progress_start":
+        "clear_walk", "preset_walk", "preset_clk_walk", "progress_start", "rate":
           ;
         default: begin
           fail($sformatf("unknown test %s", test_list[i]));
@@ -2629,5 +2671,6 @@ module fce_tb;
   initial forever begin @(test_start); if (current_test == "preset_walk") begin test_preset_walk(); ->test_end; end end
   initial forever begin @(test_start); if (current_test == "preset_clk_walk") begin test_preset_clk_walk(); ->test_end; end end
   initial forever begin @(test_start); if (current_test == "progress_start") begin test_progress_start(); ->test_end; end end
+  initial forever begin @(test_start); if (current_test == "rate") begin test_rate(); ->test_end; end end
 
 endmodule

@@ -215,7 +215,7 @@ module fce_tb_axi_subordinate #(
     end
     if (wvalid && !w_started && aw_offers <= w_bursts)
       fail("write data offered ahead of its address");
-    if (r_offered && !rready)
+    if (PORT == 0 && r_offered && !rready)
       fail("rready low while read data is offered");
     if (b_offered && !bready)
       fail("bready low while a write response is offered");
@@ -329,31 +329,32 @@ module fce_tb_axi_subordinate #(
 
     note_manager();
 
-    // next read beat
-    r_offered = r_hold;
-    if (r_hold) begin
-      r_offered = 1'b1;
-    end else if (r_active) begin
-      r_offered = ready_percent >= 100 || chance(ready_percent);
-    end else begin
-      index = pick(reads, now + 1);
-      if (index >= 0 && (ready_percent >= 100 || chance(ready_percent))) begin
-        r_burst = reads[index];
-        reads.delete(index);
-        r_active = 1'b1;
-        r_beat = 0;
-        r_offered = 1'b1;
+    // next read beat. A lane may hold rready low, and a beat it has not taken stays on the channel
+    // unchanged, since the window may have been written since it was read.
+    if (!r_hold) begin
+      r_offered = 1'b0;
+      if (r_active) begin
+        r_offered = ready_percent >= 100 || chance(ready_percent);
+      end else begin
+        index = pick(reads, now + 1);
+        if (index >= 0 && (ready_percent >= 100 || chance(ready_percent))) begin
+          r_burst = reads[index];
+          reads.delete(index);
+          r_active = 1'b1;
+          r_beat = 0;
+          r_offered = 1'b1;
+        end
       end
-    end
-    if (r_offered) begin
-      rvalid <= 1'b1;
-      rdata <= fce_tb.window.read_sector(r_burst.address + 64'(r_beat) * 32);
-      rid <= r_burst.id;
-      rresp <= read_response(r_burst.address, r_beat);
-      rlast <= (r_beat == r_burst.beats - 1);
-    end else begin
-      rvalid <= 1'b0;
-      rlast <= 1'b0;
+      if (r_offered) begin
+        rvalid <= 1'b1;
+        rdata <= fce_tb.window.read_sector(r_burst.address + 64'(r_beat) * 32);
+        rid <= r_burst.id;
+        rresp <= read_response(r_burst.address, r_beat);
+        rlast <= (r_beat == r_burst.beats - 1);
+      end else begin
+        rvalid <= 1'b0;
+        rlast <= 1'b0;
+      end
     end
 
     // next write response

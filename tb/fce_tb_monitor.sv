@@ -825,8 +825,14 @@ module fce_tb_monitor (
         since_release++;
       if (since_release <= held_edges)
         check_reset_outputs(now, $sformatf("%0d edges after rst_n rose", since_release));
-      if (since_release > held_edges && (rready != '1 || bready != '1) && !ready_reported) begin
+      // a lane holds rready low while its read-beat buffer is full, so only the first edge out of reset
+      // judges the lanes' rready
+      if (since_release == held_edges + 1 && (rready != '1 || bready != '1) && !ready_reported) begin
         fail($sformatf("rready %b and bready %b not all high out of reset", rready, bready));
+        ready_reported = 1'b1;
+      end
+      if (since_release > held_edges && (!rready[0] || bready != '1) && !ready_reported) begin
+        fail($sformatf("metadata rready %b and bready %b not all high", rready[0], bready));
         ready_reported = 1'b1;
       end
 

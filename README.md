@@ -94,7 +94,7 @@ The Murphi models need the Debian package `rumur` (`make -C murphi tools`).
 | `make ci` | The test command: model tests, sign-off of lock, design, bench, mutants and coverage at every level, with the top's planted fault (`tests/faults/progress_after_start.patch`) that its bench must catch, both partitions placed with the CI gate and the floorplan check (`check-floorplan-lane`, `check-floorplan-order`), the tests that both checks fail on bad inputs, sign-off's early run at every level, and the check that the 1.06 GHz configurations follow the base ones (17 steps) |
 | `make signoff` | Every level from RTL to GDS and `signoff run` on each, then each level's 1.06 GHz round and its `signoff run`, the project's own checks, flat timing of both revisions and the hand-off views (34 steps; outside CI). The lane is routed once, after its ECO round on the global-route database; the top is placed and routed over the partitions' base global-route views, timed on their global routes, while they route, and signed off over their routed views. Run 023 ran it end to end from an empty build/ in 2 h 8 min on 15 cores; run 024, on a slower machine and beside the release runs, in 5 h 56 min; run 030, on another machine, in 5 h 35 min |
 | `make handoff` | The hand-off of every level in both revisions (`build/handoff/base`, `build/handoff/1g06`) from the routed databases that the sign-off configurations name: GDS, routed database, netlist, SPEF, LEF, Liberty at SS, TT and FF, the partitions' views that the top was signed off over, and the sign-off constraints of each mode at the revision's period, each read back and checked (`make test-handoff` feeds the check bad constraints); `doc/integration.rst` lists every file |
-| `tb/bench.sh` | The top-level testbench's seventeen runs, which sign-off folds into twelve (`doc/verification.rst`) |
+| `tb/bench.sh` | The top-level testbench's eighteen runs, which sign-off folds into twelve (`doc/verification.rst`) |
 | `make model` | The Murphi models of the ordering rules, outside CI |
 | `make lane-final`, `make order-final` | A partition from RTL to GDS (`lane-place`, `lane-cts`, `lane-grt`, `lane-route` stop earlier) |
 | `make lane-eco`, `make order-eco` | One ECO round on a partition, to GDS as the flow variant `eco`: timing repair, threshold-voltage repair (`ECO_VT_MARGIN`), listed resizes, swaps, splits and buffers (`ECO_EDITS`), then detailed routing of the released nets on the routed database, or with `ECO_FROM_GRT=1` on the global-route database followed by the flow's own routing (`ECO_SPEF_DIR=global-route` times a block that was never routed on its global routes; `ECO_ROUND_ONLY=1` stops once the edited global-route database is written); `scripts/signoff.sh` gives the settings of the signed-off rounds |
