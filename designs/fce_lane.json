@@ -64,7 +64,7 @@
       "+test=clk_reset",
       "+test=pclk_reset",
       "+test=regs",
-      "+test=workload",
+      "+test=workload,rate",
       "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60",
       "+test=basic +seed=3 +case=rgba16f",
       "+test=basic +seed=4 +case=errors"

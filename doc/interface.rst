@@ -313,7 +313,9 @@ IDs are ``SLOT_BITS`` wide, 3 bits for the ``TABLE_DEPTH`` of 32 that the design
      - ``awlen`` 15 from the tile address
 
 A lane receives only tiles whose address bits 10 and 9 equal its number.
-Reads can return out of order between IDs, and the lanes accept read data and write responses in every cycle.
+Reads can return out of order between IDs.
+The lanes accept write responses in every cycle (``bready`` high out of reset).
+A lane's ``rready`` is high out of reset and goes low for a few cycles at a time while its sector buffer serves earlier tiles, so the L2 slice must hold an offered beat until it is taken.
 A lane issues its writes in the order in which its tiles were allocated, and its write data in address order, never ahead of the write's address.
 No tile is written more than once in a walk, and a compressed tile is written only after all of its read data has arrived without error.
 

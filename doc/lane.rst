@@ -25,8 +25,10 @@ Sector buffer
 -------------
 
 The buffer is one 256-bit word per sector, made of two fakeram_256x128 side by side (``u_sector_lo`` and ``u_sector_hi``), with ``SECTORS_PER_SLOT`` words per slot.
-Its single port serves, in this order: read beats arriving from L2, the sectors of the tile being extracted, and the first sector of the next tile.
-Read beats always win, because ``rready`` is held high.
+Its single port serves, in this order: the sectors of the tile being filled into the tile register, the first sector of the next tile into staging, and read beats arriving from L2.
+The first two belong to tiles ahead of any tile whose beats are still arriving, so the extractor never waits for a sector that a later tile's beat holds back.
+An arriving beat lands in a register and, while the port is busy, moves to a second one.
+``rready`` is registered and is low while both registers hold a beat, so a beat waits at most a few cycles and is never lost.
 
 Extraction and rebuild
 ----------------------
