@@ -140,11 +140,13 @@ while {1} {
   set net [[[$driver getInst] findITerm A] getNet]
 }
 
-# The branch is balanced at FF. Its long wires scale less from FF to SS than
-# the gated branches' cells, so in run 013 it sat 26 ps before the mean at SS
-# and 41 ps after it at FF, and each input then needed up to four hold buffers
-# of about 45 ps at SS for 14 ps at FF. The branch may run at most 60 ps early
-# at SS, which the paths into the output registers pay.
+# The branch is balanced over both corners, each buffer removed only while it
+# brings the larger of the two offsets down. Its long wires scale less from FF
+# to SS than the gated branches' cells, so in run 013 it sat 26 ps before the
+# mean at SS and 41 ps after it at FF, and each input then needed up to four
+# hold buffers of about 45 ps at SS for 14 ps at FF. Balanced at FF alone, the
+# lane of commit 5274934 had its branch 14 ps early at SS after the tree and
+# its port registers up to 36 ps before the mean at global route.
 set removed 0
 set step [dict create slow 0.0 fast 0.0]
 if {[llength $chain]} {
@@ -157,12 +159,16 @@ if {[llength $chain]} {
     }
     dict set step $corner [expr {([dict get $times Y] - [dict get $times A]) * 1e12}]
   }
-  set early_limit -60.0
   while {$removed < [llength $chain]} {
-    set fast_after [expr {[dict get $offset fast] - ($removed + 1) * [dict get $step fast]}]
-    set slow_after [expr {[dict get $offset slow] - ($removed + 1) * [dict get $step slow]}]
-    set fast_now [expr {[dict get $offset fast] - $removed * [dict get $step fast]}]
-    if {abs($fast_after) >= abs($fast_now) || $slow_after < $early_limit} {
+    set worst_now 0.0
+    set worst_after 0.0
+    foreach corner {slow fast} {
+      set now [expr {abs([dict get $offset $corner] - $removed * [dict get $step $corner])}]
+      set after [expr {abs([dict get $offset $corner] - ($removed + 1) * [dict get $step $corner])}]
+      set worst_now [expr {max($worst_now, $now)}]
+      set worst_after [expr {max($worst_after, $after)}]
+    }
+    if {$worst_after >= $worst_now} {
       break
     }
     incr removed
