@@ -8,7 +8,7 @@ out=build/lane_rtl/tb
 mkdir -p "$out"
 
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-sources="rtl/fce_pkg.sv rtl/fce_reset_sync.sv rtl/fce_sync.sv $(ls rtl/fce_lane_*.sv) rtl/fce_lane.sv
+sources="rtl/fce_pkg.sv rtl/fce_reset_sync.sv rtl/fce_sync.sv rtl/fce_clock_gate.sv $(ls rtl/fce_lane_*.sv) rtl/fce_lane.sv
   rtl/fce_sram_256x128.sv models/fakeram_256x128.v"
 
 passed=0
@@ -23,7 +23,7 @@ else
   failed=$((failed + 1))
 fi
 
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+if ! verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
     --top-module tb_lane --Mdir "$out" -o tb_lane $sources "$cells" tests/unit/lane/tb_lane.sv > "$out/build.log" 2>&1; then
   echo "build: FAIL (see $out/build.log)"
   echo "$passed passed, $((failed + 1)) failed"
@@ -31,7 +31,9 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECI
 fi
 
 # name, then the testbench options; the rate cases keep each tile's lifetime
-# under 8 x SLOTS cycles, the round trip that the slots cover at full rate
+# under 8 x SLOTS cycles, the round trip that the slots cover at full rate.
+# the burst cases return each read burst whole and back to back with others,
+# so beats of several tiles meet the fills and staging reads at the buffer port
 cases=(
   "rgba8_mixed +format=0 +tiles=400 +seed=1 +read_errors=5 +write_errors=5"
   "rgba8_mixed_b +format=0 +tiles=400 +seed=2 +read_errors=5 +write_errors=5"
@@ -51,6 +53,8 @@ cases=(
   "rgba8_mixed_rate +format=0 +tiles=600 +seed=16 +cleared=50 +junk=0 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=5 +read_max=15 +write_min=5 +write_max=10 +expect_cycles=8"
   "r32_compressed_rate +format=2 +tiles=400 +seed=22 +full=1 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=15 +read_max=15 +write_min=10 +write_max=10 +expect_cycles=8"
   "rgba16f_cleared_rate +format=1 +tiles=300 +seed=24 +cleared=100 +dispatch=100 +arready=100 +awready=100 +wready=100 +write_min=10 +write_max=10 +expect_cycles=16"
+  "rgba8_burst_rate +format=0 +tiles=600 +seed=25 +full=1 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=10 +read_max=20 +write_min=10 +write_max=10 +rvalid=100 +stick=100 +expect_cycles=8 +expect_held=1"
+  "r32_burst_rate +format=2 +tiles=400 +seed=26 +full=1 +dispatch=100 +arready=100 +awready=100 +wready=100 +read_min=10 +read_max=20 +write_min=10 +write_max=10 +rvalid=100 +stick=100 +expect_cycles=8 +expect_held=1"
 )
 
 for entry in "${cases[@]}"; do

@@ -21,9 +21,12 @@ module tb_lane;
   int awready_percent = 80;
   int wready_percent = 85;
   int dispatch_percent = 70;
+  int rvalid_percent = 90;
+  int stick_percent = 60;
   int full_sectors = 0;
   int reset_at = 0;
   int expect_cycles_per_tile = 0;
+  int expect_held = 0;
   int inject_mismatch = 0;
   int trace = 0;
 
@@ -380,6 +383,15 @@ module tb_lane;
 
   int write_beats = 0;
 
+  // rready use
+  logic last_rvalid;
+  logic last_rready;
+  bit ready_checked;
+  int rready_low = 0;
+  int rready_held = 0;
+  int rready_low_run = 0;
+  int rready_low_longest = 0;
+
   function automatic int tile_of_slot(int slot);
     return slot_tile[slot];
   endfunction
@@ -406,6 +418,10 @@ module tb_lane;
     last_arvalid = 0;
     last_awvalid = 0;
     last_wvalid = 0;
+    last_rvalid = 0;
+    last_rready = 0;
+    ready_checked = 0;
+    rready_low_run = 0;
   endtask
 
   // the subordinate and the order partition, sampled and driven at each edge
@@ -419,8 +435,25 @@ module tb_lane;
         fail("write address changed before it was taken");
       if (last_wvalid && !last_wready && (!axi_wvalid || axi_wdata != last_wdata || axi_wlast != last_wlast))
         fail("write data changed before it was taken");
-      if (!axi_rready || !axi_bready)
+      if (!ready_checked && (!axi_rready || !axi_bready))
         fail("rready and bready must be high out of reset");
+      ready_checked = 1;
+      if (!axi_bready)
+        fail("bready must stay high");
+
+      // rready is registered and falls only once a taken beat waits behind another
+      if (last_rready && !axi_rready && !last_rvalid)
+        fail("rready fell with no beat taken in the cycle before");
+      if (!axi_rready) begin
+        rready_low++;
+        if (axi_rvalid)
+          rready_held++;
+        rready_low_run++;
+        if (rready_low_run > rready_low_longest)
+          rready_low_longest = rready_low_run;
+      end else begin
+        rready_low_run = 0;
+      end
       if (scan_out != 2'b00)
         fail("scan_out must be tied low");
 
@@ -446,8 +479,9 @@ module tb_lane;
         end
       end
 
-      // read data: beats of any ready burst, interleaved and out of order
-      if (axi_rvalid) begin
+      // read data: beats of any ready burst, interleaved and out of order;
+      // an offered beat stays on the bus until rready takes it
+      if (axi_rvalid && axi_rready) begin
         automatic int slot = int'(axi_rid);
         read_beat[slot]++;
         if (axi_rlast) begin
@@ -457,13 +491,13 @@ module tb_lane;
           tile_read_done[read_tile[slot]] = 1;
         end
       end
-      begin
+      if (!axi_rvalid || axi_rready) begin
         automatic int candidates [$];
         for (int s = 0; s < SLOTS; s++)
           if (read_pending[s] && read_ready[s] <= cycle)
             candidates.push_back(s);
-        if (candidates.size() > 0 && chance(90)) begin
-          automatic int slot = (beat_slot >= 0 && read_pending[beat_slot] && chance(60)) ? beat_slot : candidates[$urandom % candidates.size()];
+        if (candidates.size() > 0 && chance(rvalid_percent)) begin
+          automatic int slot = (beat_slot >= 0 && read_pending[beat_slot] && chance(stick_percent)) ? beat_slot : candidates[$urandom % candidates.size()];
           automatic int t = read_tile[slot];
           beat_slot = slot;
           axi_rvalid <= 1'b1;
@@ -532,11 +566,11 @@ module tb_lane;
       end
 
       // write responses in any order
-      if (axi_bvalid) begin
+      if (axi_bvalid && axi_bready) begin
         tile_responded[slot_tile[int'(axi_bid)]] = 1;
         response_pending[int'(axi_bid)] = 0;
       end
-      begin
+      if (!axi_bvalid || axi_bready) begin
         automatic int candidates [$];
         for (int s = 0; s < SLOTS; s++)
           if (response_pending[s] && response_ready[s] <= cycle && !(axi_bvalid && int'(axi_bid) == s))
@@ -615,6 +649,8 @@ module tb_lane;
       last_wready = axi_wready;
       last_wdata = axi_wdata;
       last_wlast = axi_wlast;
+      last_rvalid = axi_rvalid;
+      last_rready = axi_rready;
     end
   end
 
@@ -705,9 +741,12 @@ module tb_lane;
     void'($value$plusargs("awready=%d", awready_percent));
     void'($value$plusargs("wready=%d", wready_percent));
     void'($value$plusargs("dispatch=%d", dispatch_percent));
+    void'($value$plusargs("rvalid=%d", rvalid_percent));
+    void'($value$plusargs("stick=%d", stick_percent));
     void'($value$plusargs("full=%d", full_sectors));
     void'($value$plusargs("reset_at=%d", reset_at));
     void'($value$plusargs("expect_cycles=%d", expect_cycles_per_tile));
+    void'($value$plusargs("expect_held=%d", expect_held));
     void'($value$plusargs("inject_mismatch=%d", inject_mismatch));
     void'($value$plusargs("trace=%d", trace));
     void'($urandom(seed));
@@ -770,7 +809,12 @@ module tb_lane;
       end
       $display("tiles %0d, write beats %0d, cycles %0d, mean lifetime %0d, shortest %0d",
                tile_count, write_beats, cycle, lifetime / tile_count, shortest);
+      $display("rready low in %0d cycles, %0d of them with a beat offered, longest %0d", rready_low, rready_held, rready_low_longest);
     end
+
+    // the case must make the subordinate hold a beat
+    if (expect_held && rready_held == 0)
+      fail("no read beat was held back by rready");
 
     // steady state: the middle three fifths of the tiles, by their first write beat
     if (expect_cycles_per_tile > 0) begin

@@ -10,7 +10,7 @@ jobs=${JOBS:-4}
 cd "$root"
 mkdir -p "$out"
 
-top_rtl="rtl/fce_pkg.sv rtl/fce_sync.sv rtl/fce_reset_sync.sv rtl/fce_top_clock_gate.sv
+top_rtl="rtl/fce_pkg.sv rtl/fce_sync.sv rtl/fce_reset_sync.sv rtl/fce_clock_gate.sv
   rtl/fce_top_registers.sv rtl/fce_top_handshake.sv rtl/fce_top_sequencer.sv
   rtl/fce_top_table.sv rtl/fce_top_status.sv rtl/fce_top.sv"
 order_rtl="rtl/fce_order_first.sv rtl/fce_order_fifo.sv rtl/fce_order_pick.sv
@@ -50,13 +50,13 @@ simulate() {
 
 # table and cb_stall timing
 build table fce_top_table_tb --timescale 1ns/1ps rtl/fce_pkg.sv rtl/fce_sync.sv rtl/fce_reset_sync.sv \
-  rtl/fce_top_clock_gate.sv rtl/fce_top_table.sv $here/cell_models.sv $here/fce_top_table_tb.sv \
+  rtl/fce_clock_gate.sv rtl/fce_top_table.sv $here/cell_models.sv $here/fce_top_table_tb.sv \
   && simulate table
 report table $?
 
 # the dispatch assertion must fire on two valid bits in one cycle
 build table_bad_dispatch fce_top_table_tb --timescale 1ns/1ps -DBAD_DISPATCH rtl/fce_pkg.sv rtl/fce_sync.sv \
-  rtl/fce_reset_sync.sv rtl/fce_top_clock_gate.sv rtl/fce_top_table.sv $here/cell_models.sv \
+  rtl/fce_reset_sync.sv rtl/fce_clock_gate.sv rtl/fce_top_table.sv $here/cell_models.sv \
   $here/fce_top_table_tb.sv
 if [ $? -eq 0 ]; then
   timeout 600 "$out/table_bad_dispatch/sim" > "$out/table_bad_dispatch.log" 2>&1
