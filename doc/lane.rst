@@ -57,7 +57,8 @@ The extractor has six stages:
    * - 6
      - Partitioned add of the deltas to the base, carry cut at 8, 16 or 32 bits
 
-A beat waits at stage 3 when its sector has not yet been written into the tile register.
+With the port order of the sector buffer, every sector that a beat needs is in the tile register by the time the beat reaches stage 3, with no cycle to spare for the last sector of a half.
+Stage 3 still holds a beat whose sector is missing (``missing`` in ``fce_lane_extract``), which no longer arises, so that a later change to the port order cannot corrupt a tile.
 The write-data register has one skid entry, so the pipeline stalls only on registered state.
 
 Every SRAM output is registered before the shifters, so the read, taken as about 320 ps at SS, has a cycle of its own.
