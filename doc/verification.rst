@@ -256,9 +256,9 @@ Each entry runs once from the project root, with ``+period_ns`` added last.
      - 19, 18, 0, 100%, in order, ``+read_latency`` and ``+write_latency`` override; then 6, 6 (metadata writes 150), 0, 100%, in order
      - Prints the lifetime figures and ``FIGURE rgba8_kilotile_cycles N``, then the moved windows, below.
    * - ``+test=rate``
-     - ``rate50_rgba8``, ``rate90_rgba8``
-     - 33, 2; 17, 17; 13, 13; all 0, 100%, in order, with metadata reads at 19 and writes at 18
-     - Three walks, each of which fails when it misses the rate of one tile every two cycles, below.
+     - ``rate50_rgba8``, ``rate90_rgba8``, ``rate50b_rgba8``
+     - 33, 2; 17, 17; 13, 13; 18, 18; all 0, 100%, in order, with metadata reads at 19 and writes at 18
+     - Four walks, each of which fails when it misses the rate of one tile every two cycles, below.
    * - ``+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60``
      - ``basic_rgba8``
      - 80, 60, random spread, 30%
@@ -399,21 +399,31 @@ A tile is cleared with probability p, and otherwise compressed in 1, 2 or 3 sect
 
    * - Case
      - p
+     - Seed
      - Lane read and write latency
    * - ``rate50_rgba8``
      - 1/2
+     - 362
      - 33 and 2, then 17 and 17
    * - ``rate90_rgba8``
      - 9/10
+     - 132
      - 13 and 13
+   * - ``rate50b_rgba8``
+     - 1/2
+     - 18
+     - 18 and 18
 
 Every lane port answers with these fixed latencies and every ready is high, while the metadata port answers reads in 19 cycles and writes in 18.
 After each walk the tiles are sorted by their last write beat, and the figure is the number of cycles between the beats of tiles 1024 and 3072 in that order (2048 tiles), scaled to 1000 tiles.
 It is printed as ``rate: CASE at read latency R and write latency W, N cycles for 2048 tiles, F per 1000``.
 A walk fails above 2001.0, which is two cycles a tile and one tile's share more.
 
-The seeds of both cases were chosen among 704 for surfaces that miss the rate in every walk on commit 20c8c1f, at 2004.4 and 2005.9 (``rate50_rgba8``) and 2001.5 (``rate90_rgba8``), so the run fails there.
-Its three walks take 26 us of simulated time.
+The seeds of ``rate50_rgba8`` and ``rate90_rgba8`` were chosen among 704 for surfaces that miss the rate in every walk on commit 20c8c1f, at 2004.4 and 2005.9 (``rate50_rgba8``) and 2001.5 (``rate90_rgba8``), so the run fails there.
+Those three walks make the rate with the lane of commit 5274934 and the single-window pick of commit 20c8c1f, so they do not show the stall that the pick's two windows remove (:doc:`order`, Tile pick).
+``rate50b_rgba8`` is drawn by the same generator as ``rate50_rgba8``, with a seed for which the walk at 18 and 18 misses the rate with that lane and pick, at 4127 cycles for 2048 tiles (2015.1 per 1000) against 4096 with the present pick.
+On commit 20c8c1f as a whole this walk makes the rate at 4096 cycles.
+The four walks take 35 us of simulated time.
 
 Error reporting and progress runs
 ---------------------------------

@@ -832,6 +832,8 @@ CASES = {
     # surfaces on which the RTL of commit 20c8c1f misses the rate in every walk, out of 704 seeds tried
     "rate50_rgba8": (case_rate50_rgba8, 362),
     "rate90_rgba8": (case_rate90_rgba8, 132),
+    # misses the rate at 18 and 18 with the lane of commit 5274934 and the pick of commit 20c8c1f
+    "rate50b_rgba8": (case_rate50_rgba8, 18),
 }
 
 

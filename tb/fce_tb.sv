@@ -1166,6 +1166,7 @@ module fce_tb;
     rate_walk("rate50_rgba8", 33, 2);
     rate_walk("rate50_rgba8", 17, 17);
     rate_walk("rate90_rgba8", 13, 13);
+    rate_walk("rate50b_rgba8", 18, 18);
   endtask
 
   // many lines in flight whose rewrites wait long for their responses, in the default window and then
