@@ -158,14 +158,19 @@ Allocation and release do not appear at the ports, so their offsets from AR and 
      - 25 + R + W
 
 The AW transfer comes 3 cycles after the last R beat, within the 12.
-The engine's own 25 cycles and the 2 cycles of reuse leave R + W = 37 of the covered round trip, and the workload of the testbench runs at R = 19 and W = 18.
-At the 32 entries of this design the workload sustains one tile every two cycles at R + W = 37, and one cycle more per entry costs about 1.5% of the rate.
+The engine's own 25 cycles and the 2 cycles of reuse leave R + W = ``2 x TABLE_DEPTH - 27`` of the covered round trip: 37 at the 32 entries of this design, 101 at 64 and 165 at 96.
+The engine writes one RGBA8 tile every two cycles at every split of R and W, on every mix of cleared and compressed tiles that was measured (below), for R + W up to 37 at 32 entries and up to one cycle less than that figure at the larger depths, 100 at 64 entries and 164 at 96.
+Two rules of the design keep it there.
+The lane's sector buffer serves the tile being filled ahead of arriving read beats, so a later tile's beats never delay a sector that the extractor needs (:doc:`lane`, Sector buffer).
+The pick lets the tiles of other lanes pass a tile whose lane is full, across two groups of eight and across the end of a line, so such a tile holds them back only once they are a group ahead of it (:doc:`order`, Tile pick).
+At 32 entries each cycle of R + W beyond 37 costs about 1.5% of the rate.
+The workload of the testbench runs at R = 19 and W = 18.
 
 A cleared tile has no read and lives 20 + W cycles, so it does not bind.
 A tile that waits for its lane's write channel behind earlier tiles lives longer by that wait, which costs nothing while the channel is busy.
 
-Below the covered round trip the rate does not follow R + W steadily, so it was measured at 32, 64 and 96 entries, on the RTL with ``TABLE_DEPTH`` changed alone.
-The surfaces held 4,096 RGBA8 tiles (1,024 x 4), each cleared or compressed in one to three sectors, with cleared shares from 10% to 90% and in patterned and lane-skewed mixes.
+The bound was measured at 32, 64 and 96 entries, on the RTL with ``TABLE_DEPTH`` changed alone.
+Each surface held 4,096 RGBA8 tiles (1,024 x 4) and each tile was cleared or compressed in one to three sectors: at random with cleared shares of 1/4, 1/2 and 3/4, at 25%, 60% and 90% with fixed sector counts, in lane-skewed mixes, in runs of cleared and compressed tiles, and uniform.
 Each sum ran at five splits from R = 2 to W = 2 (fewer, with R down to 0, below R + W = 12), with every ready high and the metadata port answering reads in 19 cycles and writes in 18.
 A walk keeps the rate when the middle half of its tiles (2,048), taken in the order of their last W beats, is written within 4,098 cycles, which is two cycles a tile and one tile's share more.
 
@@ -173,29 +178,33 @@ A walk keeps the rate when the middle half of its tiles (2,048), taken in the or
    :header-rows: 1
 
    * - ``TABLE_DEPTH``
-     - Sums measured
-     - Bound on R + W
-     - Sums with a missed walk
-     - Worst miss (cycles over 4,096)
+     - Sums of R + W
+     - Walks
+     - Cycles per 1,000 tiles
    * - 32
-     - 2 to 37
-     - 25
-     - 26 to 28, 34 to 36
-     - 12
+     - 2 to 37 (2 to 19 on 8 of the 30 surfaces)
+     - 3,300
+     - 2,000.0 on every walk
+   * - 32
+     - 38, 39, 40
+     - 450
+     - 140, 140 and 150 of 150 walks miss, the slowest at 2,031.2, 2,062.5 and 2,093.8
    * - 64
-     - 60 to 101, and 10, 37, 50
-     - 68
-     - 16 sums from 69 to 92, and 98 and 100
-     - 6
+     - 60 to 100, and 10, 20, 30, 37, 40, 50
+     - 7,020
+     - 2,000.0 on every walk
+   * - 64
+     - 101, 102
+     - 300
+     - 2 and 140 of 150 walks miss, the slowest at 2,007.3 and 2,020.0
    * - 96
-     - 120 to 165, and 10, 37, 60, 80, 100
-     - 132
-     - 16 sums from 133 to 156, and 162 to 165
-     - 27
-
-At and below the bound every measured walk kept the rate, so at 64 and 96 entries R + W must stay at or below 68 and 132.
-Above it, surfaces of nine tenths cleared tiles miss by up to 3 cycles at scattered sums (10 cycles at 32 entries), and the other mixes miss only at the covered round trip or up to three sums below it.
-At 32 entries every measured walk kept the rate at the covered round trip itself, R + W = 37.
+     - 120 to 164, and 10, 37, 60, 80, 100
+     - 7,470
+     - 2,000.0 on every walk
+   * - 96
+     - 165, 166
+     - 300
+     - 6 and 140 of 150 walks miss, the slowest at 2,005.9 and 2,014.6
 Depths other than 32, 64 and 96 were not measured.
 
 A compressed RGBA8 tile of at most three sectors passes the sector buffer's single port six times, three writes and three reads, against eight write beats, so the port is at most 75% busy at the full write rate.

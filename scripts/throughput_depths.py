@@ -72,7 +72,7 @@ def prepare(depth, folder):
     text = bench.read_text()
     text = replace_once(text, "  task automatic test_workload();", TEST_TASK + "  task automatic test_workload();",
                         "fce_tb.sv")
-    text = replace_once(text, '"preset_clk_walk", "progress_start":', '"preset_clk_walk", "progress_start", "depth_rate":',
+    text = replace_once(text, '"preset_clk_walk", "progress_start"', '"preset_clk_walk", "depth_rate", "progress_start"',
                         "fce_tb.sv")
     anchor = '  initial forever begin @(test_start); if (current_test == "workload")'
     text = replace_once(text, anchor, TEST_HOOK + anchor, "fce_tb.sv")
