@@ -46,13 +46,11 @@ settled() {
 # routing
 (
   step flow-lane make --no-print-directory lane-grt NUM_CORES=$lane_cores
-  # run 015's routed lane had one clock leaf and one net over the slew
-  # limits: both drivers are resized on the global-route database, which the
-  # flow then routes (eco/lane_base.edits), so the lane is routed once;
-  # detailed routing of the change on the routed database left shorts that
-  # the router did not repair
+  # the lane's round runs on its global-route database, which the flow then
+  # routes once; the edits of eco/lane_base.edits name cells of the netlist
+  # of commit 800bb8f and run only at that commit
   step eco-lane make --no-print-directory lane-eco NUM_CORES=$lane_cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 \
-    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_base.edits ECO_SPEF_DIR=global-route
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_SPEF_DIR=global-route
   verdict_step signoff-lane PASS signoff/fce_lane.toml -j $cores
   # the 1.06 GHz revision of the lane: threshold-voltage swaps at 0.943 ns
   step eco-lane-1g06 make --no-print-directory lane-1g06 NUM_CORES=$lane_cores
@@ -61,12 +59,11 @@ settled() {
 (
   step grt-order make --no-print-directory order-grt NUM_CORES=$order_cores
   step flow-order make --no-print-directory order-final NUM_CORES=$order_cores
-  # the last setup misses of the routed order partition: threshold-voltage
-  # swaps of hold buffers on its inputs, which need no new wires
-  # (eco/order_base.edits)
+  # the order partition's round on its routed database; the swaps of
+  # eco/order_base.edits name cells of the netlist of commit 800bb8f and run
+  # only at that commit
   step eco-order make --no-print-directory order-eco NUM_CORES=$order_cores CLK_PERIOD=980.4 \
-    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/order_base.edits \
-    "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
   verdict_step signoff-order PASS signoff/fce_order.toml -j $cores
   step eco-order-1g06 make --no-print-directory order-1g06 NUM_CORES=$order_cores
   verdict_step signoff-order-1g06 PASS signoff/fce_order_1g06.toml -j $cores
