@@ -16,6 +16,7 @@ runs=(
   "+test=regs"
   "+test=workload"
   "+test=rate"
+  "+test=rate_pick"
   "+test=basic +seed=2 +ready_percent=30 +read_latency=80 +write_latency=60"
   "+test=basic +seed=3 +case=rgba16f"
   "+test=basic +seed=4 +case=errors"

@@ -1166,6 +1166,9 @@ module fce_tb;
     rate_walk("rate50_rgba8", 33, 2);
     rate_walk("rate50_rgba8", 17, 17);
     rate_walk("rate90_rgba8", 13, 13);
+  endtask
+
+  task automatic test_rate_pick();
     rate_walk("rate50b_rgba8", 18, 18);
   endtask
 
@@ -2624,7 +2627,7 @@ module fce_tb;
     foreach (test_list[i]) begin
       case (test_list[i])
         "basic", "formats", "cleared", "errors", "hazard", "clk_reset", "pclk_reset", "regs", "workload",
-        "clear_walk", "preset_walk", "preset_clk_walk", "progress_start", "rate":
+        "clear_walk", "preset_walk", "preset_clk_walk", "progress_start", "rate", "rate_pick":
           ;
         default: begin
           fail($sformatf("unknown test %s", test_list[i]));
@@ -2673,5 +2676,6 @@ module fce_tb;
   initial forever begin @(test_start); if (current_test == "preset_clk_walk") begin test_preset_clk_walk(); ->test_end; end end
   initial forever begin @(test_start); if (current_test == "progress_start") begin test_progress_start(); ->test_end; end end
   initial forever begin @(test_start); if (current_test == "rate") begin test_rate(); ->test_end; end end
+  initial forever begin @(test_start); if (current_test == "rate_pick") begin test_rate_pick(); ->test_end; end end
 
 endmodule

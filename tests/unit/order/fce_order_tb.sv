@@ -16,9 +16,6 @@ module fce_order_tb;
   int fail_rate;
   int bad_rate;
   int empty_rate;
-  int idle_rate;
-  int slow_delay;
-  int expect_ahead;
   int max_latency;
   int max_delay;
   int ready_rate;
@@ -108,10 +105,6 @@ module fce_order_tb;
   bit bad_reported [][TILES];
   int line_by_addr [longint];
   int passed;
-  int oldest;
-  bit closed [];
-  int lane_left [][LANES];
-  int group_left [][TILES/8];
 
   function automatic bit is_work(logic [3:0] code);
     return code == 4'h1 || (code[3] && int'(code[2:0]) < (format == 1 ? 6 : 3));
@@ -184,10 +177,10 @@ module fce_order_tb;
     if (pick < bad_rate) begin
       return format == 1 ? 4'($urandom_range(7, 2)) : 4'(pick % 2 == 0 ? $urandom_range(7, 2) : $urandom_range(15, 11));
     end
-    if (pick < idle_rate) begin
+    if (pick < 350) begin
       return 4'h0;
     end
-    if (pick < idle_rate + (1000 - idle_rate) * 6 / 13) begin
+    if (pick < 650) begin
       return 4'h1;
     end
     return 4'h8 + 4'($urandom_range(format == 1 ? 5 : 2, 0));
@@ -217,9 +210,6 @@ module fce_order_tb;
     completed = new[line_total];
     succeeded = new[line_total];
     bad_reported = new[line_total];
-    closed = new[line_total];
-    lane_left = new[line_total];
-    group_left = new[line_total];
 
     // start a little below a 64 KiB boundary so that the walk crosses it
     base = {32'($urandom_range(255, 1)), 16'($urandom()), 16'h0000} - 64 * longint'($urandom_range(40, 1));
@@ -266,20 +256,9 @@ module fce_order_tb;
       memory[line] = original[line];
       work_count[line] = 0;
       bad_count[line] = 0;
-      closed[line] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_left[line][lane] = 0;
-      end
-      for (int g = 0; g < TILES / 8; g++) begin
-        group_left[line][g] = 0;
-      end
       for (int k = 0; k < TILES; k++) begin
         work_count[line] += int'(work_tile(line, k));
         bad_count[line] += int'(bad_tile(line, k));
-        if (work_tile(line, k)) begin
-          lane_left[line][lane_of(line, k)]++;
-          group_left[line][k / 8]++;
-        end
       end
       read_failed[line] = 1'b0;
       write_failed[line] = 1'b0;
@@ -491,57 +470,30 @@ module fce_order_tb;
     end
   endtask
 
-  // the open line with a work tile at the address, one whose tile still waits first, or -1
-  function automatic int line_of_tile(longint addr, output int k);
-    int found = -1;
-    k = 0;
-    for (int line = oldest; line < request_next && line < line_total; line++) begin
-      longint offset = addr - line_tile[line];
-      int index = int'(offset / tile_bytes());
-      if (!closed[line] && offset >= 0 && offset % tile_bytes() == 0 && index < TILES && work_tile(line, index)) begin
-        if (!dispatched[line][index]) begin
-          k = index;
-          return line;
-        end
-        if (found < 0) begin
-          found = line;
-          k = index;
-        end
-      end
-    end
-    return found;
-  endfunction
-
-  // the line passed in this cycle by the dispatch of its last tile, or -1
-  int finished;
-  int ahead_dispatches;
-  int ahead_passes;
-
   task automatic check_dispatch();
     begin
       logic [SLOT_BITS-1:0] slot;
       logic [1:0] status;
 
-      finished = -1;
       if (!$onehot0(disp_valid)) begin
         fail("more than one allocation in a cycle");
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (disp_valid[lane]) begin
+          int line = passed;
           longint addr = {disp_tile_addr, 8'h0};
-          int k;
-          int line = line_of_tile(addr, k);
-          if (oldest >= line_total) begin
+          longint offset = addr - line_tile[line];
+          int k = int'(offset / tile_bytes());
+          if (line >= line_total) begin
             fail("dispatch beyond the last line");
-          end else if (line < 0) begin
-            fail($sformatf("dispatch of tile %h that is no work tile of lines %0d to %0d", addr, oldest, request_next - 1));
-          end else if (dispatched[line][k]) begin
-            fail($sformatf("tile %0d of line %0d dispatched twice", k, line));
+          end else if (offset < 0 || offset % tile_bytes() != 0 || k >= TILES || !work_tile(line, k)) begin
+            fail($sformatf("dispatch of tile %h that is no work tile of line %0d", addr, line));
           end else begin
-            int other_groups = 0;
-
             if (read_failed[line]) begin
               fail($sformatf("dispatch from line %0d after a read error", line));
+            end
+            if (dispatched[line][k]) begin
+              fail($sformatf("tile %0d of line %0d dispatched twice", k, line));
             end
             if (disp_code != code_of(line, k)) begin
               fail($sformatf("code %h of tile %0d of line %0d", disp_code, k, line));
@@ -552,47 +504,23 @@ module fce_order_tb;
             if (slot_busy[lane][disp_slot]) begin
               fail($sformatf("slot %0d of lane %0d is not free", disp_slot, lane));
             end
-
-            // walk order within a lane, across lines too, while tiles of other lanes may pass
-            for (int earlier = oldest; earlier < line; earlier++) begin
-              if (!read_failed[earlier] && lane_left[earlier][lane] != 0) begin
-                fail($sformatf("tile %0d of line %0d dispatched ahead of tiles of lane %0d in line %0d", k, line, lane, earlier));
-                break;
-              end
-            end
+            // walk order within a lane, while tiles of other lanes may pass
             for (int j = 0; j < k; j++) begin
               if (work_tile(line, j) && !dispatched[line][j] && lane_of(line, j) == lane) begin
                 fail($sformatf("tile %0d of line %0d dispatched ahead of tile %0d of lane %0d", k, line, j, lane));
                 break;
               end
             end
-
-            // the pick holds two groups of eight, so a tile passes waiting tiles of one other group at most
-            for (int earlier = oldest; earlier <= line; earlier++) begin
-              for (int g = 0; g < (earlier == line ? k / 8 : TILES / 8); g++) begin
-                other_groups += int'(!read_failed[earlier] && group_left[earlier][g] != 0);
-              end
-            end
-            if (other_groups > 1) begin
-              fail($sformatf("tile %0d of line %0d passes waiting tiles of %0d groups", k, line, other_groups));
-            end
-
-            ahead_dispatches += int'(line != oldest);
             dispatched[line][k] = 1'b1;
-            lane_left[line][lane]--;
-            group_left[line][k / 8]--;
             outstanding[line]++;
             slot_busy[lane][disp_slot] = 1'b1;
             lane_tiles[lane].push_back('{
               slot: int'(disp_slot),
               line: line,
               k: k,
-              due: cycle + longint'($urandom_range(lane == 0 && slow_delay != 0 ? slow_delay : max_delay, 1)),
+              due: cycle + longint'($urandom_range(max_delay, 1)),
               status: chance(fail_rate) ? 2'($urandom_range(2, 1)) : 2'd0
             });
-            if (lane_left[line].sum() == 0) begin
-              finished = line;
-            end
             if (disp_total == 0) begin
               first_disp_cycle = cycle;
             end
@@ -645,22 +573,11 @@ module fce_order_tb;
   int read_errors;
   int write_errors;
 
-  // the first open line with code errors still to report; the line stage scans one line at a time
-  function automatic int reporting_line();
-    for (int line = oldest; line < request_next && line < line_total; line++) begin
-      if (!closed[line] && !read_failed[line] && bad_seen[line] < bad_total(line)) begin
-        return line;
-      end
-    end
-    return -1;
-  endfunction
-
   task automatic check_reports();
     begin
-      // a read error is reported with the drop of its line, the oldest one open
       if (oerr_valid[0]) begin
         read_errors++;
-        if (!line_passed || finished >= 0 || oldest >= line_total || !read_failed[oldest] || oerr_addr != line_meta[oldest]) begin
+        if (!line_passed || passed >= line_total || !read_failed[passed] || oerr_addr != line_meta[passed]) begin
           fail($sformatf("read error report %h", oerr_addr));
         end
       end
@@ -675,57 +592,55 @@ module fce_order_tb;
           end
         end
       end
+      // a line reports its code errors while it waits for the pick, so it is the current line or the next
       if (oerr_valid[2]) begin
-        int line = reporting_line();
         code_errors++;
-        if (line < 0) begin
-          fail($sformatf("code error report %h with no line left to report", oerr_addr));
-        end else if (oerr_valid[1:0] != '0) begin
+        if (oerr_valid[1:0] != '0) begin
           code_errors_unaddressed++;
-          bad_seen[line]++;
-        end else begin
-          longint offset = longint'(oerr_addr) - line_tile[line];
-          int k = int'(offset / tile_bytes());
-          if (offset >= 0 && offset % tile_bytes() == 0 && k < TILES && bad_tile(line, k) && !bad_reported[line][k]) begin
-            bad_reported[line][k] = 1'b1;
+          if (passed < line_total) begin
+            int line = passed;
+            if (passed + 1 < line_total && bad_seen[passed] == bad_total(passed)) begin
+              line = passed + 1;
+            end
             bad_seen[line]++;
-          end else begin
-            fail($sformatf("code error report %h for line %0d", oerr_addr, line));
+          end
+        end else begin
+          bit found = 1'b0;
+          for (int line = passed; line < passed + 2 && line < line_total && !found; line++) begin
+            longint offset = longint'(oerr_addr) - line_tile[line];
+            int k = int'(offset / tile_bytes());
+            if (offset >= 0 && offset % tile_bytes() == 0 && k < TILES && bad_tile(line, k) && !bad_reported[line][k]) begin
+              bad_reported[line][k] = 1'b1;
+              bad_seen[line]++;
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            fail($sformatf("code error report %h for line %0d", oerr_addr, passed));
           end
         end
       end
 
-      // one pulse per line: with the dispatch of its last tile, or when the oldest open line is dropped
       if (line_passed) begin
-        if (passed >= line_total || oldest >= line_total) begin
+        if (passed >= line_total) begin
           fail("line passed beyond the last line");
         end else begin
-          int line = finished >= 0 ? finished : oldest;
-          ahead_passes += int'(line != oldest);
-          if (finished < 0 && read_failed[line]) begin
-            if (!oerr_valid[0]) begin
-              fail($sformatf("line %0d dropped without a read error report", line));
-            end
-          end else begin
+          if (!read_failed[passed]) begin
             for (int k = 0; k < TILES; k++) begin
-              if (work_tile(line, k) && !dispatched[line][k]) begin
-                fail($sformatf("line %0d passed before tile %0d", line, k));
+              if (work_tile(passed, k) && !dispatched[passed][k]) begin
+                fail($sformatf("line %0d passed before tile %0d", passed, k));
                 break;
               end
             end
-            if (bad_seen[line] != bad_total(line)) begin
-              fail($sformatf("line %0d passed with %0d of %0d code errors", line, bad_seen[line], bad_total(line)));
+            if (bad_seen[passed] != bad_total(passed)) begin
+              fail($sformatf("line %0d passed with %0d of %0d code errors", passed, bad_seen[passed], bad_total(passed)));
             end
-            lines_open += int'(work_total(line) != 0);
-          end
-          closed[line] = 1'b1;
-          while (oldest < line_total && closed[oldest]) begin
-            oldest++;
+            lines_open += int'(work_total(passed) != 0);
+          end else if (!oerr_valid[0]) begin
+            fail($sformatf("line %0d dropped without a read error report", passed));
           end
         end
         passed++;
-      end else if (finished >= 0) begin
-        fail($sformatf("last tile of line %0d dispatched without line_passed", finished));
       end
     end
   endtask
@@ -762,8 +677,6 @@ module fce_order_tb;
       done1_valid <= 1'b0;
       done2_valid <= 1'b0;
       done3_valid <= 1'b0;
-      ahead_dispatches = 0;
-      ahead_passes = 0;
       last_disp_cycle = -10;
       last_disp_line = -1;
       gaps = 0;
@@ -803,9 +716,6 @@ module fce_order_tb;
     if (!$value$plusargs("fail=%d", fail_rate)) fail_rate = 20;
     if (!$value$plusargs("bad=%d", bad_rate)) bad_rate = 20;
     if (!$value$plusargs("empty=%d", empty_rate)) empty_rate = 100;
-    if (!$value$plusargs("idle=%d", idle_rate)) idle_rate = 350;
-    if (!$value$plusargs("slow=%d", slow_delay)) slow_delay = 0;
-    if (!$value$plusargs("expect_ahead=%d", expect_ahead)) expect_ahead = 0;
     if (!$value$plusargs("latency=%d", max_latency)) max_latency = 120;
     if (!$value$plusargs("delay=%d", max_delay)) max_delay = 200;
     if (!$value$plusargs("ready=%d", ready_rate)) ready_rate = 700;
@@ -814,8 +724,6 @@ module fce_order_tb;
     errors = 0;
     cycle = 0;
     passed = 0;
-    oldest = 0;
-    finished = -1;
     lines_open = 0;
     code_errors = 0;
     code_errors_unaddressed = 0;
@@ -877,17 +785,13 @@ module fce_order_tb;
     if (write_errors != 0 && write_error_lines.size() != 0) begin
       fail("write error without report");
     end
-    if (expect_ahead != 0 && (ahead_dispatches == 0 || ahead_passes == 0)) begin
-      fail("no tile or no line passed ahead of an older line");
-    end
     if (throughput != 0 && gaps + switch_gaps != 0) begin
       fail($sformatf("%0d gaps between dispatches within a line, %0d at line switches", gaps, switch_gaps));
     end
 
-    $display("seed %0d format %0d: %0d lines taken in %0d cycles, %0d tiles in %0d cycles from the first dispatch, %0d rewrites, errors reported: %0d read, %0d write, %0d code (%0d unaddressed), %0d gaps, %0d line switch gaps (worst %0d cycles), %0d tiles and %0d lines passed ahead of an older line",
+    $display("seed %0d format %0d: %0d lines taken in %0d cycles, %0d tiles in %0d cycles from the first dispatch, %0d rewrites, errors reported: %0d read, %0d write, %0d code (%0d unaddressed), %0d gaps, %0d line switch gaps (worst %0d cycles)",
              seed, format, line_total, taken_cycle[$] - taken_cycle[0] + 1, disp_total, cycle - first_disp_cycle, expected_rewrites,
-             read_errors, write_errors, code_errors, code_errors_unaddressed, gaps, switch_gaps, switch_worst,
-             ahead_dispatches, ahead_passes);
+             read_errors, write_errors, code_errors, code_errors_unaddressed, gaps, switch_gaps, switch_worst);
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -46,9 +46,6 @@ cases=(
   "slow_lanes_r32 +format=2 +lines=150 +delay=1500 +latency=300 +ready=300"
   "fast_rgba8 +format=0 +lines=300 +delay=3 +latency=20 +ready=1000 +empty=300"
   "empty_r32 +format=2 +lines=300 +empty=1000 +read_error=0 +latency=120 +ready=1000"
-  "passing_rgba8 +format=0 +lines=300 +idle=950 +slow=600 +expect_ahead=1"
-  "passing_rgba16f +format=1 +lines=300 +idle=950 +slow=600 +delay=20 +expect_ahead=1"
-  "passing_r32 +format=2 +lines=300 +idle=900 +slow=1000 +delay=20 +expect_ahead=1"
   "throughput_rgba8 +format=0 +lines=60 +throughput=1 +read_error=0 +write_error=0 +fail=0 +delay=3 +latency=120 +ready=1000"
   "throughput_rgba16f +format=1 +lines=60 +throughput=1 +read_error=0 +write_error=0 +fail=0 +delay=3 +latency=120 +ready=1000"
 )
