@@ -47,10 +47,11 @@ settled() {
 (
   step flow-lane make --no-print-directory lane-grt NUM_CORES=$lane_cores
   # the lane's round runs on its global-route database, which the flow then
-  # routes once; the edits of eco/lane_base.edits name cells of the netlist
-  # of commit 800bb8f and run only at that commit
+  # routes once: eco/lane_rate.edits mends the slew and hold misses of run
+  # 036's routed lane; eco/lane_base.edits names cells of the netlist of
+  # commit 800bb8f and runs only at that commit
   step eco-lane make --no-print-directory lane-eco NUM_CORES=$lane_cores CLK_PERIOD=980.4 ECO_FROM_GRT=1 \
-    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_SPEF_DIR=global-route
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/lane_rate.edits ECO_SPEF_DIR=global-route
   verdict_step signoff-lane PASS signoff/fce_lane.toml -j $cores
   # the 1.06 GHz revision of the lane: threshold-voltage swaps at 0.943 ns
   step eco-lane-1g06 make --no-print-directory lane-1g06 NUM_CORES=$lane_cores
