@@ -159,18 +159,19 @@ Allocation and release do not appear at the ports, so their offsets from AR and 
 
 The AW transfer comes 3 cycles after the last R beat, within the 12.
 The engine's own 25 cycles and the 2 cycles of reuse leave R + W = ``2 x TABLE_DEPTH - 27`` of the covered round trip: 37 at the 32 entries of this design, 101 at 64 and 165 at 96.
-The engine writes one RGBA8 tile every two cycles at every split of R and W, on every mix of cleared and compressed tiles that was measured (below), for R + W up to 37 at 32 entries and up to one cycle less than that figure at the larger depths, 100 at 64 entries and 164 at 96.
-Two rules of the design keep it there.
-The lane's sector buffer serves the tile being filled ahead of arriving read beats, so a later tile's beats never delay a sector that the extractor needs (:doc:`lane`, Sector buffer).
-The pick lets the tiles of other lanes pass a tile whose lane is full, across two groups of eight and across the end of a line, so such a tile holds them back only once they are a group ahead of it (:doc:`order`, Tile pick).
-At 32 entries each cycle of R + W beyond 37 costs about 1.5% of the rate.
 The workload of the testbench runs at R = 19 and W = 18.
+The lane's sector buffer serves the tile being filled ahead of arriving read beats, so a later tile's beats never delay a sector that the extractor needs (:doc:`lane`, Sector buffer).
+The pick, however, holds the tiles of every other lane back while a tile of a full lane waits in its window (:doc:`order`, Tile pick), and at some latencies inside the covered round trip that costs the rate.
+At 32 entries every measured walk keeps one RGBA8 tile every two cycles up to R + W = 35 and at 37, while at 36 the walks on 7 of the 30 surfaces miss, by up to 14.6 cycles per 1,000 tiles.
+At 64 and 96 entries walks miss one cycle below the covered round trip as well, at 100 and 164, where sums were measured only from 95 and from 159 up.
+The design therefore misses the rate inside the covered round trip.
 
 A cleared tile has no read and lives 20 + W cycles, so it does not bind.
 A tile that waits for its lane's write channel behind earlier tiles lives longer by that wait, which costs nothing while the channel is busy.
 
-The bound was measured at 32, 64 and 96 entries, on the RTL with ``TABLE_DEPTH`` changed alone.
-Each surface held 4,096 RGBA8 tiles (1,024 x 4) and each tile was cleared or compressed in one to three sectors: at random with cleared shares of 1/4, 1/2 and 3/4, at 25%, 60% and 90% with fixed sector counts, in lane-skewed mixes, in runs of cleared and compressed tiles, and uniform.
+The rate was measured at 32, 64 and 96 entries, on the RTL with ``TABLE_DEPTH`` changed alone.
+Each surface held 4,096 RGBA8 tiles (1,024 x 4), each tile cleared or compressed in one to three sectors.
+The 30 surfaces were drawn at random with cleared shares of 1/4, 1/2 and 3/4, and at 25%, 60% and 90% with one, three or one to three sectors, with two lane-skewed mixes, three patterns of runs of cleared and compressed tiles, and two uniform surfaces.
 Each sum ran at five splits from R = 2 to W = 2 (fewer, with R down to 0, below R + W = 12), with every ready high and the metadata port answering reads in 19 cycles and writes in 18.
 A walk keeps the rate when the middle half of its tiles (2,048), taken in the order of their last W beats, is written within 4,098 cycles, which is two cycles a tile and one tile's share more.
 
@@ -182,29 +183,29 @@ A walk keeps the rate when the middle half of its tiles (2,048), taken in the or
      - Walks
      - Cycles per 1,000 tiles
    * - 32
-     - 2 to 37 (2 to 19 on 8 of the 30 surfaces)
-     - 3,300
+     - 2 to 35, and 37
+     - 4,800
      - 2,000.0 on every walk
    * - 32
-     - 38, 39, 40
-     - 450
-     - 140, 140 and 150 of 150 walks miss, the slowest at 2,031.2, 2,062.5 and 2,093.8
+     - 36
+     - 150
+     - 31 walks on 7 surfaces miss, the slowest at 2,014.6
    * - 64
-     - 60 to 100, and 10, 20, 30, 37, 40, 50
-     - 7,020
+     - 95 to 99
+     - 750
      - 2,000.0 on every walk
    * - 64
-     - 101, 102
+     - 100, 101
      - 300
-     - 2 and 140 of 150 walks miss, the slowest at 2,007.3 and 2,020.0
+     - 36 and 14 of 150 walks miss, the slowest at 2,009.8 and 2,020.0
    * - 96
-     - 120 to 164, and 10, 37, 60, 80, 100
-     - 7,470
+     - 159 to 163
+     - 750
      - 2,000.0 on every walk
    * - 96
-     - 165, 166
+     - 164, 165
      - 300
-     - 6 and 140 of 150 walks miss, the slowest at 2,005.9 and 2,014.6
+     - 26 and 30 of 150 walks miss, the slowest at 2,007.8 and 2,018.1
 Depths other than 32, 64 and 96 were not measured.
 
 A compressed RGBA8 tile of at most three sectors passes the sector buffer's single port six times, three writes and three reads, against eight write beats, so the port is at most 75% busy at the full write rate.
