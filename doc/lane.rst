@@ -69,7 +69,7 @@ Rates
 
 A lane writes one RGBA8 or R32 tile every 8 cycles for cleared and for compressed streams, and one RGBA16F tile every 16 cycles when cleared.
 Compressed RGBA16F tiles take about 22.5 cycles, because that format is single-buffered.
-The lane adds 25 cycles of its own to a compressed tile's round trip, so at 8 slots a lane keeps its full rate while fixed read and write latencies together stay within 37 cycles, as :doc:`specification` (Throughput) gives for the whole engine.
+The lane adds 25 cycles of its own to a compressed tile's round trip, so its 8 slots cover fixed read and write latencies that together stay within 37 cycles, and the whole engine's rate is given in :doc:`specification` (Throughput).
 Streams of compressed RGBA8 and R32 tiles whose read bursts return whole and back to back keep 8 cycles a tile at read latencies of 10 to 20 cycles.
 When the read latency varies from 5 to 25 cycles, later tiles wait in allocation order behind slower reads, and the same streams lose 1% to 2.3%.
 These rates come from the lane's unit testbench (``tests/unit/lane``).
