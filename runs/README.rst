@@ -513,3 +513,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 34,529 (lane), 32,031 (order)
      - not measured
      - 2026-12-25
+   * - 036
+     - fce_lane of commit d594b6d (lane mended, pick unchanged); RTL throughput at 32, 64 and 96 entries
+     - routed and signed off: SIGNOFF FAIL on slack and electrical, 26 checks passed
+     - +6.2
+     - 0.0
+     - -2.4
+     - 0
+     - 0 (router and sign-off drc)
+     - 110.16 x 122.85
+     - 36,514
+     - 50.45%
+     - 2026-12-25
