@@ -84,27 +84,23 @@ Requests with arbitrary addresses are still handled correctly, at the cost of th
 Tile pick
 ---------
 
-The current line is held as its 128-bit work mask, its tile classes and its tile number.
-It hands its groups of eight tiles that have work, in walk order, to two windows: the older window holds the earlier group and the newer window the next one, which may belong to the next line.
-Each window keeps its group's live tiles, their classes, the lane of each position, the group's tile number and index, its line slot, and whether any group of its line is still outside the windows.
+The current line is held as its 128-bit work mask, its tile classes and its tile number, and the live tiles of one group of eight sit in an 8-bit window.
 The lane of a tile is its address bits 10 and 9.
 Within a line they repeat every eight tiles, so the lane of each window position follows from the low bits of the line's tile number alone, and it is registered when the line is taken into the pick.
 
-In every cycle the pick dispatches the first tile of the older window whose lane has a free slot.
-If there is none, it dispatches the first tile of the newer window whose lane has a free slot and no live tile in the older window.
-It allocates the lowest free slot of that lane, loads the dispatch bus and clears the tile from its window.
-Tiles of one lane share the free bit of their lane and therefore go out in walk order.
-A tile whose lane is full stays in its window, and tiles of the other lanes pass it up to the end of the newer window.
-When no tile can go, the pick waits.
+In every cycle the pick dispatches the first tile in the window whose lane has a free slot.
+It allocates the lowest free slot of that lane, loads the dispatch bus and clears the tile from the window.
+A tile whose lane is full stays in the window, and tiles of other lanes behind it may go first.
+Tiles of one lane share the free bit of their lane and therefore go out in walk order, while tiles of different lanes within a window may go out of walk order.
+When no tile in the window has a free slot, the pick waits.
 
-When the older window empties, the newer one takes its place, and an empty newer window takes the next group with work in the same cycle.
-The next group is found from registers, and the loop is each window ANDed with the free bits of its positions' lanes, two 8-bit find-firsts and the window update.
+The window is reloaded only when it is empty, with the next group of the line that has work, so no tile of a later group or a later line passes a tile of the window.
+The next group is found from registers, and the loop is the window ANDed with the free bit of each position's lane, an 8-bit find-first and the window update.
 ``lane_free`` is formed from the free register and the completion in the pin register, not from the search for the lowest free slot, to keep that loop short.
 
-A staged line is taken into the pick once every group of the current line has been handed to a window, or at once if the pick is idle, and its first group is handed out in the next cycle.
-``line_passed`` pulses with the last tile of a line to go, once no other tile of that line is left in the windows and no group of it is left outside them.
-That tile need not be the last work tile in walk order, and lines can pass out of walk order when a full lane holds a tile of the earlier one.
-The tile address is the group's tile number plus the position in the window, shifted left by one for RGBA16F.
+A staged line is taken into the pick in the cycle in which the last tile of the current line goes, or at once if the pick is idle, so consecutive lines are dispatched without a gap.
+``line_passed`` pulses with the last tile of a line to go, which need not be the last work tile in walk order.
+The tile address is the line's tile number plus the tile index, shifted left by one for RGBA16F.
 
 Completions and the rewrite
 ---------------------------

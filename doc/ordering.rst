@@ -10,7 +10,6 @@ Two models check them at two levels.
 ``murphi/messages.m`` has every actor that takes part in a walk of one metadata line and the messages between them, one clock edge per step.
 ``murphi/pipeline.m`` has the in-flight table of two lanes register by register, with the ``cb_`` port register, the dispatch bus, the completion registers and the free slots of the order partition, one clock edge per firing of its rule ``clock``.
 Their tile pick and slot reuse follow :doc:`order`, sections "Tile pick" and "Completions and the rewrite", as changed by commit 3517021, with the omissions given under each model's Left out.
-The second window that the pick holds since commit 5274934 is outside ``murphi/messages.m``, whose one line fits in one window, and among the orders that the pick of ``murphi/pipeline.m`` takes, since that pick takes any order.
 
 Running the models
 ------------------
