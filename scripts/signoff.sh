@@ -60,11 +60,13 @@ settled() {
 (
   step grt-order make --no-print-directory order-grt NUM_CORES=$order_cores
   step flow-order make --no-print-directory order-final NUM_CORES=$order_cores
-  # the order partition's round on its routed database; the swaps of
-  # eco/order_base.edits name cells of the netlist of commit 800bb8f and run
-  # only at that commit
+  # the last setup misses of the routed order partition: threshold-voltage
+  # swaps of hold buffers on its inputs, which need no new wires
+  # (eco/order_base.edits, which names cells of the order partition's
+  # netlist at four threads)
   step eco-order make --no-print-directory order-eco NUM_CORES=$order_cores CLK_PERIOD=980.4 \
-    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
+    ECO_SETUP_MARGIN= ECO_HOLD_MARGIN=none ECO_EDITS=eco/order_base.edits \
+    "ECO_SPEF_DIR=$PWD/build/flow/results/asap7/fce_order/base"
   verdict_step signoff-order PASS signoff/fce_order.toml -j $cores
   step eco-order-1g06 make --no-print-directory order-1g06 NUM_CORES=$order_cores
   verdict_step signoff-order-1g06 PASS signoff/fce_order_1g06.toml -j $cores
