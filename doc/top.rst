@@ -5,6 +5,7 @@ The top level ``fce_top`` holds the register block in the ``pclk`` domain and, i
 It instantiates the order partition and the four lanes, feeds them the raw ``rst_n``, and has one reset synchronizer of its own for each clock (``u_reset_sync`` and ``u_preset_sync``).
 Chains 10 and 11 of the scan port are the top's own and are tied low in the RTL, because the flow stitches them after placement.
 Chains 0 to 9 run through the partitions. Each starts on a register of the top, ``scan_head[i]``, which loads ``scan_in[i]`` in every mode and drives the partition's ``scan_in``, so that the wire from the west scan pins to an east lane is a register-to-register path; the flow gives its scan input the net of its data input and keeps it off the top's own chains.
+The flow places the ten heads at the centroid of the top's ``clk`` registers, where the tree's leaves lie near its mean arrival: left where global placement puts them, beside the west scan pins and the ``clk`` port, some sat on a leaf of their own across the die from the tree's root, after the mean by more than sign-off allows registers on port paths (5% of the period).
 Each partition chain ends on one of the top's own ``clk`` flip-flops beside the west pins, which the flow takes off chain 10 and links to ``scan_out[i]``.
 The handshake's state register keeps its binary code in synthesis (``fsm_encoding = "none"``), so that its registers and the ``ack`` and ``active`` registers beside it keep their partners in the RTL.
 

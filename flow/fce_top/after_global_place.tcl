@@ -70,5 +70,57 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 996 "own logic: $pulled registers and clock gates pulled into the north row"
 
+# scan heads beside the clk registers
+# global placement pulls the scan_head registers west to the scan_in pins,
+# beside the clk port, where the own registers' tree, rooted at their
+# centroid, reaches them only over a wire back across the die. Placed so, six
+# of them sat on a leaf of their own at the west edge, 49.6 ps at SS after
+# the mean of the registers on port paths once the tree was built (run 037),
+# and 66.0 ps after it in sign-off of the routed top of commit 9cbda4e, over
+# the limit of 5% of the period. Each goes to the centroid of the clk registers,
+# where the tree's leaves are near its mean, and detailed placement legalizes
+# it there; scan_in reaches it across the channel within the port's budget.
+set clk_registers {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      lappend clk_registers [$gated getInst]
+    }
+  } else {
+    lappend clk_registers $inst
+  }
+}
+set heads {}
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst $clk_registers {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  if {[string match {scan_head\[*} [string map {\\ {}} [$inst getName]]]} {
+    lappend heads $inst
+    continue
+  }
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  incr count
+}
+if {[llength $heads] != 10 || $count == 0} {
+  utl::error FLW 997 "scan heads: [llength $heads] scan_head registers and $count other registers on clk,\
+    expected 10 and some"
+}
+set centre_x [expr {$sum_x / $count}]
+set centre_y [expr {$sum_y / $count}]
+foreach inst $heads {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+}
+utl::info FLW 998 "scan heads: [llength $heads] scan_head registers moved to the centroid of $count clk registers,\
+  [format {%.1f %.1f} [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] um"
+
 # buffers from timing-driven placement join the supply nets
 global_connect
