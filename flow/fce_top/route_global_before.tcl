@@ -3,3 +3,15 @@
 # the lanes' AXI4 pins overflowed at the stock 25% adjustment (16 edges under
 # lane 3), so the top keeps only a small reserve
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# clock nets on M5 and M6, in place of the platform's M4 to M7. The lane
+# tree's arms run along the channel between the lanes and the north row,
+# whose M4 the lanes' and order partition's signal wires fill: with M4 to M7
+# open to clocks, the router took the west arm from the hub on M6 and its
+# mirror, east, on M4, and in run 037's first routed top lanes 2 and 3 took
+# the clock 9.2 and 6.5 ps after lane 0 at SS, so that flat timing (make
+# flat-timing) found lane 2's port registers 32.7 ps after the mean of every
+# register, against 30 ps; with M4 and M5 alone the west arm dropped to M2
+# for 19 um of the channel. M5 and M6 are 2% used, so each arm runs on M6
+# and each of its drops on M5, alike on both sides.
+set_routing_layers -clock M5-M6
