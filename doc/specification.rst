@@ -39,7 +39,7 @@ Levels
      -
 
 Both partitions are hardened once, and the four lanes are copies of one block.
-Signal routing uses M1 to M6 inside a partition and M1 to M7 at the top.
+Signal routing uses M1 to M6 inside a partition and M1 to M7 at the top, where clock nets route on M5 and M6.
 Utilization is standard-cell area, taps included and filler and decap excluded, over the core area less the macro footprints, measured on the routed database.
 The sign-off tool's own ``utilisation_pct`` counts the macros as well, so both figures are reported.
 

@@ -525,3 +525,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 36,514
      - 50.45%
      - 2026-12-25
+   * - 037
+     - every level of commit d594b6d, steps of make signoff by hand; the top's scan heads and clock layers changed (commits 43b8fd0, 0da14d1)
+     - SIGNOFF PASS at all six configurations; flat timing's port skew at SS and the lane's utilization not met
+     - +6.2 (fce_lane), +11.4 (fce_order), +31.5 (fce_top); +26.6 flat
+     - 0.0
+     - +0.7 (fce_lane), +6.1 (fce_order), +16.7 (fce_top)
+     - 0
+     - 0 (router and sign-off drc)
+     - as run 032
+     - 36,514 (lane), 32,031 (order), 21,337 (top)
+     - 50.45% (lane)
+     - 2026-12-26
