@@ -110,4 +110,7 @@ Not done
 
 - No single ``make signoff`` invocation ran on this design; the steps ran by hand as above, and the top's sign-offs ran on the flow of commit 0da14d1 before the comment in ``flow/fce_top/route_global_before.tcl`` was corrected, which changes no command.
 - Flat timing's port skew at SS is not met (``flat_port_skew``): the new lane's own port registers span 45 ps, so the 30 ps bound leaves about 7 ps for the differences between lanes, and the top's lane tree gives 11 to 14 ps.
+- A trial, in a copy of this run's build, added to the top's global-route hook an ``assign_ndr -ndr CTS_NDR_0`` (the tree builder's double-spacing rule) on the 14 nets named ``clkbuf_clk_trunk_*net`` and ``clkbuf_clk_lane_*_net``, and routed the top again (0 router violations).
+  Flat timing then passed at SS and FF: lanes' port registers within -26.0 to +22.0 ps of the mean at SS, the order partition's -2.5 to +28.9 ps; -18.7 to +24.8 ps at FF.
+  That top was not signed off, so the rule is not in the flow of this run.
 - The lane's utilization stays over its target (``utilization_lane``).
