@@ -537,3 +537,15 @@ DRC counts the router's violations and sign-off's DRC markers on routed runs.
      - 36,514 (lane), 32,031 (order), 21,337 (top)
      - 50.45% (lane)
      - 2026-12-26
+   * - 038
+     - fce_order with the pick of runs/038-pick-mend.patch and 154 clock gates (not in the design); RTL throughput at 32, 64 and 96 entries
+     - detailed placement
+     - -8.1
+     - -8.1
+     - +10.7
+     - not routed
+     - not routed
+     - 232.20 x 47.25
+     - 29,645
+     - 54.26%
+     - 2026-12-27

@@ -15,7 +15,7 @@ The specification is in `doc/`, starting at `doc/specification.rst`.
 The RTL of commit d594b6d mends one of two stalls that cost the RGBA8 rate at L2 latencies inside the covered round trip (`runs/036-rate-mend.rst`).
 A lane's sector buffer now serves the tile being filled ahead of arriving read beats, which wait in a second register with `rready` low.
 The order partition's pick still holds the other lanes back behind a tile of a full lane, so at 32 entries the walks on 7 of 30 surfaces miss the rate at R + W = 36, by up to 14.6 cycles per 1,000 tiles, and `+test=rate_pick` fails.
-Two-window picks that keep every measured walk to R + W = 37 (commits 5274934 and 73b8769) overflow the order partition's floorplan: with the first it places at 57.53% utilization against 56% and half a point, and the second synthesizes 131 um2 larger than the present pick. They are therefore not in this design, and `signoff/pending` lists the miss (`throughput_rgba8`).
+Picks that keep the rate overflow the order partition's locked outline, and `signoff/pending` lists the miss (`throughput_rgba8`). The two-window picks of commits 5274934 and 73b8769 keep every measured walk to R + W = 37, and the first places the partition at 57.53% against 56% and half a point. The pick of `runs/038-pick-mend.patch` keeps every measured walk up to 2 x `TABLE_DEPTH` - 27 at 32, 64 and 96 entries, but even with 154 clock gates that win back part of its area it places the partition at 54.26% and would route it at about 61% against 56% within a point (`runs/038-pick-mend.rst`).
 Sign-off's function checks pass on this RTL at every level, and `make ci` passes.
 Run 037 laid out the design of commit d594b6d at every level from an empty build folder, by the steps of `make signoff` run by hand, with the flow of commit 0da14d1 (`runs/037-signoff-items.rst`). Every level gives SIGNOFF PASS in both revisions: `fce_lane` (setup +6.2 ps, hold +0.7 ps), `fce_order` (+11.4 ps, +6.1 ps, with the 13 swaps of `eco/order_base.edits` applied again), `fce_top` (+31.5 ps, +16.7 ps) and the 1.06 GHz revisions (setup +9.4 ps, +10.4 ps and +12.8 ps). The top's ten `scan_head` registers now go to the centroid of its `clk` registers, which ends the port-skew miss of six of them at the west edge, and its clock nets route on M5 and M6. Two of the project's checks fail: flat timing at SS puts lanes 2 and 3's port registers up to 30.6 ps before the mean of every register, against 30 ps (`flat_port_skew`), and the lane routes at 50.45% utilization against 48% within a point (`utilization_lane`). No single `make signoff` invocation has run on this design (`make_signoff_run`).
 Every figure of timing, area, power and layout below that names no run 036 or 037, and every release, is of the design of commit 800bb8f or earlier, whose lane is the one before the mend.
