@@ -72,7 +72,7 @@ The patch gates 153 register groups with ``fce_clock_gate`` and the pick's line 
 
 Synthesis is the flow's chip area in um2, the two SRAMs' 3,030 um2 included, and WNS is at 0.943 ns.
 The gates save 512 um2 in synthesis and 488 at placement, but the tree builder puts about four buffers under each small gate and delays the whole tree to balance them, and hold repair then adds three times the buffers, so that at global route 110 um2 are left.
-The patch's design places at 54.26% and would, with the same growth as the gates alone, route at about 61%, against 56% within a point.
+The patch's design places at 54.26% and would, with the same growth as the gates alone, route at about 61%, against 56% within a point. Its own clock tree step reported 7,578 um2 (56.8%) once the tree was built, before any repair, and its setup repair had not ended after an hour, when it was stopped.
 ``runs/038-order.png`` shows it placed, the SRAMs at the west and east ends.
 
 Hold repair with HB3xp67 and HB4xp67 allowed in place of BUFx2 was tried on the design of commit d594b6d: placement at 55.26% and WNS +1.1 ps, and after the tree 617 hold buffers that left hold at -16.6 ps, so it gains nothing.
@@ -88,7 +88,7 @@ Not done
 --------
 
 - The patch is not in the design: the order partition, the top and their sign-offs are those of run 037, and the throughput target stays in ``signoff/pending``.
-- Nothing past the clock tree was run on the patch, and no sign-off, scan shift, four-state check or flat timing.
+- The patch's clock tree step was stopped in its repair, so nothing past placement was completed on it, and no sign-off, scan shift, four-state check or flat timing was run.
 - The clock gates widen the order partition's port-register skew at SS after the tree, from -8.3 to +16.9 ps to -25.6 to +15.4 ps, which the top's flat-timing bound of 30 ps may not allow.
 - The patch also holds the next layout run's flow changes: the trunk and lane-tree nets at double spacing in the top's global-route hook (run 037, ``flat_port_skew``), and the order partition's ECO round as threshold-voltage swaps with 5 ps of margin in place of ``eco/order_base.edits``, which names cells of the netlist of commit 800bb8f.
 - ``runs/038-pick-mend.patch`` was written by ``git diff`` against commit a3ab1d7; it applies with ``git apply``.
