@@ -71,6 +71,7 @@ The patch gates 153 register groups with ``fce_clock_gate`` and the pick's line 
    two windows of commit 73b8769           7,077.8     not run                              not run                    not run
 
 Synthesis is the flow's chip area in um2, the two SRAMs' 3,030 um2 included, and WNS is at 0.943 ns.
+The patch's own row ran at six threads, the others at the order partition's four.
 The gates save 512 um2 in synthesis and 488 at placement, but the tree builder puts about four buffers under each small gate and delays the whole tree to balance them, and hold repair then adds three times the buffers, so that at global route 110 um2 are left.
 The patch's design places at 54.26% and would, with the same growth as the gates alone, route at about 61%, against 56% within a point. Its own clock tree step reported 7,578 um2 (56.8%) once the tree was built, before any repair, and its setup repair had not ended after an hour, when it was stopped.
 ``runs/038-order.png`` shows it placed, the SRAMs at the west and east ends.
