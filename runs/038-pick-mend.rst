@@ -2,7 +2,7 @@
 ==========================================================================
 
 The single-window pick of commit d594b6d loads the next group of eight tiles only when the last live tile of its window goes, so one tile of a full lane holds back every other lane (order partition chapter, Tile pick).
-This run wrote a pick that never holds a lane with a free slot behind another lane's tile, measured its rate at 32, 64 and 96 entries, and laid the order partition out to global placement and the clock tree.
+This run wrote a pick that never holds a lane with a free slot behind another lane's tile, measured its rate at 32, 64 and 96 entries, and placed the order partition with it.
 The pick keeps the rate on every measured walk, up to and including R + W = 2 x ``TABLE_DEPTH`` - 27 at all three depths.
 It does not fit the order partition's locked outline at its utilization target, so it is not in the design, and ``runs/038-pick-mend.patch`` holds it with the changes that go with it.
 
@@ -16,13 +16,14 @@ In every cycle the pick dispatches the leading tile of a lane with a free slot, 
 Tiles of one lane keep walk order, and a lane runs at most one line ahead of the current line.
 The heads are found from the masks as they will be after the cycle and registered, which keeps the 16-bit searches out of the pick loop.
 
-Three steps led there, each measured with ``scripts/throughput_depths.py`` at 32 entries on run 034's 200 surfaces:
+Four steps led there, measured with ``scripts/throughput_depths.py`` at 32 entries on run 034's surfaces:
 
 .. code-block:: text
 
    pick                                                      R + W = 36         R + W = 37         +test=rate_pick
    single window (d594b6d, run 036, 30 surfaces)             31 of 150 miss     0 of 150 miss      2,015.1 (fail)
    columns of the current line only                          240 of 1,000       120 of 1,000       pass
+   columns of both lines, the current line's first           not run            4 of 163 (stopped) pass
    columns of both lines, lowest lane first                  walks at 18 / 18 of uniform_c2 fail the bench (a lane's lone tile lost)
    columns of both lines, lanes in turn (patch)              0 of 1,005         0 of 1,005         pass
 
