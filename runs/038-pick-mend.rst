@@ -23,7 +23,7 @@ Four steps led there, measured with ``scripts/throughput_depths.py`` at 32 entri
    pick                                                      R + W = 36         R + W = 37         +test=rate_pick
    single window (d594b6d, run 036, 30 surfaces)             31 of 150 miss     0 of 150 miss      2,015.1 (fail)
    columns of the current line only                          240 of 1,000       120 of 1,000       pass
-   columns of both lines, the current line's first           not run            4 of 163 (stopped) pass
+   columns of both lines, the current line's first           20 of 1,000        20 of 1,000        pass
    columns of both lines, lowest lane first                  walks at 18 / 18 of uniform_c2 fail the bench (a lane's lone tile lost)
    columns of both lines, lanes in turn (patch)              0 of 1,005         0 of 1,005         pass
 
